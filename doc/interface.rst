@@ -1,0 +1,495 @@
+Eulytite-SQS interface
+======================
+
+Eulytite-SQS schedules the send queues of one port of a 400G RDMA NIC.
+The host interface rings doorbells, the scheduler grants queues to the WQE
+fetch engine by weighted deficit round robin within each traffic class, and
+the transmit engine reports what each grant sent through completions.
+This document specifies everything that can be seen at the ports and
+registers of the top module ``sqs``. A verification engineer should be able to
+write a checking model from it alone.
+
+Ports
+-----
+
+All links use a valid/ready handshake: a word moves in a ``clk`` cycle in
+which both valid and ready are high. A sender that raises valid holds it and
+the data until the word moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 
+     - core clock, 1.111 ns (900 MHz)
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``db_valid``, ``db_data[31:0]``
+     - in
+     - ``clk``
+     - doorbell link from the host interface
+   * - ``db_ready``
+     - out
+     - ``clk``
+     - doorbell accepted
+   * - ``cpl_valid``, ``cpl_data[31:0]``
+     - in
+     - ``clk``
+     - completion link from the transmit engine
+   * - ``cpl_ready``
+     - out
+     - ``clk``
+     - completion accepted
+   * - ``gnt_valid``, ``gnt_data[31:0]``
+     - out
+     - ``clk``
+     - grant link to the WQE fetch engine
+   * - ``gnt_ready``
+     - in
+     - ``clk``
+     - grant taken
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - APB requester side
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - APB completer side
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - scan shift enable and test mode, both low in functional use
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - 
+     - scan chains: bits 7 to 0 on ``clk``, bit 8 on ``pclk``
+
+``db_ready`` and ``cpl_ready`` come from flops. ``gnt_ready`` acts in the
+same cycle: when ``gnt_valid`` is high and ``gnt_ready`` is high, the grant
+moves and the next grant, if one is waiting, is presented in the following
+cycle, so the link carries one grant per cycle.
+
+The parameter ``NUM_CLASSES`` (4 to 8) sets the number of traffic classes.
+The delivered block uses 8.
+
+Link formats
+------------
+
+Doorbell (``db_data``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - queue
+     - send queue, 0 to 4095
+   * - 14:12
+     - class
+     - traffic class of the queue from now on
+   * - 15
+     - fence
+     - the queue has a fenced WQE posted since its last grant
+   * - 16
+     - order
+     - the queue has an ordered WQE posted since its last grant
+   * - 31:17
+     - reserved
+     - must be zero
+
+A doorbell with a reserved bit set, or with a class of ``NUM_CLASSES`` or
+above, is accepted and then dropped: it changes no queue and increments
+``DB_DROPPED``.
+
+Completion (``cpl_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - queue
+     - send queue
+   * - 27:12
+     - bytes
+     - bytes sent for the grant, 0 to 65,535
+   * - 28
+     - empty
+     - the queue had no posted WQE left when the transmit engine stopped
+   * - 29
+     - fence_clear
+     - the fenced WQE of the queue's last fenced grant has been released
+   * - 30
+     - fence_unreached
+     - the grant carried fence, and the transmit engine stopped before it
+       reached the fenced WQE
+   * - 31
+     - order_unreached
+     - the grant carried order, and the transmit engine stopped before it
+       reached the ordered WQE
+
+A completion is malformed, and is dropped and counted in ``CPL_DROPPED``, when
+``fence_unreached`` and ``fence_clear`` are both set, or when ``empty`` is set
+with either unreached bit. A completion with more than 8,128 bytes (63 units
+of 64 bytes plus one 4 KB message) breaks the transmit contract below. It is
+still charged, with the deficit saturating, and it increments ``CPL_OVERRUN``.
+
+Grant (``gnt_data``)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - queue
+     - send queue granted
+   * - 14:12
+     - class
+     - class of the engine that granted it
+   * - 20:15
+     - budget
+     - byte budget in 64-byte units, 1 to 63
+   * - 21
+     - fence
+     - the transmit engine must apply the queue's pending fence
+   * - 22
+     - order
+     - the transmit engine must apply the queue's pending ordering
+   * - 31:23
+     - reserved
+     - zero
+
+Scheduling
+----------
+
+Each queue belongs to one class, set by its latest doorbell. Each class has
+its own engine, which visits the queues marked ready in that class in
+increasing queue order, wrapping from 4095 to 0. Grants of the classes meet
+at the grant port, where a round-robin arbiter takes one class's oldest grant
+each cycle.
+
+Each queue carries a deficit in 64-byte units. A visit to an eligible queue
+adds the quantum of the queue's weight code to the deficit, up to 63. If the
+deficit is then positive, the queue is granted with that deficit as its
+budget. The completion of the grant subtracts the bytes sent, rounded up to
+whole units, with the deficit saturating at -64. Over many visits the bytes
+granted to the backlogged queues of one class follow the ratio of their quanta,
+whatever the message sizes.
+
+A queue is granted at most once until the completion of that grant arrives.
+
+Queue state
+~~~~~~~~~~~
+
+The state of every queue can be read through ``QUEUE_STATE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - D
+     - 7, signed
+     - deficit in 64-byte units, -64 to 63
+   * - C
+     - 3
+     - class
+   * - I
+     - 1
+     - in flight: a grant is outstanding
+   * - P
+     - 1
+     - parked in the timing wheel
+   * - A
+     - 1
+     - work pending: a doorbell or a not-empty completion since the last grant
+   * - F
+     - 1
+     - fence pending: to be carried by the next grant
+   * - B
+     - 1
+     - fence blocked: the last fenced grant has not been cleared
+   * - O
+     - 1
+     - order pending: to be carried by the next grant
+   * - N
+     - 12
+     - next queue in the timing-wheel slot list (meaningful while parked)
+   * - W
+     - 2
+     - weight code, selects the quantum
+   * - T
+     - 2
+     - rate code, 0 for a queue that is not rate limited
+
+After initialization every field of every queue is zero.
+
+A queue is *eligible* in class c when A is set, I, P and B are clear, and C
+is c.
+
+Events and their effect
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four events below change a queue. The effects of events on one queue take
+place one at a time, each seeing the result of the one before.
+
+Doorbell (class c, fence, order):
+  A is set and C becomes c. F is set if fence is set, and O if order is set.
+  The queue will be visited in class c if it is eligible there.
+
+Visit by the engine of class e:
+  Nothing happens unless the queue is eligible in class e. For an eligible
+  queue, D becomes min(D + quantum(W), 63). The queue is granted when D is now
+  positive, with budget D, or, for a queue with T = 0 that is the only queue
+  marked ready in class e, when D is not positive, with budget quantum(W).
+  A grant carries F and O, sets I, sets B if F was set, and clears A, F and O.
+  A queue with T not 0 is parked after every visit that added its quantum,
+  whether or not it was granted.
+
+Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
+  A completion for a queue with I and B both clear is stale: it is dropped
+  and counted in ``CPL_STALE``. Otherwise D becomes max(D - ceil(bytes / 64),
+  -64) and I is cleared. fence_clear clears B. fence_unreached, on a queue
+  with B set, sets F again and clears B. order_unreached sets O again. A
+  completion with empty clear sets A. If A is then clear, D becomes min(D, 0),
+  so that a queue that went idle keeps any debt but no credit.
+
+Release from the timing wheel:
+  P is cleared.
+
+A grant for a queue that was rung while it was in flight follows its
+completion, since A stays set when the completion reports the queue empty.
+
+The only-ready-queue rule keeps the idle latency below when a queue comes back
+in debt. It does not apply to rate-limited queues, whose debt is always paid
+from their quantum, one top-up for each interval.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+In an idle scheduler, with ``gnt_ready`` high, ``gnt_valid`` rises no later
+than 11 cycles after the cycle in which a doorbell for an eligible queue with
+T = 0 moved on the doorbell link. The requirement is 12.
+
+An engine visits at most once every two cycles, so one class gives at most one
+grant every two cycles, and two or more active classes can fill the grant
+link, one grant per cycle. These rates need more ready queues in each class
+than half the number of cycles from a grant to its completion, because a
+queue in flight is not granted again.
+
+Rate limiting
+-------------
+
+A queue with T not 0 is rate limited: each top-up of its deficit parks it
+for the interval of its rate code, so its long-term rate is one quantum for
+each interval. The wheel has 512 slots. The slot time advances by one slot
+every ``RATE_SLOT`` cycles. A queue parked when the slot time is s returns at
+slot s + k (modulo 512), where k is its code's interval from
+``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. When the
+slot time reaches a slot, the slot's queues are released. The wheel drains up
+to four slots at a time. While four slots are still draining, the slot time
+holds, so that under load every interval stretches evenly and no queue is
+released early.
+
+A released queue that has work or a grant in flight, and no fence block, is
+visited again in its class.
+
+Transmit engine contract
+------------------------
+
+The transmit engine must keep these rules. The scheduler's accounting and
+fences are only correct when it does.
+
+- For every grant it sends exactly one completion for the granted queue, in
+  any order relative to completions of other queues.
+- It sends the queue's WQEs in order while the bytes sent for this grant are
+  below 64 times the budget, so it stops at the first message that reaches
+  the budget. A completion therefore reports at most the budget plus one
+  message of at most 4 KB, 8,128 bytes in all.
+- A grant that finds no WQE is answered with bytes = 0 and empty = 1.
+- empty is set when the queue had no posted WQE left when it stopped.
+- A grant with fence set names the first fenced WQE not yet sent. The
+  scheduler blocks the queue from that grant until a completion with
+  fence_clear. fence_clear may come in the grant's own completion, or later
+  in a completion with bytes = 0 sent while no grant is outstanding. If the
+  budget ran out before the fenced WQE, the completion sets fence_unreached
+  instead, and the fence is carried again by a later grant.
+- order_unreached works in the same way for the order flag.
+- At a core reset the transmit engine discards every grant issued before it
+  and sends no completion for them.
+
+Registers
+---------
+
+The APB port accesses 32-bit registers at word-aligned addresses. Every
+access crosses into the core clock domain, so ``apb_pready`` stays low for
+several ``pclk`` cycles. An access ends with ``apb_pslverr`` high, and no
+effect, when the address is not in the table, is not word aligned, or the
+core is in reset or still initializing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset value
+     - fields
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x5351_0100
+     - block identification
+   * - 0x004
+     - ``STATUS``
+     - read
+     - 
+     - [0] initialization done, [11:8] ``NUM_CLASSES``
+   * - 0x010
+     - ``QUANTUM``
+     - read, write
+     - 0x2010_0804
+     - quantum of weight code 0 in [5:0], 1 in [13:8], 2 in [21:16], 3 in
+       [29:24], in 64-byte units; 0 acts as 1
+   * - 0x014
+     - ``RATE_SLOT``
+     - read, write
+     - 0x0000_0040
+     - [15:0] cycles per wheel slot; 0 acts as 1
+   * - 0x018
+     - ``RATE_INTERVAL``
+     - read, write
+     - 0x0100_2001
+     - interval in slots of rate code 1 in [8:0], 2 in [18:10], 3 in [28:20]
+   * - 0x020
+     - ``QUEUE_SEL``
+     - read, write
+     - 0
+     - [11:0] queue reached through ``QUEUE_CFG`` and ``QUEUE_STATE``
+   * - 0x024
+     - ``QUEUE_CFG``
+     - read, write
+     - 0
+     - [1:0] W and [5:4] T of the selected queue
+   * - 0x028
+     - ``QUEUE_STATE``
+     - read
+     - 0
+     - the selected queue: [6:0] D, [9:7] C, [10] I, [11] P, [12] A, [13] F,
+       [14] B, [15] O, [27:16] N, [29:28] W, [31:30] T
+   * - 0x040
+     - ``DB_DROPPED``
+     - read, write clears
+     - 0
+     - malformed doorbells
+   * - 0x044
+     - ``CPL_DROPPED``
+     - read, write clears
+     - 0
+     - malformed completions
+   * - 0x048
+     - ``CPL_STALE``
+     - read, write clears
+     - 0
+     - completions that found no grant outstanding and no fence block
+   * - 0x04C
+     - ``CPL_OVERRUN``
+     - read, write clears
+     - 0
+     - completions of more than 8,128 bytes
+   * - 0x050
+     - ``GRANTS``
+     - read, write clears
+     - 0
+     - grants that moved on the grant link
+
+Counters are 32 bits and wrap. Writing any value to a counter clears it.
+Writing a read-only register has no effect and no error. The configuration
+registers take effect for every later visit or park, and ``QUEUE_CFG`` writes
+W and T of one queue as one event on that queue.
+
+Resets and initialization
+-------------------------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain. ``test_mode`` bypasses the synchronizers.
+
+``rst_n`` resets the core domain: every queue, the ready maps, the wheel, the
+configuration registers and counters, and the core side of the APB crossing.
+The APB side sees the core reset within three ``pclk`` cycles and ends any
+access in progress with ``apb_pslverr``. After ``rst_n`` is released, the
+block clears all 128 words of every memory in parallel. ``db_ready`` and
+``cpl_ready`` stay low, ``gnt_valid`` stays low, ``STATUS[0]`` reads 0 and
+register accesses end with ``apb_pslverr`` until that ends, no later than 140
+``clk`` cycles after the release. ``rst_n`` must stay low for at least 32
+``clk`` cycles and at least four ``pclk`` cycles, so that the APB side sees it.
+
+``presetn`` resets the APB side only. An access in progress is abandoned; if
+it had already reached the core, a write may still take effect there, and a
+read has no effect. Queue state, configuration and counters are kept.
+``presetn`` must stay low for at least four ``pclk`` cycles, with ``clk``
+running, so that the core side sees the abandoned request end. The first
+access after its release may start in the next ``pclk`` cycle.
+
+Both resets together reset everything, with the same minimum lengths.
+
+Where requests meet
+-------------------
+
+The scheduler keeps the following outcomes. Where an order is free, any of
+the listed outcomes is correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two doorbells for one queue
+     - applied in link order
+   * - two completions for one queue
+     - applied in link order
+   * - a doorbell and a completion for one queue, in the same or nearby cycles
+     - the order is free; either order gives a state that the rules above
+       allow, and the queue is granted again if it has work
+   * - a visit and any other event on one queue
+     - the order is free; a visit that comes first sees the older state
+   * - ``QUEUE_CFG`` write and traffic on the same queue
+     - the order is free; the new W and T apply from the next visit after the
+       write took effect
+   * - ``QUEUE_STATE`` read and traffic on the same queue
+     - the read returns the state between two events
+   * - writes of ``QUANTUM``, ``RATE_SLOT`` or ``RATE_INTERVAL`` during traffic
+     - a visit or park uses either the old or the new value
+   * - a counter write and an event that counts in the same cycle
+     - the counter reads 0 or 1 afterwards
+   * - several queues parked into one wheel slot
+     - all are released when the slot comes up; their order within the slot
+       is free
+   * - queues of one bank or one ready-map word
+     - no effect on the outcome; only the timing changes

@@ -1,0 +1,371 @@
+Eulytite-SQS design specification
+=================================
+
+Eulytite-SQS is the send queue scheduler of one port of the 400G RDMA NIC. It
+is one flat block in ASAP7, closed at 900 MHz (1.111 ns) at the slow corner
+(SS, 0.63 V, 100 C), with hold also closed at the fast corner. Doorbells mark
+send queues ready, one engine per traffic class picks ready queues by weighted
+deficit round robin, and grants go to the WQE fetch engine. Completions from
+the transmit engine charge the bytes sent, report empty queues and clear
+fences. Rate-limited queues wait in a 512-slot timing wheel.
+
+What is seen at the ports and registers is specified in the interface
+specification (Eulytite-SQS interface). This document describes how the block
+is built: its units, memories, pipelines, clocks, resets and test structures.
+The floorplan is in Eulytite-SQS floorplan.
+
+Block diagram
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - function
+   * - ``db_ingress``
+     - 1
+     - two-entry skid buffer, format check, early ready-bit write, ring
+       operations queued by bank
+   * - ``cpl_ingress``
+     - 1
+     - two-entry skid buffer, format check, charge operations queued by bank
+   * - ``ready_map``
+     - 4
+     - one leaf memory for two classes, its write queue and arbiter, the two
+       64-bit summaries
+   * - ``class_engine``
+     - 8
+     - summary and leaf search after the round-robin pointer, visit issue,
+       grant and park credits
+   * - ``bank_xbar``
+     - 1
+     - operations of the engines, ingress units, wheel and register file to
+       the eight banks, and results back
+   * - ``queue_bank``
+     - 8
+     - one flags and one links memory, the read-modify-write pipeline with
+       forwarding, deficit add and sign test, ready-bit update queue
+   * - ``timing_wheel``
+     - 1
+     - slot time base, park queues, append sequencer, four drain walkers,
+       heads and tails memories
+   * - ``grant_arb``
+     - 1
+     - a grant FIFO for each class, round-robin arbiter, output register
+   * - ``apb_bridge``
+     - 1
+     - APB completer in ``pclk``, request and acknowledge crossing
+   * - ``apb_regs``
+     - 1
+     - core-side register file, counters, configuration and queue operations
+   * - ``init_seq``
+     - 1
+     - clears every memory word after a core reset
+   * - wrappers
+     - 
+     - ``sqs_sram_128x64`` (memory), ``sqs_clock_gate`` (ICG cell),
+       ``sqs_sync2`` (two-flop synchronizer), ``sqs_reset_sync``
+
+Types, sizes and the bank hash are in the package ``sqs_pkg``.
+
+Queue state and memories
+------------------------
+
+The state of a queue is 32 bits: a 16-bit flags lane and a 16-bit links lane.
+Both memories of a bank hold four lanes in each 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - bits
+     - fields
+   * - flags
+     - [6:0] D, [9:7] C, [10] I, [11] P, [12] A, [13] F, [14] B, [15] O
+     - deficit (signed), class, in flight, parked, work pending, fence
+       pending, fence blocked, order pending
+   * - links
+     - [11:0] N, [13:12] W, [15:14] T
+     - next queue in the wheel slot, weight code, rate code
+
+Queue q lives in bank h(q), word q[11:5], lane q[4:3], where h(q) is the
+XOR of the four 3-bit groups of q. Within a bank the word and lane give
+q[11:3], and h(q) then gives q[2:0], so every queue has one place. Queues
+allocated with a stride of 8 differ in q[11:3] and so spread over all banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - content
+   * - ready leaves
+     - 4
+     - classes 2m and 2m + 1 in macro m, words 0 to 63 and 64 to 127; word
+       q[11:6], bit q[5:0]
+   * - flags banks
+     - 8
+     - flags lanes
+   * - links banks
+     - 8
+     - links lanes
+   * - wheel heads, tails
+     - 1 + 1
+     - slot s in word s[8:2], lane s[1:0]: [12] valid, [11:0] queue
+
+All macros are ``fakeregfile_128x64``: 128 words of 64 bits, a read port on
+``rclk`` with ``ren_in`` and a write port on ``wclk`` with a bit mask, both on
+the ungated core clock. Read data appear 218 ps after ``rclk`` in the typical
+view. A read and a write of one word at the same edge return the old word,
+so every unit that can read a word in the cycle it is written forwards the
+new value itself.
+
+Bank operations
+---------------
+
+Every change to a queue is an operation at its bank. Each bank runs one
+in-order read-modify-write pipeline over both of its macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - source
+     - effect
+   * - ring
+     - ``db_ingress``
+     - A = 1, C = class, F and O set if flagged; a ready-bit set in the new
+       class if the queue was idle (A and I clear) or its class changed
+   * - visit
+     - ``class_engine``
+     - below
+   * - charge
+     - ``cpl_ingress``
+     - below
+   * - unpark
+     - ``timing_wheel``
+     - P = 0, N returned to the walker, a ready-bit set in class C if A or I
+       is set and B is clear
+   * - link
+     - ``timing_wheel``
+     - N = the queue appended after this one
+   * - config
+     - ``apb_regs``
+     - W and T written, both lanes returned
+   * - read
+     - ``apb_regs``
+     - both lanes returned
+
+A visit by the engine of class e, with the only-ready flag L:
+
+1. If C is not e, or P is set, or A and I are both clear: a ready-bit clear
+   in class e, nothing else.
+2. Else if I is set: no change.
+3. Else if B is set: a ready-bit clear in class e.
+4. Else the queue is eligible. D' = min(D + quantum(W), 63). It is granted
+   if D' > 0 (budget D'), or if D' <= 0, L is set and T = 0 (budget
+   quantum(W)). A grant sets I, clears A, F and O, sets B to the old F and
+   carries the old F and O. If T is not 0, P is set, the queue is parked
+   with its rate code and a ready-bit clear in class e is emitted. D = D'.
+
+A charge with units u = ceil(bytes / 64), saturated to 127:
+
+1. If I and B are both clear, the charge is stale: no change, one pulse on
+   ``stale``.
+2. Else D = max(D - u, -64), I = 0. fence_clear clears B. fence_unreached
+   with B set sets F and clears B. order_unreached sets O. A not-empty
+   charge sets A. If A is then clear, D = min(D, 0).
+3. If B went from 1 to 0, A is set and P is clear, a ready-bit set in class
+   C, because a visit may have cleared the bit while the queue was blocked.
+   Otherwise no ready-bit update.
+
+In steady state with backlogged queues no ready bit is written: a completion
+of a queue with more work leaves its bit set, and a visit to a queue in
+flight leaves it alone. The ready bitmaps are hints. They may hold a stale set
+bit, which the next visit clears, but they never miss an eligible queue.
+
+Rules that keep wakeups and queues from being lost
+--------------------------------------------------
+
+- Every ready-bit update of a bank operation leaves the bank in operation
+  order through the bank's update FIFO, and reaches the leaf memory of its
+  class in that order. A bank accepts an operation only if its update FIFO
+  has room for every operation in its pipeline, so the pipeline never stalls
+  once an operation has entered.
+- The doorbell ingress also writes the ready bit directly, in the cycle
+  after the doorbell, to meet the idle latency. The ready map drops that
+  early write when any bank update for the same leaf is waiting. The ring
+  operation still emits the authoritative update, so a dropped or early write
+  changes only latency.
+- A summary bit is set when a set of a bit of its leaf word is written. It
+  is cleared only when an engine read the leaf word as all zero and no set
+  to that word was written at or after the edge of that read.
+- At each bank, engine visits win over other operations, except an
+  operation that has waited 16 cycles. The ingress units queue operations by
+  bank, so a busy bank does not hold up the others.
+- Each engine has at most one visit waiting at the crossbar, and bank
+  pipelines have a fixed length. The results of one engine's visits therefore
+  return in order, at most one a cycle, so each class's grant FIFO and park
+  queue take at most one entry a cycle.
+- An engine issues a visit only while it holds a grant credit and a park
+  credit (four of each). The grant FIFO of each class and the wheel's park
+  queue of each class have four entries, so a bank never waits for room in
+  either, and the wheel's unpark and link operations always progress.
+- The wheel never appends to a slot that is draining. Its slot time holds
+  while four slots are draining, and intervals above 508 are cut to 508, so
+  an append cannot reach a slot that is still draining.
+
+Pipelines and latency
+---------------------
+
+An engine reads its leaf word, finds the first set bit at or after its
+pointer and whether any follows, and in the same cycle searches the summary
+for the next word. The next pointer is registered and drives the leaf read
+in the following cycle, so an engine visits at most once every two cycles.
+The two engines of a leaf memory read it in alternate cycles, class 2m in
+even cycles and class 2m + 1 in odd ones.
+
+The only-ready flag of a visit is set when the engine's summary has exactly
+one bit set and the leaf word read has exactly one bit set in its class.
+
+Latency from a doorbell accepted in cycle 0 to ``gnt_valid``, in an idle
+scheduler:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - ingress register, early write request, ring operation queued
+   * - 2
+     - leaf written, summary set
+   * - 3
+     - summary search drives the leaf read address (4 when the read slot is
+       the other engine's)
+   * - 4
+     - leaf read, leaf search, visit registered
+   * - 5
+     - visit crosses to its bank, flags and links read
+   * - 6
+     - deficit add, sign test and forwarding, result registered
+   * - 7
+     - grant FIFO bypass and arbiter, output register
+   * - 8
+     - ``gnt_valid`` high
+
+The budget allows up to 11 cycles: each unit may add at most one stage to
+this table for timing. The bench measures the figure
+``idle_doorbell_to_grant_cycles``.
+
+Unit latencies, which the units keep so that the total holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - doorbell handshake
+     - early write request and ring request presented from registers
+     - 1
+   * - early write request
+     - summary bit visible to the engine
+     - 2
+   * - summary bit visible
+     - visit request presented from a register
+     - 2, or 3 outside the engine's read slot
+   * - visit request presented, bank free
+     - visit result presented from a register
+     - 3
+   * - visit result presented
+     - ``gnt_valid`` high, grant link free
+     - 1
+
+The bank read-modify-write loop closes in one cycle: the macro's read data,
+the lane and forwarding muxes, the quantum mux, the 7-bit add and the sign
+test lie between the macro output and the result register. Forwarding covers
+the two operations ahead in the pipeline, the one in the result stage and the
+one whose write landed at the same edge as the read.
+
+Throughput
+----------
+
+One engine gives one grant every two cycles. Two engines fall into opposite
+cycles after their first conflict, and each class FIFO absorbs the shift, so
+the grant port carries one grant a cycle. Each grant costs two bank
+operations, its visit and its charge, and one ring more for each doorbell,
+which the hashed banks spread at about 0.4 operations a bank a cycle at full
+rate.
+
+A queue has at most one grant outstanding. The rates above therefore need
+more ready queues in a class than half the cycles from a grant to its
+completion. With one backlogged queue in each of two classes and a 100-cycle
+completion latency, the port sees about 20 grants per 1,000 cycles. This is
+a known limit of the 32-bit queue state and is listed as open in the design
+review table.
+
+Timing wheel
+------------
+
+The slot time advances every ``RATE_SLOT`` cycles, unless four slots are
+draining. A parked queue arrives at the wheel's park queue of its class. The
+append sequencer takes one park a cycle, computes the slot s + k, where s is
+the slot time and k the interval of the queue's rate code (0 taken as 1,
+above 508 taken as 508), and appends the queue at the tail of that slot's
+list. An append to an empty slot writes head and tail. An append to a busy
+slot sends a link operation to the old tail's bank and writes the new tail.
+The sequencer forwards its own recent tail writes, so appends to one slot
+can follow each other in consecutive cycles.
+
+When the slot time reaches a slot with a valid head, a free walker reads its
+head and tail, marks the slot empty and sends unpark operations down the list
+one queue at a time: each unpark returns N, the next queue, until the tail
+has been unparked. Four walkers drain four slots at once, which keeps one
+unpark a cycle with a walk step of about four cycles. Operations of the wheel
+reach each bank in the order the wheel issued them, so a link always lands
+before the unpark that reads it.
+
+Clocks
+------
+
+``clk`` (1.111 ns) clocks the whole core, every macro and the core side of
+the APB crossing. ``pclk`` (10 ns) clocks only the APB completer and its
+synchronizers. The two clocks are asynchronous. Clock gates (``sqs_clock_gate``
+around ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``) gate each engine,
+each bank pipeline, the ready-map summaries, the wheel, the register file and
+the counters. A gate only saves power: a gated register would have kept its
+value in the cycles its gate is closed. Macro clock pins are never gated.
+
+Resets
+------
+
+Every register uses a synchronous reset from the reset synchronizer of its
+domain, because ASAP7 scan flops have no asynchronous reset. Only the
+synchronizer flops clear asynchronously, and ``test_mode`` bypasses them.
+
+After a core reset ``init_seq`` clears all 128 words of every macro in
+parallel, one word a cycle, and ``core_ready`` rises the cycle after the last
+write. Until then the ingress units hold their ready outputs low and the APB
+crossing answers every access with an error.
+
+The APB crossing is a four-phase request and acknowledge handshake with
+two-flop synchronizers in both directions. Address, write data and direction
+are held by the ``pclk`` side while the request is high, and read data and
+error by the core side while the acknowledge is high; each is sampled only
+after the synchronized handshake signal says it is stable. The ``pclk`` side
+also synchronizes ``core_ready``: an access that starts, or is waiting, while
+the core is not ready ends at once with ``apb_pslverr``. The core side
+remembers when a request falls before it has answered, and then drops the
+answer, so a request abandoned by ``presetn`` is never answered late.
+
+Test
+----
+
+Scan is full: every flop but the reset synchronizers' is replaced by a scan
+flop (SDFH, so chains invert) after the floorplan, and stitched by location
+after the first global placement into eight core chains balanced within 5%
+and one ``pclk`` chain. The scan ports are in the RTL, with ``scan_out``
+driven low until the chains are stitched. Clock gates take ``scan_en`` as
+their test enable.
