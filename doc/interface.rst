@@ -108,10 +108,10 @@ Doorbell (``db_data``)
      - traffic class of the queue from now on
    * - 15
      - fence
-     - the queue has a fenced WQE posted since its last grant
+     - the WQEs posted with this doorbell include a fenced one
    * - 16
      - order
-     - the queue has an ordered WQE posted since its last grant
+     - the WQEs posted with this doorbell include an ordered one
    * - 31:17
      - reserved
      - must be zero
@@ -143,18 +143,18 @@ Completion (``cpl_data``)
      - the fenced WQE of the queue's last fenced grant has been released
    * - 30
      - fence_unreached
-     - the grant carried fence, and the transmit engine stopped before it
-       reached the fenced WQE
+     - the transmit engine stopped at a fenced WQE that this grant could
+       not send
    * - 31
      - order_unreached
-     - the grant carried order, and the transmit engine stopped before it
-       reached the ordered WQE
+     - the transmit engine stopped at an ordered WQE that this grant could
+       not send
 
 A completion is malformed, and is dropped and counted in ``CPL_DROPPED``, when
-``fence_unreached`` and ``fence_clear`` are both set, or when ``empty`` is set
-with either unreached bit. A completion with more than 8,128 bytes (63 units
-of 64 bytes plus one 4 KB message) breaks the transmit contract below. It is
-still charged, with the deficit saturating, and it increments ``CPL_OVERRUN``.
+``empty`` is set with either unreached bit. A well-formed completion with more
+than 8,128 bytes (63 units of 64 bytes plus one 4 KB message) breaks the
+transmit contract below. It increments ``CPL_OVERRUN`` and is still charged,
+with the deficit saturating, unless it is stale.
 
 Grant (``gnt_data``)
 ~~~~~~~~~~~~~~~~~~~~
@@ -196,10 +196,13 @@ each cycle.
 Each queue carries a deficit in 64-byte units. A visit to an eligible queue
 adds the quantum of the queue's weight code to the deficit, up to 63. If the
 deficit is then positive, the queue is granted with that deficit as its
-budget. The completion of the grant subtracts the bytes sent, rounded up to
-whole units, with the deficit saturating at -64. Over many visits the bytes
-granted to the backlogged queues of one class follow the ratio of their quanta,
-whatever the message sizes.
+budget, and a queue that is alone in its class is granted one quantum even in
+debt (see below). The completion of the grant subtracts the bytes sent, rounded up to
+whole units, with the deficit saturating at -64. When completions return
+within the time the engine takes to lap its class, the bytes granted to the
+backlogged queues of one class follow the ratio of their quanta, whatever the
+message sizes. A queue in flight earns no quantum, so with completions slower
+than a lap, queues with large messages get more than their share.
 
 A queue is granted at most once until the completion of that grant arrives.
 
@@ -240,7 +243,9 @@ The state of every queue can be read through ``QUEUE_STATE``.
      - order pending: to be carried by the next grant
    * - N
      - 12
-     - next queue in the timing-wheel slot list (meaningful while parked)
+     - next queue in the timing-wheel slot list; it keeps the last value
+       linked, which means something only while the queue is parked and not
+       last in its slot
    * - W
      - 2
      - weight code, selects the quantum
@@ -256,7 +261,7 @@ is c.
 Events and their effect
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The four events below change a queue. The effects of events on one queue take
+The events below change a queue. The effects of events on one queue take
 place one at a time, each seeing the result of the one before.
 
 Doorbell (class c, fence, order):
@@ -269,19 +274,22 @@ Visit by the engine of class e:
   positive, with budget D, or, for a queue with T = 0 that is the only queue
   marked ready in class e, when D is not positive, with budget quantum(W).
   A grant carries F and O, sets I, sets B if F was set, and clears A, F and O.
-  A queue with T not 0 is parked after every visit that added its quantum,
+  A queue with T not 0 is parked after every visit to it while eligible,
   whether or not it was granted.
 
 Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
   A completion for a queue with I and B both clear is stale: it is dropped
   and counted in ``CPL_STALE``. Otherwise D becomes max(D - ceil(bytes / 64),
-  -64) and I is cleared. fence_clear clears B. fence_unreached, on a queue
-  with B set, sets F again and clears B. order_unreached sets O again. A
-  completion with empty clear sets A. If A is then clear, D becomes min(D, 0),
-  so that a queue that went idle keeps any debt but no credit.
+  -64) and I is cleared. fence_clear clears B. fence_unreached then sets F
+  and clears B. order_unreached sets O. A completion with empty clear sets A.
+  If A is then clear, D becomes min(D, 0), so that a queue that went idle
+  keeps any debt but no credit.
 
 Release from the timing wheel:
   P is cleared.
+
+``QUEUE_CFG`` write:
+  W and T take the written values.
 
 A grant for a queue that was rung while it was in flight follows its
 completion, since A stays set when the completion reports the queue empty.
@@ -294,8 +302,11 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In an idle scheduler, with ``gnt_ready`` high, ``gnt_valid`` rises no later
-than 11 cycles after the cycle in which a doorbell for an eligible queue with
-T = 0 moved on the doorbell link. The requirement is 12.
+than 11 cycles after the cycle in which a doorbell for a queue with T = 0 and
+no fence block moved on the doorbell link, whatever its deficit. The
+requirement is 12. The scheduler is idle when no queue has work pending or a
+grant outstanding, and no event has happened for 8,300 cycles, long enough
+for every engine to clear the stale marks of its class.
 
 An engine visits at most once every two cycles, so one class gives at most one
 grant every two cycles, and two or more active classes can fill the grant
@@ -311,11 +322,14 @@ for the interval of its rate code, so its long-term rate is one quantum for
 each interval. The wheel has 512 slots. The slot time advances by one slot
 every ``RATE_SLOT`` cycles. A queue parked when the slot time is s returns at
 slot s + k (modulo 512), where k is its code's interval from
-``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. When the
-slot time reaches a slot, the slot's queues are released. The wheel drains up
-to four slots at a time. While four slots are still draining, the slot time
-holds, so that under load every interval stretches evenly and no queue is
-released early.
+``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. The slot
+time of a park is read when the wheel appends the queue, a few cycles after
+the visit. When the slot time reaches a slot that holds queues, the slot
+drains: its queues are released one by one, about one every four cycles. The
+wheel drains up to four slots at a time. When the slot time is due to advance
+while four slots are still draining, it waits until one of them has drained,
+and the next period starts then, so that under load every interval stretches
+evenly and no queue is released early. An empty slot never drains.
 
 A released queue that has work or a grant in flight, and no fence block, is
 visited again in its class.
@@ -334,13 +348,17 @@ fences are only correct when it does.
   message of at most 4 KB, 8,128 bytes in all.
 - A grant that finds no WQE is answered with bytes = 0 and empty = 1.
 - empty is set when the queue had no posted WQE left when it stopped.
-- A grant with fence set names the first fenced WQE not yet sent. The
+- A grant with fence set may send the first fenced WQE not yet sent. The
   scheduler blocks the queue from that grant until a completion with
   fence_clear. fence_clear may come in the grant's own completion, or later
-  in a completion with bytes = 0 sent while no grant is outstanding. If the
-  budget ran out before the fenced WQE, the completion sets fence_unreached
-  instead, and the fence is carried again by a later grant.
-- order_unreached works in the same way for the order flag.
+  in a completion with bytes = 0 sent while no grant is outstanding, whose
+  empty bit reports the queue as usual.
+- The transmit engine stops at a fenced WQE that the grant cannot send,
+  because the grant carried no fence, its fenced WQE was already sent, or the
+  budget ran out, and sets fence_unreached. The scheduler then carries the
+  fence again on a later grant. A completion may carry both fence_clear, for
+  the WQE the grant released, and fence_unreached, for the next one.
+- order_unreached works in the same way for ordered WQEs and the order flag.
 - At a core reset the transmit engine discards every grant issued before it
   and sends no completion for them.
 
@@ -430,7 +448,8 @@ core is in reset or still initializing.
      - grants that moved on the grant link
 
 Counters are 32 bits and wrap. Writing any value to a counter clears it.
-Writing a read-only register has no effect and no error. The configuration
+Writing a read-only register has no effect and no error. Bits outside the
+fields read as zero. The configuration
 registers take effect for every later visit or park, and ``QUEUE_CFG`` writes
 W and T of one queue as one event on that queue.
 

@@ -173,8 +173,8 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
 
 1. If I and B are both clear, the charge is stale: no change, one pulse on
    ``stale``.
-2. Else D = max(D - u, -64), I = 0. fence_clear clears B. fence_unreached
-   with B set sets F and clears B. order_unreached sets O. A not-empty
+2. Else D = max(D - u, -64), I = 0. fence_clear clears B, and then
+   fence_unreached sets F and clears B. order_unreached sets O. A not-empty
    charge sets A. If A is then clear, D = min(D, 0).
 3. If B went from 1 to 0, A is set and P is clear, a ready-bit set in class
    C, because a visit may have cleared the bit while the queue was blocked.

@@ -1,0 +1,43 @@
+# Eulytite-SQS
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/sqs.toml
+
+.PHONY: all test model-test bench checks-fail model signoff-early signoff-function ci-flow clean
+
+all: place
+
+# Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
+test: model-test bench checks-fail
+
+# Run the reference model's tests.
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# Build the bench once and run every run in the simulator.
+bench:
+	tb/run_bench.sh
+
+# Show that the project's own checks fail on bad inputs.
+checks-fail: flow-check-fails
+
+# Run the Murphi models of the queue protocol and the bank pipeline.
+model:
+	murphi/run_models.sh
+
+# Hold the constraints and taps of the placed layout to the limits.
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB).def
+
+# Run the function group of the sign-off on the sources.
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Run the flow through placement, prove the netlist and check the placed floorplan.
+ci-flow: place equivalence flow-check signoff-early
+
+clean:
+	rm -rf build/synth build/flow build/place build/tb build/signoff
+
+include flow/flow.mk

@@ -1,0 +1,227 @@
+Eulytite-SQS design review
+==========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each row gives a failing case that the review showed, its
+severity, what the design does about it, and the test or run that covers it.
+Bench runs are named by their plusargs (see the testbench's README).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A queue with one WQE stays ready after its grant and is granted again
+       every two cycles until its empty completion returns, taking the grant
+       port from backlogged classes.
+     - high
+     - At most one grant outstanding per queue (I), and every grant carries a
+       byte budget.
+     - Bench run ``test=review``: a single-WQE queue beside backlogged
+       classes gets no second grant before its completion, and the classes
+       keep their rate. Murphi queue protocol model (one outstanding grant).
+   * - R2
+     - An idle rate-limited queue is released, granted with no work and
+       parked again for ever.
+     - high
+     - Work-pending bit A. A release sets the ready bit only if A or I is set.
+     - Bench run ``test=rate``: a queue that empties while parked gets no
+       grant until its next doorbell.
+   * - R3
+     - A fence on an idle queue blocked it with no grant that could ever
+       carry ``fence_clear``.
+     - high
+     - The fence is pending (F) until the next grant carries it, and blocks
+       (B) only from that grant until ``fence_clear``.
+     - Bench run ``test=fences``: fence on an idle queue, on a queue in
+       flight, a second fence while blocked. Murphi queue protocol model.
+   * - R4
+     - With one message per visit and an 8-bit deficit, shares followed
+       message size rather than weight.
+     - high
+     - The quantum is added at every visit, grants carry a byte budget, the
+       transmit contract bounds a charge, D saturates and overruns are
+       counted.
+     - Bench run ``test=shares`` at 64-byte and 4 KB messages against the
+       quantum ratio. Reference model tests.
+   * - R5
+     - An idle queue left at D = -64 needed four top-ups after its next
+       doorbell, so its grant came in cycle 15 to 23.
+     - high
+     - A visit to the only ready queue of its class grants one quantum
+       despite debt (T = 0 only). The plan's reset of D on empty was replaced,
+       see case S4 below.
+     - Bench run ``test=workload``: ``idle_doorbell_to_grant_cycles`` from
+       the most negative deficit with the smallest quantum.
+   * - R6
+     - Three leaf writes per message and a visit plus a charge per bank
+       capped a class at a third of a grant a cycle.
+     - high
+     - Ready-bit writes only on real transitions, the early write dropped
+       when the leaf's write queue is busy, ingress queues by bank, hashed
+       banks.
+     - Bench run ``test=workload`` with a stride-8 queue set: both grant
+       rate figures.
+   * - R7
+     - The wheel waited on a bank whose pipeline waited on the wheel's full
+       append queue.
+     - high
+     - Visits need a park credit, and each class's park queue holds all of
+       its engine's credits. Banks never stall once an operation entered.
+     - Bench run ``test=rate`` with a burst of rate-limited queues in one
+       bank while a crowded slot drains. Murphi bank pipeline model.
+   * - R8
+     - A registered ``gnt_ready`` loses, duplicates or halves grants.
+     - high
+     - ``gnt_ready`` drives the output register's load enable, the FIFO pop
+       and the arbiter advance directly.
+     - Bench runs ``test=workload`` (rate) and ``test=backpressure``
+       (``gnt_ready`` toggling and random, no grant lost or duplicated).
+       Sign-off timing of ``gnt_ready``.
+   * - R9
+     - A drain lagging the slot time let an interval-511 append land in a
+       slot drained soon after, and interval 0 targeted the draining slot.
+     - medium
+     - The slot time holds while four slots drain, intervals above 508 are
+       cut to 508, and 0 is taken as 1.
+     - Bench run ``test=rate``: intervals 1 and 511 and a crowded slot,
+       release times against the slot arithmetic.
+   * - R10
+     - With fewer than 8 classes, a class-7 doorbell reached a leaf memory
+       that did not exist.
+     - medium
+     - A doorbell whose class is ``NUM_CLASSES`` or above is dropped and
+       counted.
+     - The delivered block has 8 classes, so every class value is legal and
+       the case cannot occur. Bench run ``test=malformed`` checks the
+       reserved-bit drops and their count.
+   * - R11
+     - Engines, ready maps and crossbar packed the north centre to 89-106%
+       density.
+     - medium
+     - Leaf pairs flush with the north edge with the grant logic between
+       them, a middle band for the crossbar, region densities stated and held
+       under 70%.
+     - Floorplan and placement run, with the region table in Eulytite-SQS
+       floorplan and the floorplan check in CI.
+   * - R12
+     - A 50 ps macro-early clock offset plus the flops' spread reached the
+       80 ps skew limit, and at FF most macro inputs still needed hold
+       buffers.
+     - medium
+     - Offset at most 15 ps, counted inside the skew; about 2,500 hold
+       buffers budgeted.
+     - Clock tree run, measured by the project's insertion, skew and
+       hold-buffer scripts. Not yet run.
+
+Second review
+-------------
+
+The cases below were found later by reading the plan against the
+requirements. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - With one outstanding grant per queue, two classes with one backlogged
+       queue each and a 100-cycle completion latency give about 20 grants
+       per 1,000 cycles, against the required 1,000.
+     - high
+     - Open. Several grants per queue need per-queue state beyond the 32 bits
+       that the two bank memories hold, and the memory set is fixed by the
+       requirements. The limit is stated in the interface specification.
+     - Bench run ``test=workload`` prints ``grant_rate_two_queues_permille``;
+       the goal on it stays listed as open.
+   * - S2
+     - A fence granted on older backlog is spent before the fenced WQE is
+       reached, so the fenced work goes out unfenced or the queue hangs. The
+       order flag is lost the same way.
+     - high
+     - Completion bits ``fence_unreached`` and ``order_unreached`` restore F
+       (clearing B) and O, so a later grant carries the flag.
+     - Bench run ``test=fences``. Reference model tests.
+   * - S3
+     - A completion from before a core reset sets A on a queue with no ready
+       bit, which is then never visited under load.
+     - high
+     - A charge that finds I and B both clear is dropped and counted in
+       ``CPL_STALE``. The transmit contract requires discarding grants issued
+       before a core reset.
+     - Bench run ``test=resets``. Reference model tests.
+   * - S4
+     - Clearing D on empty forgave debt, so a queue that empties every lap
+       got its whole message each lap and took up to 16 times its share.
+     - high
+     - On empty only a positive D is cleared. The idle latency is kept by
+       the only-ready-queue grant of one quantum (T = 0).
+     - Bench run ``test=shares``. Reference model tests.
+   * - S5
+     - A serial walk of a slot's list, three or more cycles a queue, limits
+       fully rate-limited traffic to about a third of a grant a cycle.
+     - high
+     - Four walkers drain four slots at once, and the slot time holds only
+       while all four are busy.
+     - Bench run ``test=workload`` prints
+       ``grant_rate_rate_limited_permille``.
+   * - S6
+     - A rate-limited queue with 4 KB messages topped up every two cycles
+       after its release and sent 16 times the bytes of the same queue with
+       64-byte messages.
+     - high
+     - A rate-limited queue is parked after every top-up, granted or not,
+       and keeps its debt when it empties.
+     - Bench run ``test=rate``. Reference model tests.
+
+Found by the reference model
+----------------------------
+
+The reference model's tests showed two more cases against the specification
+as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Two fenced WQEs rung before one grant merge into one pending fence.
+       The second fenced WQE is never named by a grant, and the queue draws
+       zero-byte grants until another fenced doorbell.
+     - high
+     - The transmit engine stops at every fenced WQE that its grant cannot
+       send and reports ``fence_unreached``, which now sets F whether or not
+       the grant carried the fence. A completion may carry ``fence_clear``
+       and ``fence_unreached`` together. The same holds for order.
+     - Reference model test of two fenced doorbells before one grant. Bench
+       run ``test=fences``.
+   * - M2
+     - A queue in flight earns no quantum. With completions slower than one
+       lap of the engine, equal-weight queues with 4 KB messages send about
+       seven times the bytes of queues with 64-byte messages (latency of 200
+       model cycles).
+     - medium
+     - Open. Shares follow the quanta only while completions return within a
+       lap; the interface specification states this. Adding the quantum at
+       visits in flight would change the accounting that the review fixed,
+       and is not done.
+     - Reference model test of shares against completion latency.

@@ -1,0 +1,912 @@
+"""Send queue scheduler reference model."""
+
+import heapq
+from bisect import bisect_right, insort
+from collections import defaultdict, deque
+from dataclasses import dataclass
+
+NUM_QUEUES = 4096
+QUEUE_MASK = NUM_QUEUES - 1
+UNIT_BYTES = 64
+DEFICIT_MAX = 63
+DEFICIT_MIN = -64
+MAX_MESSAGE_BYTES = 4096
+OVERRUN_BYTES = DEFICIT_MAX * UNIT_BYTES + MAX_MESSAGE_BYTES
+WHEEL_SLOTS = 512
+WHEEL_DRAIN_SLOTS = 4
+MAX_INTERVAL = WHEEL_SLOTS - WHEEL_DRAIN_SLOTS
+ENGINE_VISIT_CYCLES = 2
+COUNTER_MASK = 0xFFFF_FFFF
+
+# register map
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_QUANTUM = 0x010
+REG_RATE_SLOT = 0x014
+REG_RATE_INTERVAL = 0x018
+REG_QUEUE_SEL = 0x020
+REG_QUEUE_CFG = 0x024
+REG_QUEUE_STATE = 0x028
+REG_DB_DROPPED = 0x040
+REG_CPL_DROPPED = 0x044
+REG_CPL_STALE = 0x048
+REG_CPL_OVERRUN = 0x04C
+REG_GRANTS = 0x050
+
+ID_VALUE = 0x5351_0100
+QUANTUM_RESET = 0x2010_0804
+RATE_SLOT_RESET = 0x0000_0040
+RATE_INTERVAL_RESET = 0x0100_2001
+
+COUNTERS = {
+    REG_DB_DROPPED: "DB_DROPPED",
+    REG_CPL_DROPPED: "CPL_DROPPED",
+    REG_CPL_STALE: "CPL_STALE",
+    REG_CPL_OVERRUN: "CPL_OVERRUN",
+    REG_GRANTS: "GRANTS",
+}
+
+# Undefined bits of the writable registers read back as zero here. The
+# specification does not say whether they hold what was written.
+WRITE_MASKS = {
+    REG_QUANTUM: 0x3F3F_3F3F,
+    REG_RATE_SLOT: 0x0000_FFFF,
+    REG_RATE_INTERVAL: 0x1FF7_FDFF,
+    REG_QUEUE_SEL: 0x0000_0FFF,
+    REG_QUEUE_CFG: 0x0000_0033,
+}
+
+# N is left out of a bench comparison: the tail of a slot list keeps a stale N
+# and the order of queues within one slot is free.
+QUEUE_STATE_COMPARE_MASK = 0xF000_FFFF
+
+
+def ceil_units(byte_count):
+    return -(-byte_count // UNIT_BYTES)
+
+
+def saturate_deficit(value):
+    return max(DEFICIT_MIN, min(DEFICIT_MAX, value))
+
+
+# link formats
+
+@dataclass(frozen=True)
+class Doorbell:
+    queue: int
+    traffic_class: int
+    fence: bool = False
+    order: bool = False
+    reserved: int = 0
+
+    def malformed(self, num_classes):
+        return self.reserved != 0 or self.traffic_class >= num_classes
+
+
+def encode_doorbell(doorbell):
+    word = doorbell.queue & QUEUE_MASK
+    word |= (doorbell.traffic_class & 0x7) << 12
+    word |= int(doorbell.fence) << 15
+    word |= int(doorbell.order) << 16
+    word |= (doorbell.reserved & 0x7FFF) << 17
+    return word
+
+
+def decode_doorbell(word):
+    return Doorbell(
+        queue=word & QUEUE_MASK,
+        traffic_class=(word >> 12) & 0x7,
+        fence=bool((word >> 15) & 1),
+        order=bool((word >> 16) & 1),
+        reserved=(word >> 17) & 0x7FFF,
+    )
+
+
+@dataclass(frozen=True)
+class Completion:
+    queue: int
+    byte_count: int = 0
+    empty: bool = False
+    fence_clear: bool = False
+    fence_unreached: bool = False
+    order_unreached: bool = False
+
+    @property
+    def malformed(self):
+        if self.fence_unreached and self.fence_clear:
+            return True
+        return self.empty and (self.fence_unreached or self.order_unreached)
+
+    @property
+    def overrun(self):
+        return self.byte_count > OVERRUN_BYTES
+
+
+def encode_completion(completion):
+    word = completion.queue & QUEUE_MASK
+    word |= (completion.byte_count & 0xFFFF) << 12
+    word |= int(completion.empty) << 28
+    word |= int(completion.fence_clear) << 29
+    word |= int(completion.fence_unreached) << 30
+    word |= int(completion.order_unreached) << 31
+    return word
+
+
+def decode_completion(word):
+    return Completion(
+        queue=word & QUEUE_MASK,
+        byte_count=(word >> 12) & 0xFFFF,
+        empty=bool((word >> 28) & 1),
+        fence_clear=bool((word >> 29) & 1),
+        fence_unreached=bool((word >> 30) & 1),
+        order_unreached=bool((word >> 31) & 1),
+    )
+
+
+@dataclass(frozen=True)
+class Grant:
+    queue: int
+    traffic_class: int
+    budget: int
+    fence: bool = False
+    order: bool = False
+    reserved: int = 0
+
+    def malformed(self, num_classes):
+        if self.reserved != 0 or self.traffic_class >= num_classes:
+            return True
+        return not 1 <= self.budget <= DEFICIT_MAX
+
+
+def encode_grant(grant):
+    word = grant.queue & QUEUE_MASK
+    word |= (grant.traffic_class & 0x7) << 12
+    word |= (grant.budget & 0x3F) << 15
+    word |= int(grant.fence) << 21
+    word |= int(grant.order) << 22
+    word |= (grant.reserved & 0x1FF) << 23
+    return word
+
+
+def decode_grant(word):
+    return Grant(
+        queue=word & QUEUE_MASK,
+        traffic_class=(word >> 12) & 0x7,
+        budget=(word >> 15) & 0x3F,
+        fence=bool((word >> 21) & 1),
+        order=bool((word >> 22) & 1),
+        reserved=(word >> 23) & 0x1FF,
+    )
+
+
+# queue state
+
+@dataclass
+class QueueState:
+    D: int = 0
+    C: int = 0
+    I: int = 0
+    P: int = 0
+    A: int = 0
+    F: int = 0
+    B: int = 0
+    O: int = 0
+    N: int = 0
+    W: int = 0
+    T: int = 0
+
+    def pack(self):
+        word = self.D & 0x7F
+        word |= self.C << 7
+        word |= self.I << 10
+        word |= self.P << 11
+        word |= self.A << 12
+        word |= self.F << 13
+        word |= self.B << 14
+        word |= self.O << 15
+        word |= self.N << 16
+        word |= self.W << 28
+        word |= self.T << 30
+        return word
+
+    @classmethod
+    def unpack(cls, word):
+        deficit = word & 0x7F
+        if deficit & 0x40:
+            deficit -= 0x80
+        return cls(
+            D=deficit,
+            C=(word >> 7) & 0x7,
+            I=(word >> 10) & 1,
+            P=(word >> 11) & 1,
+            A=(word >> 12) & 1,
+            F=(word >> 13) & 1,
+            B=(word >> 14) & 1,
+            O=(word >> 15) & 1,
+            N=(word >> 16) & QUEUE_MASK,
+            W=(word >> 28) & 0x3,
+            T=(word >> 30) & 0x3,
+        )
+
+
+# event results
+
+@dataclass
+class DoorbellResult:
+    doorbell: Doorbell
+    dropped: bool
+    previous: QueueState | None = None
+
+
+@dataclass
+class VisitResult:
+    queue: int
+    engine_class: int
+    eligible: bool
+    grant: Grant | None = None
+    park_slot: int | None = None
+    quantum: int = 0
+
+
+@dataclass
+class CompletionResult:
+    completion: Completion
+    outcome: str
+    overrun: bool = False
+    unblocked: bool = False
+
+
+# helpers for tests and benches
+
+def quantum_of(quantum_register, weight):
+    return ((quantum_register >> (8 * weight)) & 0x3F) or 1
+
+
+def interval_field(interval_register, rate):
+    if rate == 0:
+        return 0
+    return (interval_register >> (10 * (rate - 1))) & 0x1FF
+
+
+def effective_interval(field_value):
+    if field_value == 0:
+        return 1
+    return min(field_value, MAX_INTERVAL)
+
+
+def expected_release_slot(slot_time, field_value):
+    return (slot_time + effective_interval(field_value)) % WHEEL_SLOTS
+
+
+def first_visit_grants(deficit, quantum, rate, only_ready):
+    topped = min(deficit + quantum, DEFICIT_MAX)
+    return topped > 0 or (rate == 0 and only_ready)
+
+
+def visits_until_grant(deficit, quantum, rate=0, only_ready=False):
+    visits = 1
+    while not first_visit_grants(deficit, quantum, rate, only_ready):
+        deficit = min(deficit + quantum, DEFICIT_MAX)
+        visits += 1
+    return visits
+
+
+def expected_byte_shares(quanta):
+    total = sum(quanta.values())
+    return {queue: quantum / total for queue, quantum in quanta.items()}
+
+
+def share_error(measured_bytes, quanta):
+    expected = expected_byte_shares(quanta)
+    total = sum(measured_bytes[queue] for queue in quanta)
+    worst = 0.0
+    for queue, share in expected.items():
+        measured = measured_bytes[queue] / total if total else 0.0
+        worst = max(worst, abs(measured - share) / share)
+    return worst
+
+
+# event layer
+
+class QueueModel:
+    def __init__(self, num_classes=8):
+        if not 4 <= num_classes <= 8:
+            raise ValueError("NUM_CLASSES must be 4 to 8")
+        self.num_classes = num_classes
+        self.reset()
+
+    def reset(self):
+        self.queues = [QueueState() for _ in range(NUM_QUEUES)]
+        self.quantum_register = QUANTUM_RESET
+        self.rate_slot_register = RATE_SLOT_RESET
+        self.rate_interval_register = RATE_INTERVAL_RESET
+        self.queue_select = 0
+        self.counters = dict.fromkeys(COUNTERS.values(), 0)
+        self.initialized = True
+
+    # configuration
+
+    def quantum(self, weight):
+        return quantum_of(self.quantum_register, weight)
+
+    def interval_field(self, rate):
+        return interval_field(self.rate_interval_register, rate)
+
+    def rate_slot_cycles(self):
+        return (self.rate_slot_register & 0xFFFF) or 1
+
+    def count(self, name):
+        self.counters[name] = (self.counters[name] + 1) & COUNTER_MASK
+
+    def eligible(self, queue, traffic_class):
+        state = self.queues[queue]
+        if not state.A or state.I or state.P or state.B:
+            return False
+        return state.C == traffic_class
+
+    # events
+
+    def doorbell(self, word):
+        doorbell = decode_doorbell(word)
+        if doorbell.malformed(self.num_classes):
+            self.count("DB_DROPPED")
+            return DoorbellResult(doorbell, dropped=True)
+
+        state = self.queues[doorbell.queue]
+        previous = QueueState(**vars(state))
+        state.A = 1
+        state.C = doorbell.traffic_class
+        if doorbell.fence:
+            state.F = 1
+        if doorbell.order:
+            state.O = 1
+        return DoorbellResult(doorbell, dropped=False, previous=previous)
+
+    def visit(self, queue, engine_class, only_ready=False, slot_time=0):
+        if not self.eligible(queue, engine_class):
+            return VisitResult(queue, engine_class, eligible=False)
+
+        state = self.queues[queue]
+        quantum = self.quantum(state.W)
+        state.D = min(state.D + quantum, DEFICIT_MAX)
+
+        # pick budget
+        budget = 0
+        if state.D > 0:
+            budget = state.D
+        elif state.T == 0 and only_ready:
+            budget = quantum
+
+        grant = None
+        if budget:
+            grant = Grant(queue, engine_class, budget, bool(state.F), bool(state.O))
+            state.I = 1
+            if state.F:
+                state.B = 1
+            state.A = 0
+            state.F = 0
+            state.O = 0
+
+        # park rate-limited queue
+        park_slot = None
+        if state.T:
+            state.P = 1
+            park_slot = expected_release_slot(slot_time, self.interval_field(state.T))
+        return VisitResult(queue, engine_class, True, grant, park_slot, quantum)
+
+    def completion(self, word):
+        completion = decode_completion(word)
+        if completion.malformed:
+            self.count("CPL_DROPPED")
+            return CompletionResult(completion, "dropped")
+
+        state = self.queues[completion.queue]
+        if not state.I and not state.B:
+            self.count("CPL_STALE")
+            return CompletionResult(completion, "stale")
+
+        if completion.overrun:
+            self.count("CPL_OVERRUN")
+        blocked = state.B
+
+        # charge and flags
+        state.D = max(state.D - ceil_units(completion.byte_count), DEFICIT_MIN)
+        state.I = 0
+        if completion.fence_clear:
+            state.B = 0
+        if completion.fence_unreached and state.B:
+            state.F = 1
+            state.B = 0
+        if completion.order_unreached:
+            state.O = 1
+        if not completion.empty:
+            state.A = 1
+        if not state.A:
+            state.D = min(state.D, 0)
+
+        unblocked = bool(blocked and not state.B)
+        return CompletionResult(completion, "charged", completion.overrun, unblocked)
+
+    def release(self, queue):
+        state = self.queues[queue]
+        state.P = 0
+        return bool((state.A or state.I) and not state.B)
+
+    def write_queue_config(self, queue, value):
+        state = self.queues[queue]
+        state.W = value & 0x3
+        state.T = (value >> 4) & 0x3
+
+    def read_queue_state(self, queue):
+        return self.queues[queue].pack()
+
+    # registers
+
+    def apb_write(self, address, data):
+        """Return True when the access ends with an error."""
+        if not self.initialized or address & 0x3:
+            return True
+        data &= 0xFFFF_FFFF
+        if address in COUNTERS:
+            self.counters[COUNTERS[address]] = 0
+        elif address == REG_QUANTUM:
+            self.quantum_register = data & WRITE_MASKS[address]
+        elif address == REG_RATE_SLOT:
+            self.rate_slot_register = data & WRITE_MASKS[address]
+        elif address == REG_RATE_INTERVAL:
+            self.rate_interval_register = data & WRITE_MASKS[address]
+        elif address == REG_QUEUE_SEL:
+            self.queue_select = data & WRITE_MASKS[address]
+        elif address == REG_QUEUE_CFG:
+            self.write_queue_config(self.queue_select, data)
+        elif address not in (REG_ID, REG_STATUS, REG_QUEUE_STATE):
+            return True
+        return False
+
+    def apb_read(self, address):
+        """Return (data, error)."""
+        if not self.initialized or address & 0x3:
+            return 0, True
+        if address in COUNTERS:
+            return self.counters[COUNTERS[address]], False
+        state = self.queues[self.queue_select]
+        values = {
+            REG_ID: ID_VALUE,
+            REG_STATUS: 1 | (self.num_classes << 8),
+            REG_QUANTUM: self.quantum_register,
+            REG_RATE_SLOT: self.rate_slot_register,
+            REG_RATE_INTERVAL: self.rate_interval_register,
+            REG_QUEUE_SEL: self.queue_select,
+            REG_QUEUE_CFG: state.W | (state.T << 4),
+            REG_QUEUE_STATE: state.pack(),
+        }
+        if address not in values:
+            return 0, True
+        return values[address], False
+
+
+# timing wheel
+
+class TimingWheel:
+    def __init__(self, release_per_cycle=1):
+        self.release_per_cycle = release_per_cycle
+        self.reset()
+
+    def reset(self):
+        self.slot_time = 0
+        self.slot_cycles = 0
+        self.slots = [[] for _ in range(WHEEL_SLOTS)]
+        self.draining = deque()
+        self.members = set()
+        self.held_cycles = 0
+
+    def append(self, queue, slot):
+        """Add a queue at the tail of a slot, returning the old tail."""
+        if slot in self.draining:
+            raise AssertionError(f"append to draining slot {slot}")
+        tail = self.slots[slot][-1] if self.slots[slot] else None
+        self.slots[slot].append(queue)
+        self.members.add(queue)
+        return tail
+
+    def tick(self, rate_slot_cycles):
+        """Advance one cycle, returning the (queue, slot) pairs released."""
+        self.slot_cycles += 1
+        if self.slot_cycles >= rate_slot_cycles:
+            if len(self.draining) < WHEEL_DRAIN_SLOTS:
+                self.slot_time = (self.slot_time + 1) % WHEEL_SLOTS
+                self.slot_cycles = 0
+                self.draining.append(self.slot_time)
+            else:
+                self.slot_cycles = rate_slot_cycles
+                self.held_cycles += 1
+
+        # drain oldest slot first
+        released = []
+        while self.draining and len(released) < self.release_per_cycle:
+            slot = self.draining[0]
+            if self.slots[slot]:
+                queue = self.slots[slot].pop(0)
+                self.members.discard(queue)
+                released.append((queue, slot))
+            else:
+                self.draining.popleft()
+        while self.draining and not self.slots[self.draining[0]]:
+            self.draining.popleft()
+        return released
+
+    def parked(self):
+        return set(self.members)
+
+
+# scheduler
+
+class Scheduler(QueueModel):
+    def __init__(self, num_classes=8, fifo_depth=4, release_per_cycle=1):
+        self.fifo_depth = fifo_depth
+        self.wheel = TimingWheel(release_per_cycle)
+        super().__init__(num_classes)
+
+    def reset(self):
+        super().reset()
+        self.wheel.reset()
+        self.ready = [[] for _ in range(self.num_classes)]
+        self.ready_sets = [set() for _ in range(self.num_classes)]
+        self.pointers = [QUEUE_MASK] * self.num_classes
+        self.last_visit = [-ENGINE_VISIT_CYCLES] * self.num_classes
+        self.fifos = [deque() for _ in range(self.num_classes)]
+        self.arbiter_pointer = self.num_classes - 1
+        self.cycle = 0
+        self.touched = set()
+        self.visits = []
+        self.parks = []
+        self.releases = []
+        self.violations = []
+        self.log_visits = False
+
+    # ready map
+
+    def mark_ready(self, queue, traffic_class):
+        if queue not in self.ready_sets[traffic_class]:
+            self.ready_sets[traffic_class].add(queue)
+            insort(self.ready[traffic_class], queue)
+
+    def clear_ready(self, queue, traffic_class):
+        if queue in self.ready_sets[traffic_class]:
+            self.ready_sets[traffic_class].discard(queue)
+            self.ready[traffic_class].remove(queue)
+
+    def next_ready(self, traffic_class):
+        members = self.ready[traffic_class]
+        if not members:
+            return None
+        index = bisect_right(members, self.pointers[traffic_class])
+        return members[index % len(members)]
+
+    # events with ready-map upkeep
+
+    def doorbell(self, word):
+        result = super().doorbell(word)
+        if result.dropped:
+            return result
+        queue = result.doorbell.queue
+        self.touched.add(queue)
+        previous = result.previous
+        idle = not previous.A and not previous.I
+        if idle or previous.C != result.doorbell.traffic_class:
+            self.mark_ready(queue, result.doorbell.traffic_class)
+        return result
+
+    def completion(self, word):
+        result = super().completion(word)
+        if result.outcome != "charged":
+            return result
+        state = self.queues[result.completion.queue]
+        if result.unblocked and state.A and not state.P:
+            self.mark_ready(result.completion.queue, state.C)
+        return result
+
+    def release(self, queue):
+        visit_again = super().release(queue)
+        if visit_again:
+            self.mark_ready(queue, self.queues[queue].C)
+        return visit_again
+
+    def engine_visit(self, engine_class, queue):
+        state = self.queues[queue]
+        only_ready = len(self.ready[engine_class]) == 1
+
+        # ready bit after the visit
+        if state.C != engine_class or state.P or (not state.A and not state.I):
+            keep = False
+        elif state.I:
+            keep = True
+        elif state.B:
+            keep = False
+        else:
+            keep = not state.T
+
+        in_wheel = queue in self.wheel.members
+        result = self.visit(queue, engine_class, only_ready, self.wheel.slot_time)
+        if result.grant and in_wheel:
+            self.violations.append(f"queue {queue} granted while parked")
+        if not keep:
+            self.clear_ready(queue, engine_class)
+        if result.park_slot is not None:
+            tail = self.wheel.append(queue, result.park_slot)
+            if tail is not None:
+                self.queues[tail].N = queue
+            self.parks.append((self.cycle, queue, self.wheel.slot_time, result.park_slot))
+        if self.log_visits:
+            self.visits.append((self.cycle, result, only_ready))
+        return result
+
+    def step(self, grant_ready=True):
+        """Advance one clk cycle, returning the grant that moved, if any."""
+        for queue, slot in self.wheel.tick(self.rate_slot_cycles()):
+            self.release(queue)
+            self.releases.append((self.cycle, queue, slot))
+
+        # class engines
+        for engine_class in range(self.num_classes):
+            if self.cycle - self.last_visit[engine_class] < ENGINE_VISIT_CYCLES:
+                continue
+            if len(self.fifos[engine_class]) >= self.fifo_depth:
+                continue
+            queue = self.next_ready(engine_class)
+            if queue is None:
+                continue
+            self.last_visit[engine_class] = self.cycle
+            self.pointers[engine_class] = queue
+            result = self.engine_visit(engine_class, queue)
+            if result.grant:
+                self.fifos[engine_class].append(result.grant)
+
+        # grant port
+        moved = None
+        if grant_ready:
+            for offset in range(1, self.num_classes + 1):
+                traffic_class = (self.arbiter_pointer + offset) % self.num_classes
+                if self.fifos[traffic_class]:
+                    moved = self.fifos[traffic_class].popleft()
+                    self.arbiter_pointer = traffic_class
+                    self.count("GRANTS")
+                    break
+        self.cycle += 1
+        return moved
+
+    def waiting_grants(self):
+        return sum(len(fifo) for fifo in self.fifos)
+
+    def missed_ready(self):
+        """Eligible queues that no ready map holds."""
+        missed = []
+        for queue in self.touched:
+            state = self.queues[queue]
+            if self.eligible(queue, state.C) and queue not in self.ready_sets[state.C]:
+                missed.append(queue)
+        return missed
+
+
+# transmit engine
+
+@dataclass
+class Wqe:
+    size: int
+    fence: bool = False
+    order: bool = False
+    released: bool = False
+    ordered: bool = False
+    serial: int = 0
+
+
+class TransmitEngine:
+    def __init__(self, latency=1, fence_hold=0):
+        self.latency = latency
+        self.fence_hold = fence_hold
+        self.posted = defaultdict(deque)
+        self.pending = []
+        self.sequence = 0
+        self.serial = 0
+        self.sent_bytes = defaultdict(int)
+        self.sent = []
+
+    def reset(self):
+        self.pending = []
+
+    def post(self, queue, size, fence=False, order=False):
+        if not 0 <= size <= MAX_MESSAGE_BYTES:
+            raise ValueError("message size out of range")
+        self.serial += 1
+        self.posted[queue].append(Wqe(size, fence, order, serial=self.serial))
+        return self.serial
+
+    def schedule(self, due, item):
+        self.sequence += 1
+        heapq.heappush(self.pending, (due, self.sequence, item))
+
+    def serve(self, grant, cycle):
+        """Send WQEs for a grant and schedule its completion."""
+        wqes = self.posted[grant.queue]
+        fence_target = None
+        if grant.fence:
+            fence_target = next((w for w in wqes if w.fence and not w.released), None)
+        order_target = None
+        if grant.order:
+            order_target = next((w for w in wqes if w.order and not w.ordered), None)
+        limit = UNIT_BYTES * grant.budget
+        sent = 0
+        fence_reached = False
+        fence_clear = grant.fence and fence_target is None
+        held = False
+
+        # walk posted WQEs within budget
+        while wqes and sent < limit:
+            wqe = wqes[0]
+            if wqe.fence and not wqe.released:
+                if wqe is not fence_target:
+                    break
+                fence_reached = True
+                wqe.released = True
+                if self.fence_hold:
+                    held = True
+                    break
+                fence_clear = True
+            if wqe.order and not wqe.ordered:
+                if wqe is not order_target:
+                    break
+                wqe.ordered = True
+            sent += wqe.size
+            wqes.popleft()
+            self.sent.append((cycle, grant.queue, wqe.serial, wqe.size, grant))
+
+        self.sent_bytes[grant.queue] += sent
+        fence_unreached = fence_target is not None and not fence_reached
+        order_unreached = grant.order and any(w.order and not w.ordered for w in wqes)
+        completion = Completion(
+            queue=grant.queue,
+            byte_count=sent,
+            empty=not wqes,
+            fence_clear=fence_clear,
+            fence_unreached=fence_unreached,
+            order_unreached=order_unreached,
+        )
+        self.schedule(cycle + self.latency, completion)
+        if held:
+            self.schedule(cycle + self.latency + self.fence_hold, ("fence_clear", grant.queue))
+        return completion
+
+    def due(self, cycle):
+        """Pop the completions due by this cycle, oldest first."""
+        ready = []
+        while self.pending and self.pending[0][0] <= cycle:
+            _, _, item = heapq.heappop(self.pending)
+            if isinstance(item, tuple):
+                queue = item[1]
+                item = Completion(queue, 0, empty=not self.posted[queue], fence_clear=True)
+            ready.append(item)
+        return ready
+
+
+# scheduler with its transmit engine and links
+
+class Harness:
+    def __init__(self, num_classes=8, latency=1, fence_hold=0, fifo_depth=4,
+                 release_per_cycle=1, check=True):
+        self.scheduler = Scheduler(num_classes, fifo_depth, release_per_cycle)
+        self.transmit = TransmitEngine(latency, fence_hold)
+        self.check = check
+        self.doorbell_link = deque()
+        self.completion_link = deque()
+        self.grants = []
+        self.completions = []
+        self.outstanding = {}
+        self.blocked = set()
+        self.cycle = 0
+        self.grant_count = defaultdict(int)
+        self.unrung = defaultdict(lambda: [False, False])
+
+    @property
+    def queues(self):
+        return self.scheduler.queues
+
+    def configure(self, queue, weight=0, rate=0):
+        self.scheduler.write_queue_config(queue, weight | (rate << 4))
+
+    def ring(self, queue, traffic_class, fence=False, order=False):
+        # Carry the flags of WQEs posted since the last ring of this queue.
+        pending = self.unrung.pop(queue, [False, False])
+        doorbell = Doorbell(queue, traffic_class, fence or pending[0], order or pending[1])
+        self.doorbell_link.append(encode_doorbell(doorbell))
+
+    def post(self, queue, traffic_class, size, fence=False, order=False, ring=True):
+        serial = self.transmit.post(queue, size, fence, order)
+        if ring:
+            self.ring(queue, traffic_class, fence, order)
+        else:
+            pending = self.unrung[queue]
+            pending[0] |= fence
+            pending[1] |= order
+        return serial
+
+    def core_reset(self):
+        self.scheduler.reset()
+        self.transmit.reset()
+        self.doorbell_link.clear()
+        self.completion_link.clear()
+        self.outstanding.clear()
+        self.blocked.clear()
+
+    def step(self, grant_ready=True):
+        scheduler = self.scheduler
+
+        # one word a cycle on each inbound link
+        if self.doorbell_link:
+            scheduler.doorbell(self.doorbell_link.popleft())
+        self.completion_link.extend(self.transmit.due(self.cycle))
+        if self.completion_link:
+            completion = self.completion_link.popleft()
+            result = scheduler.completion(encode_completion(completion))
+            self.completions.append((self.cycle, completion, result))
+            self.outstanding.pop(completion.queue, None)
+            if completion.fence_clear or completion.fence_unreached:
+                self.blocked.discard(completion.queue)
+
+        grant = scheduler.step(grant_ready)
+        if grant is not None:
+            if self.check:
+                self.check_grant(grant)
+            self.grants.append((self.cycle, grant))
+            self.grant_count[grant.queue] += 1
+            self.outstanding[grant.queue] = grant
+            if grant.fence:
+                self.blocked.add(grant.queue)
+            self.transmit.serve(grant, self.cycle)
+        if self.check:
+            self.check_queues()
+        self.cycle += 1
+        return grant
+
+    def run(self, cycles, grant_ready=True):
+        for _ in range(cycles):
+            self.step(grant_ready(self.cycle) if callable(grant_ready) else grant_ready)
+
+    def busy(self):
+        if self.doorbell_link or self.completion_link or self.transmit.pending:
+            return True
+        if self.scheduler.waiting_grants():
+            return True
+        return any(self.transmit.posted[queue] for queue in self.scheduler.touched)
+
+    def run_until_idle(self, limit):
+        for _ in range(limit):
+            if not self.busy() and not self.scheduler.wheel.members:
+                return True
+            self.step()
+        return not self.busy()
+
+    def check_grant(self, grant):
+        if grant.queue in self.outstanding:
+            raise AssertionError(f"queue {grant.queue} granted twice before its completion")
+        if grant.queue in self.blocked:
+            raise AssertionError(f"queue {grant.queue} granted while fence blocked")
+        if grant.malformed(self.scheduler.num_classes):
+            raise AssertionError(f"malformed grant {grant}")
+
+    def check_queues(self):
+        if self.scheduler.violations:
+            raise AssertionError(self.scheduler.violations[0])
+        for queue in self.scheduler.touched:
+            deficit = self.queues[queue].D
+            if not DEFICIT_MIN <= deficit <= DEFICIT_MAX:
+                raise AssertionError(f"queue {queue} deficit {deficit}")
+        missed = self.scheduler.missed_ready()
+        if missed:
+            raise AssertionError(f"eligible queues not marked ready: {missed}")
+
+    def bytes_by_queue(self, since=0):
+        totals = defaultdict(int)
+        for cycle, queue, _, size, _ in self.transmit.sent:
+            if cycle >= since:
+                totals[queue] += size
+        return totals

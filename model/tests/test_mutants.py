@@ -1,0 +1,109 @@
+"""Broken variants of the model that the tests must catch."""
+
+import pytest
+
+import sqs_model as sqs
+import test_events
+import test_properties
+import test_scheduler
+import test_transmit
+import test_wheel
+
+
+def reset_deficit_when_idle(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        result = original(self, word)
+        state = self.queues[result.completion.queue]
+        if result.outcome == "charged" and not state.A:
+            state.D = 0
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def ignore_fence_block(monkeypatch):
+    def eligible(self, queue, traffic_class):
+        state = self.queues[queue]
+        return bool(state.A and not state.I and not state.P and state.C == traffic_class)
+
+    monkeypatch.setattr(sqs.QueueModel, "eligible", eligible)
+
+
+def uncapped_interval(monkeypatch):
+    monkeypatch.setattr(sqs, "effective_interval", lambda field: field or 1)
+
+
+def no_mark_on_class_change(monkeypatch):
+    original = sqs.Scheduler.mark_ready
+
+    def doorbell(self, word):
+        self.mark_ready = lambda queue, traffic_class: None
+        previous = self.queues[sqs.decode_doorbell(word).queue]
+        idle = not previous.A and not previous.I
+        try:
+            result = sqs.QueueModel.doorbell(self, word)
+        finally:
+            del self.mark_ready
+        if not result.dropped and idle:
+            original(self, result.doorbell.queue, result.doorbell.traffic_class)
+        self.touched.add(result.doorbell.queue)
+        return result
+
+    monkeypatch.setattr(sqs.Scheduler, "doorbell", doorbell)
+
+
+def stale_without_grant(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        if not self.queues[word & sqs.QUEUE_MASK].I:
+            self.count("CPL_STALE")
+            return sqs.CompletionResult(sqs.decode_completion(word), "stale")
+        return original(self, word)
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def no_only_ready_rule(monkeypatch):
+    original = sqs.QueueModel.visit
+    monkeypatch.setattr(sqs.QueueModel, "visit",
+                        lambda self, queue, engine_class, only_ready=False, slot_time=0:
+                        original(self, queue, engine_class, False, slot_time))
+
+
+def overshoot_budget(monkeypatch):
+    original = sqs.TransmitEngine.serve
+
+    def serve(self, grant, cycle):
+        wider = sqs.Grant(grant.queue, grant.traffic_class, grant.budget + 1,
+                          grant.fence, grant.order)
+        return original(self, wider, cycle)
+
+    monkeypatch.setattr(sqs.TransmitEngine, "serve", serve)
+
+
+def random_traffic_fails():
+    for seed in test_properties.SEEDS:
+        test_properties.test_random_traffic(seed)
+
+
+@pytest.mark.parametrize("mutant, check", [
+    (reset_deficit_when_idle, test_scheduler.test_emptying_queue_keeps_its_debt_and_share),
+    (reset_deficit_when_idle, lambda: test_events.test_empty_completion_keeps_debt_drops_credit(
+        sqs.QueueModel())),
+    (ignore_fence_block, random_traffic_fails),
+    (ignore_fence_block, test_scheduler.test_second_fence_while_blocked),
+    (uncapped_interval, lambda: test_wheel.test_release_slot_rule(0, 511, 508)),
+    (no_mark_on_class_change, test_scheduler.test_class_change_during_flight),
+    (stale_without_grant, lambda: test_events.test_fence_clear_after_grant_completion(
+        sqs.QueueModel())),
+    (no_only_ready_rule, test_scheduler.test_idle_queue_in_debt_is_granted_on_first_visit),
+    (overshoot_budget, test_transmit.test_stops_at_first_message_reaching_budget),
+])
+def test_broken_model_is_caught(monkeypatch, mutant, check):
+    mutant(monkeypatch)
+    print(f"mutant {mutant.__name__}")
+    with pytest.raises(AssertionError):
+        check()
