@@ -462,7 +462,9 @@ in their own domain. ``test_mode`` bypasses the synchronizers.
 ``rst_n`` resets the core domain: every queue, the ready maps, the wheel, the
 configuration registers and counters, and the core side of the APB crossing.
 The APB side sees the core reset within three ``pclk`` cycles and ends any
-access in progress with ``apb_pslverr``. After ``rst_n`` is released, the
+access still waiting for the core with ``apb_pslverr``. An access that the
+core answered before its reset ends normally, with the answer from before the
+reset. After ``rst_n`` is released, the
 block clears all 128 words of every memory in parallel. ``db_ready`` and
 ``cpl_ready`` stay low, ``gnt_valid`` stays low, ``STATUS[0]`` reads 0 and
 register accesses end with ``apb_pslverr`` until that ends, no later than 140
