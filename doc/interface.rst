@@ -305,8 +305,9 @@ In an idle scheduler, with ``gnt_ready`` high, ``gnt_valid`` rises no later
 than 11 cycles after the cycle in which a doorbell for a queue with T = 0 and
 no fence block moved on the doorbell link, whatever its deficit. The
 requirement is 12. The scheduler is idle when no queue has work pending or a
-grant outstanding, and no event has happened for 8,300 cycles, long enough
-for every engine to clear the stale marks of its class.
+grant outstanding, and no word has moved on the doorbell, completion or
+grant link for 8,300 cycles, long enough for every engine to clear the stale
+marks of its class.
 
 An engine visits at most once every two cycles, so one class gives at most one
 grant every two cycles, and two or more active classes can fill the grant
@@ -325,11 +326,14 @@ slot s + k (modulo 512), where k is its code's interval from
 ``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. The slot
 time of a park is read when the wheel appends the queue, a few cycles after
 the visit. When the slot time reaches a slot that holds queues, the slot
-drains: its queues are released one by one, about one every four cycles. The
-wheel drains up to four slots at a time. When the slot time is due to advance
-while four slots are still draining, it waits until one of them has drained,
-and the next period starts then, so that under load every interval stretches
-evenly and no queue is released early. An empty slot never drains.
+drains: its queues are released one by one, about one every four cycles. An
+empty slot never drains. The wheel drains up to four slots at a time, and the
+slot time never moves more than three slots past the oldest slot still
+draining. When the slot time is due to advance and cannot, it waits until
+that slot has drained, and the next period starts then, so that under load
+every interval stretches evenly and no queue is released early. Because of
+that bound and the cut of intervals to 508, a park never lands in a slot that
+is draining.
 
 A released queue that has work or a grant in flight, and no fence block, is
 visited again in its class.
@@ -353,11 +357,18 @@ fences are only correct when it does.
   fence_clear. fence_clear may come in the grant's own completion, or later
   in a completion with bytes = 0 sent while no grant is outstanding, whose
   empty bit reports the queue as usual.
+- A grant with fence whose fenced WQE is already gone, because an earlier
+  grant sent it, is answered with fence_clear.
 - The transmit engine stops at a fenced WQE that the grant cannot send,
-  because the grant carried no fence, its fenced WQE was already sent, or the
-  budget ran out, and sets fence_unreached. The scheduler then carries the
-  fence again on a later grant. A completion may carry both fence_clear, for
-  the WQE the grant released, and fence_unreached, for the next one.
+  because the grant carried no fence or its fenced WQE was already sent, and
+  a grant with fence that ends before its fenced WQE because the budget ran
+  out stops there too. It then sets fence_unreached, and the scheduler carries
+  the fence again on a later grant. fence_unreached is only reported in a
+  completion that leaves no fence held: while the fence of a sent WQE is
+  still held, the transmit engine reports the next fenced WQE in the later
+  completion that carries fence_clear. A completion may therefore carry both
+  fence_clear, for the WQE the grant released, and fence_unreached, for the
+  next one.
 - order_unreached works in the same way for ordered WQEs and the order flag.
 - At a core reset the transmit engine discards every grant issued before it
   and sends no completion for them.

@@ -212,9 +212,10 @@ Rules that keep wakeups and queues from being lost
   credit (four of each). The grant FIFO of each class and the wheel's park
   queue of each class have four entries, so a bank never waits for room in
   either, and the wheel's unpark and link operations always progress.
-- The wheel never appends to a slot that is draining. Its slot time holds
-  while four slots are draining, and intervals above 508 are cut to 508, so
-  an append cannot reach a slot that is still draining.
+- The wheel never appends to a slot that is draining. Its slot time never
+  moves more than three slots past the oldest slot still draining, and
+  intervals above 508 are cut to 508, so an append cannot reach a slot that
+  is still draining.
 
 Pipelines and latency
 ---------------------
@@ -309,8 +310,9 @@ review table.
 Timing wheel
 ------------
 
-The slot time advances every ``RATE_SLOT`` cycles, unless four slots are
-draining. A parked queue arrives at the wheel's park queue of its class. The
+The slot time advances every ``RATE_SLOT`` cycles, unless it would move
+more than three slots past the oldest slot still draining (empty slots never
+drain, so this also holds time behind a long drain). A parked queue arrives at the wheel's park queue of its class. The
 append sequencer takes one park a cycle, computes the slot s + k, where s is
 the slot time and k the interval of the queue's rate code (0 taken as 1,
 above 508 taken as 508), and appends the queue at the tail of that slot's

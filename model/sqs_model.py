@@ -14,6 +14,7 @@ MAX_MESSAGE_BYTES = 4096
 OVERRUN_BYTES = DEFICIT_MAX * UNIT_BYTES + MAX_MESSAGE_BYTES
 WHEEL_SLOTS = 512
 WHEEL_DRAIN_SLOTS = 4
+WHEEL_RELEASE_CYCLES = 4
 MAX_INTERVAL = WHEEL_SLOTS - WHEEL_DRAIN_SLOTS
 ENGINE_VISIT_CYCLES = 2
 COUNTER_MASK = 0xFFFF_FFFF
@@ -46,8 +47,7 @@ COUNTERS = {
     REG_GRANTS: "GRANTS",
 }
 
-# Undefined bits of the writable registers read back as zero here. The
-# specification does not say whether they hold what was written.
+# bits outside the register fields read as zero
 WRITE_MASKS = {
     REG_QUANTUM: 0x3F3F_3F3F,
     REG_RATE_SLOT: 0x0000_FFFF,
@@ -113,8 +113,6 @@ class Completion:
 
     @property
     def malformed(self):
-        if self.fence_unreached and self.fence_clear:
-            return True
         return self.empty and (self.fence_unreached or self.order_unreached)
 
     @property
@@ -400,13 +398,14 @@ class QueueModel:
             self.count("CPL_DROPPED")
             return CompletionResult(completion, "dropped")
 
+        # overrun counts stale completions too
+        if completion.overrun:
+            self.count("CPL_OVERRUN")
         state = self.queues[completion.queue]
         if not state.I and not state.B:
             self.count("CPL_STALE")
-            return CompletionResult(completion, "stale")
+            return CompletionResult(completion, "stale", completion.overrun)
 
-        if completion.overrun:
-            self.count("CPL_OVERRUN")
         blocked = state.B
 
         # charge and flags
@@ -414,7 +413,7 @@ class QueueModel:
         state.I = 0
         if completion.fence_clear:
             state.B = 0
-        if completion.fence_unreached and state.B:
+        if completion.fence_unreached:
             state.F = 1
             state.B = 0
         if completion.order_unreached:
@@ -487,23 +486,28 @@ class QueueModel:
 
 # timing wheel
 
+@dataclass
+class Walker:
+    slot: int
+    queues: deque
+    wait: int = 0
+
+
 class TimingWheel:
-    def __init__(self, release_per_cycle=1):
-        self.release_per_cycle = release_per_cycle
+    def __init__(self, release_cycles=WHEEL_RELEASE_CYCLES):
+        self.release_cycles = release_cycles
         self.reset()
 
     def reset(self):
         self.slot_time = 0
         self.slot_cycles = 0
         self.slots = [[] for _ in range(WHEEL_SLOTS)]
-        self.draining = deque()
+        self.draining = []
         self.members = set()
         self.held_cycles = 0
 
     def append(self, queue, slot):
         """Add a queue at the tail of a slot, returning the old tail."""
-        if slot in self.draining:
-            raise AssertionError(f"append to draining slot {slot}")
         tail = self.slots[slot][-1] if self.slots[slot] else None
         self.slots[slot].append(queue)
         self.members.add(queue)
@@ -516,24 +520,31 @@ class TimingWheel:
             if len(self.draining) < WHEEL_DRAIN_SLOTS:
                 self.slot_time = (self.slot_time + 1) % WHEEL_SLOTS
                 self.slot_cycles = 0
-                self.draining.append(self.slot_time)
+                # An empty slot never drains. A walker takes the whole list, so
+                # a queue appended to this slot later waits for its next turn.
+                if self.slots[self.slot_time]:
+                    queues = deque(self.slots[self.slot_time])
+                    self.slots[self.slot_time] = []
+                    self.draining.append(Walker(self.slot_time, queues))
             else:
                 self.slot_cycles = rate_slot_cycles
                 self.held_cycles += 1
 
-        # drain oldest slot first
+        # one queue per walker every release_cycles
         released = []
-        while self.draining and len(released) < self.release_per_cycle:
-            slot = self.draining[0]
-            if self.slots[slot]:
-                queue = self.slots[slot].pop(0)
-                self.members.discard(queue)
-                released.append((queue, slot))
-            else:
-                self.draining.popleft()
-        while self.draining and not self.slots[self.draining[0]]:
-            self.draining.popleft()
+        for walker in self.draining:
+            if walker.wait:
+                walker.wait -= 1
+                continue
+            queue = walker.queues.popleft()
+            self.members.discard(queue)
+            released.append((queue, walker.slot))
+            walker.wait = self.release_cycles - 1
+        self.draining = [walker for walker in self.draining if walker.queues]
         return released
+
+    def draining_slots(self):
+        return [walker.slot for walker in self.draining]
 
     def parked(self):
         return set(self.members)
@@ -542,14 +553,17 @@ class TimingWheel:
 # scheduler
 
 class Scheduler(QueueModel):
-    def __init__(self, num_classes=8, fifo_depth=4, release_per_cycle=1):
+    def __init__(self, num_classes=8, fifo_depth=4, release_cycles=WHEEL_RELEASE_CYCLES,
+                 append_cycles=0):
         self.fifo_depth = fifo_depth
-        self.wheel = TimingWheel(release_per_cycle)
+        self.append_cycles = append_cycles
+        self.wheel = TimingWheel(release_cycles)
         super().__init__(num_classes)
 
     def reset(self):
         super().reset()
         self.wheel.reset()
+        self.appending = deque()
         self.ready = [[] for _ in range(self.num_classes)]
         self.ready_sets = [set() for _ in range(self.num_classes)]
         self.pointers = [QUEUE_MASK] * self.num_classes
@@ -626,26 +640,43 @@ class Scheduler(QueueModel):
         else:
             keep = not state.T
 
-        in_wheel = queue in self.wheel.members
+        in_wheel = self.is_parked(queue)
         result = self.visit(queue, engine_class, only_ready, self.wheel.slot_time)
         if result.grant and in_wheel:
             self.violations.append(f"queue {queue} granted while parked")
         if not keep:
             self.clear_ready(queue, engine_class)
         if result.park_slot is not None:
-            tail = self.wheel.append(queue, result.park_slot)
-            if tail is not None:
-                self.queues[tail].N = queue
-            self.parks.append((self.cycle, queue, self.wheel.slot_time, result.park_slot))
+            self.appending.append((self.cycle + self.append_cycles, queue, state.T))
+            if not self.append_cycles:
+                self.append_parks()
         if self.log_visits:
             self.visits.append((self.cycle, result, only_ready))
         return result
+
+    def append_parks(self):
+        """Append the parks that are due, reading the slot time now."""
+        while self.appending and self.appending[0][0] <= self.cycle:
+            _, queue, rate = self.appending.popleft()
+            slot_time = self.wheel.slot_time
+            slot = expected_release_slot(slot_time, self.interval_field(rate))
+            tail = self.wheel.append(queue, slot)
+            if tail is not None:
+                self.queues[tail].N = queue
+            self.parks.append((self.cycle, queue, slot_time, slot))
+
+    def parked(self):
+        return self.wheel.members | {queue for _, queue, _ in self.appending}
+
+    def is_parked(self, queue):
+        return queue in self.wheel.members or any(entry[1] == queue for entry in self.appending)
 
     def step(self, grant_ready=True):
         """Advance one clk cycle, returning the grant that moved, if any."""
         for queue, slot in self.wheel.tick(self.rate_slot_cycles()):
             self.release(queue)
             self.releases.append((self.cycle, queue, slot))
+        self.append_parks()
 
         # class engines
         for engine_class in range(self.num_classes):
@@ -695,8 +726,6 @@ class Wqe:
     size: int
     fence: bool = False
     order: bool = False
-    released: bool = False
-    ordered: bool = False
     serial: int = 0
 
 
@@ -705,6 +734,9 @@ class TransmitEngine:
         self.latency = latency
         self.fence_hold = fence_hold
         self.posted = defaultdict(deque)
+        # fenced and ordered WQEs not yet sent
+        self.fenced = defaultdict(int)
+        self.ordered = defaultdict(int)
         self.pending = []
         self.sequence = 0
         self.serial = 0
@@ -719,6 +751,8 @@ class TransmitEngine:
             raise ValueError("message size out of range")
         self.serial += 1
         self.posted[queue].append(Wqe(size, fence, order, serial=self.serial))
+        self.fenced[queue] += fence
+        self.ordered[queue] += order
         return self.serial
 
     def schedule(self, due, item):
@@ -728,41 +762,43 @@ class TransmitEngine:
     def serve(self, grant, cycle):
         """Send WQEs for a grant and schedule its completion."""
         wqes = self.posted[grant.queue]
-        fence_target = None
-        if grant.fence:
-            fence_target = next((w for w in wqes if w.fence and not w.released), None)
-        order_target = None
-        if grant.order:
-            order_target = next((w for w in wqes if w.order and not w.ordered), None)
         limit = UNIT_BYTES * grant.budget
         sent = 0
-        fence_reached = False
-        fence_clear = grant.fence and fence_target is None
+        fence_sent = False
+        order_sent = False
         held = False
 
         # walk posted WQEs within budget
         while wqes and sent < limit:
             wqe = wqes[0]
-            if wqe.fence and not wqe.released:
-                if wqe is not fence_target:
-                    break
-                fence_reached = True
-                wqe.released = True
-                if self.fence_hold:
-                    held = True
-                    break
-                fence_clear = True
-            if wqe.order and not wqe.ordered:
-                if wqe is not order_target:
-                    break
-                wqe.ordered = True
+            if wqe.fence and (not grant.fence or fence_sent):
+                break
+            if wqe.order and (not grant.order or order_sent):
+                break
             sent += wqe.size
             wqes.popleft()
+            self.fenced[grant.queue] -= wqe.fence
+            self.ordered[grant.queue] -= wqe.order
             self.sent.append((cycle, grant.queue, wqe.serial, wqe.size, grant))
+            order_sent |= wqe.order
+            if wqe.fence:
+                fence_sent = True
+                if self.fence_hold:
+                    # later WQEs wait for the release
+                    held = True
+                    break
+
+        # stopped at a fenced or ordered WQE not sent
+        head = wqes[0] if wqes else None
+        fence_left = self.fenced[grant.queue] > 0
+        order_left = self.ordered[grant.queue] > 0
+        fence_unreached = not held and bool(
+            (head and head.fence) or (grant.fence and not fence_sent and fence_left))
+        order_unreached = not held and bool(
+            (head and head.order) or (grant.order and not order_sent and order_left))
+        fence_clear = grant.fence and not held and (fence_sent or not fence_left)
 
         self.sent_bytes[grant.queue] += sent
-        fence_unreached = fence_target is not None and not fence_reached
-        order_unreached = grant.order and any(w.order and not w.ordered for w in wqes)
         completion = Completion(
             queue=grant.queue,
             byte_count=sent,
@@ -792,8 +828,8 @@ class TransmitEngine:
 
 class Harness:
     def __init__(self, num_classes=8, latency=1, fence_hold=0, fifo_depth=4,
-                 release_per_cycle=1, check=True):
-        self.scheduler = Scheduler(num_classes, fifo_depth, release_per_cycle)
+                 release_cycles=WHEEL_RELEASE_CYCLES, append_cycles=0, check=True):
+        self.scheduler = Scheduler(num_classes, fifo_depth, release_cycles, append_cycles)
         self.transmit = TransmitEngine(latency, fence_hold)
         self.check = check
         self.doorbell_link = deque()
@@ -880,7 +916,7 @@ class Harness:
 
     def run_until_idle(self, limit):
         for _ in range(limit):
-            if not self.busy() and not self.scheduler.wheel.members:
+            if not self.busy() and not self.scheduler.parked():
                 return True
             self.step()
         return not self.busy()

@@ -189,15 +189,45 @@ def test_charge_saturates_and_counts_overrun(model):
     assert model.counters["CPL_OVERRUN"] == 1
 
 
-def test_malformed_completion_is_dropped(model):
+def test_stale_overrun_is_counted_not_charged(model):
+    model.queues[1].D = 7
+    before = state_of(model, 1)
+    result = complete(model, 1, byte_count=8129)
+    assert result.outcome == "stale" and result.overrun
+    assert state_of(model, 1) == before
+    assert model.counters["CPL_OVERRUN"] == 1
+    assert model.counters["CPL_STALE"] == 1
+
+
+def test_malformed_overrun_is_not_counted(model):
+    granted_queue(model)
+    result = complete(model, 1, byte_count=9000, empty=True, fence_unreached=True)
+    assert result.outcome == "dropped"
+    assert model.counters["CPL_OVERRUN"] == 0
+
+
+@pytest.mark.parametrize("flags", [
+    dict(fence_unreached=True), dict(order_unreached=True),
+    dict(fence_clear=True, fence_unreached=True, order_unreached=True),
+])
+def test_malformed_completion_is_dropped(model, flags):
     state = granted_queue(model)
     before = state_of(model, 1)
-    result = complete(model, 1, byte_count=64, fence_clear=True, fence_unreached=True)
+    result = complete(model, 1, byte_count=64, empty=True, **flags)
     assert result.outcome == "dropped"
     assert state_of(model, 1) == before and state.I == 1
     assert model.counters["CPL_DROPPED"] == 1
-    complete(model, 1, byte_count=64, empty=True, order_unreached=True)
-    assert model.counters["CPL_DROPPED"] == 2
+
+
+def test_fence_clear_with_fence_unreached_is_charged(model):
+    state = granted_queue(model, fence=True)
+    result = complete(model, 1, byte_count=128, fence_clear=True, fence_unreached=True)
+    assert result.outcome == "charged" and result.unblocked
+    assert model.counters["CPL_DROPPED"] == 0
+    assert (state.I, state.B, state.F, state.A, state.D) == (0, 0, 1, 1, 2)
+    grant = model.visit(1, 0).grant
+    assert grant.fence
+    assert (state.B, state.F) == (1, 0)
 
 
 def test_empty_completion_keeps_debt_drops_credit(model):
@@ -251,14 +281,25 @@ def test_fence_unreached_carries_fence_again(model):
     assert model.visit(1, 0).grant.fence
 
 
-def test_fence_unreached_without_block_is_ignored(model):
+def test_fence_unreached_without_block_sets_fence(model):
     state = granted_queue(model)
     complete(model, 1, byte_count=256, fence_unreached=True)
-    assert (state.F, state.B) == (0, 0)
+    assert (state.F, state.B, state.A) == (1, 0, 1)
+    assert model.visit(1, 0).grant.fence
+    assert state.B == 1
 
 
-def test_order_unreached_sets_order(model):
-    state = granted_queue(model, order=True)
+def test_fence_clear_after_grant_completion_with_fence_unreached(model):
+    state = granted_queue(model, fence=True)
+    complete(model, 1, byte_count=64)
+    result = complete(model, 1, byte_count=0, fence_clear=True, fence_unreached=True)
+    assert result.outcome == "charged" and result.unblocked
+    assert (state.B, state.F, state.A) == (0, 1, 1)
+
+
+@pytest.mark.parametrize("order", [True, False])
+def test_order_unreached_sets_order(model, order):
+    state = granted_queue(model, order=order)
     complete(model, 1, byte_count=256, order_unreached=True)
     assert state.O == 1
     assert model.visit(1, 0).grant.order

@@ -46,8 +46,10 @@ def test_completion_fields():
     (1, 1, 0, 0, False),
     (0, 1, 0, 1, False),
     (0, 0, 1, 1, False),
-    (0, 1, 1, 0, True),
+    (0, 1, 1, 0, False),
+    (0, 1, 1, 1, False),
     (1, 0, 1, 0, True),
+    (1, 1, 1, 0, True),
     (1, 0, 0, 1, True),
     (1, 1, 1, 1, True),
 ])

@@ -84,6 +84,55 @@ def overshoot_budget(monkeypatch):
     monkeypatch.setattr(sqs.TransmitEngine, "serve", serve)
 
 
+def fence_unreached_needs_block(monkeypatch):
+    # fence_unreached sets F only on a queue still blocked after fence_clear
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        decoded = sqs.decode_completion(word)
+        state = self.queues[decoded.queue]
+        before_f, before_b = state.F, state.B
+        result = original(self, word)
+        if result.outcome == "charged" and decoded.fence_unreached:
+            if not before_b or decoded.fence_clear:
+                state.F = before_f
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def clear_with_unreached_malformed(monkeypatch):
+    monkeypatch.setattr(sqs.Completion, "malformed", property(
+        lambda self: (self.fence_clear and self.fence_unreached)
+        or (self.empty and (self.fence_unreached or self.order_unreached))))
+
+
+def ignore_order_unreached(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        state = self.queues[word & sqs.QUEUE_MASK]
+        before = state.O
+        result = original(self, word)
+        if result.outcome == "charged":
+            state.O = before
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def stale_overrun_not_counted(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        result = original(self, word)
+        if result.outcome == "stale" and result.overrun:
+            self.counters["CPL_OVERRUN"] -= 1
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
 def random_traffic_fails():
     for seed in test_properties.SEEDS:
         test_properties.test_random_traffic(seed)
@@ -101,6 +150,16 @@ def random_traffic_fails():
         sqs.QueueModel())),
     (no_only_ready_rule, test_scheduler.test_idle_queue_in_debt_is_granted_on_first_visit),
     (overshoot_budget, test_transmit.test_stops_at_first_message_reaching_budget),
+    (fence_unreached_needs_block,
+     lambda: test_scheduler.test_two_fenced_doorbells_before_one_grant(0)),
+    (fence_unreached_needs_block, test_scheduler.test_fenced_wqe_rung_without_fence_is_fenced),
+    (fence_unreached_needs_block, random_traffic_fails),
+    (clear_with_unreached_malformed,
+     lambda: test_events.test_fence_clear_with_fence_unreached_is_charged(sqs.QueueModel())),
+    (clear_with_unreached_malformed, test_scheduler.test_fenced_wqes_rung_by_one_doorbell),
+    (ignore_order_unreached, test_scheduler.test_two_ordered_doorbells_before_one_grant),
+    (stale_overrun_not_counted, lambda: test_events.test_stale_overrun_is_counted_not_charged(
+        sqs.QueueModel())),
 ])
 def test_broken_model_is_caught(monkeypatch, mutant, check):
     mutant(monkeypatch)

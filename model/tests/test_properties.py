@@ -21,15 +21,6 @@ def random_configuration(rng, harness):
                         sum(i << (10 * index) for index, i in enumerate(intervals)))
 
 
-def may_post_fence(harness, queue):
-    # The transmit engine names one fenced WQE a grant, so keep one pending.
-    return not any(w.fence and not w.released for w in harness.transmit.posted[queue])
-
-
-def may_post_order(harness, queue):
-    return not any(w.order and not w.ordered for w in harness.transmit.posted[queue])
-
-
 def run_random(seed, cycles=3000, drain_limit=40000):
     rng = random.Random(seed)
     classes = rng.choice([4, 8])
@@ -38,7 +29,8 @@ def run_random(seed, cycles=3000, drain_limit=40000):
         latency=rng.randint(1, 40),
         fence_hold=rng.choice([0, 0, 5, 30]),
         fifo_depth=rng.randint(1, 4),
-        release_per_cycle=rng.randint(1, 2),
+        release_cycles=rng.randint(1, 4),
+        append_cycles=rng.randint(0, 4),
     )
     random_configuration(rng, harness)
     queues = rng.sample(range(sqs.NUM_QUEUES), 14) + [0, sqs.NUM_QUEUES - 1]
@@ -46,6 +38,7 @@ def run_random(seed, cycles=3000, drain_limit=40000):
     for queue in queues:
         harness.configure(queue, weight=rng.randrange(4), rate=rng.choice([0, 0, 0, 1, 2, 3]))
     rung = set()
+    flagged = {}
 
     # traffic phase
     for _ in range(cycles):
@@ -54,9 +47,12 @@ def run_random(seed, cycles=3000, drain_limit=40000):
             if rng.random() < 0.03:
                 home[queue] = rng.randrange(classes)
             size = rng.choice([1, 64, 65, 600, 4096, rng.randint(1, 4096)])
-            fence = rng.random() < 0.1 and may_post_fence(harness, queue)
-            order = rng.random() < 0.1 and may_post_order(harness, queue)
-            harness.post(queue, home[queue], size, fence, order, ring=rng.random() < 0.9)
+            fence = rng.random() < 0.1
+            order = rng.random() < 0.1
+            ring = rng.random() < 0.9
+            serial = harness.post(queue, home[queue], size, fence, order, ring=ring)
+            if fence or order:
+                flagged[serial] = (fence, order)
             rung.add(queue)
         if rng.random() < 0.002:
             harness.doorbell_link.append(1 << 20)
@@ -70,13 +66,13 @@ def run_random(seed, cycles=3000, drain_limit=40000):
             harness.ring(queue, home[queue])
         harness.configure(queue, weight=harness.queues[queue].W, rate=0)
     drained = harness.run_until_idle(drain_limit)
-    return harness, rung, drained
+    return harness, rung, drained, flagged
 
 
 @pytest.mark.parametrize("seed", SEEDS)
 def test_random_traffic(seed):
     start = time.monotonic()
-    harness, rung, drained = run_random(seed)
+    harness, rung, drained, flagged = run_random(seed)
     print(f"seed {seed}: {len(harness.grants)} grants, {len(harness.completions)} completions,"
           f" {harness.cycle} cycles, {time.monotonic() - start:.2f} s")
     assert drained, "posted work was not all sent"
@@ -86,6 +82,12 @@ def test_random_traffic(seed):
         assert 1 <= grant.budget <= 63
     for _, _, result in harness.completions:
         assert result.outcome != "dropped"
+
+    # every fenced or ordered WQE went out under a grant with that flag
+    for _, _, serial, _, grant in harness.transmit.sent:
+        fence, order = flagged.get(serial, (False, False))
+        assert grant.fence or not fence
+        assert grant.order or not order
 
 
 @pytest.mark.parametrize("seed", range(4))

@@ -82,6 +82,25 @@ def test_rate_interval_fields():
         300, 1, 508]
 
 
+@pytest.mark.parametrize("address, fields", [
+    (sqs.REG_QUANTUM, 0x3F3F_3F3F),
+    (sqs.REG_RATE_SLOT, 0x0000_FFFF),
+    (sqs.REG_RATE_INTERVAL, 0x1FF7_FDFF),
+    (sqs.REG_QUEUE_SEL, 0x0000_0FFF),
+    (sqs.REG_QUEUE_CFG, 0x0000_0033),
+])
+def test_bits_outside_fields_read_zero(address, fields):
+    model = QueueModel()
+    assert model.apb_write(address, 0xFFFF_FFFF) is False
+    assert model.apb_read(address) == (fields, False)
+
+
+@pytest.mark.parametrize("classes", [4, 8])
+def test_status_bits_outside_fields_read_zero(classes):
+    data, _ = QueueModel(classes).apb_read(sqs.REG_STATUS)
+    assert data & ~0xF01 == 0
+
+
 def test_queue_select_reaches_config_and_state():
     model = QueueModel()
     model.apb_write(sqs.REG_QUEUE_SEL, 0x1ABC)

@@ -340,7 +340,7 @@ def test_out_of_range_class_with_four_classes():
 
 
 def test_burst_of_rate_limited_queues_drains():
-    harness = Harness(latency=3, release_per_cycle=1)
+    harness = Harness(latency=3)
     harness.scheduler.apb_write(sqs.REG_RATE_SLOT, 1)
     queues = [8 * index for index in range(96)]
     for index, queue in enumerate(queues):
@@ -352,43 +352,125 @@ def test_burst_of_rate_limited_queues_drains():
     assert all(harness.queues[queue].P == 0 for queue in queues)
 
 
+def sent_under(harness, serial):
+    return next(grant for _, _, sent, _, grant in harness.transmit.sent if sent == serial)
+
+
+@pytest.mark.parametrize("fence_hold", [0, 30])
+def test_two_fenced_doorbells_before_one_grant(fence_hold):
+    """Both fences merge into one F. The transmit engine stops at the second
+    fenced WQE with fence_unreached, and the scheduler carries the fence again."""
+    harness = Harness(latency=20, fence_hold=fence_hold)
+    harness.post(1, 0, 64)
+    harness.run(2)
+    assert harness.queues[1].I == 1
+    first = harness.post(1, 0, 64, fence=True)
+    second = harness.post(1, 0, 64, fence=True)
+    harness.post(1, 0, 64)
+    harness.run(5)
+    assert harness.queues[1].F == 1 and harness.queues[1].I == 1
+    harness.run(300)
+
+    zero_byte = [c for _, c, _ in harness.completions
+                 if c.byte_count == 0 and not c.empty and not c.fence_clear]
+    print(f"fence hold {fence_hold}: {len(harness.grants)} grants,"
+          f" {len(zero_byte)} zero-byte grants")
+    assert not harness.transmit.posted[1]
+    assert sent_under(harness, first).fence and sent_under(harness, second).fence
+    assert sent_under(harness, first) is not sent_under(harness, second)
+    assert len(zero_byte) == (0 if fence_hold == 0 else 1)
+    assert len(harness.grants) <= 5
+    assert harness.queues[1].B == 0 and harness.queues[1].F == 0
+
+
+def test_fenced_wqes_rung_by_one_doorbell():
+    harness = Harness(latency=3)
+    serials = [harness.post(1, 0, 64, fence=True, ring=False) for _ in range(2)]
+    harness.post(1, 0, 64, ring=False)
+    harness.ring(1, 0)
+    harness.run(40)
+    assert not harness.transmit.posted[1]
+    first, second = (sent_under(harness, serial) for serial in serials)
+    assert first.fence and second.fence and first is not second
+    both = [c for _, c, _ in harness.completions if c.fence_clear and c.fence_unreached]
+    assert len(both) == 1
+
+
+def test_fenced_wqe_rung_without_fence_is_fenced():
+    harness = Harness(latency=3)
+    harness.post(1, 0, 64)
+    serial = harness.transmit.post(1, 64, fence=True)
+    harness.run(40)
+    assert not harness.transmit.posted[1]
+    assert sent_under(harness, serial).fence
+    assert harness.grant_count[1] == 2
+
+
+def test_two_ordered_doorbells_before_one_grant():
+    harness = Harness(latency=20)
+    harness.post(1, 0, 64)
+    harness.run(2)
+    first = harness.post(1, 0, 64, order=True)
+    second = harness.post(1, 0, 64, order=True)
+    harness.run(5)
+    assert harness.queues[1].O == 1 and harness.queues[1].I == 1
+    harness.run(200)
+    assert not harness.transmit.posted[1]
+    assert sent_under(harness, first).order and sent_under(harness, second).order
+    assert harness.grant_count[1] == 3
+    assert not [c for _, c, _ in harness.completions if c.byte_count == 0]
+
+
+def test_idle_scheduler_grants_queue_in_debt_on_first_visit():
+    """After 8,300 cycles without an event the engines hold no stale marks,
+    so a queue in debt is the only ready queue of its class."""
+    harness = Harness(latency=30)
+    harness.post(1, 0, 4096)
+    for queue in range(100, 140):
+        backlog(harness, queue, 0, 4)
+    harness.run(10)
+    for queue in range(100, 140):
+        harness.ring(queue, 1 + queue % 3)
+    assert harness.run_until_idle(4000)
+    assert harness.queues[1].D == -60 and harness.queues[1].A == 0
+    harness.run(8300)
+
+    harness.scheduler.log_visits = True
+    start = harness.cycle
+    harness.post(1, 0, 64)
+    harness.run(12)
+    cycle, result, only_ready = harness.scheduler.visits[0]
+    granted = next(cycle for cycle, grant in harness.grants if cycle >= start)
+    print(f"queue in debt granted {granted - start} cycles after its doorbell")
+    assert only_ready and result.grant.budget == 4
+    assert granted - start <= 11
+
+
 # limits of the stated rules
 
-def test_shares_skew_when_completions_outlast_a_lap():
-    """An in-flight queue earns no quantum, so with a completion latency far
-    above the lap time a 4 KB queue recovers its debt while a 64 B queue waits
-    for its completion, and equal weights no longer give equal bytes."""
+@pytest.mark.parametrize("weights, long_ratio", [((1, 1), 7.09), ((0, 1), 6.17)])
+def test_shares_follow_quanta_only_within_a_lap(weights, long_ratio):
+    """Shares follow quanta while completions return within a lap. A queue in
+    flight earns no quantum, so with completions far slower than a lap a 4 KB
+    queue recovers its debt while a 64 B queue waits, and gets more than its
+    share. The long-latency figure is that stated limit, as the model gives it."""
+    quanta = {}
     ratios = {}
     for latency in (3, 200):
         harness = Harness(latency=latency)
-        harness.configure(1, weight=1)
-        harness.configure(2, weight=1)
+        for queue, weight in zip((1, 2), weights):
+            harness.configure(queue, weight=weight)
+            quanta[queue] = harness.scheduler.quantum(weight)
         backlog(harness, 1, 0, 3000, size=4096)
         backlog(harness, 2, 0, 30000, size=64)
         harness.run(8000)
+        assert harness.transmit.posted[1] and harness.transmit.posted[2]
         totals = harness.bytes_by_queue(since=1000)
         ratios[latency] = totals[1] / totals[2]
-        print(f"latency {latency}: 4 KB to 64 B byte ratio {ratios[latency]:.2f}")
-    assert abs(ratios[3] - 1) < 0.10
-    assert 6.5 < ratios[200] < 7.5
-
-
-def test_merged_fences_leave_the_second_unnamed():
-    """Two fenced WQEs rung by one doorbell set one F. The fenced grant names
-    only the first, so the second is never carried by a grant and the queue
-    draws zero-byte grants until another doorbell with fence arrives."""
-    harness = Harness(latency=3)
-    harness.post(1, 0, 64, fence=True, ring=False)
-    harness.post(1, 0, 64, fence=True, ring=False)
-    harness.post(1, 0, 64, ring=False)
-    harness.ring(1, 0)
-    harness.run(100)
-    zero_byte = [c for _, c, _ in harness.completions if c.byte_count == 0 and not c.empty]
-    print(f"{len(zero_byte)} zero-byte grants in 100 cycles")
-    assert len(harness.transmit.posted[1]) == 2
-    assert len(zero_byte) >= 20
-    assert not any(grant.fence for _, grant in harness.grants[1:])
-
-    harness.ring(1, 0, fence=True)
-    harness.run(20)
-    assert not harness.transmit.posted[1]
+        error = sqs.share_error(totals, quanta)
+        print(f"latency {latency}: 4 KB to 64 B byte ratio {ratios[latency]:.2f},"
+              f" quanta {quanta[1]}:{quanta[2]}, share error {error:.3f}")
+        if latency == 3:
+            assert error < 0.10
+    assert abs(ratios[200] - long_ratio) < 0.25
+    assert ratios[200] > 5 * quanta[1] / quanta[2]

@@ -81,13 +81,28 @@ def test_fence_held_then_cleared_by_zero_byte_completion():
     engine = TransmitEngine(latency=3, fence_hold=10)
     engine.post(1, 64)
     engine.post(1, 64, fence=True)
+    engine.post(1, 64)
     completion = serve(engine, budget=8, fence=True)
-    assert completion.byte_count == 64
+    assert completion.byte_count == 128 and not completion.empty
     assert not completion.fence_clear and not completion.fence_unreached
     assert engine.due(3) == [completion]
     later = engine.due(13)
     assert len(later) == 1
     assert later[0].fence_clear and later[0].byte_count == 0 and not later[0].empty
+
+
+def test_held_fence_reports_no_fence_unreached():
+    # fence_unreached would clear B before the held fence is released
+    engine = TransmitEngine(latency=3, fence_hold=10)
+    engine.post(1, 64, fence=True)
+    engine.post(1, 64, fence=True)
+    completion = serve(engine, budget=8, fence=True)
+    assert completion.byte_count == 64
+    assert not completion.fence_clear and not completion.fence_unreached
+    later = engine.due(13)[-1]
+    assert later.fence_clear and not later.empty
+    completion = serve(engine, budget=8)
+    assert completion.byte_count == 0 and completion.fence_unreached
 
 
 def test_fence_with_nothing_to_fence_clears_at_once():
@@ -97,13 +112,35 @@ def test_fence_with_nothing_to_fence_clears_at_once():
     assert completion.fence_clear
 
 
-def test_grant_without_fence_stops_before_fenced_wqe():
+def test_grant_without_fence_stops_at_fenced_wqe():
     engine = TransmitEngine()
     engine.post(1, 64)
     engine.post(1, 64, fence=True)
     completion = serve(engine, budget=8)
     assert completion.byte_count == 64
-    assert not completion.empty and not completion.fence_unreached
+    assert not completion.empty and completion.fence_unreached
+    assert not completion.fence_clear
+
+
+def test_budget_running_out_at_fenced_wqe():
+    engine = TransmitEngine()
+    engine.post(1, 128)
+    engine.post(1, 64, fence=True)
+    completion = serve(engine, budget=2)
+    assert completion.byte_count == 128 and completion.fence_unreached
+
+
+def test_fenced_grant_stops_at_second_fenced_wqe():
+    engine = TransmitEngine()
+    engine.post(1, 64, fence=True)
+    engine.post(1, 64)
+    engine.post(1, 64, fence=True)
+    completion = serve(engine, budget=8, fence=True)
+    assert completion.byte_count == 128
+    assert completion.fence_clear and completion.fence_unreached
+    completion = serve(engine, budget=8, fence=True)
+    assert completion.byte_count == 64 and completion.fence_clear
+    assert not completion.fence_unreached and completion.empty
 
 
 def test_order_unreached():
@@ -125,6 +162,15 @@ def test_second_ordered_wqe_asks_for_order_again():
     assert completion.byte_count == 64 and completion.order_unreached
 
 
+def test_grant_without_order_stops_at_ordered_wqe():
+    engine = TransmitEngine()
+    engine.post(1, 64)
+    engine.post(1, 64, order=True)
+    completion = serve(engine, budget=8)
+    assert completion.byte_count == 64 and completion.order_unreached
+    assert not completion.fence_unreached
+
+
 def test_core_reset_discards_pending_completions():
     engine = TransmitEngine(latency=5)
     engine.post(1, 64)
@@ -139,8 +185,7 @@ def test_completions_are_never_malformed():
     for _ in range(2000):
         queue = rng.randrange(4)
         if rng.random() < 0.6:
-            fenced = not any(w.fence and not w.released for w in engine.posted[queue])
-            engine.post(queue, rng.choice([64, 512, 4096]), fence=fenced and rng.random() < 0.2,
+            engine.post(queue, rng.choice([64, 512, 4096]), fence=rng.random() < 0.2,
                         order=rng.random() < 0.1)
         else:
             completion = serve(engine, queue, rng.randint(1, 63), rng.random() < 0.3,

@@ -29,32 +29,91 @@ def test_slot_time_wraps():
 
 
 def test_slot_time_holds_while_four_slots_drain():
-    wheel = TimingWheel(release_per_cycle=1)
+    wheel = TimingWheel()
     for slot in range(1, 6):
         for queue in range(10):
             wheel.append(slot * 100 + queue, slot)
     released = []
-    for _ in range(60):
-        released += wheel.tick(1)
+    for cycle in range(200):
+        for queue, slot in wheel.tick(1):
+            released.append((cycle, queue, slot))
+            assert queue // 100 == slot
         assert len(wheel.draining) <= sqs.WHEEL_DRAIN_SLOTS
-        if wheel.draining:
-            assert (wheel.slot_time - wheel.draining[0]) % 512 < sqs.WHEEL_DRAIN_SLOTS
+        if len(wheel.draining) == sqs.WHEEL_DRAIN_SLOTS:
+            assert wheel.slot_time == 4
     assert wheel.held_cycles > 0
-    assert [slot for _, slot in released] == sorted(slot for _, slot in released)
     assert len(released) == 50
 
+    # slot 5 comes up only after one of slots 1 to 4 has drained
+    last_of_first_four = min(max(cycle for cycle, _, slot in released if slot == drained)
+                             for drained in range(1, 5))
+    first_of_fifth = min(cycle for cycle, _, slot in released if slot == 5)
+    assert first_of_fifth == last_of_first_four + 1
 
-def test_append_to_draining_slot_is_refused():
+
+def test_each_draining_slot_releases_one_queue_every_four_cycles():
     wheel = TimingWheel()
-    wheel.append(1, 1)
-    wheel.append(2, 1)
-    wheel.tick(1)
-    with pytest.raises(AssertionError):
-        wheel.append(3, 1)
+    for slot in (1, 2):
+        for queue in range(5):
+            wheel.append(slot * 100 + queue, slot)
+    cycles = {1: [], 2: []}
+    for cycle in range(40):
+        for _, slot in wheel.tick(1):
+            cycles[slot].append(cycle)
+    assert cycles[1] == [0, 4, 8, 12, 16]
+    assert cycles[2] == [1, 5, 9, 13, 17]
 
 
-def park_and_release(field, rate_slot=1, queues=(1,), cycles=None, classes=1):
-    harness = Harness(latency=2)
+def test_empty_slot_never_drains():
+    wheel = TimingWheel()
+    for queue in range(20):
+        wheel.append(queue, 1)
+    wheel.append(100, 30)
+    released = []
+    for cycle in range(100):
+        released += [(cycle, queue, slot) for queue, slot in wheel.tick(1)]
+        assert len(wheel.draining) <= 2
+    assert wheel.held_cycles == 0
+    assert wheel.slot_time == 100 % 512
+    assert (29, 100, 30) in released
+    assert len(released) == 21
+
+
+def test_next_period_starts_when_a_slot_has_drained():
+    wheel = TimingWheel()
+    for slot in range(1, 5):
+        for index in range(6):
+            wheel.append(100 * index + slot, slot)
+    wheel.append(5, 5)
+    wheel.append(6, 6)
+    advances = []
+    for cycle in range(60):
+        before = wheel.slot_time
+        wheel.tick(3)
+        if wheel.slot_time != before:
+            advances.append(cycle)
+    # slot 1 releases its last queue at cycle 22, so slot 5 comes up at 23
+    # and slot 6 one period later
+    assert advances[:6] == [2, 5, 8, 11, 23, 26]
+    assert wheel.held_cycles == 9
+
+
+def test_queue_appended_to_draining_slot_waits_for_next_turn():
+    wheel = TimingWheel()
+    for queue in range(8):
+        wheel.append(queue, 1)
+    released = {queue: 0 for queue, _ in wheel.tick(1)}
+    assert wheel.draining_slots() == [1]
+    wheel.append(100, 1)
+    for cycle in range(1, 600):
+        for queue, slot in wheel.tick(1):
+            released[queue] = cycle
+    assert max(released[queue] for queue in range(8)) == 28
+    assert released[100] == 512
+
+
+def park_and_release(field, rate_slot=1, queues=(1,), cycles=None, classes=1, append_cycles=0):
+    harness = Harness(latency=2, append_cycles=append_cycles)
     scheduler = harness.scheduler
     scheduler.apb_write(sqs.REG_RATE_SLOT, rate_slot)
     scheduler.apb_write(sqs.REG_RATE_INTERVAL, field)
@@ -77,6 +136,26 @@ def test_release_slot_matches_park(field):
     assert releases and releases[0][2] == target
     slots_waited = (releases[0][0] - cycle) // 2
     assert sqs.effective_interval(field) - 1 <= slots_waited <= sqs.effective_interval(field)
+
+
+@pytest.mark.parametrize("append_cycles", [0, 3, 9])
+def test_park_reads_slot_time_at_append(append_cycles):
+    harness = Harness(latency=2, append_cycles=append_cycles)
+    scheduler = harness.scheduler
+    scheduler.log_visits = True
+    scheduler.apb_write(sqs.REG_RATE_SLOT, 4)
+    scheduler.apb_write(sqs.REG_RATE_INTERVAL, 8)
+    harness.configure(1, rate=1)
+    harness.post(1, 0, 64)
+    harness.run(60)
+    cycle, queue, slot_time, target = scheduler.parks[0]
+    visit_cycle = scheduler.visits[0][0]
+    print(f"visit at {visit_cycle}, append at {cycle} in slot {slot_time}")
+    assert cycle == visit_cycle + append_cycles
+    assert slot_time == (cycle + 1) // 4
+    assert target == slot_time + 8
+    release_cycle, _, slot = scheduler.releases[0]
+    assert slot == target and release_cycle == 4 * target - 1
 
 
 def test_crowded_slots_release_no_queue_early():
