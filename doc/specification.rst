@@ -248,13 +248,15 @@ scheduler:
    * - 4
      - leaf read, leaf search, visit registered
    * - 5
-     - visit crosses to its bank, flags and links read
+     - visit crosses to its bank and enters its input register
    * - 6
-     - deficit add, sign test and forwarding, result registered
+     - flags and links read
    * - 7
-     - grant FIFO bypass and arbiter, output register
+     - deficit add, sign test and forwarding, result registered
    * - 8
-     - ``gnt_valid`` high
+     - grant FIFO bypass and arbiter, output register
+   * - 9
+     - ``gnt_valid`` high (10 outside the engine's read slot)
 
 The budget allows up to 11 cycles: each unit may add at most one stage to
 this table for timing. The bench measures the figure

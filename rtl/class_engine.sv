@@ -1,0 +1,264 @@
+// Class engine
+
+module class_engine
+  import sqs_pkg::*;
+#(
+  // The class is implied by the engine's crossbar port.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CLASS_ID = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          core_ready,
+
+  input  logic [63:0]   summary,
+  output logic          read_valid,
+  output logic [5:0]    read_word,
+  input  logic          read_accept,
+  input  logic          data_valid,
+  input  logic [63:0]   data,
+  output logic          clear_valid,
+  output logic [5:0]    clear_word,
+
+  output logic          visit_valid,
+  output logic [11:0]   visit_queue,
+  output logic          visit_lone,
+  input  logic          visit_accept,
+
+  // Only the granted and parked flags of a result matter here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          result_valid,
+  input  visit_result_t result,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          grant_pop,
+  input  logic          park_pop
+);
+
+  // bits at and after the lowest set bit
+  function automatic logic [63:0] reach_from_lowest(input logic [63:0] bits);
+    logic [63:0] reach;
+    reach = bits;
+    for (int shift = 1; shift < 64; shift = shift * 2) begin
+      reach = reach | (reach << shift);
+    end
+    return reach;
+  endfunction
+
+  // position of the lowest set bit, as a tree of muxes
+  function automatic logic [5:0] lowest_index(input logic [63:0] bits);
+    logic [63:0]      any;
+    logic [63:0][5:0] index;
+    any = bits;
+    index = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        if (any[2 * node]) begin
+          index[node] = index[2 * node];
+        end else begin
+          index[node] = index[2 * node + 1] | 6'(1 << level);
+        end
+        any[node] = any[2 * node] | any[2 * node + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // two or more bits set, as a tree
+  function automatic logic several_set(input logic [63:0] bits);
+    logic [63:0] any;
+    logic [63:0] several;
+    any = bits;
+    several = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        several[node] = several[2 * node] | several[2 * node + 1] | (any[2 * node] & any[2 * node + 1]);
+        any[node] = any[2 * node] | any[2 * node + 1];
+      end
+    end
+    return several[0];
+  endfunction
+
+  // Pointer state. word_above holds bit i when word i is at or after the
+  // word last read, bit_above the same for bits within that word. word_done
+  // moves the pointer on to the next word, which keeps the late leaf search
+  // off the 128 pointer flops.
+  logic [63:0] word_above;
+  logic [63:0] bit_above;
+  logic        word_done;
+  logic [2:0]  grant_credit;
+  logic [2:0]  park_credit;
+
+  // read in flight
+  logic [5:0]  fetch_word;
+  logic [63:0] fetch_mask;
+
+  // visit found while the last one still waits
+  logic        spare_valid;
+  logic [11:0] spare_queue;
+  logic        spare_lone;
+
+  // gate the engine clock
+  logic summary_any;
+  logic engine_enable;
+  logic engine_clk;
+
+  assign summary_any = |summary;
+  assign engine_enable = ~rst_n | summary_any | data_valid | visit_valid | spare_valid | clear_valid | result_valid | grant_pop | park_pop;
+
+  sqs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // search summary from the pointer
+  logic [63:0] word_start;
+  logic [63:0] summary_after;
+  logic [63:0] word_current;
+  logic        same_word;
+  logic        credits_ok;
+
+  assign word_start = word_done ? {word_above[62:0], 1'b0} : word_above;
+  assign summary_after = summary & word_start;
+  assign word_current = word_above & ~{word_above[62:0], 1'b0};
+  assign same_word = ~word_done & |(summary & word_current);
+  assign credits_ok = (grant_credit != 3'd0) & (park_credit != 3'd0);
+
+  always_comb begin
+    if (|summary_after) begin
+      read_word = lowest_index(summary_after);
+    end else begin
+      read_word = lowest_index(summary);
+    end
+  end
+
+  assign read_valid = core_ready & summary_any & credits_ok & ~spare_valid;
+
+  // remember the word being read
+  always_ff @(posedge engine_clk) begin
+    if (read_accept) begin
+      fetch_word <= read_word;
+      if (same_word) begin
+        fetch_mask <= bit_above;
+      end else begin
+        fetch_mask <= '1;
+      end
+    end
+  end
+
+  // search leaf word from the bit pointer
+  logic [63:0] masked;
+  logic [63:0] beyond;
+  logic        found;
+  logic        more;
+  logic [5:0]  found_bit;
+  logic        word_zero;
+  logic        word_lone;
+  logic        summary_lone;
+
+  assign masked = data & fetch_mask;
+  assign beyond = reach_from_lowest(masked) << 1;
+  assign found = |masked;
+  assign more = several_set(masked);
+  assign found_bit = lowest_index(masked);
+  assign word_zero = ~|data;
+  assign word_lone = ~more & ~|(data & ~fetch_mask);
+  assign summary_lone = summary_any & ~several_set(summary);
+
+  // move the pointers
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      word_above <= '1;
+      bit_above <= '1;
+      word_done <= 1'b0;
+    end else if (data_valid) begin
+      word_above <= {64{1'b1}} << fetch_word;
+      bit_above <= beyond;
+      word_done <= ~more;
+    end
+  end
+
+  // A read may go out while the last visit waits, to keep one visit every
+  // two cycles. A queue it finds then waits in the spare register, and no
+  // read is issued until the spare has moved on.
+  logic visit_busy;
+  logic found_new;
+  logic visit_take;
+
+  assign visit_busy = visit_valid & ~visit_accept;
+  assign found_new = data_valid & found;
+  assign visit_take = found_new | spare_valid;
+
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      visit_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!visit_busy) begin
+      visit_valid <= visit_take;
+      spare_valid <= spare_valid & found_new;
+    end else begin
+      spare_valid <= spare_valid | found_new;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (!visit_busy && visit_take) begin
+      if (spare_valid) begin
+        visit_queue <= spare_queue;
+        visit_lone <= spare_lone;
+      end else begin
+        visit_queue <= {fetch_word, found_bit};
+        visit_lone <= summary_lone & word_lone;
+      end
+    end
+    if (found_new) begin
+      spare_queue <= {fetch_word, found_bit};
+      spare_lone <= summary_lone & word_lone;
+    end
+  end
+
+  // ask to clear an empty word
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= data_valid & word_zero;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (data_valid) begin
+      clear_word <= fetch_word;
+    end
+  end
+
+  // Count credits. Both are taken when a queue is found rather than when
+  // its visit is accepted, so the read check needs no look at the crossbar.
+  logic grant_return;
+  logic park_return;
+
+  assign grant_return = result_valid & ~result.granted;
+  assign park_return = result_valid & ~result.parked;
+
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      grant_credit <= 3'(GRANT_CREDITS);
+      park_credit <= 3'(PARK_CREDITS);
+    end else begin
+      grant_credit <= grant_credit - 3'(found_new) + 3'(grant_return) + 3'(grant_pop);
+      park_credit <= park_credit - 3'(found_new) + 3'(park_return) + 3'(park_pop);
+    end
+  end
+
+  // A credit above its count means a result or pop for a visit never taken.
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    (grant_credit <= 3'(GRANT_CREDITS)) && (park_credit <= 3'(PARK_CREDITS)));
+
+  // Data arriving while the spare is full would lose a queue.
+  spare_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(spare_valid && data_valid));
+
+endmodule
