@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
-.PHONY: all test model-test bench checks-fail model signoff-early signoff-function ci-flow clean
+.PHONY: all test model-test bench checks-fail model model-self-test signoff-early signoff-function ci-flow clean
 
 all: place
 
@@ -25,6 +25,10 @@ checks-fail: flow-check-fails
 # Run the Murphi models of the queue protocol and the bank pipeline.
 model:
 	murphi/run_models.sh
+
+# Show that each Murphi model reports a violation when one rule is broken.
+model-self-test:
+	murphi/run_models.sh --self-test
 
 # Hold the constraints and taps of the placed layout to the limits.
 signoff-early: place

@@ -12,7 +12,8 @@ fences. Rate-limited queues wait in a 512-slot timing wheel.
 What is seen at the ports and registers is specified in the interface
 specification (Eulytite-SQS interface). This document describes how the block
 is built: its units, memories, pipelines, clocks, resets and test structures.
-The floorplan is in Eulytite-SQS floorplan.
+The floorplan is in Eulytite-SQS floorplan, and the Murphi models of the
+protocol and the bank pipeline in Eulytite-SQS model checking.
 
 Block diagram
 -------------
@@ -191,8 +192,8 @@ Rules that keep wakeups and queues from being lost
 - Every ready-bit update of a bank operation leaves the bank in operation
   order through the bank's update FIFO, and reaches the leaf memory of its
   class in that order. A bank accepts an operation only if its update FIFO
-  has room for every operation in its pipeline, so the pipeline never stalls
-  once an operation has entered.
+  has room for every operation in its pipeline and the one being accepted, so
+  the pipeline never stalls once an operation has entered.
 - The doorbell ingress also writes the ready bit directly, in the cycle
   after the doorbell, to meet the idle latency. The ready map drops that
   early write when any bank update for the same leaf is waiting. The ring
