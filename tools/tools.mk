@@ -1,0 +1,86 @@
+# Tool commands for synthesis, layout and equivalence
+
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+EQUIVALENCE ?= eqcheck
+
+FLOW_THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
+FLOW_CPUS ?= 0-$(shell echo $$(( $(FLOW_THREADS) - 1 )))
+PINNED ?= taskset -c $(FLOW_CPUS)
+export FLOW_THREADS
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBS = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+  $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+  $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+# Synthesize, with the inner stages kept for the equivalence check. A constraint that synthesis can't apply is
+# only a warning there (SDC-002), so it stops the build here.
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(CONSTRAINT_FILES) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	@echo "synthesis of $(TOP) with $(SYNTH_PARAMS)"
+	@rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(FLOW_THREADS) \
+	  $(PINNED) $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^Note: \[FLOW-040\]|^wns|^tns' $(SYNTH_DIR)/synth.log || true
+	@if grep -E 'SDC-002\] [^ ]*\.sdc:' $(SYNTH_DIR)/synth.log; then \
+	  echo "synthesis dropped the constraints above"; rm -f $@; exit 1; fi
+
+# floorplan, macros, pins, taps, power grid and scan flops
+$(FLOORPLAN_DB).odb: $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(FUNC_SDC) $(CONSTRAINT_FILES)
+	@mkdir -p $(dir $@)
+	@echo "floorplan of $(TOP)"
+	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) STAGE_OUT=$(FLOORPLAN_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/floorplan.tcl > $(FLOORPLAN_DB).log 2>&1 \
+	  || { tail -30 $(FLOORPLAN_DB).log; exit 1; }
+	@grep -E '^cell area|macros placed|flops swapped' $(FLOORPLAN_DB).log
+
+# global placement, scan chains, repair and detailed placement
+$(PLACED_DB).odb: $(FLOORPLAN_DB).odb $(FLOW_SCRIPTS) $(FUNC_SDC) $(CONSTRAINT_FILES)
+	@mkdir -p $(dir $@)
+	@echo "placement of $(TOP)"
+	SDC=$(FUNC_SDC) STAGE_IN=$(FLOORPLAN_DB) STAGE_OUT=$(PLACED_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/place.tcl > $(PLACED_DB).log 2>&1 \
+	  || { tail -30 $(PLACED_DB).log; exit 1; }
+	@grep -E '^scan chain|^tns|^wns|^worst slack' $(PLACED_DB).log
+
+# Equivalence proofs. The checker refuses paths through links and inputs in its own folder, so each runs in the
+# real folder with its inputs one below.
+EQUIVALENCE_JOB = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|" \
+  -e 's|,]|]|' -e 's|@THREADS@|$(FLOW_THREADS)|'
+NO_SCAN_OUTPUTS = perl -0pe 's/,\s*scan_out\s*\)/)/; s/\n\s*scan_out,//; s/\boutput (\[8:0\] )?scan_out;/wire $$1scan_out;/'
+
+# Prove the synthesized netlist equal to the RTL, guided by the inner stages of synthesis.
+EQUIVALENCE_DIR = $(SYNTH_DIR)/equivalence
+$(EQUIVALENCE_DIR)/report.json: $(SYNTH_NETLIST) tools/equivalence.yaml.in
+	@rm -rf $(EQUIVALENCE_DIR)
+	@mkdir -p $(EQUIVALENCE_DIR)/in
+	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMS)) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+	  -o $(EQUIVALENCE_DIR)/in/reference.v --findings $(EQUIVALENCE_DIR)/in/findings.txt $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(EQUIVALENCE_JOB) tools/equivalence.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	  || { tail -20 check.log; exit 1; }
+	@grep -o 'Verdict: [A-Z]*' $(EQUIVALENCE_DIR)/check.log
+
+# Prove the placed netlist equal to the synthesized one, register by register, with the scan enable held low.
+# Placement keeps the register names, which a proof against the RTL can't use once repair has rebuilt the logic
+# around them. The scan outputs, tied low in one and driven by the chains in the other, become plain wires in
+# copies of both, and the tap cells are left out.
+PLACED_EQUIVALENCE_DIR = $(dir $(PLACED_DB))equivalence
+$(PLACED_EQUIVALENCE_DIR)/report.json: $(PLACED_DB).odb $(EQUIVALENCE_DIR)/report.json tools/equivalence_placed.yaml.in
+	@rm -rf $(PLACED_EQUIVALENCE_DIR)
+	@mkdir -p $(PLACED_EQUIVALENCE_DIR)/in
+	@echo "equivalence of $(PLACED_DB).v with $(SYNTH_NETLIST)"
+	$(NO_SCAN_OUTPUTS) < $(SYNTH_NETLIST) > $(PLACED_EQUIVALENCE_DIR)/in/golden.v
+	$(NO_SCAN_OUTPUTS) < $(PLACED_DB).v > $(PLACED_EQUIVALENCE_DIR)/in/netlist.v
+	$(EQUIVALENCE_JOB) tools/equivalence_placed.yaml.in > $(PLACED_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(PLACED_EQUIVALENCE_DIR)) && $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	  || { tail -20 check.log; exit 1; }
+	@grep -o 'Verdict: [A-Z]*' $(PLACED_EQUIVALENCE_DIR)/check.log
