@@ -1,0 +1,24 @@
+# Layout picture
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Draw cells and macros over the lower grid, leaving out the mesh and signal nets that would hide them.
+set view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Misc/Instances/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 1600 $::env(PICTURE_PNG)
+}
+gui::show $view false

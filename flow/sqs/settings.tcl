@@ -1,0 +1,66 @@
+# sqs flow settings
+
+# design
+set design sqs
+set threads $::env(FLOW_THREADS)
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin 1.08
+
+# macro placement, in um of the 196 x 122 um reference core, scaled to the real core
+set reference_width 196.0
+set reference_height 122.0
+set bank_band_left 34.0
+set bank_band_right 162.0
+set leaf_pair_centres {55.5 140.5}
+set channel_width 14.0
+set column_gap 1.0
+set macro_halo 1.0
+
+# power grid
+set rail_width 0.018
+set macro_strap_pitch 2.7
+set mesh_width 1.6
+set mesh_pitch 20.0
+
+# taps
+set tap_distance 25
+
+# pins by edge, the clock at mid-height on the west edge
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set scan_corner_length 30.0
+set pin_sides {
+  west       {^(clk|rst_n|pclk|presetn|db_.*|apb_.*)$}
+  east       {^cpl_.*$}
+  north      {^gnt_.*$}
+  south_west {^(scan_en|test_mode|scan_(in|out)\[[0-38]\])$}
+  south_east {^scan_(in|out)\[[4-7]\]$}
+}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+# placement
+set place_density 0.60
+set max_region_density 0.70
+set max_slvt_share 0.28
+set core_chains 8
+set chain_balance 0.05
+
+# regions for the density check, x0 y0 x1 y1 in um of the reference core
+set regions {
+  west        {0 0 34 122}
+  bank_band   {34 0 162 69}
+  middle_band {34 69 162 88}
+  north_left  {34 88 98 122}
+  north_right {98 88 162 122}
+  east        {162 0 196 122}
+}
+
+# cells that placement repair may not use, as in synthesis
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
