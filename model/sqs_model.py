@@ -15,6 +15,8 @@ OVERRUN_BYTES = DEFICIT_MAX * UNIT_BYTES + MAX_MESSAGE_BYTES
 WHEEL_SLOTS = 512
 WHEEL_DRAIN_SLOTS = 4
 WHEEL_RELEASE_CYCLES = 4
+# the slot time stays at most this many slots past the oldest draining slot
+WHEEL_MAX_LEAD = WHEEL_DRAIN_SLOTS - 1
 MAX_INTERVAL = WHEEL_SLOTS - WHEEL_DRAIN_SLOTS
 ENGINE_VISIT_CYCLES = 2
 COUNTER_MASK = 0xFFFF_FFFF
@@ -517,11 +519,10 @@ class TimingWheel:
         """Advance one cycle, returning the (queue, slot) pairs released."""
         self.slot_cycles += 1
         if self.slot_cycles >= rate_slot_cycles:
-            if len(self.draining) < WHEEL_DRAIN_SLOTS:
+            if self.can_advance():
                 self.slot_time = (self.slot_time + 1) % WHEEL_SLOTS
                 self.slot_cycles = 0
-                # An empty slot never drains. A walker takes the whole list, so
-                # a queue appended to this slot later waits for its next turn.
+                # an empty slot never drains
                 if self.slots[self.slot_time]:
                     queues = deque(self.slots[self.slot_time])
                     self.slots[self.slot_time] = []
@@ -542,6 +543,15 @@ class TimingWheel:
             walker.wait = self.release_cycles - 1
         self.draining = [walker for walker in self.draining if walker.queues]
         return released
+
+    def lead(self):
+        """Slots from the oldest slot still draining to the slot time."""
+        if not self.draining:
+            return 0
+        return (self.slot_time - self.draining[0].slot) % WHEEL_SLOTS
+
+    def can_advance(self):
+        return not self.draining or self.lead() < WHEEL_MAX_LEAD
 
     def draining_slots(self):
         return [walker.slot for walker in self.draining]
@@ -660,6 +670,8 @@ class Scheduler(QueueModel):
             _, queue, rate = self.appending.popleft()
             slot_time = self.wheel.slot_time
             slot = expected_release_slot(slot_time, self.interval_field(rate))
+            if slot in self.wheel.draining_slots():
+                self.violations.append(f"queue {queue} parked in draining slot {slot}")
             tail = self.wheel.append(queue, slot)
             if tail is not None:
                 self.queues[tail].N = queue

@@ -35,6 +35,12 @@ def uncapped_interval(monkeypatch):
     monkeypatch.setattr(sqs, "effective_interval", lambda field: field or 1)
 
 
+def wheel_runs_past_bound(monkeypatch):
+    # holds only while four slots drain
+    monkeypatch.setattr(sqs.TimingWheel, "can_advance",
+                        lambda self: len(self.draining) < sqs.WHEEL_DRAIN_SLOTS)
+
+
 def no_mark_on_class_change(monkeypatch):
     original = sqs.Scheduler.mark_ready
 
@@ -145,6 +151,12 @@ def random_traffic_fails():
     (ignore_fence_block, random_traffic_fails),
     (ignore_fence_block, test_scheduler.test_second_fence_while_blocked),
     (uncapped_interval, lambda: test_wheel.test_release_slot_rule(0, 511, 508)),
+    (wheel_runs_past_bound,
+     lambda: test_wheel.test_slot_time_stops_three_slots_past_a_long_drain(1)),
+    (wheel_runs_past_bound, test_wheel.test_long_park_during_drain_misses_draining_slots),
+    (wheel_runs_past_bound,
+     lambda: test_wheel.test_bounded_wheel_never_parks_in_a_draining_slot(0)),
+    (wheel_runs_past_bound, random_traffic_fails),
     (no_mark_on_class_change, test_scheduler.test_class_change_during_flight),
     (stale_without_grant, lambda: test_events.test_fence_clear_after_grant_completion(
         sqs.QueueModel())),

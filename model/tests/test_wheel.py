@@ -1,5 +1,7 @@
 """Timing wheel slot arithmetic and drain."""
 
+import random
+
 import pytest
 
 import sqs_model as sqs
@@ -66,17 +68,45 @@ def test_each_draining_slot_releases_one_queue_every_four_cycles():
 
 def test_empty_slot_never_drains():
     wheel = TimingWheel()
+    wheel.append(100, 30)
+    wheel.append(200, 60)
+    wheel.append(201, 60)
+    released = []
+    for cycle in range(1100):
+        released += [(cycle, queue, slot) for queue, slot in wheel.tick(2)]
+        assert set(wheel.draining_slots()) <= {30, 60}
+        assert wheel.slot_time == (cycle + 1) // 2 % 512
+    assert wheel.held_cycles == 0
+    assert released == [(59, 100, 30), (119, 200, 60), (123, 201, 60)]
+
+
+@pytest.mark.parametrize("rate_slot", [1, 3])
+def test_slot_time_stops_three_slots_past_a_long_drain(rate_slot):
+    wheel = TimingWheel()
     for queue in range(20):
         wheel.append(queue, 1)
     wheel.append(100, 30)
-    released = []
-    for cycle in range(100):
-        released += [(cycle, queue, slot) for queue, slot in wheel.tick(1)]
-        assert len(wheel.draining) <= 2
-    assert wheel.held_cycles == 0
-    assert wheel.slot_time == 100 % 512
-    assert (29, 100, 30) in released
-    assert len(released) == 21
+    released = {}
+    slot_times = []
+    for cycle in range(400):
+        for queue, slot in wheel.tick(rate_slot):
+            released[queue] = (cycle, slot)
+        slot_times.append(wheel.slot_time)
+        assert wheel.lead() <= sqs.WHEEL_MAX_LEAD
+
+    # slot 1 comes up at the end of the first period and drains 20 queues
+    first = rate_slot - 1
+    last = first + 4 * 19
+    assert released[0] == (first, 1) and released[19] == (last, 1)
+
+    # slots 2 to 4 are empty, and the slot time stops at 4 until slot 1 has drained
+    assert slot_times[first + 3 * rate_slot] == 4
+    assert set(slot_times[first + 3 * rate_slot:last + 1]) == {4}
+    assert wheel.held_cycles == last + 1 - (first + 4 * rate_slot)
+
+    # the next period starts once slot 1 has drained
+    assert slot_times[last + 1] == 5
+    assert released[100] == (last + 1 + (30 - 5) * rate_slot, 30)
 
 
 def test_next_period_starts_when_a_slot_has_drained():
@@ -98,18 +128,80 @@ def test_next_period_starts_when_a_slot_has_drained():
     assert wheel.held_cycles == 9
 
 
-def test_queue_appended_to_draining_slot_waits_for_next_turn():
-    wheel = TimingWheel()
-    for queue in range(8):
-        wheel.append(queue, 1)
-    released = {queue: 0 for queue, _ in wheel.tick(1)}
-    assert wheel.draining_slots() == [1]
-    wheel.append(100, 1)
-    for cycle in range(1, 600):
-        for queue, slot in wheel.tick(1):
-            released[queue] = cycle
-    assert max(released[queue] for queue in range(8)) == 28
-    assert released[100] == 512
+@pytest.mark.parametrize("seed", range(6))
+def test_bounded_wheel_never_parks_in_a_draining_slot(seed):
+    rng = random.Random(seed)
+    wheel = TimingWheel(release_cycles=rng.randint(2, 4))
+    rate_slot = rng.choice([1, 2])
+    targets = {}
+    released = {}
+    for cycle in range(40000):
+        for queue, slot in wheel.tick(rate_slot):
+            released[queue] = slot
+        assert wheel.lead() <= sqs.WHEEL_MAX_LEAD
+        assert len(wheel.draining) <= sqs.WHEEL_DRAIN_SLOTS
+        if cycle >= 3000 and len(released) == len(targets):
+            break
+        if cycle < 3000 and rng.random() < 0.3:
+            for _ in range(rng.choice([1, 1, 4])):
+                field = rng.choice([1, 2, 7, 500, 508, 511, rng.randint(0, 511)])
+                slot = expected_release_slot(wheel.slot_time, field)
+                assert slot not in wheel.draining_slots()
+                targets[len(targets)] = slot
+                wheel.append(len(targets) - 1, slot)
+    print(f"seed {seed}: {len(targets)} parks, release every {wheel.release_cycles} cycles,"
+          f" slot every {rate_slot} cycles, held cycles {wheel.held_cycles}")
+    assert wheel.held_cycles > 0
+    assert released == targets
+
+
+LONG_DRAIN_RATE_SLOT = 16
+LONG_QUEUE = 4000
+
+
+def park_during_long_drain():
+    """Park 64 queues in slot 8, then one queue with interval 508 while slot 8 drains."""
+    # grant FIFOs deep enough that every engine visits its queues within one slot
+    harness = Harness(latency=2, fifo_depth=8)
+    scheduler = harness.scheduler
+    scheduler.apb_write(sqs.REG_RATE_SLOT, LONG_DRAIN_RATE_SLOT)
+    scheduler.apb_write(sqs.REG_RATE_INTERVAL, 8 | (508 << 10))
+    for queue in range(64):
+        harness.configure(queue, rate=1)
+        scheduler.doorbell(sqs.encode_doorbell(sqs.Doorbell(queue, queue % 8)))
+    harness.configure(LONG_QUEUE, rate=2)
+    while harness.cycle < 12 * LONG_DRAIN_RATE_SLOT:
+        harness.step()
+    scheduler.doorbell(sqs.encode_doorbell(sqs.Doorbell(LONG_QUEUE, 0)))
+    draining = None
+    while not any(queue == LONG_QUEUE for _, queue, _, _ in scheduler.parks):
+        harness.step()
+        draining = scheduler.wheel.draining_slots()
+    return harness, draining
+
+
+def test_long_park_during_drain_misses_draining_slots():
+    harness, draining = park_during_long_drain()
+    scheduler = harness.scheduler
+    crowd_parks = [park for park in scheduler.parks if park[1] != LONG_QUEUE]
+    assert {target for _, _, _, target in crowd_parks} == {8}
+
+    # the slot time stands at 11 while slot 8 drains
+    park_cycle, _, slot_time, target = scheduler.parks[-1]
+    print(f"park at cycle {park_cycle}, slot time {slot_time}, target {target},"
+          f" draining {draining}")
+    assert draining == [8]
+    assert slot_time == 11
+    assert target == expected_release_slot(slot_time, 508) == 7
+    assert target not in draining
+
+    # slot 12 comes up once slot 8 has drained, and slot 7 on the next lap
+    harness.run(520 * LONG_DRAIN_RATE_SLOT)
+    crowd_last = max(cycle for cycle, queue, _ in scheduler.releases if queue != LONG_QUEUE)
+    release = [entry for entry in scheduler.releases if entry[1] == LONG_QUEUE]
+    slots_after_drain = 512 + 7 - 12
+    assert release == [(crowd_last + 1 + slots_after_drain * LONG_DRAIN_RATE_SLOT, LONG_QUEUE, 7)]
+    assert harness.queues[LONG_QUEUE].P == 0
 
 
 def park_and_release(field, rate_slot=1, queues=(1,), cycles=None, classes=1, append_cycles=0):
