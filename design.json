@@ -21,25 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sqs_tb",
-    "files": ["tb/sqs_tb.sv"],
+    "files": [
+      "tb/sqs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fence",
+      "+test=class",
+      "+test=rate",
+      "+test=share",
+      "+test=backpressure +seed=2",
+      "+test=malformed",
+      "+test=apb +seed=3",
+      "+test=reset",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=review",
+      "+test=mixed +seed=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sqs_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sqs/settings.tcl", "sdc": ["constraints/sqs_func.sdc"]},
-  "goal": {"figure": "bench_grant_rate_two_classes_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sqs/settings.tcl",
+    "sdc": [
+      "constraints/sqs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grant_rate_two_classes_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

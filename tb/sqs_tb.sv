@@ -1,0 +1,3067 @@
+// Eulytite-SQS testbench
+
+`timescale 1ns/1ps
+
+module sqs_tb;
+
+  // sizes and limits
+  localparam int QUEUES = 4096;
+  localparam int RING = 64;
+  localparam int WINDOW = 64;
+  localparam int CONTRACT_BYTES = 8128;
+  localparam int INIT_LIMIT = 140;
+  localparam int LATENCY_LIMIT = 11;
+  localparam int IDLE_QUIET = 8300;
+  localparam int APB_TIMEOUT = 400;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_QUANTUM = 12'h010;
+  localparam logic [11:0] REG_RATE_SLOT = 12'h014;
+  localparam logic [11:0] REG_RATE_INTERVAL = 12'h018;
+  localparam logic [11:0] REG_QUEUE_SEL = 12'h020;
+  localparam logic [11:0] REG_QUEUE_CFG = 12'h024;
+  localparam logic [11:0] REG_QUEUE_STATE = 12'h028;
+  localparam logic [11:0] REG_DB_DROPPED = 12'h040;
+  localparam logic [11:0] REG_CPL_DROPPED = 12'h044;
+  localparam logic [11:0] REG_CPL_STALE = 12'h048;
+  localparam logic [11:0] REG_CPL_OVERRUN = 12'h04C;
+  localparam logic [11:0] REG_GRANTS = 12'h050;
+
+  localparam logic [31:0] ID_VALUE = 32'h5351_0100;
+  localparam logic [31:0] QUANTUM_RESET = 32'h2010_0804;
+  localparam logic [31:0] RATE_SLOT_RESET = 32'h0000_0040;
+  localparam logic [31:0] RATE_INTERVAL_RESET = 32'h0100_2001;
+
+  // counter indices
+  localparam int CNT_DB_DROPPED = 0;
+  localparam int CNT_CPL_DROPPED = 1;
+  localparam int CNT_CPL_STALE = 2;
+  localparam int CNT_CPL_OVERRUN = 3;
+  localparam int CNT_GRANTS = 4;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        db_valid = 1'b0;
+  logic [31:0] db_data = '0;
+  wire         db_ready;
+  logic        cpl_valid = 1'b0;
+  logic [31:0] cpl_data = '0;
+  wire         cpl_ready;
+  wire         gnt_valid;
+  wire  [31:0] gnt_data;
+  logic        gnt_ready = 1'b0;
+  logic        apb_psel_q = 1'b0;
+  logic        apb_penable_q = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire         apb_psel;
+  wire         apb_penable;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
+  wire  [8:0]  scan_out;
+
+  // The requester side of APB is reset by presetn as well, so its select drops at once.
+  assign apb_psel = apb_psel_q & presetn;
+  assign apb_penable = apb_penable_q & presetn;
+
+  sqs dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .db_valid    (db_valid),
+    .db_data     (db_data),
+    .db_ready    (db_ready),
+    .cpl_valid   (cpl_valid),
+    .cpl_data    (cpl_data),
+    .cpl_ready   (cpl_ready),
+    .gnt_valid   (gnt_valid),
+    .gnt_data    (gnt_data),
+    .gnt_ready   (gnt_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // run settings
+
+  string  test_name;
+  int     seed;
+  real    clk_period;
+  real    pclk_period;
+  real    pclk_phase;
+  longint max_cycles;
+  bit     clocks_on = 1'b0;
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    wait (clocks_on);
+    high_ps = $rtoi(clk_period * 1000.0 + 0.5) / 2;
+    low_ps = $rtoi(clk_period * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(high_ps * 0.001) clk = 1'b1;
+      #(low_ps * 0.001) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(pclk_phase);
+    forever begin
+      #(pclk_period / 2.0) pclk = 1'b1;
+      #(pclk_period / 2.0) pclk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // random numbers
+
+  // Keep a private generator, so that a run repeats whatever the simulator does with $urandom.
+  logic [63:0] rng_state;
+
+  function automatic logic [31:0] rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0];
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit rnd_pct(int pct);
+    return int'(rnd() % 100) < pct;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  int     errors;
+  bit     trace;
+  longint cycle;
+  longint adj_cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 40) $display("ERROR further errors are counted only");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // register model
+
+  logic [31:0] reg_quantum;
+  logic [31:0] reg_rate_slot;
+  logic [31:0] reg_rate_interval;
+  logic [31:0] reg_queue_sel;
+  longint      quantum_changed;
+  longint      rate_changed;
+  int          num_classes;
+
+  function automatic int quantum_of(int code);
+    int value;
+    value = int'((reg_quantum >> (8 * code)) & 32'h3F);
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  function automatic int slot_cycles();
+    int value;
+    value = int'(reg_rate_slot[15:0]);
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  function automatic int interval_of(int code);
+    int value;
+    if (code == 0) return 0;
+    value = int'((reg_rate_interval >> (10 * (code - 1))) & 32'h1FF);
+    if (value == 0) return 1;
+    if (value > 508) return 508;
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // counters seen by the bench since the last core reset, and at the last clear
+
+  longint count_total [5];
+  longint count_cleared [5];
+
+  // ------------------------------------------------------------------
+  // scoreboard state of every queue
+
+  int     sb_class [QUEUES];
+  int     sb_class_prev [QUEUES];
+  longint sb_class_adj [QUEUES];
+  bit     sb_out [QUEUES];
+  bit     sb_out_fence [QUEUES];
+  bit     sb_out_order [QUEUES];
+  int     sb_out_budget [QUEUES];
+  bit     sb_blocked [QUEUES];
+  int     sb_fence_owed [QUEUES];
+  longint sb_fence_adj [QUEUES];
+  int     sb_order_owed [QUEUES];
+  longint sb_order_adj [QUEUES];
+  longint sb_fence_set_adj [QUEUES];
+  longint sb_fence_taken_adj [QUEUES];
+  longint sb_order_set_adj [QUEUES];
+  longint sb_order_taken_adj [QUEUES];
+  bit     sb_work [QUEUES];
+  longint sb_work_adj [QUEUES];
+  longint sb_doorbell_adj [QUEUES];
+  longint sb_grant_adj [QUEUES];
+  longint sb_grant_cycle [QUEUES];
+  longint sb_prev_grant_cycle [QUEUES];
+  bit     sb_grant_clean [QUEUES];
+  longint sb_completion_cycle [QUEUES];
+  longint sb_completion_adj [QUEUES];
+  int     sb_w [QUEUES];
+  int     sb_t [QUEUES];
+  longint sb_cfg_changed [QUEUES];
+  bit     sb_waiting [QUEUES];
+  longint sb_wait_since [QUEUES];
+  bit     sb_touched [QUEUES];
+  int     sb_grants [QUEUES];
+  int     sb_zero_grants [QUEUES];
+  longint sb_bytes [QUEUES];
+  logic [31:0] sb_last_grant [QUEUES];
+  bit     sb_ever_fence [QUEUES];
+  bit     sb_ever_order [QUEUES];
+  bit     sb_ever_grant [QUEUES];
+  bit     sb_ever_blocked [QUEUES];
+
+  // Deficit candidates: visits that add a quantum without a grant are invisible, and a doorbell racing a
+  // completion may or may not stop the clamp, so the bench keeps the few values the rules allow.
+  int     sb_dset [QUEUES][4];
+  int     sb_dcount [QUEUES];
+  int     sb_clamp_alt [QUEUES];
+  longint sb_clamp_adj [QUEUES];
+  bit     sb_clamp_pending [QUEUES];
+
+  int     touched [$];
+  int     live_limit;
+  bit     check_budget;
+  longint stall_cycles;
+  longint last_stall_cycle;
+  longint last_move_cycle;
+
+  // ------------------------------------------------------------------
+  // transmit engine model
+
+  int     tx_head [QUEUES];
+  int     tx_tail [QUEUES];
+  int     tx_staged [QUEUES];
+  int     tx_size [QUEUES * RING];
+  bit     tx_fenced [QUEUES * RING];
+  bit     tx_ordered [QUEUES * RING];
+  int     tx_backlog [QUEUES];
+  int     tx_latency [QUEUES];
+  int     tx_force_bytes [QUEUES];
+  bit     tx_late_pending [QUEUES];
+  int     tx_latency_min;
+  int     tx_latency_max;
+  int     tx_late_pct;
+  int     tx_late_delay_min;
+  int     tx_late_delay_max;
+  int     refill_on_empty [QUEUES];
+  bit     tx_late_unreached [QUEUES];
+
+  typedef struct packed {
+    longint      due;
+    logic [31:0] data;
+    logic        late_follows;
+    logic        releases_fence;
+  } completion_t;
+
+  completion_t cpl_list [$];
+  completion_t cpl_current;
+  int          cpl_gap_pct;
+  bit          cpl_hold_on_reset;
+
+  // ------------------------------------------------------------------
+  // doorbell driver and traffic generator
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic [7:0]  count;
+    logic [15:0] size;
+    logic        fence_last;
+    logic        order_last;
+  } doorbell_t;
+
+  doorbell_t db_fifo [$];
+  doorbell_t db_current;
+  int        db_gap_pct;
+
+  bit  gen_on [QUEUES];
+  int  gen_class [QUEUES];
+  int  gen_size [QUEUES];
+  int  gen_low [QUEUES];
+  int  gen_batch [QUEUES];
+  int  gen_list [$];
+  int  gen_pointer;
+  bit  gen_enable;
+  int  gen_fence_pct;
+  int  gen_order_pct;
+
+  // grant sink
+  int  gnt_mode;
+  int  gnt_pct;
+  bit  gnt_pending;
+  logic [31:0] gnt_held;
+
+  // core reset tracking
+  bit     core_up;
+  bit     reset_low_seen;
+  bit     init_wait;
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  int     init_cycles_worst;
+  longint db_total;
+  longint cpl_total;
+  int     cpl_clear_and_unreached;
+
+  // latency probe
+  bit     probe_armed;
+  int     probe_queue;
+  longint probe_doorbell_cycle;
+  int     probe_result;
+
+  // grant counting windows for rate figures
+  longint grants_moved;
+  int     class_grants [8];
+  int     measure_left;
+  int     measure_mask;
+  longint measure_count;
+
+  // grant times of a few queues
+  int     record_queue [8];
+  longint record_time [8][64];
+  int     record_count [8];
+
+  // ------------------------------------------------------------------
+  // scoreboard helpers
+
+  function automatic void touch(int q);
+    if (!sb_touched[q]) begin
+      sb_touched[q] = 1'b1;
+      touched.push_back(q);
+    end
+  endfunction
+
+  function automatic void reset_queue_model(int q);
+    sb_class[q] = 0;
+    sb_class_prev[q] = 0;
+    sb_class_adj[q] = -1000000;
+    sb_out[q] = 0;
+    sb_out_fence[q] = 0;
+    sb_out_order[q] = 0;
+    sb_out_budget[q] = 0;
+    sb_blocked[q] = 0;
+    sb_fence_owed[q] = 0;
+    sb_fence_adj[q] = 0;
+    sb_order_owed[q] = 0;
+    sb_order_adj[q] = 0;
+    sb_fence_set_adj[q] = -1000000;
+    sb_fence_taken_adj[q] = -1000000;
+    sb_order_set_adj[q] = -1000000;
+    sb_order_taken_adj[q] = -1000000;
+    sb_work[q] = 0;
+    sb_work_adj[q] = -1000000;
+    sb_doorbell_adj[q] = -1000000;
+    sb_grant_adj[q] = -1000000;
+    sb_grant_cycle[q] = -1000000;
+    sb_prev_grant_cycle[q] = -1000000;
+    sb_grant_clean[q] = 0;
+    sb_completion_cycle[q] = cycle;
+    sb_completion_adj[q] = adj_cycle;
+    sb_w[q] = 0;
+    sb_t[q] = 0;
+    sb_cfg_changed[q] = -1000000;
+    sb_waiting[q] = 0;
+    sb_wait_since[q] = 0;
+    sb_dset[q][0] = 0;
+    sb_dcount[q] = 1;
+    sb_clamp_pending[q] = 0;
+    sb_clamp_alt[q] = 0;
+    sb_clamp_adj[q] = 0;
+    sb_last_grant[q] = '0;
+    sb_ever_fence[q] = 0;
+    sb_ever_order[q] = 0;
+    sb_ever_grant[q] = 0;
+    sb_ever_blocked[q] = 0;
+    tx_head[q] = 0;
+    tx_tail[q] = 0;
+    tx_late_pending[q] = 0;
+    tx_late_unreached[q] = 0;
+    tx_backlog[q] = 0;
+    tx_force_bytes[q] = -1;
+  endfunction
+
+  function automatic void dset_single(int q, int value);
+    sb_dset[q][0] = value;
+    sb_dcount[q] = 1;
+  endfunction
+
+  function automatic void dset_add(int q, int value);
+    if (sb_dcount[q] < 0) return;
+    for (int i = 0; i < sb_dcount[q]; i++)
+      if (sb_dset[q][i] == value) return;
+    if (sb_dcount[q] == 4) begin
+      sb_dcount[q] = -1;
+      return;
+    end
+    sb_dset[q][sb_dcount[q]] = value;
+    sb_dcount[q]++;
+  endfunction
+
+  function automatic bit dset_has(int q, int value);
+    if (sb_dcount[q] < 0) return 1'b1;
+    for (int i = 0; i < sb_dcount[q]; i++)
+      if (sb_dset[q][i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string dset_text(int q);
+    string text;
+    if (sb_dcount[q] < 0) return "unknown";
+    text = "{";
+    for (int i = 0; i < sb_dcount[q]; i++) text = {text, (i == 0) ? "" : ",", $sformatf("%0d", sb_dset[q][i])};
+    return {text, "}"};
+  endfunction
+
+  // Deficit after the grant's visits. Returns 0 when the budget cannot follow from any candidate.
+  function automatic bit dset_grant(int q, int budget, int quantum, bit rated);
+    int next [8];
+    int count;
+    int value;
+    bit seen;
+    if (sb_dcount[q] < 0) begin
+      if (rated || budget != quantum) dset_single(q, budget);
+      return 1'b1;
+    end
+    count = 0;
+    for (int i = 0; i < sb_dcount[q]; i++) begin
+      value = sb_dset[q][i];
+      for (int k = 0; k < 140; k++) begin
+        value = (value + quantum > 63) ? 63 : value + quantum;
+        if (value > 0) begin
+          if (value == budget && count < 8) begin
+            seen = 1'b0;
+            for (int j = 0; j < count; j++) if (next[j] == value) seen = 1'b1;
+            if (!seen) begin
+              next[count] = value;
+              count++;
+            end
+          end
+          break;
+        end
+        if (!rated && budget == quantum && count < 8) begin
+          seen = 1'b0;
+          for (int j = 0; j < count; j++) if (next[j] == value) seen = 1'b1;
+          if (!seen) begin
+            next[count] = value;
+            count++;
+          end
+        end
+      end
+    end
+    if (count == 0) return 1'b0;
+    if (count > 4) begin
+      sb_dcount[q] = -1;
+      return 1'b1;
+    end
+    for (int i = 0; i < count; i++) sb_dset[q][i] = next[i];
+    sb_dcount[q] = count;
+    return 1'b1;
+  endfunction
+
+  function automatic int clamp_low(int value);
+    return (value < -64) ? -64 : value;
+  endfunction
+
+  function automatic void set_fence_owed(int q);
+    if (sb_fence_owed[q] == 0) sb_fence_adj[q] = adj_cycle;
+    sb_fence_owed[q] = 1;
+    sb_fence_set_adj[q] = adj_cycle;
+  endfunction
+
+  function automatic void set_order_owed(int q);
+    if (sb_order_owed[q] == 0) sb_order_adj[q] = adj_cycle;
+    sb_order_owed[q] = 1;
+    sb_order_set_adj[q] = adj_cycle;
+  endfunction
+
+  function automatic void update_wait(int q);
+    if (sb_work[q] && !sb_out[q] && !sb_blocked[q]) begin
+      if (!sb_waiting[q]) begin
+        sb_waiting[q] = 1'b1;
+        sb_wait_since[q] = cycle;
+      end
+    end else begin
+      sb_waiting[q] = 1'b0;
+    end
+  endfunction
+
+  function automatic longint queue_live_limit(int q);
+    longint limit;
+    int interval;
+    limit = live_limit;
+    if (sb_t[q] != 0) begin
+      interval = interval_of(sb_t[q]);
+      limit += longint'(66 / quantum_of(sb_w[q]) + 3) * longint'(interval + 2) * longint'(slot_cycles()) * 2;
+    end
+    return limit;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // grant checks, at the first cycle a grant is presented
+
+  function automatic void on_grant_present(logic [31:0] grant);
+    int q;
+    int grant_class;
+    int budget;
+    bit fence;
+    bit order;
+    int quantum;
+    bit rated;
+    bit cfg_settled;
+    int interval;
+    longint spacing;
+    longint floor_cycles;
+    string text;
+
+    q = int'(grant[11:0]);
+    if (trace) note($sformatf("grant %08h queue %0d", grant, grant[11:0]));
+    grant_class = int'(grant[14:12]);
+    budget = int'(grant[20:15]);
+    fence = grant[21];
+    order = grant[22];
+    touch(q);
+    text = $sformatf("queue %0d grant %08h", q, grant);
+
+    if (grant[31:23] != 0) fail({text, ": reserved grant bits set"});
+    if (budget < 1 || budget > 63) fail({text, ": budget outside 1 to 63"});
+    if (grant_class >= num_classes) fail({text, ": class outside NUM_CLASSES"});
+    if (sb_out[q]) fail($sformatf("%s: second grant before the completion of the grant at cycle %0d", text, sb_grant_cycle[q]));
+    if (sb_blocked[q]) fail({text, ": grant while the queue is fence blocked"});
+
+    // class of the latest doorbell
+    if (grant_class != sb_class[q]) begin
+      if (!(grant_class == sb_class_prev[q] && adj_cycle - sb_class_adj[q] <= WINDOW))
+        fail($sformatf("%s: granted in class %0d, queue rung in class %0d", text, grant_class, sb_class[q]));
+    end
+
+    // work pending
+    if (!sb_work[q]) begin
+      if (!(sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]))
+        fail({text, ": grant without a doorbell or a not-empty completion since the last grant"});
+    end
+
+    // fence and order flags
+    if (fence) begin
+      if (sb_fence_owed[q] == 0 && !(sb_fence_set_adj[q] > sb_fence_taken_adj[q] - WINDOW))
+        fail({text, ": fence carried with no fence pending"});
+      sb_fence_owed[q] = 0;
+      sb_fence_taken_adj[q] = adj_cycle;
+    end else if (sb_fence_owed[q] > 0 && adj_cycle - sb_fence_adj[q] > WINDOW) begin
+      fail($sformatf("%s: fence pending for %0d cycles not carried", text, adj_cycle - sb_fence_adj[q]));
+      sb_fence_owed[q] = 0;
+    end
+    if (order) begin
+      if (sb_order_owed[q] == 0 && !(sb_order_set_adj[q] > sb_order_taken_adj[q] - WINDOW))
+        fail({text, ": order carried with no order pending"});
+      sb_order_owed[q] = 0;
+      sb_order_taken_adj[q] = adj_cycle;
+    end else if (sb_order_owed[q] > 0 && adj_cycle - sb_order_adj[q] > WINDOW) begin
+      fail($sformatf("%s: order pending for %0d cycles not carried", text, adj_cycle - sb_order_adj[q]));
+      sb_order_owed[q] = 0;
+    end
+
+    // deficit and budget
+    quantum = quantum_of(sb_w[q]);
+    rated = (sb_t[q] != 0);
+    cfg_settled = (quantum_changed < longint'(sb_completion_cycle[q]) - WINDOW)
+               && (sb_cfg_changed[q] < longint'(sb_completion_cycle[q]) - WINDOW);
+    if (check_budget && cfg_settled) begin
+      if (!dset_grant(q, budget, quantum, rated))
+        fail($sformatf("%s: budget %0d does not follow from deficit %s with quantum %0d%s", text, budget,
+                       dset_text(q), quantum, rated ? " (rate limited)" : ""));
+    end else begin
+      sb_dcount[q] = -1;
+      if (rated || budget != quantum) dset_single(q, budget);
+    end
+
+    // rate-limited queue returns no earlier than its interval allows
+    if (rated && sb_ever_grant[q] && sb_grant_clean[q] && cycle - last_stall_cycle > WINDOW
+        && rate_changed < sb_grant_cycle[q] - WINDOW && sb_cfg_changed[q] < sb_grant_cycle[q] - WINDOW) begin
+      interval = interval_of(sb_t[q]);
+      spacing = cycle - sb_grant_cycle[q];
+      floor_cycles = longint'(interval - 1) * longint'(slot_cycles()) - 8;
+      if (spacing < floor_cycles)
+        fail($sformatf("%s: rate-limited grant %0d cycles after the last one, parked for at least %0d", text, spacing,
+                       floor_cycles + 8));
+    end
+
+    sb_prev_grant_cycle[q] = sb_grant_cycle[q];
+    sb_out[q] = 1'b1;
+    sb_out_fence[q] = fence;
+    sb_out_order[q] = order;
+    sb_out_budget[q] = budget;
+    if (fence) begin
+      sb_blocked[q] = 1'b1;
+      sb_ever_blocked[q] = 1'b1;
+    end
+    sb_work[q] = 1'b0;
+    sb_clamp_pending[q] = 1'b0;
+    sb_grant_adj[q] = adj_cycle;
+    sb_grant_cycle[q] = cycle;
+    sb_grant_clean[q] = (cycle - last_stall_cycle > WINDOW);
+    sb_grants[q]++;
+    sb_last_grant[q] = grant;
+    sb_ever_grant[q] = 1'b1;
+    sb_ever_fence[q] |= fence;
+    sb_ever_order[q] |= order;
+    update_wait(q);
+
+    for (int i = 0; i < 8; i++) begin
+      if (record_queue[i] == q && record_count[i] < 64) begin
+        record_time[i][record_count[i]] = cycle;
+        record_count[i]++;
+      end
+    end
+
+    if (probe_armed && q == probe_queue) begin
+      probe_result = int'(cycle - probe_doorbell_cycle);
+      probe_armed = 1'b0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // transmit engine: one completion for every grant that moved
+
+  function automatic int wqe_slot(int q, int index);
+    return q * RING + (index % RING);
+  endfunction
+
+  function automatic void on_grant_move(logic [31:0] grant);
+    int q;
+    int budget;
+    bit fence;
+    bit order;
+    int limit;
+    int sent;
+    int index;
+    int slot;
+    bit fence_used;
+    bit order_used;
+    bit fence_exists;
+    bit order_exists;
+    bit held;
+    bit stop_fence;
+    bit stop_order;
+    bit empty;
+    bit fence_clear;
+    bit fence_unreached;
+    bit order_unreached;
+    int latency;
+    completion_t entry;
+
+    q = int'(grant[11:0]);
+    budget = int'(grant[20:15]);
+    fence = grant[21];
+    order = grant[22];
+    grants_moved++;
+    class_grants[grant[14:12]]++;
+    if (measure_left > 0 && measure_mask[grant[14:12]]) measure_count++;
+    count_total[CNT_GRANTS]++;
+
+    fence_exists = 1'b0;
+    order_exists = 1'b0;
+    for (int i = tx_head[q]; i < tx_tail[q]; i++) begin
+      fence_exists |= tx_fenced[wqe_slot(q, i)];
+      order_exists |= tx_ordered[wqe_slot(q, i)];
+    end
+
+    // send in order up to the budget, each flag opening its first WQE once
+    limit = 64 * budget;
+    sent = 0;
+    index = tx_head[q];
+    fence_used = 1'b0;
+    order_used = 1'b0;
+    held = 1'b0;
+    stop_fence = 1'b0;
+    stop_order = 1'b0;
+    fence_clear = fence && !fence_exists;
+    while (sent < limit) begin
+      if (index == tx_tail[q]) begin
+        if (tx_backlog[q] > 0) begin
+          sent += tx_backlog[q];
+          continue;
+        end
+        break;
+      end
+      slot = wqe_slot(q, index);
+      if (tx_fenced[slot]) begin
+        if (!fence || fence_used) begin
+          stop_fence = 1'b1;
+          break;
+        end
+        fence_used = 1'b1;
+        tx_fenced[slot] = 1'b0;
+        if (rnd_pct(tx_late_pct)) held = 1'b1;
+        else fence_clear = 1'b1;
+      end
+      if (tx_ordered[slot]) begin
+        if (!order || order_used) begin
+          stop_order = 1'b1;
+          break;
+        end
+        order_used = 1'b1;
+        tx_ordered[slot] = 1'b0;
+      end
+      sent += tx_size[slot];
+      index++;
+    end
+    tx_head[q] = index;
+
+    // A held fence defers the report of the next fenced WQE to the completion that releases it.
+    fence_unreached = stop_fence || (fence && !fence_used && fence_exists);
+    order_unreached = stop_order || (order && !order_used && order_exists);
+    if (held) begin
+      tx_late_unreached[q] = fence_unreached;
+      fence_unreached = 1'b0;
+    end
+    empty = (index == tx_tail[q]) && (tx_backlog[q] == 0);
+    if (tx_force_bytes[q] >= 0) begin
+      sent = tx_force_bytes[q];
+      tx_force_bytes[q] = -1;
+    end
+    if (sent > 65535) sent = 65535;
+    if (sent == 0) sb_zero_grants[q]++;
+    sb_bytes[q] += sent;
+    if (held) tx_late_pending[q] = 1'b1;
+
+    latency = (tx_latency[q] > 0) ? tx_latency[q] : rnd_range(tx_latency_min, tx_latency_max);
+    entry.due = cycle + latency;
+    entry.data = {order_unreached, fence_unreached, fence_clear, empty, sent[15:0], q[11:0]};
+    entry.late_follows = held;
+    entry.releases_fence = 1'b0;
+    cpl_list.push_back(entry);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // completion and doorbell handshakes
+
+  function automatic void on_completion_move(logic [31:0] data, bit late_follows, bit releases_fence);
+    int q;
+    int bytes;
+    int units;
+    bit empty;
+    bit fence_clear;
+    bit fence_unreached;
+    bit order_unreached;
+    bit ring_after_grant;
+    bit ring_near_grant;
+    int count;
+    int values [4];
+    completion_t entry;
+
+    q = int'(data[11:0]);
+    if (trace) note($sformatf("completion %08h queue %0d", data, data[11:0]));
+    bytes = int'(data[27:12]);
+    empty = data[28];
+    fence_clear = data[29];
+    fence_unreached = data[30];
+    order_unreached = data[31];
+    touch(q);
+    cpl_total++;
+
+    if (releases_fence) tx_late_pending[q] = 1'b0;
+    if (late_follows) begin
+      entry.due = cycle + rnd_range(tx_late_delay_min, tx_late_delay_max);
+      entry.data = {4'b0010, 16'd0, q[11:0]};
+      entry.late_follows = 1'b0;
+      entry.releases_fence = 1'b1;
+      cpl_list.push_back(entry);
+    end
+
+    if (fence_clear && fence_unreached) cpl_clear_and_unreached++;
+    if (empty && (fence_unreached || order_unreached)) begin
+      count_total[CNT_CPL_DROPPED]++;
+      return;
+    end
+    if (!sb_out[q] && !sb_blocked[q]) begin
+      count_total[CNT_CPL_STALE]++;
+      return;
+    end
+    if (bytes > CONTRACT_BYTES) count_total[CNT_CPL_OVERRUN]++;
+
+    // charge
+    units = (bytes + 63) / 64;
+    if (sb_dcount[q] >= 0) begin
+      count = sb_dcount[q];
+      for (int i = 0; i < count; i++) values[i] = clamp_low(sb_dset[q][i] - units);
+      dset_single(q, values[0]);
+      for (int i = 1; i < count; i++) dset_add(q, values[i]);
+    end
+    sb_out[q] = 1'b0;
+    if (fence_clear) sb_blocked[q] = 1'b0;
+    if (fence_unreached) begin
+      sb_blocked[q] = 1'b0;
+      set_fence_owed(q);
+    end
+    if (order_unreached) set_order_owed(q);
+
+    // idle queue keeps its debt but no credit
+    if (!empty) begin
+      sb_work[q] = 1'b1;
+      sb_work_adj[q] = adj_cycle;
+    end else if (!sb_work[q] && sb_dcount[q] >= 0) begin
+      ring_after_grant = sb_doorbell_adj[q] > sb_grant_adj[q];
+      ring_near_grant = sb_doorbell_adj[q] > sb_grant_adj[q] - WINDOW;
+      if (!ring_after_grant) begin
+        count = sb_dcount[q];
+        for (int i = 0; i < count; i++) values[i] = sb_dset[q][i];
+        for (int i = 0; i < count; i++) begin
+          if (values[i] > 0) begin
+            if (ring_near_grant) begin
+              dset_add(q, 0);
+            end else begin
+              sb_clamp_pending[q] = 1'b1;
+              sb_clamp_alt[q] = values[i];
+              sb_clamp_adj[q] = adj_cycle;
+            end
+          end
+        end
+        if (!ring_near_grant) begin
+          dset_single(q, values[0] > 0 ? 0 : values[0]);
+          for (int i = 1; i < count; i++) dset_add(q, values[i] > 0 ? 0 : values[i]);
+        end
+      end
+    end else if (!sb_work[q]) begin
+      sb_dcount[q] = -1;
+    end
+    sb_completion_cycle[q] = cycle;
+    sb_completion_adj[q] = adj_cycle;
+    update_wait(q);
+
+    // a host that posts one WQE each time the queue runs dry
+    if (refill_on_empty[q] > 0 && empty && tx_head[q] == tx_tail[q] && tx_staged[q] == 0)
+      push_doorbell(q, sb_class[q], 1, refill_on_empty[q], 1'b0, 1'b0, '0);
+  endfunction
+
+  function automatic void post_wqes(int q, doorbell_t entry);
+    int slot;
+    int count;
+    int fence_at;
+    int order_at;
+    count = int'(entry.count);
+    fence_at = count - 1;
+    order_at = count - 1 - (entry.fence_last ? 1 : 0);
+    if (entry.size == 0) begin
+      fence_at = rnd_range(0, count - 1);
+      order_at = rnd_range(0, count - 1);
+      if (order_at == fence_at && entry.fence_last) order_at = (fence_at + 1) % count;
+    end
+    for (int i = 0; i < count; i++) begin
+      slot = wqe_slot(q, tx_tail[q]);
+      tx_size[slot] = (entry.size != 0) ? int'(entry.size) : rnd_range(1, 4096);
+      tx_fenced[slot] = entry.fence_last && (i == fence_at);
+      tx_ordered[slot] = entry.order_last && (i == order_at);
+      tx_tail[q]++;
+      if (tx_tail[q] - tx_head[q] > RING) fail($sformatf("queue %0d: bench WQE ring overflow", q));
+    end
+  endfunction
+
+  // Post a WQE without ringing, as a host does before one doorbell for several WQEs.
+  function automatic void post_direct(int q, int size, bit fence, bit order);
+    int slot;
+    slot = wqe_slot(q, tx_tail[q]);
+    tx_size[slot] = size;
+    tx_fenced[slot] = fence;
+    tx_ordered[slot] = order;
+    tx_tail[q]++;
+    touch(q);
+  endfunction
+
+  function automatic void on_doorbell_move(doorbell_t entry);
+    int q;
+    int doorbell_class;
+    bit malformed;
+    q = int'(entry.data[11:0]);
+    if (trace) note($sformatf("doorbell %08h queue %0d", entry.data, entry.data[11:0]));
+    doorbell_class = int'(entry.data[14:12]);
+    malformed = (entry.data[31:17] != 0) || (doorbell_class >= num_classes);
+    touch(q);
+    db_total++;
+    tx_staged[q] -= int'(entry.count);
+    if (malformed) begin
+      count_total[CNT_DB_DROPPED]++;
+      return;
+    end
+    post_wqes(q, entry);
+    if (doorbell_class != sb_class[q]) begin
+      sb_class_prev[q] = sb_class[q];
+      sb_class[q] = doorbell_class;
+      sb_class_adj[q] = adj_cycle;
+    end
+    sb_work[q] = 1'b1;
+    sb_work_adj[q] = adj_cycle;
+    sb_doorbell_adj[q] = adj_cycle;
+    if (entry.data[15]) set_fence_owed(q);
+    if (entry.data[16]) set_order_owed(q);
+    if (sb_clamp_pending[q] && adj_cycle - sb_clamp_adj[q] <= WINDOW) dset_add(q, sb_clamp_alt[q]);
+    sb_clamp_pending[q] = 1'b0;
+    update_wait(q);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // model reset when the core reset is seen
+
+  function automatic void model_core_reset();
+    completion_t held;
+    doorbell_t keep;
+    bit keep_valid;
+    for (int q = 0; q < QUEUES; q++) begin
+      reset_queue_model(q);
+      tx_staged[q] = 0;
+    end
+    // The word on each link stays offered, as a sender holds it until it moves.
+    keep_valid = db_valid;
+    keep = db_current;
+    db_fifo.delete();
+    if (keep_valid) begin
+      tx_staged[keep.data[11:0]] += int'(keep.count);
+    end
+    cpl_list.delete();
+    if (cpl_valid) begin
+      cpl_current.late_follows = 1'b0;
+      cpl_current.releases_fence = 1'b0;
+    end
+    reg_quantum = QUANTUM_RESET;
+    reg_rate_slot = RATE_SLOT_RESET;
+    reg_rate_interval = RATE_INTERVAL_RESET;
+    reg_queue_sel = '0;
+    quantum_changed = -1000000;
+    rate_changed = -1000000;
+    for (int i = 0; i < 5; i++) begin
+      count_total[i] = 0;
+      count_cleared[i] = 0;
+    end
+    gnt_pending = 1'b0;
+    probe_armed = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // drivers
+
+  function automatic void drive_doorbell();
+    if (!db_valid || db_ready) begin
+      if (db_fifo.size() > 0 && !rnd_pct(db_gap_pct)) begin
+        db_current = db_fifo.pop_front();
+        db_valid <= 1'b1;
+        db_data <= db_current.data;
+      end else begin
+        db_valid <= 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_completion();
+    int candidates [8];
+    int count;
+    int pick;
+    int q;
+    if (!cpl_valid || cpl_ready) begin
+      count = 0;
+      for (int i = 0; i < cpl_list.size() && count < 8; i++) begin
+        if (cpl_list[i].due <= cycle) begin
+          candidates[count] = i;
+          count++;
+        end
+      end
+      if (count > 0 && !rnd_pct(cpl_gap_pct)) begin
+        pick = candidates[rnd_range(0, count - 1)];
+        cpl_current = cpl_list[pick];
+        cpl_list.delete(pick);
+        if (cpl_current.releases_fence) begin
+          q = int'(cpl_current.data[11:0]);
+          cpl_current.data[30] = tx_late_unreached[q];
+          cpl_current.data[28] = (tx_head[q] == tx_tail[q]) && (tx_backlog[q] == 0);
+        end
+        cpl_valid <= 1'b1;
+        cpl_data <= cpl_current.data;
+      end else begin
+        cpl_valid <= 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_grant_ready();
+    case (gnt_mode)
+      1: gnt_ready <= !gnt_ready;
+      2: gnt_ready <= rnd_pct(gnt_pct);
+      3: gnt_ready <= gnt_ready ? rnd_pct(90) : rnd_pct(8);
+      default: gnt_ready <= 1'b1;
+    endcase
+  endfunction
+
+  function automatic int queue_load(int q);
+    return tx_tail[q] - tx_head[q] + tx_staged[q];
+  endfunction
+
+  function automatic void push_doorbell(int q, int doorbell_class, int count, int size, bit fence, bit order,
+                                        logic [14:0] reserved);
+    doorbell_t entry;
+    entry.data = {reserved, order, fence, doorbell_class[2:0], q[11:0]};
+    entry.count = count[7:0];
+    entry.size = size[15:0];
+    entry.fence_last = fence;
+    entry.order_last = order;
+    if (reserved == 0 && doorbell_class < num_classes) begin
+      tx_staged[q] += count;
+    end else begin
+      entry.count = '0;
+      entry.fence_last = 1'b0;
+      entry.order_last = 1'b0;
+    end
+    touch(q);
+    db_fifo.push_back(entry);
+  endfunction
+
+  function automatic void run_generator();
+    int q;
+    int count;
+    bit fence;
+    bit order;
+    if (!gen_enable || gen_list.size() == 0 || db_fifo.size() >= 4) return;
+    for (int tries = 0; tries < 4; tries++) begin
+      gen_pointer = (gen_pointer + 1) % gen_list.size();
+      q = gen_list[gen_pointer];
+      if (gen_on[q] && queue_load(q) < gen_low[q]) begin
+        count = gen_batch[q];
+        if (queue_load(q) + count > RING - 2) count = RING - 2 - queue_load(q);
+        if (count < 2) continue;
+        fence = rnd_pct(gen_fence_pct);
+        order = rnd_pct(gen_order_pct);
+        push_doorbell(q, gen_class[q], count, gen_size[q], fence, order, '0);
+        return;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // monitor
+
+  longint live_scan;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    // core reset and initialization
+    if (rst_n !== 1'b1) begin
+      if (!reset_low_seen) begin
+        reset_low_seen = 1'b1;
+        reset_fall_cycle = cycle;
+        model_core_reset();
+      end
+      core_up = 1'b0;
+      init_wait = 1'b0;
+    end else if (reset_low_seen) begin
+      reset_low_seen = 1'b0;
+      reset_rise_cycle = cycle;
+      init_wait = 1'b1;
+    end
+    if (init_wait) begin
+      if (db_ready === 1'b1 && cpl_ready === 1'b1) begin
+        init_wait = 1'b0;
+        core_up = 1'b1;
+        if (cycle - reset_rise_cycle > init_cycles_worst) init_cycles_worst = int'(cycle - reset_rise_cycle);
+        if (cycle - reset_rise_cycle > INIT_LIMIT + 1)
+          fail($sformatf("initialization took %0d cycles after the core reset", cycle - reset_rise_cycle));
+      end else if (cycle - reset_rise_cycle > INIT_LIMIT + 1 && (cycle - reset_rise_cycle) % 1000 == INIT_LIMIT + 2) begin
+        fail("db_ready and cpl_ready not both high 140 cycles after the core reset");
+      end
+    end
+    if (!core_up && cycle - reset_fall_cycle >= 3) begin
+      if (db_ready !== 1'b0) fail("db_ready not low during reset or initialization");
+      if (cpl_ready !== 1'b0) fail("cpl_ready not low during reset or initialization");
+      if (gnt_valid !== 1'b0) fail("gnt_valid not low during reset or initialization");
+    end
+    if (core_up && ($isunknown(db_ready) || $isunknown(cpl_ready) || $isunknown(gnt_valid)
+                    || (gnt_valid === 1'b1 && $isunknown(gnt_data))))
+      fail("unknown value on a link output after initialization");
+
+    // grants: check when first presented, then hold until taken
+    if (core_up && gnt_valid === 1'b1) begin
+      if (!gnt_pending) on_grant_present(gnt_data);
+      else if (gnt_data !== gnt_held) fail($sformatf("grant changed from %08h to %08h before it moved", gnt_held, gnt_data));
+      if (gnt_ready) begin
+        on_grant_move(gnt_data);
+        gnt_pending = 1'b0;
+      end else begin
+        gnt_pending = 1'b1;
+        gnt_held = gnt_data;
+      end
+    end else begin
+      if (core_up && gnt_pending) fail($sformatf("grant %08h withdrawn before it moved", gnt_held));
+      gnt_pending = 1'b0;
+    end
+    if ((gnt_valid === 1'b1 && gnt_ready) || (db_valid && db_ready === 1'b1) || (cpl_valid && cpl_ready === 1'b1))
+      last_move_cycle = cycle;
+    if (gnt_valid === 1'b1 && !gnt_ready) begin
+      stall_cycles++;
+      last_stall_cycle = cycle;
+    end else begin
+      adj_cycle++;
+    end
+
+    // Drop a word taken in the cycle the core reset is asserted, as it is lost with the core state.
+    if (db_valid && db_ready === 1'b1 && rst_n !== 1'b1) begin
+      db_total++;
+      tx_staged[db_current.data[11:0]] = 0;
+    end else if (db_valid && db_ready === 1'b1) begin
+      if (probe_armed && int'(db_current.data[11:0]) == probe_queue) probe_doorbell_cycle = cycle;
+      on_doorbell_move(db_current);
+    end
+    if (cpl_valid && cpl_ready === 1'b1 && rst_n === 1'b1) on_completion_move(cpl_current.data, cpl_current.late_follows,
+                                                           cpl_current.releases_fence);
+
+    if (measure_left > 0) measure_left--;
+
+    // next words
+    drive_doorbell();
+    drive_completion();
+    drive_grant_ready();
+    run_generator();
+
+    // every queue with work is granted in time
+    if (core_up && cycle >= live_scan) begin
+      live_scan = cycle + 256;
+      foreach (touched[i]) begin
+        int q;
+        q = touched[i];
+        if (sb_waiting[q] && cycle - sb_wait_since[q] > queue_live_limit(q)) begin
+          fail($sformatf("queue %0d has waited %0d cycles for a grant (class %0d, W %0d, T %0d, deficit %s)", q,
+                         cycle - sb_wait_since[q], sb_class[q], sb_w[q], sb_t[q], dset_text(q)));
+          sb_wait_since[q] = cycle;
+        end
+      end
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // APB requester
+
+  bit     apb_busy;
+  longint apb_start_cycle;
+  longint apb_end_cycle;
+  bit     apb_abandoned;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waits;
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+    apb_abandoned = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    @(posedge pclk);
+    while (presetn !== 1'b1) @(posedge pclk);
+    apb_psel_q <= 1'b1;
+    apb_penable_q <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    apb_start_cycle = cycle;
+    @(posedge pclk);
+    apb_penable_q <= presetn;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (presetn !== 1'b1 || !apb_penable_q) begin
+        apb_abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata)))
+          fail($sformatf("unknown APB response at address %03h", address));
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %03h got no pready in %0d pclk cycles", address, APB_TIMEOUT));
+        break;
+      end
+    end
+    apb_psel_q <= 1'b0;
+    apb_penable_q <= 1'b0;
+    apb_end_cycle = cycle;
+    apb_busy = 1'b0;
+  endtask
+
+  // Drop a request in progress when presetn is asserted, as the requester is reset with it.
+  always @(negedge presetn) begin
+    apb_psel_q <= 1'b0;
+    apb_penable_q <= 1'b0;
+  end
+
+  localparam longint CHANGING = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit slverr;
+
+    // The write takes effect at some cycle of the access, so grants are judged by either value until it ends.
+    case (address)
+      REG_QUANTUM: quantum_changed = CHANGING;
+      REG_RATE_SLOT, REG_RATE_INTERVAL: rate_changed = CHANGING;
+      REG_QUEUE_CFG: sb_cfg_changed[reg_queue_sel[11:0]] = CHANGING;
+      default: ;
+    endcase
+    apb_access(1'b1, address, data, unused, slverr);
+    if (slverr) fail($sformatf("APB write of %08h to %03h ended with pslverr", data, address));
+    case (address)
+      REG_QUANTUM: begin
+        reg_quantum = data;
+        quantum_changed = cycle;
+      end
+      REG_RATE_SLOT: begin
+        reg_rate_slot = data;
+        rate_changed = cycle;
+      end
+      REG_RATE_INTERVAL: begin
+        reg_rate_interval = data;
+        rate_changed = cycle;
+      end
+      REG_QUEUE_SEL: reg_queue_sel = data;
+      REG_QUEUE_CFG: begin
+        sb_w[reg_queue_sel[11:0]] = int'(data[1:0]);
+        sb_t[reg_queue_sel[11:0]] = int'(data[5:4]);
+        sb_cfg_changed[reg_queue_sel[11:0]] = cycle;
+        touch(int'(reg_queue_sel[11:0]));
+      end
+      REG_DB_DROPPED, REG_CPL_DROPPED, REG_CPL_STALE, REG_CPL_OVERRUN, REG_GRANTS: begin
+        count_cleared[(address - REG_DB_DROPPED) / 4] = count_total[(address - REG_DB_DROPPED) / 4];
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    apb_access(1'b0, address, '0, data, slverr);
+    if (slverr) fail($sformatf("APB read of %03h ended with pslverr", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  task automatic set_queue_cfg(input int q, input int weight, input int rate);
+    if (reg_queue_sel[11:0] != q[11:0]) reg_write(REG_QUEUE_SEL, q);
+    reg_write(REG_QUEUE_CFG, (rate << 4) | weight);
+  endtask
+
+  task automatic read_queue_state(input int q, output logic [31:0] state);
+    if (reg_queue_sel[11:0] != q[11:0]) reg_write(REG_QUEUE_SEL, q);
+    reg_read(REG_QUEUE_STATE, state);
+  endtask
+
+  function automatic int state_deficit(logic [31:0] state);
+    return int'($signed(state[6:0]));
+  endfunction
+
+  // Compare a queue that has been quiet for a while with the model.
+  task automatic check_queue_quiet(input int q);
+    logic [31:0] state;
+    int deficit;
+    read_queue_state(q, state);
+    deficit = state_deficit(state);
+    if (!dset_has(q, deficit))
+      fail($sformatf("queue %0d: QUEUE_STATE %08h deficit %0d, expected one of %s", q, state, deficit, dset_text(q)));
+    else dset_single(q, deficit);
+    if (int'(state[9:7]) != sb_class[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h class %0d, expected %0d", q, state,
+                                                 state[9:7], sb_class[q]));
+    if (state[10] !== sb_out[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h in-flight bit wrong", q, state));
+    if (state[12] !== sb_work[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h work-pending bit wrong", q, state));
+    if (state[13] !== (sb_fence_owed[q] > 0)) fail($sformatf("queue %0d: QUEUE_STATE %08h fence-pending bit wrong", q, state));
+    if (state[14] !== sb_blocked[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h fence-blocked bit wrong", q, state));
+    if (state[15] !== (sb_order_owed[q] > 0)) fail($sformatf("queue %0d: QUEUE_STATE %08h order-pending bit wrong", q, state));
+    if (int'(state[29:28]) != sb_w[q] || int'(state[31:30]) != sb_t[q])
+      fail($sformatf("queue %0d: QUEUE_STATE %08h W or T differ from the configured %0d and %0d", q, state, sb_w[q], sb_t[q]));
+    if (sb_t[q] == 0 && state[11]) fail($sformatf("queue %0d: QUEUE_STATE %08h parked without a rate code", q, state));
+  endtask
+
+  // A busy queue reads as some state between two events: check the fields that cannot move.
+  task automatic check_queue_busy(input int q);
+    logic [31:0] state;
+    longint start;
+    start = cycle;
+    read_queue_state(q, state);
+    if (int'(state[9:7]) != sb_class[q] && int'(state[9:7]) != sb_class_prev[q])
+      fail($sformatf("queue %0d: QUEUE_STATE %08h class %0d was never rung", q, state, state[9:7]));
+    if (sb_cfg_changed[q] < start - WINDOW && (int'(state[29:28]) != sb_w[q] || int'(state[31:30]) != sb_t[q]))
+      fail($sformatf("queue %0d: QUEUE_STATE %08h W or T differ from the configured %0d and %0d", q, state, sb_w[q], sb_t[q]));
+    if (state[11] && sb_t[q] == 0 && sb_cfg_changed[q] < 0)
+      fail($sformatf("queue %0d: QUEUE_STATE %08h parked, but never rate limited", q, state));
+    if (state[10] && !sb_ever_grant[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h in flight, never granted", q, state));
+    if (state[14] && !sb_ever_blocked[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h blocked, never fenced", q, state));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    string names [5];
+    names = '{"DB_DROPPED", "CPL_DROPPED", "CPL_STALE", "CPL_OVERRUN", "GRANTS"};
+    for (int i = 0; i < 5; i++) begin
+      reg_read(REG_DB_DROPPED + 4 * i, data);
+      if (longint'(data) != count_total[i] - count_cleared[i])
+        fail($sformatf("%s reads %0d, expected %0d", names[i], data, count_total[i] - count_cleared[i]));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < 5; i++) reg_write(REG_DB_DROPPED + 4 * i, rnd());
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring(input int q, input int doorbell_class, input int count, input int size, input bit fence = 0,
+                      input bit order = 0);
+    push_doorbell(q, doorbell_class, count, size, fence, order, '0);
+  endtask
+
+  task automatic start_queue(input int q, input int queue_class, input int size, input int low = 12,
+                             input int batch = 8);
+    gen_on[q] = 1'b1;
+    gen_class[q] = queue_class;
+    gen_size[q] = size;
+    gen_low[q] = low;
+    gen_batch[q] = batch;
+    touch(q);
+    foreach (gen_list[i]) if (gen_list[i] == q) return;
+    gen_list.push_back(q);
+  endtask
+
+  task automatic stop_queue(input int q);
+    gen_on[q] = 1'b0;
+    tx_backlog[q] = 0;
+  endtask
+
+  task automatic stop_all();
+    foreach (gen_list[i]) gen_on[gen_list[i]] = 1'b0;
+    gen_list.delete();
+    foreach (touched[i]) tx_backlog[touched[i]] = 0;
+  endtask
+
+  task automatic backlog(input int q, input int queue_class, input int size);
+    tx_backlog[q] = size;
+    ring(q, queue_class, 1, size);
+  endtask
+
+  function automatic bit bench_idle();
+    if (db_fifo.size() > 0 || db_valid || cpl_list.size() > 0 || cpl_valid || gnt_pending) return 1'b0;
+    foreach (touched[i]) begin
+      int q;
+      q = touched[i];
+      if (sb_out[q] || sb_blocked[q] || sb_work[q] || tx_late_pending[q]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (!bench_idle() && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (!bench_idle()) begin
+      fail($sformatf("%s: traffic did not drain in %0d cycles", where, limit));
+      foreach (touched[i]) begin
+        int q;
+        q = touched[i];
+        if (sb_out[q] || sb_blocked[q] || sb_work[q])
+          note($sformatf("  queue %0d: out %0d blocked %0d work %0d class %0d T %0d deficit %s wqes %0d", q, sb_out[q],
+                         sb_blocked[q], sb_work[q], sb_class[q], sb_t[q], dset_text(q), tx_tail[q] - tx_head[q]));
+      end
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic wait_grant(input int q, input int limit, output logic [31:0] grant);
+    int previous;
+    int waited;
+    previous = sb_grants[q];
+    waited = 0;
+    while (sb_grants[q] == previous && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    grant = sb_last_grant[q];
+    if (sb_grants[q] == previous) begin
+      fail($sformatf("queue %0d: no grant within %0d cycles", q, limit));
+      grant = '0;
+    end
+  endtask
+
+  task automatic wait_completion(input int q, input int limit);
+    int waited;
+    waited = 0;
+    while ((sb_out[q] || tx_late_pending[q]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sb_out[q]) fail($sformatf("queue %0d: completion not sent within %0d cycles", q, limit));
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  bit reset_hold_links;
+
+  task automatic core_reset(input real length_ns);
+    #(rnd_range(0, 900) * 0.001);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input real length_ns);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic both_resets(input real length_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  function automatic real core_reset_min();
+    real by_clk;
+    real by_pclk;
+    by_clk = 32.0 * clk_period;
+    by_pclk = 4.0 * pclk_period;
+    return (by_clk > by_pclk) ? by_clk : by_pclk;
+  endfunction
+
+  task automatic wait_core_up(input string where);
+    int waited;
+    waited = 0;
+    while (!core_up && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!core_up) fail({where, ": core did not come out of initialization"});
+  endtask
+
+  // Read STATUS until initialization is reported, checking pslverr against the bench's view of the core.
+  task automatic wait_status_ready(input string where);
+    logic [31:0] data;
+    bit slverr;
+    longint started;
+    for (int i = 0; i < 40; i++) begin
+      started = cycle;
+      apb_access(1'b0, REG_STATUS, '0, data, slverr);
+      if (!slverr && data[0]) return;
+      if (slverr && core_up && started > reset_rise_cycle + INIT_LIMIT + 60)
+        fail($sformatf("%s: STATUS read ended with pslverr %0d cycles after initialization", where, cycle - started));
+      if (!slverr && !data[0] && core_up && started > reset_rise_cycle + INIT_LIMIT + 60)
+        fail($sformatf("%s: STATUS[0] still 0 after initialization", where));
+    end
+    fail({where, ": STATUS never reported initialization done"});
+  endtask
+
+  task automatic restore_defaults();
+    reg_write(REG_QUANTUM, QUANTUM_RESET);
+    reg_write(REG_RATE_SLOT, RATE_SLOT_RESET);
+    reg_write(REG_RATE_INTERVAL, RATE_INTERVAL_RESET);
+  endtask
+
+  // ------------------------------------------------------------------
+  // tests
+
+  // ------------------------------------------------------------------
+  // shared steps
+
+  function automatic int bank_of(int q);
+    return (q & 7) ^ ((q >> 3) & 7) ^ ((q >> 6) & 7) ^ ((q >> 9) & 7);
+  endfunction
+
+  function automatic bit in_list(int value, int list [$]);
+    foreach (list[i]) if (list[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // distinct queues, away from the ones in use
+  task automatic pick_queues(input int count, inout int used [$], output int picked [$]);
+    int q;
+    picked.delete();
+    while (picked.size() < count) begin
+      q = rnd_range(0, QUEUES - 1);
+      if (!in_list(q, used) && !sb_touched[q]) begin
+        picked.push_back(q);
+        used.push_back(q);
+      end
+    end
+  endtask
+
+  task automatic measure(input int cycles, input int mask, output longint count);
+    measure_count = 0;
+    measure_mask = mask;
+    measure_left = cycles;
+    while (measure_left > 0) @(posedge clk);
+    count = measure_count;
+  endtask
+
+  task automatic wait_queues_idle(input int list [$], input int limit, input string where);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      foreach (list[i]) if (sb_out[list[i]] || sb_work[list[i]] || sb_blocked[list[i]] || queue_load(list[i]) > 0)
+        busy = 1'b1;
+      if (busy) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+    end while (busy && waited < limit);
+    if (busy) fail({where, ": queues did not drain"});
+  endtask
+
+  task automatic start_checks();
+    logic [31:0] data;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_read(REG_STATUS, data);
+    if (!data[0]) fail("STATUS[0] is 0 after initialization");
+    num_classes = int'(data[11:8]);
+    if (num_classes < 4 || num_classes > 8) begin
+      fail($sformatf("STATUS reports %0d classes", num_classes));
+      num_classes = 8;
+    end
+    note($sformatf("STATUS %08h, %0d classes", data, num_classes));
+  endtask
+
+  // Idle doorbell-to-grant latency of one queue, in cycles from the doorbell handshake to gnt_valid.
+  task automatic wait_link_quiet(input int quiet);
+    while (cycle - last_move_cycle < quiet) @(posedge clk);
+  endtask
+
+  task automatic latency_trial(input int q, input int queue_class, output int cycles);
+    wait_idle(20000, "latency trial");
+    wait_link_quiet(IDLE_QUIET);
+    probe_queue = q;
+    probe_result = -1;
+    probe_armed = 1'b1;
+    ring(q, queue_class, 1, 64);
+    for (int i = 0; i < 400 && probe_result < 0; i++) @(posedge clk);
+    probe_armed = 1'b0;
+    cycles = probe_result;
+    if (cycles < 0) begin
+      fail($sformatf("latency trial: queue %0d not granted", q));
+      cycles = 999;
+    end
+    if (cycles > LATENCY_LIMIT)
+      fail($sformatf("queue %0d: idle doorbell to grant took %0d cycles, more than %0d", q, cycles, LATENCY_LIMIT));
+    wait_idle(4000, "latency trial");
+  endtask
+
+  // Leave a queue idle at the most negative deficit: budget 1 sends 63 bytes and then 4 KB, 65 units.
+  task automatic leave_at_minimum(input int q, input int queue_class);
+    logic [31:0] grant;
+    wait_idle(20000, "deficit set-up");
+    post_direct(q, 63, 1'b0, 1'b0);
+    post_direct(q, 4096, 1'b0, 1'b0);
+    ring(q, queue_class, 0, 64);
+    wait_grant(q, 2000, grant);
+    if (grant[20:15] != 1) fail($sformatf("queue %0d: budget %0d with quantum 1, expected 1", q, grant[20:15]));
+    wait_idle(4000, "deficit set-up");
+    check_queue_quiet(q);
+    if (!(sb_dcount[q] == 1 && sb_dset[q][0] == -64)) fail($sformatf("queue %0d: deficit %s, expected -64", q, dset_text(q)));
+  endtask
+
+  task automatic config_queues(input int list [$], input int weight, input int rate);
+    foreach (list[i]) set_queue_cfg(list[i], weight, rate);
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload: rates and idle latency
+
+  task automatic test_workload();
+    int used [$];
+    int class0 [$];
+    int class1 [$];
+    int trial [$];
+    int pair [$];
+    int rated [$];
+    longint count;
+    int rate;
+    int worst;
+    int cycles;
+    int q;
+    int saved;
+
+    // queue sets: a stride-8 set in class 0, a spread set in class 1
+    for (int i = 0; i < 32; i++) class0.push_back(12'h200 + 8 * i);
+    used = class0;
+    pick_queues(32, used, class1);
+    tx_latency_min = 36;
+    tx_latency_max = 44;
+    note("workload: two classes of 32 queues, 64-byte messages, completion latency 36 to 44 cycles");
+    foreach (class0[i]) start_queue(class0[i], 0, 64, 12, 8);
+    foreach (class1[i]) start_queue(class1[i], 1, 64, 12, 8);
+    wait_cycles(1500);
+    $display("FIGURE workload_window_start_ns %0d", $rtoi($realtime));
+    measure(6000, 8'h03, count);
+    $display("FIGURE workload_window_end_ns %0d", $rtoi($realtime));
+    rate = int'(count * 1000 / 6000);
+    $display("FIGURE grant_rate_two_classes_permille %0d", rate);
+
+    // one class
+    foreach (class1[i]) stop_queue(class1[i]);
+    wait_queues_idle(class1, 4000, "class 1 drain");
+    wait_cycles(200);
+    measure(4000, 8'hFF, count);
+    rate = int'(count * 1000 / 4000);
+    $display("FIGURE grant_rate_one_class_permille %0d", rate);
+    stop_all();
+    wait_idle(8000, "workload drain");
+    check_counters();
+
+    // idle latency, several banks and classes, then from the most negative deficit
+    worst = 0;
+    pick_queues(6, used, trial);
+    foreach (trial[i]) begin
+      latency_trial(trial[i], i % num_classes, cycles);
+      note($sformatf("idle latency queue %0d class %0d: %0d cycles", trial[i], i % num_classes, cycles));
+      if (cycles > worst) worst = cycles;
+    end
+    saved = reg_quantum;
+    for (int field = 0; field < 2; field++) begin
+      q = trial[field];
+      reg_write(REG_QUANTUM, (saved & 32'hFFFF_FFC0) | field);
+      leave_at_minimum(q, 3);
+      latency_trial(q, 3, cycles);
+      note($sformatf("idle latency queue %0d at deficit -64, quantum field %0d: %0d cycles", q, field, cycles));
+      if (cycles > worst) worst = cycles;
+    end
+    reg_write(REG_QUANTUM, saved);
+    $display("FIGURE idle_doorbell_to_grant_cycles %0d", worst);
+
+    // two queues with one grant each outstanding
+    pick_queues(2, used, pair);
+    foreach (pair[i]) begin
+      tx_latency[pair[i]] = 100;
+      backlog(pair[i], 2 + i, 64);
+    end
+    wait_cycles(500);
+    measure(3000, 8'hFF, count);
+    $display("FIGURE grant_rate_two_queues_permille %0d", int'(count * 1000 / 3000));
+    foreach (pair[i]) stop_queue(pair[i]);
+    wait_idle(4000, "two-queue drain");
+    foreach (pair[i]) tx_latency[pair[i]] = 0;
+
+    // every queue rate limited: 24 queues, one grant each 6 slots of 4 cycles
+    note("rate-limited workload: 24 queues, interval 6 slots of 4 cycles");
+    pick_queues(24, used, rated);
+    reg_write(REG_RATE_SLOT, 4);
+    reg_write(REG_RATE_INTERVAL, (RATE_INTERVAL_RESET & 32'hFFFF_FE00) | 6);
+    config_queues(rated, 0, 1);
+    tx_latency_min = 8;
+    tx_latency_max = 12;
+    foreach (rated[i]) backlog(rated[i], i % 2, 64);
+    wait_cycles(600);
+    measure(3000, 8'hFF, count);
+    $display("FIGURE grant_rate_rate_limited_permille %0d", int'(count * 1000 / 3000));
+    stop_all();
+    wait_idle(6000, "rate-limited drain");
+    check_counters();
+    foreach (rated[i]) check_queue_quiet(rated[i]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // fences and order
+
+  task automatic expect_flags(input int q, input logic [31:0] grant, input bit fence, input bit order, input string where);
+    if (grant[21] !== fence || grant[22] !== order)
+      fail($sformatf("%s: queue %0d grant %08h carries fence %0d order %0d, expected %0d and %0d", where, q, grant,
+                     grant[21], grant[22], fence, order));
+  endtask
+
+  task automatic test_fence();
+    int used [$];
+    int list [$];
+    int extra [$];
+    int random_set [$];
+    logic [31:0] grant;
+    logic [31:0] state;
+    int q;
+
+    pick_queues(8, used, list);
+    pick_queues(2, used, extra);
+    tx_latency_min = 10;
+    tx_latency_max = 30;
+
+    // fence on an idle queue, cleared in the grant's own completion
+    note("fence on an idle queue, cleared in its completion");
+    q = list[0];
+    tx_late_pct = 0;
+    ring(q, 1, 1, 128, 1'b1, 1'b0);
+    wait_grant(q, 500, grant);
+    expect_flags(q, grant, 1'b1, 1'b0, "idle fence");
+    wait_idle(2000, "idle fence");
+    check_queue_quiet(q);
+
+    // fence released by a later zero-byte completion, with work rung while blocked
+    note("fence cleared by a later zero-byte completion");
+    q = list[1];
+    tx_late_pct = 100;
+    tx_late_delay_min = 900;
+    tx_late_delay_max = 900;
+    ring(q, 2, 1, 256, 1'b1, 1'b0);
+    wait_grant(q, 500, grant);
+    expect_flags(q, grant, 1'b1, 1'b0, "late-cleared fence");
+    tx_late_pct = 0;
+    wait_cycles(60);
+    ring(q, 2, 2, 64);
+    wait_cycles(40);
+    check_queue_quiet(q);
+    read_queue_state(q, state);
+    if (!state[14]) fail($sformatf("queue %0d: QUEUE_STATE %08h not fence blocked before fence_clear", q, state));
+    wait_grant(q, 2000, grant);
+    expect_flags(q, grant, 1'b0, 1'b0, "after fence_clear");
+    wait_idle(2000, "late-cleared fence");
+    check_queue_quiet(q);
+
+    // fence rung while a grant is in flight
+    note("fence rung while the queue is in flight");
+    q = list[2];
+    tx_latency[q] = 400;
+    ring(q, 3, 4, 64);
+    wait_grant(q, 500, grant);
+    expect_flags(q, grant, 1'b0, 1'b0, "in-flight fence, first grant");
+    wait_cycles(50);
+    ring(q, 3, 1, 64, 1'b1, 1'b0);
+    wait_cycles(60);
+    check_queue_busy(q);
+    wait_grant(q, 1000, grant);
+    expect_flags(q, grant, 1'b1, 1'b0, "in-flight fence, next grant");
+    tx_latency[q] = 0;
+    wait_idle(2000, "in-flight fence");
+    check_queue_quiet(q);
+
+    // second fence while blocked
+    note("second fence while the queue is fence blocked");
+    q = list[3];
+    tx_late_pct = 100;
+    tx_late_delay_min = 900;
+    tx_late_delay_max = 900;
+    ring(q, 4, 1, 64, 1'b1, 1'b0);
+    wait_grant(q, 500, grant);
+    expect_flags(q, grant, 1'b1, 1'b0, "first fence");
+    tx_late_pct = 0;
+    wait_cycles(60);
+    ring(q, 4, 1, 64, 1'b1, 1'b0);
+    wait_cycles(40);
+    check_queue_quiet(q);
+    read_queue_state(q, state);
+    if (!(state[13] && state[14])) fail($sformatf("queue %0d: QUEUE_STATE %08h, expected fence pending and blocked", q, state));
+    wait_grant(q, 2000, grant);
+    expect_flags(q, grant, 1'b1, 1'b0, "second fence");
+    wait_idle(2000, "second fence");
+    check_queue_quiet(q);
+
+    // two fenced WQEs in a row: the first grant releases one and reports the other unreached
+    for (int held = 0; held < 2; held++) begin
+      int seen;
+      note(held ? "two adjacent fenced WQEs, the first held: unreached reported with its fence_clear"
+                : "two adjacent fenced WQEs released at once: fence_clear and fence_unreached together");
+      q = extra[held];
+      seen = cpl_clear_and_unreached;
+      tx_late_pct = held ? 100 : 0;
+      tx_late_delay_min = 300;
+      tx_late_delay_max = 300;
+      post_direct(q, 64, 1'b1, 1'b0);
+      post_direct(q, 64, 1'b1, 1'b0);
+      post_direct(q, 64, 1'b0, 1'b0);
+      ring(q, 1 + held, 0, 64, 1'b1, 1'b0);
+      wait_grant(q, 500, grant);
+      expect_flags(q, grant, 1'b1, 1'b0, "first of two fences");
+      tx_late_pct = 0;
+      wait_grant(q, 2000, grant);
+      expect_flags(q, grant, 1'b1, 1'b0, "second of two fences");
+      wait_idle(2000, "adjacent fences");
+      check_queue_quiet(q);
+      if (cpl_clear_and_unreached == seen) fail("no completion carried fence_clear and fence_unreached together");
+    end
+    tx_late_delay_min = 1;
+    tx_late_delay_max = 60;
+
+    // fence behind older backlog: every grant carries it until the fenced WQE is reached
+    note("fence behind twelve WQEs, budget of four");
+    q = list[4];
+    ring(q, 5, 12, 64, 1'b1, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      wait_grant(q, 1000, grant);
+      expect_flags(q, grant, 1'b1, 1'b0, $sformatf("unreached fence, grant %0d", i));
+    end
+    wait_idle(2000, "unreached fence");
+    check_queue_quiet(q);
+
+    // order behind older backlog, then fence and order in one doorbell
+    note("order behind twelve WQEs, then fence and order together");
+    q = list[5];
+    ring(q, 6, 12, 64, 1'b0, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      wait_grant(q, 1000, grant);
+      expect_flags(q, grant, 1'b0, 1'b1, $sformatf("unreached order, grant %0d", i));
+    end
+    wait_idle(2000, "unreached order");
+    q = list[6];
+    ring(q, 7, 3, 64, 1'b1, 1'b1);
+    wait_grant(q, 500, grant);
+    expect_flags(q, grant, 1'b1, 1'b1, "fence and order");
+    wait_idle(2000, "fence and order");
+    check_queue_quiet(q);
+    check_queue_quiet(list[5]);
+
+    // random fences and orders, both clear paths, random sizes
+    note("random fences and orders on 16 queues");
+    pick_queues(16, used, random_set);
+    tx_late_pct = 50;
+    tx_late_delay_min = 1;
+    tx_late_delay_max = 80;
+    tx_latency_min = 4;
+    tx_latency_max = 60;
+    gen_fence_pct = 35;
+    gen_order_pct = 35;
+    foreach (random_set[i]) start_queue(random_set[i], i % 4, 0, 6, 6);
+    wait_cycles(6000);
+    stop_all();
+    wait_idle(10000, "random fences");
+    gen_fence_pct = 0;
+    gen_order_pct = 0;
+    for (int i = 0; i < 6; i++) check_queue_quiet(random_set[i]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // class changes
+
+  task automatic expect_class(input int q, input logic [31:0] grant, input int queue_class, input string where);
+    if (int'(grant[14:12]) != queue_class)
+      fail($sformatf("%s: queue %0d granted in class %0d, expected %0d", where, q, grant[14:12], queue_class));
+  endtask
+
+  task automatic test_class();
+    int used [$];
+    int list [$];
+    int background [$];
+    int hoppers [$];
+    logic [31:0] grant;
+    logic [31:0] state;
+    int q;
+    int hop_class;
+
+    pick_queues(4, used, list);
+    pick_queues(16, used, background);
+    pick_queues(8, used, hoppers);
+    tx_latency_min = 10;
+    tx_latency_max = 30;
+
+    note("class change while idle");
+    q = list[0];
+    ring(q, 1, 1, 64);
+    wait_grant(q, 500, grant);
+    expect_class(q, grant, 1, "idle, first class");
+    wait_idle(2000, "idle class change");
+    ring(q, 5, 1, 64);
+    wait_grant(q, 500, grant);
+    expect_class(q, grant, 5, "idle, second class");
+    wait_idle(2000, "idle class change");
+    check_queue_quiet(q);
+
+    note("class change while in flight");
+    q = list[1];
+    tx_latency[q] = 300;
+    ring(q, 2, 2, 64);
+    wait_grant(q, 500, grant);
+    expect_class(q, grant, 2, "in flight, first class");
+    wait_cycles(40);
+    ring(q, 6, 1, 64);
+    wait_grant(q, 1000, grant);
+    expect_class(q, grant, 6, "in flight, second class");
+    tx_latency[q] = 0;
+    wait_idle(2000, "in-flight class change");
+    check_queue_quiet(q);
+
+    note("class change while parked");
+    q = list[2];
+    set_queue_cfg(q, 0, 2);
+    ring(q, 3, 8, 64);
+    wait_grant(q, 500, grant);
+    expect_class(q, grant, 3, "parked, first class");
+    wait_cycles(60);
+    ring(q, 7, 1, 64);
+    wait_cycles(20);
+    read_queue_state(q, state);
+    if (!state[11]) note($sformatf("queue %0d: QUEUE_STATE %08h no longer parked when read", q, state));
+    if (state[9:7] != 3'd7) fail($sformatf("queue %0d: QUEUE_STATE %08h class %0d after the doorbell of class 7", q, state,
+                                          state[9:7]));
+    wait_grant(q, 2000, grant);
+    expect_class(q, grant, 7, "parked, second class");
+    wait_idle(4000, "parked class change");
+    check_queue_quiet(q);
+    set_queue_cfg(q, 0, 0);
+
+    note("queues hopping between classes under load");
+    foreach (background[i]) start_queue(background[i], i % 2, 0, 8, 8);
+    for (int step = 0; step < 40; step++) begin
+      q = hoppers[rnd_range(0, hoppers.size() - 1)];
+      hop_class = rnd_range(0, num_classes - 1);
+      if (queue_load(q) < 20) ring(q, hop_class, rnd_range(1, 3), 0);
+      wait_cycles(rnd_range(20, 200));
+    end
+    stop_all();
+    wait_idle(10000, "class hopping");
+    foreach (hoppers[i]) check_queue_quiet(hoppers[i]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // rate limiting
+
+  task automatic check_intervals(input int slot, input int q, input int interval, input int slot_length, input string where);
+    longint spacing;
+    longint low;
+    longint high;
+    if (record_count[slot] < 3) fail($sformatf("%s: queue %0d granted %0d times, expected at least 3", where, q,
+                                               record_count[slot]));
+    low = longint'(interval) * slot_length - 4;
+    high = longint'(interval + 1) * slot_length + 8;
+    for (int i = 1; i < record_count[slot]; i++) begin
+      spacing = record_time[slot][i] - record_time[slot][i - 1];
+      if (spacing < low || spacing > high)
+        fail($sformatf("%s: queue %0d grants %0d cycles apart, the interval of %0d slots of %0d cycles allows %0d to %0d",
+                       where, q, spacing, interval, slot_length, low, high));
+    end
+    note($sformatf("%s: queue %0d, %0d grants, first spacing %0d cycles", where, q, record_count[slot],
+                   record_count[slot] > 1 ? record_time[slot][1] - record_time[slot][0] : 0));
+  endtask
+
+  task automatic test_rate();
+    int used [$];
+    int list [$];
+    int crowd [$];
+    int fast [$];
+    int slot_length;
+    logic [31:0] grant;
+    longint bytes_start [2];
+    longint expected;
+    longint window;
+    int q;
+    int qa;
+    int qb;
+    int qc;
+    int qd;
+    int qe;
+    int qg;
+    int idle_grants;
+
+    pick_queues(6, used, list);
+    qa = list[0];
+    qb = list[1];
+    qc = list[2];
+    qd = list[3];
+    qe = list[4];
+    qg = list[5];
+    slot_length = 12;
+    tx_latency_min = 6;
+    tx_latency_max = 10;
+
+    // intervals 1, 511 (taken as 508) and 0 (taken as 1), slots of 12 cycles
+    note("rate limits: intervals 1, 511 and 0 with 12-cycle slots");
+    reg_write(REG_RATE_SLOT, slot_length);
+    reg_write(REG_RATE_INTERVAL, (0 << 20) | (511 << 10) | 1);
+    set_queue_cfg(qa, 0, 1);
+    set_queue_cfg(qb, 0, 2);
+    set_queue_cfg(qc, 0, 3);
+    set_queue_cfg(qd, 0, 1);
+    set_queue_cfg(qe, 0, 1);
+    set_queue_cfg(qg, 0, 1);
+    record_queue[0] = qa;
+    record_queue[1] = qb;
+    record_queue[2] = qc;
+    backlog(qa, 0, 64);
+    backlog(qb, 1, 64);
+    backlog(qc, 2, 64);
+    backlog(qd, 3, 64);
+    backlog(qe, 4, 4096);
+
+    // a rate-limited queue that empties while parked gets no grant until its next doorbell
+    ring(qg, 5, 3, 64);
+    wait_cycles(300);
+    bytes_start[0] = sb_bytes[qd];
+    bytes_start[1] = sb_bytes[qe];
+    window = cycle;
+    idle_grants = sb_grants[qg];
+    while (record_count[1] < 2 && cycle - window < 8000) @(posedge clk);
+    tx_backlog[qb] = 0;
+    for (int i = 0; i < 4; i++) post_direct(qb, 64, 1'b0, 1'b0);
+    wait_cycles(200);
+    if (sb_grants[qg] != idle_grants || idle_grants != 1)
+      fail($sformatf("queue %0d: %0d grants after it emptied while parked, expected none", qg, sb_grants[qg] - 1));
+    ring(qg, 5, 1, 64);
+    wait_grant(qg, 200, grant);
+    while (record_count[1] < 3 && cycle - window < 16000) @(posedge clk);
+    window = cycle - window;
+
+    // 4 KB and 64-byte messages get the same bytes per interval: one quantum of 4 units
+    expected = window / slot_length * 4 * 64;
+    foreach (bytes_start[i]) begin
+      longint got;
+      q = (i == 0) ? qd : qe;
+      got = sb_bytes[q] - bytes_start[i];
+      note($sformatf("queue %0d: %0d bytes in %0d cycles, at most %0d allowed", q, got, window, expected));
+      if (got > expected + 4096) fail($sformatf("queue %0d: %0d bytes in %0d cycles exceeds one quantum per interval", q,
+                                                got, window));
+      if (got < expected / 3 - 4096) fail($sformatf("queue %0d: %0d bytes in %0d cycles, far below its rate", q, got, window));
+    end
+    stop_all();
+    check_intervals(0, qa, 1, slot_length, "interval 1");
+    check_intervals(1, qb, 508, slot_length, "interval 511");
+    check_intervals(2, qc, 1, slot_length, "interval 0");
+    wait_idle(12000, "rate phase 1");
+    foreach (list[i]) check_queue_quiet(list[i]);
+
+    // crowded slot: 16 queues of one bank parked into one 256-cycle slot, beside 8 more of the bank at interval 1
+    note("crowded slot: 16 queues of bank 3 in one 256-cycle slot, 8 more of the bank at interval 1");
+    for (int q2 = 0; q2 < QUEUES && crowd.size() < 16; q2 += 5) if (bank_of(q2) == 3 && !sb_touched[q2]) crowd.push_back(q2);
+    for (int q2 = 1; q2 < QUEUES && fast.size() < 8; q2 += 7)
+      if (bank_of(q2) == 3 && !sb_touched[q2] && !in_list(q2, crowd)) fast.push_back(q2);
+    reg_write(REG_RATE_SLOT, 256);
+    reg_write(REG_RATE_INTERVAL, (2 << 20) | (8 << 10) | 1);
+    config_queues(crowd, 0, 3);
+    config_queues(fast, 0, 1);
+    foreach (crowd[i]) backlog(crowd[i], i % 2, 64);
+    foreach (fast[i]) backlog(fast[i], 2, 64);
+    for (int i = 0; i < 8; i++) begin
+      record_queue[i] = crowd[i];
+      record_count[i] = 0;
+    end
+    wait_cycles(3200);
+    stop_all();
+    foreach (crowd[i]) if (sb_grants[crowd[i]] < 4)
+      fail($sformatf("crowded slot: queue %0d granted %0d times in 3200 cycles", crowd[i], sb_grants[crowd[i]]));
+    foreach (fast[i]) if (sb_grants[fast[i]] < 8)
+      fail($sformatf("crowded slot: queue %0d granted %0d times in 3200 cycles", fast[i], sb_grants[fast[i]]));
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 1; j < record_count[i]; j++)
+        if (record_time[i][j] - record_time[i][j - 1] < 2 * 256 - 256 - 8)
+          fail($sformatf("crowded slot: queue %0d released early, grants %0d cycles apart", crowd[i],
+                         record_time[i][j] - record_time[i][j - 1]));
+    end
+    wait_idle(6000, "crowded slot");
+    for (int i = 0; i < 4; i++) check_queue_quiet(crowd[i]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // byte shares by weight
+
+  task automatic check_shares(input int list [$], input longint bytes_start [$], input string where, input int tolerance_pct);
+    longint group [4];
+    int members [4];
+    longint reference;
+    longint got;
+    longint expected;
+    foreach (group[w]) begin
+      group[w] = 0;
+      members[w] = 0;
+    end
+    foreach (list[i]) begin
+      group[sb_w[list[i]]] += sb_bytes[list[i]] - bytes_start[i];
+      members[sb_w[list[i]]]++;
+    end
+    reference = group[0] / quantum_of(0);
+    for (int w = 0; w < 4; w++) begin
+      got = group[w];
+      expected = reference * quantum_of(w);
+      note($sformatf("%s: weight code %0d (quantum %0d), %0d bytes, %0d expected from code 0", where, w, quantum_of(w),
+                     got, expected));
+      if (got * 100 > expected * (100 + tolerance_pct) + 8192 * 100 || got * 100 < expected * (100 - tolerance_pct) - 8192 * 100)
+        fail($sformatf("%s: weight code %0d got %0d bytes, expected %0d within %0d%%", where, w, got, expected, tolerance_pct));
+    end
+  endtask
+
+  task automatic test_share();
+    int used [$];
+    int small_set [$];
+    int large_set [$];
+    int mixed_set [$];
+    longint start_small [$];
+    longint start_large [$];
+    longint start_mixed [$];
+    longint debtor_start;
+    longint debtor_bytes;
+    longint peer_bytes;
+    int debtor;
+    int one [$];
+
+    pick_queues(12, used, small_set);
+    pick_queues(12, used, large_set);
+    pick_queues(8, used, mixed_set);
+    pick_queues(1, used, one);
+    debtor = one[0];
+    reg_write(REG_QUANTUM, {2'b0, 6'd63, 2'b0, 6'd32, 2'b0, 6'd16, 2'b0, 6'd8});
+    foreach (small_set[i]) if (i % 4 != 0) set_queue_cfg(small_set[i], i % 4, 0);
+    foreach (large_set[i]) if (i % 4 != 0) set_queue_cfg(large_set[i], i % 4, 0);
+    foreach (mixed_set[i]) if (i % 4 != 0) set_queue_cfg(mixed_set[i], i % 4, 0);
+    tx_latency_min = 3;
+    tx_latency_max = 6;
+
+    note("byte shares: 64-byte messages in class 0, 4 KB in class 1, random sizes in class 2");
+    foreach (small_set[i]) backlog(small_set[i], 0, 64);
+    foreach (large_set[i]) backlog(large_set[i], 1, 4096);
+    foreach (mixed_set[i]) start_queue(mixed_set[i], 2, 0, 24, 24);
+
+    // a queue that runs dry after every grant, rung again after each completion
+    refill_on_empty[debtor] = 4096;
+    ring(debtor, 1, 1, 4096);
+    wait_cycles(1000);
+    foreach (small_set[i]) start_small.push_back(sb_bytes[small_set[i]]);
+    foreach (large_set[i]) start_large.push_back(sb_bytes[large_set[i]]);
+    foreach (mixed_set[i]) start_mixed.push_back(sb_bytes[mixed_set[i]]);
+    debtor_start = sb_bytes[debtor];
+    peer_bytes = 0;
+    foreach (large_set[i]) if (i % 4 == 0) peer_bytes -= sb_bytes[large_set[i]];
+    wait_cycles(7000);
+    check_shares(small_set, start_small, "64-byte messages", 10);
+    check_shares(large_set, start_large, "4 KB messages", 10);
+    check_shares(mixed_set, start_mixed, "random sizes", 20);
+
+    // the dry queue keeps its debt, so it gets no more than a backlogged queue of its weight
+    debtor_bytes = sb_bytes[debtor] - debtor_start;
+    foreach (large_set[i]) if (i % 4 == 0) peer_bytes += sb_bytes[large_set[i]];
+    peer_bytes = peer_bytes / 3;
+    note($sformatf("queue %0d, dry after every grant: %0d bytes, a backlogged queue of its weight %0d", debtor,
+                   debtor_bytes, peer_bytes));
+    if (debtor_bytes * 100 > peer_bytes * 115 + 409600)
+      fail($sformatf("queue %0d: %0d bytes, more than the %0d of a backlogged queue of the same weight", debtor,
+                     debtor_bytes, peer_bytes));
+    refill_on_empty[debtor] = 0;
+    stop_all();
+    wait_idle(8000, "shares");
+    check_queue_quiet(debtor);
+    for (int i = 0; i < 4; i++) check_queue_quiet(small_set[i]);
+    restore_defaults();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // backpressure on every link
+
+  task automatic test_backpressure();
+    int used [$];
+    int list [$];
+    pick_queues(32, used, list);
+    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
+                            6'(rnd_range(1, 63))});
+    for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
+    tx_latency_min = 5;
+    tx_latency_max = 60;
+    tx_late_pct = 30;
+    gen_fence_pct = 10;
+    gen_order_pct = 10;
+    db_gap_pct = 30;
+    cpl_gap_pct = 30;
+    foreach (list[i]) start_queue(list[i], i % 4, 0, 8, 8);
+
+    note("gnt_ready toggling every cycle");
+    gnt_mode = 1;
+    wait_cycles(3000);
+    note("gnt_ready random, half the cycles");
+    gnt_mode = 2;
+    gnt_pct = 50;
+    wait_cycles(3000);
+    note("gnt_ready in random bursts");
+    gnt_mode = 3;
+    wait_cycles(3000);
+    note("gnt_ready random, one cycle in five");
+    gnt_mode = 2;
+    gnt_pct = 20;
+    wait_cycles(2000);
+    gnt_mode = 0;
+    stop_all();
+    wait_idle(10000, "backpressure");
+    db_gap_pct = 0;
+    cpl_gap_pct = 0;
+    for (int i = 0; i < 6; i++) check_queue_quiet(list[i]);
+    check_counters();
+    note($sformatf("%0d grants, %0d cycles with the grant link stalled", grants_moved, stall_cycles));
+  endtask
+
+  // ------------------------------------------------------------------
+  // malformed doorbells and completions
+
+  task automatic inject_completion(input int q, input int bytes, input bit empty, input bit fence_clear,
+                                   input bit fence_unreached, input bit order_unreached);
+    completion_t entry;
+    entry.due = cycle;
+    entry.data = {order_unreached, fence_unreached, fence_clear, empty, bytes[15:0], q[11:0]};
+    entry.late_follows = 1'b0;
+    entry.releases_fence = 1'b0;
+    cpl_list.push_back(entry);
+  endtask
+
+  task automatic test_malformed();
+    int used [$];
+    int background [$];
+    int dropped [$];
+    int idle [$];
+    int list [$];
+    logic [31:0] grant;
+    logic [31:0] data;
+    int q;
+
+    pick_queues(8, used, background);
+    pick_queues(15, used, dropped);
+    pick_queues(6, used, idle);
+    pick_queues(4, used, list);
+    tx_latency_min = 10;
+    tx_latency_max = 30;
+    foreach (background[i]) start_queue(background[i], 0, 0, 8, 8);
+
+    note("doorbells with each reserved bit set");
+    foreach (dropped[i]) push_doorbell(dropped[i], 1, 1, 64, 1'b0, 1'b0, 15'(1 << i));
+    if (num_classes < 8) begin
+      note($sformatf("doorbells of class %0d and 7, above NUM_CLASSES - 1", num_classes));
+      push_doorbell(idle[0], num_classes, 1, 64, 1'b0, 1'b0, '0);
+      push_doorbell(idle[1], 7, 1, 64, 1'b0, 1'b0, '0);
+    end else begin
+      note("NUM_CLASSES is 8, so every class value is legal and no doorbell can carry an illegal class");
+    end
+    wait_cycles(300);
+    foreach (dropped[i]) if (sb_grants[dropped[i]] != 0) fail($sformatf("queue %0d granted after a malformed doorbell",
+                                                                        dropped[i]));
+    for (int i = 0; i < 3; i++) check_queue_quiet(dropped[i]);
+
+    note("contradictory completions for a queue in flight, an overrun among them");
+    q = list[0];
+    tx_latency[q] = 600;
+    ring(q, 2, 4, 64);
+    wait_grant(q, 500, grant);
+    wait_cycles(20);
+    inject_completion(q, 64, 1'b1, 1'b0, 1'b1, 1'b0);
+    inject_completion(q, 64, 1'b1, 1'b0, 1'b0, 1'b1);
+    inject_completion(q, 128, 1'b1, 1'b1, 1'b1, 1'b0);
+    inject_completion(q, 0, 1'b1, 1'b1, 1'b1, 1'b1);
+    inject_completion(q, 9000, 1'b1, 1'b0, 1'b1, 1'b1);
+    wait_cycles(40);
+    ring(q, 2, 2, 64);
+    wait_cycles(100);
+    check_queue_busy(q);
+    wait_completion(q, 1000);
+    tx_latency[q] = 0;
+    wait_grant(q, 500, grant);
+    wait_queues_idle(list, 3000, "malformed completions");
+
+    note("stale completions");
+    inject_completion(idle[2], 512, 1'b1, 1'b0, 1'b0, 1'b0);
+    inject_completion(idle[3], 0, 1'b0, 1'b1, 1'b0, 1'b0);
+    inject_completion(idle[4], 8000, 1'b0, 1'b0, 1'b0, 1'b1);
+    q = list[1];
+    ring(q, 3, 1, 64);
+    wait_grant(q, 500, grant);
+    wait_completion(q, 500);
+    inject_completion(q, 64, 1'b1, 1'b0, 1'b0, 1'b0);
+    wait_cycles(200);
+    check_queue_quiet(idle[2]);
+    check_queue_quiet(q);
+
+    note("overrun completions of 9000, 8128 and 65535 bytes");
+    q = list[2];
+    tx_force_bytes[q] = 9000;
+    ring(q, 4, 1, 64);
+    wait_grant(q, 500, grant);
+    wait_queues_idle(list, 3000, "overrun");
+    check_queue_quiet(q);
+    if (!(sb_dcount[q] == 1 && sb_dset[q][0] == -64)) fail($sformatf("queue %0d: deficit %s after an overrun", q, dset_text(q)));
+    q = list[3];
+    tx_force_bytes[q] = CONTRACT_BYTES;
+    ring(q, 4, 1, 64);
+    wait_grant(q, 500, grant);
+    wait_queues_idle(list, 3000, "largest legal charge");
+    check_queue_quiet(q);
+    tx_force_bytes[q] = 65535;
+    ring(q, 4, 1, 64);
+    wait_grant(q, 3000, grant);
+    wait_queues_idle(list, 3000, "overrun");
+    check_queue_quiet(q);
+
+    note("counters read, cleared and counted again");
+    stop_all();
+    wait_idle(4000, "malformed drain");
+    check_counters();
+    clear_counters();
+    check_counters();
+    inject_completion(idle[5], 64, 1'b1, 1'b0, 1'b0, 1'b0);
+    push_doorbell(idle[5], 0, 1, 64, 1'b0, 1'b0, 15'h4000);
+    wait_cycles(100);
+    check_counters();
+    reg_read(REG_CPL_STALE, data);
+    if (data != 1) fail($sformatf("CPL_STALE reads %0d after one stale completion", data));
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB accesses racing traffic
+
+  task automatic expect_slverr(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    bit slverr;
+    apb_access(write, address, 32'hFFFF_FFFF, data, slverr);
+    if (!slverr) fail($sformatf("APB %s of %03h ended without pslverr", write ? "write" : "read", address));
+  endtask
+
+  task automatic check_config_registers();
+    reg_expect(REG_QUANTUM, reg_quantum & 32'h3F3F_3F3F, 32'hFFFF_FFFF);
+    reg_expect(REG_RATE_SLOT, reg_rate_slot & 32'h0000_FFFF, 32'hFFFF_FFFF);
+    reg_expect(REG_RATE_INTERVAL, reg_rate_interval & 32'h1FF7_FDFF, 32'hFFFF_FFFF);
+    reg_expect(REG_QUEUE_SEL, reg_queue_sel & 32'h0000_0FFF, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_apb();
+    int used [$];
+    int list [$];
+    int rated [$];
+    int spare [$];
+    logic [11:0] unmapped [$];
+    logic [11:0] misaligned [$];
+    logic [31:0] data;
+    int q;
+    int weight;
+
+    note("identification, status and reset values");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h1 | (num_classes << 8), 32'hFFFF_FFFF);
+    check_config_registers();
+    reg_expect(REG_QUEUE_CFG, 0, 32'hFFFF_FFFF);
+    reg_expect(REG_QUEUE_STATE, 0, 32'hFFFF_FFFF);
+    check_counters();
+
+    note("queues never rung read as zero");
+    pick_queues(8, used, spare);
+    foreach (spare[i]) begin
+      read_queue_state(spare[i], data);
+      if (data != 0) fail($sformatf("queue %0d: QUEUE_STATE %08h after initialization", spare[i], data));
+      reg_expect(REG_QUEUE_CFG, 0, 32'hFFFF_FFFF);
+    end
+
+    note("writes to read-only registers");
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_QUEUE_STATE, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h1 | (num_classes << 8), 32'hFFFF_FFFF);
+    reg_expect(REG_QUEUE_STATE, 0, 32'hFFFF_FFFF);
+
+    note("unmapped and misaligned addresses");
+    unmapped = '{12'h008, 12'h00C, 12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h054, 12'h058, 12'h080, 12'h100, 12'h410,
+                 12'h800, 12'hFFC};
+    misaligned = '{12'h001, 12'h011, 12'h012, 12'h013, 12'h016, 12'h025, 12'h042, 12'h053};
+    foreach (unmapped[i]) begin
+      expect_slverr(1'b0, unmapped[i]);
+      expect_slverr(1'b1, unmapped[i]);
+    end
+    foreach (misaligned[i]) begin
+      expect_slverr(1'b0, misaligned[i]);
+      expect_slverr(1'b1, misaligned[i]);
+    end
+    check_config_registers();
+    reg_expect(REG_QUEUE_CFG, 0, 32'hFFFF_FFFF);
+    check_counters();
+
+    note("writes with every bit set read back as their fields only");
+    reg_write(REG_QUANTUM, 32'hFFFF_FFFF);
+    reg_write(REG_RATE_SLOT, 32'hFFFF_FFFF);
+    reg_write(REG_RATE_INTERVAL, 32'hFFFF_FFFF);
+    reg_write(REG_QUEUE_SEL, 32'hFFFF_FFFF);
+    reg_write(REG_QUEUE_CFG, 32'hFFFF_FFFF);
+    check_config_registers();
+    reg_expect(REG_QUEUE_CFG, 32'h33, 32'hFFFF_FFFF);
+    reg_write(REG_QUEUE_CFG, 0);
+    restore_defaults();
+
+    note("configuration and state accesses racing traffic");
+    pick_queues(24, used, list);
+    pick_queues(4, used, rated);
+    pick_queues(2, used, spare);
+    tx_latency_min = 10;
+    tx_latency_max = 50;
+    tx_late_pct = 20;
+    gen_fence_pct = 10;
+    gen_order_pct = 10;
+    reg_write(REG_RATE_SLOT, 8);
+    reg_write(REG_RATE_INTERVAL, (3 << 20) | (2 << 10) | 1);
+    for (int i = 0; i < 4; i++) set_queue_cfg(rated[i], 0, i % 3 + 1);
+    foreach (list[i]) start_queue(list[i], i % 2, 0, 8, 8);
+    foreach (rated[i]) backlog(rated[i], 2 + i % 2, 64);
+    wait_cycles(500);
+    for (int step = 0; step < 14; step++) begin
+      q = list[rnd_range(0, list.size() - 1)];
+      check_queue_busy(q);
+      weight = rnd_range(0, 3);
+      set_queue_cfg(q, weight, 0);
+      reg_expect(REG_QUEUE_CFG, weight, 32'hFFFF_FFFF);
+      check_queue_busy(rated[step % 4]);
+      case (step % 3)
+        0: reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(0, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)),
+                                   2'b0, 6'(rnd_range(1, 63))});
+        1: reg_write(REG_RATE_SLOT, rnd_range(0, 24));
+        default: reg_write(REG_RATE_INTERVAL, (rnd_range(0, 12) << 20) | (rnd_range(1, 12) << 10) | rnd_range(0, 4));
+      endcase
+      check_config_registers();
+      reg_read(REG_GRANTS, data);
+      if (longint'(data) > count_total[CNT_GRANTS] - count_cleared[CNT_GRANTS] + 2)
+        fail($sformatf("GRANTS reads %0d, more than the %0d that moved", data, count_total[CNT_GRANTS]));
+    end
+    read_queue_state(spare[0], data);
+    if (data != 0) fail($sformatf("queue %0d never used: QUEUE_STATE %08h", spare[0], data));
+    restore_defaults();
+    stop_all();
+    wait_idle(12000, "APB traffic");
+    reg_write(REG_GRANTS, 0);
+    for (int i = 0; i < 6; i++) check_queue_quiet(list[i]);
+    foreach (rated[i]) check_queue_quiet(rated[i]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets in traffic
+
+  task automatic start_reset_traffic(inout int used [$], output int list [$]);
+    pick_queues(24, used, list);
+    tx_latency_min = 10;
+    tx_latency_max = 60;
+    tx_late_pct = 30;
+    gen_fence_pct = 10;
+    gen_order_pct = 10;
+    foreach (list[i]) start_queue(list[i], i % 3, 0, 8, 8);
+  endtask
+
+  // After a core reset every register and every touched queue reads as after power-on.
+  task automatic check_after_core_reset(input int list [$]);
+    check_config_registers();
+    reg_expect(REG_QUEUE_CFG, 0, 32'hFFFF_FFFF);
+    for (int i = 0; i < 4; i++) check_queue_quiet(list[i]);
+  endtask
+
+  // Offer a doorbell and a completion on the links while the core is in reset, to move in its first ready cycle.
+  task automatic offer_during_reset(input int doorbell_queue, input int completion_queue);
+    while (rst_n === 1'b1) @(posedge clk);
+    repeat (4) @(posedge clk);
+    ring(doorbell_queue, 1, 1, 64);
+    inject_completion(completion_queue, 128, 1'b0, 1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_reset();
+    int used [$];
+    int list [$];
+    int fresh [$];
+    int stale_queue;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] wanted;
+    bit slverr;
+
+    start_reset_traffic(used, list);
+    pick_queues(6, used, fresh);
+    reg_write(REG_QUANTUM, 32'h0810_2004);
+    wait_cycles(1500);
+
+    // core reset alone, in traffic
+    note("core reset alone in traffic");
+    stale_queue = -1;
+    foreach (list[i]) if (sb_out[list[i]] && stale_queue < 0) stale_queue = list[i];
+    if (stale_queue < 0) stale_queue = list[0];
+    gen_enable = 1'b0;
+    fork
+      core_reset(core_reset_min() + 7.3);
+      offer_during_reset(fresh[0], stale_queue);
+    join
+    // an APB access in the first pclk cycle after the release ends with pslverr until initialization is done
+    apb_access(1'b0, REG_STATUS, '0, data, slverr);
+    if (!slverr && data[0] && !core_up) fail("STATUS[0] reads 1 during initialization");
+    wait_core_up("core reset");
+    wait_status_ready("core reset");
+    check_after_core_reset(list);
+    wait_cycles(50);
+    check_counters();
+    gen_enable = 1'b1;
+    wait_cycles(1500);
+
+    // APB reset alone, in traffic, during a QUANTUM write
+    note("APB reset alone in traffic, during a write");
+    previous = reg_quantum;
+    wanted = 32'h0404_0404;
+    quantum_changed = CHANGING;
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b1, REG_QUANTUM, wanted, unused, slverr);
+      end
+      begin
+        #(rnd_range(5, 45) * 1.0);
+        apb_reset(4.0 * pclk_period + 1.3);
+      end
+    join
+    apb_access(1'b0, REG_QUANTUM, '0, data, slverr);
+    if (slverr) fail("first access after the APB reset ended with pslverr");
+    if ((data & 32'h3F3F_3F3F) != (previous & 32'h3F3F_3F3F) && (data & 32'h3F3F_3F3F) != (wanted & 32'h3F3F_3F3F))
+      fail($sformatf("QUANTUM reads %08h after an abandoned write, neither %08h nor %08h", data, previous, wanted));
+    reg_quantum = data;
+    quantum_changed = cycle;
+    check_config_registers();
+    wait_cycles(1500);
+
+    // both resets together, in traffic, with an access in progress
+    note("both resets together in traffic");
+    gen_enable = 1'b0;
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b0, REG_GRANTS, '0, unused, slverr);
+      end
+      begin
+        #(rnd_range(5, 40) * 1.0);
+        both_resets(core_reset_min() + 2.9);
+      end
+      offer_during_reset(fresh[1], list[1]);
+    join
+    apb_access(1'b0, REG_QUEUE_SEL, '0, data, slverr);
+    wait_core_up("both resets");
+    wait_status_ready("both resets");
+    check_after_core_reset(list);
+    gen_enable = 1'b1;
+    wait_cycles(1500);
+
+    stop_all();
+    wait_idle(10000, "reset traffic");
+    for (int i = 0; i < 4; i++) check_queue_quiet(list[i]);
+    check_queue_quiet(fresh[0]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets at their minimum length, and swept over one APB transfer
+
+  task automatic sweep_one(input int kind, input int offset_cycles, input bit write);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] wanted;
+    bit slverr;
+    real assert_time;
+    real end_time;
+    bit ended;
+
+    previous = reg_quantum;
+    wanted = {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63))};
+    assert_time = 0.0;
+    end_time = 0.0;
+    ended = 1'b0;
+    if (write) quantum_changed = CHANGING;
+    fork
+      begin
+        apb_access(write, write ? REG_QUANTUM : REG_ID, wanted, data, slverr);
+        end_time = $realtime;
+        ended = !apb_abandoned;
+      end
+      begin
+        @(posedge pclk);
+        repeat (offset_cycles) @(posedge pclk);
+        #(rnd_range(100, 9000) * 0.001);
+        assert_time = $realtime;
+        case (kind)
+          0: begin
+            rst_n = 1'b0;
+            #(core_reset_min());
+            rst_n = 1'b1;
+          end
+          1: apb_reset(4.0 * pclk_period);
+          default: both_resets(core_reset_min());
+        endcase
+      end
+    join
+
+    // An access the core answered before its reset may still end normally, but none stays open long after it.
+    if (kind == 0 && ended && end_time > assert_time + 7.0 * pclk_period)
+      fail($sformatf("access ended %.1f ns after the core reset was asserted", end_time - assert_time));
+    if (kind == 0 && !write && ended && !slverr && data != ID_VALUE) fail($sformatf("ID read %08h across a core reset", data));
+    if (kind == 1 && ended && !slverr && !write && data != ID_VALUE) fail($sformatf("ID read %08h across an APB reset", data));
+
+    if (kind != 1) begin
+      wait_core_up("reset sweep");
+      wait_status_ready("reset sweep");
+    end else begin
+      apb_access(1'b0, REG_QUANTUM, '0, data, slverr);
+      if (slverr) fail("first access after the APB reset ended with pslverr");
+      if (write && (data & 32'h3F3F_3F3F) != (previous & 32'h3F3F_3F3F) && (data & 32'h3F3F_3F3F) != (wanted & 32'h3F3F_3F3F))
+        fail($sformatf("QUANTUM reads %08h after an abandoned write, neither %08h nor %08h", data, previous, wanted));
+      if (!write && (data & 32'h3F3F_3F3F) != (previous & 32'h3F3F_3F3F))
+        fail($sformatf("QUANTUM reads %08h after an APB reset, expected %08h", data, previous));
+      reg_quantum = data;
+      quantum_changed = cycle;
+    end
+    check_config_registers();
+  endtask
+
+  task automatic test_reset_sweep();
+    int used [$];
+    int list [$];
+    int probe [$];
+    logic [31:0] data;
+    logic [31:0] grant;
+    bit slverr;
+    longint started;
+    longint pclk_edges;
+    int transfer;
+    int q;
+
+    start_reset_traffic(used, list);
+    pick_queues(4, used, probe);
+    wait_cycles(rnd_range(500, 1500));
+
+    note("core reset alone at its minimum length");
+    rst_n = 1'b0;
+    #(core_reset_min());
+    rst_n = 1'b1;
+    wait_core_up("minimum core reset");
+    wait_status_ready("minimum core reset");
+    check_config_registers();
+    wait_cycles(rnd_range(500, 1000));
+
+    note("APB reset alone at its minimum length");
+    reg_write(REG_QUANTUM, 32'h1018_080C);
+    apb_reset(4.0 * pclk_period);
+    apb_access(1'b0, REG_QUANTUM, '0, data, slverr);
+    if (slverr || (data & 32'h3F3F_3F3F) != 32'h1018_080C)
+      fail($sformatf("QUANTUM reads %08h, pslverr %0d, in the first access after the APB reset", data, slverr));
+    wait_cycles(rnd_range(500, 1000));
+
+    note("both resets together at their minimum length");
+    both_resets(core_reset_min());
+    wait_core_up("minimum resets together");
+    wait_status_ready("minimum resets together");
+    check_config_registers();
+    foreach (list[i]) start_queue(list[i], i % 3, 0, 8, 8);
+    wait_cycles(500);
+
+    // length of one transfer
+    started = cycle;
+    pclk_edges = 0;
+    fork
+      reg_read(REG_ID, data);
+      begin
+        while (!apb_psel_q) @(posedge pclk);
+        while (apb_psel_q) begin
+          @(posedge pclk);
+          pclk_edges++;
+        end
+      end
+    join
+    transfer = int'(pclk_edges);
+    note($sformatf("an APB read takes %0d pclk cycles", transfer));
+    if (transfer < 2 || transfer > 40) begin
+      fail($sformatf("APB transfer of %0d pclk cycles", transfer));
+      transfer = 8;
+    end
+
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s reset swept over the %0d cycles of a transfer", kind == 0 ? "core" : kind == 1 ? "APB" : "both",
+                     transfer + 1));
+      for (int offset = 0; offset <= transfer; offset++) begin
+        sweep_one(kind, offset, offset % 2 == 0);
+        wait_cycles(rnd_range(20, 120));
+      end
+    end
+
+    // the core still schedules after the sweep
+    q = probe[0];
+    ring(q, 4, 1, 64);
+    wait_grant(q, 2000, grant);
+    stop_all();
+    wait_idle(10000, "reset sweep");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // review cases
+
+  task automatic test_review();
+    int used [$];
+    int class0 [$];
+    int class1 [$];
+    int single [$];
+    int debt_set [$];
+    int spare [$];
+    logic [31:0] grant;
+    logic [31:0] data;
+    longint base;
+    longint during;
+    longint rung;
+    int q;
+    int cycles;
+    int saved;
+    int stale_queue;
+
+    // single-WQE queue beside two backlogged classes
+    note("a single-WQE queue with a 900-cycle completion beside two backlogged classes");
+    pick_queues(24, used, class0);
+    pick_queues(24, used, class1);
+    pick_queues(1, used, single);
+    pick_queues(9, used, debt_set);
+    pick_queues(4, used, spare);
+    tx_latency_min = 20;
+    tx_latency_max = 30;
+    foreach (class0[i]) start_queue(class0[i], 0, 64, 12, 8);
+    foreach (class1[i]) start_queue(class1[i], 1, 64, 12, 8);
+    wait_cycles(800);
+    measure(900, 8'h03, base);
+    q = single[0];
+    tx_latency[q] = 900;
+    ring(q, 2, 1, 64);
+    wait_grant(q, 200, grant);
+    measure(900, 8'h03, during);
+    wait_completion(q, 200);
+    wait_cycles(300);
+    note($sformatf("backlogged classes: %0d grants in 900 cycles before, %0d while the single queue was in flight", base,
+                   during));
+    if (sb_grants[q] != 1) fail($sformatf("queue %0d: %0d grants for one WQE", q, sb_grants[q]));
+    if (during * 100 < base * 97) fail($sformatf("backlogged classes fell from %0d to %0d grants in 900 cycles", base, during));
+    stop_all();
+    wait_idle(8000, "single WQE");
+    tx_latency[q] = 0;
+
+    // fence on a queue with nothing outstanding
+    note("fence doorbell on a queue with nothing outstanding");
+    q = spare[0];
+    ring(q, 3, 1, 64, 1'b1, 1'b0);
+    wait_grant(q, 300, grant);
+    expect_flags(q, grant, 1'b1, 1'b0, "fence on an idle queue");
+    wait_idle(2000, "idle fence");
+    check_queue_quiet(q);
+
+    // idle latency from the most negative deficit with the smallest quantum
+    note("idle latency from deficit -64 with quantum 1");
+    saved = reg_quantum;
+    reg_write(REG_QUANTUM, (saved & 32'hFFFF_FFC0) | 1);
+    q = spare[1];
+    leave_at_minimum(q, 5);
+    latency_trial(q, 5, cycles);
+    note($sformatf("queue %0d: %0d cycles from deficit -64", q, cycles));
+    reg_write(REG_QUANTUM, saved);
+
+    if (num_classes < 8) begin
+      note("doorbell with a class above NUM_CLASSES - 1");
+      push_doorbell(spare[2], 7, 1, 64, 1'b0, 1'b0, '0);
+      wait_cycles(200);
+      if (sb_grants[spare[2]] != 0) fail("queue granted after a doorbell of an illegal class");
+    end else begin
+      note("NUM_CLASSES is 8: a doorbell of an illegal class cannot occur");
+    end
+
+    // debt kept when a queue runs dry: a 4 KB message on quantum 4 leaves -60
+    note("debt kept on empty");
+    q = debt_set[8];
+    for (int i = 0; i < 8; i++) start_queue(debt_set[i], 4, 64, 12, 8);
+    tx_latency_min = 3;
+    tx_latency_max = 5;
+    wait_cycles(300);
+    ring(q, 4, 1, 4096);
+    wait_grant(q, 400, grant);
+    wait_completion(q, 200);
+    wait_cycles(40);
+    check_queue_quiet(q);
+    if (!(sb_dcount[q] == 1 && sb_dset[q][0] == 4 - 64)) fail($sformatf("queue %0d: deficit %s after running dry, expected -60",
+                                                                       q, dset_text(q)));
+    rung = cycle;
+    ring(q, 4, 1, 64);
+    wait_grant(q, 3000, grant);
+    note($sformatf("queue %0d in debt granted %0d cycles after its doorbell, budget %0d", q, cycle - rung, grant[20:15]));
+    if (cycle - rung < 200) fail($sformatf("queue %0d: granted %0d cycles after its doorbell while 60 units in debt",
+                                                  q, cycle - rung));
+    stop_all();
+    wait_idle(4000, "debt on empty");
+
+    // a completion from before a core reset is stale, and its queue is granted again under load
+    note("completion from before a core reset");
+    tx_latency_min = 30;
+    tx_latency_max = 60;
+    foreach (class0[i]) start_queue(class0[i], 0, 0, 8, 8);
+    foreach (class1[i]) start_queue(class1[i], 1, 0, 8, 8);
+    wait_cycles(1000);
+    stale_queue = -1;
+    foreach (class0[i]) if (sb_out[class0[i]] && stale_queue < 0) stale_queue = class0[i];
+    if (stale_queue < 0) stale_queue = class0[0];
+    fork
+      core_reset(core_reset_min());
+      offer_during_reset(spare[3], stale_queue);
+    join
+    wait_core_up("stale completion");
+    wait_cycles(20);
+    wait_status_ready("stale completion");
+    reg_read(REG_CPL_STALE, data);
+    if (count_total[CNT_CPL_STALE] < 1 || longint'(data) != count_total[CNT_CPL_STALE])
+      fail($sformatf("CPL_STALE reads %0d after the core reset, %0d completions from before it moved", data,
+                     count_total[CNT_CPL_STALE]));
+    foreach (class0[i]) start_queue(class0[i], 0, 0, 8, 8);
+    foreach (class1[i]) start_queue(class1[i], 1, 0, 8, 8);
+    wait_cycles(500);
+    ring(stale_queue, 2, 1, 64);
+    wait_grant(stale_queue, 2000, grant);
+    stop_all();
+    wait_idle(8000, "stale completion");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // mixed random traffic
+
+  task automatic test_mixed();
+    int used [$];
+    int list [$];
+    int rated [$];
+    pick_queues(40, used, list);
+    pick_queues(6, used, rated);
+    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
+                            6'(rnd_range(0, 63))});
+    reg_write(REG_RATE_SLOT, rnd_range(2, 16));
+    reg_write(REG_RATE_INTERVAL, (rnd_range(0, 6) << 20) | (rnd_range(0, 6) << 10) | rnd_range(0, 6));
+    for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
+    foreach (rated[i]) set_queue_cfg(rated[i], rnd_range(0, 3), rnd_range(1, 3));
+    tx_latency_min = 2;
+    tx_latency_max = 120;
+    tx_late_pct = 40;
+    gen_fence_pct = 15;
+    gen_order_pct = 15;
+    db_gap_pct = 15;
+    cpl_gap_pct = 15;
+    gnt_mode = 2;
+    gnt_pct = 85;
+    foreach (list[i]) start_queue(list[i], rnd_range(0, num_classes - 1), 0, rnd_range(2, 12), rnd_range(2, 12));
+    foreach (rated[i]) start_queue(rated[i], rnd_range(0, num_classes - 1), 0, 4, 6);
+    for (int step = 0; step < 10; step++) begin
+      wait_cycles(1000);
+      check_queue_busy(list[rnd_range(0, list.size() - 1)]);
+      if (step == 5) gnt_mode = 0;
+    end
+    stop_all();
+    wait_idle(12000, "mixed_set traffic");
+    for (int i = 0; i < 6; i++) check_queue_quiet(list[i]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // run control
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("checks done at cycle %0d: %0d grants, %0d doorbells, %0d completions", cycle, grants_moved, db_total,
+               cpl_total);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    // settings
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.111;
+    if (clk_period <= 0.0) clk_period = 1.111;
+    pclk_period = 10.0;
+    pclk_phase = 3.37;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    if (rng_state == 0) rng_state = 64'h1;
+    max_cycles = 400000;
+
+    // state
+    errors = 0;
+    cycle = 0;
+    adj_cycle = 0;
+    stall_cycles = 0;
+    last_stall_cycle = -1000000;
+    last_move_cycle = 0;
+    live_limit = 6000;
+    live_scan = 0;
+    check_budget = 1'b1;
+    num_classes = 8;
+    core_up = 1'b0;
+    reset_low_seen = 1'b0;
+    init_wait = 1'b0;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = 0;
+    init_cycles_worst = 0;
+    db_total = 0;
+    cpl_total = 0;
+    cpl_clear_and_unreached = 0;
+    probe_armed = 1'b0;
+    probe_queue = 0;
+    probe_doorbell_cycle = 0;
+    probe_result = -1;
+    grants_moved = 0;
+    foreach (class_grants[i]) class_grants[i] = 0;
+    measure_left = 0;
+    measure_mask = 0;
+    measure_count = 0;
+    for (int i = 0; i < 8; i++) begin
+      record_queue[i] = -1;
+      record_count[i] = 0;
+    end
+    apb_busy = 1'b0;
+    apb_abandoned = 1'b0;
+    tx_latency_min = 20;
+    tx_latency_max = 40;
+    tx_late_pct = 0;
+    tx_late_delay_min = 1;
+    tx_late_delay_max = 60;
+    cpl_gap_pct = 0;
+    db_gap_pct = 0;
+    gnt_mode = 0;
+    gnt_pct = 50;
+    gnt_pending = 1'b0;
+    gnt_held = '0;
+    gen_enable = 1'b1;
+    gen_pointer = 0;
+    gen_fence_pct = 0;
+    gen_order_pct = 0;
+    reset_hold_links = 1'b0;
+    cpl_hold_on_reset = 1'b0;
+    db_current = '0;
+    cpl_current = '0;
+    db_fifo.delete();
+    cpl_list.delete();
+    gen_list.delete();
+    touched.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      sb_touched[q] = 1'b0;
+      sb_grants[q] = 0;
+      sb_zero_grants[q] = 0;
+      sb_bytes[q] = 0;
+      gen_on[q] = 1'b0;
+      gen_class[q] = 0;
+      gen_size[q] = 64;
+      gen_low[q] = 12;
+      gen_batch[q] = 8;
+      tx_staged[q] = 0;
+      tx_latency[q] = 0;
+      refill_on_empty[q] = 0;
+      reset_queue_model(q);
+    end
+    for (int i = 0; i < QUEUES * RING; i++) begin
+      tx_size[i] = 0;
+      tx_fenced[i] = 1'b0;
+      tx_ordered[i] = 1'b0;
+    end
+    model_core_reset();
+    for (int i = 0; i < 5; i++) begin
+      count_total[i] = 0;
+      count_cleared[i] = 0;
+    end
+
+    $display("run %s, seed %0d, clk %.3f ns, pclk %.1f ns", test_name, seed, clk_period, pclk_period);
+    clocks_on = 1'b1;
+
+    // power-on reset, both domains
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    if (test_name == "reset_sweep") #(core_reset_min());
+    else #(100.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_core_up("power-on reset");
+    wait_status_ready("power-on reset");
+    start_checks();
+
+    case (test_name)
+      "workload": test_workload();
+      "fence": test_fence();
+      "class": test_class();
+      "rate": test_rate();
+      "share": test_share();
+      "backpressure": test_backpressure();
+      "malformed": test_malformed();
+      "apb": test_apb();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "review": test_review();
+      "mixed": test_mixed();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("initialization took at most %0d cycles", init_cycles_worst);
+    finish_run();
+  end
+
+  // Stop a run whose clock or handshakes hang.
+  initial begin
+    wait (clocks_on);
+    #((max_cycles + 20000) * clk_period);
+    fail("watchdog: simulated time ran past the cycle limit");
+    finish_run();
+  end
+
+endmodule
