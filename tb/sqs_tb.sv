@@ -1651,12 +1651,14 @@ module sqs_tb;
     int saved;
 
     // queue sets: a stride-8 set in class 0, a spread set in class 1
-    for (int i = 0; i < 32; i++) class0.push_back(12'h200 + 8 * i);
+    // Each class needs more ready queues than half the cycles from a visit to its charge at the bank (up to
+    // about 75 with this transmit model), so that an engine never meets its own queue still in flight.
+    for (int i = 0; i < 64; i++) class0.push_back(12'h200 + 8 * i);
     used = class0;
-    pick_queues(32, used, class1);
+    pick_queues(64, used, class1);
     tx_latency_min = 36;
     tx_latency_max = 44;
-    note("workload: two classes of 32 queues, 64-byte messages, completion latency 36 to 44 cycles");
+    note("workload: two classes of 64 queues, 64-byte messages, completion latency 36 to 44 cycles");
     foreach (class0[i]) start_queue(class0[i], 0, 64, 12, 8);
     foreach (class1[i]) start_queue(class1[i], 1, 64, 12, 8);
     wait_cycles(1500);
@@ -1710,16 +1712,17 @@ module sqs_tb;
     wait_idle(4000, "two-queue drain");
     foreach (pair[i]) tx_latency[pair[i]] = 0;
 
-    // every queue rate limited: 24 queues, one grant each 6 slots of 4 cycles
-    note("rate-limited workload: 24 queues, interval 6 slots of 4 cycles");
-    pick_queues(24, used, rated);
+    // every queue rate limited: 400 queues in two classes, one grant each 80 slots of 4 cycles, so that the
+    // configured rates add up to 1.25 grants a cycle and the wheel, not the rates, sets the figure
+    note("rate-limited workload: 400 queues, interval 80 slots of 4 cycles");
+    pick_queues(400, used, rated);
     reg_write(REG_RATE_SLOT, 4);
-    reg_write(REG_RATE_INTERVAL, (RATE_INTERVAL_RESET & 32'hFFFF_FE00) | 6);
+    reg_write(REG_RATE_INTERVAL, (RATE_INTERVAL_RESET & 32'hFFFF_FE00) | 80);
     config_queues(rated, 0, 1);
     tx_latency_min = 8;
     tx_latency_max = 12;
     foreach (rated[i]) backlog(rated[i], i % 2, 64);
-    wait_cycles(600);
+    wait_cycles(1500);
     measure(3000, 8'hFF, count);
     $display("FIGURE grant_rate_rate_limited_permille %0d", int'(count * 1000 / 3000));
     stop_all();
