@@ -20,7 +20,7 @@ bench:
 	tb/run_bench.sh
 
 # Show that the project's own checks fail on bad inputs.
-checks-fail: flow-check-fails
+checks-fail: flow-check-fails checks-fail-dft
 
 # Run the Murphi models of the queue protocol and the bank pipeline.
 model:
@@ -38,10 +38,15 @@ signoff-early: place
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# Run the flow through placement, prove the netlist and check the placed floorplan.
-ci-flow: place equivalence flow-check signoff-early
+# Run the flow through placement, prove the netlist and check the placed floorplan and its scan chains.
+ci-flow: place equivalence flow-check scan-shift xprop signoff-early
 
 clean:
 	rm -rf build/synth build/flow build/place build/tb build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
+
+# The scan and unknown-value checks read the placed and synthesized netlists.
+scan-shift checks-fail-dft: $(PLACED_DB).odb
+xprop-netlist: $(SYNTH_NETLIST)
