@@ -175,10 +175,16 @@ requirements. Each held for the plan.
      - A serial walk of a slot's list, three or more cycles a queue, limits
        fully rate-limited traffic to about a third of a grant a cycle.
      - high
-     - Four walkers drain four slots at once, and the slot time holds only
-       while all four are busy.
+     - Partly fixed. Four walkers drain four slots at once, the slot time
+       holds only while the oldest drain is three slots behind, and wheel
+       operations win a bank ahead of visits. The wheel then keeps up, and
+       the leaf memory's write port becomes the limit: each rate-limited
+       grant costs a clear and a set of its ready bit, so a leaf memory
+       carries about 0.45 rate-limited grants a cycle for its two classes.
+       Open for the rest, listed in the sign-off's pending list.
      - Bench run ``test=workload`` prints
-       ``grant_rate_rate_limited_permille``.
+       ``grant_rate_rate_limited_permille``: 254 before the walker and
+       priority changes, 424 after, with both classes in one leaf memory.
    * - S6
      - A rate-limited queue with 4 KB messages topped up every two cycles
        after its release and sent 16 times the bytes of the same queue with

@@ -202,9 +202,11 @@ Rules that keep wakeups and queues from being lost
 - A summary bit is set when a set of a bit of its leaf word is written. It
   is cleared only when an engine read the leaf word as all zero and no set
   to that word was written at or after the edge of that read.
-- At each bank, engine visits win over other operations, except an
-  operation that has waited 16 cycles. The ingress units queue operations by
-  bank, so a busy bank does not hold up the others.
+- At each bank, an operation that has waited 16 cycles goes first, then a
+  wheel operation, then engine visits, then the other operations. The wheel
+  goes ahead of visits because each release in a walk waits for the one
+  before it. The ingress units queue operations by bank, so a busy bank does
+  not hold up the others.
 - Each engine has at most one visit waiting at the crossbar, and bank
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
@@ -327,10 +329,20 @@ can follow each other in consecutive cycles.
 When the slot time reaches a slot with a valid head, a free walker reads its
 head and tail, marks the slot empty and sends unpark operations down the list
 one queue at a time: each unpark returns N, the next queue, until the tail
-has been unparked. Four walkers drain four slots at once, which keeps one
-unpark a cycle with a walk step of about four cycles. Operations of the wheel
-reach each bank in the order the wheel issued them, so a link always lands
-before the unpark that reads it.
+has been unparked. A walker sends each unpark in the cycle that the previous
+one returns N, and the head in the cycle that the drain start commits, so a
+walk step takes four cycles. A walker is free for the next slot once it has
+sent the tail's unpark, and holds that slot's first unpark until the tail's
+result has returned. Four walkers drain four slots at once. Operations of the
+wheel reach each bank in the order the wheel issued them, so a link always
+lands before the unpark that reads it.
+
+Every rate-limited grant costs about two writes of the leaf memory of its
+class, a clear when the queue parks and a set when it is released. A leaf
+memory writes one word a cycle and serves two classes, so rate-limited
+traffic tops out at about 0.45 grants a cycle for each leaf memory, shared by
+its two classes. Two rate-limited classes in different leaf memories give
+about 0.9 grants a cycle.
 
 Clocks
 ------

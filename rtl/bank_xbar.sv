@@ -136,13 +136,17 @@ module bank_xbar
         visit_request[k][e] = visit_valid[e] & (visit_bank[e] == 3'(k));
       end
 
-      // aged sources first, then visits, then the rest
+      // Aged sources first, then the wheel, then visits, then the rest. The
+      // wheel goes ahead of visits because each unpark waits on the one before
+      // it, so any wait at a bank stretches the whole walk of a slot.
       visit_wins[k] = 1'b0;
       visit_pick[k] = '0;
       source_pick[k] = '0;
       if (bank_op_ready[k]) begin
         if (|source_aged[k]) begin
           source_pick[k] = SOURCES'(round_robin(8'(source_aged[k]), source_last[k]));
+        end else if (source_request[k][SOURCE_WHEEL]) begin
+          source_pick[k][SOURCE_WHEEL] = 1'b1;
         end else if (|visit_request[k]) begin
           visit_wins[k] = 1'b1;
           visit_pick[k] = NUM_CLASSES'(round_robin(8'(visit_request[k]), visit_last[k]));

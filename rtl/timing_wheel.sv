@@ -89,6 +89,7 @@ module timing_wheel
   walker_state_t [WALKERS-1:0] walker_state;
   logic [WALKERS-1:0][11:0]    walker_current;
   logic [WALKERS-1:0][11:0]    walker_tail;
+  logic [WALKERS-1:0]          tail_pending;
 
   // sequencer stages: lookup drives the reads, modify sees the data, commit
   // writes back, landed keeps the last write for forwarding
@@ -182,7 +183,7 @@ module timing_wheel
       wheel_busy = wheel_busy | park_push[e] | (park_count[e] != '0);
     end
     for (int w = 0; w < WALKERS; w++) begin
-      wheel_busy = wheel_busy | ~walker_free[w];
+      wheel_busy = wheel_busy | ~walker_free[w] | tail_pending[w];
     end
   end
 
@@ -494,6 +495,34 @@ module timing_wheel
     end
   end
 
+  // Offer each walker's next unpark in the cycle it becomes known: the head
+  // as its drain commits, or the returned link as its unpark completes. A
+  // walker holds its first unpark while the result of its last list's tail
+  // is still out, so that results reach it in order.
+  logic [WALKERS-1:0]       walker_started;
+  logic [WALKERS-1:0]       walker_stepped;
+  logic [WALKERS-1:0]       walker_offering;
+  logic [WALKERS-1:0][11:0] walker_offer;
+  logic [WALKERS-1:0]       walker_offer_tail;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      walker_started[w] = (walker_state[w] == WALKER_START) & commit_drain & commit_found & (commit_walker == 2'(w));
+      walker_stepped[w] = (walker_state[w] == WALKER_WAIT) & walker_valid[w];
+      walker_offering[w] = (walker_started[w] | walker_stepped[w] | (walker_state[w] == WALKER_ISSUE)) & ~(tail_pending[w] & ~walker_valid[w]);
+      if (walker_started[w]) begin
+        walker_offer[w] = commit_first;
+        walker_offer_tail[w] = commit_first == commit_last;
+      end else if (walker_stepped[w]) begin
+        walker_offer[w] = walker_next[w];
+        walker_offer_tail[w] = walker_next[w] == walker_tail[w];
+      end else begin
+        walker_offer[w] = walker_current[w];
+        walker_offer_tail[w] = walker_current[w] == walker_tail[w];
+      end
+    end
+  end
+
   // Load each bank's output register in issue order: a waiting link first,
   // and an unpark only when no earlier link for that bank is waiting.
   logic [WALKERS-1:0][2:0]            walker_bank;
@@ -507,7 +536,7 @@ module timing_wheel
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      walker_bank[w] = bank_of(walker_current[w]);
+      walker_bank[w] = bank_of(walker_offer[w]);
     end
     link_pop = 1'b0;
     for (int k = 0; k < NUM_BANKS; k++) begin
@@ -517,7 +546,7 @@ module timing_wheel
       load_walker[k] = '0;
       if (out_free[k] & ~link_waiting[k]) begin
         for (int w = WALKERS - 1; w >= 0; w--) begin
-          if ((walker_state[w] == WALKER_ISSUE) & (walker_bank[w] == 3'(k))) begin
+          if (walker_offering[w] & (walker_bank[w] == 3'(k))) begin
             load_walker[k] = '0;
             load_walker[k][w] = 1'b1;
           end
@@ -550,7 +579,7 @@ module timing_wheel
         op[k].arg <= '0;
         for (int w = 0; w < WALKERS; w++) begin
           if (load_walker[k][w]) begin
-            op[k].queue <= walker_current[w];
+            op[k].queue <= walker_offer[w];
             op[k].arg <= 16'(w);
           end
         end
@@ -596,9 +625,22 @@ module timing_wheel
     end
   end
 
+  // A walker is free as soon as its tail is sent, and the tail's result only
+  // clears its pending bit.
+  logic [WALKERS-1:0] walker_last;
+  logic [WALKERS-1:0] walker_held;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      walker_last[w] = walker_sent[w] & walker_offer_tail[w];
+      walker_held[w] = (walker_started[w] | walker_stepped[w]) & ~walker_sent[w];
+    end
+  end
+
   always_ff @(posedge wheel_clk) begin
     if (!rst_n) begin
       walker_state <= {WALKERS{WALKER_IDLE}};
+      tail_pending <= '0;
     end else begin
       for (int w = 0; w < WALKERS; w++) begin
         case (walker_state[w])
@@ -608,37 +650,53 @@ module timing_wheel
             end
           end
           WALKER_START: begin
-            if (commit_drain & (commit_walker == 2'(w))) begin
-              walker_state[w] <= commit_found ? WALKER_ISSUE : WALKER_IDLE;
-            end
-          end
-          WALKER_ISSUE: begin
-            if (walker_sent[w]) begin
+            if (commit_drain & (commit_walker == 2'(w)) & ~commit_found) begin
+              walker_state[w] <= WALKER_IDLE;
+            end else if (walker_last[w]) begin
+              walker_state[w] <= WALKER_IDLE;
+            end else if (walker_sent[w]) begin
               walker_state[w] <= WALKER_WAIT;
+            end else if (walker_held[w]) begin
+              walker_state[w] <= WALKER_ISSUE;
             end
           end
-          WALKER_WAIT: begin
-            if (walker_valid[w]) begin
-              walker_state[w] <= (walker_current[w] == walker_tail[w]) ? WALKER_IDLE : WALKER_ISSUE;
+          WALKER_ISSUE, WALKER_WAIT: begin
+            if (walker_last[w]) begin
+              walker_state[w] <= WALKER_IDLE;
+            end else if (walker_sent[w]) begin
+              walker_state[w] <= WALKER_WAIT;
+            end else if (walker_held[w]) begin
+              walker_state[w] <= WALKER_ISSUE;
             end
           end
           default: begin
             walker_state[w] <= WALKER_IDLE;
           end
         endcase
+        if (walker_last[w]) begin
+          tail_pending[w] <= 1'b1;
+        end else if (walker_valid[w]) begin
+          tail_pending[w] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge wheel_clk) begin
     for (int w = 0; w < WALKERS; w++) begin
-      if ((walker_state[w] == WALKER_START) & commit_drain & (commit_walker == 2'(w))) begin
+      if (walker_started[w]) begin
         walker_current[w] <= commit_first;
         walker_tail[w] <= commit_last;
-      end else if ((walker_state[w] == WALKER_WAIT) & walker_valid[w]) begin
+      end else if (walker_stepped[w]) begin
         walker_current[w] <= walker_next[w];
       end
     end
+  end
+
+  // A walker sees results only for the unpark it waits on or its last tail.
+  for (genvar w = 0; w < WALKERS; w++) begin : g_walker_check
+    walker_result : assert property (@(posedge clk) disable iff (!rst_n)
+      walker_valid[w] |-> ((walker_state[w] == WALKER_WAIT) | tail_pending[w]));
   end
 
   // The sequencer admits an append only with room for its link.
