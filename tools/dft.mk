@@ -13,3 +13,12 @@ GATE_OPTIONS = -nospecify
 
 # the failing case of the unknown-value check
 FORCE_X_OPTIONS = +define+FORCE_X
+
+# Run one bench run in four states: make bench-four-state RUN="+test=workload".
+RUN ?= +test=workload
+bench-four-state:
+	@mkdir -p build/tb/four_state
+	@$(PYTHON) -c 'import glob, json; d = json.load(open("design.json")); print("\n".join(sorted(glob.glob("models/*.sv")) + d["files"] + d["bench"]["files"]))' > build/tb/four_state/files.f
+	$(SIMULATOR) sim --threads $(DFT_THREADS) --seed 1 --timescale 1ns/1ps -f build/tb/four_state/files.f \
+	  --top sqs_tb $(RUN) +period_ns=1.111 > build/tb/four_state/run.log 2>&1; status=$$?; tail -3 build/tb/four_state/run.log; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' build/tb/four_state/run.log
