@@ -344,6 +344,7 @@ module sqs_tb;
   bit     init_wait;
   longint reset_fall_cycle;
   longint reset_rise_cycle;
+  longint core_up_cycle;
   int     init_cycles_worst;
   longint db_total;
   longint cpl_total;
@@ -361,6 +362,14 @@ module sqs_tb;
   int     measure_left;
   int     measure_mask;
   longint measure_count;
+
+  // runs of grants of one class on the grant link
+  bit     run_watch;
+  int     run_class;
+  int     run_length;
+  int     run_longest;
+  int     run_repeats;
+  int     run_grants;
 
   // grant times of a few queues
   int     record_queue [8];
@@ -701,6 +710,17 @@ module sqs_tb;
     order = grant[22];
     grants_moved++;
     class_grants[grant[14:12]]++;
+    if (run_watch) begin
+      run_grants++;
+      if (int'(grant[14:12]) == run_class) begin
+        run_length++;
+        run_repeats++;
+      end else begin
+        run_length = 1;
+      end
+      if (run_length > run_longest) run_longest = run_length;
+      run_class = int'(grant[14:12]);
+    end
     if (measure_left > 0 && measure_mask[grant[14:12]]) measure_count++;
     count_total[CNT_GRANTS]++;
 
@@ -1105,6 +1125,7 @@ module sqs_tb;
       if (db_ready === 1'b1 && cpl_ready === 1'b1) begin
         init_wait = 1'b0;
         core_up = 1'b1;
+        core_up_cycle = cycle;
         if (cycle - reset_rise_cycle > init_cycles_worst) init_cycles_worst = int'(cycle - reset_rise_cycle);
         if (cycle - reset_rise_cycle > INIT_LIMIT + 1)
           fail($sformatf("initialization took %0d cycles after the core reset", cycle - reset_rise_cycle));
@@ -1905,6 +1926,118 @@ module sqs_tb;
       fail($sformatf("%s: queue %0d granted in class %0d, expected %0d", where, q, grant[14:12], queue_class));
   endtask
 
+  // Ring one queue of each listed word in every class, then wait for all of them to be granted and complete.
+  task automatic ring_words(input int words [$], input int bit_offset, input string where);
+    int rung [$];
+    int rung_class [$];
+    int granted_before [$];
+    int q;
+    int waited;
+    bit busy;
+    for (int c = 0; c < num_classes; c++) begin
+      foreach (words[i]) begin
+        q = 64 * words[i] + (bit_offset + 9 * c + 23 * i) % 64;
+        if (in_list(q, rung)) continue;
+        rung.push_back(q);
+        rung_class.push_back(c);
+        granted_before.push_back(sb_grants[q]);
+        ring(q, c, 1, 64);
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 1'b0;
+      foreach (rung[i]) if (sb_grants[rung[i]] == granted_before[i] || sb_out[rung[i]] || tx_late_pending[rung[i]]) busy = 1'b1;
+    end while (busy && waited < 600);
+    foreach (rung[i]) begin
+      if (sb_grants[rung[i]] == granted_before[i])
+        fail($sformatf("%s: queue %0d of leaf word %0d not granted in class %0d within 600 cycles", where, rung[i],
+                       rung[i] / 64, rung_class[i]));
+      else expect_class(rung[i], sb_last_grant[rung[i]], rung_class[i], where);
+    end
+    // let the engines clear the ready bits before the next words
+    wait_cycles(24);
+  endtask
+
+  // Every leaf word alone, upwards and downwards, and in pairs, so that the searches meet every word from both sides.
+  task automatic leaf_word_sweep();
+    int words [$];
+    note("leaf words alone, upwards, in every class");
+    for (int w = 0; w < 64; w++) begin
+      words = '{w};
+      ring_words(words, 0, "leaf word upwards");
+    end
+    note("leaf words alone, downwards, in every class");
+    for (int w = 63; w >= 0; w--) begin
+      words = '{w};
+      ring_words(words, 37, "leaf word downwards");
+    end
+    note("leaf words in pairs, in every class");
+    for (int w = 0; w < 32; w++) begin
+      words = '{w, 63 - w};
+      ring_words(words, 11, "leaf word pair");
+      words = '{w, w ^ 1};
+      ring_words(words, 50, "leaf word pair");
+    end
+  endtask
+
+  // Idle latency when the search wraps: the engine last served word 63, so the next queue of word 63 is found by
+  // the search from word 0.
+  task automatic wrap_latency();
+    logic [31:0] grant;
+    int cycles;
+    int worst;
+    worst = 0;
+    for (int c = 0; c < num_classes; c++) begin
+      ring(64 * 63 + 2 * c, c, 1, 64);
+      wait_grant(64 * 63 + 2 * c, 500, grant);
+      latency_trial(64 * 63 + 2 * c + 1, c, cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    note($sformatf("idle latency after a wrapped search: worst %0d cycles over %0d classes", worst, num_classes));
+  endtask
+
+  // Four engines whose queues all sit in one bank compete for it, bank after bank.
+  task automatic bank_contention();
+    int members [$];
+    int granted_before [$];
+    logic [31:0] data;
+    bit slverr;
+    for (int bank = 0; bank < 8; bank++) begin
+      members.delete();
+      granted_before.delete();
+      for (int q = 4095 - bank; q >= 0 && members.size() < 24; q -= 3)
+        if (bank_of(q) == bank && !sb_touched[q]) members.push_back(q);
+      foreach (members[i]) begin
+        granted_before.push_back(sb_grants[members[i]]);
+        backlog(members[i], i % 4, 64);
+      end
+      wait_cycles(300);
+
+      // APB reset in the pclk cycle after a QUEUE_STATE read of the busy bank has gone to the core
+      reg_write(REG_QUEUE_SEL, members[bank]);
+      fork
+        apb_access(1'b0, REG_QUEUE_STATE, '0, data, slverr);
+        begin
+          while (!(apb_psel_q && apb_penable_q)) @(posedge pclk);
+          #(rnd_range(100, 9000) * 0.001);
+          apb_reset(4.0 * pclk_period);
+        end
+      join
+      if (!apb_abandoned) note($sformatf("QUEUE_STATE read ended before the APB reset, pslverr %0d", slverr));
+      reg_expect(REG_QUEUE_SEL, members[bank], 32'hFFFF_FFFF);
+      check_queue_busy(members[bank]);
+      wait_cycles(800);
+      foreach (members[i]) tx_backlog[members[i]] = 0;
+      foreach (members[i]) if (sb_grants[members[i]] - granted_before[i] < 2)
+        fail($sformatf("bank %0d shared by four classes: queue %0d of class %0d granted %0d times in 1200 cycles", bank,
+                       members[i], i % 4, sb_grants[members[i]] - granted_before[i]));
+      wait_queues_idle(members, 3000, "bank contention");
+    end
+  endtask
+
   task automatic test_class();
     int used [$];
     int list [$];
@@ -1915,11 +2048,18 @@ module sqs_tb;
     int q;
     int hop_class;
 
+    tx_latency_min = 2;
+    tx_latency_max = 6;
+    leaf_word_sweep();
+    note("idle latency in word 63 after a grant in word 63, in every class");
+    wrap_latency();
+    tx_latency_min = 10;
+    tx_latency_max = 30;
+    note("four classes sharing one bank");
+    bank_contention();
     pick_queues(4, used, list);
     pick_queues(16, used, background);
     pick_queues(8, used, hoppers);
-    tx_latency_min = 10;
-    tx_latency_max = 30;
 
     note("class change while idle");
     q = list[0];
@@ -2116,6 +2256,35 @@ module sqs_tb;
     wait_idle(6000, "crowded slot");
     for (int i = 0; i < 4; i++) check_queue_quiet(crowd[i]);
     check_counters();
+
+    // With slots far longer than the park delay, a lone queue parks in the slot of its release. Skip the first
+    // spacing, whose park falls anywhere in a slot.
+    reg_write(REG_RATE_INTERVAL, (2 << 20) | (8 << 10) | 2);
+    for (int c = 0; c < num_classes; c++) begin
+      note($sformatf("lone queue of class %0d at interval 2 with 256-cycle slots", c));
+      q = -1;
+      for (int q2 = 2047 + 16 * c; q2 < QUEUES && q < 0; q2++) if (!sb_touched[q2]) q = q2;
+      set_queue_cfg(q, 0, 1);
+      for (int i = 0; i < 8; i++) begin
+        record_queue[i] = -1;
+        record_count[i] = 0;
+      end
+      record_queue[0] = q;
+      backlog(q, c, 64);
+      window = cycle;
+      while (record_count[0] < 4 && cycle - window < 4000) @(posedge clk);
+      tx_backlog[q] = 0;
+      if (record_count[0] < 4) fail($sformatf("lone queue %0d granted %0d times in 4000 cycles", q, record_count[0]));
+      for (int j = 2; j < record_count[0]; j++)
+        if (record_time[0][j] - record_time[0][j - 1] < 2 * 256 - 4 || record_time[0][j] - record_time[0][j - 1] > 2 * 256 + 128)
+          fail($sformatf("lone queue %0d of class %0d: grants %0d cycles apart at 2 slots of 256 cycles", q, c,
+                         record_time[0][j] - record_time[0][j - 1]));
+      note($sformatf("lone queue %0d: %0d grants, second spacing %0d cycles", q, record_count[0],
+                     record_count[0] > 2 ? record_time[0][2] - record_time[0][1] : 0));
+      wait_idle(4000, "lone queue");
+      check_queue_quiet(q);
+      set_queue_cfg(q, 0, 0);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2216,6 +2385,7 @@ module sqs_tb;
   task automatic test_backpressure();
     int used [$];
     int list [$];
+    int pair [$];
     pick_queues(32, used, list);
     reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
                             6'(rnd_range(1, 63))});
@@ -2251,6 +2421,36 @@ module sqs_tb;
     for (int i = 0; i < 6; i++) check_queue_quiet(list[i]);
     check_counters();
     note($sformatf("%0d grants, %0d cycles with the grant link stalled", grants_moved, stall_cycles));
+
+    // Each class supplies up to one grant every two cycles and the link takes one, so both always have one waiting.
+    note("two backlogged classes with gnt_ready toggling: the arbiter alternates");
+    pick_queues(48, used, pair);
+    tx_latency_min = 4;
+    tx_latency_max = 8;
+    tx_late_pct = 0;
+    gen_fence_pct = 0;
+    gen_order_pct = 0;
+    reg_write(REG_QUANTUM, QUANTUM_RESET);
+    gnt_mode = 1;
+    foreach (pair[i]) backlog(pair[i], 1 + i % 2, 64);
+    wait_cycles(400);
+    run_class = -1;
+    run_length = 0;
+    run_longest = 0;
+    run_repeats = 0;
+    run_grants = 0;
+    run_watch = 1'b1;
+    wait_cycles(2000);
+    run_watch = 1'b0;
+    gnt_mode = 0;
+    foreach (pair[i]) tx_backlog[pair[i]] = 0;
+    note($sformatf("%0d grants, %0d after one of the same class, longest run %0d", run_grants, run_repeats, run_longest));
+    if (run_grants < 800) fail($sformatf("two backlogged classes: only %0d grants in 2000 cycles", run_grants));
+    if (run_longest > 2 || run_repeats > run_grants / 50)
+      fail($sformatf("two backlogged classes: %0d of %0d grants followed one of the same class, longest run %0d",
+                     run_repeats, run_grants, run_longest));
+    wait_idle(10000, "alternating classes");
+    check_counters();
   endtask
 
   // ------------------------------------------------------------------
@@ -2602,6 +2802,70 @@ module sqs_tb;
     for (int i = 0; i < 4; i++) check_queue_quiet(list[i]);
     check_queue_quiet(fresh[0]);
     check_counters();
+    long_core_reset(fresh);
+  endtask
+
+  // Count an event in every counter, then hold the core reset for 60 pclk cycles with accesses in it and after it.
+  task automatic long_core_reset(input int fresh [$]);
+    logic [31:0] data;
+    logic [31:0] grant;
+    bit slverr;
+    bit ended_in_reset;
+    longint started;
+    longint init_started;
+    string names [5];
+    names = '{"DB_DROPPED", "CPL_DROPPED", "CPL_STALE", "CPL_OVERRUN", "GRANTS"};
+
+    note("every counter counts, then a quiet core reset of 60 pclk cycles");
+    push_doorbell(fresh[2], 0, 1, 64, 1'b0, 1'b0, 15'h0100);
+    inject_completion(fresh[3], 64, 1'b1, 1'b0, 1'b0, 1'b1);
+    inject_completion(fresh[4], 128, 1'b1, 1'b0, 1'b0, 1'b0);
+    tx_force_bytes[fresh[5]] = 9000;
+    ring(fresh[5], 2, 1, 64);
+    wait_grant(fresh[5], 500, grant);
+    wait_idle(4000, "counter events");
+    wait_cycles(100);
+    check_counters();
+    for (int i = 0; i < 5; i++) begin
+      reg_read(REG_DB_DROPPED + 4 * i, data);
+      if (data == 0) fail($sformatf("%s reads 0 before the core reset, so the reset cannot be judged", names[i]));
+    end
+
+    fork
+      begin
+        rst_n = 1'b0;
+        #(60.0 * pclk_period);
+        rst_n = 1'b1;
+      end
+      begin
+        #(10.0 * pclk_period + 2.1);
+        started = cycle;
+        apb_access(1'b0, REG_GRANTS, '0, data, slverr);
+        ended_in_reset = (rst_n === 1'b0);
+        if (!slverr) fail($sformatf("read made %0d cycles into a core reset ended without pslverr", started - reset_fall_cycle));
+        if (!ended_in_reset) fail("read made during a long core reset was still open when the reset ended");
+      end
+    join
+
+    wait_core_up("long core reset");
+    wait_status_ready("long core reset");
+    note("every counter reads 0 after the core reset");
+    check_config_registers();
+    check_counters();
+
+    // a write during initialization ends with pslverr and has no effect
+    note("QUANTUM write during initialization");
+    rst_n = 1'b0;
+    #(core_reset_min());
+    rst_n = 1'b1;
+    @(posedge pclk);
+    init_started = cycle;
+    apb_access(1'b1, REG_QUANTUM, 32'h0101_0101, data, slverr);
+    wait_core_up("core reset before the write");
+    if (init_started + 54 < core_up_cycle && !slverr)
+      fail($sformatf("QUANTUM write made %0d cycles before initialization ended had no pslverr", core_up_cycle - init_started));
+    wait_status_ready("core reset before the write");
+    check_config_registers();
   endtask
 
   // ------------------------------------------------------------------
@@ -2679,6 +2943,8 @@ module sqs_tb;
     int transfer;
     int q;
 
+    note("every counter reads 0 after power-on from a random state");
+    check_counters();
     start_reset_traffic(used, list);
     pick_queues(4, used, probe);
     wait_cycles(rnd_range(500, 1500));
@@ -2743,6 +3009,22 @@ module sqs_tb;
     wait_grant(q, 2000, grant);
     stop_all();
     wait_idle(10000, "reset sweep");
+    check_counters();
+
+    note("core reset in test mode, which bypasses the synchronizers");
+    test_mode = 1'b1;
+    wait_cycles(4);
+    core_reset(core_reset_min());
+    wait_core_up("test-mode core reset");
+    test_mode = 1'b0;
+    wait_status_ready("test-mode core reset");
+    check_config_registers();
+    check_counters();
+    q = probe[1];
+    ring(q, 3, 1, 64);
+    wait_grant(q, 2000, grant);
+    wait_idle(4000, "after the test-mode reset");
+    check_queue_quiet(q);
     check_counters();
   endtask
 
@@ -2957,7 +3239,14 @@ module sqs_tb;
     init_wait = 1'b0;
     reset_fall_cycle = 0;
     reset_rise_cycle = 0;
+    core_up_cycle = 0;
     init_cycles_worst = 0;
+    run_watch = 1'b0;
+    run_class = -1;
+    run_length = 0;
+    run_longest = 0;
+    run_repeats = 0;
+    run_grants = 0;
     db_total = 0;
     cpl_total = 0;
     cpl_clear_and_unreached = 0;
