@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sqs.v"
-def = "build/place/placed.def"
+def = "build/final/sqs.def"
+gds = "build/final/sqs.gds"
 
 [[mode]]
 name = "func"
@@ -66,6 +67,48 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+modes = ["func"]
+reason = "the core reset is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first", "u_apb_reset_sync.second"]
+modes = ["func"]
+reason = "the APB reset is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset assertion: the synchronizer's output falls with rst_n and reaches the synchronous resets of the core registers without a clock; every register is entering reset and rst_n stays low for at least 32 cycles, so a register that samples the edge late settles one edge later, and only the release, which is synchronized, must be clean"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_apb_regs.ack", "u_init_seq.core_ready"]
+reason = "request and acknowledge of the four-phase APB handshake, and the core's ready flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "held by the APB side while the request is high, and taken by the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ack_rdata", "u_apb_regs.ack_error"]
+reason = "held by the core side while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 and 30, so writes ignore them"
 
 # figures that the specification states beyond the locked goals
 [[goal]]
