@@ -47,6 +47,33 @@ $(PLACED_DB).odb: $(FLOORPLAN_DB).odb $(FLOW_SCRIPTS) $(FUNC_SDC) $(CONSTRAINT_F
 	  || { tail -30 $(PLACED_DB).log; exit 1; }
 	@grep -E '^scan chain|^tns|^wns|^worst slack' $(PLACED_DB).log
 
+# clock tree, macro clock offsets and timing repair at both corners in both modes
+$(CTS_DB).odb: $(PLACED_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/clock.tcl $(CONSTRAINT_FILES)
+	@mkdir -p $(dir $@)
+	@echo "clock tree of $(TOP)"
+	STAGE_IN=$(PLACED_DB) STAGE_OUT=$(CTS_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/clock.tcl > $(CTS_DB).log 2>&1 \
+	  || { tail -30 $(CTS_DB).log; exit 1; }
+	@grep -E 'setup wns' $(CTS_DB).timing.rpt
+
+# global route, repair, detailed route
+$(ROUTED_DB).odb: $(CTS_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/route.tcl $(CONSTRAINT_FILES)
+	@mkdir -p $(dir $@)
+	@echo "routing of $(TOP)"
+	STAGE_IN=$(CTS_DB) STAGE_OUT=$(ROUTED_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/route.tcl > $(ROUTED_DB).log 2>&1 \
+	  || { tail -30 $(ROUTED_DB).log; exit 1; }
+	@grep -E '^global route overflow|^antenna|^wiring' $(ROUTED_DB).log
+
+# fill and the final database, DEF and netlist
+$(FINAL_DB).odb: $(ROUTED_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/final.tcl $(CONSTRAINT_FILES)
+	@mkdir -p $(dir $@)
+	@echo "final views of $(TOP)"
+	STAGE_IN=$(ROUTED_DB) STAGE_OUT=$(FINAL_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/final.tcl > $(FINAL_DB).log 2>&1 \
+	  || { tail -30 $(FINAL_DB).log; exit 1; }
+	@grep -E 'setup wns' $(FINAL_DB).timing.rpt
+
 # Equivalence proofs. The checker refuses paths through links and inputs in its own folder, so each runs in the
 # real folder with its inputs one below.
 EQUIVALENCE_JOB = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|" \
