@@ -29,9 +29,13 @@ proc set_wire_parasitics {} {
 }
 
 # Read constraints and stop on any name that matches nothing.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   utl::teeStringBegin
-  read_sdc $file
+  if {$mode eq ""} {
+    read_sdc $file
+  } else {
+    read_sdc -mode $mode $file
+  }
   set text [utl::teeStringEnd]
   set missing [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.?$} $text]
   if {$missing > 0} {
@@ -110,4 +114,94 @@ proc require_supplies {legal} {
       check_power_grid -net $net -floorplanning
     }
   }
+}
+
+# Read the technology and the libraries of both corners, and return the files of each.
+proc read_corner_libraries {} {
+  global platform_dir lib_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform_dir/lef/fakeregfile_128x64.lef
+  set files {}
+  foreach corner {SS FF} {
+    set list {}
+    foreach vt {LVT SLVT} {
+      lappend list {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_2*.lib.gz]]
+      lappend list $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach file $list { read_liberty $file }
+    # The register file has a typical view only, which serves both corners.
+    lappend list $lib_dir/fakeregfile_128x64.lib
+    dict set files $corner $list
+  }
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+  return $files
+}
+
+# Read both modes and time each at both corners. The functional mode leaves the scan enable free.
+proc read_scenes {files} {
+  set ::sqs_scan_free 1
+  read_constraints constraints/sqs_func.sdc func
+  read_constraints constraints/sqs_shift.sdc shift
+  foreach mode {func shift} {
+    define_scene slow_$mode -mode $mode -liberty [dict get $files SS]
+    define_scene fast_$mode -mode $mode -liberty [dict get $files FF]
+  }
+  set_scene slow_func
+}
+
+# Report slack, limits and the worst paths of every scene into a file.
+proc report_scenes {file} {
+  utl::teeFileBegin $file
+  report_design_area
+  foreach scene {slow_func fast_func slow_shift fast_shift} {
+    puts [format "%s setup wns %.2f tns %.2f hold wns %.2f tns %.2f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  report_clock_latency
+  report_clock_skew
+  report_checks -path_delay max -scene slow_func -group_path_count 3 -format full_clock_expanded
+  report_checks -path_delay min -scene fast_func -group_path_count 3 -format full_clock_expanded
+  report_checks -path_delay max -scene slow_shift -group_path_count 1
+  report_checks -path_delay min -scene fast_shift -group_path_count 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::teeFileEnd
+}
+
+# Registers that reach a net through logic, found backwards up to a depth.
+proc feeding_registers {net depth} {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {![string match ICG* [[$inst getMaster] getName]]} { lappend found $inst }
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  lsort -unique $found
+}
+
+# Late arrival of a clock's rising edge at a pin in a scene, in ps.
+proc late_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    utl::error FLW 11 "No arrival of $clock at [get_full_name $pin]."
+  }
+  return $late
 }

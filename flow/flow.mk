@@ -11,17 +11,25 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FUNC_SDC = constraints/$(TOP)_func.sdc
 SHIFT_SDC = constraints/$(TOP)_shift.sdc
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/$(TOP)/*.tcl)
+FLOW_SCRIPTS = flow/common.tcl flow/scan.tcl $(addprefix flow/$(TOP)/,settings.tcl floorplan.tcl pdn.tcl place.tcl)
 
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB = build/flow/floorplan
 PLACED_DB = build/place/placed
 PLACED_PICTURE = build/place/placed.png
+CTS_DB = build/cts/cts
+ROUTED_DB = build/route/routed
+FINAL_DB = build/final/$(TOP)
+FINAL_GDS = build/final/$(TOP).gds
+ROUTED_PICTURE = build/final/routed.png
+SIGNOFF_OUT = build/signoff/full
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture flow-check flow-check-fails equivalence
+.PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route final gds \
+  layout-checks layout-checks-fail signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -30,6 +38,14 @@ floorplan: $(FLOORPLAN_DB).odb
 place: $(PLACED_DB).odb $(PLACED_PICTURE)
 
 equivalence: $(EQUIVALENCE_DIR)/report.json $(PLACED_EQUIVALENCE_DIR)/report.json
+
+cts: $(CTS_DB).odb
+
+route: $(ROUTED_DB).odb
+
+final: $(FINAL_DB).odb $(ROUTED_PICTURE)
+
+gds: $(FINAL_GDS)
 
 # Draw the placed layout.
 $(PLACED_PICTURE): $(PLACED_DB).odb flow/picture.tcl
@@ -50,3 +66,59 @@ flow-check-fails:
 	  cat build/flow/check_bad.log; echo "the floorplan check passed a bad layout"; exit 1; fi
 	@grep -E '^FAIL' build/flow/check_bad.log
 	@echo "the floorplan check failed on the bad layout, as it must"
+
+# Merge the final DEF with the cell layouts. The register file has no layout and stays an empty cell.
+$(FINAL_GDS): $(FINAL_DB).odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py --def $(FINAL_DB).def --top $(TOP) --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	  --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --allow-empty 'fakeregfile_128x64' --out $@ > build/final/stream.log 2>&1 || { tail -20 build/final/stream.log; exit 1; }
+	@tail -1 build/final/stream.log
+
+# Draw the routed layout.
+$(ROUTED_PICTURE): $(FINAL_DB).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DB).def PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_ROUTING=1 \
+	  openroad -no_init -exit flow/picture.tcl > $(FINAL_DB).picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DB).picture.log; exit 1; }
+	@test -s $@
+
+# Measure the clock tree at both corners and the cell figures of the final layout. With CLOCK_PARASITICS=spef the
+# clock figures read the sign-off run's extracted parasitics, whose via resistances the flow's extraction lacks.
+LAYOUT_FIGURES = build/final/figures
+CLOCK_PARASITICS ?= extract
+layout-checks: $(FINAL_DB).odb
+	@mkdir -p $(LAYOUT_FIGURES)
+	@set -o pipefail; status=0; for corner in SS FF; do \
+	  DEF=$(FINAL_DB).def CORNER=$$corner \
+	    PARASITICS=$(if $(filter spef,$(CLOCK_PARASITICS)),$(SIGNOFF_OUT)/parasitics/$$corner.spef,$(CLOCK_PARASITICS)) \
+	    openroad -no_init -exit scripts/clock_figures.tcl > $(LAYOUT_FIGURES)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|^(flops|macros):|^group' $(LAYOUT_FIGURES)/clock_$$corner.log; \
+	done; \
+	$(PYTHON) scripts/layout_figures.py --def $(FINAL_DB).def --settings flow/$(TOP)/settings.tcl \
+	  | tee $(LAYOUT_FIGURES)/cells.log || status=1; exit $$status
+
+# Show that the clock and cell checks fail on tightened limits and on a small bad layout.
+layout-checks-fail: $(CTS_DB).odb
+	@mkdir -p build/flow
+	@if DEF=$(CTS_DB).def CORNER=SS PARASITICS=placement INSERTION_LIMIT=150 SKEW_LIMIT=5 MACRO_LEAD_LIMIT=-50 \
+	    openroad -no_init -exit scripts/clock_figures.tcl > build/flow/clock_bad.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' build/flow/clock_bad.log; echo "the clock check passed tightened limits"; exit 1; fi
+	@grep -E '^FAIL' build/flow/clock_bad.log
+	@if $(PYTHON) scripts/layout_figures.py --def tests/cases/layout_bad/bad.def \
+	    --settings tests/cases/layout_bad/settings.tcl > build/flow/cells_bad.log 2>&1; then \
+	  cat build/flow/cells_bad.log; echo "the cell check passed a bad layout"; exit 1; fi
+	@grep -E '^FAIL' build/flow/cells_bad.log
+	@if $(PYTHON) scripts/layout_figures.py --def $(CTS_DB).def --settings flow/$(TOP)/settings.tcl --density 0.4 \
+	    > build/flow/cells_dense.log 2>&1; then \
+	  cat build/flow/cells_dense.log; echo "the cell check passed a tightened density"; exit 1; fi
+	@grep -E '^FAIL' build/flow/cells_dense.log
+	@echo "the clock and cell checks failed on bad inputs, as they must"
+
+checks-fail: layout-checks-fail
+
+# Rebuild from the sources to GDS, run the whole sign-off and the project's own layout checks.
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; exit $$status

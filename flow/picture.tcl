@@ -19,6 +19,13 @@ set view {
   gui::set_display_controls "Nets/Ground" visible true
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(PICTURE_PNG)
+  if {[info exists ::env(PICTURE_ROUTING)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
+  set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+  save_image -width $width $::env(PICTURE_PNG)
 }
 gui::show $view false

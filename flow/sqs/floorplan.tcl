@@ -39,6 +39,24 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+
+# Macro corners go on a grid of whole rows and whole M4 track pitches from the die origin, so that the macros' M4
+# pins lie on tracks, which the router needs to reach them. The core margin is a multiple of that grid, and the
+# core gets the few rows more that let the leaf macros on the grid still touch its north edge within a row.
+set macro_master [$db findMaster fakeregfile_128x64]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set row_dbu [$site getHeight]
+set track_dbu [expr {round($m4_track_pitch * $dbu)}]
+set grid_dbu $row_dbu
+while {$grid_dbu % $track_dbu != 0} { incr grid_dbu $row_dbu }
+set macro_grid [expr {double($grid_dbu) / $dbu}]
+if {abs($core_margin / $macro_grid - round($core_margin / $macro_grid)) > 1e-6} {
+  utl::error FLW 7 "The core margin $core_margin is no multiple of the macro grid $macro_grid."
+}
+while {$core_margin + $core_height - $macro_height - [snap [expr {$core_margin + $core_height - $macro_height}] $macro_grid] >= $row_height - 1e-6} {
+  set core_height [expr {$core_height + $row_height}]
+}
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 set core_left $core_margin
@@ -51,18 +69,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# macro grid and scale
-set macro_master [$db findMaster fakeregfile_128x64]
-set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+# macro scale
 set scale_x [expr {$core_width / $reference_width}]
 set scale_y [expr {$core_height / $reference_height}]
 
-# Put a macro on the placement grid, from a lower-left corner in um.
+# Put a macro on the placement and macro grids, from a lower-left corner in um, rounding down.
 proc place_on_grid {inst x y orientation} {
-  global core_left core_bottom site_width row_height
+  global core_left core_bottom site_width macro_grid
   set x [expr {$core_left + [snap [expr {$x - $core_left}] $site_width]}]
-  set y [expr {$core_bottom + [snap [expr {$y - $core_bottom}] $row_height]}]
+  set y [expr {$core_bottom + [snap [expr {$y - $core_bottom}] $macro_grid]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -92,7 +107,7 @@ set band_left [expr {$core_left + $bank_band_left * $scale_x}]
 set band_right [expr {$core_left + $bank_band_right * $scale_x}]
 set group_pitch [expr {max(($band_right - $band_left) / 4, 2 * ($macro_width + $macro_halo) + $channel_width)}]
 set band_left [expr {($band_left + $band_right) / 2 - 2 * $group_pitch}]
-set flags_bottom [expr {$core_bottom + [snap [expr {$macro_height + $column_gap + $row_height - 1e-6}] $row_height]}]
+set flags_bottom [expr {$core_bottom + [snap [expr {$macro_height + $column_gap + $macro_grid - 1e-6}] $macro_grid]}]
 for {set group 0} {$group < 4} {incr group} {
   set centre [expr {$band_left + ($group + 0.5) * $group_pitch}]
   foreach ram {links flags} y [list $core_bottom $flags_bottom] {
@@ -121,7 +136,8 @@ for {set pair 0} {$pair < $leaf_pairs} {incr pair} {
 set wheel_x [expr {$core_right - $macro_width}]
 set middle [expr {($core_bottom + $core_top) / 2}]
 place_on_grid [find_macro {^u_timing_wheel\.u_tails_ram\.}] $wheel_x [expr {$middle - $column_gap / 2 - $macro_height}] R0
-place_on_grid [find_macro {^u_timing_wheel\.u_heads_ram\.}] $wheel_x [expr {$middle + $column_gap / 2}] R0
+set heads_bottom [expr {$core_bottom + [snap [expr {$middle + $column_gap / 2 - $core_bottom + $macro_grid - 1e-6}] $macro_grid]}]
+place_on_grid [find_macro {^u_timing_wheel\.u_heads_ram\.}] $wheel_x $heads_bottom R0
 
 # Check every macro: placed, inside the core, on the grid, upright, apart from the others.
 set macros [instances_of fakeregfile_128x64]
@@ -164,7 +180,7 @@ foreach {side pattern} $pin_sides {
   set names [lsearch -all -inline -not [ports_matching $pattern] clk]
   set_io_pin_constraint -region [dict get $edge_regions $side] -pin_names $names
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_avoidance
 
 # taps, with rows kept clear around the macros as their halo
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

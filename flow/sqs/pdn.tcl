@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Join M5 to the M8 mesh by via stacks, because M6 and M8 both run east to west and never cross.
-add_pdn_connect -grid core -layers {M5 M8}
+# Join M5 to the M8 mesh by via stacks, because M6 and M8 both run east to west and never cross. The cuts of the
+# stacks are spaced wider than the via generator does, which breaks the V6 spacing rule.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
 # Space the M8 to M9 cuts wider than the via generator does, which breaks the V8 spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -27,6 +28,6 @@ define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains C
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen

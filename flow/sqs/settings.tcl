@@ -7,7 +7,8 @@ set threads $::env(FLOW_THREADS)
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.6
-set core_margin 1.08
+set core_margin 2.16
+set m4_track_pitch 0.048
 
 # macro placement, in um of the 196 x 122 um reference core, scaled to the real core
 set reference_width 196.0
@@ -24,6 +25,7 @@ set rail_width 0.018
 set macro_strap_pitch 2.7
 set mesh_width 1.6
 set mesh_pitch 20.0
+set stack_cut_pitch 0.078
 
 # taps
 set tap_distance 25
@@ -32,6 +34,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set scan_corner_length 30.0
+set pin_corner_avoidance 1.0
 set pin_sides {
   west       {^(clk|rst_n|pclk|presetn|db_.*|apb_.*)$}
   east       {^cpl_.*$}
@@ -45,12 +48,35 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
 
+# routing adjustment and fill
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # placement
 set place_density 0.60
 set max_region_density 0.70
 set max_slvt_share 0.28
 set core_chains 8
 set chain_balance 0.05
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set tree_skew 50
+set trunk_layers M6-M7
+set trunk_ndr_layers {M6 M7}
+set macro_leaf_buffers {
+  BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+}
+set macro_lead_floor -3
+set macro_lead_aim 6
+set macro_lead_limit 15
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 10
 
 # regions for the density check, x0 y0 x1 y1 in um of the reference core
 set regions {
