@@ -184,7 +184,8 @@ requirements. Each held for the plan.
        Open for the rest, listed in the sign-off's pending list.
      - Bench run ``test=workload`` prints
        ``grant_rate_rate_limited_permille``: 254 before the walker and
-       priority changes, 424 after, with both classes in one leaf memory.
+       priority changes and 424 after, with classes 0 and 1 in one leaf
+       memory; 533 with classes 0 and 2, as in the failing case.
    * - S6
      - A rate-limited queue with 4 KB messages topped up every two cycles
        after its release and sent 16 times the bytes of the same queue with

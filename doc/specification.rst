@@ -341,8 +341,9 @@ Every rate-limited grant costs about two writes of the leaf memory of its
 class, a clear when the queue parks and a set when it is released. A leaf
 memory writes one word a cycle and serves two classes, so rate-limited
 traffic tops out at about 0.45 grants a cycle for each leaf memory, shared by
-its two classes. Two rate-limited classes in different leaf memories give
-about 0.9 grants a cycle.
+its two classes. With two rate-limited classes in different leaf memories
+the bench measures 0.53 grants a cycle, below the 0.9 that the write ports
+allow, and the remaining limit has not been found.
 
 Clocks
 ------

@@ -1733,8 +1733,9 @@ module sqs_tb;
     wait_idle(4000, "two-queue drain");
     foreach (pair[i]) tx_latency[pair[i]] = 0;
 
-    // every queue rate limited: 400 queues in two classes, one grant each 80 slots of 4 cycles, so that the
-    // configured rates add up to 1.25 grants a cycle and the wheel, not the rates, sets the figure
+    // every queue rate limited: 400 queues in classes 0 and 2, which use different leaf memories, one grant each
+    // 80 slots of 4 cycles, so that the configured rates add up to 1.25 grants a cycle and the block, not the
+    // rates, sets the figure
     note("rate-limited workload: 400 queues, interval 80 slots of 4 cycles");
     pick_queues(400, used, rated);
     reg_write(REG_RATE_SLOT, 4);
@@ -1742,7 +1743,7 @@ module sqs_tb;
     config_queues(rated, 0, 1);
     tx_latency_min = 8;
     tx_latency_max = 12;
-    foreach (rated[i]) backlog(rated[i], i % 2, 64);
+    foreach (rated[i]) backlog(rated[i], 2 * (i % 2), 64);
     wait_cycles(1500);
     measure(3000, 8'hFF, count);
     $display("FIGURE grant_rate_rate_limited_permille %0d", int'(count * 1000 / 3000));
