@@ -24,6 +24,7 @@ FINAL_DB = build/final/$(TOP)
 FINAL_GDS = build/final/$(TOP).gds
 ROUTED_PICTURE = build/final/routed.png
 SIGNOFF_OUT = build/signoff/full
+SIGNOFF_FLAGS ?=
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
@@ -120,5 +121,5 @@ checks-fail: layout-checks-fail
 # Rebuild from the sources to GDS, run the whole sign-off and the project's own layout checks.
 signoff: $(FINAL_GDS) $(ROUTED_PICTURE)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; exit $$status
