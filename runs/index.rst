@@ -1,9 +1,13 @@
 Eulytite-SQS runs
 =================
 
-Each run that decided something has a record beside this table. Slack is at
-SS with the constraints of the functional mode, in ps. Until the clock tree
-exists, clocks are ideal and hold is only indicative.
+Each run that decided something has a record beside this table. Slack is in
+ps, setup at SS and hold at FF with the constraints of the functional mode.
+Until the clock tree exists, clocks are ideal and hold is only indicative.
+
+The RTL is frozen at commit e8bbadd, the last RTL change, which the
+rate-limited throughput of the design review's case S5 called for. From there
+on an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +48,36 @@ exists, clocks are ideal and hold is only indicative.
      - 14 edges in a trial global route
      - not routed
      - 13,400 with macros
+   * - signoff-full-1
+     - RTL e8bbadd, flow of 290f0f1 before its last two fixes
+     - routed, filled, GDS, whole sign-off
+     - 0 (+130.5)
+     - 0
+     - +4.4
+     - 0 edges short of tracks
+     - 2,726 router, 95 DRC
+     - 7,420.9 without macros
+   * - bench-rate-1
+     - 99b1230
+     - bench workload only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
 
 - synth-1: first full synthesis and the choice of ``NUM_CLASSES``.
-- place-1 and place-2: first placements on the designed floorplan.
+- place-1: first placements on the designed floorplan (place-1 and place-2).
+- clock-tree-macros: the register files' clock pins on the register tree.
+- clock-macro-lead: sizing the macro leaf buffers for their lead.
+- route-macro-pins: macro pin access and the markers at the register files.
+- route-port-fixes: port buffers and pins in the die's corner.
+- signoff-full-1: the first whole sign-off run, every failing item and cause.
+- bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
+  per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
+
+Short excerpts of the reports are in excerpts/.

@@ -6,38 +6,59 @@ engine per class picks ready queues by weighted deficit round robin, and
 grants go to the WQE fetch engine at up to one a cycle. Completions from the
 transmit engine charge the bytes sent and clear fences, and rate-limited
 queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
-`sqs`, at 900 MHz, with about 50,000 cells and 22 `fakeregfile_128x64`
-register files.
+`sqs`, at 900 MHz, with about 51,000 cells after layout and 22
+`fakeregfile_128x64` register files.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The block is **not signed off**. The layout has reached detailed placement;
-the clock tree, routing and a whole sign-off run are open.
+The block is **not signed off**. It has been placed, clocked, routed and
+streamed to GDS, and a whole sign-off run has been made on it. Timing, the
+clock tree, the bench, coverage, mutants, equivalence and gate-level
+simulation pass; routing, LVS, DRC and IR drop fail, and every open item is
+listed with its figure in signoff/pending.
+
+The RTL is frozen at commit e8bbadd. From there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
+Run names refer to the run table in runs/index.rst.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| grant rate, two classes | at least 1,000 per mille | see below | bench `test=workload` |
-| grant rate, one class | at least 500 per mille | 500 | bench `test=workload`, d1ab7b7 |
-| idle doorbell to grant | at most 12 cycles | 10 | bench `test=workload`, d1ab7b7 |
-| setup slack at SS, placed, ideal clocks | within 5% of the period (-56 ps) | +86.2 ps | place-2, a68cf50 |
-| utilization at the start | 53% | 54.8% placed | place-2, a68cf50 |
-| region density | at most 70% | 56.6% | place-2, a68cf50 |
-| cells | about 50,000 (ceiling 100,000) | 45,593 synthesized | place-2, a68cf50 |
-| SLVT share of cells | at most 28% | 4.6% placed | place-2, a68cf50 |
-| insertion delay, skew, hold buffers | 350 ps, 80 ps, 10% | not yet built | |
-| IR drop | 3% per rail | not yet run | |
+| grant rate, two classes | at least 1,000 per mille | 1,000 | signoff-full-1, e8bbadd |
+| grant rate, one class | at least 500 per mille | 500 | signoff-full-1, e8bbadd |
+| idle doorbell to grant | at most 12 cycles | 10 | signoff-full-1, e8bbadd |
+| grant rate, one queue in each of two classes | 1,000 per mille (review case S1) | 16, **open** | signoff-full-1, e8bbadd |
+| grant rate, all queues rate limited | 1,000 per mille (review case S5) | 533, **open** | bench-rate-1, 99b1230 |
+| setup slack at SS, functional mode | not negative | +130.5 ps | signoff-full-1, e8bbadd |
+| hold slack at FF, functional mode | not negative | +4.4 ps | signoff-full-1, e8bbadd |
+| clock insertion at every sink, SS | at most 350 ps | 265.3 ps | signoff-full-1, e8bbadd |
+| clock skew | at most 80 ps | 29.7 ps (SS), 27.4 ps (FF) | signoff-full-1, e8bbadd |
+| macro clock pins ahead of their flops | at most 15 ps | 17.6 ps at one pin, **open** | signoff-full-1, e8bbadd |
+| hold buffers | under 10% of cell area | 3.11% | signoff-full-1, e8bbadd |
+| SLVT share of cells | at most 28% | 1.6% | signoff-full-1, e8bbadd |
+| utilization at the start, region density | 53%, at most 70% | 55.8% routed, 56.6% | signoff-full-1, e8bbadd |
+| static IR drop | at most 3% per rail | 3.67% VDD, 4.62% VSS, **open** | signoff-full-1, e8bbadd |
+| router and DRC markers | none | 2,726 router, 95 DRC, **open** | signoff-full-1, e8bbadd |
+| cells | about 50,000, at most 100,000 | 45,489 synthesized | signoff-full-1, e8bbadd |
+| bench coverage | 90% of lines and branches | 99.7%, 99.0% | signoff-full-1, e8bbadd |
+| mutants caught | 26 of 30, 14 of 20 | 27, 19 | signoff-full-1, e8bbadd |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the Murphi models of the queue protocol and
-the bank pipeline, the Python reference model, the whole RTL at full size,
-the self-checking testbench with its twelve runs, constraints for both modes,
-synthesis, the floorplan and placement with scan chains, and CI.
+Closed: the specification, the Murphi models of the queue protocol and the
+bank pipeline, the Python reference model, the whole RTL at full size, the
+self-checking testbench, constraints for both modes, synthesis, floorplan,
+placement, scan chains, the clock tree, routing, fill, GDS, a whole sign-off
+run and CI.
 
-Open: see doc/design_review.rst for the review cases that stay open, and
-signoff/pending and tb/pending for every check that does not pass yet.
+Open, each with its cause in signoff/pending and the review table: the router
+markers, LVS shorts and most DRC markers at the register files' pin edges,
+whose abstract starts its supply rails 0.024 um from the pins; the M6 pads of
+the power via stacks; IR drop; one macro clock pin 2.6 ps over its lead
+limit; and two throughput cases of the design review (S1, S5). The block's
+abstract and timing model are not built yet.
 
 ## Using the repository
 
@@ -46,22 +67,24 @@ signoff/pending and tb/pending for every check that does not pass yet.
 | `make test` | reference model tests, the bench's runs in the simulator, and the failing cases of the project's own checks |
 | `make model` | the Murphi models (needs Debian's `rumur`; outside CI) |
 | `make synth floorplan place` | synthesis and layout through detailed placement, under build/ |
-| `make ci-flow` | placement, the equivalence proof, the early sign-off and the floorplan check |
-| `signoff run signoff/sqs.toml` | the project's sign-off |
+| `make ci-flow` | placement, the equivalence proofs, the scan shift and unknown-value checks, the early sign-off and the floorplan check |
+| `make gds` | the layout through routing, fill and GDS |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own layout checks |
 
-The test command is `make test`. The tools the project needs are the ones
-named in tools/README.rst, Verilator, OpenROAD, KLayout, Python 3 with
-pytest, and the sign-off command `signoff`, which is the project's sign-off:
-only its SIGNOFF PASS signs the block off. build/ holds every result and is
-never committed.
+The test command is `make test`. The project needs the tools named in
+tools/README.rst, Verilator, OpenROAD, KLayout, Python 3 with pytest, and the
+sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF
+PASS signs the block off. build/ holds every result and is never committed.
 
 ## Documents
 
-- doc/specification.rst: the design, its units, pipelines, clocks, resets
-  and test structures.
-- doc/interface.rst: everything seen at the ports and registers.
-- doc/floorplan.rst: floorplan, regions and their densities.
-- doc/model_checking.rst: the Murphi models and what they found.
-- doc/design_review.rst: the review table.
-- runs/index.rst: the run table and records.
-- tools/README.rst: tool versions and which tool runs each step.
+| document | file |
+|---|---|
+| Eulytite-SQS design specification | doc/specification.rst |
+| Eulytite-SQS interface | doc/interface.rst |
+| Eulytite-SQS floorplan | doc/floorplan.rst |
+| Eulytite-SQS integration notes | doc/integration.rst |
+| Eulytite-SQS model checking | doc/model_checking.rst |
+| Eulytite-SQS design review | doc/design_review.rst |
+| Eulytite-SQS runs | runs/index.rst |
+| Tools | tools/README.rst |
