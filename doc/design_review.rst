@@ -120,8 +120,9 @@ First review
      - medium
      - Offset at most 15 ps, counted inside the skew; about 2,500 hold
        buffers budgeted.
-     - Clock tree run, measured by the project's insertion, skew and
-       hold-buffer scripts. Not yet run.
+     - Clock tree run signoff-full-1, measured by the project's scripts:
+       insertion 265.3 ps at SS, skew 29.7 ps, hold buffers 3.11% of cell
+       area; one macro pin leads its flops by 17.6 ps, listed as open.
 
 Second review
 -------------
