@@ -23,7 +23,7 @@ wheel operations win a bank ahead of engine visits. Walkers were then idle
    * - bench
      - classes
      - grants per 1,000 cycles
-   * - before the fix (signoff bench of 5175923's parent)
+   * - before the fix, bench of 13ec7a9
      - 0 and 1
      - 254
    * - after the fix (e8bbadd)
