@@ -111,3 +111,12 @@ $(PLACED_EQUIVALENCE_DIR)/report.json: $(PLACED_DB).odb $(EQUIVALENCE_DIR)/repor
 	cd $$(realpath $(PLACED_EQUIVALENCE_DIR)) && $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
 	  || { tail -20 check.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]*' $(PLACED_EQUIVALENCE_DIR)/check.log
+
+# Show that the floorplan stage stops on an illegal macro placement.
+floorplan-fault-fails: $(SYNTH_NETLIST)
+	@mkdir -p build/flow/fault
+	@if NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) STAGE_OUT=build/flow/fault/floorplan FLOORPLAN_FAULT=macro_overlap \
+	    $(PINNED) $(LAYOUT) -exit flow/$(TOP)/floorplan.tcl > build/flow/fault/floorplan.log 2>&1; then \
+	  echo "the floorplan stage passed two stacked macros"; exit 1; fi
+	@grep -E 'overlaps|FLW-0004' build/flow/fault/floorplan.log | head -3
+	@echo "the floorplan stage stopped on the stacked macros, as it must"
