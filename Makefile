@@ -20,7 +20,7 @@ bench:
 	tb/run_bench.sh
 
 # Show that the project's own checks fail on bad inputs.
-checks-fail: flow-check-fails checks-fail-dft
+checks-fail: flow-check-fails checks-fail-dft floorplan-fault-fails
 
 # Run the Murphi models of the queue protocol and the bank pipeline.
 model:

@@ -139,6 +139,16 @@ place_on_grid [find_macro {^u_timing_wheel\.u_tails_ram\.}] $wheel_x [expr {$mid
 set heads_bottom [expr {$core_bottom + [snap [expr {$middle + $column_gap / 2 - $core_bottom + $macro_grid - 1e-6}] $macro_grid]}]
 place_on_grid [find_macro {^u_timing_wheel\.u_heads_ram\.}] $wheel_x $heads_bottom R0
 
+# Stack the wheel heads on its tails when the flow's fault test asks for it, so that the check below is seen to
+# stop the flow.
+if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) eq "macro_overlap"} {
+  set stacked [find_macro {^u_timing_wheel\.u_heads_ram\.}]
+  set below [[find_macro {^u_timing_wheel\.u_tails_ram\.}] getBBox]
+  $stacked setPlacementStatus PLACED
+  $stacked setLocation [$below xMin] [$below yMin]
+  $stacked setPlacementStatus FIRM
+}
+
 # Check every macro: placed, inside the core, on the grid, upright, apart from the others.
 set macros [instances_of fakeregfile_128x64]
 set faults 0
