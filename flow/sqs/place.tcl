@@ -29,14 +29,6 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 
-# Keep the port buffers through later repairs, because sign-off wants a buffer at every port that switches.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
-  }
-}
 repair_design
 global_connect
 require_supplies 0
