@@ -57,6 +57,15 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 0 edges short of tracks
      - 2,726 router, 95 DRC
      - 7,420.9 without macros
+   * - signoff-full-2
+     - RTL e8bbadd, flow of ccb7663
+     - routed, filled, GDS, whole sign-off
+     - 0 (+70.8)
+     - 0
+     - +6.8
+     - not recorded
+     - about 2,600 router, 74 DRC
+     - 7,497.9 without macros
    * - bench-rate-1
      - 99b1230
      - bench workload only
@@ -77,6 +86,8 @@ Records
 - route-macro-pins: macro pin access and the markers at the register files.
 - route-port-fixes: port buffers and pins in the die's corner.
 - signoff-full-1: the first whole sign-off run, every failing item and cause.
+- signoff-full-2: port buffers held through repair, which changed the
+  function of the routed netlist; the change was taken back.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 
