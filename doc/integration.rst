@@ -10,8 +10,7 @@ Clock insertion by sink group
 -----------------------------
 
 The table gives the clock arrival at the sinks of each group, from the
-``clk`` pin, with the sign-off extraction of the first routed layout (run
-signoff-full-1). Late arrivals carry the 5% derate. A group's macros are
+``clk`` pin, with the sign-off extraction of the routed layout of run signoff-full-3. Late arrivals carry the 5% derate. A group's macros are
 counted by their clock pins (``rclk`` and ``wclk``).
 
 .. list-table::
@@ -25,79 +24,79 @@ counted by their clock pins (``rclk`` and ``wclk``).
      - FF late max (ps)
    * - flops, class engines
      - 1,920
-     - 206.7
-     - 265.3
-     - 130.3
-     - 165.3
+     - 206.6
+     - 265.1
+     - 129.3
+     - 165.8
    * - flops, queue banks
      - 2,032
-     - 208.6
-     - 264.9
-     - 129.4
-     - 167.1
+     - 207.5
+     - 265.4
+     - 127.0
+     - 162.9
    * - flops, ready maps
      - 704
-     - 206.0
-     - 257.9
-     - 129.2
-     - 159.0
+     - 208.1
+     - 261.0
+     - 128.4
+     - 162.3
    * - flops, timing wheel
      - 1,149
-     - 209.0
-     - 261.4
-     - 128.7
-     - 163.4
+     - 212.1
+     - 267.2
+     - 131.5
+     - 167.6
    * - flops, grant arbiter
      - 741
-     - 211.5
-     - 260.1
-     - 131.9
-     - 164.5
+     - 209.0
+     - 257.3
+     - 128.8
+     - 159.7
    * - flops, ingress units and crossbar
      - 1,695
-     - 206.3
-     - 252.7
-     - 129.4
-     - 157.6
+     - 207.0
+     - 261.3
+     - 128.4
+     - 163.0
    * - flops, register file and memory clearing
      - 380
-     - 209.6
-     - 260.9
-     - 130.2
-     - 163.7
+     - 208.0
+     - 264.3
+     - 128.5
+     - 164.7
    * - macros, flags banks
      - 16
-     - 206.2
-     - 253.4
-     - 125.4
-     - 154.4
+     - 207.0
+     - 253.3
+     - 125.3
+     - 150.7
    * - macros, links banks
      - 16
-     - 205.6
-     - 256.0
-     - 122.5
-     - 155.7
+     - 206.0
+     - 252.3
+     - 123.5
+     - 149.5
    * - macros, ready leaves
      - 8
-     - 207.6
-     - 253.1
-     - 127.0
-     - 155.4
+     - 210.4
+     - 251.2
+     - 128.3
+     - 155.2
    * - macros, wheel
      - 4
-     - 213.0
-     - 254.7
-     - 130.2
-     - 154.6
+     - 217.9
+     - 256.0
+     - 131.3
+     - 156.6
    * - ``pclk`` flops
      - 86
-     - 66.3
-     - 80.1
-     - 39.3
-     - 47.7
+     - 62.2
+     - 75.7
+     - 36.3
+     - 44.5
 
 The specification's cap is 350 ps at every sink at SS, and the skew limit is
-80 ps. The measured skew of ``clk`` is 29.7 ps at SS and 27.4 ps at FF. These
+80 ps. The measured skew of ``clk`` is 28.9 ps at SS and 26.0 ps at FF. These
 figures rest on the register file's typical-only timing view and are
 estimates.
 

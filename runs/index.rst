@@ -66,6 +66,15 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - not recorded
      - about 2,600 router, 74 DRC
      - 7,497.9 without macros
+   * - signoff-full-3
+     - 4e176bb
+     - routed, filled, GDS, whole sign-off, recorded
+     - 0 (+114.9)
+     - 0
+     - +4.7
+     - 0 edges short of tracks
+     - 2,756 router, 87 DRC
+     - 7,409.4 without macros
    * - bench-rate-1
      - 99b1230
      - bench workload only
@@ -88,6 +97,7 @@ Records
 - signoff-full-1: the first whole sign-off run, every failing item and cause.
 - signoff-full-2: port buffers held through repair, which changed the
   function of the routed netlist; the change was taken back.
+- signoff-full-3: the run of record, whose figures are in signoff.csv.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 

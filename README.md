@@ -14,8 +14,9 @@ queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
 The block is **not signed off**. It has been placed, clocked, routed and
 streamed to GDS, and a whole sign-off run has been made on it. Timing, the
 clock tree, the bench, coverage, mutants, equivalence and gate-level
-simulation pass; routing, LVS, DRC and IR drop fail, and every open item is
-listed with its figure in signoff/pending.
+simulation pass in the run of record, signoff-full-3; routing, LVS, DRC and
+IR drop fail, and every open item is listed with its figure in
+signoff/pending.
 
 The RTL is frozen at commit e8bbadd. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -26,24 +27,24 @@ Run names refer to the run table in runs/index.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| grant rate, two classes | at least 1,000 per mille | 1,000 | signoff-full-1, e8bbadd |
-| grant rate, one class | at least 500 per mille | 500 | signoff-full-1, e8bbadd |
-| idle doorbell to grant | at most 12 cycles | 10 | signoff-full-1, e8bbadd |
-| grant rate, one queue in each of two classes | 1,000 per mille (review case S1) | 16, **open** | signoff-full-1, e8bbadd |
-| grant rate, all queues rate limited | 1,000 per mille (review case S5) | 533, **open** | bench-rate-1, 99b1230 |
-| setup slack at SS, functional mode | not negative | +130.5 ps | signoff-full-1, e8bbadd |
-| hold slack at FF, functional mode | not negative | +4.4 ps | signoff-full-1, e8bbadd |
-| clock insertion at every sink, SS | at most 350 ps | 265.3 ps | signoff-full-1, e8bbadd |
-| clock skew | at most 80 ps | 29.7 ps (SS), 27.4 ps (FF) | signoff-full-1, e8bbadd |
-| macro clock pins ahead of their flops | at most 15 ps | 17.6 ps at one pin, **open** | signoff-full-1, e8bbadd |
-| hold buffers | under 10% of cell area | 3.11% | signoff-full-1, e8bbadd |
-| SLVT share of cells | at most 28% | 1.6% | signoff-full-1, e8bbadd |
-| utilization at the start, region density | 53%, at most 70% | 55.8% routed, 56.6% | signoff-full-1, e8bbadd |
-| static IR drop | at most 3% per rail | 3.67% VDD, 4.62% VSS, **open** | signoff-full-1, e8bbadd |
-| router and DRC markers | none | 2,726 router, 95 DRC, **open** | signoff-full-1, e8bbadd |
-| cells | about 50,000, at most 100,000 | 45,489 synthesized | signoff-full-1, e8bbadd |
-| bench coverage | 90% of lines and branches | 99.7%, 99.0% | signoff-full-1, e8bbadd |
-| mutants caught | 26 of 30, 14 of 20 | 27, 19 | signoff-full-1, e8bbadd |
+| grant rate, two classes | at least 1,000 per mille | 1,000 | signoff-full-3, 4e176bb |
+| grant rate, one class | at least 500 per mille | 500 | signoff-full-3, 4e176bb |
+| idle doorbell to grant | at most 12 cycles | 10 | signoff-full-3, 4e176bb |
+| grant rate, one queue in each of two classes | 1,000 per mille (review case S1) | 16, **open** | signoff-full-3, 4e176bb |
+| grant rate, all queues rate limited | 1,000 per mille (review case S5) | 533, **open** | signoff-full-3, 4e176bb |
+| setup slack at SS, functional mode | not negative | +114.9 ps | signoff-full-3, 4e176bb |
+| hold slack at FF, functional mode | not negative | +4.7 ps | signoff-full-3, 4e176bb |
+| clock insertion at every sink, SS | at most 350 ps | 267.2 ps | signoff-full-3, 4e176bb |
+| clock skew | at most 80 ps | 28.9 ps (SS), 26.0 ps (FF) | signoff-full-3, 4e176bb |
+| macro clock pins ahead of their flops | at most 15 ps | 15.2 ps at one pin at SS, **open** | signoff-full-3, 4e176bb |
+| hold buffers | under 10% of cell area | 3.10% | signoff-full-3, 4e176bb |
+| SLVT share of cells | at most 28% | 1.3% | signoff-full-3, 4e176bb |
+| utilization at the start, region density | 53%, at most 70% | 55.8% routed, 57.9% | signoff-full-3, 4e176bb |
+| static IR drop | at most 3% per rail | 3.67% VDD, 4.62% VSS, **open** | signoff-full-3, 4e176bb |
+| router and DRC markers | none | 2,756 router, 87 DRC, **open** | signoff-full-3, 4e176bb |
+| cells | about 50,000, at most 100,000 | 45,489 synthesized, 51,391 routed | signoff-full-3, 4e176bb |
+| bench coverage | 90% of lines and branches | 99.7%, 99.0% | signoff-full-3, 4e176bb |
+| mutants caught | 26 of 30, 14 of 20 | 27, 19 | signoff-full-3, 4e176bb |
 
 ## What is closed and what is open
 
@@ -56,8 +57,8 @@ run and CI.
 Open, each with its cause in signoff/pending and the review table: the router
 markers, LVS shorts and most DRC markers at the register files' pin edges,
 whose abstract starts its supply rails 0.024 um from the pins; the M6 pads of
-the power via stacks; IR drop; one macro clock pin 2.6 ps over its lead
-limit; and two throughput cases of the design review (S1, S5). The block's
+the power via stacks; IR drop; one macro clock pin 0.2 ps over its lead
+limit at SS; and two throughput cases of the design review (S1, S5). The block's
 abstract and timing model are not built yet.
 
 ## Using the repository
