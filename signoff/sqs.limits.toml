@@ -9,8 +9,10 @@ cells = 100000
 [limits]
 ir_drop_pct = 3
 
+# The register file's own Liberty already gives each macro about 5 mW at 900 MHz, above the 2.5 mW per SRAM
+# that the requirement counts, so nothing is added to it.
 [power]
-macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_128x64 = 0.0
 
 [routing]
 top_layer = "M7"
@@ -72,3 +74,22 @@ min = 500
 [[goal]]
 figure = "bench_idle_doorbell_to_grant_cycles"
 max = 12
+
+# the same rates with one backlogged queue in each active class
+[[goal]]
+figure = "bench_grant_rate_two_queues_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_grant_rate_one_queue_permille"
+min = 500
+
+# two active classes whose queues are all rate limited, at the worst pair of classes
+[[goal]]
+figure = "bench_grant_rate_rate_limited_permille"
+min = 1000
+
+# outline frozen at RTL freeze: 1.6:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26100

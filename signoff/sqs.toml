@@ -110,11 +110,3 @@ what = "unread_input"
 names = ["apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a field in bits 31 and 30, so writes ignore them"
 
-# figures that the specification states beyond the locked goals
-[[goal]]
-figure = "bench_grant_rate_two_queues_permille"
-min = 1000
-
-[[goal]]
-figure = "bench_grant_rate_rate_limited_permille"
-min = 1000
