@@ -194,22 +194,28 @@ at the grant port, where a round-robin arbiter takes one class's oldest grant
 each cycle.
 
 Each queue carries a deficit in 64-byte units. A visit to an eligible queue
-adds the quantum of the queue's weight code to the deficit, up to 63. If the
-deficit is then positive, the queue is granted with that deficit as its
-budget, and a queue that is alone in its class is granted one quantum even in
-debt (see below). The completion of the grant subtracts the bytes sent, rounded up to
-whole units, with the deficit saturating at -64. When completions return
-within the time the engine takes to lap its class, the bytes granted to the
-backlogged queues of one class follow the ratio of their quanta, whatever the
-message sizes. A queue in flight earns no quantum, so with completions slower
-than a lap, queues with large messages get more than their share.
+adds the quantum of the queue's weight code to the deficit. If the deficit is
+then positive, the queue is granted, and a queue that is alone in its class
+with no grant outstanding is granted one quantum even in debt (see below).
+The completion of each grant subtracts the bytes sent, rounded up to whole
+units. Over time the bytes sent by the backlogged queues of one class follow
+the ratio of their quanta, whatever the message sizes, because every unit
+sent is charged and every visit that finds the queue eligible adds one
+quantum.
 
-A queue is granted at most once until the completion of that grant arrives.
+A queue can hold several grants at once. After its first grant, a queue that
+the transmit engine has not yet reported empty stays eligible while its
+grants are outstanding, so one backlogged queue is granted at every visit of
+its engine. The transmit engine answers the grants of one queue in the order
+they were granted. The scheduler stops granting a queue on the first
+completion that reports it empty, so at most the grants already outstanding
+at that point find no work (the bound is given under Latency and throughput).
 
 Queue state
 ~~~~~~~~~~~
 
-The state of every queue can be read through ``QUEUE_STATE``.
+The state of every queue can be read through ``QUEUE_STATE`` and
+``QUEUE_GRANTS``.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +224,24 @@ The state of every queue can be read through ``QUEUE_STATE``.
      - bits
      - meaning
    * - D
-     - 7, signed
-     - deficit in 64-byte units, -64 to 63
+     - 14, signed
+     - deficit in 64-byte units, -8,192 to 8,191; held between -64 and 63
+       whenever G is 0 or 1 and the queue has no grant-table entry (see
+       below)
    * - C
      - 3
      - class
+   * - G
+     - 7
+     - grants outstanding, 0 to 127
    * - I
      - 1
-     - in flight: a grant is outstanding
+     - in flight: G is not 0
+   * - S
+     - 1
+     - work expected: no completion has reported the queue empty since its
+       latest grant that was made on A or since its latest not-empty
+       completion
    * - P
      - 1
      - parked in the timing wheel
@@ -255,8 +271,18 @@ The state of every queue can be read through ``QUEUE_STATE``.
 
 After initialization every field of every queue is zero.
 
-A queue is *eligible* in class c when A is set, I, P and B are clear, and C
-is c.
+A queue with G of 2 or more, or with a deficit below -64, holds an entry of
+the grant table of its bank. Each of the eight banks has eight entries, and
+queue q belongs to bank h(q), the XOR of the four 3-bit groups of q. A queue
+whose bank has no free entry is not granted a second time until an entry
+frees or its grant completes. An entry is freed when G returns to 0 and
+either D is at least -64 or A is clear. D is then limited to the range -64
+to 63, so credit above 63 is dropped and, for a queue that went idle, debt
+below -64 is forgiven.
+
+A queue is *eligible* in class c when C is c, P and B are clear, and either
+A is set, or G is not 0 and S is set. It is not eligible while G is 127, nor
+while G is 1, it holds no grant-table entry and its bank has none free.
 
 Events and their effect
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,20 +296,26 @@ Doorbell (class c, fence, order):
 
 Visit by the engine of class e:
   Nothing happens unless the queue is eligible in class e. For an eligible
-  queue, D becomes min(D + quantum(W), 63). The queue is granted when D is now
-  positive, with budget D, or, for a queue with T = 0 that is the only queue
-  marked ready in class e, when D is not positive, with budget quantum(W).
-  A grant carries F and O, sets I, sets B if F was set, and clears A, F and O.
-  A queue with T not 0 is parked after every visit to it while eligible,
+  queue, D becomes D + quantum(W), limited to 63 when G is 0 and to 8,191
+  otherwise. The queue is granted when D is now positive, or, for a queue
+  with T = 0 and G = 0 that is the only queue marked ready in class e, when D
+  is not positive. The budget is D (at most 63) for a grant with G = 0 and D
+  positive, and quantum(W) for every other grant. A grant carries F and O,
+  increments G, sets B if F was set, sets S if A was set, and clears A, F and
+  O. A queue with T not 0 is parked after every visit to it while eligible,
   whether or not it was granted.
 
 Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
-  A completion for a queue with I and B both clear is stale: it is dropped
-  and counted in ``CPL_STALE``. Otherwise D becomes max(D - ceil(bytes / 64),
-  -64) and I is cleared. fence_clear clears B. fence_unreached then sets F
-  and clears B. order_unreached sets O. A completion with empty clear sets A.
-  If A is then clear, D becomes min(D, 0), so that a queue that went idle
-  keeps any debt but no credit.
+  A completion for a queue with G = 0 and B clear is stale: it is dropped
+  and counted in ``CPL_STALE``. Otherwise D becomes D - ceil(bytes / 64),
+  limited to -64 if the queue holds no grant-table entry and to -8,192 if it
+  does, and G is decremented unless it is 0. fence_clear clears B.
+  fence_unreached is ignored when B is set and G is still not 0, because the
+  fenced grant, which is the youngest one outstanding, has yet to complete;
+  otherwise it sets F and clears B. order_unreached sets O. A completion
+  with empty clear sets A and S; one with empty set clears S. If G is now 0
+  and A is clear, D becomes min(D, 0), so that a queue that went idle keeps
+  any debt but no credit.
 
 Release from the timing wheel:
   P is cleared.
@@ -296,7 +328,8 @@ completion, since A stays set when the completion reports the queue empty.
 
 The only-ready-queue rule keeps the idle latency below when a queue comes back
 in debt. It does not apply to rate-limited queues, whose debt is always paid
-from their quantum, one top-up for each interval.
+from their quantum, one top-up for each interval, nor to a queue with a grant
+outstanding, so a lone queue in debt gets at most one such grant at a time.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -310,10 +343,24 @@ grant link for 8,300 cycles, long enough for every engine to clear the stale
 marks of its class.
 
 An engine visits at most once every two cycles, so one class gives at most one
-grant every two cycles, and two or more active classes can fill the grant
-link, one grant per cycle. These rates need more ready queues in each class
-than half the number of cycles from a grant to its completion, because a
-queue in flight is not granted again.
+grant every two cycles, and two or more active classes fill the grant link,
+one grant per cycle. These rates hold for any number of backlogged queues,
+including one queue in a class, while the transmit engine answers every grant
+within 128 cycles of the cycle in which the grant moved. A queue can then
+hold up to 70 grants (one every two cycles over the 128 cycles and the
+block's own 12 cycles from completion link to bank), below the limit of 127.
+With slower completions a queue stops at 127 grants outstanding until one
+completes.
+
+A queue that the transmit engine finds empty can still receive the grants
+that were issued before its first empty completion arrived, at most 126
+beyond the grant that emptied it (70 at a 128-cycle completion time). Each
+such grant is answered with bytes = 0 and empty = 1 and costs only its own
+class's turn at the grant link.
+
+With every queue of two active classes rate limited, and rates that add up to
+at least one grant a cycle, the grant link carries one grant a cycle for any
+pair of classes.
 
 Rate limiting
 -------------
@@ -344,8 +391,12 @@ Transmit engine contract
 The transmit engine must keep these rules. The scheduler's accounting and
 fences are only correct when it does.
 
-- For every grant it sends exactly one completion for the granted queue, in
-  any order relative to completions of other queues.
+- For every grant it sends exactly one completion for the granted queue.
+  Completions of one queue come in the order of its grants, in any order
+  relative to completions of other queues.
+- For the grant rates above it answers every grant within 128 cycles of the
+  cycle in which the grant moved. Slower answers are correct but lower the
+  rate of a class with few backlogged queues.
 - It sends the queue's WQEs in order while the bytes sent for this grant are
   below 64 times the budget, so it stops at the first message that reaches
   the budget. A completion therefore reports at most the budget plus one
@@ -369,7 +420,11 @@ fences are only correct when it does.
   completion that carries fence_clear. A completion may therefore carry both
   fence_clear, for the WQE the grant released, and fence_unreached, for the
   next one.
-- order_unreached works in the same way for ordered WQEs and the order flag.
+- order_unreached works in the same way for ordered WQEs and the order flag,
+  without blocking. A grant with order whose ordered WQE was already sent by
+  an earlier grant is served as a grant without it. This happens when grants
+  issued before the order reached the scheduler stop at the ordered WQE and
+  report order_unreached after a later grant has carried the order.
 - At a core reset the transmit engine discards every grant issued before it
   and sends no completion for them.
 
@@ -430,8 +485,14 @@ core is in reset or still initializing.
      - ``QUEUE_STATE``
      - read
      - 0
-     - the selected queue: [6:0] D, [9:7] C, [10] I, [11] P, [12] A, [13] F,
-       [14] B, [15] O, [27:16] N, [29:28] W, [31:30] T
+     - the selected queue: [6:0] D limited to -64 to 63, [9:7] C, [10] I,
+       [11] P, [12] A, [13] F, [14] B, [15] O, [27:16] N, [29:28] W, [31:30] T
+   * - 0x02C
+     - ``QUEUE_GRANTS``
+     - read
+     - 0
+     - the selected queue: [6:0] G, [8] S, [9] grant-table entry held,
+       [29:16] D in full (14 bits, two's complement)
    * - 0x040
      - ``DB_DROPPED``
      - read, write clears
@@ -514,8 +575,18 @@ the listed outcomes is correct.
    * - ``QUEUE_CFG`` write and traffic on the same queue
      - the order is free; the new W and T apply from the next visit after the
        write took effect
-   * - ``QUEUE_STATE`` read and traffic on the same queue
-     - the read returns the state between two events
+   * - ``QUEUE_STATE`` or ``QUEUE_GRANTS`` read and traffic on the same queue
+     - the read returns the state between two events; the two registers are
+       read by separate accesses, so they can show different states
+   * - ``QUEUE_CFG`` write while the queue has grants outstanding
+     - each visit adds the quantum of the weight code in force when it
+       happens, and each completion charges the bytes it reports, so no
+       correction is owed to the grants already outstanding
+   * - two completions of one queue for grants issued before and after a
+       fence
+     - applied in link order, which is the order of the grants; the
+       fence_unreached of the older grant is ignored while the fenced grant
+       is outstanding
    * - writes of ``QUANTUM``, ``RATE_SLOT`` or ``RATE_INTERVAL`` during traffic
      - a visit or park uses either the old or the new value
    * - a counter write and an event that counts in the same cycle

@@ -90,6 +90,11 @@ Both memories of a bank hold four lanes in each 64-bit word.
      - [11:0] N, [13:12] W, [15:14] T
      - next queue in the wheel slot, weight code, rate code
 
+While a queue holds a grant-table entry (see Grant table), the entry holds
+its grant count and deficit, and the lane's I and D fields are rewritten only
+when the entry is freed. A read through ``QUEUE_STATE`` shows I and D taken
+from the entry.
+
 Queue q lives in bank h(q), word q[11:5], lane q[4:3], where h(q) is the
 XOR of the four 3-bit groups of q. Within a bank the word and lane give
 q[11:3], and h(q) then gives q[2:0], so every queue has one place. Queues
@@ -158,33 +163,138 @@ in-order read-modify-write pipeline over both of its macros.
      - ``apb_regs``
      - both lanes returned
 
-A visit by the engine of class e, with the only-ready flag L:
+Each operation first looks up its queue in the bank's grant table (below).
+When the queue holds an entry, the entry's count G, work-expected bit S and
+14-bit deficit take the place of I and D in the flags lane. Otherwise G is
+1 when I is set and 0 when it is clear, S is 1 when I is set, and D is the
+7-bit lane field.
 
-1. If C is not e, or P is set, or A and I are both clear: a ready-bit clear
-   in class e, nothing else.
-2. Else if I is set: no change.
-3. Else if B is set: a ready-bit clear in class e.
-4. Else the queue is eligible. D' = min(D + quantum(W), 63). It is granted
-   if D' > 0 (budget D'), or if D' <= 0, L is set and T = 0 (budget
-   quantum(W)). A grant sets I, clears A, F and O, sets B to the old F and
-   carries the old F and O. If T is not 0, P is set, the queue is parked
+A visit by the engine of class e, with the only-ready flag L and the source
+flag R (the visit came from the class's release queue rather than the leaf
+search):
+
+1. If C is not e, or P is set, or A is clear and G is 0: a ready-bit clear in
+   class e, nothing else.
+2. Else if B is set: a ready-bit clear in class e.
+3. Else if A is clear and S is clear, or G is 127, or G is 1 with no entry
+   held and none free: no change.
+4. Else the queue is eligible. D' = D + quantum(W), limited to 63 when G is
+   0 and to 8,191 otherwise. It is granted if D' > 0, or if D' <= 0, L is
+   set, G is 0 and T = 0. The budget is D' for a grant with G = 0 and D'
+   positive, and quantum(W) for every other grant. A grant increments G,
+   sets S if A was set, clears A, F and O, sets B to the old F and carries
+   the old F and O. A grant that takes G from 1 to 2 allocates a free entry
+   with the new G, S and D'. If T is not 0, P is set, the queue is parked
    with its rate code and a ready-bit clear in class e is emitted. D = D'.
+   An entry left with G = 0 and D' of -64 or more is freed as in case 3 of
+   the charge.
+
+For a visit from the release queue (R set) the ready-bit updates change,
+because the queue's leaf bit is clear: the clears of cases 1, 2 and 4 are not
+emitted, and in case 3, and in case 4 when the queue is not parked, a
+ready-bit set in class e is emitted so that the leaf search visits the queue
+again.
 
 A charge with units u = ceil(bytes / 64), saturated to 127:
 
-1. If I and B are both clear, the charge is stale: no change, one pulse on
+1. If G is 0 and B is clear, the charge is stale: no change, one pulse on
    ``stale``.
-2. Else D = max(D - u, -64), I = 0. fence_clear clears B, and then
-   fence_unreached sets F and clears B. order_unreached sets O. A not-empty
-   charge sets A. If A is then clear, D = min(D, 0).
-3. If B went from 1 to 0, A is set and P is clear, a ready-bit set in class
+2. Else D = D - u, saturating at -64 without an entry and at -8,192 with one,
+   and G = G - 1 unless G is 0. fence_clear clears B. fence_unreached is
+   dropped if B is set and the new G is not 0; otherwise it sets F and clears
+   B. order_unreached sets O. A not-empty charge sets A and S, an empty one
+   clears S. If G is now 0 and A is clear, D = min(D, 0).
+3. If the new G is 0 and the queue holds an entry, the entry is freed when D
+   is at least -64 or A is clear, and D, limited to -64 to 63, I = 0 and the
+   other fields are written to the flags lane.
+4. If B went from 1 to 0, A is set and P is clear, a ready-bit set in class
    C, because a visit may have cleared the bit while the queue was blocked.
    Otherwise no ready-bit update.
 
 In steady state with backlogged queues no ready bit is written: a completion
-of a queue with more work leaves its bit set, and a visit to a queue in
-flight leaves it alone. The ready bitmaps are hints. They may hold a stale set
+of a queue with more work leaves its bit set, and a granted visit of a queue
+that is not rate limited leaves it alone. A rate-limited queue that is
+released to its class's release queue is visited from there, so its leaf
+bit is neither cleared when it parks nor set when it is released. The ready bitmaps are hints. They may hold a stale set
 bit, which the next visit clears, but they never miss an eligible queue.
+
+Grant table
+-----------
+
+A queue can hold several grants, and the count and the wider deficit that
+this needs do not fit the 32 bits of memory state. They are kept in flops,
+in a grant table of eight entries in each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - valid
+     - 1
+     - entry in use
+   * - queue
+     - 9
+     - q[11:3], the queue within the bank
+   * - G
+     - 7
+     - grants outstanding, 0 to 127
+   * - S
+     - 1
+     - work expected
+   * - D
+     - 14
+     - deficit, signed
+
+The table is sized from the grant rate and the completion time. The grant
+link carries at most one grant a cycle, and the transmit engine answers
+within 128 cycles, which with the block's own 12 cycles from the completion
+link to the bank keeps at most 140 grants outstanding. A queue needs an
+entry only while it holds two grants or more, so at most 70 queues need one
+at a time. The 64 entries cover every case but an even spread of 65 to 70
+queues over the banks at exactly two grants each. A queue that finds no free
+entry keeps its one grant in the flags lane, as with a full bank, and is
+granted again when its grant completes or an entry frees. G has seven bits,
+because a lone queue holds up to 70 grants at a 128-cycle completion time.
+
+The deficit of a queue with an entry grows by one quantum at each granted
+visit and falls by the units of each completion, so it carries the budgets
+of the grants still outstanding. Fourteen bits hold the largest value, 63
+plus 126 quanta of 63, and most of a completion's debt beyond it. A queue
+that keeps sending messages larger than its quantum keeps its debt in the
+entry while it has work, so its share follows its weight, and loses the
+debt beyond -64 only when it goes idle.
+
+The table is looked up in the address stage, in parallel with the macro
+reads, and the hit and entry index are registered. The modify stage takes
+G, S and D from the entry when the lookup hit and from the flags lane
+otherwise, and the operation in the commit stage corrects the hit when it
+allocated or freed the entry of the same queue. Entries are written at the
+same edge as the commit register, so the next operation reads them directly.
+The 14-bit add and compare on the entry's deficit starts from flops and
+runs beside the 7-bit path from the macro, and only the last mux of the
+modify stage lies on the macro's read path. A core reset clears the table.
+
+Release queues
+--------------
+
+Each class has a release queue of four entries in flops. An unpark that
+would set the queue's ready bit sends the queue to the release queue of its
+class when it has room, and sets the ready bit as before when it is full.
+The engine takes its next visit from the release queue and from its leaf
+search in turn when both have work, and from whichever has work otherwise,
+at its usual rate of one visit every two cycles. A visit taken from the
+release queue carries the flag R, and changes the ready-bit updates of its
+result as given under Bank operations. A rate-limited queue that stays
+backlogged therefore costs no leaf write after its first park, and the leaf
+write port, which two classes share, no longer limits rate-limited traffic.
+The ready map takes one release and one leaf write in the same cycle.
+
+The release queue adds no wait between the wheel and the banks. A bank never
+waits for room in a release queue, because a full release queue turns the
+release into a ready-bit set that the bank's update queue already holds
+room for, so the wheel's freedom from deadlock with the banks is kept.
 
 Rules that keep wakeups and queues from being lost
 --------------------------------------------------
@@ -305,12 +415,12 @@ operations, its visit and its charge, and one ring more for each doorbell,
 which the hashed banks spread at about 0.4 operations a bank a cycle at full
 rate.
 
-A queue has at most one grant outstanding. The rates above therefore need
-more ready queues in a class than half the cycles from a grant to its
-completion. With one backlogged queue in each of two classes and a 100-cycle
-completion latency, the port sees about 20 grants per 1,000 cycles. This is
-a known limit of the 32-bit queue state and is listed as open in the design
-review table.
+A queue can hold several grants, so these rates hold with any number of
+backlogged queues, down to one in a class, as long as the transmit engine
+answers within 128 cycles (see Grant table). With every queue of two classes
+rate limited, each grant also costs a park, a release and up to one link,
+all of them bank operations and none of them leaf writes, so the banks,
+the wheel's append sequencer and its four walkers set that rate.
 
 Timing wheel
 ------------
@@ -337,13 +447,9 @@ result has returned. Four walkers drain four slots at once. Operations of the
 wheel reach each bank in the order the wheel issued them, so a link always
 lands before the unpark that reads it.
 
-Every rate-limited grant costs about two writes of the leaf memory of its
-class, a clear when the queue parks and a set when it is released. A leaf
-memory writes one word a cycle and serves two classes, so rate-limited
-traffic tops out at about 0.45 grants a cycle for each leaf memory, shared by
-its two classes. With two rate-limited classes in different leaf memories
-the bench measures 0.53 grants a cycle, below the 0.9 that the write ports
-allow, and the remaining limit has not been found.
+A rate-limited queue that stays backlogged costs one leaf write, its first
+park, and then none: its later releases go through the release queue of its
+class.
 
 Clocks
 ------
