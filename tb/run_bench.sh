@@ -43,7 +43,7 @@ binary=$build_dir/obj_dir/V$top
 if [ ! -x "$binary" ] || [ -n "$(find "${sources[@]}" -newer "$binary" 2>/dev/null)" ]; then
   echo "building $top from ${#sources[@]} files"
   start=$(date +%s)
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale "$timescale" -j 2 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale "$timescale" -j "${BENCH_BUILD_JOBS:-4}" \
       --top-module "$top" --Mdir "$build_dir/obj_dir" "${sources[@]}" > "$build_dir/build.log" 2>&1; then
     tail -20 "$build_dir/build.log"
     echo "build failed"
