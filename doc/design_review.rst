@@ -233,3 +233,105 @@ as first written.
        visits in flight would change the accounting that the review fixed,
        and is not done.
      - Reference model test of shares against completion latency.
+
+Review of the several-grants change
+-----------------------------------
+
+The change that lets a queue hold several grants and adds the release queues
+(rows S1 and S5) was reviewed before its RTL by a reader who had only the
+requirements and the changed specifications. The reader worked through
+several grants with a fence, a core reset with grants outstanding, weight
+changes, the rate-limited case at the worst pair of classes, one and two
+backlogged queues, byte shares and grant-table exhaustion. The rows below
+are the faults it showed and the fixes now in the specifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Queues 0 and 9 share bank 0 and are backlogged in classes 0 and 1.
+       Their visits take one bank cycle a cycle and their charges another,
+       so the bank, which takes one operation a cycle, throttles the two
+       engines to about 500 grants per 1,000 cycles. A lone queue already
+       fills its bank.
+     - high
+     - Most charges of a queue that holds a grant-table entry are applied to
+       the entry in flops and skip the bank pipeline. A charge that carries
+       a fence or order bit, would leave the queue with one grant, or would
+       set a ready bit still takes the pipeline. Two backlogged queues of one
+       bank still fill it with their visits, so each doorbell to that bank
+       costs one grant; this is stated in the interface specification.
+     - Bench run ``test=workload``, figures ``grant_rate_two_queues_permille``
+       (queues in two banks and in one bank) and
+       ``grant_rate_one_queue_permille``.
+   * - G2
+     - 40 backlogged queues, 20 a class, put 16 into bank 0, which had eight
+       grant-table entries. Eight of them stay at one grant and three of their
+       four visits find them in flight, so the link carries about 850 grants
+       per 1,000 cycles. The sizing also left out the time from bank to link
+       and a completion's wait at its bank.
+     - high
+     - Twelve entries a bank, 96 in all, sized from 158 grants outstanding at
+       most (all latencies counted) and 79 queues needing an entry. A set
+       with more than twelve such queues in one bank is not covered, which
+       the specifications state. The full per-bank worst case (up to 79
+       entries a bank) does not fit the frozen outline.
+     - Bench run ``test=grants``: a backlogged set with ten queues in one
+       bank keeps the class rates; a set with fourteen shows the stated
+       loss.
+   * - G3
+     - A queue whose first empty completion clears S keeps its leaf bit set,
+       so each visit for up to 143 cycles finds it with nothing to grant,
+       and its class loses half its rate while a second queue is backlogged.
+     - medium
+     - A visit that finds A and S clear clears the ready bit. A not-empty
+       completion that sets them again, and a ring that finds A clear with G
+       at 0 or S clear, set it.
+     - Bench run ``test=grants`` (a queue emptying beside a backlogged one
+       of its class) and the reference model.
+   * - G4
+     - A queue of quantum 63 sending 62 small messages and one of 4 KB per
+       grant, then fenced, is charged about -8,880 units by the completions
+       still outstanding; a 14-bit deficit saturated at -8,192 and lost
+       44 KB of debt.
+     - medium
+     - The deficit of an entry has 15 bits, holding -16,128 (127 completions
+       of 127 units) and +8,001.
+     - Reference model test of the deficit extremes; bench run
+       ``test=share``.
+   * - G5
+     - A completion from before a core reset that arrives after its queue
+       has been granted again with a fence is taken as the fenced grant's
+       and lifts the fence early.
+     - medium
+     - Not fixed in the design: the completion word has no spare bit for an
+       epoch below 8,128 bytes and 16 bits of byte count. The transmit
+       contract already requires the transmit engine to discard grants
+       issued before a core reset and send no completion for them; the
+       interface specification now states what happens if it does.
+     - Bench runs ``test=reset`` and ``test=review`` (a stale completion with
+       nothing outstanding is counted in ``CPL_STALE``).
+   * - G6
+     - The table of requests that meet said that queues of one bank change
+       only timing, but the grant table of the bank decides whether a visit
+       tops up a queue with one grant.
+     - low
+     - The row is split: queues of one bank share its grant table.
+     - Interface specification, section Where requests meet.
+
+The reader also named points that two engineers would have built
+differently. Each is now settled in the specifications: the charge's wait of
+up to 16 cycles at its bank is counted in the table sizing, the idle latency
+also holds from the end of initialization, the only-ready flag ignores visits
+from the release queue and needs that queue empty, a grant's order flag lets
+the transmit engine send the first ordered WQE not yet sent, and the
+rate-limited figure counts top-ups with completions no larger than the
+quantum. The reader did not work through release-queue overflow when walker
+steps align, nor the same-cycle hazards of the grant-table pipeline, which
+the bank pipeline model checks.

@@ -224,8 +224,8 @@ The state of every queue can be read through ``QUEUE_STATE`` and
      - bits
      - meaning
    * - D
-     - 14, signed
-     - deficit in 64-byte units, -8,192 to 8,191; held between -64 and 63
+     - 15, signed
+     - deficit in 64-byte units, -16,384 to 16,383; held between -64 and 63
        whenever G is 0 or 1 and the queue has no grant-table entry (see
        below)
    * - C
@@ -272,7 +272,7 @@ The state of every queue can be read through ``QUEUE_STATE`` and
 After initialization every field of every queue is zero.
 
 A queue with G of 2 or more, or with a deficit below -64, holds an entry of
-the grant table of its bank. Each of the eight banks has eight entries, and
+the grant table of its bank. Each of the eight banks has twelve entries, and
 queue q belongs to bank h(q), the XOR of the four 3-bit groups of q. A queue
 whose bank has no free entry is not granted a second time until an entry
 frees or its grant completes. An entry is freed when G returns to 0 and
@@ -296,7 +296,7 @@ Doorbell (class c, fence, order):
 
 Visit by the engine of class e:
   Nothing happens unless the queue is eligible in class e. For an eligible
-  queue, D becomes D + quantum(W), limited to 63 when G is 0 and to 8,191
+  queue, D becomes D + quantum(W), limited to 63 when G is 0 and to 16,383
   otherwise. The queue is granted when D is now positive, or, for a queue
   with T = 0 and G = 0 that is the only queue marked ready in class e, when D
   is not positive. The budget is D (at most 63) for a grant with G = 0 and D
@@ -308,7 +308,7 @@ Visit by the engine of class e:
 Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
   A completion for a queue with G = 0 and B clear is stale: it is dropped
   and counted in ``CPL_STALE``. Otherwise D becomes D - ceil(bytes / 64),
-  limited to -64 if the queue holds no grant-table entry and to -8,192 if it
+  limited to -64 if the queue holds no grant-table entry and to -16,384 if it
   does, and G is decremented unless it is 0. fence_clear clears B.
   fence_unreached is ignored when B is set and G is still not 0, because the
   fenced grant, which is the youngest one outstanding, has yet to complete;
@@ -339,28 +339,37 @@ than 11 cycles after the cycle in which a doorbell for a queue with T = 0 and
 no fence block moved on the doorbell link, whatever its deficit. The
 requirement is 12. The scheduler is idle when no queue has work pending or a
 grant outstanding, and no word has moved on the doorbell, completion or
-grant link for 8,300 cycles, long enough for every engine to clear the stale
-marks of its class.
+grant link for 8,300 cycles, or since initialization ended, long enough for
+every engine to clear the stale marks of its class.
 
 An engine visits at most once every two cycles, so one class gives at most one
 grant every two cycles, and two or more active classes fill the grant link,
 one grant per cycle. These rates hold for any number of backlogged queues,
 including one queue in a class, while the transmit engine answers every grant
 within 128 cycles of the cycle in which the grant moved. A queue can then
-hold up to 70 grants (one every two cycles over the 128 cycles and the
-block's own 12 cycles from completion link to bank), below the limit of 127.
-With slower completions a queue stops at 127 grants outstanding until one
-completes.
+hold up to 79 grants (one every two cycles over the 128 cycles, the block's
+own 2 cycles from bank to grant link and 12 from completion link to bank, and
+up to 16 cycles that a completion can wait for its bank), below the limit of
+127. With slower completions a queue stops at 127 grants outstanding until
+one completes.
+
+Two backlogged queues that share a bank take every cycle of that bank with
+their visits, so each doorbell for that bank, and each completion that
+carries a fence or order bit or leaves one of them with a single grant,
+delays one visit and costs one grant. Queues that need a grant-table entry
+(see Queue state) and number more than twelve in one bank hold one grant
+each beyond the twelfth, which lowers the rate of their classes when they
+are few in a class.
 
 A queue that the transmit engine finds empty can still receive the grants
 that were issued before its first empty completion arrived, at most 126
-beyond the grant that emptied it (70 at a 128-cycle completion time). Each
+beyond the grant that emptied it (79 at a 128-cycle completion time). Each
 such grant is answered with bytes = 0 and empty = 1 and costs only its own
 class's turn at the grant link.
 
-With every queue of two active classes rate limited, and rates that add up to
-at least one grant a cycle, the grant link carries one grant a cycle for any
-pair of classes.
+With every queue of two active classes rate limited, rates that add up to at
+least one top-up a cycle, and completions that charge no more than the
+quantum, the grant link carries one grant a cycle for any pair of classes.
 
 Rate limiting
 -------------
@@ -421,12 +430,17 @@ fences are only correct when it does.
   fence_clear, for the WQE the grant released, and fence_unreached, for the
   next one.
 - order_unreached works in the same way for ordered WQEs and the order flag,
-  without blocking. A grant with order whose ordered WQE was already sent by
-  an earlier grant is served as a grant without it. This happens when grants
+  without blocking. A grant with order lets the transmit engine send the
+  first ordered WQE not yet sent, whichever doorbell posted it, and is served
+  as a grant without order when there is none. This happens when grants
   issued before the order reached the scheduler stop at the ordered WQE and
   report order_unreached after a later grant has carried the order.
 - At a core reset the transmit engine discards every grant issued before it
-  and sends no completion for them.
+  and sends no completion for them. The scheduler drops a completion that
+  finds its queue with no grant outstanding and no fence block, and counts
+  it in ``CPL_STALE``. A completion from before the reset that arrived after
+  its queue had been granted again would be taken as the new grant's, which
+  this rule of the contract excludes.
 
 Registers
 ---------
@@ -492,7 +506,7 @@ core is in reset or still initializing.
      - read
      - 0
      - the selected queue: [6:0] G, [8] S, [9] grant-table entry held,
-       [29:16] D in full (14 bits, two's complement)
+       [30:16] D in full (15 bits, two's complement)
    * - 0x040
      - ``DB_DROPPED``
      - read, write clears
@@ -594,5 +608,9 @@ the listed outcomes is correct.
    * - several queues parked into one wheel slot
      - all are released when the slot comes up; their order within the slot
        is free
-   * - queues of one bank or one ready-map word
+   * - queues of one ready-map word
      - no effect on the outcome; only the timing changes
+   * - queues of one bank
+     - the grant table of the bank decides whether a queue with one grant
+       outstanding can take a second one, and so whether its visit tops up
+       the deficit; otherwise only the timing changes

@@ -91,9 +91,9 @@ Both memories of a bank hold four lanes in each 64-bit word.
      - next queue in the wheel slot, weight code, rate code
 
 While a queue holds a grant-table entry (see Grant table), the entry holds
-its grant count and deficit, and the lane's I and D fields are rewritten only
-when the entry is freed. A read through ``QUEUE_STATE`` shows I and D taken
-from the entry.
+its grant count, A and deficit, and the lane's I, A and D fields are
+rewritten only when the entry is freed. A read through ``QUEUE_STATE`` shows
+I, A and D taken from the entry.
 
 Queue q lives in bank h(q), word q[11:5], lane q[4:3], where h(q) is the
 XOR of the four 3-bit groups of q. Within a bank the word and lane give
@@ -164,22 +164,25 @@ in-order read-modify-write pipeline over both of its macros.
      - both lanes returned
 
 Each operation first looks up its queue in the bank's grant table (below).
-When the queue holds an entry, the entry's count G, work-expected bit S and
-14-bit deficit take the place of I and D in the flags lane. Otherwise G is
-1 when I is set and 0 when it is clear, S is 1 when I is set, and D is the
-7-bit lane field.
+When the queue holds an entry, the entry's count G, work-expected bit S,
+work-pending bit A and 15-bit deficit take the place of I, A and D in the
+flags lane. Otherwise G is 1 when I is set and 0 when it is clear, S is 1
+when I is set, and A and D are the lane's fields.
 
 A visit by the engine of class e, with the only-ready flag L and the source
 flag R (the visit came from the class's release queue rather than the leaf
-search):
+search). L is set only for a visit from the leaf search, when the engine's
+summary has exactly one bit set, the leaf word read has exactly one bit set
+in its class and the class's release queue is empty:
 
 1. If C is not e, or P is set, or A is clear and G is 0: a ready-bit clear in
    class e, nothing else.
 2. Else if B is set: a ready-bit clear in class e.
-3. Else if A is clear and S is clear, or G is 127, or G is 1 with no entry
-   held and none free: no change.
-4. Else the queue is eligible. D' = D + quantum(W), limited to 63 when G is
-   0 and to 8,191 otherwise. It is granted if D' > 0, or if D' <= 0, L is
+3. Else if A and S are both clear: a ready-bit clear in class e. The not-empty
+   completion that sets A or S again sets the bit.
+4. Else if G is 127, or G is 1 with no entry held and none free: no change.
+5. Else the queue is eligible. D' = D + quantum(W), limited to 63 when G is
+   0 and to 16,383 otherwise. It is granted if D' > 0, or if D' <= 0, L is
    set, G is 0 and T = 0. The budget is D' for a grant with G = 0 and D'
    positive, and quantum(W) for every other grant. A grant increments G,
    sets S if A was set, clears A, F and O, sets B to the old F and carries
@@ -189,9 +192,13 @@ search):
    An entry left with G = 0 and D' of -64 or more is freed as in case 3 of
    the charge.
 
+A ring sets the queue's ready bit in its new class when the class changed,
+or when A is clear and either G is 0 or S is clear, because the bit may have
+been cleared by case 1 or 3 of a visit.
+
 For a visit from the release queue (R set) the ready-bit updates change,
-because the queue's leaf bit is clear: the clears of cases 1, 2 and 4 are not
-emitted, and in case 3, and in case 4 when the queue is not parked, a
+because the queue's leaf bit is clear: the clears of cases 1, 2, 3 and 5 are
+not emitted, and in case 4, and in case 5 when the queue is not parked, a
 ready-bit set in class e is emitted so that the leaf search visits the queue
 again.
 
@@ -199,7 +206,7 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
 
 1. If G is 0 and B is clear, the charge is stale: no change, one pulse on
    ``stale``.
-2. Else D = D - u, saturating at -64 without an entry and at -8,192 with one,
+2. Else D = D - u, saturating at -64 without an entry and at -16,384 with one,
    and G = G - 1 unless G is 0. fence_clear clears B. fence_unreached is
    dropped if B is set and the new G is not 0; otherwise it sets F and clears
    B. order_unreached sets O. A not-empty charge sets A and S, an empty one
@@ -209,7 +216,12 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
    other fields are written to the flags lane.
 4. If B went from 1 to 0, A is set and P is clear, a ready-bit set in class
    C, because a visit may have cleared the bit while the queue was blocked.
-   Otherwise no ready-bit update.
+   A not-empty charge that finds A and S both clear, with B and P clear and
+   G not 0 before it, also emits a ready-bit set in class C (case 3 of the
+   visit). Otherwise no ready-bit update.
+
+Most charges of a queue that holds an entry skip the pipeline (see Grant
+table), so that a backlogged queue costs its bank only its visits.
 
 In steady state with backlogged queues no ready bit is written: a completion
 of a queue with more work leaves its bit set, and a granted visit of a queue
@@ -223,7 +235,7 @@ Grant table
 
 A queue can hold several grants, and the count and the wider deficit that
 this needs do not fit the 32 bits of memory state. They are kept in flops,
-in a grant table of eight entries in each bank.
+in a grant table of twelve entries in each bank.
 
 .. list-table::
    :header-rows: 1
@@ -243,38 +255,63 @@ in a grant table of eight entries in each bank.
    * - S
      - 1
      - work expected
+   * - A
+     - 1
+     - work pending, in place of the lane's A
+   * - B, P
+     - 2
+     - copies of the lane's B and P, written by every operation that writes
+       them
    * - D
-     - 14
+     - 15
      - deficit, signed
 
 The table is sized from the grant rate and the completion time. The grant
-link carries at most one grant a cycle, and the transmit engine answers
-within 128 cycles, which with the block's own 12 cycles from the completion
-link to the bank keeps at most 140 grants outstanding. A queue needs an
-entry only while it holds two grants or more, so at most 70 queues need one
-at a time. The 64 entries cover every case but an even spread of 65 to 70
-queues over the banks at exactly two grants each. A queue that finds no free
-entry keeps its one grant in the flags lane, as with a full bank, and is
-granted again when its grant completes or an entry frees. G has seven bits,
-because a lone queue holds up to 70 grants at a 128-cycle completion time.
+link carries at most one grant a cycle. A grant takes 2 cycles from its bank
+to the link, the transmit engine answers within 128 cycles, a completion
+takes 12 cycles to its bank and waits there at most 16 more, so at most 158
+grants are outstanding and a lone queue, granted every two cycles, holds at
+most 79. G has seven bits and stops at 127. A queue needs an entry only while
+it holds two grants or more, so at most 79 queues need one at a time, ten in
+each bank on average. Twelve entries a bank leave room for an uneven spread
+of the queues over the banks. A set of queues that puts more than twelve
+queues needing an entry into one bank is not covered: each queue beyond the
+twelfth holds one grant in the flags lane and is granted again when its
+grant completes or an entry frees, so a class with few backlogged queues in
+such a set gives less than one grant every two cycles.
 
 The deficit of a queue with an entry grows by one quantum at each granted
 visit and falls by the units of each completion, so it carries the budgets
-of the grants still outstanding. Fourteen bits hold the largest value, 63
-plus 126 quanta of 63, and most of a completion's debt beyond it. A queue
-that keeps sending messages larger than its quantum keeps its debt in the
-entry while it has work, so its share follows its weight, and loses the
-debt beyond -64 only when it goes idle.
+of the grants still outstanding. Fifteen bits hold both extremes: 63 plus
+126 quanta of 63 (8,001) and 127 completions of 127 units after a deficit of
+one (-16,128). A queue that keeps sending messages larger than its quantum
+keeps its debt in the entry while it has work, so its share follows its
+weight, and loses the debt beyond -64 only when it goes idle.
 
 The table is looked up in the address stage, in parallel with the macro
 reads, and the hit and entry index are registered. The modify stage takes
-G, S and D from the entry when the lookup hit and from the flags lane
+G, S, A and D from the entry when the lookup hit and from the flags lane
 otherwise, and the operation in the commit stage corrects the hit when it
 allocated or freed the entry of the same queue. Entries are written at the
 same edge as the commit register, so the next operation reads them directly.
-The 14-bit add and compare on the entry's deficit starts from flops and
+The 15-bit add and compare on the entry's deficit starts from flops and
 runs beside the 7-bit path from the macro, and only the last mux of the
 modify stage lies on the macro's read path. A core reset clears the table.
+
+A charge skips the pipeline and is applied to the entry directly when its
+queue holds an entry with G of 2 or more, it carries none of fence_clear,
+fence_unreached and order_unreached, no charge of the same queue is in the
+address, modify or commit stage, and it would emit no ready-bit update (it
+is empty, or A or S is set). It then decrements G, subtracts its units from
+D, and sets A and S when not empty or clears S when empty. When an operation
+in the modify stage writes the same entry in that cycle, the charge is
+folded into that write as if it came just after the operation: G and D take
+the operation's result less one grant and the charge's units, S takes the
+charge's value and A is set if either sets it. Charges of one queue thus
+keep their link order, which the fence rules need. Every other charge enters the pipeline. A bank therefore spends one
+pipeline cycle on each visit of a backlogged queue and almost none on its
+completions, and one queue alone in a bank can be visited every two cycles
+with room left for doorbells.
 
 Release queues
 --------------
@@ -341,7 +378,8 @@ The two engines of a leaf memory read it in alternate cycles, class 2m in
 even cycles and class 2m + 1 in odd ones.
 
 The only-ready flag of a visit is set when the engine's summary has exactly
-one bit set and the leaf word read has exactly one bit set in its class.
+one bit set, the leaf word read has exactly one bit set in its class and the
+class's release queue is empty. A visit from the release queue never has it.
 
 Latency from a doorbell accepted in cycle 0 to ``gnt_valid``, in an idle
 scheduler:
@@ -417,7 +455,10 @@ rate.
 
 A queue can hold several grants, so these rates hold with any number of
 backlogged queues, down to one in a class, as long as the transmit engine
-answers within 128 cycles (see Grant table). With every queue of two classes
+answers within 128 cycles and no bank holds more than twelve queues that
+need a grant-table entry (see Grant table). Two backlogged queues in one
+bank fill its pipeline with their visits, so each doorbell for that bank
+costs one grant. With every queue of two classes
 rate limited, each grant also costs a park, a release and up to one link,
 all of them bank operations and none of them leaf writes, so the banks,
 the wheel's append sequencer and its four walkers set that rate.
