@@ -20,6 +20,7 @@ PLACED_DB = build/place/placed
 PLACED_PICTURE = build/place/placed.png
 CTS_DB = build/cts/cts
 ROUTED_DB = build/route/routed
+ECO_DB = build/eco/eco
 FINAL_DB = build/final/$(TOP)
 FINAL_GDS = build/final/$(TOP).gds
 ROUTED_PICTURE = build/final/routed.png
@@ -29,7 +30,7 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route final gds \
+.PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
   layout-checks layout-checks-fail signoff
 
 synth: $(SYNTH_NETLIST)
@@ -43,6 +44,8 @@ equivalence: $(EQUIVALENCE_DIR)/report.json $(PLACED_EQUIVALENCE_DIR)/report.jso
 cts: $(CTS_DB).odb
 
 route: $(ROUTED_DB).odb
+
+eco: $(ECO_DB).odb
 
 final: $(FINAL_DB).odb $(ROUTED_PICTURE)
 
