@@ -65,11 +65,20 @@ $(ROUTED_DB).odb: $(CTS_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(
 	  || { tail -30 $(ROUTED_DB).log; exit 1; }
 	@grep -E '^global route overflow|^antenna|^wiring' $(ROUTED_DB).log
 
+# timing ECO on the routed database, a copy of it when nothing violates
+$(ECO_DB).odb: $(ROUTED_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/eco.tcl $(CONSTRAINT_FILES)
+	@mkdir -p $(dir $@)
+	@echo "timing ECO of $(TOP)"
+	STAGE_IN=$(ROUTED_DB) STAGE_OUT=$(ECO_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco.tcl > $(ECO_DB).log 2>&1 \
+	  || { tail -30 $(ECO_DB).log; exit 1; }
+	@grep -E '^(before|after) the ECO|^no ECO|^ECO added' $(ECO_DB).log
+
 # fill and the final database, DEF and netlist
-$(FINAL_DB).odb: $(ROUTED_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/final.tcl $(CONSTRAINT_FILES)
+$(FINAL_DB).odb: $(ECO_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/final.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(dir $@)
 	@echo "final views of $(TOP)"
-	STAGE_IN=$(ROUTED_DB) STAGE_OUT=$(FINAL_DB) \
+	STAGE_IN=$(ECO_DB) STAGE_OUT=$(FINAL_DB) \
 	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/final.tcl > $(FINAL_DB).log 2>&1 \
 	  || { tail -30 $(FINAL_DB).log; exit 1; }
 	@grep -E 'setup wns' $(FINAL_DB).timing.rpt
