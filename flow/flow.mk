@@ -26,11 +26,16 @@ ROUTED_PICTURE = build/final/routed.png
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_FLAGS ?=
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = SS FF
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.odb .def .v .pg.v .lef _func.sdc _shift.sdc)
+HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
 include tools/tools.mk
 
 .PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route final gds \
-  layout-checks layout-checks-fail signoff
+  layout-checks layout-checks-fail signoff handoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -47,6 +52,8 @@ route: $(ROUTED_DB).odb
 final: $(FINAL_DB).odb $(ROUTED_PICTURE)
 
 gds: $(FINAL_GDS)
+
+handoff: $(HANDOFF_VIEWS)
 
 # Draw the placed layout.
 $(PLACED_PICTURE): $(PLACED_DB).odb flow/picture.tcl
@@ -76,6 +83,11 @@ $(FINAL_GDS): $(FINAL_DB).odb flow/stream.py
 	  --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --allow-empty 'fakeregfile_128x64' --out $@ > build/final/stream.log 2>&1 || { tail -20 build/final/stream.log; exit 1; }
 	@tail -1 build/final/stream.log
+
+# Copy the merged GDS of the final database into the hand-off views.
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # Draw the routed layout.
 $(ROUTED_PICTURE): $(FINAL_DB).odb flow/picture.tcl
