@@ -74,6 +74,26 @@ $(FINAL_DB).odb: $(ROUTED_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/
 	  || { tail -30 $(FINAL_DB).log; exit 1; }
 	@grep -E 'setup wns' $(FINAL_DB).timing.rpt
 
+# Hand-off views of the final database: layout views and constraints in one session, then each corner's parasitics
+# and timing model in a session of its own, with only that corner's libraries loaded.
+$(HANDOFF_LAYOUT_VIEWS) &: $(FINAL_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/handoff.tcl \
+    $(CONSTRAINT_FILES)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off layout views of $(TOP)"
+	STAGE_IN=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/handoff.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1 \
+	  || { tail -30 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
+	@grep -E "^wrote" $(HANDOFF_DIR)/logs/layout.log
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_func.sdc \
+    flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off timing views of $(TOP) at $*"
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/handoff.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
+	@grep -E '^(extraction faults|$* func)' $(HANDOFF_DIR)/logs/timing_$*.log
+
 # Equivalence proofs. The checker refuses paths through links and inputs in its own folder, so each runs in the
 # real folder with its inputs one below.
 EQUIVALENCE_JOB = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|" \
