@@ -35,7 +35,7 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
 include tools/tools.mk
 
 .PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route final gds \
-  layout-checks layout-checks-fail signoff handoff
+  layout-checks layout-checks-fail signoff handoff handoff-readback handoff-readback-fails
 
 synth: $(SYNTH_NETLIST)
 
@@ -88,6 +88,45 @@ $(FINAL_GDS): $(FINAL_DB).odb flow/stream.py
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Read the hand-off views back: the abstract and each corner's model in a small top, the routed DEF with each
+# corner's SPEF, both netlists with the whole SDC of a mode, and the GDS against the abstract. Port paths through
+# the model are compared with the same paths in the routed block.
+HANDOFF_READBACK = build/handoff/readback
+READBACK = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_READBACK) $(PINNED) openroad -no_init -exit \
+  scripts/handoff_readback.tcl
+handoff-readback: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_READBACK)
+	@mkdir -p $(HANDOFF_READBACK)
+	@set -o pipefail; status=0; for corner in $(HANDOFF_CORNERS); do for view in top block; do \
+	  CORNER=$$corner VIEW=$$view $(READBACK) > $(HANDOFF_READBACK)/$${view}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(reading back|abstract|model)' $(HANDOFF_READBACK)/$${view}_$$corner.log; \
+	done; done; \
+	CORNER=SS VIEW=netlist MODE=func NETLIST=$(TOP).v $(READBACK) > $(HANDOFF_READBACK)/netlist_func_SS.log 2>&1 \
+	  || status=1; \
+	CORNER=FF VIEW=netlist MODE=shift NETLIST=$(TOP).pg.v $(READBACK) > $(HANDOFF_READBACK)/netlist_shift_FF.log 2>&1 \
+	  || status=1; \
+	grep -hE '^(reading back|netlist|sdc|slack)' $(HANDOFF_READBACK)/netlist_*.log; \
+	$(PYTHON_EXE) scripts/handoff_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+	    $(HANDOFF_READBACK)/top_$(corner).log $(HANDOFF_READBACK)/block_$(corner).log) \
+	  --gds $(HANDOFF_DIR)/$(TOP).gds --lef $(HANDOFF_DIR)/$(TOP).lef --top $(TOP) \
+	  --table $(HANDOFF_READBACK)/table.rst | tee $(HANDOFF_READBACK)/compare.log || status=1; \
+	exit $$status
+
+# Show that the comparison fails on a model of the wrong corner and on a GDS with another outline.
+handoff-readback-fails:
+	@test -s $(HANDOFF_READBACK)/top_SS.log -a -s $(HANDOFF_READBACK)/block_FF.log || \
+	  { echo "run make handoff-readback first"; exit 1; }
+	@if $(PYTHON_EXE) scripts/handoff_compare.py --corner FF $(HANDOFF_READBACK)/top_SS.log \
+	    $(HANDOFF_READBACK)/block_FF.log > $(HANDOFF_READBACK)/compare_bad_corner.log 2>&1; then \
+	  cat $(HANDOFF_READBACK)/compare_bad_corner.log; echo "the comparison passed the SS model against FF"; exit 1; fi
+	@grep -m3 -E '^FAIL' $(HANDOFF_READBACK)/compare_bad_corner.log
+	@if $(PYTHON_EXE) scripts/handoff_compare.py --corner SS $(HANDOFF_READBACK)/top_SS.log \
+	    $(HANDOFF_READBACK)/block_SS.log --gds $(HANDOFF_DIR)/$(TOP).gds --lef tests/cases/handoff_bad/sqs.lef \
+	    --top $(TOP) > $(HANDOFF_READBACK)/compare_bad_gds.log 2>&1; then \
+	  cat $(HANDOFF_READBACK)/compare_bad_gds.log; echo "the comparison passed a GDS with another outline"; exit 1; fi
+	@grep -E '^FAIL the GDS' $(HANDOFF_READBACK)/compare_bad_gds.log
+	@echo "the hand-off comparison failed on bad inputs, as it must"
 
 # Draw the routed layout.
 $(ROUTED_PICTURE): $(FINAL_DB).odb flow/picture.tcl

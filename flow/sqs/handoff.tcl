@@ -47,7 +47,7 @@ if {$corner eq ""} {
   read_db $::env(STAGE_IN).odb
   write_db $out_dir/$design.odb
   write_def $out_dir/$design.def
-  write_verilog $out_dir/$design.v
+  write_verilog -remove_cells $filler_cells $out_dir/$design.v
   write_verilog -include_pwr_gnd $out_dir/$design.pg.v
 
   # Block every routing layer over the die, and leave the power layers to the supply pins alone. Signal routing stops
