@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
-.PHONY: all test model-test bench checks-fail model model-self-test signoff-early signoff-function ci-flow clean
+.PHONY: all test model-test bench checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
+  handoff handoff-readback handoff-readback-fails
 
 all: place
 

@@ -75,6 +75,15 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 0 edges short of tracks
      - 2,756 router, 87 DRC
      - 7,409.4 without macros
+   * - handoff-readback
+     - layout of 4e176bb, views of bc3c372
+     - hand-off views and their read-back
+     - 0 (+110.0, estimate)
+     - 0
+     - +4.2 (estimate)
+     - as signoff-full-3
+     - as signoff-full-3
+     - as signoff-full-3
    * - bench-rate-1
      - 99b1230
      - bench workload only
@@ -98,6 +107,8 @@ Records
 - signoff-full-2: port buffers held through repair, which changed the
   function of the routed netlist; the change was taken back.
 - signoff-full-3: the run of record, whose figures are in signoff.csv.
+- handoff-readback: the block's abstract, timing models, netlists, SPEF and
+  resolved SDC, read back into a small top and against the routed block.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 

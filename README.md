@@ -58,8 +58,9 @@ Open, each with its cause in signoff/pending and the review table: the router
 markers, LVS shorts and most DRC markers at the register files' pin edges,
 whose abstract starts its supply rails 0.024 um from the pins; the M6 pads of
 the power via stacks; IR drop; one macro clock pin 0.2 ps over its lead
-limit at SS; and two throughput cases of the design review (S1, S5). The block's
-abstract and timing model are not built yet.
+limit at SS; and two throughput cases of the design review (S1, S5). The
+block's timing models are optimistic on the two reset inputs (run
+handoff-readback).
 
 ## Using the repository
 
@@ -70,6 +71,8 @@ abstract and timing model are not built yet.
 | `make synth floorplan place` | synthesis and layout through detailed placement, under build/ |
 | `make ci-flow` | placement, the equivalence proofs, the scan shift and unknown-value checks, the early sign-off and the floorplan check |
 | `make gds` | the layout through routing, fill and GDS |
+| `make handoff` | the hand-off views for the NIC top under build/handoff/, described in doc/integration.rst |
+| `make handoff-readback` | the hand-off views read back, with port paths through the timing models compared with the routed block |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own layout checks |
 
 The test command is `make test`. The project needs the tools named in
