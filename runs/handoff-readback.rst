@@ -188,10 +188,20 @@ run of record, and keeps them in the parasitics.
 model against the FF block (97.84 ps on the doorbell setup) and on an
 abstract of another outline.
 
+From a clean checkout
+---------------------
+
+``make handoff`` was also run in a fresh clone of the branch with an empty
+build folder, on the same two cores. Make built synthesis, the floorplan,
+placement, the clock tree, routing, the final database and the GDS before
+the views, in 39 min 40 s. The final DEF had the same checksum as the copied
+one, and the abstract, both models, both SDC files and both netlists came
+out byte for byte the same. The GDS differed only in its time stamps.
+
 Not checked
 -----------
 
-The whole flow from a clean checkout is recorded below once it has run. The
-abstract has not been placed and routed in a real top, the netlist with
-supplies has not been through LVS, and the sign-off command has no check of
-hand-off views.
+The read-back was not repeated on the clean build's views, since they are
+the same files. The abstract has not been placed and routed in a real top,
+the netlist with supplies has not been through LVS, and the sign-off
+command has no check of hand-off views.
