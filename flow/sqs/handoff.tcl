@@ -97,7 +97,7 @@ if {$corner eq ""} {
 read_corner $corner
 read_db $out_dir/$design.odb
 
-# Leave the input drivers out of the model, whose arcs would all carry the driver's delay.
+# Leave the input drivers out of the model, so that no arc can carry a driver's delay.
 set model_sdc $out_dir/${design}_func_$corner.model.sdc
 filter_sdc $out_dir/${design}_func.sdc $model_sdc "$design functional mode for the $corner timing model" {^set_driving_cell }
 read_constraints $model_sdc
