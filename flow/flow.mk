@@ -27,11 +27,16 @@ ROUTED_PICTURE = build/final/routed.png
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_FLAGS ?=
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = SS FF
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.odb .def .v .pg.v .lef _func.sdc _shift.sdc)
+HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
 include tools/tools.mk
 
 .PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
-  layout-checks layout-checks-fail signoff
+  layout-checks layout-checks-fail signoff handoff handoff-readback handoff-readback-fails
 
 synth: $(SYNTH_NETLIST)
 
@@ -50,6 +55,8 @@ eco: $(ECO_DB).odb
 final: $(FINAL_DB).odb $(ROUTED_PICTURE)
 
 gds: $(FINAL_GDS)
+
+handoff: $(HANDOFF_VIEWS)
 
 # Draw the placed layout.
 $(PLACED_PICTURE): $(PLACED_DB).odb flow/picture.tcl
@@ -79,6 +86,50 @@ $(FINAL_GDS): $(FINAL_DB).odb flow/stream.py
 	  --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --allow-empty 'fakeregfile_128x64' --out $@ > build/final/stream.log 2>&1 || { tail -20 build/final/stream.log; exit 1; }
 	@tail -1 build/final/stream.log
+
+# Copy the merged GDS of the final database into the hand-off views.
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Read the hand-off views back: the abstract and each corner's model in a small top, the routed DEF with each
+# corner's SPEF, both netlists with the whole SDC of a mode, and the GDS against the abstract. Port paths through
+# the model are compared with the same paths in the routed block.
+HANDOFF_READBACK = build/handoff/readback
+READBACK = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_READBACK) $(PINNED) openroad -no_init -exit \
+  scripts/handoff_readback.tcl
+handoff-readback: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_READBACK)
+	@mkdir -p $(HANDOFF_READBACK)
+	@set -o pipefail; status=0; for corner in $(HANDOFF_CORNERS); do for view in top block; do \
+	  CORNER=$$corner VIEW=$$view $(READBACK) > $(HANDOFF_READBACK)/$${view}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(reading back|abstract|model)' $(HANDOFF_READBACK)/$${view}_$$corner.log; \
+	done; done; \
+	CORNER=SS VIEW=netlist MODE=func NETLIST=$(TOP).v $(READBACK) > $(HANDOFF_READBACK)/netlist_func_SS.log 2>&1 \
+	  || status=1; \
+	CORNER=FF VIEW=netlist MODE=shift NETLIST=$(TOP).pg.v $(READBACK) > $(HANDOFF_READBACK)/netlist_shift_FF.log 2>&1 \
+	  || status=1; \
+	grep -hE '^(reading back|netlist|sdc|slack)' $(HANDOFF_READBACK)/netlist_*.log; \
+	$(PYTHON_EXE) scripts/handoff_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+	    $(HANDOFF_READBACK)/top_$(corner).log $(HANDOFF_READBACK)/block_$(corner).log) \
+	  --gds $(HANDOFF_DIR)/$(TOP).gds --lef $(HANDOFF_DIR)/$(TOP).lef --top $(TOP) \
+	  --table $(HANDOFF_READBACK)/table.rst | tee $(HANDOFF_READBACK)/compare.log || status=1; \
+	exit $$status
+
+# Show that the comparison fails on a model of the wrong corner and on a GDS with another outline.
+handoff-readback-fails:
+	@test -s $(HANDOFF_READBACK)/top_SS.log -a -s $(HANDOFF_READBACK)/block_FF.log || \
+	  { echo "run make handoff-readback first"; exit 1; }
+	@if $(PYTHON_EXE) scripts/handoff_compare.py --corner FF $(HANDOFF_READBACK)/top_SS.log \
+	    $(HANDOFF_READBACK)/block_FF.log > $(HANDOFF_READBACK)/compare_bad_corner.log 2>&1; then \
+	  cat $(HANDOFF_READBACK)/compare_bad_corner.log; echo "the comparison passed the SS model against FF"; exit 1; fi
+	@grep -m3 -E '^FAIL' $(HANDOFF_READBACK)/compare_bad_corner.log
+	@if $(PYTHON_EXE) scripts/handoff_compare.py --corner SS $(HANDOFF_READBACK)/top_SS.log \
+	    $(HANDOFF_READBACK)/block_SS.log --gds $(HANDOFF_DIR)/$(TOP).gds --lef tests/cases/handoff_bad/sqs.lef \
+	    --top $(TOP) > $(HANDOFF_READBACK)/compare_bad_gds.log 2>&1; then \
+	  cat $(HANDOFF_READBACK)/compare_bad_gds.log; echo "the comparison passed a GDS with another outline"; exit 1; fi
+	@grep -E '^FAIL the GDS' $(HANDOFF_READBACK)/compare_bad_gds.log
+	@echo "the hand-off comparison failed on bad inputs, as it must"
 
 # Draw the routed layout.
 $(ROUTED_PICTURE): $(FINAL_DB).odb flow/picture.tcl
