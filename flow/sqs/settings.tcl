@@ -23,9 +23,14 @@ set macro_halo 1.0
 # power grid
 set rail_width 0.018
 set macro_strap_pitch 2.7
+set m7_width 0.544
+set m7_pitch 10.8
+set macro_m7_pitch 3.6
+set macro_m7_offset 1.2
 set mesh_width 1.6
-set mesh_pitch 20.0
-set stack_cut_pitch 0.078
+set mesh_pitch 10.0
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
 
 # taps
 set tap_distance 25
