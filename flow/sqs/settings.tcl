@@ -24,7 +24,7 @@ set macro_halo 1.0
 set rail_width 0.018
 set macro_strap_pitch 2.7
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 21.6
 set macro_m7_pitch 3.6
 set macro_m7_offset 1.2
 set mesh_width 1.6
