@@ -76,10 +76,67 @@ Horizontal pins are on M4 and vertical pins on M5.
 Power grid
 ----------
 
-Standard cells get rails on M1 and M2. Straps run on M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um, 5.4 um
-pitch), and a mesh of 1.6 um straps at a 20 um pitch on M8 and M9 forms the block's supply pins. M5 joins the
-M8 mesh by via stacks, because M6 and M8 both run east to west. Each register file gets M5 straps at a 2.7 um
-pitch over its M4 rails. Signals route on M2 to M7, since M1 holds the cells' own pins and rails.
+Standard cells get rails on M1 and M2, which join M5 straps (0.12 um at a 5.4 um pitch) by via stacks. M6
+straps (0.288 um at a 5.4 um pitch) cross them, M7 straps (0.544 um) cross the M6 straps, and a mesh of 1.6 um
+straps at a 10 um pitch on M8 and M9 tops the grid. The M8 and M9 straps are the block's supply pins. Each
+register file gets M5 straps at a 2.7 um pitch over its M4 rails and four M7 straps of its own, 1.8 um apart,
+which keep 0.93 um and 1.49 um from the macro's two edges. Signals route on M2 to M7, since M1 holds the cells'
+own pins and rails, and M8 and M9 carry only the grid.
+
+=========  ==========  ===========  ===================================  ===========
+Layer      Width (um)  Pitch (um)   Joins                                 Direction
+=========  ==========  ===========  ===================================  ===========
+M1, M2     0.018       cell rows    each other, M2 to M5 by via stacks   rows
+M5         0.12        5.4          M6                                   vertical
+M5, macro  0.12        2.7          macro M4 rails, M6                   vertical
+M6         0.288       5.4          M7                                   horizontal
+M7         0.544       21.6         M8                                   vertical
+M7, macro  0.544       3.6          M8                                   vertical
+M8         1.6         10           M9                                   horizontal
+M9         1.6         10           block pins                           vertical
+=========  ==========  ===========  ===================================  ===========
+
+The pitch of each layer is that of one net, and the two nets alternate at half of it.
+
+M6 must never be wider than 0.64 um, so no via stack runs from M5 straight to M8: its M6 landing would be as
+tall as the M8 strap. The V6 cuts between M6 and M7 are set 0.34 um by 0.08 um apart and the V8 cuts 0.114 um
+apart, because the via generator's own spacing breaks the V6 spacing rule and the V8 rules.
+
+Sizing
+~~~~~~
+
+The register files draw nearly all of the block's power: 4.97 mW each from their Liberty view, 109.4 mW of
+the 116.3 mW of the workload, or 7.1 mA per rail and macro at 0.7 V. The limit of 3% is 21 mV per rail. The
+grid is sized for about a third of that, because the register file's power is only an estimate from its view.
+
+Each step from a macro's M4 rails to the mesh is kept to about 1 mV. The figures below use the platform's
+resistances (M5 0.46, M6 0.38, M7 0.40 and M8 0.34 ohm a square, 11.8 ohm a V5 cut and 8.2 ohm a V6 cut). A
+strap segment that draws its current evenly and is fed from both ends drops an eighth of its current times its
+resistance.
+
+=====================================================  ========  =========
+Step                                                   Current   Drop (mV)
+=====================================================  ========  =========
+Macro M5 strap, 5.4 um between M6 straps               0.39 mA   1.0
+V5, three or four cuts where it meets the M6 strap     0.39 mA   1.3
+M6 strap, 3.6 um between the macro's M7 straps         1.2 mA    0.7
+V6, six cuts                                           0.6 mA    0.8
+Macro M7 strap, 10 um between M8 straps of its net     1.06 mA   1.0
+M8 strap, 10 um between M9 straps of its net           4.2 mA    1.1
+=====================================================  ========  =========
+
+The steps add to about 6 mV. The sign-off's drop check, run as ir-a2 (see Eulytite-SQS runs), reads 3.4 to
+4.8 mV at the register files, and at worst 6.3 mV on VDD (0.90%) and 7.5 mV on VSS (1.08%), at clock buffers in
+the middle band and along the north edge. Note that this run counts 1 uW per register file on top of its
+Liberty power, because the power check stops on the 0.0 mW of the locked limits. On the layout of run ir-a1,
+the block's own drop check reads about 1.5% and 1.8% with the mesh at a 20 um pitch, and about 1.4% without
+the macros' M7 straps.
+
+The logic around the macros draws about 7 mW, so the M7 straps outside them stand 21.6 um apart, which leaves
+most of M7 to signals. Widening that pitch from 10.8 um moved the drop by less than 0.2 points.
+
+The sign-off run feeds each net over its pins on the top layer, the 20 M9 straps of the net, along their
+whole length, because the parent grid lands on those straps. The block has no bumps of its own.
 
 Regions
 -------

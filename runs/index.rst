@@ -84,6 +84,33 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
+   * - ir-base
+     - b1e3582
+     - routed, GDS, sign-off power and ir (scratch limits)
+     - 0 (+110.0)
+     - 0
+     - +4.4
+     - 34 over the adjusted capacity
+     - 2,780 router
+     - not measured
+   * - pdn-1, ir-a1
+     - 8dd4080
+     - routed, GDS, sign-off drc, grid, power and ir
+     - 0 (+102.6)
+     - 0
+     - +2.4
+     - 20 over the adjusted capacity
+     - 2,819 router, 12 DRC
+     - not measured
+   * - pdn-2, ir-a2, route-2
+     - d2a8182
+     - routed, GDS, sign-off drc, grid, routing, power and ir
+     - 0 (+102.3)
+     - 0
+     - +2.3
+     - 23 over the adjusted capacity
+     - 2,796 router, 14 DRC
+     - not measured
 
 Records
 -------
@@ -98,6 +125,10 @@ Records
 - signoff-full-2: port buffers held through repair, which changed the
   function of the routed netlist; the change was taken back.
 - signoff-full-3: the run of record, whose figures are in signoff.csv.
+- power-grid: M7 straps in place of the M5 to M8 via stacks, which clears
+  M6.W.2, and the static drop at the register files (ir-base, pdn-1, ir-a1,
+  pdn-2, ir-a2, route-2). WNS and hold of these runs are the flow's own final
+  report, not the sign-off's.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 

@@ -40,7 +40,7 @@ Run names refer to the run table in runs/index.rst.
 | hold buffers | under 10% of cell area | 3.10% | signoff-full-3, 4e176bb |
 | SLVT share of cells | at most 28% | 1.3% | signoff-full-3, 4e176bb |
 | utilization at the start, region density | 53%, at most 70% | 55.8% routed, 57.9% | signoff-full-3, 4e176bb |
-| static IR drop | at most 3% per rail | 3.67% VDD, 4.62% VSS, **open** | signoff-full-3, 4e176bb |
+| static IR drop | at most 3% per rail | 1.06% VDD, 1.23% VSS by `make ir-drop`; the sign-off's check does not run, **open** | ir-a2, d2a8182 |
 | router and DRC markers | none | 2,756 router, 87 DRC, **open** | signoff-full-3, 4e176bb |
 | cells | about 50,000, at most 100,000 | 45,489 synthesized, 51,391 routed | signoff-full-3, 4e176bb |
 | bench coverage | 90% of lines and branches | 99.7%, 99.0% | signoff-full-3, 4e176bb |
@@ -56,8 +56,9 @@ run and CI.
 
 Open, each with its cause in signoff/pending and the review table: the router
 markers, LVS shorts and most DRC markers at the register files' pin edges,
-whose abstract starts its supply rails 0.024 um from the pins; the M6 pads of
-the power via stacks; IR drop; one macro clock pin 0.2 ps over its lead
+whose abstract starts its supply rails 0.024 um from the pins; the sign-off's
+power and drop checks, which stop on the locked register file power of 0.0 mW
+(the project's own drop check stands in); one macro clock pin 0.2 ps over its lead
 limit at SS; and two throughput cases of the design review (S1, S5). The block's
 abstract and timing model are not built yet.
 
