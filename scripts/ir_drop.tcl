@@ -1,7 +1,8 @@
 # Static IR drop
 
-# Run in the layout tool: DB (a saved database), POWER (a table of instance, cell and power columns, with total_w last, as the sign-off
-# run's power/instances.tsv), OUT (a folder), and optionally SUPPLY in volts and LIMIT in percent of it.
+# Run in the layout tool: DB (a saved database), POWER (a table of instance, cell and power columns with total_w
+# last, as the sign-off run's power/instances.tsv), OUT (a folder), and optionally SUPPLY in volts and LIMIT in
+# percent of it.
 set db_file $::env(DB)
 set power_file $::env(POWER)
 set out_dir $::env(OUT)
