@@ -84,9 +84,9 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
-   * - ir-base
+   * - ir-base, route-base
      - b1e3582
-     - routed, GDS, sign-off power and ir (scratch limits)
+     - routed, GDS, sign-off power, ir and routing (scratch limits)
      - 0 (+110.0)
      - 0
      - +4.4
@@ -102,12 +102,12 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 20 over the adjusted capacity
      - 2,819 router, 12 DRC
      - not measured
-   * - pdn-2, ir-a2, route-2
+   * - pdn-2, ir-a2, route-2, slack-2
      - d2a8182
-     - routed, GDS, sign-off drc, grid, routing, power and ir
-     - 0 (+102.3)
+     - routed, GDS, sign-off drc, grid, routing, slack, power and ir
+     - 0 (+108.3)
      - 0
-     - +2.3
+     - +3.0
      - 23 over the adjusted capacity
      - 2,796 router, 14 DRC
      - not measured
@@ -126,9 +126,9 @@ Records
   function of the routed netlist; the change was taken back.
 - signoff-full-3: the run of record, whose figures are in signoff.csv.
 - power-grid: M7 straps in place of the M5 to M8 via stacks, which clears
-  M6.W.2, and the static drop at the register files (ir-base, pdn-1, ir-a1,
-  pdn-2, ir-a2, route-2). WNS and hold of these runs are the flow's own final
-  report, not the sign-off's.
+  M6.W.2, and the static drop at the register files (ir-base, route-base,
+  pdn-1, ir-a1, pdn-2, ir-a2, route-2, slack-2). WNS and hold are the
+  sign-off's in slack-2 and the flow's own final report in the other rows.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 

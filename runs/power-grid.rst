@@ -120,13 +120,26 @@ setup WNS at SS, final                     +110.0 ps  +102.6 ps  +102.3 ps
 hold WNS at FF, final                      +4.4 ps    +2.4 ps    +2.3 ps
 =========================================  =========  =========  =========
 
-The markers and overflow stay where they were. The wiring faults rose on both new grids, and the routing run
-route-2 finds 3 open nets on a2, at cell M1 pins (187.30, 120.30), (186.98, 100.56) and (62.24, 78.72) um,
-where signoff-full-3 had none. No M7 strap or new via lies within 0.6 um of them, and the faults are M1 loops
-and M2 and M3 dead ends spread over the die. The new grid changes how the router's passes fall, but the cause
-of these opens was not found. The drc runs also show V0.M1.AUX.3 on cell M1 (1 marker in pdn-1, 4 in pdn-2),
-a rule that signoff-full-3 did not show. Hold at FF lost 2 ps in the flow's own report, and was not run
-through the sign-off's timing.
+The markers and overflow stay where they were. The wiring faults rose on both new grids, and the sign-off's
+routing check finds open nets that the old grid did not have:
+
+=========================================  ==================  ==================
+Sign-off routing check                     old (route-base)    a2 (route-2)
+=========================================  ==================  ==================
+open signal nets                           0                   3
+shorts                                     241                 253
+checker markers                            2,756               2,749
+=========================================  ==================  ==================
+
+Run route-base read the old grid's layout through the scratch configuration. The three opens of a2 are at
+cell M1 pins (187.30, 120.30), (186.98, 100.56) and (62.24, 78.72) um. No M7 strap or new via lies within
+0.6 um of them, and the wiring faults are M1 loops and M2 and M3 dead ends spread over the die, on other nets
+in a1 than in a2. The new grid changes how the router's passes fall, but the cause of these opens was not
+found, and they are not mended: the router stage and its repair are outside this change. The drc runs also
+show V0.M1.AUX.3 on cell M1 (1 marker in pdn-1, 4 in pdn-2), a rule that signoff-full-3 did not show.
+
+The sign-off's slack check on a2 (slack-2) passes, with +108.3 ps of setup and +3.0 ps of hold, against
++114.9 ps and +4.7 ps in signoff-full-3.
 
 Pin access at the register files
 --------------------------------
@@ -140,6 +153,6 @@ before.
 Not run
 -------
 
-No whole sign-off was run, and LVS, timing and the project's clock figures were not run on the new grid.
+No whole sign-off was run, and LVS and the project's clock figures were not run on the new grid.
 The deck ran on 55 of the die's 273 windows in each drc run. A measure of the whole GDS of a1 (an own script
 outside the repository) finds no M6 shape taller than 0.64 um.
