@@ -30,19 +30,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core
+# core of the frozen outline
 foreach lib [$db getLibs] {
   if {[$lib findSite asap7sc7p5t] ne "NULL"} { set site [$lib findSite asap7sc7p5t] }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_width - [snap $core_width $site_width]) > 1e-6 || abs($core_height - [snap $core_height $row_height]) > 1e-6} {
+  utl::error FLW 8 "The core of $core_width x $core_height um is no whole number of sites and rows."
+}
 
 # Macro corners go on a grid of whole rows and whole M4 track pitches from the die origin, so that the macros' M4
 # pins lie on tracks, which the router needs to reach them. The core margin is a multiple of that grid, and the
-# core gets the few rows more that let the leaf macros on the grid still touch its north edge within a row.
+# leaf macros on the grid must still touch the north edge of the core within a row.
 set macro_master [$db findMaster fakeregfile_128x64]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
@@ -54,9 +56,13 @@ set macro_grid [expr {double($grid_dbu) / $dbu}]
 if {abs($core_margin / $macro_grid - round($core_margin / $macro_grid)) > 1e-6} {
   utl::error FLW 7 "The core margin $core_margin is no multiple of the macro grid $macro_grid."
 }
-while {$core_margin + $core_height - $macro_height - [snap [expr {$core_margin + $core_height - $macro_height}] $macro_grid] >= $row_height - 1e-6} {
-  set core_height [expr {$core_height + $row_height}]
+set leaf_gap [expr {$core_margin + $core_height - $macro_height - [snap [expr {$core_margin + $core_height - $macro_height}] $macro_grid]}]
+if {$leaf_gap >= $row_height - 1e-6} {
+  utl::error FLW 9 [format "Leaf macros on the grid would stand %.3f um below the north edge of the core." $leaf_gap]
 }
+set core_area [expr {$core_width * $core_height}]
+puts [format "starting utilization %.1f%%, cells over the core less the macros" \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 set core_left $core_margin

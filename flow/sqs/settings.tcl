@@ -4,10 +4,12 @@
 set design sqs
 set threads $::env(FLOW_THREADS)
 
-# floorplan
+# floorplan, with the outline frozen at the die of the first routed layouts
+set die_width 202.338
+set die_height 128.790
+set core_margin 2.16
 set core_utilization 0.53
 set core_aspect 1.6
-set core_margin 2.16
 set m4_track_pitch 0.048
 
 # macro placement, in um of the 196 x 122 um reference core, scaled to the real core
