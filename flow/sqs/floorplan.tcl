@@ -205,6 +205,24 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # power grid
 source flow/sqs/pdn.tcl
 
+# The register file's M4 supply rails start 0.024 um behind its signal pins, so a V4 via on a pin or beside it
+# breaks M4 spacing to the rail. Block V4 and M5 in a strip along each pin edge, so that every pin is left on M4
+# and its via up stands clear of the macro.
+set inside [expr {round($pin_edge_inside * $dbu)}]
+set outside [expr {round($pin_edge_outside * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set strip [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]
+  } else {
+    set strip [list [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]
+  }
+  foreach layer $pin_edge_layers {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$strip
+  }
+}
+puts "[llength $macros] pin edges kept free of [join $pin_edge_layers { and }]"
+
 # scan flops
 source flow/scan.tcl
 swap_scan_flops

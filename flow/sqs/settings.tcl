@@ -36,7 +36,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set scan_corner_length 30.0
-set pin_corner_avoidance 1.0
+set pin_corner_avoidance 3.0
 set pin_sides {
   west       {^(clk|rst_n|pclk|presetn|db_.*|apb_.*)$}
   east       {^cpl_.*$}
@@ -45,10 +45,14 @@ set pin_sides {
   south_east {^scan_(in|out)\[[4-7]\]$}
 }
 
-# routing
+# routing, with V4 and M5 kept off a strip along each register file pin edge, from the macro's M4 obstruction
+# inside to 0.2 um outside
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
+set pin_edge_layers {V4 M5}
+set pin_edge_inside 0.1
+set pin_edge_outside 0.2
 
 # routing adjustment and fill
 set routing_adjustment 0.25
