@@ -36,7 +36,7 @@ $(FLOORPLAN_DB).odb: $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(FUNC_SDC) $(CONSTRAINT_F
 	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) STAGE_OUT=$(FLOORPLAN_DB) \
 	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/floorplan.tcl > $(FLOORPLAN_DB).log 2>&1 \
 	  || { tail -30 $(FLOORPLAN_DB).log; exit 1; }
-	@grep -E '^cell area|^starting utilization|macros placed|flops swapped' $(FLOORPLAN_DB).log
+	@grep -E '^cell area|^starting utilization|macros placed|pin edges kept|flops swapped' $(FLOORPLAN_DB).log
 
 # global placement, scan chains, repair and detailed placement
 $(PLACED_DB).odb: $(FLOORPLAN_DB).odb $(FLOW_SCRIPTS) $(FUNC_SDC) $(CONSTRAINT_FILES)
