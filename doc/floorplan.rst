@@ -1,33 +1,39 @@
 Eulytite-SQS floorplan
 ======================
 
-The block is one flat rectangle, 1.6 times as wide as it is high, with the core sized from the synthesized
-netlist at a starting utilization of 53%. The 22 register files stand upright along the south and north edges
-and at the east edge, in facing pairs around the channels that hold the logic which reads them. The figures
-below come from run place-1 (see Eulytite-SQS runs) of ``make place`` at ``NUM_CLASSES`` = 8, on a
-netlist of 45,597 cells.
+The block is one flat rectangle of 202.338 x 128.790 um (26,059 um2), which stays fixed while the netlist
+changes. The 22 register files stand upright along the south and north edges and at the east edge, in facing
+pairs around the channels that hold the logic which reads them. Unless a section names another run, the figures
+below come from run place-1 (see Eulytite-SQS runs) of ``make place`` at ``NUM_CLASSES`` = 8, on a netlist of
+45,597 cells.
 
 Core size
 ---------
 
-The floorplan step measures the cell area of the synthesized netlist, with every plain flop counted at the size
-of its scan twin, because the flops are swapped right after the floorplan. The macro area is taken from the
-register file's LEF.
+The die and core are fixed numbers in the flow settings (``die_width``, ``die_height`` and ``core_margin``). They
+were taken from the routed layouts of a core that was still sized from the netlist, at 53% of cells and macros
+over the core and 1.6 times as wide as high. ``core_utilization`` and ``core_aspect`` now only record that start,
+and the floorplan check still holds the placed layout to them. The netlist can grow by some thousands of cells
+without a change to the outline, up to the region density limit below.
 
-=================================  ==============
+=================================  ==========================================
 Quantity                           Value
-=================================  ==============
-Cells after synthesis              45,597 (8,623 registers)
-Cell area, scan flops counted      6,753.9 um2
+=================================  ==========================================
+Die                                202.338 x 128.790 um (26,059.1 um2)
+Core margin                        2.16 um on every side
+Core                               198.018 x 124.470 um (3,667 sites, 461 rows)
+Core area                          24,647.3 um2
 Macro area, 22 x 8.36 x 33.6 um    6,179.7 um2
-Core area at 53%                   24,403 um2
-Core, snapped to sites and rows    197.586 x 123.390 um (24,380.1 um2)
-Die, with a 1.08 um margin         199.746 x 125.550 um
-=================================  ==============
+=================================  ==========================================
 
-The width is the square root of 1.6 times the core area, rounded down to the 0.054 um site, and the height is
-the remaining area rounded down to the 0.27 um row. The margin is four rows, so that the core origin lies on
-both grids.
+The margin is a multiple of the 2.16 um macro grid (eight rows, 45 M4 pitches), so that macro corners on that
+grid put the register file pins on M4 tracks. The floorplan stops if the core is not a whole number of sites and
+rows, or if leaf macros on the grid would stand a row or more below the north edge of the core.
+
+The floorplan step measures the cell area of the synthesized netlist, with every plain flop counted at the size
+of its scan twin, because the flops are swapped right after the floorplan. It prints the starting utilization as
+that cell area over the core less the macros. On the netlist of run route-access-0 (45,511 cells) the cell area
+is 6,810.7 um2 and the starting utilization is 36.9%, or 52.7% with the macros counted in both.
 
 Macro placement
 ---------------
@@ -57,6 +63,12 @@ x 35.42 to 164.31 um, the leaf pairs x 41.63 to 72.35 um and x 127.33 to 158.05 
 
 Every macro has a halo of 1 um in which no row is left, so that no cell can be placed against it.
 
+The register file's M4 supply rails start 0.024 um behind its signal pins, so a via on a pin or beside it breaks
+M4 spacing to a rail. After the power grid, the floorplan blocks V4 and M5 in a strip along each pin edge, from
+the macro's M4 obstruction (0.1 um inside) to 0.2 um outside. You will then see every pin left on M4, with its
+via up outside the strip. No power strap lies in a strip. Run route-access-1 (see the run record route-pin-access)
+routed with 4 markers, none at a macro, against 2,780 without the strips.
+
 Pins
 ----
 
@@ -71,7 +83,8 @@ grant                                                 north
 scan chains 4 to 7                                    south, within 30 um of the south-east corner
 ====================================================  ============================================
 
-Horizontal pins are on M4 and vertical pins on M5.
+Horizontal pins are on M4 and vertical pins on M5, and every pin stands at least 3 um from a die corner, so
+that its access wire stays inside the die.
 
 Power grid
 ----------

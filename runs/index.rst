@@ -84,6 +84,24 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
+   * - route-access-0
+     - cf3d022
+     - detailed route, frozen outline, stock flow
+     - 0 (+103.0)
+     - 0
+     - +6.2
+     - 34 over the adjusted capacity
+     - 2,780 router
+     - 
+   * - route-access-1
+     - a1f0834
+     - routed, filled, GDS, sign-off routing, drc and lvs (route-1)
+     - 0 (+145.7)
+     - 0
+     - +5.7
+     - 26 over the adjusted capacity
+     - 4 router, 5 routing, 63 DRC, LVS clean
+     - 
 
 Records
 -------
@@ -94,6 +112,8 @@ Records
 - clock-macro-lead: sizing the macro leaf buffers for their lead.
 - route-macro-pins: macro pin access and the markers at the register files.
 - route-port-fixes: port buffers and pins in the die's corner.
+- route-pin-access: register file pin access with the stock abstract, and the
+  frozen outline (route-access-0 and route-access-1).
 - signoff-full-1: the first whole sign-off run, every failing item and cause.
 - signoff-full-2: port buffers held through repair, which changed the
   function of the routed netlist; the change was taken back.
