@@ -104,5 +104,8 @@ Open and unchecked
 
 The 5 routing items above stay open. The M6.W.2 markers come from the power grid's via stacks, which another
 change owns. The V0.M1.AUX.3 marker was not looked at. The baseline was not signed off, so its sign-off column
-quotes signoff-full-3, the run of record on the grown outline. The floorplan's new stops on a core off the grid
-and on leaf macros below the north edge were not seen to fail.
+quotes signoff-full-3, the run of record on the grown outline.
+
+The floorplan's new stops were seen to fail once each, on scratch copies of the settings: a die 202.3 um wide
+gives ``FLW-0008 The core of 197.98 x 124.47 um is no whole number of sites and rows``, and a die 129.060 um
+high gives ``FLW-0009 Leaf macros on the grid would stand 0.420 um below the north edge of the core``.
