@@ -55,8 +55,23 @@ proc snap {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }
 
+# Stop on a net that has a port's name but is not on that port, which a netlist or DEF reader would join to the
+# port.
+proc require_port_names {} {
+  set block [ord::get_db_block]
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} { lappend wrong [$bterm getName] }
+  }
+  if {[llength $wrong]} {
+    utl::error FLW 12 "Nets named as ports but not on them: [join $wrong {, }]."
+  }
+}
+
 # Write the stage's database, DEF and netlist.
 proc save_stage {path} {
+  require_port_names
   file mkdir [file dirname $path]
   write_db $path.odb
   write_def $path.def

@@ -194,11 +194,17 @@ proc stitch_scan_chains {core_chains core_clock apb_clock} {
     set tie_net [$out getNet]
     $out disconnect
     $out connect $previous
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-      set tie [[lindex [$tie_net getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie getITerms]] <= 3} {
+
+    # Remove the constant that synthesis put on the port, a tie cell or a buffer behind one. A net kept under the
+    # port's name reads as the port in any reader that matches nets to ports by name, so rename one that stays.
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set iterms [$tie_net getITerms]
+      set tie [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+      if {$tie ne "" && [[lindex $iterms 0] isOutputSignal] && [regexp {^(TIE|BUF)} [[$tie getMaster] getName]]} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
+      } else {
+        $tie_net rename "scan_out_${index}_constant"
       }
     }
     puts "scan chain $index: [llength $members] flops"

@@ -98,6 +98,8 @@ Records
 - signoff-full-2: port buffers held through repair, which changed the
   function of the routed netlist; the change was taken back.
 - signoff-full-3: the run of record, whose figures are in signoff.csv.
+- place-dont-touch: why holding the port buffers changed the function that
+  the sign-off read, and the fix in the scan chain stitch.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 

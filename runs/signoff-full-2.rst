@@ -24,7 +24,8 @@ The placed netlist of the same flow is proved equal to the synthesized one
 The scan outputs are driven in the RTL by constants, which ``buffer_ports``
 buffers; with those buffers held, the stitched chain ends and the kept buffers
 both drive ``scan_out[6]`` and ``scan_out[8]``. The cause of the register and
-macro input differences was not found in the time left.
+macro input differences was not found in the time left; the record
+place-dont-touch gives it.
 
 .. list-table::
    :header-rows: 1
