@@ -92,6 +92,8 @@ Records
 - place-1: first placements on the designed floorplan (place-1 and place-2).
 - clock-tree-macros: the register files' clock pins on the register tree.
 - clock-macro-lead: sizing the macro leaf buffers for their lead.
+- clock-macro-lead-routed: sizing the macro leaves in passes, which brings
+  the routed lead to 11.6 ps.
 - route-macro-pins: macro pin access and the markers at the register files.
 - route-port-fixes: port buffers and pins in the die's corner.
 - signoff-full-1: the first whole sign-off run, every failing item and cause.

@@ -54,28 +54,58 @@ foreach port {clk pclk} {
   }
 }
 
-# Size the leaf buffer of each macro clock pin so that the pin leads the mean of the flops that feed the macro by
-# close to the aim, never more than the limit. The tree builder balances the pins to the flops, but the macros'
-# own buffers drive a light load and come out ahead. The lead falls as the buffer gets weaker, so the size is
-# found by bisection.
+# Size the leaf buffer of each macro clock pin so that the pin leads the flops that feed the macro by close to the
+# aim, within the floor and the ceiling. The tree builder balances the pins to the flops, but the macros' own
+# buffers drive a light load and come out ahead. The lead falls as the buffer gets weaker, so the size is found
+# by bisection. The lead is taken against the flops behind each macro input pin, averaged over the pins, as the
+# layout check takes it. The ceiling leaves 5 ps under the limit for routing, which moved the leads by at most
+# 3.5 ps against this estimate.
 estimate_parasitics -placement
+set macro_leaves {}
+set feeding_of [dict create]
 foreach inst [instances_of fakeregfile_128x64] {
   set feeding {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {rclk wclk} || [$iterm getNet] eq "NULL"} continue
     lappend feeding {*}[feeding_registers [$iterm getNet] 12]
   }
-  set flop_pins [lmap register [lsort -unique $feeding] { get_pins [$register getName]/CLK }]
-  set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins { late_arrival $pin clk slow_func }]] / [llength $flop_pins]}]
+  dict set feeding_of $inst $feeding
   foreach pin_name {rclk wclk} {
     set net [[$inst findITerm $pin_name] getNet]
-    set pin [get_pins [$inst getName]/$pin_name]
     if {[llength [$net getITerms]] != 2} {
       puts "[plain_name $inst]/$pin_name shares its leaf net, left as it is"
       continue
     }
     set driver [lindex [lmap other [$net getITerms] { if {[$other isOutputSignal]} { set other } else continue }] 0]
-    set buffer [get_cells [[$driver getInst] getName]]
+    lappend macro_leaves [list $inst $pin_name [get_cells [[$driver getInst] getName]]]
+  }
+}
+
+# Mean late arrival of the flops behind a macro's input pins, each flop counted once for each pin it reaches.
+proc macro_flop_mean {inst} {
+  set feeding [dict get $::feeding_of $inst]
+  set arrivals [dict create]
+  foreach register [lsort -unique $feeding] {
+    dict set arrivals $register [late_arrival [get_pins [$register getName]/CLK] clk slow_func]
+  }
+  expr {[tcl::mathop::+ {*}[lmap register $feeding { dict get $arrivals $register }]] / [llength $feeding]}
+}
+
+# Start every macro leaf at the middle size. A leaf's size changes the load on its parent, which other macro
+# pins and flops share, so a pin sized while its neighbours still have the tree builder's large buffers ends up
+# as much as 10 ps further ahead once they are sized.
+foreach leaf $macro_leaves {
+  replace_cell [lindex $leaf 2] $macro_leaf_start
+}
+
+# Size every pin, and again while a pass changes any size.
+for {set pass 1} {$pass <= $macro_sizing_passes} {incr pass} {
+  set changed 0
+  foreach leaf $macro_leaves {
+    lassign $leaf inst pin_name buffer
+    set pin [get_pins [$inst getName]/$pin_name]
+    set before [get_property $buffer ref_name]
+    set flop_mean [macro_flop_mean $inst]
     set leads [dict create]
     set low 0
     set high [expr {[llength $macro_leaf_buffers] - 1}]
@@ -93,17 +123,29 @@ foreach inst [instances_of fakeregfile_128x64] {
         dict set leads $index [expr {$flop_mean - [late_arrival $pin clk slow_func]}]
       }
       set lead [dict get $leads $index]
-      if {$lead >= $macro_lead_floor && $lead <= $macro_lead_limit &&
+      if {$lead >= $macro_lead_floor && $lead <= $macro_lead_ceiling &&
           abs($lead - $macro_lead_aim) < abs([dict get $leads $best] - $macro_lead_aim)} {
         set best $index
       }
     }
     replace_cell $buffer [lindex $macro_leaf_buffers $best]
-    # Keep the size through the repairs that follow.
-    set_dont_touch $buffer
-    puts [format "%s/%s: leaf buffer %s, lead %.1f ps on flops at %.1f ps" [plain_name $inst] $pin_name \
-      [lindex $macro_leaf_buffers $best] [dict get $leads $best] $flop_mean]
+    if {[get_property $buffer ref_name] ne $before} { incr changed }
+    set tried [lmap index [lsort -integer [dict keys $leads]] {
+      format "%s %.1f" [regsub {_ASAP7.*} [lindex $macro_leaf_buffers $index] ""] [dict get $leads $index]
+    }]
+    puts [format "pass %d %s/%s: leaf buffer %s, lead %.1f ps on flops at %.1f ps (tried %s)" $pass [plain_name $inst] \
+      $pin_name [lindex $macro_leaf_buffers $best] [dict get $leads $best] $flop_mean [join $tried ", "]]
   }
+  puts "macro leaf sizing pass $pass: $changed of [llength $macro_leaves] sizes changed"
+  if {!$changed} break
+}
+
+# Keep the sizes through the repairs that follow, and report the leads with every size in place.
+foreach leaf $macro_leaves {
+  lassign $leaf inst pin_name buffer
+  set_dont_touch $buffer
+  set lead [expr {[macro_flop_mean $inst] - [late_arrival [get_pins [$inst getName]/$pin_name] clk slow_func]}]
+  puts [format "%s/%s: leaf buffer %s, lead %.1f ps" [plain_name $inst] $pin_name [get_property $buffer ref_name] $lead]
 }
 write_db $::env(STAGE_OUT)_tree.odb
 

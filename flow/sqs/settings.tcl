@@ -69,9 +69,11 @@ set macro_leaf_buffers {
   BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 }
+set macro_leaf_start BUFx5_ASAP7_75t_L
+set macro_sizing_passes 3
 set macro_lead_floor -3
 set macro_lead_aim 6
-set macro_lead_limit 15
+set macro_lead_ceiling 10
 
 # timing repair, in ps
 set setup_margin 10

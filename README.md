@@ -57,8 +57,7 @@ run and CI.
 Open, each with its cause in signoff/pending and the review table: the router
 markers, LVS shorts and most DRC markers at the register files' pin edges,
 whose abstract starts its supply rails 0.024 um from the pins; the M6 pads of
-the power via stacks; IR drop; one macro clock pin 0.2 ps over its lead
-limit at SS; and two throughput cases of the design review (S1, S5). The block's
+the power via stacks; IR drop; and two throughput cases of the design review (S1, S5). The block's
 abstract and timing model are not built yet.
 
 ## Using the repository
