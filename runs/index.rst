@@ -146,6 +146,8 @@ Records
 - place-1: first placements on the designed floorplan (place-1 and place-2).
 - clock-tree-macros: the register files' clock pins on the register tree.
 - clock-macro-lead: sizing the macro leaf buffers for their lead.
+- clock-macro-lead-routed: sizing the macro leaves in passes, which brings
+  the routed lead to 11.6 ps.
 - route-macro-pins: macro pin access and the markers at the register files.
 - route-port-fixes: port buffers and pins in the die's corner.
 - route-pin-access: register file pin access with the stock abstract, and the
@@ -160,6 +162,8 @@ Records
   M6.W.2, and the static drop at the register files (ir-base, route-base,
   pdn-1, ir-a1, pdn-2, ir-a2, route-2, slack-2). WNS and hold are the
   sign-off's in slack-2 and the flow's own final report in the other rows.
+- place-dont-touch: why holding the port buffers changed the function that
+  the sign-off read, and the fix in the scan chain stitch.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
 
