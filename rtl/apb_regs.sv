@@ -46,6 +46,7 @@ module apb_regs
   localparam logic [11:0] OFFSET_QUEUE_SEL     = 12'h020;
   localparam logic [11:0] OFFSET_QUEUE_CFG     = 12'h024;
   localparam logic [11:0] OFFSET_QUEUE_STATE   = 12'h028;
+  localparam logic [11:0] OFFSET_QUEUE_GRANTS  = 12'h02C;
   localparam logic [11:0] OFFSET_COUNTERS      = 12'h040;
 
   localparam logic [31:0] ID_VALUE = 32'h5351_0100;
@@ -148,7 +149,8 @@ module apb_regs
         queue_access = 1'b1;
       end
 
-      OFFSET_QUEUE_STATE: begin
+      OFFSET_QUEUE_STATE,
+      OFFSET_QUEUE_GRANTS: begin
         queue_access = !access_write;
       end
 
@@ -232,6 +234,9 @@ module apb_regs
             op.arg      <= '0;
             op.arg[1:0] <= access_wdata[1:0];
             op.arg[5:4] <= access_wdata[5:4];
+            if (!access_write) begin
+              op.arg[0] <= access_addr == OFFSET_QUEUE_GRANTS;
+            end
             state       <= ISSUE;
           end
         end

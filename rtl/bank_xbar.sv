@@ -11,6 +11,7 @@ module bank_xbar
   input  logic [NUM_CLASSES-1:0]          visit_valid,
   input  logic [NUM_CLASSES-1:0][11:0]    visit_queue,
   input  logic [NUM_CLASSES-1:0]          visit_lone,
+  input  logic [NUM_CLASSES-1:0]          visit_release,
   output logic [NUM_CLASSES-1:0]          visit_accept,
 
   input  logic [NUM_BANKS-1:0]            ring_valid,
@@ -99,7 +100,7 @@ module bank_xbar
       visit_bank[e] = bank_of(visit_queue[e]);
       visit_op[e].kind = OP_VISIT;
       visit_op[e].queue = visit_queue[e];
-      visit_op[e].arg = {10'd0, visit_lone[e], 2'd0, 3'(e)};
+      visit_op[e].arg = {9'd0, visit_release[e], visit_lone[e], 2'd0, 3'(e)};
     end
   end
 

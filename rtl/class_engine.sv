@@ -14,6 +14,7 @@ module class_engine
   input  logic          core_ready,
 
   input  logic [63:0]   summary,
+  input  logic          read_slot,
   output logic          read_valid,
   output logic [5:0]    read_word,
   input  logic          read_accept,
@@ -25,7 +26,12 @@ module class_engine
   output logic          visit_valid,
   output logic [11:0]   visit_queue,
   output logic          visit_lone,
+  output logic          visit_release,
   input  logic          visit_accept,
+
+  input  logic          release_push,
+  input  logic [11:0]   release_queue,
+  output logic          release_room,
 
   // Only the granted and parked flags of a result matter here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -98,6 +104,16 @@ module class_engine
   logic        spare_valid;
   logic [11:0] spare_queue;
   logic        spare_lone;
+  logic        spare_release;
+
+  // release queue, and the entry taken in the read slot
+  logic [RELEASE_DEPTH-1:0][11:0]      release_entry;
+  logic [$clog2(RELEASE_DEPTH)-1:0]    release_head;
+  logic [$clog2(RELEASE_DEPTH)-1:0]    release_tail;
+  logic [$clog2(RELEASE_DEPTH+1)-1:0]  release_count;
+  logic                                release_turn;
+  logic                                release_pending;
+  logic [11:0]                         release_taken;
 
   // gate the engine clock
   logic summary_any;
@@ -105,7 +121,8 @@ module class_engine
   logic engine_clk;
 
   assign summary_any = |summary;
-  assign engine_enable = ~rst_n | summary_any | data_valid | visit_valid | spare_valid | clear_valid | result_valid | grant_pop | park_pop;
+  assign engine_enable = ~rst_n | summary_any | data_valid | visit_valid | spare_valid | clear_valid | result_valid | grant_pop | park_pop
+                       | release_push | (release_count != '0) | release_pending;
 
   sqs_clock_gate u_clock_gate (
     .clk         (clk),
@@ -135,7 +152,14 @@ module class_engine
     end
   end
 
-  assign read_valid = core_ready & summary_any & credits_ok & ~spare_valid;
+  // Take the next visit from the release queue and the leaf search in turn,
+  // each in the engine's read slot.
+  logic release_wanted;
+  logic release_take;
+
+  assign release_wanted = core_ready & (release_count != '0) & credits_ok & ~spare_valid & (release_turn | ~summary_any);
+  assign release_take = release_wanted & read_slot;
+  assign read_valid = core_ready & summary_any & credits_ok & ~spare_valid & ~release_wanted;
 
   // remember the word being read
   always_ff @(posedge engine_clk) begin
@@ -168,6 +192,13 @@ module class_engine
   assign word_lone = ~more & ~|(data & ~fetch_mask);
   assign summary_lone = summary_any & ~several_set(summary);
 
+  // queue found by the leaf search or taken from the release queue
+  logic [11:0] found_queue;
+  logic        found_lone;
+
+  assign found_queue = release_pending ? release_taken : {fetch_word, found_bit};
+  assign found_lone = ~release_pending & summary_lone & word_lone & (release_count == '0);
+
   // move the pointers
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -189,7 +220,7 @@ module class_engine
   logic visit_take;
 
   assign visit_busy = visit_valid & ~visit_accept;
-  assign found_new = data_valid & found;
+  assign found_new = (data_valid & found) | release_pending;
   assign visit_take = found_new | spare_valid;
 
   always_ff @(posedge engine_clk) begin
@@ -206,19 +237,52 @@ module class_engine
 
   always_ff @(posedge engine_clk) begin
     if (!visit_busy && visit_take) begin
-      if (spare_valid) begin
-        visit_queue <= spare_queue;
-        visit_lone <= spare_lone;
-      end else begin
-        visit_queue <= {fetch_word, found_bit};
-        visit_lone <= summary_lone & word_lone;
-      end
+      visit_queue <= spare_valid ? spare_queue : found_queue;
+      visit_lone <= spare_valid ? spare_lone : found_lone;
+      visit_release <= spare_valid ? spare_release : release_pending;
     end
     if (found_new) begin
-      spare_queue <= {fetch_word, found_bit};
-      spare_lone <= summary_lone & word_lone;
+      spare_queue <= found_queue;
+      spare_lone <= found_lone;
+      spare_release <= release_pending;
     end
   end
+
+  // release queue
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      release_head <= '0;
+      release_tail <= '0;
+      release_count <= '0;
+      release_turn <= 1'b0;
+      release_pending <= 1'b0;
+    end else begin
+      if (release_push) begin
+        release_tail <= release_tail + 1'b1;
+      end
+      if (release_take) begin
+        release_head <= release_head + 1'b1;
+      end
+      release_count <= release_count + $bits(release_count)'(release_push) - $bits(release_count)'(release_take);
+      if (release_take) begin
+        release_turn <= 1'b0;
+      end else if (read_accept) begin
+        release_turn <= 1'b1;
+      end
+      release_pending <= release_take;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (release_push) begin
+      release_entry[release_tail] <= release_queue;
+    end
+    if (release_take) begin
+      release_taken <= release_entry[release_head];
+    end
+  end
+
+  assign release_room = release_count != $bits(release_count)'(RELEASE_DEPTH);
 
   // ask to clear an empty word
   always_ff @(posedge engine_clk) begin
@@ -259,6 +323,14 @@ module class_engine
 
   // Data arriving while the spare is full would lose a queue.
   spare_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(spare_valid && data_valid));
+    !(spare_valid && (data_valid || release_pending)));
+
+  // The ready map pushes a release only with room, and one slot serves
+  // either the leaf read or the release queue.
+  release_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    !(release_push && !release_room));
+
+  one_source : assert property (@(posedge clk) disable iff (!rst_n)
+    !(data_valid && release_pending) && !(read_accept && release_take));
 
 endmodule

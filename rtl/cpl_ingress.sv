@@ -14,6 +14,8 @@ module cpl_ingress
   output logic [NUM_BANKS-1:0]     charge_valid,
   output bank_op_t [NUM_BANKS-1:0] charge_op,
   input  logic [NUM_BANKS-1:0]     charge_accept,
+  output logic [NUM_BANKS-1:0]     fast_valid,
+  input  logic [NUM_BANKS-1:0]     fast_accept,
 
   output logic                     dropped,
   output logic                     overrun
@@ -77,8 +79,9 @@ module cpl_ingress
     for (int k = 0; k < NUM_BANKS; k++) begin
       queue_room[k] = queue_count[k] != 3'(QUEUE_DEPTH);
       push[k] = held_good & (held_bank == 3'(k)) & queue_room[k];
-      pop[k] = (queue_count[k] != 3'd0) & charge_accept[k];
-      charge_valid[k] = queue_count[k] != 3'd0;
+      fast_valid[k] = queue_count[k] != 3'd0;
+      charge_valid[k] = fast_valid[k] & ~fast_accept[k];
+      pop[k] = fast_valid[k] & (charge_accept[k] | fast_accept[k]);
       charge_op[k].kind = OP_CHARGE;
       charge_op[k].queue = queue_entry[k][0].send_queue;
       charge_op[k].arg = {5'd0, queue_entry[k][0].order_unreached, queue_entry[k][0].fence_unreached, queue_entry[k][0].fence_clear, queue_entry[k][0].empty, queue_entry[k][0].units};
@@ -172,6 +175,12 @@ module cpl_ingress
     end else if (held_free & accept) begin
       held <= cpl_data;
     end
+  end
+
+  // A charge leaves by one path only.
+  for (genvar k = 0; k < NUM_BANKS; k++) begin : g_path_check
+    one_path : assert property (@(posedge clk) disable iff (!rst_n)
+      !(charge_accept[k] && fast_accept[k]));
   end
 
 endmodule

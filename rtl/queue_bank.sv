@@ -16,6 +16,13 @@ module queue_bank
   input  bank_op_t      op,
   output logic          op_ready,
 
+  input  logic          fast_valid,
+  // A fast charge is a charge, so its kind is not read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  bank_op_t      fast_op,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic          fast_accept,
+
   output logic          result_valid,
   output logic [2:0]    result_class,
   output visit_result_t result,
@@ -53,6 +60,8 @@ module queue_bank
   logic          modify_updates;
   logic [5:0]    flags_pick;
   logic [5:0]    links_pick;
+  logic          entry_forward;
+  logic [GRANT_ENTRIES-1:0] entry_looked_up;
 
   logic          commit_valid;
   logic [11:0]   commit_queue;
@@ -72,6 +81,14 @@ module queue_bank
   logic          commit_stale;
   logic          commit_update_valid;
   ready_update_t commit_update;
+  logic          commit_charge;
+  logic [GRANT_ENTRIES-1:0] commit_holds;
+  logic [31:0]   commit_read_data;
+
+  // grant table
+  logic [GRANT_ENTRIES-1:0]         table_valid;
+  logic [GRANT_ENTRIES-1:0][8:0]    table_queue;
+  grant_entry_t [GRANT_ENTRIES-1:0] table_entry;
 
   flags_t        landed_flags;
   links_t        landed_links;
@@ -197,11 +214,24 @@ module queue_bank
     end
   end
 
+  // Look the queue up in the grant table beside the macro reads. An
+  // allocation or free by the operation now in the modify stage lands at the
+  // same edge, so the modify stage corrects the hit from the commit stage.
+  logic [GRANT_ENTRIES-1:0] lookup_match;
+
+  always_comb begin
+    for (int i = 0; i < GRANT_ENTRIES; i++) begin
+      lookup_match[i] = table_valid[i] & (table_queue[i] == address_op.queue[11:3]);
+    end
+  end
+
   always_ff @(posedge pipe_clk) begin
     if (address_valid) begin
       modify_op <= address_op;
       flags_pick <= source_pick;
       links_pick <= source_pick;
+      entry_forward <= forward_commit;
+      entry_looked_up <= lookup_match;
     end
   end
 
@@ -236,6 +266,71 @@ module queue_bank
     end
   end
 
+  // entry of the queue in the modify stage, corrected by the commit stage
+  logic [GRANT_ENTRIES-1:0] entry_pick;
+  logic                     entry_hit;
+  grant_entry_t             held;
+
+  assign entry_pick = entry_forward ? commit_holds : entry_looked_up;
+  assign entry_hit = |entry_pick;
+
+  always_comb begin
+    held = '0;
+    for (int i = 0; i < GRANT_ENTRIES; i++) begin
+      held = held | ({$bits(grant_entry_t){entry_pick[i]}} & table_entry[i]);
+    end
+  end
+
+  // first free entry
+  logic [GRANT_ENTRIES-1:0] free_pick;
+  logic                     free_any;
+
+  always_comb begin
+    free_pick = '0;
+    for (int i = GRANT_ENTRIES - 1; i >= 0; i--) begin
+      if (!table_valid[i]) begin
+        free_pick = '0;
+        free_pick[i] = 1'b1;
+      end
+    end
+  end
+
+  assign free_any = ~&table_valid;
+
+  // Offer the charge at the head of this bank's ingress queue to the table.
+  // It skips the pipeline when its queue holds two grants or more, it has no
+  // fence or order bit, it would set no ready bit, and no charge of its queue
+  // is in the pipeline, which keeps the charges of a queue in link order.
+  logic [GRANT_ENTRIES-1:0] fast_match;
+  grant_entry_t             fast_entry;
+  logic                     fast_plain;
+  logic                     fast_quiet;
+  logic                     fast_clash;
+  logic [6:0]               fast_units;
+  logic                     fast_empty;
+  logic                     fold;
+
+  always_comb begin
+    fast_entry = '0;
+    for (int i = 0; i < GRANT_ENTRIES; i++) begin
+      fast_match[i] = table_valid[i] & (table_queue[i] == fast_op.queue[11:3]);
+      fast_entry = fast_entry | ({$bits(grant_entry_t){fast_match[i]}} & table_entry[i]);
+    end
+  end
+
+  assign fast_units = fast_op.arg[6:0];
+  assign fast_empty = fast_op.arg[7];
+  assign fast_plain = ~fast_op.arg[8] & ~fast_op.arg[9] & ~fast_op.arg[10];
+  assign fast_quiet = fast_empty | fast_entry.work_pending | fast_entry.expected | fast_entry.fence_blocked | fast_entry.parked;
+  assign fast_clash = (address_valid & (address_op.kind == OP_CHARGE) & (address_op.queue[11:3] == fast_op.queue[11:3]))
+                    | (modify_valid & (modify_op.kind == OP_CHARGE) & (modify_op.queue[11:3] == fast_op.queue[11:3]))
+                    | (commit_charge & (commit_queue[11:3] == fast_op.queue[11:3]));
+  assign fast_accept = fast_valid & ~init_busy & (|fast_match) & (|fast_entry.grants[6:1]) & fast_plain & fast_quiet & ~fast_clash;
+
+  // The modify stage rewrites every entry it hits, so a fast charge to that
+  // entry is folded into the write as if it came just after the operation.
+  assign fold = fast_accept & modify_valid & (|(entry_pick & fast_match));
+
   // Add all four quanta in parallel and pick by weight afterwards, because
   // the weight arrives with the deficit from the macro. The grant test takes
   // the sign of D + quantum - 1, which needs only the carry chain.
@@ -244,7 +339,7 @@ module queue_bank
   logic [7:0] raised;
   logic [5:0] quantum_selected;
   logic [6:0] topped;
-  logic       positive;
+  logic       lane_positive;
 
   always_comb begin
     for (int weight = 0; weight < WEIGHTS; weight++) begin
@@ -256,7 +351,7 @@ module queue_bank
   assign raised = raised_by[old_links.weight];
   assign quantum_selected = quantum[old_links.weight];
   assign topped = (~raised[7] & raised[6]) ? 7'd63 : raised[6:0];
-  assign positive = ~raised_less_by[old_links.weight][7];
+  assign lane_positive = ~raised_less_by[old_links.weight][7];
 
   // subtract the charge, saturating at -64
   logic [8:0] lowered;
@@ -264,6 +359,58 @@ module queue_bank
 
   assign lowered = {{2{old_flags.deficit[6]}}, old_flags.deficit} - {2'b00, modify_op.arg[6:0]};
   assign floored = (lowered[8] & ~(lowered[7] & lowered[6])) ? 7'h40 : lowered[6:0];
+
+  // Run the 15-bit deficit of the entry from flops beside the lane's. The
+  // units taken are the charge's own, or a folded fast charge's.
+  localparam logic signed [15:0] DEFICIT_FLOOR = -16'sd16384;
+  localparam logic signed [15:0] LANE_FLOOR = -16'sd64;
+
+  logic [6:0]         units_taken;
+  logic signed [15:0] kept_wide;
+  logic signed [14:0] kept;
+  logic signed [15:0] entry_raised_by [WEIGHTS];
+  logic signed [14:0] entry_topped_by [WEIGHTS];
+  logic               entry_positive_by [WEIGHTS];
+  logic               entry_settles_by [WEIGHTS];
+  logic signed [15:0] entry_less_by [WEIGHTS];
+
+  assign units_taken = (modify_op.kind == OP_CHARGE) ? modify_op.arg[6:0] : (fold ? fast_units : 7'd0);
+  assign kept_wide = {held.deficit[14], held.deficit} - {9'd0, units_taken};
+  assign kept = (kept_wide < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : kept_wide[14:0];
+
+  always_comb begin
+    for (int weight = 0; weight < WEIGHTS; weight++) begin
+      entry_raised_by[weight] = kept_wide + {10'd0, quantum[weight]};
+      entry_topped_by[weight] = (entry_raised_by[weight] < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : entry_raised_by[weight][14:0];
+      entry_settles_by[weight] = entry_raised_by[weight] >= LANE_FLOOR;
+      entry_less_by[weight] = {held.deficit[14], held.deficit} + {10'd0, quantum_less[weight]};
+      entry_positive_by[weight] = ~entry_less_by[weight][15];
+    end
+  end
+
+  // limit an entry's deficit to the lane's range
+  function automatic logic [6:0] lane_limit(input logic signed [14:0] deficit);
+    if (deficit < -15'sd64) begin
+      return 7'h40;
+    end
+    if (deficit > 15'sd63) begin
+      return 7'h3F;
+    end
+    return deficit[6:0];
+  endfunction
+
+  // grant state: the entry's, else the lane's in-flight bit
+  logic [6:0] grants_old;
+  logic       expected_old;
+  logic       work_old;
+  logic       grants_zero;
+  logic       grants_one;
+
+  assign grants_old = entry_hit ? held.grants : {6'd0, old_flags.in_flight};
+  assign expected_old = entry_hit ? held.expected : old_flags.in_flight;
+  assign work_old = entry_hit ? held.work_pending : old_flags.work_pending;
+  assign grants_zero = grants_old == 7'd0;
+  assign grants_one = grants_old == 7'd1;
 
   // apply the operation
   flags_t        new_flags;
@@ -281,14 +428,26 @@ module queue_bank
   logic          stale_charge;
   logic          update_push;
   ready_update_t update_new;
+  grant_entry_t  entry_new;
+  logic          entry_alloc;
+  logic          entry_free;
+  logic [31:0]   read_word;
 
   logic [2:0]    engine_class;
   logic          lone;
-  logic          blocked_before;
+  logic          from_release;
+  logic          blocked_after_clear;
+  logic [6:0]    grants_left;
+  logic          work_new;
+  logic signed [14:0] charged;
 
   assign engine_class = modify_op.arg[2:0];
   assign lone = modify_op.arg[5];
-  assign blocked_before = old_flags.fence_blocked;
+  assign from_release = modify_op.arg[6];
+  assign blocked_after_clear = old_flags.fence_blocked & ~modify_op.arg[8];
+  assign grants_left = grants_zero ? 7'd0 : grants_old - 7'd1;
+  assign work_new = work_old | ~modify_op.arg[7];
+  assign charged = (~work_new & (grants_left == 7'd0) & ~kept[14]) ? 15'd0 : kept;
 
   always_comb begin
     new_flags = old_flags;
@@ -305,9 +464,14 @@ module queue_bank
     read_done = 1'b0;
     stale_charge = 1'b0;
     update_push = 1'b0;
+    update_new.released = 1'b0;
     update_new.set = 1'b0;
     update_new.class_id = old_flags.class_id;
     update_new.queue = modify_op.queue;
+    entry_new = held;
+    entry_new.deficit = kept;
+    entry_alloc = 1'b0;
+    entry_free = 1'b0;
 
     case (modify_op.kind)
 
@@ -318,29 +482,39 @@ module queue_bank
         new_flags.fence_pending = old_flags.fence_pending | modify_op.arg[3];
         new_flags.order_pending = old_flags.order_pending | modify_op.arg[4];
         write_flags = 1'b1;
+        entry_new.work_pending = 1'b1;
         update_new.set = 1'b1;
         update_new.class_id = modify_op.arg[2:0];
-        if ((~old_flags.work_pending & ~old_flags.in_flight) | (old_flags.class_id != modify_op.arg[2:0])) begin
+        if ((~work_old & (grants_zero | ~expected_old)) | (old_flags.class_id != modify_op.arg[2:0])) begin
           update_push = 1'b1;
         end
       end
 
-      // engine visit
+      // Engine visit. The clears of a visit from the release queue are left
+      // out, because the queue's leaf bit is already clear, and a visit from
+      // there that leaves the queue eligible sets the bit instead.
       OP_VISIT: begin
         visit_done = 1'b1;
-        update_new.set = 1'b0;
+        update_new.set = from_release;
         update_new.class_id = engine_class;
-        if ((old_flags.class_id != engine_class) | old_flags.parked | (~old_flags.work_pending & ~old_flags.in_flight)) begin
-          update_push = 1'b1;
-        end else if (old_flags.in_flight) begin
-          update_push = 1'b0;
+        if ((old_flags.class_id != engine_class) | old_flags.parked | (~work_old & grants_zero)) begin
+          update_push = ~from_release;
         end else if (old_flags.fence_blocked) begin
-          update_push = 1'b1;
+          update_push = ~from_release;
+        end else if (~work_old & ~expected_old) begin
+          update_push = ~from_release;
+        end else if ((grants_old == 7'd127) | (grants_one & ~entry_hit & ~free_any)) begin
+          update_push = from_release;
         end else begin
           write_flags = 1'b1;
-          new_flags.deficit = topped;
-          granted = positive | (lone & (old_links.rate == 2'd0));
-          budget = positive ? topped[5:0] : quantum_selected;
+          if (entry_hit) begin
+            granted = entry_positive_by[old_links.weight] | (lone & grants_zero & (old_links.rate == 2'd0));
+            entry_new.deficit = entry_topped_by[old_links.weight];
+          end else begin
+            granted = lane_positive | (lone & grants_zero & (old_links.rate == 2'd0));
+            new_flags.deficit = topped;
+          end
+          budget = (~entry_hit & grants_zero & lane_positive) ? topped[5:0] : quantum_selected;
           if (granted) begin
             fence = old_flags.fence_pending;
             order = old_flags.order_pending;
@@ -349,55 +523,81 @@ module queue_bank
             new_flags.fence_pending = 1'b0;
             new_flags.order_pending = 1'b0;
             new_flags.fence_blocked = old_flags.fence_pending;
+            entry_new.grants = held.grants + 7'd1;
+            entry_new.expected = work_old | expected_old;
+            entry_new.work_pending = 1'b0;
+            if (~entry_hit & grants_one) begin
+              entry_alloc = 1'b1;
+              entry_new.grants = 7'd2;
+              entry_new.deficit = 15'(signed'(raised));
+            end
           end else begin
             budget = '0;
+            if (entry_hit & grants_zero & entry_settles_by[old_links.weight]) begin
+              entry_free = 1'b1;
+              new_flags.in_flight = 1'b0;
+              new_flags.work_pending = work_old;
+              new_flags.deficit = entry_topped_by[old_links.weight][6:0];
+            end
           end
           if (old_links.rate != 2'd0) begin
             new_flags.parked = 1'b1;
             parked = 1'b1;
-            update_push = 1'b1;
+            update_push = ~from_release;
+          end else begin
+            update_push = from_release;
           end
         end
       end
 
       // completion charge
       OP_CHARGE: begin
-        if (~old_flags.in_flight & ~old_flags.fence_blocked) begin
+        update_new.set = 1'b1;
+        if (grants_zero & ~old_flags.fence_blocked) begin
           stale_charge = 1'b1;
         end else begin
           write_flags = 1'b1;
-          new_flags.deficit = floored;
-          new_flags.in_flight = 1'b0;
-          if (modify_op.arg[8]) begin
-            new_flags.fence_blocked = 1'b0;
-          end
-          if (modify_op.arg[9]) begin
+          new_flags.fence_blocked = blocked_after_clear;
+          if (modify_op.arg[9] & ~(blocked_after_clear & (grants_left != 7'd0))) begin
             new_flags.fence_pending = 1'b1;
             new_flags.fence_blocked = 1'b0;
           end
           if (modify_op.arg[10]) begin
             new_flags.order_pending = 1'b1;
           end
-          if (!modify_op.arg[7]) begin
-            new_flags.work_pending = 1'b1;
+          entry_new.grants = grants_left;
+          entry_new.expected = ~modify_op.arg[7];
+          entry_new.work_pending = work_new;
+          entry_new.deficit = charged;
+          if (entry_hit) begin
+            if ((grants_left == 7'd0) & (~work_new | (charged >= -15'sd64))) begin
+              entry_free = 1'b1;
+              new_flags.in_flight = 1'b0;
+              new_flags.work_pending = work_new;
+              new_flags.deficit = lane_limit(charged);
+            end
+          end else begin
+            new_flags.in_flight = 1'b0;
+            new_flags.work_pending = work_new;
+            new_flags.deficit = (~work_new & ~floored[6]) ? 7'd0 : floored;
           end
-          if (!new_flags.work_pending & !floored[6]) begin
-            new_flags.deficit = '0;
+          if (old_flags.fence_blocked & ~new_flags.fence_blocked & work_new & ~old_flags.parked) begin
+            update_push = 1'b1;
           end
-          update_new.set = 1'b1;
-          if (blocked_before & ~new_flags.fence_blocked & new_flags.work_pending & ~old_flags.parked) begin
+          if (~modify_op.arg[7] & ~work_old & ~expected_old & ~old_flags.fence_blocked & ~old_flags.parked & ~grants_zero) begin
             update_push = 1'b1;
           end
         end
       end
 
-      // release from the wheel
+      // release from the wheel, to the release queue where it has room
       OP_UNPARK: begin
         unpark_done = 1'b1;
         write_flags = 1'b1;
         new_flags.parked = 1'b0;
+        update_new.released = 1'b1;
         update_new.set = 1'b1;
-        if ((old_flags.work_pending | old_flags.in_flight) & ~old_flags.fence_blocked) begin
+        if ((work_old | ~grants_zero) & ~old_flags.fence_blocked) begin
           update_push = 1'b1;
         end
       end
@@ -424,6 +624,77 @@ module queue_bank
       end
 
     endcase
+
+    // keep the copies of B and P
+    entry_new.fence_blocked = new_flags.fence_blocked;
+    entry_new.parked = new_flags.parked;
+
+    // fold the fast charge
+    if (fold) begin
+      entry_new.grants = entry_new.grants - 7'd1;
+      entry_new.expected = ~fast_empty;
+      entry_new.work_pending = entry_new.work_pending | ~fast_empty;
+    end
+  end
+
+  // queue state and grant fields as the registers show them
+  always_comb begin
+    read_word = {old_links, old_flags};
+    read_word[10] = ~grants_zero;
+    read_word[12] = work_old;
+    if (entry_hit) begin
+      read_word[6:0] = lane_limit(held.deficit);
+    end
+    if (modify_op.arg[0]) begin
+      read_word = '0;
+      read_word[6:0] = grants_old;
+      read_word[8] = expected_old;
+      read_word[9] = entry_hit;
+      read_word[30:16] = entry_hit ? held.deficit : 15'(signed'(old_flags.deficit));
+    end
+  end
+
+  // write the table at the commit edge, so the next operation reads it
+  logic [GRANT_ENTRIES-1:0] entry_slot;
+  logic                     entry_write;
+  grant_entry_t             fast_next;
+  logic signed [15:0]       fast_lowered;
+
+  assign entry_slot = entry_hit ? entry_pick : free_pick;
+  assign entry_write = modify_valid & (entry_hit | entry_alloc);
+  assign fast_lowered = {fast_entry.deficit[14], fast_entry.deficit} - {9'd0, fast_units};
+
+  always_comb begin
+    fast_next = fast_entry;
+    fast_next.grants = fast_entry.grants - 7'd1;
+    fast_next.deficit = (fast_lowered < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : fast_lowered[14:0];
+    fast_next.expected = ~fast_empty;
+    fast_next.work_pending = fast_entry.work_pending | ~fast_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= '0;
+    end else if (entry_write) begin
+      for (int i = 0; i < GRANT_ENTRIES; i++) begin
+        if (entry_slot[i]) begin
+          table_valid[i] <= ~entry_free;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < GRANT_ENTRIES; i++) begin
+      if (entry_write & entry_slot[i]) begin
+        table_entry[i] <= entry_new;
+      end else if (fast_accept & fast_match[i]) begin
+        table_entry[i] <= fast_next;
+      end
+      if (entry_write & entry_alloc & entry_slot[i]) begin
+        table_queue[i] <= modify_op.queue[11:3];
+      end
+    end
   end
 
   // commit stage
@@ -437,6 +708,7 @@ module queue_bank
       commit_read <= 1'b0;
       commit_stale <= 1'b0;
       commit_update_valid <= 1'b0;
+      commit_charge <= 1'b0;
     end else begin
       commit_valid <= modify_valid;
       commit_write_flags <= modify_valid & write_flags;
@@ -446,6 +718,7 @@ module queue_bank
       commit_read <= modify_valid & read_done;
       commit_stale <= modify_valid & stale_charge;
       commit_update_valid <= modify_valid & update_push;
+      commit_charge <= modify_valid & (modify_op.kind == OP_CHARGE);
     end
   end
 
@@ -461,6 +734,10 @@ module queue_bank
       commit_fence <= fence;
       commit_order <= order;
       commit_update <= update_new;
+      commit_holds <= (entry_hit | entry_alloc) & ~entry_free ? entry_slot : '0;
+    end
+    if (modify_valid & read_done) begin
+      commit_read_data <= read_word;
     end
   end
 
@@ -488,7 +765,7 @@ module queue_bank
   assign unpark_next = commit_links.next;
 
   assign read_valid = commit_read;
-  assign read_data = {commit_links, commit_flags};
+  assign read_data = commit_read_data;
 
   assign stale = commit_stale;
 
@@ -530,5 +807,48 @@ module queue_bank
   // The crossbar routes by the bank hash.
   bank_route : assert property (@(posedge clk) disable iff (!rst_n)
     take |-> (bank_of(op.queue) == 3'(BANK)));
+
+  fast_route : assert property (@(posedge clk) disable iff (!rst_n)
+    fast_accept |-> (bank_of(fast_op.queue) == 3'(BANK)));
+
+  // A queue holds at most one entry, and an allocation finds none.
+  entry_unique : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(lookup_match) && $onehot0(fast_match));
+
+  logic [GRANT_ENTRIES-1:0] modify_match;
+
+  always_comb begin
+    for (int i = 0; i < GRANT_ENTRIES; i++) begin
+      modify_match[i] = table_valid[i] & (table_queue[i] == modify_op.queue[11:3]);
+    end
+  end
+
+  entry_alloc_once : assert property (@(posedge clk) disable iff (!rst_n)
+    (entry_write && entry_alloc) |-> !(|modify_match) && !(|(entry_slot & table_valid)));
+
+  entry_hit_exact : assert property (@(posedge clk) disable iff (!rst_n)
+    modify_valid |-> (entry_pick == modify_match));
+
+  // A fast charge takes a grant only from a count of two or more, and the
+  // modify stage never frees or allocates the entry that it folds into.
+  grant_floor : assert property (@(posedge clk) disable iff (!rst_n)
+    fast_accept |-> (fast_entry.grants >= 7'd2));
+
+  fold_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    fold |-> (!entry_free && !entry_alloc && (entry_new.grants != 7'd127)));
+
+  // An entry with no grant is held only for a debt below the lane's range,
+  // so no visit to it can be positive, and no top-up reaches 16,383.
+  entry_debt : assert property (@(posedge clk) disable iff (!rst_n)
+    (modify_valid && entry_hit && (held.grants == 7'd0)) |-> (held.deficit < -15'sd64) && held.work_pending);
+
+  entry_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
+    (modify_valid && entry_hit) |-> (held.deficit <= 15'sd8064));
+
+  // A fast charge never passes a charge of its queue in the pipeline.
+  fast_order : assert property (@(posedge clk) disable iff (!rst_n)
+    fast_accept |-> !((modify_valid && (modify_op.kind == OP_CHARGE) && (modify_op.queue == fast_op.queue))
+                   || (address_valid && (address_op.kind == OP_CHARGE) && (address_op.queue == fast_op.queue))
+                   || (commit_charge && (commit_queue == fast_op.queue))));
 
 endmodule

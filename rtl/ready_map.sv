@@ -19,6 +19,7 @@ module ready_map
   input  logic [2:0]                    early_class,
   input  logic [11:0]                   early_queue,
 
+  output logic [1:0]                    read_slot,
   input  logic [1:0]                    read_valid,
   input  logic [1:0][5:0]               read_word,
   output logic [1:0]                    read_accept,
@@ -26,59 +27,96 @@ module ready_map
   output logic [1:0][63:0]              data,
   input  logic [1:0]                    clear_valid,
   input  logic [1:0][5:0]               clear_word,
-  output logic [1:0][63:0]              summary
+  output logic [1:0][63:0]              summary,
+
+  input  logic [1:0]                    release_room,
+  output logic [1:0]                    release_push,
+  output logic [11:0]                   release_queue
 );
 
   localparam logic [1:0] LEAF_INDEX = 2'(LEAF);
 
-  // bank updates for this leaf
+  // first bit at or after the round-robin pointer, else the first bit
+  function automatic logic [NUM_BANKS-1:0] round_robin(input logic [NUM_BANKS-1:0] wants, input logic [NUM_BANKS-1:0] above);
+    logic [NUM_BANKS-1:0] candidates;
+    logic [NUM_BANKS-1:0] reach;
+    candidates = (|(wants & above)) ? (wants & above) : wants;
+    reach = candidates;
+    for (int shift = 1; shift < NUM_BANKS; shift = shift * 2) begin
+      reach = reach | (reach << shift);
+    end
+    return reach & ~{reach[NUM_BANKS-2:0], 1'b0};
+  endfunction
+
+  // bits above a one-hot bit
+  function automatic logic [NUM_BANKS-1:0] above_of(input logic [NUM_BANKS-1:0] onehot);
+    logic [NUM_BANKS-1:0] reach;
+    reach = onehot;
+    for (int shift = 1; shift < NUM_BANKS; shift = shift * 2) begin
+      reach = reach | (reach << shift);
+    end
+    return {reach[NUM_BANKS-2:0], 1'b0};
+  endfunction
+
+  // Sort the bank updates for this leaf. A release whose class has room in
+  // its release queue goes there, and every other update writes the leaf.
   logic [NUM_BANKS-1:0] bank_wants;
+  logic [NUM_BANKS-1:0] release_wants;
   logic                 bank_any;
+  logic                 write_any;
+  logic                 release_any;
 
   always_comb begin
     for (int k = 0; k < NUM_BANKS; k++) begin
       bank_wants[k] = update_valid[k] & (update[k].class_id[2:1] == LEAF_INDEX);
+      release_wants[k] = bank_wants[k] & update[k].released & release_room[update[k].class_id[0]];
     end
   end
 
   assign bank_any = |bank_wants;
+  assign write_any = |(bank_wants & ~release_wants);
+  assign release_any = |release_wants;
 
-  // pick a bank by round robin
+  // pick a bank for each by round robin
   logic [NUM_BANKS-1:0] priority_above;
-  logic [NUM_BANKS-1:0] upper_wants;
-  logic [NUM_BANKS-1:0] candidates;
-  logic [NUM_BANKS-1:0] candidate_reach;
+  logic [NUM_BANKS-1:0] release_above;
   logic [NUM_BANKS-1:0] winner;
+  logic [NUM_BANKS-1:0] release_winner;
   ready_update_t        chosen;
+  ready_update_t        release_chosen;
 
-  assign upper_wants = bank_wants & priority_above;
-  assign candidates = (|upper_wants) ? upper_wants : bank_wants;
-
-  always_comb begin
-    candidate_reach = candidates;
-    for (int shift = 1; shift < NUM_BANKS; shift = shift * 2) begin
-      candidate_reach = candidate_reach | (candidate_reach << shift);
-    end
-  end
-
-  assign winner = candidate_reach & ~{candidate_reach[NUM_BANKS-2:0], 1'b0};
+  assign winner = round_robin(bank_wants & ~release_wants, priority_above);
+  assign release_winner = round_robin(release_wants, release_above);
 
   always_comb begin
     chosen = '0;
+    release_chosen = '0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       chosen = chosen | ({$bits(ready_update_t){winner[k]}} & update[k]);
+      release_chosen = release_chosen | ({$bits(ready_update_t){release_winner[k]}} & update[k]);
     end
   end
 
-  assign update_pop = init_busy ? '0 : winner;
+  assign update_pop = init_busy ? '0 : (winner | release_winner);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_above <= '0;
-    end else if (bank_any & ~init_busy) begin
-      priority_above <= {candidate_reach[NUM_BANKS-2:0], 1'b0};
+      release_above <= '0;
+    end else begin
+      if (write_any & ~init_busy) begin
+        priority_above <= above_of(winner);
+      end
+      if (release_any & ~init_busy) begin
+        release_above <= above_of(release_winner);
+      end
     end
   end
+
+  // hand the release to its class's engine
+  assign release_push[0] = ~init_busy & release_any & ~release_chosen.class_id[0];
+  assign release_push[1] = ~init_busy & release_any & release_chosen.class_id[0];
+  assign release_queue = release_chosen.queue;
 
   // Drop the early write while a bank update for this leaf waits. The ring
   // operation writes the bit again in bank order, so only latency is lost.
@@ -97,12 +135,12 @@ module ready_map
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= ~init_busy & (bank_any | early_take);
+      write_valid <= ~init_busy & (write_any | early_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bank_any) begin
+    if (write_any) begin
       write_set <= chosen.set;
       write_half <= chosen.class_id[0];
       write_word <= chosen.queue[11:6];
@@ -136,8 +174,9 @@ module ready_map
     end
   end
 
-  assign read_accept[0] = ~init_busy & ~parity & read_valid[0];
-  assign read_accept[1] = ~init_busy & parity & read_valid[1];
+  assign read_slot[0] = ~init_busy & ~parity;
+  assign read_slot[1] = ~init_busy & parity;
+  assign read_accept = read_slot & read_valid;
   assign read_en = |read_accept;
   assign read_addr = parity ? {1'b1, read_word[1]} : {1'b0, read_word[0]};
 

@@ -110,6 +110,8 @@ module sqs
   logic [NUM_BANKS-1:0]            charge_valid;
   bank_op_t [NUM_BANKS-1:0]        charge_op;
   logic [NUM_BANKS-1:0]            charge_accept;
+  logic [NUM_BANKS-1:0]            fast_valid;
+  logic [NUM_BANKS-1:0]            fast_accept;
   logic                            cpl_dropped;
   logic                            cpl_overrun;
 
@@ -123,12 +125,15 @@ module sqs
     .charge_valid  (charge_valid),
     .charge_op     (charge_op),
     .charge_accept (charge_accept),
+    .fast_valid    (fast_valid),
+    .fast_accept   (fast_accept),
     .dropped       (cpl_dropped),
     .overrun       (cpl_overrun)
   );
 
   // engine side of the ready maps
   logic [LEAF_CLASSES-1:0][63:0]   summary;
+  logic [LEAF_CLASSES-1:0]         leaf_read_slot;
   logic [LEAF_CLASSES-1:0]         leaf_read_valid;
   logic [LEAF_CLASSES-1:0][5:0]    leaf_read_word;
   logic [LEAF_CLASSES-1:0]         leaf_read_accept;
@@ -136,6 +141,9 @@ module sqs
   logic [LEAF_CLASSES-1:0][63:0]   leaf_data;
   logic [LEAF_CLASSES-1:0]         summary_clear_valid;
   logic [LEAF_CLASSES-1:0][5:0]    summary_clear_word;
+  logic [LEAF_CLASSES-1:0]         release_room;
+  logic [LEAF_CLASSES-1:0]         release_push;
+  logic [NUM_LEAVES-1:0][11:0]     release_queue;
 
   // ready-bit updates from the banks
   logic [NUM_BANKS-1:0]                  update_valid;
@@ -166,6 +174,7 @@ module sqs
       .early_valid  (early_valid),
       .early_class  (early_class),
       .early_queue  (early_queue),
+      .read_slot    (leaf_read_slot[2*m +: 2]),
       .read_valid   (leaf_read_valid[2*m +: 2]),
       .read_word    (leaf_read_word[2*m +: 2]),
       .read_accept  (leaf_read_accept[2*m +: 2]),
@@ -173,7 +182,10 @@ module sqs
       .data         (leaf_data[2*m +: 2]),
       .clear_valid  (summary_clear_valid[2*m +: 2]),
       .clear_word   (summary_clear_word[2*m +: 2]),
-      .summary      (summary[2*m +: 2])
+      .summary      (summary[2*m +: 2]),
+      .release_room (release_room[2*m +: 2]),
+      .release_push (release_push[2*m +: 2]),
+      .release_queue (release_queue[m])
     );
   end
 
@@ -181,6 +193,7 @@ module sqs
   logic [NUM_CLASSES-1:0]          visit_valid;
   logic [NUM_CLASSES-1:0][11:0]    visit_queue;
   logic [NUM_CLASSES-1:0]          visit_lone;
+  logic [NUM_CLASSES-1:0]          visit_release;
   logic [NUM_CLASSES-1:0]          visit_accept;
   logic [NUM_CLASSES-1:0]          result_valid;
   visit_result_t [NUM_CLASSES-1:0] result;
@@ -196,6 +209,7 @@ module sqs
       .scan_en      (scan_en),
       .core_ready   (core_ready),
       .summary      (summary[e]),
+      .read_slot    (leaf_read_slot[e]),
       .read_valid   (leaf_read_valid[e]),
       .read_word    (leaf_read_word[e]),
       .read_accept  (leaf_read_accept[e]),
@@ -206,7 +220,11 @@ module sqs
       .visit_valid  (visit_valid[e]),
       .visit_queue  (visit_queue[e]),
       .visit_lone   (visit_lone[e]),
+      .visit_release (visit_release[e]),
       .visit_accept (visit_accept[e]),
+      .release_push (release_push[e]),
+      .release_queue (release_queue[e / 2]),
+      .release_room (release_room[e]),
       .result_valid (result_valid[e]),
       .result       (result[e]),
       .grant_pop    (grant_pop[e]),
@@ -220,6 +238,7 @@ module sqs
     assign leaf_read_word[e]      = '0;
     assign summary_clear_valid[e] = 1'b0;
     assign summary_clear_word[e]  = '0;
+    assign release_room[e]        = 1'b0;
   end
 
   // wheel and configuration requests
@@ -256,6 +275,7 @@ module sqs
     .visit_valid        (visit_valid),
     .visit_queue        (visit_queue),
     .visit_lone         (visit_lone),
+    .visit_release      (visit_release),
     .visit_accept       (visit_accept),
     .ring_valid         (ring_valid),
     .ring_op            (ring_op),
@@ -302,6 +322,9 @@ module sqs
       .op_valid      (bank_op_valid[k]),
       .op            (bank_op[k]),
       .op_ready      (bank_op_ready[k]),
+      .fast_valid    (fast_valid[k]),
+      .fast_op       (charge_op[k]),
+      .fast_accept   (fast_accept[k]),
       .result_valid  (bank_result_valid[k]),
       .result_class  (bank_result_class[k]),
       .result        (bank_result[k]),

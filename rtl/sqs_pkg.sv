@@ -14,6 +14,8 @@ package sqs_pkg;
   localparam int PARK_CREDITS = 4;
   localparam int AGE_LIMIT = 16;
   localparam int OVERRUN_BYTES = 8128;
+  localparam int GRANT_ENTRIES = 12;
+  localparam int RELEASE_DEPTH = 4;
 
   // flags lane of a queue
   typedef struct packed {
@@ -47,11 +49,12 @@ package sqs_pkg;
 
   // one bank operation; the argument is read per kind
   //   ring:   [2:0] class, [3] fence, [4] order
-  //   visit:  [2:0] engine class, [5] only ready queue of the class
+  //   visit:  [2:0] engine class, [5] only ready queue of the class, [6] from the release queue
   //   charge: [6:0] units, [7] empty, [8] fence_clear, [9] fence_unreached, [10] order_unreached
   //   unpark: [1:0] walker
   //   link:   [11:0] queue appended after this one
   //   config: [1:0] weight, [5:4] rate
+  //   read:   [0] grant fields instead of the lanes
   typedef struct packed {
     op_kind_t    kind;
     logic [11:0] queue;
@@ -69,12 +72,24 @@ package sqs_pkg;
     logic [1:0]  rate;
   } visit_result_t;
 
-  // ready-bit update leaving a bank, in operation order
+  // ready-bit update leaving a bank, in operation order; a release goes to
+  // the class's release queue when it has room and is a set otherwise
   typedef struct packed {
+    logic        released;
     logic        set;
     logic [2:0]  class_id;
     logic [11:0] queue;
   } ready_update_t;
+
+  // grant-table entry of a queue with several grants
+  typedef struct packed {
+    logic               fence_blocked;
+    logic               parked;
+    logic               work_pending;
+    logic               expected;
+    logic [6:0]         grants;
+    logic signed [14:0] deficit;
+  } grant_entry_t;
 
   // bank of a queue: XOR of its four 3-bit groups
   function automatic logic [2:0] bank_of(input logic [11:0] queue);
