@@ -360,33 +360,32 @@ module queue_bank
   assign lowered = {{2{old_flags.deficit[6]}}, old_flags.deficit} - {2'b00, modify_op.arg[6:0]};
   assign floored = (lowered[8] & ~(lowered[7] & lowered[6])) ? 7'h40 : lowered[6:0];
 
-  // Run the 15-bit deficit of the entry from flops beside the lane's. The
-  // units taken are the charge's own, or a folded fast charge's.
+  // Run the 15-bit deficit of the entry from flops beside the lane's, with
+  // the entry's copy of W. The units taken are the charge's own, or a folded
+  // fast charge's. A quantum
+  // of 1 to 63 makes a deficit positive only from -62 up, so the grant test
+  // needs the low seven bits and the sign.
   localparam logic signed [15:0] DEFICIT_FLOOR = -16'sd16384;
   localparam logic signed [15:0] LANE_FLOOR = -16'sd64;
 
   logic [6:0]         units_taken;
   logic signed [15:0] kept_wide;
   logic signed [14:0] kept;
-  logic signed [15:0] entry_raised_by [WEIGHTS];
-  logic signed [14:0] entry_topped_by [WEIGHTS];
-  logic               entry_positive_by [WEIGHTS];
-  logic               entry_settles_by [WEIGHTS];
-  logic signed [15:0] entry_less_by [WEIGHTS];
+  logic signed [15:0] entry_raised;
+  logic signed [14:0] entry_topped;
+  logic               entry_positive;
+  logic               entry_settles;
+  logic [7:0]         entry_less;
 
   assign units_taken = (modify_op.kind == OP_CHARGE) ? modify_op.arg[6:0] : (fold ? fast_units : 7'd0);
   assign kept_wide = {held.deficit[14], held.deficit} - {9'd0, units_taken};
   assign kept = (kept_wide < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : kept_wide[14:0];
 
-  always_comb begin
-    for (int weight = 0; weight < WEIGHTS; weight++) begin
-      entry_raised_by[weight] = kept_wide + {10'd0, quantum[weight]};
-      entry_topped_by[weight] = (entry_raised_by[weight] < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : entry_raised_by[weight][14:0];
-      entry_settles_by[weight] = entry_raised_by[weight] >= LANE_FLOOR;
-      entry_less_by[weight] = {held.deficit[14], held.deficit} + {10'd0, quantum_less[weight]};
-      entry_positive_by[weight] = ~entry_less_by[weight][15];
-    end
-  end
+  assign entry_raised = kept_wide + {10'd0, quantum[held.weight]};
+  assign entry_topped = (entry_raised < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : entry_raised[14:0];
+  assign entry_settles = entry_raised >= LANE_FLOOR;
+  assign entry_less = {held.deficit[6], held.deficit[6:0]} + {2'd0, quantum_less[held.weight]};
+  assign entry_positive = ~held.deficit[14] | ((&held.deficit[14:6]) & ~entry_less[7]);
 
   // limit an entry's deficit to the lane's range
   function automatic logic [6:0] lane_limit(input logic signed [14:0] deficit);
@@ -508,8 +507,8 @@ module queue_bank
         end else begin
           write_flags = 1'b1;
           if (entry_hit) begin
-            granted = entry_positive_by[old_links.weight] | (lone & grants_zero & (old_links.rate == 2'd0));
-            entry_new.deficit = entry_topped_by[old_links.weight];
+            granted = entry_positive | (lone & grants_zero & (old_links.rate == 2'd0));
+            entry_new.deficit = entry_topped;
           end else begin
             granted = lane_positive | (lone & grants_zero & (old_links.rate == 2'd0));
             new_flags.deficit = topped;
@@ -533,11 +532,11 @@ module queue_bank
             end
           end else begin
             budget = '0;
-            if (entry_hit & grants_zero & entry_settles_by[old_links.weight]) begin
+            if (entry_hit & grants_zero & entry_settles) begin
               entry_free = 1'b1;
               new_flags.in_flight = 1'b0;
               new_flags.work_pending = work_old;
-              new_flags.deficit = entry_topped_by[old_links.weight][6:0];
+              new_flags.deficit = entry_topped[6:0];
             end
           end
           if (old_links.rate != 2'd0) begin
@@ -625,7 +624,8 @@ module queue_bank
 
     endcase
 
-    // keep the copies of B and P
+    // keep the copies of W, B and P
+    entry_new.weight = new_links.weight;
     entry_new.fence_blocked = new_flags.fence_blocked;
     entry_new.parked = new_flags.parked;
 
@@ -684,16 +684,27 @@ module queue_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < GRANT_ENTRIES; i++) begin
-      if (entry_write & entry_slot[i]) begin
-        table_entry[i] <= entry_new;
-      end else if (fast_accept & fast_match[i]) begin
-        table_entry[i] <= fast_next;
-      end
-      if (entry_write & entry_alloc & entry_slot[i]) begin
-        table_queue[i] <= modify_op.queue[11:3];
-      end
+  // Clock each entry only when it is written. The modify stage writes the
+  // entry it hits, or else the first free entry, which stays invalid unless
+  // the operation allocates it.
+  for (genvar i = 0; i < GRANT_ENTRIES; i++) begin : g_entry
+    logic modify_writes;
+    logic entry_enable;
+    logic entry_clk;
+
+    assign modify_writes = modify_valid & entry_slot[i];
+    assign entry_enable = modify_writes | (fast_accept & fast_match[i]);
+
+    sqs_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      table_entry[i] <= modify_writes ? entry_new : fast_next;
+      table_queue[i] <= modify_writes ? modify_op.queue[11:3] : fast_op.queue[11:3];
     end
   end
 

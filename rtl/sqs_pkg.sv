@@ -83,6 +83,7 @@ package sqs_pkg;
 
   // grant-table entry of a queue with several grants
   typedef struct packed {
+    logic [1:0]         weight;
     logic               fence_blocked;
     logic               parked;
     logic               work_pending;
