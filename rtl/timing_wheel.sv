@@ -138,6 +138,8 @@ module timing_wheel
   logic [15:0] slot_last_count;
   logic        slot_due;
   logic        advance;
+  logic [15:0] hold_count;
+  logic [1:0]  hold_periods;
 
   // Slot s drains in walker s mod 4. The next slot's walker is still busy
   // exactly when the slot three behind the slot time is still draining, so
@@ -167,6 +169,25 @@ module timing_wheel
       slot_count <= '0;
     end else if (!init_busy & !slot_due) begin
       slot_count <= slot_count + 16'd1;
+    end
+  end
+
+  // Count the whole slot periods that the slot time has been held, up to
+  // three. Parks made meanwhile land that many slots further on, so that a
+  // hold spreads them over slots as an advancing slot time would.
+  always_ff @(posedge clk) begin
+    if (!rst_n || advance) begin
+      hold_count <= '0;
+      hold_periods <= '0;
+    end else if (slot_due & !init_busy) begin
+      if (hold_count >= slot_last_count) begin
+        hold_count <= '0;
+        if (hold_periods != 2'd3) begin
+          hold_periods <= hold_periods + 2'd1;
+        end
+      end else begin
+        hold_count <= hold_count + 16'd1;
+      end
     end
   end
 
@@ -226,11 +247,16 @@ module timing_wheel
   // Compute the target slot of every class's oldest park beside the round
   // robin, so that only a select follows the pick.
   logic [3:0][8:0]                 slot_after;
+  logic [3:0][9:0]                 reach;
   logic [NUM_CLASSES-1:0][8:0]     park_slot;
 
   always_comb begin
     for (int rate = 0; rate < 4; rate++) begin
-      slot_after[rate] = slot_time + interval[rate];
+      reach[rate] = {1'b0, interval[rate]} + {8'd0, hold_periods};
+      if (reach[rate] > 10'(MAX_INTERVAL)) begin
+        reach[rate] = 10'(MAX_INTERVAL);
+      end
+      slot_after[rate] = slot_time + reach[rate][8:0];
     end
     for (int e = 0; e < NUM_CLASSES; e++) begin
       park_slot[e] = slot_after[park_entry[e][park_head[e]].rate];
