@@ -38,15 +38,15 @@ module bank_xbar
   input  logic [NUM_BANKS-1:0][2:0]       bank_result_class,
   input  visit_result_t [NUM_BANKS-1:0]   bank_result,
   input  logic [NUM_BANKS-1:0]            bank_unpark_valid,
-  input  logic [NUM_BANKS-1:0][1:0]       bank_unpark_walker,
+  input  logic [NUM_BANKS-1:0][2:0]       bank_unpark_walker,
   input  logic [NUM_BANKS-1:0][11:0]      bank_unpark_next,
   input  logic [NUM_BANKS-1:0]            bank_read_valid,
   input  logic [NUM_BANKS-1:0][31:0]      bank_read_data,
 
   output logic [NUM_CLASSES-1:0]          result_valid,
   output visit_result_t [NUM_CLASSES-1:0] result,
-  output logic [WALKERS-1:0]              walker_valid,
-  output logic [WALKERS-1:0][11:0]        walker_next,
+  output logic [CURSORS-1:0]              walker_valid,
+  output logic [CURSORS-1:0][11:0]        walker_next,
   output logic                            apb_result_valid,
   output logic [31:0]                     apb_result_data
 );
@@ -241,15 +241,15 @@ module bank_xbar
     class_once : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(class_hit[e]));
   end
 
-  // unpark results to their walker
-  logic [WALKERS-1:0][NUM_BANKS-1:0] walker_hit;
+  // unpark results to their walker's cursor
+  logic [CURSORS-1:0][NUM_BANKS-1:0] walker_hit;
 
   always_comb begin
     walker_valid = '0;
     walker_next = '0;
-    for (int w = 0; w < WALKERS; w++) begin
+    for (int w = 0; w < CURSORS; w++) begin
       for (int k = 0; k < NUM_BANKS; k++) begin
-        walker_hit[w][k] = bank_unpark_valid[k] & (bank_unpark_walker[k] == 2'(w));
+        walker_hit[w][k] = bank_unpark_valid[k] & (bank_unpark_walker[k] == 3'(w));
         walker_valid[w] = walker_valid[w] | walker_hit[w][k];
         walker_next[w] = walker_next[w] | ({12{walker_hit[w][k]}} & bank_unpark_next[k]);
       end

@@ -28,7 +28,7 @@ module queue_bank
   output visit_result_t result,
 
   output logic          unpark_valid,
-  output logic [1:0]    unpark_walker,
+  output logic [2:0]    unpark_walker,
   output logic [11:0]   unpark_next,
 
   output logic          read_valid,
@@ -375,7 +375,10 @@ module queue_bank
   logic signed [14:0] entry_topped;
   logic               entry_positive;
   logic               entry_settles;
+  // Only the sign of the grant test's sum is read.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]         entry_less;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign units_taken = (modify_op.kind == OP_CHARGE) ? modify_op.arg[6:0] : (fold ? fast_units : 7'd0);
   assign kept_wide = {held.deficit[14], held.deficit} - {9'd0, units_taken};
@@ -688,9 +691,11 @@ module queue_bank
   // entry it hits, or else the first free entry, which stays invalid unless
   // the operation allocates it.
   for (genvar i = 0; i < GRANT_ENTRIES; i++) begin : g_entry
-    logic modify_writes;
-    logic entry_enable;
-    logic entry_clk;
+    logic         modify_writes;
+    logic         entry_enable;
+    logic         entry_clk;
+    grant_entry_t stored;
+    logic [8:0]   stored_queue;
 
     assign modify_writes = modify_valid & entry_slot[i];
     assign entry_enable = modify_writes | (fast_accept & fast_match[i]);
@@ -703,9 +708,12 @@ module queue_bank
     );
 
     always_ff @(posedge entry_clk) begin
-      table_entry[i] <= modify_writes ? entry_new : fast_next;
-      table_queue[i] <= modify_writes ? modify_op.queue[11:3] : fast_op.queue[11:3];
+      stored <= modify_writes ? entry_new : fast_next;
+      stored_queue <= modify_writes ? modify_op.queue[11:3] : fast_op.queue[11:3];
     end
+
+    assign table_entry[i] = stored;
+    assign table_queue[i] = stored_queue;
   end
 
   // commit stage
@@ -772,7 +780,7 @@ module queue_bank
   assign result.rate = commit_links.rate;
 
   assign unpark_valid = commit_unpark;
-  assign unpark_walker = commit_tag[1:0];
+  assign unpark_walker = commit_tag;
   assign unpark_next = commit_links.next;
 
   assign read_valid = commit_read;

@@ -245,8 +245,8 @@ module sqs
   logic [NUM_BANKS-1:0]            wheel_valid;
   bank_op_t [NUM_BANKS-1:0]        wheel_op;
   logic [NUM_BANKS-1:0]            wheel_accept;
-  logic [WALKERS-1:0]              walker_valid;
-  logic [WALKERS-1:0][11:0]        walker_next;
+  logic [CURSORS-1:0]              walker_valid;
+  logic [CURSORS-1:0][11:0]        walker_next;
   logic                            apb_op_valid;
   bank_op_t                        apb_op;
   logic                            apb_op_accept;
@@ -261,7 +261,7 @@ module sqs
   logic [NUM_BANKS-1:0][2:0]        bank_result_class;
   visit_result_t [NUM_BANKS-1:0]    bank_result;
   logic [NUM_BANKS-1:0]             bank_unpark_valid;
-  logic [NUM_BANKS-1:0][1:0]        bank_unpark_walker;
+  logic [NUM_BANKS-1:0][2:0]        bank_unpark_walker;
   logic [NUM_BANKS-1:0][11:0]       bank_unpark_next;
   logic [NUM_BANKS-1:0]             bank_read_valid;
   logic [NUM_BANKS-1:0][31:0]       bank_read_data;

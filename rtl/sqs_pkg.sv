@@ -9,6 +9,7 @@ package sqs_pkg;
   localparam int LANES = 4;
   localparam int WHEEL_SLOTS = 512;
   localparam int WALKERS = 4;
+  localparam int CURSORS = 2 * WALKERS;
   localparam int MAX_INTERVAL = WHEEL_SLOTS - WALKERS;
   localparam int GRANT_CREDITS = 4;
   localparam int PARK_CREDITS = 4;
@@ -51,8 +52,8 @@ package sqs_pkg;
   //   ring:   [2:0] class, [3] fence, [4] order
   //   visit:  [2:0] engine class, [5] only ready queue of the class, [6] from the release queue
   //   charge: [6:0] units, [7] empty, [8] fence_clear, [9] fence_unreached, [10] order_unreached
-  //   unpark: [1:0] walker
-  //   link:   [11:0] queue appended after this one
+  //   unpark: [2:0] walker cursor
+  //   link:   [11:0] next queue in the slot list, the queue itself at the end
   //   config: [1:0] weight, [5:4] rate
   //   read:   [0] grant fields instead of the lanes
   typedef struct packed {

@@ -21,8 +21,8 @@ module timing_wheel
   output bank_op_t [NUM_BANKS-1:0]        op,
   input  logic [NUM_BANKS-1:0]            op_accept,
 
-  input  logic [WALKERS-1:0]              walker_valid,
-  input  logic [WALKERS-1:0][11:0]        walker_next
+  input  logic [CURSORS-1:0]              walker_valid,
+  input  logic [CURSORS-1:0][11:0]        walker_next
 );
 
   localparam int PARK_DEPTH = PARK_CREDITS;
@@ -35,7 +35,8 @@ module timing_wheel
     logic [1:0]  rate;
   } park_t;
 
-  // one lane of the heads and tails memories
+  // One lane of the heads and tails memories: the front of the slot's first
+  // list in the heads memory, and of its second list in the tails memory.
   typedef struct packed {
     logic        valid;
     logic [11:0] queue_id;
@@ -45,7 +46,7 @@ module timing_wheel
   typedef struct packed {
     logic [2:0]  bank;
     logic [11:0] queue_id;
-    logic [11:0] appended;
+    logic [11:0] next;
   } link_t;
 
   // walker states
@@ -85,11 +86,9 @@ module timing_wheel
   logic [NUM_CLASSES-1:0][$clog2(PARK_DEPTH+1)-1:0]  park_count;
   logic [CLASS_BITS-1:0]                             park_last;
 
-  // walkers
-  walker_state_t [WALKERS-1:0] walker_state;
-  logic [WALKERS-1:0][11:0]    walker_current;
-  logic [WALKERS-1:0][11:0]    walker_tail;
-  logic [WALKERS-1:0]          tail_pending;
+  // walker cursors
+  walker_state_t [CURSORS-1:0] cursor_state;
+  logic [CURSORS-1:0][11:0]    cursor_current;
 
   // sequencer stages: lookup drives the reads, modify sees the data, commit
   // writes back, landed keeps the last write for forwarding
@@ -97,12 +96,14 @@ module timing_wheel
   logic                 lookup_drain;
   logic [8:0]           lookup_slot;
   logic [11:0]          lookup_queue;
+  logic                 lookup_list;
   logic [1:0]           lookup_walker;
 
   logic                 modify_valid;
   logic                 modify_drain;
   logic [8:0]           modify_slot;
   logic [11:0]          modify_queue;
+  logic                 modify_list;
   logic [1:0]           modify_walker;
   logic                 modify_from_commit;
   logic                 modify_from_landed;
@@ -111,19 +112,21 @@ module timing_wheel
   logic                 commit_append;
   logic                 commit_drain;
   logic [8:0]           commit_slot;
-  slot_lane_t           commit_head;
-  slot_lane_t           commit_tail;
-  logic                 commit_write_head;
-  logic                 commit_write_tail;
+  slot_lane_t           commit_first;
+  slot_lane_t           commit_second;
+  logic                 commit_write_first;
+  logic                 commit_write_second;
   logic                 commit_link;
-  logic [11:0]          commit_first;
-  logic [11:0]          commit_last;
+  slot_lane_t [1:0]     commit_front;
   logic [11:0]          commit_appended;
+  logic [11:0]          commit_link_next;
   logic [1:0]           commit_walker;
-  logic                 commit_found;
 
-  slot_lane_t           landed_head;
-  slot_lane_t           landed_tail;
+  slot_lane_t           landed_first;
+  slot_lane_t           landed_second;
+
+  // list of the next append, alternating
+  logic                 append_list;
 
   // links waiting for their bank
   link_t [LINK_DEPTH-1:0]          link_entry;
@@ -149,7 +152,7 @@ module timing_wheel
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      walker_free[w] = walker_state[w] == WALKER_IDLE;
+      walker_free[w] = (cursor_state[w] == WALKER_IDLE) & (cursor_state[w + WALKERS] == WALKER_IDLE);
     end
   end
 
@@ -204,7 +207,7 @@ module timing_wheel
       wheel_busy = wheel_busy | park_push[e] | (park_count[e] != '0);
     end
     for (int w = 0; w < WALKERS; w++) begin
-      wheel_busy = wheel_busy | ~walker_free[w] | tail_pending[w];
+      wheel_busy = wheel_busy | ~walker_free[w];
     end
   end
 
@@ -299,10 +302,12 @@ module timing_wheel
     if (!rst_n) begin
       lookup_valid <= 1'b0;
       park_last <= '0;
+      append_list <= 1'b0;
     end else begin
       lookup_valid <= advance | start_append;
       if (start_append) begin
         park_last <= park_class;
+        append_list <= ~append_list;
       end
     end
   end
@@ -316,6 +321,7 @@ module timing_wheel
       lookup_drain <= 1'b0;
       lookup_slot <= park_target;
       lookup_queue <= park_queue;
+      lookup_list <= append_list;
     end
   end
 
@@ -363,9 +369,9 @@ module timing_wheel
     .read_en    (lookup_valid),
     .read_addr  (lookup_slot[8:2]),
     .read_data  (heads_read_data),
-    .write_en   (commit_write_head),
+    .write_en   (commit_write_first),
     .write_addr (commit_slot[8:2]),
-    .write_data ({LANES{3'd0, commit_head}}),
+    .write_data ({LANES{3'd0, commit_first}}),
     .write_mask (slot_mask)
   );
 
@@ -376,9 +382,9 @@ module timing_wheel
     .read_en    (lookup_valid),
     .read_addr  (lookup_slot[8:2]),
     .read_data  (tails_read_data),
-    .write_en   (commit_write_tail),
+    .write_en   (commit_write_second),
     .write_addr (commit_slot[8:2]),
-    .write_data ({LANES{3'd0, commit_tail}}),
+    .write_data ({LANES{3'd0, commit_second}}),
     .write_mask (slot_mask)
   );
 
@@ -397,6 +403,7 @@ module timing_wheel
       modify_drain <= lookup_drain;
       modify_slot <= lookup_slot;
       modify_queue <= lookup_queue;
+      modify_list <= lookup_list;
       modify_walker <= lookup_walker;
       modify_from_commit <= modify_valid & (modify_slot == lookup_slot);
       modify_from_landed <= commit_valid & (commit_slot == lookup_slot);
@@ -404,8 +411,8 @@ module timing_wheel
   end
 
   // read the slot with forwarding
-  slot_lane_t old_head;
-  slot_lane_t old_tail;
+  slot_lane_t old_first;
+  slot_lane_t old_second;
 
   // Lane bits 15 to 13 are written as zero and never read.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -418,45 +425,52 @@ module timing_wheel
 
   always_comb begin
     if (modify_from_commit) begin
-      old_head = commit_head;
-      old_tail = commit_tail;
+      old_first = commit_first;
+      old_second = commit_second;
     end else if (modify_from_landed) begin
-      old_head = landed_head;
-      old_tail = landed_tail;
+      old_first = landed_first;
+      old_second = landed_second;
     end else begin
-      old_head = heads_lane[12:0];
-      old_tail = tails_lane[12:0];
+      old_first = heads_lane[12:0];
+      old_second = tails_lane[12:0];
     end
   end
 
-  // append at the tail, or empty the slot for its walker
-  slot_lane_t new_head;
-  slot_lane_t new_tail;
-  logic       write_head;
-  logic       write_tail;
-  logic       link;
+  // Push the queue onto the front of one of the slot's two lists, linking
+  // it to the old front or, in an empty list, to itself as the end mark.
+  // A drain empties both lists for the two cursors of its walker.
+  slot_lane_t  new_first;
+  slot_lane_t  new_second;
+  logic        write_first;
+  logic        write_second;
+  logic        link;
+  logic [11:0] link_next;
+  slot_lane_t  old_chosen;
+
+  assign old_chosen = modify_list ? old_second : old_first;
 
   always_comb begin
-    new_head = old_head;
-    new_tail = old_tail;
-    write_head = 1'b0;
-    write_tail = 1'b0;
+    new_first = old_first;
+    new_second = old_second;
+    write_first = 1'b0;
+    write_second = 1'b0;
     link = 1'b0;
+    link_next = old_chosen.valid ? old_chosen.queue_id : modify_queue;
     if (modify_drain) begin
-      if (old_head.valid) begin
-        new_head = '0;
-        new_tail = '0;
-        write_head = 1'b1;
-        write_tail = 1'b1;
+      if (old_first.valid | old_second.valid) begin
+        new_first = '0;
+        new_second = '0;
+        write_first = 1'b1;
+        write_second = 1'b1;
       end
     end else begin
-      new_tail = {1'b1, modify_queue};
-      write_tail = 1'b1;
-      if (old_head.valid) begin
-        link = 1'b1;
+      link = 1'b1;
+      if (modify_list) begin
+        new_second = {1'b1, modify_queue};
+        write_second = 1'b1;
       end else begin
-        new_head = {1'b1, modify_queue};
-        write_head = 1'b1;
+        new_first = {1'b1, modify_queue};
+        write_first = 1'b1;
       end
     end
   end
@@ -466,15 +480,15 @@ module timing_wheel
       commit_valid <= 1'b0;
       commit_append <= 1'b0;
       commit_drain <= 1'b0;
-      commit_write_head <= 1'b0;
-      commit_write_tail <= 1'b0;
+      commit_write_first <= 1'b0;
+      commit_write_second <= 1'b0;
       commit_link <= 1'b0;
     end else begin
       commit_valid <= modify_valid;
       commit_append <= modify_valid & ~modify_drain;
       commit_drain <= modify_valid & modify_drain;
-      commit_write_head <= modify_valid & write_head;
-      commit_write_tail <= modify_valid & write_tail;
+      commit_write_first <= modify_valid & write_first;
+      commit_write_second <= modify_valid & write_second;
       commit_link <= modify_valid & link;
     end
   end
@@ -482,20 +496,19 @@ module timing_wheel
   always_ff @(posedge wheel_clk) begin
     if (modify_valid) begin
       commit_slot <= modify_slot;
-      commit_head <= new_head;
-      commit_tail <= new_tail;
-      commit_first <= old_head.queue_id;
-      commit_last <= old_tail.queue_id;
+      commit_first <= new_first;
+      commit_second <= new_second;
+      commit_front <= {old_second, old_first};
       commit_appended <= modify_queue;
+      commit_link_next <= link_next;
       commit_walker <= modify_walker;
-      commit_found <= old_head.valid;
     end
   end
 
   always_ff @(posedge wheel_clk) begin
     if (commit_valid) begin
-      landed_head <= commit_head;
-      landed_tail <= commit_tail;
+      landed_first <= commit_first;
+      landed_second <= commit_second;
     end
   end
 
@@ -503,7 +516,7 @@ module timing_wheel
   logic [NUM_BANKS-1:0] link_waiting;
   logic [2:0]           commit_link_bank;
 
-  assign commit_link_bank = bank_of(commit_last);
+  assign commit_link_bank = bank_of(commit_appended);
 
   always_comb begin
     link_waiting = '0;
@@ -521,60 +534,60 @@ module timing_wheel
     end
   end
 
-  // Offer each walker's next unpark in the cycle it becomes known: the head
-  // as its drain commits, or the returned link as its unpark completes. A
-  // walker holds its first unpark while the result of its last list's tail
-  // is still out, so that results reach it in order.
-  logic [WALKERS-1:0]       walker_started;
-  logic [WALKERS-1:0]       walker_stepped;
-  logic [WALKERS-1:0]       walker_offering;
-  logic [WALKERS-1:0][11:0] walker_offer;
-  logic [WALKERS-1:0]       walker_offer_tail;
+  // Offer each cursor's next unpark in the cycle it becomes known: its
+  // list's front as the drain commits, or the returned link as its unpark
+  // completes. A link back to the queue itself ends the list. Cursor c walks
+  // the first list of walker c mod 4 below WALKERS and the second above.
+  logic [CURSORS-1:0]       cursor_started;
+  logic [CURSORS-1:0]       cursor_stepped;
+  logic [CURSORS-1:0]       cursor_ended;
+  logic [CURSORS-1:0]       cursor_offering;
+  logic [CURSORS-1:0][11:0] cursor_offer;
+  logic [CURSORS-1:0]       cursor_drained;
 
   always_comb begin
-    for (int w = 0; w < WALKERS; w++) begin
-      walker_started[w] = (walker_state[w] == WALKER_START) & commit_drain & commit_found & (commit_walker == 2'(w));
-      walker_stepped[w] = (walker_state[w] == WALKER_WAIT) & walker_valid[w];
-      walker_offering[w] = (walker_started[w] | walker_stepped[w] | (walker_state[w] == WALKER_ISSUE)) & ~(tail_pending[w] & ~walker_valid[w]);
-      if (walker_started[w]) begin
-        walker_offer[w] = commit_first;
-        walker_offer_tail[w] = commit_first == commit_last;
-      end else if (walker_stepped[w]) begin
-        walker_offer[w] = walker_next[w];
-        walker_offer_tail[w] = walker_next[w] == walker_tail[w];
+    for (int c = 0; c < CURSORS; c++) begin
+      cursor_drained[c] = commit_drain & (commit_walker == 2'(c % WALKERS));
+      cursor_started[c] = (cursor_state[c] == WALKER_START) & cursor_drained[c] & commit_front[c / WALKERS].valid;
+      cursor_ended[c] = (cursor_state[c] == WALKER_WAIT) & walker_valid[c] & (walker_next[c] == cursor_current[c]);
+      cursor_stepped[c] = (cursor_state[c] == WALKER_WAIT) & walker_valid[c] & ~cursor_ended[c];
+      cursor_offering[c] = cursor_started[c] | cursor_stepped[c] | (cursor_state[c] == WALKER_ISSUE);
+      if (cursor_started[c]) begin
+        cursor_offer[c] = commit_front[c / WALKERS].queue_id;
+      end else if (cursor_stepped[c]) begin
+        cursor_offer[c] = walker_next[c];
       end else begin
-        walker_offer[w] = walker_current[w];
-        walker_offer_tail[w] = walker_current[w] == walker_tail[w];
+        cursor_offer[c] = cursor_current[c];
       end
     end
   end
 
   // Load each bank's output register in issue order: a waiting link first,
   // and an unpark only when no earlier link for that bank is waiting.
-  logic [WALKERS-1:0][2:0]            walker_bank;
+  logic [CURSORS-1:0][2:0]            cursor_bank;
   logic [NUM_BANKS-1:0]               out_free;
   logic [NUM_BANKS-1:0]               load_link;
-  logic [NUM_BANKS-1:0][WALKERS-1:0]  load_walker;
+  logic [NUM_BANKS-1:0][CURSORS-1:0]  load_cursor;
   logic                               link_pop;
   link_t                              link_first;
 
   assign link_first = link_entry[link_head];
 
   always_comb begin
-    for (int w = 0; w < WALKERS; w++) begin
-      walker_bank[w] = bank_of(walker_offer[w]);
+    for (int c = 0; c < CURSORS; c++) begin
+      cursor_bank[c] = bank_of(cursor_offer[c]);
     end
     link_pop = 1'b0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       out_free[k] = ~op_valid[k] | op_accept[k];
       load_link[k] = out_free[k] & (link_count != '0) & (link_first.bank == 3'(k));
       link_pop = link_pop | load_link[k];
-      load_walker[k] = '0;
+      load_cursor[k] = '0;
       if (out_free[k] & ~link_waiting[k]) begin
-        for (int w = WALKERS - 1; w >= 0; w--) begin
-          if (walker_offering[w] & (walker_bank[w] == 3'(k))) begin
-            load_walker[k] = '0;
-            load_walker[k][w] = 1'b1;
+        for (int c = CURSORS - 1; c >= 0; c--) begin
+          if (cursor_offering[c] & (cursor_bank[c] == 3'(k))) begin
+            load_cursor[k] = '0;
+            load_cursor[k][c] = 1'b1;
           end
         end
       end
@@ -587,7 +600,7 @@ module timing_wheel
     end else begin
       for (int k = 0; k < NUM_BANKS; k++) begin
         if (out_free[k]) begin
-          op_valid[k] <= load_link[k] | (|load_walker[k]);
+          op_valid[k] <= load_link[k] | (|load_cursor[k]);
         end
       end
     end
@@ -598,15 +611,15 @@ module timing_wheel
       if (load_link[k]) begin
         op[k].kind <= OP_LINK;
         op[k].queue <= link_first.queue_id;
-        op[k].arg <= {4'd0, link_first.appended};
-      end else if (|load_walker[k]) begin
+        op[k].arg <= {4'd0, link_first.next};
+      end else if (|load_cursor[k]) begin
         op[k].kind <= OP_UNPARK;
         op[k].queue <= '0;
         op[k].arg <= '0;
-        for (int w = 0; w < WALKERS; w++) begin
-          if (load_walker[k][w]) begin
-            op[k].queue <= walker_offer[w];
-            op[k].arg <= 16'(w);
+        for (int c = 0; c < CURSORS; c++) begin
+          if (load_cursor[k][c]) begin
+            op[k].queue <= cursor_offer[c];
+            op[k].arg <= 16'(c);
           end
         end
       end
@@ -636,93 +649,76 @@ module timing_wheel
   always_ff @(posedge wheel_clk) begin
     if (commit_link) begin
       link_entry[link_tail].bank <= commit_link_bank;
-      link_entry[link_tail].queue_id <= commit_last;
-      link_entry[link_tail].appended <= commit_appended;
+      link_entry[link_tail].queue_id <= commit_appended;
+      link_entry[link_tail].next <= commit_link_next;
     end
   end
 
-  // walkers
-  logic [WALKERS-1:0] walker_sent;
+  // Cursors. A cursor is free again when the result of its list's last
+  // unpark has returned, so results always reach it in order.
+  logic [CURSORS-1:0] cursor_sent;
 
   always_comb begin
-    walker_sent = '0;
+    cursor_sent = '0;
     for (int k = 0; k < NUM_BANKS; k++) begin
-      walker_sent = walker_sent | load_walker[k];
-    end
-  end
-
-  // A walker is free as soon as its tail is sent, and the tail's result only
-  // clears its pending bit.
-  logic [WALKERS-1:0] walker_last;
-  logic [WALKERS-1:0] walker_held;
-
-  always_comb begin
-    for (int w = 0; w < WALKERS; w++) begin
-      walker_last[w] = walker_sent[w] & walker_offer_tail[w];
-      walker_held[w] = (walker_started[w] | walker_stepped[w]) & ~walker_sent[w];
+      cursor_sent = cursor_sent | load_cursor[k];
     end
   end
 
   always_ff @(posedge wheel_clk) begin
     if (!rst_n) begin
-      walker_state <= {WALKERS{WALKER_IDLE}};
-      tail_pending <= '0;
+      cursor_state <= {CURSORS{WALKER_IDLE}};
     end else begin
-      for (int w = 0; w < WALKERS; w++) begin
-        case (walker_state[w])
+      for (int c = 0; c < CURSORS; c++) begin
+        case (cursor_state[c])
           WALKER_IDLE: begin
-            if (advance & (start_walker == 2'(w))) begin
-              walker_state[w] <= WALKER_START;
+            if (advance & (start_walker == 2'(c % WALKERS))) begin
+              cursor_state[c] <= WALKER_START;
             end
           end
           WALKER_START: begin
-            if (commit_drain & (commit_walker == 2'(w)) & ~commit_found) begin
-              walker_state[w] <= WALKER_IDLE;
-            end else if (walker_last[w]) begin
-              walker_state[w] <= WALKER_IDLE;
-            end else if (walker_sent[w]) begin
-              walker_state[w] <= WALKER_WAIT;
-            end else if (walker_held[w]) begin
-              walker_state[w] <= WALKER_ISSUE;
+            if (cursor_drained[c] & ~commit_front[c / WALKERS].valid) begin
+              cursor_state[c] <= WALKER_IDLE;
+            end else if (cursor_sent[c]) begin
+              cursor_state[c] <= WALKER_WAIT;
+            end else if (cursor_started[c]) begin
+              cursor_state[c] <= WALKER_ISSUE;
             end
           end
-          WALKER_ISSUE, WALKER_WAIT: begin
-            if (walker_last[w]) begin
-              walker_state[w] <= WALKER_IDLE;
-            end else if (walker_sent[w]) begin
-              walker_state[w] <= WALKER_WAIT;
-            end else if (walker_held[w]) begin
-              walker_state[w] <= WALKER_ISSUE;
+          WALKER_ISSUE: begin
+            if (cursor_sent[c]) begin
+              cursor_state[c] <= WALKER_WAIT;
+            end
+          end
+          WALKER_WAIT: begin
+            if (cursor_ended[c]) begin
+              cursor_state[c] <= WALKER_IDLE;
+            end else if (cursor_sent[c]) begin
+              cursor_state[c] <= WALKER_WAIT;
+            end else if (cursor_stepped[c]) begin
+              cursor_state[c] <= WALKER_ISSUE;
             end
           end
           default: begin
-            walker_state[w] <= WALKER_IDLE;
+            cursor_state[c] <= WALKER_IDLE;
           end
         endcase
-        if (walker_last[w]) begin
-          tail_pending[w] <= 1'b1;
-        end else if (walker_valid[w]) begin
-          tail_pending[w] <= 1'b0;
-        end
       end
     end
   end
 
   always_ff @(posedge wheel_clk) begin
-    for (int w = 0; w < WALKERS; w++) begin
-      if (walker_started[w]) begin
-        walker_current[w] <= commit_first;
-        walker_tail[w] <= commit_last;
-      end else if (walker_stepped[w]) begin
-        walker_current[w] <= walker_next[w];
+    for (int c = 0; c < CURSORS; c++) begin
+      if (cursor_started[c] | cursor_stepped[c]) begin
+        cursor_current[c] <= cursor_offer[c];
       end
     end
   end
 
-  // A walker sees results only for the unpark it waits on or its last tail.
-  for (genvar w = 0; w < WALKERS; w++) begin : g_walker_check
-    walker_result : assert property (@(posedge clk) disable iff (!rst_n)
-      walker_valid[w] |-> ((walker_state[w] == WALKER_WAIT) | tail_pending[w]));
+  // A cursor sees results only for the unpark it waits on.
+  for (genvar c = 0; c < CURSORS; c++) begin : g_cursor_check
+    cursor_result : assert property (@(posedge clk) disable iff (!rst_n)
+      walker_valid[c] |-> (cursor_state[c] == WALKER_WAIT));
   end
 
   // The sequencer admits an append only with room for its link.
