@@ -26,7 +26,7 @@ module timing_wheel
 );
 
   localparam int PARK_DEPTH = PARK_CREDITS;
-  localparam int LINK_DEPTH = 4;
+  localparam int LINK_DEPTH = 8;
   localparam int CLASS_BITS = $clog2(NUM_CLASSES);
 
   // one parked queue
@@ -96,6 +96,8 @@ module timing_wheel
   logic                 lookup_drain;
   logic [8:0]           lookup_slot;
   logic [11:0]          lookup_queue;
+  logic                 lookup_pair;
+  logic [11:0]          lookup_partner;
   logic                 lookup_list;
   logic [1:0]           lookup_walker;
 
@@ -103,23 +105,25 @@ module timing_wheel
   logic                 modify_drain;
   logic [8:0]           modify_slot;
   logic [11:0]          modify_queue;
+  logic                 modify_pair;
+  logic [11:0]          modify_partner;
   logic                 modify_list;
   logic [1:0]           modify_walker;
   logic                 modify_from_commit;
   logic                 modify_from_landed;
 
   logic                 commit_valid;
-  logic                 commit_append;
+  logic [1:0]           commit_appends;
   logic                 commit_drain;
   logic [8:0]           commit_slot;
   slot_lane_t           commit_first;
   slot_lane_t           commit_second;
   logic                 commit_write_first;
   logic                 commit_write_second;
-  logic                 commit_link;
+  logic [1:0]           commit_link;
   slot_lane_t [1:0]     commit_front;
-  logic [11:0]          commit_appended;
-  logic [11:0]          commit_link_next;
+  logic [1:0][11:0]     commit_appended;
+  logic [1:0][11:0]     commit_link_next;
   logic [1:0]           commit_walker;
 
   slot_lane_t           landed_first;
@@ -235,17 +239,18 @@ module timing_wheel
     end
   end
 
-  // Admit an append only while the link queue has room for every append in
-  // the sequencer and this one, because a link cannot wait in the pipeline.
-  logic       lookup_append;
-  logic       modify_append;
-  logic [2:0] appends_in_flight;
+  // Admit an append only while the link queue has room for the links of
+  // every append in the sequencer and two more, because a link cannot wait
+  // in the pipeline.
+  logic [1:0] lookup_appends;
+  logic [1:0] modify_appends;
+  logic [4:0] links_ahead;
   logic       append_room;
 
-  assign lookup_append = lookup_valid & ~lookup_drain;
-  assign modify_append = modify_valid & ~modify_drain;
-  assign appends_in_flight = 3'(lookup_append) + 3'(modify_append) + 3'(commit_append);
-  assign append_room = (3'(link_count) + appends_in_flight) < 3'(LINK_DEPTH);
+  assign lookup_appends = (lookup_valid & ~lookup_drain) ? 2'd1 + 2'(lookup_pair) : 2'd0;
+  assign modify_appends = (modify_valid & ~modify_drain) ? 2'd1 + 2'(modify_pair) : 2'd0;
+  assign links_ahead = 5'(link_count) + 5'(lookup_appends) + 5'(modify_appends) + 5'(commit_appends);
+  assign append_room = links_ahead <= 5'(LINK_DEPTH - 2);
 
   // Compute the target slot of every class's oldest park beside the round
   // robin, so that only a select follows the pick.
@@ -290,13 +295,33 @@ module timing_wheel
     end
   end
 
+  // Pair the pick with the first other class whose oldest park goes to the
+  // same slot. One read of the slot then serves both, one for each list, so
+  // the sequencer keeps up with one park a cycle beside its drains.
+  logic [NUM_CLASSES-1:0] partner_waiting;
+  logic [NUM_CLASSES-1:0] partner_pick;
+  logic                   partner_found;
+  logic [11:0]            partner_queue;
+
+  always_comb begin
+    for (int e = 0; e < NUM_CLASSES; e++) begin
+      partner_waiting[e] = park_waiting[e] & ~park_pick[e] & (park_slot[e] == park_target);
+    end
+    partner_pick = NUM_CLASSES'(lowest_of(8'(partner_waiting)));
+    partner_found = |partner_waiting;
+    partner_queue = '0;
+    for (int e = 0; e < NUM_CLASSES; e++) begin
+      partner_queue = partner_queue | ({12{partner_pick[e]}} & park_entry[e][park_head[e]].queue_id);
+    end
+  end
+
   // A drain start for the new slot goes first. An append takes the slot time
   // of this cycle, so a drain start issued later sees it.
   logic                   start_append;
   logic [NUM_CLASSES-1:0] park_take;
 
   assign start_append = ~init_busy & ~advance & park_found & append_room;
-  assign park_take = park_pick & {NUM_CLASSES{start_append}};
+  assign park_take = (park_pick | partner_pick) & {NUM_CLASSES{start_append}};
 
   always_ff @(posedge wheel_clk) begin
     if (!rst_n) begin
@@ -321,6 +346,8 @@ module timing_wheel
       lookup_drain <= 1'b0;
       lookup_slot <= park_target;
       lookup_queue <= park_queue;
+      lookup_pair <= partner_found;
+      lookup_partner <= partner_queue;
       lookup_list <= append_list;
     end
   end
@@ -403,6 +430,8 @@ module timing_wheel
       modify_drain <= lookup_drain;
       modify_slot <= lookup_slot;
       modify_queue <= lookup_queue;
+      modify_pair <= lookup_pair;
+      modify_partner <= lookup_partner;
       modify_list <= lookup_list;
       modify_walker <= lookup_walker;
       modify_from_commit <= modify_valid & (modify_slot == lookup_slot);
@@ -436,60 +465,59 @@ module timing_wheel
     end
   end
 
-  // Push the queue onto the front of one of the slot's two lists, linking
-  // it to the old front or, in an empty list, to itself as the end mark.
-  // A drain empties both lists for the two cursors of its walker.
-  slot_lane_t  new_first;
-  slot_lane_t  new_second;
-  logic        write_first;
-  logic        write_second;
-  logic        link;
-  logic [11:0] link_next;
-  slot_lane_t  old_chosen;
+  // Push the queue onto the front of one of the slot's two lists, and its
+  // partner onto the other, each linked to the old front or, in an empty
+  // list, to itself as the end mark. A drain empties both lists for the two
+  // cursors of its walker.
+  slot_lane_t [1:0]  old_front;
+  slot_lane_t [1:0]  new_front;
+  logic [1:0]        push;
+  logic [1:0][11:0]  pushed;
+  logic [1:0][11:0]  link_next;
 
-  assign old_chosen = modify_list ? old_second : old_first;
+  assign old_front = {old_second, old_first};
 
   always_comb begin
-    new_first = old_first;
-    new_second = old_second;
-    write_first = 1'b0;
-    write_second = 1'b0;
-    link = 1'b0;
-    link_next = old_chosen.valid ? old_chosen.queue_id : modify_queue;
-    if (modify_drain) begin
-      if (old_first.valid | old_second.valid) begin
-        new_first = '0;
-        new_second = '0;
-        write_first = 1'b1;
-        write_second = 1'b1;
-      end
-    end else begin
-      link = 1'b1;
-      if (modify_list) begin
-        new_second = {1'b1, modify_queue};
-        write_second = 1'b1;
-      end else begin
-        new_first = {1'b1, modify_queue};
-        write_first = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      push[l] = ~modify_drain & ((modify_list == l[0]) | modify_pair);
+      pushed[l] = (modify_list == l[0]) ? modify_queue : modify_partner;
+      link_next[l] = old_front[l].valid ? old_front[l].queue_id : pushed[l];
+      new_front[l] = old_front[l];
+      if (modify_drain) begin
+        new_front[l] = '0;
+      end else if (push[l]) begin
+        new_front[l] = {1'b1, pushed[l]};
       end
     end
   end
 
+  slot_lane_t new_first;
+  slot_lane_t new_second;
+  logic       write_first;
+  logic       write_second;
+  logic       drains_any;
+
+  assign drains_any = modify_drain & (old_first.valid | old_second.valid);
+  assign new_first = new_front[0];
+  assign new_second = new_front[1];
+  assign write_first = push[0] | drains_any;
+  assign write_second = push[1] | drains_any;
+
   always_ff @(posedge wheel_clk) begin
     if (!rst_n) begin
       commit_valid <= 1'b0;
-      commit_append <= 1'b0;
+      commit_appends <= '0;
       commit_drain <= 1'b0;
       commit_write_first <= 1'b0;
       commit_write_second <= 1'b0;
-      commit_link <= 1'b0;
+      commit_link <= '0;
     end else begin
       commit_valid <= modify_valid;
-      commit_append <= modify_valid & ~modify_drain;
+      commit_appends <= modify_valid ? modify_appends : 2'd0;
       commit_drain <= modify_valid & modify_drain;
       commit_write_first <= modify_valid & write_first;
       commit_write_second <= modify_valid & write_second;
-      commit_link <= modify_valid & link;
+      commit_link <= {2{modify_valid}} & push;
     end
   end
 
@@ -498,8 +526,8 @@ module timing_wheel
       commit_slot <= modify_slot;
       commit_first <= new_first;
       commit_second <= new_second;
-      commit_front <= {old_second, old_first};
-      commit_appended <= modify_queue;
+      commit_front <= old_front;
+      commit_appended <= pushed;
       commit_link_next <= link_next;
       commit_walker <= modify_walker;
     end
@@ -514,11 +542,12 @@ module timing_wheel
 
   // banks with a link still waiting
   logic [NUM_BANKS-1:0] link_waiting;
-  logic [2:0]           commit_link_bank;
-
-  assign commit_link_bank = bank_of(commit_appended);
+  logic [1:0][2:0]      commit_link_bank;
 
   always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      commit_link_bank[l] = bank_of(commit_appended[l]);
+    end
     link_waiting = '0;
     for (int i = 0; i < LINK_DEPTH; i++) begin
       for (int k = 0; k < NUM_BANKS; k++) begin
@@ -527,9 +556,11 @@ module timing_wheel
         end
       end
     end
-    for (int k = 0; k < NUM_BANKS; k++) begin
-      if (commit_link & (commit_link_bank == 3'(k))) begin
-        link_waiting[k] = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        if (commit_link[l] & (commit_link_bank[l] == 3'(k))) begin
+          link_waiting[k] = 1'b1;
+        end
       end
     end
   end
@@ -563,25 +594,39 @@ module timing_wheel
   end
 
   // Load each bank's output register in issue order: a waiting link first,
-  // and an unpark only when no earlier link for that bank is waiting.
+  // and an unpark only when no earlier link for that bank is waiting. The
+  // two oldest links leave together when they go to different banks.
   logic [CURSORS-1:0][2:0]            cursor_bank;
   logic [NUM_BANKS-1:0]               out_free;
   logic [NUM_BANKS-1:0]               load_link;
+  logic [NUM_BANKS-1:0]               load_second;
   logic [NUM_BANKS-1:0][CURSORS-1:0]  load_cursor;
-  logic                               link_pop;
+  logic                               first_pop;
+  logic                               second_pop;
+  logic [1:0]                         link_pop;
   link_t                              link_first;
+  link_t                              link_second;
 
   assign link_first = link_entry[link_head];
+  assign link_second = link_entry[link_head + 1'b1];
 
   always_comb begin
     for (int c = 0; c < CURSORS; c++) begin
       cursor_bank[c] = bank_of(cursor_offer[c]);
     end
-    link_pop = 1'b0;
+    first_pop = 1'b0;
+    second_pop = 1'b0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       out_free[k] = ~op_valid[k] | op_accept[k];
-      load_link[k] = out_free[k] & (link_count != '0) & (link_first.bank == 3'(k));
-      link_pop = link_pop | load_link[k];
+      first_pop = first_pop | (out_free[k] & (link_count != '0) & (link_first.bank == 3'(k)));
+    end
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      load_second[k] = first_pop & out_free[k] & (link_count > 1) & (link_second.bank == 3'(k)) & (link_first.bank != 3'(k));
+      second_pop = second_pop | load_second[k];
+    end
+    link_pop = 2'(first_pop) + 2'(second_pop);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      load_link[k] = (out_free[k] & (link_count != '0) & (link_first.bank == 3'(k))) | load_second[k];
       load_cursor[k] = '0;
       if (out_free[k] & ~link_waiting[k]) begin
         for (int c = CURSORS - 1; c >= 0; c--) begin
@@ -610,8 +655,8 @@ module timing_wheel
     for (int k = 0; k < NUM_BANKS; k++) begin
       if (load_link[k]) begin
         op[k].kind <= OP_LINK;
-        op[k].queue <= link_first.queue_id;
-        op[k].arg <= {4'd0, link_first.next};
+        op[k].queue <= load_second[k] ? link_second.queue_id : link_first.queue_id;
+        op[k].arg <= {4'd0, load_second[k] ? link_second.next : link_first.next};
       end else if (|load_cursor[k]) begin
         op[k].kind <= OP_UNPARK;
         op[k].queue <= '0;
@@ -634,23 +679,28 @@ module timing_wheel
       link_count <= '0;
       link_held <= '0;
     end else begin
-      if (commit_link) begin
-        link_tail <= link_tail + 1'b1;
-        link_held[link_tail] <= 1'b1;
+      link_tail <= link_tail + $bits(link_tail)'(commit_link[0]) + $bits(link_tail)'(commit_link[1]);
+      link_head <= link_head + $bits(link_head)'(link_pop);
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        if ((first_pop & (link_head == $bits(link_head)'(i))) | (second_pop & (link_head + 1'b1 == $bits(link_head)'(i)))) begin
+          link_held[i] <= 1'b0;
+        end
+        if ((commit_link[0] & (link_tail == $bits(link_tail)'(i)))
+            | (commit_link[1] & (link_tail + $bits(link_tail)'(commit_link[0]) == $bits(link_tail)'(i)))) begin
+          link_held[i] <= 1'b1;
+        end
       end
-      if (link_pop) begin
-        link_head <= link_head + 1'b1;
-        link_held[link_head] <= 1'b0;
-      end
-      link_count <= link_count + $bits(link_count)'(commit_link) - $bits(link_count)'(link_pop);
+      link_count <= link_count + $bits(link_count)'(commit_link[0]) + $bits(link_count)'(commit_link[1]) - $bits(link_count)'(link_pop);
     end
   end
 
   always_ff @(posedge wheel_clk) begin
-    if (commit_link) begin
-      link_entry[link_tail].bank <= commit_link_bank;
-      link_entry[link_tail].queue_id <= commit_appended;
-      link_entry[link_tail].next <= commit_link_next;
+    for (int l = 0; l < 2; l++) begin
+      if (commit_link[l]) begin
+        link_entry[link_tail + $bits(link_tail)'(l & commit_link[0])].bank <= commit_link_bank[l];
+        link_entry[link_tail + $bits(link_tail)'(l & commit_link[0])].queue_id <= commit_appended[l];
+        link_entry[link_tail + $bits(link_tail)'(l & commit_link[0])].next <= commit_link_next[l];
+      end
     end
   end
 
@@ -723,6 +773,10 @@ module timing_wheel
 
   // The sequencer admits an append only with room for its link.
   link_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(commit_link && (link_count == $bits(link_count)'(LINK_DEPTH)) && !link_pop));
+    (5'(link_count) + 5'(commit_link[0]) + 5'(commit_link[1]) - 5'(link_pop)) <= 5'(LINK_DEPTH));
+
+  // Paired parks come from two classes and go to one slot.
+  pair_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    (start_append && partner_found) |-> ($onehot(partner_pick) && !(|(partner_pick & park_pick))));
 
 endmodule
