@@ -381,9 +381,11 @@ every ``RATE_SLOT`` cycles. A queue parked when the slot time is s returns at
 slot s + k (modulo 512), where k is its code's interval from
 ``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. The slot
 time of a park is read when the wheel appends the queue, a few cycles after
-the visit. When the slot time reaches a slot that holds queues, the slot
-drains: its queues are released one by one, about one every four cycles. An
-empty slot never drains. The wheel drains up to four slots at a time, and the
+the visit. A park made while the slot time has been held at s (see below) for
+h whole slot periods returns at slot s + k + h instead, with h at most three
+and k + h at most 508. When the slot time reaches a slot that holds queues,
+the slot drains: its queues are released one by one in any order, two about
+every four cycles. An empty slot never drains. The wheel drains up to four slots at a time, and the
 slot time never moves more than three slots past the oldest slot still
 draining. When the slot time is due to advance and cannot, it waits until
 that slot has drained, and the next period starts then, so that under load

@@ -33,12 +33,12 @@ Block diagram
      - two-entry skid buffer, format check, charge operations queued by bank
    * - ``ready_map``
      - 4
-     - one leaf memory for two classes, its write queue and arbiter, the two
-       64-bit summaries
+     - one leaf memory for two classes, its write and release arbiters, the
+       two 64-bit summaries
    * - ``class_engine``
      - 8
-     - summary and leaf search after the round-robin pointer, visit issue,
-       grant and park credits
+     - summary and leaf search after the round-robin pointer, release queue,
+       visit issue, grant and park credits
    * - ``bank_xbar``
      - 1
      - operations of the engines, ingress units, wheel and register file to
@@ -46,11 +46,12 @@ Block diagram
    * - ``queue_bank``
      - 8
      - one flags and one links memory, the read-modify-write pipeline with
-       forwarding, deficit add and sign test, ready-bit update queue
+       forwarding, deficit add and sign test, grant table with its charge
+       port, ready-bit update queue
    * - ``timing_wheel``
      - 1
-     - slot time base, park queues, append sequencer, four drain walkers,
-       heads and tails memories
+     - slot time base, park queues, append sequencer, link queue, four drain
+       walkers of two cursors, heads and tails memories
    * - ``grant_arb``
      - 1
      - a grant FIFO for each class, round-robin arbiter, output register
@@ -118,7 +119,8 @@ allocated with a stride of 8 differ in q[11:3] and so spread over all banks.
      - links lanes
    * - wheel heads, tails
      - 1 + 1
-     - slot s in word s[8:2], lane s[1:0]: [12] valid, [11:0] queue
+     - front of the first (heads) and the second (tails) list of slot s, in
+       word s[8:2], lane s[1:0]: [12] valid, [11:0] queue
 
 All macros are ``fakeregfile_128x64``: 128 words of 64 bits, a read port on
 ``rclk`` with ``ren_in`` and a write port on ``wclk`` with a bit mask, both on
@@ -151,11 +153,12 @@ in-order read-modify-write pipeline over both of its macros.
      - below
    * - unpark
      - ``timing_wheel``
-     - P = 0, N returned to the walker, a ready-bit set in class C if A or I
-       is set and B is clear
+     - P = 0, N returned to the walker, a release in class C if A is set or
+       G is not 0, and B is clear (see Release queues)
    * - link
      - ``timing_wheel``
-     - N = the queue appended after this one
+     - N = the next queue in the slot's list, or the queue itself at the end
+       of the list
    * - config
      - ``apb_regs``
      - W and T written, both lanes returned
@@ -313,6 +316,19 @@ pipeline cycle on each visit of a backlogged queue and almost none on its
 completions, and one queue alone in a bank can be visited every two cycles
 with room left for doorbells.
 
+The completion ingress offers the charge at the head of each bank's queue to
+that bank's table directly, and to the crossbar only when the table does not
+take it. The charge would set no ready bit when it is empty, or when A, S, B
+or P is set, and the entry's copies of B and P serve that test. Each entry
+also keeps a copy of W, written by every operation that writes the links
+lane, so the entry's deficit add takes its quantum from flops. Every
+operation that hits an entry rewrites it, and an operation without a hit
+writes the first free entry, which stays free unless the operation
+allocates it. Each entry is clocked through its own gate, opened only for
+these writes. The limit of 16,383 on a top-up is never reached, because the
+deficit of an entry grows by at most one quantum for each grant and stays at
+or below 8,001, so no clamp is built and an assertion checks the bound.
+
 Release queues
 --------------
 
@@ -327,6 +343,17 @@ result as given under Bank operations. A rate-limited queue that stays
 backlogged therefore costs no leaf write after its first park, and the leaf
 write port, which two classes share, no longer limits rate-limited traffic.
 The ready map takes one release and one leaf write in the same cycle.
+
+The ready map sorts the bank updates at the head of each bank's update
+queue. A release whose class has room goes to its release queue through a
+round-robin arbiter of its own, and every other update, a release to a full
+queue included, writes the leaf through the usual arbiter, so the two go
+from different banks in the same cycle. Room is judged from the release
+queue's count, without the entry that the engine may take in that cycle. The
+engine takes a release-queue entry in its leaf read slot, in place of a leaf
+read, and its visit follows one cycle later, as a leaf search's would. The
+early write of a doorbell is dropped while any bank update for its leaf
+waits, a release included.
 
 The release queue adds no wait between the wheel and the banks. A bank never
 waits for room in a release queue, because a full release queue turns the
@@ -363,9 +390,9 @@ Rules that keep wakeups and queues from being lost
   queue of each class have four entries, so a bank never waits for room in
   either, and the wheel's unpark and link operations always progress.
 - The wheel never appends to a slot that is draining. Its slot time never
-  moves more than three slots past the oldest slot still draining, and
-  intervals above 508 are cut to 508, so an append cannot reach a slot that
-  is still draining.
+  moves more than three slots past the oldest slot still draining, and an
+  append reaches at most 508 slots past the slot time, its hold periods
+  included, so an append cannot reach a slot that is still draining.
 
 Pipelines and latency
 ---------------------
@@ -458,35 +485,49 @@ backlogged queues, down to one in a class, as long as the transmit engine
 answers within 128 cycles and no bank holds more than twelve queues that
 need a grant-table entry (see Grant table). Two backlogged queues in one
 bank fill its pipeline with their visits, so each doorbell for that bank
-costs one grant. With every queue of two classes
-rate limited, each grant also costs a park, a release and up to one link,
-all of them bank operations and none of them leaf writes, so the banks,
-the wheel's append sequencer and its four walkers set that rate.
+costs one grant. With every queue of two classes rate limited, each grant
+also costs a park, a release and a link, all of them bank operations and
+none of them leaf writes. The engines' park credits, which return only after
+the wheel has taken the park, and the waits of visits behind wheel
+operations at the banks then set that rate, below one grant a cycle (see
+the record of the rate-limited runs).
 
 Timing wheel
 ------------
 
 The slot time advances every ``RATE_SLOT`` cycles, unless it would move
 more than three slots past the oldest slot still draining (empty slots never
-drain, so this also holds time behind a long drain). A parked queue arrives at the wheel's park queue of its class. The
-append sequencer takes one park a cycle, computes the slot s + k, where s is
-the slot time and k the interval of the queue's rate code (0 taken as 1,
-above 508 taken as 508), and appends the queue at the tail of that slot's
-list. An append to an empty slot writes head and tail. An append to a busy
-slot sends a link operation to the old tail's bank and writes the new tail.
-The sequencer forwards its own recent tail writes, so appends to one slot
-can follow each other in consecutive cycles.
+drain, so this also holds time behind a long drain). A parked queue arrives
+at the wheel's park queue of its class. The append sequencer takes one
+operation a cycle, a drain start or an append. An append computes the slot
+s + k + h, where s is the slot time, k the interval of the queue's rate code
+(0 taken as 1) and h the number of whole slot periods, up to three, that the
+slot time has been held at s, with k + h cut to 508. Parks made during a
+hold then spread over slots as they would if the slot time had moved on, and
+none is released early.
 
-When the slot time reaches a slot with a valid head, a free walker reads its
-head and tail, marks the slot empty and sends unpark operations down the list
-one queue at a time: each unpark returns N, the next queue, until the tail
-has been unparked. A walker sends each unpark in the cycle that the previous
-one returns N, and the head in the cycle that the drain start commits, so a
-walk step takes four cycles. A walker is free for the next slot once it has
-sent the tail's unpark, and holds that slot's first unpark until the tail's
-result has returned. Four walkers drain four slots at once. Operations of the
-wheel reach each bank in the order the wheel issued them, so a link always
-lands before the unpark that reads it.
+Each slot holds two lists, whose fronts are in the heads and the tails
+memory. An append pushes the queue onto the front of one list, linked to the
+old front, or to itself when the list was empty, so that a link to itself
+marks the end of a list. Every append therefore sends one link operation, to
+the appended queue's bank. Appends alternate between the two lists, and an
+append takes along the oldest park of another class that goes to the same
+slot, pushed onto the other list, so one read of the slot serves two parks.
+The sequencer forwards its own recent writes, so appends to one slot can
+follow each other in consecutive cycles. Links wait in a queue of eight, and
+the two oldest go to their banks in one cycle when the banks differ. An
+append is admitted only while that queue has room for the links of every
+append in the sequencer and two more.
+
+When the slot time reaches a slot, the walker of that slot (slot s drains in
+walker s mod 4) reads both fronts and marks the slot empty, and its two
+cursors walk the two lists at once. A cursor sends the front's unpark in the
+cycle that the drain start commits, and each later unpark in the cycle that
+the previous one returns N, so a step takes four cycles, and its list ends
+when an unpark returns the queue itself. A walker is free for the next slot
+when both cursors have seen the end of their lists. Four walkers drain four
+slots at once. Operations of the wheel reach each bank in the order the
+wheel issued them, so a link always lands before the unpark that reads it.
 
 A rate-limited queue that stays backlogged costs one leaf write, its first
 park, and then none: its later releases go through the release queue of its
