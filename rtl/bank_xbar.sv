@@ -21,6 +21,7 @@ module bank_xbar
   input  logic [NUM_BANKS-1:0]            charge_valid,
   input  bank_op_t [NUM_BANKS-1:0]        charge_op,
   output logic [NUM_BANKS-1:0]            charge_accept,
+  input  logic [NUM_BANKS-1:0]            charge_fast,
 
   input  logic [NUM_BANKS-1:0]            wheel_valid,
   input  bank_op_t [NUM_BANKS-1:0]        wheel_op,
@@ -203,14 +204,15 @@ module bank_xbar
     end
   end
 
-  // count the cycles each source has waited
+  // Count the cycles each source has waited. A charge applied to its bank's
+  // grant table leaves the source as if picked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_age <= '0;
     end else begin
       for (int k = 0; k < NUM_BANKS; k++) begin
         for (int s = 0; s < SOURCES; s++) begin
-          if (!source_request[k][s] | source_pick[k][s]) begin
+          if (!source_request[k][s] | source_pick[k][s] | ((s == SOURCE_CHARGE) & charge_fast[k])) begin
             source_age[k][s] <= '0;
           end else if (!source_aged[k][s]) begin
             source_age[k][s] <= source_age[k][s] + AGE_BITS'(1);

@@ -80,7 +80,7 @@ module cpl_ingress
       queue_room[k] = queue_count[k] != 3'(QUEUE_DEPTH);
       push[k] = held_good & (held_bank == 3'(k)) & queue_room[k];
       fast_valid[k] = queue_count[k] != 3'd0;
-      charge_valid[k] = fast_valid[k] & ~fast_accept[k];
+      charge_valid[k] = fast_valid[k];
       pop[k] = fast_valid[k] & (charge_accept[k] | fast_accept[k]);
       charge_op[k].kind = OP_CHARGE;
       charge_op[k].queue = queue_entry[k][0].send_queue;

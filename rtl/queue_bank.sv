@@ -300,7 +300,10 @@ module queue_bank
   // Offer the charge at the head of this bank's ingress queue to the table.
   // It skips the pipeline when its queue holds two grants or more, it has no
   // fence or order bit, it would set no ready bit, and no charge of its queue
-  // is in the pipeline, which keeps the charges of a queue in link order.
+  // is in the pipeline, which keeps the charges of a queue in link order. The
+  // crossbar sees the same charge, and a charge that it passes in this cycle
+  // enters the pipeline instead, so that the crossbar's choice does not wait
+  // for the table.
   logic [GRANT_ENTRIES-1:0] fast_match;
   grant_entry_t             fast_entry;
   logic                     fast_plain;
@@ -325,7 +328,8 @@ module queue_bank
   assign fast_clash = (address_valid & (address_op.kind == OP_CHARGE) & (address_op.queue[11:3] == fast_op.queue[11:3]))
                     | (modify_valid & (modify_op.kind == OP_CHARGE) & (modify_op.queue[11:3] == fast_op.queue[11:3]))
                     | (commit_charge & (commit_queue[11:3] == fast_op.queue[11:3]));
-  assign fast_accept = fast_valid & ~init_busy & (|fast_match) & (|fast_entry.grants[6:1]) & fast_plain & fast_quiet & ~fast_clash;
+  assign fast_accept = fast_valid & ~init_busy & (|fast_match) & (|fast_entry.grants[6:1]) & fast_plain & fast_quiet & ~fast_clash
+                     & ~(take & (op.kind == OP_CHARGE));
 
   // The modify stage rewrites every entry it hits, so a fast charge to that
   // entry is folded into the write as if it came just after the operation.

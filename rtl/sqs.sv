@@ -283,6 +283,7 @@ module sqs
     .charge_valid       (charge_valid),
     .charge_op          (charge_op),
     .charge_accept      (charge_accept),
+    .charge_fast        (fast_accept),
     .wheel_valid        (wheel_valid),
     .wheel_op           (wheel_op),
     .wheel_accept       (wheel_accept),

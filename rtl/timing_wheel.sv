@@ -252,11 +252,13 @@ module timing_wheel
   assign links_ahead = 5'(link_count) + 5'(lookup_appends) + 5'(modify_appends) + 5'(commit_appends);
   assign append_room = links_ahead <= 5'(LINK_DEPTH - 2);
 
-  // Compute the target slot of every class's oldest park beside the round
-  // robin, so that only a select follows the pick.
-  logic [3:0][8:0]                 slot_after;
-  logic [3:0][9:0]                 reach;
-  logic [NUM_CLASSES-1:0][8:0]     park_slot;
+  // Register the reach of each rate code, its hold included, and which rate
+  // codes reach equally far, so that appends need neither the adds nor the
+  // slot compares. The hold then acts one cycle late, which only delays a
+  // park.
+  logic [3:0][9:0] reach;
+  logic [3:0][8:0] reach_held;
+  logic [3:0][3:0] reach_same;
 
   always_comb begin
     for (int rate = 0; rate < 4; rate++) begin
@@ -264,10 +266,31 @@ module timing_wheel
       if (reach[rate] > 10'(MAX_INTERVAL)) begin
         reach[rate] = 10'(MAX_INTERVAL);
       end
-      slot_after[rate] = slot_time + reach[rate][8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int rate = 0; rate < 4; rate++) begin
+      reach_held[rate] <= reach[rate][8:0];
+      for (int other = 0; other < 4; other++) begin
+        reach_same[rate][other] <= reach[rate] == reach[other];
+      end
+    end
+  end
+
+  // Compute the target slot of every class's oldest park beside the round
+  // robin, so that only a select follows the pick.
+  logic [3:0][8:0]                 slot_after;
+  logic [NUM_CLASSES-1:0][8:0]     park_slot;
+  logic [NUM_CLASSES-1:0][1:0]     park_rate;
+
+  always_comb begin
+    for (int rate = 0; rate < 4; rate++) begin
+      slot_after[rate] = slot_time + reach_held[rate];
     end
     for (int e = 0; e < NUM_CLASSES; e++) begin
-      park_slot[e] = slot_after[park_entry[e][park_head[e]].rate];
+      park_rate[e] = park_entry[e][park_head[e]].rate;
+      park_slot[e] = slot_after[park_rate[e]];
     end
   end
 
@@ -278,6 +301,7 @@ module timing_wheel
   logic [CLASS_BITS-1:0]  park_class;
   logic [11:0]            park_queue;
   logic [8:0]             park_target;
+  logic [1:0]             park_picked_rate;
 
   always_comb begin
     for (int e = 0; e < NUM_CLASSES; e++) begin
@@ -288,10 +312,12 @@ module timing_wheel
     park_class = '0;
     park_queue = '0;
     park_target = '0;
+    park_picked_rate = '0;
     for (int e = 0; e < NUM_CLASSES; e++) begin
       park_class = park_class | ({CLASS_BITS{park_pick[e]}} & CLASS_BITS'(e));
       park_queue = park_queue | ({12{park_pick[e]}} & park_entry[e][park_head[e]].queue_id);
       park_target = park_target | ({9{park_pick[e]}} & park_slot[e]);
+      park_picked_rate = park_picked_rate | ({2{park_pick[e]}} & park_rate[e]);
     end
   end
 
@@ -305,7 +331,7 @@ module timing_wheel
 
   always_comb begin
     for (int e = 0; e < NUM_CLASSES; e++) begin
-      partner_waiting[e] = park_waiting[e] & ~park_pick[e] & (park_slot[e] == park_target);
+      partner_waiting[e] = park_waiting[e] & ~park_pick[e] & reach_same[park_rate[e]][park_picked_rate];
     end
     partner_pick = NUM_CLASSES'(lowest_of(8'(partner_waiting)));
     partner_found = |partner_waiting;
@@ -776,7 +802,16 @@ module timing_wheel
     (5'(link_count) + 5'(commit_link[0]) + 5'(commit_link[1]) - 5'(link_pop)) <= 5'(LINK_DEPTH));
 
   // Paired parks come from two classes and go to one slot.
+  logic [8:0] partner_slot;
+
+  always_comb begin
+    partner_slot = '0;
+    for (int e = 0; e < NUM_CLASSES; e++) begin
+      partner_slot = partner_slot | ({9{partner_pick[e]}} & park_slot[e]);
+    end
+  end
+
   pair_slot : assert property (@(posedge clk) disable iff (!rst_n)
-    (start_append && partner_found) |-> ($onehot(partner_pick) && !(|(partner_pick & park_pick))));
+    (start_append && partner_found) |-> ($onehot(partner_pick) && !(|(partner_pick & park_pick)) && (partner_slot == park_target)));
 
 endmodule
