@@ -317,8 +317,10 @@ completions, and one queue alone in a bank can be visited every two cycles
 with room left for doorbells.
 
 The completion ingress offers the charge at the head of each bank's queue to
-that bank's table directly, and to the crossbar only when the table does not
-take it. The charge would set no ready bit when it is empty, or when A, S, B
+the crossbar and to that bank's table at once. The table takes it when the
+conditions above hold and the crossbar does not pass it to the bank in that
+cycle, which the crossbar does only when no visit or wheel operation wants
+the bank, so that the crossbar's choice never waits for the table's lookup. The charge would set no ready bit when it is empty, or when A, S, B
 or P is set, and the entry's copies of B and P serve that test. Each entry
 also keeps a copy of W, written by every operation that writes the links
 lane, so the entry's deficit add takes its quantum from flops. Every
