@@ -11,6 +11,7 @@ module bank_xbar
   input  logic [NUM_CLASSES-1:0]          visit_valid,
   input  logic [NUM_CLASSES-1:0][11:0]    visit_queue,
   input  logic [NUM_CLASSES-1:0]          visit_lone,
+  input  logic [NUM_CLASSES-1:0]          visit_release,
   output logic [NUM_CLASSES-1:0]          visit_accept,
 
   input  logic [NUM_BANKS-1:0]            ring_valid,
@@ -20,6 +21,7 @@ module bank_xbar
   input  logic [NUM_BANKS-1:0]            charge_valid,
   input  bank_op_t [NUM_BANKS-1:0]        charge_op,
   output logic [NUM_BANKS-1:0]            charge_accept,
+  input  logic [NUM_BANKS-1:0]            charge_fast,
 
   input  logic [NUM_BANKS-1:0]            wheel_valid,
   input  bank_op_t [NUM_BANKS-1:0]        wheel_op,
@@ -37,15 +39,15 @@ module bank_xbar
   input  logic [NUM_BANKS-1:0][2:0]       bank_result_class,
   input  visit_result_t [NUM_BANKS-1:0]   bank_result,
   input  logic [NUM_BANKS-1:0]            bank_unpark_valid,
-  input  logic [NUM_BANKS-1:0][1:0]       bank_unpark_walker,
+  input  logic [NUM_BANKS-1:0][2:0]       bank_unpark_walker,
   input  logic [NUM_BANKS-1:0][11:0]      bank_unpark_next,
   input  logic [NUM_BANKS-1:0]            bank_read_valid,
   input  logic [NUM_BANKS-1:0][31:0]      bank_read_data,
 
   output logic [NUM_CLASSES-1:0]          result_valid,
   output visit_result_t [NUM_CLASSES-1:0] result,
-  output logic [WALKERS-1:0]              walker_valid,
-  output logic [WALKERS-1:0][11:0]        walker_next,
+  output logic [CURSORS-1:0]              walker_valid,
+  output logic [CURSORS-1:0][11:0]        walker_next,
   output logic                            apb_result_valid,
   output logic [31:0]                     apb_result_data
 );
@@ -99,7 +101,7 @@ module bank_xbar
       visit_bank[e] = bank_of(visit_queue[e]);
       visit_op[e].kind = OP_VISIT;
       visit_op[e].queue = visit_queue[e];
-      visit_op[e].arg = {10'd0, visit_lone[e], 2'd0, 3'(e)};
+      visit_op[e].arg = {9'd0, visit_release[e], visit_lone[e], 2'd0, 3'(e)};
     end
   end
 
@@ -202,14 +204,15 @@ module bank_xbar
     end
   end
 
-  // count the cycles each source has waited
+  // Count the cycles each source has waited. A charge applied to its bank's
+  // grant table leaves the source as if picked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_age <= '0;
     end else begin
       for (int k = 0; k < NUM_BANKS; k++) begin
         for (int s = 0; s < SOURCES; s++) begin
-          if (!source_request[k][s] | source_pick[k][s]) begin
+          if (!source_request[k][s] | source_pick[k][s] | ((s == SOURCE_CHARGE) & charge_fast[k])) begin
             source_age[k][s] <= '0;
           end else if (!source_aged[k][s]) begin
             source_age[k][s] <= source_age[k][s] + AGE_BITS'(1);
@@ -240,15 +243,15 @@ module bank_xbar
     class_once : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(class_hit[e]));
   end
 
-  // unpark results to their walker
-  logic [WALKERS-1:0][NUM_BANKS-1:0] walker_hit;
+  // unpark results to their walker's cursor
+  logic [CURSORS-1:0][NUM_BANKS-1:0] walker_hit;
 
   always_comb begin
     walker_valid = '0;
     walker_next = '0;
-    for (int w = 0; w < WALKERS; w++) begin
+    for (int w = 0; w < CURSORS; w++) begin
       for (int k = 0; k < NUM_BANKS; k++) begin
-        walker_hit[w][k] = bank_unpark_valid[k] & (bank_unpark_walker[k] == 2'(w));
+        walker_hit[w][k] = bank_unpark_valid[k] & (bank_unpark_walker[k] == 3'(w));
         walker_valid[w] = walker_valid[w] | walker_hit[w][k];
         walker_next[w] = walker_next[w] | ({12{walker_hit[w][k]}} & bank_unpark_next[k]);
       end
