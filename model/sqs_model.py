@@ -10,6 +10,14 @@ QUEUE_MASK = NUM_QUEUES - 1
 UNIT_BYTES = 64
 DEFICIT_MAX = 63
 DEFICIT_MIN = -64
+ENTRY_DEFICIT_MAX = 8191
+ENTRY_DEFICIT_MIN = -8192
+GRANTS_MAX = 127
+CHARGE_UNITS_MAX = 127
+NUM_BANKS = 8
+TABLE_ENTRIES = 8
+RELEASE_DEPTH = 4
+COMPLETION_TIME = 128
 MAX_MESSAGE_BYTES = 4096
 OVERRUN_BYTES = DEFICIT_MAX * UNIT_BYTES + MAX_MESSAGE_BYTES
 WHEEL_SLOTS = 512
@@ -30,6 +38,7 @@ REG_RATE_INTERVAL = 0x018
 REG_QUEUE_SEL = 0x020
 REG_QUEUE_CFG = 0x024
 REG_QUEUE_STATE = 0x028
+REG_QUEUE_GRANTS = 0x02C
 REG_DB_DROPPED = 0x040
 REG_CPL_DROPPED = 0x044
 REG_CPL_STALE = 0x048
@@ -69,6 +78,10 @@ def ceil_units(byte_count):
 
 def saturate_deficit(value):
     return max(DEFICIT_MIN, min(DEFICIT_MAX, value))
+
+
+def bank_of(queue):
+    return (queue ^ (queue >> 3) ^ (queue >> 6) ^ (queue >> 9)) & 0x7
 
 
 # link formats
@@ -185,7 +198,9 @@ def decode_grant(word):
 class QueueState:
     D: int = 0
     C: int = 0
-    I: int = 0
+    G: int = 0
+    S: int = 0
+    E: int = 0
     P: int = 0
     A: int = 0
     F: int = 0
@@ -195,8 +210,12 @@ class QueueState:
     W: int = 0
     T: int = 0
 
+    @property
+    def I(self):
+        return int(self.G != 0)
+
     def pack(self):
-        word = self.D & 0x7F
+        word = saturate_deficit(self.D) & 0x7F
         word |= self.C << 7
         word |= self.I << 10
         word |= self.P << 11
@@ -209,15 +228,25 @@ class QueueState:
         word |= self.T << 30
         return word
 
+    def pack_grants(self):
+        word = self.G
+        word |= self.S << 8
+        word |= self.E << 9
+        word |= (self.D & 0x3FFF) << 16
+        return word
+
     @classmethod
     def unpack(cls, word):
+        """Rebuild a queue with no grant-table entry from its QUEUE_STATE word."""
         deficit = word & 0x7F
         if deficit & 0x40:
             deficit -= 0x80
+        in_flight = (word >> 10) & 1
         return cls(
             D=deficit,
             C=(word >> 7) & 0x7,
-            I=(word >> 10) & 1,
+            G=in_flight,
+            S=in_flight,
             P=(word >> 11) & 1,
             A=(word >> 12) & 1,
             F=(word >> 13) & 1,
@@ -246,6 +275,7 @@ class VisitResult:
     grant: Grant | None = None
     park_slot: int | None = None
     quantum: int = 0
+    case: int = 4
 
 
 @dataclass
@@ -254,6 +284,7 @@ class CompletionResult:
     outcome: str
     overrun: bool = False
     unblocked: bool = False
+    unreached_ignored: bool = False
 
 
 # helpers for tests and benches
@@ -309,10 +340,11 @@ def share_error(measured_bytes, quanta):
 # event layer
 
 class QueueModel:
-    def __init__(self, num_classes=8):
+    def __init__(self, num_classes=8, table_entries=TABLE_ENTRIES):
         if not 4 <= num_classes <= 8:
             raise ValueError("NUM_CLASSES must be 4 to 8")
         self.num_classes = num_classes
+        self.table_entries = table_entries
         self.reset()
 
     def reset(self):
@@ -322,6 +354,7 @@ class QueueModel:
         self.rate_interval_register = RATE_INTERVAL_RESET
         self.queue_select = 0
         self.counters = dict.fromkeys(COUNTERS.values(), 0)
+        self.table = [set() for _ in range(NUM_BANKS)]
         self.initialized = True
 
     # configuration
@@ -338,11 +371,50 @@ class QueueModel:
     def count(self, name):
         self.counters[name] = (self.counters[name] + 1) & COUNTER_MASK
 
-    def eligible(self, queue, traffic_class):
+    # grant table
+
+    def entry_free(self, queue):
+        return len(self.table[bank_of(queue)]) < self.table_entries
+
+    def allocate_entry(self, queue):
+        self.table[bank_of(queue)].add(queue)
+        self.queues[queue].E = 1
+
+    def free_entry(self, queue):
         state = self.queues[queue]
-        if not state.A or state.I or state.P or state.B:
+        self.table[bank_of(queue)].discard(queue)
+        state.E = 0
+        state.D = saturate_deficit(state.D)
+
+    def entries_held(self, queue):
+        return len(self.table[bank_of(queue)])
+
+    def wants_visit(self, queue, traffic_class):
+        """Eligible but for the grant limit and a full grant table."""
+        state = self.queues[queue]
+        if state.C != traffic_class or state.P or state.B:
             return False
-        return state.C == traffic_class
+        return bool(state.A or (state.G and state.S))
+
+    def eligible(self, queue, traffic_class):
+        if not self.wants_visit(queue, traffic_class):
+            return False
+        state = self.queues[queue]
+        if state.G >= GRANTS_MAX:
+            return False
+        return not (state.G == 1 and not state.E and not self.entry_free(queue))
+
+    def visit_case(self, queue, engine_class):
+        """Bank operation case of a visit: 1 idle or elsewhere, 2 blocked,
+        3 held back, 4 eligible."""
+        state = self.queues[queue]
+        if state.C != engine_class or state.P or (not state.A and not state.G):
+            return 1
+        if state.B:
+            return 2
+        if not self.eligible(queue, engine_class):
+            return 3
+        return 4
 
     # events
 
@@ -363,36 +435,45 @@ class QueueModel:
         return DoorbellResult(doorbell, dropped=False, previous=previous)
 
     def visit(self, queue, engine_class, only_ready=False, slot_time=0):
-        if not self.eligible(queue, engine_class):
-            return VisitResult(queue, engine_class, eligible=False)
+        case = self.visit_case(queue, engine_class)
+        if case != 4:
+            return VisitResult(queue, engine_class, eligible=False, case=case)
 
         state = self.queues[queue]
         quantum = self.quantum(state.W)
-        state.D = min(state.D + quantum, DEFICIT_MAX)
+        limit = DEFICIT_MAX if state.G == 0 else ENTRY_DEFICIT_MAX
+        topped = min(state.D + quantum, limit)
 
         # pick budget
         budget = 0
-        if state.D > 0:
-            budget = state.D
-        elif state.T == 0 and only_ready:
+        if topped > 0:
+            budget = topped if state.G == 0 else quantum
+        elif only_ready and state.G == 0 and state.T == 0:
             budget = quantum
 
+        state.D = topped
         grant = None
         if budget:
             grant = Grant(queue, engine_class, budget, bool(state.F), bool(state.O))
-            state.I = 1
+            state.G += 1
             if state.F:
                 state.B = 1
+            if state.A:
+                state.S = 1
             state.A = 0
             state.F = 0
             state.O = 0
+            if state.G == 2 and not state.E:
+                self.allocate_entry(queue)
+        elif state.E and state.G == 0 and state.D >= DEFICIT_MIN:
+            self.free_entry(queue)
 
         # park rate-limited queue
         park_slot = None
         if state.T:
             state.P = 1
             park_slot = expected_release_slot(slot_time, self.interval_field(state.T))
-        return VisitResult(queue, engine_class, True, grant, park_slot, quantum)
+        return VisitResult(queue, engine_class, True, grant, park_slot, quantum, case)
 
     def completion(self, word):
         completion = decode_completion(word)
@@ -404,34 +485,50 @@ class QueueModel:
         if completion.overrun:
             self.count("CPL_OVERRUN")
         state = self.queues[completion.queue]
-        if not state.I and not state.B:
+        if not state.G and not state.B:
             self.count("CPL_STALE")
             return CompletionResult(completion, "stale", completion.overrun)
 
         blocked = state.B
 
-        # charge and flags
-        state.D = max(state.D - ceil_units(completion.byte_count), DEFICIT_MIN)
-        state.I = 0
+        # charge and count
+        units = min(ceil_units(completion.byte_count), CHARGE_UNITS_MAX)
+        floor = ENTRY_DEFICIT_MIN if state.E else DEFICIT_MIN
+        state.D = max(state.D - units, floor)
+        if state.G:
+            state.G -= 1
+
+        # fence, order and work bits
+        ignored = False
         if completion.fence_clear:
             state.B = 0
         if completion.fence_unreached:
-            state.F = 1
-            state.B = 0
+            if state.B and state.G:
+                ignored = True
+            else:
+                state.F = 1
+                state.B = 0
         if completion.order_unreached:
             state.O = 1
-        if not completion.empty:
+        if completion.empty:
+            state.S = 0
+        else:
             state.A = 1
-        if not state.A:
+            state.S = 1
+        if not state.G and not state.A:
             state.D = min(state.D, 0)
 
+        # free the entry of a queue with nothing outstanding
+        if state.E and not state.G and (state.D >= DEFICIT_MIN or not state.A):
+            self.free_entry(completion.queue)
+
         unblocked = bool(blocked and not state.B)
-        return CompletionResult(completion, "charged", completion.overrun, unblocked)
+        return CompletionResult(completion, "charged", completion.overrun, unblocked, ignored)
 
     def release(self, queue):
         state = self.queues[queue]
         state.P = 0
-        return bool((state.A or state.I) and not state.B)
+        return bool((state.A or state.G) and not state.B)
 
     def write_queue_config(self, queue, value):
         state = self.queues[queue]
@@ -440,6 +537,9 @@ class QueueModel:
 
     def read_queue_state(self, queue):
         return self.queues[queue].pack()
+
+    def read_queue_grants(self, queue):
+        return self.queues[queue].pack_grants()
 
     # registers
 
@@ -460,7 +560,7 @@ class QueueModel:
             self.queue_select = data & WRITE_MASKS[address]
         elif address == REG_QUEUE_CFG:
             self.write_queue_config(self.queue_select, data)
-        elif address not in (REG_ID, REG_STATUS, REG_QUEUE_STATE):
+        elif address not in (REG_ID, REG_STATUS, REG_QUEUE_STATE, REG_QUEUE_GRANTS):
             return True
         return False
 
@@ -480,6 +580,7 @@ class QueueModel:
             REG_QUEUE_SEL: self.queue_select,
             REG_QUEUE_CFG: state.W | (state.T << 4),
             REG_QUEUE_STATE: state.pack(),
+            REG_QUEUE_GRANTS: state.pack_grants(),
         }
         if address not in values:
             return 0, True
@@ -564,11 +665,12 @@ class TimingWheel:
 
 class Scheduler(QueueModel):
     def __init__(self, num_classes=8, fifo_depth=4, release_cycles=WHEEL_RELEASE_CYCLES,
-                 append_cycles=0):
+                 append_cycles=0, table_entries=TABLE_ENTRIES, release_depth=RELEASE_DEPTH):
         self.fifo_depth = fifo_depth
         self.append_cycles = append_cycles
+        self.release_depth = release_depth
         self.wheel = TimingWheel(release_cycles)
-        super().__init__(num_classes)
+        super().__init__(num_classes, table_entries)
 
     def reset(self):
         super().reset()
@@ -579,8 +681,13 @@ class Scheduler(QueueModel):
         self.pointers = [QUEUE_MASK] * self.num_classes
         self.last_visit = [-ENGINE_VISIT_CYCLES] * self.num_classes
         self.fifos = [deque() for _ in range(self.num_classes)]
+        self.release_queues = [deque() for _ in range(self.num_classes)]
+        self.release_turn = [False] * self.num_classes
         self.arbiter_pointer = self.num_classes - 1
         self.cycle = 0
+        self.leaf_writes = 0
+        self.reported_empty = set()
+        self.late_grants = defaultdict(int)
         self.touched = set()
         self.visits = []
         self.parks = []
@@ -591,11 +698,13 @@ class Scheduler(QueueModel):
     # ready map
 
     def mark_ready(self, queue, traffic_class):
+        self.leaf_writes += 1
         if queue not in self.ready_sets[traffic_class]:
             self.ready_sets[traffic_class].add(queue)
             insort(self.ready[traffic_class], queue)
 
     def clear_ready(self, queue, traffic_class):
+        self.leaf_writes += 1
         if queue in self.ready_sets[traffic_class]:
             self.ready_sets[traffic_class].discard(queue)
             self.ready[traffic_class].remove(queue)
@@ -615,8 +724,9 @@ class Scheduler(QueueModel):
             return result
         queue = result.doorbell.queue
         self.touched.add(queue)
+        self.reported_empty.discard(queue)
         previous = result.previous
-        idle = not previous.A and not previous.I
+        idle = not previous.A and not previous.G
         if idle or previous.C != result.doorbell.traffic_class:
             self.mark_ready(queue, result.doorbell.traffic_class)
         return result
@@ -626,6 +736,8 @@ class Scheduler(QueueModel):
         if result.outcome != "charged":
             return result
         state = self.queues[result.completion.queue]
+        if not result.completion.empty:
+            self.reported_empty.discard(result.completion.queue)
         if result.unblocked and state.A and not state.P:
             self.mark_ready(result.completion.queue, state.C)
         return result
@@ -633,31 +745,35 @@ class Scheduler(QueueModel):
     def release(self, queue):
         visit_again = super().release(queue)
         if visit_again:
-            self.mark_ready(queue, self.queues[queue].C)
+            traffic_class = self.queues[queue].C
+            if len(self.release_queues[traffic_class]) < self.release_depth:
+                self.release_queues[traffic_class].append(queue)
+            else:
+                self.mark_ready(queue, traffic_class)
         return visit_again
 
-    def engine_visit(self, engine_class, queue):
-        state = self.queues[queue]
-        only_ready = len(self.ready[engine_class]) == 1
-
-        # ready bit after the visit
-        if state.C != engine_class or state.P or (not state.A and not state.I):
-            keep = False
-        elif state.I:
-            keep = True
-        elif state.B:
-            keep = False
-        else:
-            keep = not state.T
-
+    def engine_visit(self, engine_class, queue, from_release=False):
+        # A visit from the release queue reads no leaf word, so it never
+        # carries the only-ready flag.
+        only_ready = not from_release and len(self.ready[engine_class]) == 1
         in_wheel = self.is_parked(queue)
         result = self.visit(queue, engine_class, only_ready, self.wheel.slot_time)
         if result.grant and in_wheel:
             self.violations.append(f"queue {queue} granted while parked")
-        if not keep:
+        if result.grant and queue in self.reported_empty:
+            self.late_grants[queue] += 1
+
+        # ready bit after the visit
+        parked = result.park_slot is not None
+        if from_release:
+            if result.case == 3 or (result.case == 4 and not parked):
+                self.mark_ready(queue, engine_class)
+        elif result.case in (1, 2) or parked:
             self.clear_ready(queue, engine_class)
-        if result.park_slot is not None:
-            self.appending.append((self.cycle + self.append_cycles, queue, state.T))
+
+        if parked:
+            self.appending.append((self.cycle + self.append_cycles, queue,
+                                   self.queues[queue].T))
             if not self.append_cycles:
                 self.append_parks()
         if self.log_visits:
@@ -697,11 +813,20 @@ class Scheduler(QueueModel):
             if len(self.fifos[engine_class]) >= self.fifo_depth:
                 continue
             queue = self.next_ready(engine_class)
-            if queue is None:
+            releases = self.release_queues[engine_class]
+
+            # release queue and leaf search in turn
+            from_release = bool(releases) and (queue is None or self.release_turn[engine_class])
+            if from_release:
+                queue = releases.popleft()
+                self.release_turn[engine_class] = False
+            elif queue is None:
                 continue
+            else:
+                self.pointers[engine_class] = queue
+                self.release_turn[engine_class] = True
             self.last_visit[engine_class] = self.cycle
-            self.pointers[engine_class] = queue
-            result = self.engine_visit(engine_class, queue)
+            result = self.engine_visit(engine_class, queue, from_release)
             if result.grant:
                 self.fifos[engine_class].append(result.grant)
 
@@ -722,12 +847,15 @@ class Scheduler(QueueModel):
         return sum(len(fifo) for fifo in self.fifos)
 
     def missed_ready(self):
-        """Eligible queues that no ready map holds."""
+        """Queues with work that neither a ready map nor a release queue holds."""
         missed = []
         for queue in self.touched:
             state = self.queues[queue]
-            if self.eligible(queue, state.C) and queue not in self.ready_sets[state.C]:
-                missed.append(queue)
+            if not self.wants_visit(queue, state.C):
+                continue
+            if queue in self.ready_sets[state.C] or queue in self.release_queues[state.C]:
+                continue
+            missed.append(queue)
         return missed
 
 
@@ -743,6 +871,7 @@ class Wqe:
 
 class TransmitEngine:
     def __init__(self, latency=1, fence_hold=0):
+        self.now = 0
         self.latency = latency
         self.fence_hold = fence_hold
         self.posted = defaultdict(deque)
@@ -752,6 +881,8 @@ class TransmitEngine:
         self.pending = []
         self.sequence = 0
         self.serial = 0
+        self.last_post = defaultdict(lambda: -1)
+        self.served_at = {}
         self.sent_bytes = defaultdict(int)
         self.sent = []
 
@@ -762,6 +893,7 @@ class TransmitEngine:
         if not 0 <= size <= MAX_MESSAGE_BYTES:
             raise ValueError("message size out of range")
         self.serial += 1
+        self.last_post[queue] = self.now
         self.posted[queue].append(Wqe(size, fence, order, serial=self.serial))
         self.fenced[queue] += fence
         self.ordered[queue] += order
@@ -819,6 +951,7 @@ class TransmitEngine:
             fence_unreached=fence_unreached,
             order_unreached=order_unreached,
         )
+        self.served_at[id(completion)] = cycle
         self.schedule(cycle + self.latency, completion)
         if held:
             self.schedule(cycle + self.latency + self.fence_hold, ("fence_clear", grant.queue))
@@ -830,8 +963,12 @@ class TransmitEngine:
         while self.pending and self.pending[0][0] <= cycle:
             _, _, item = heapq.heappop(self.pending)
             if isinstance(item, tuple):
+                # the release reports the next fenced or ordered WQE at the head
                 queue = item[1]
-                item = Completion(queue, 0, empty=not self.posted[queue], fence_clear=True)
+                head = self.posted[queue][0] if self.posted[queue] else None
+                item = Completion(queue, 0, empty=head is None, fence_clear=True,
+                                  fence_unreached=bool(head and head.fence),
+                                  order_unreached=bool(head and head.order))
             ready.append(item)
         return ready
 
@@ -840,15 +977,17 @@ class TransmitEngine:
 
 class Harness:
     def __init__(self, num_classes=8, latency=1, fence_hold=0, fifo_depth=4,
-                 release_cycles=WHEEL_RELEASE_CYCLES, append_cycles=0, check=True):
-        self.scheduler = Scheduler(num_classes, fifo_depth, release_cycles, append_cycles)
+                 release_cycles=WHEEL_RELEASE_CYCLES, append_cycles=0, check=True,
+                 table_entries=TABLE_ENTRIES, release_depth=RELEASE_DEPTH):
+        self.scheduler = Scheduler(num_classes, fifo_depth, release_cycles, append_cycles,
+                                   table_entries, release_depth)
         self.transmit = TransmitEngine(latency, fence_hold)
         self.check = check
         self.doorbell_link = deque()
         self.completion_link = deque()
         self.grants = []
         self.completions = []
-        self.outstanding = {}
+        self.outstanding = defaultdict(int)
         self.blocked = set()
         self.cycle = 0
         self.grant_count = defaultdict(int)
@@ -887,6 +1026,7 @@ class Harness:
 
     def step(self, grant_ready=True):
         scheduler = self.scheduler
+        self.transmit.now = self.cycle
 
         # one word a cycle on each inbound link
         if self.doorbell_link:
@@ -894,11 +1034,23 @@ class Harness:
         self.completion_link.extend(self.transmit.due(self.cycle))
         if self.completion_link:
             completion = self.completion_link.popleft()
+            queue = completion.queue
             result = scheduler.completion(encode_completion(completion))
+
+            # an empty completion served after the last post tells the queue is empty
+            served = self.transmit.served_at.pop(id(completion), None)
+            if (completion.empty and result.outcome == "charged" and served is not None
+                    and self.transmit.last_post[queue] < served):
+                scheduler.reported_empty.add(queue)
             self.completions.append((self.cycle, completion, result))
-            self.outstanding.pop(completion.queue, None)
-            if completion.fence_clear or completion.fence_unreached:
-                self.blocked.discard(completion.queue)
+            if self.outstanding[queue]:
+                self.outstanding[queue] -= 1
+            if not self.outstanding[queue]:
+                del self.outstanding[queue]
+            # the fenced grant is the youngest, so only its own completion releases
+            if completion.fence_clear or (completion.fence_unreached
+                                          and queue not in self.outstanding):
+                self.blocked.discard(queue)
 
         grant = scheduler.step(grant_ready)
         if grant is not None:
@@ -906,7 +1058,7 @@ class Harness:
                 self.check_grant(grant)
             self.grants.append((self.cycle, grant))
             self.grant_count[grant.queue] += 1
-            self.outstanding[grant.queue] = grant
+            self.outstanding[grant.queue] += 1
             if grant.fence:
                 self.blocked.add(grant.queue)
             self.transmit.serve(grant, self.cycle)
@@ -934,8 +1086,6 @@ class Harness:
         return not self.busy()
 
     def check_grant(self, grant):
-        if grant.queue in self.outstanding:
-            raise AssertionError(f"queue {grant.queue} granted twice before its completion")
         if grant.queue in self.blocked:
             raise AssertionError(f"queue {grant.queue} granted while fence blocked")
         if grant.malformed(self.scheduler.num_classes):
@@ -944,10 +1094,20 @@ class Harness:
     def check_queues(self):
         if self.scheduler.violations:
             raise AssertionError(self.scheduler.violations[0])
-        for queue in self.scheduler.touched:
-            deficit = self.queues[queue].D
-            if not DEFICIT_MIN <= deficit <= DEFICIT_MAX:
-                raise AssertionError(f"queue {queue} deficit {deficit}")
+        scheduler = self.scheduler
+        for queue in scheduler.touched:
+            state = self.queues[queue]
+            low, high = ((ENTRY_DEFICIT_MIN, ENTRY_DEFICIT_MAX) if state.E
+                         else (DEFICIT_MIN, DEFICIT_MAX))
+            if not low <= state.D <= high:
+                raise AssertionError(f"queue {queue} deficit {state.D}")
+            if not 0 <= state.G <= GRANTS_MAX:
+                raise AssertionError(f"queue {queue} holds {state.G} grants")
+            if state.G >= 2 and not state.E:
+                raise AssertionError(f"queue {queue} holds {state.G} grants without an entry")
+        for bank, entries in enumerate(scheduler.table):
+            if len(entries) > scheduler.table_entries:
+                raise AssertionError(f"bank {bank} grant table overfull")
         missed = self.scheduler.missed_ready()
         if missed:
             raise AssertionError(f"eligible queues not marked ready: {missed}")

@@ -62,7 +62,7 @@ def test_out_of_range_class_is_dropped():
 
 # visit
 
-@pytest.mark.parametrize("field, value", [("A", 0), ("I", 1), ("P", 1), ("B", 1), ("C", 2)])
+@pytest.mark.parametrize("field, value", [("A", 0), ("G", 127), ("P", 1), ("B", 1), ("C", 2)])
 def test_visit_of_ineligible_queue_changes_nothing(model, field, value):
     ring(model, 1, traffic_class=0)
     model.queues[1].D = 5
@@ -80,7 +80,8 @@ def test_visit_adds_quantum_and_grants_deficit(model):
     result = model.visit(1, 0)
     assert result.grant.budget == 19
     assert model.queues[1].D == 19
-    assert (model.queues[1].I, model.queues[1].A) == (1, 0)
+    assert (model.queues[1].I, model.queues[1].G, model.queues[1].S, model.queues[1].A) == (
+        1, 1, 1, 0)
 
 
 def test_visit_caps_deficit_at_63(model):
@@ -316,12 +317,13 @@ def test_release_clears_parked(model):
     assert model.queues[1].P == 0
 
 
-@pytest.mark.parametrize("work, in_flight, blocked, again", [
-    (1, 0, 0, True), (0, 1, 0, True), (0, 0, 0, False), (1, 1, 1, False), (1, 0, 1, False),
+@pytest.mark.parametrize("work, grants, blocked, again", [
+    (1, 0, 0, True), (0, 1, 0, True), (0, 5, 0, True), (0, 0, 0, False), (1, 1, 1, False),
+    (1, 0, 1, False),
 ])
-def test_release_visit_again_rule(model, work, in_flight, blocked, again):
+def test_release_visit_again_rule(model, work, grants, blocked, again):
     state = model.queues[5]
-    state.P, state.A, state.I, state.B = 1, work, in_flight, blocked
+    state.P, state.A, state.G, state.B = 1, work, grants, blocked
     assert model.release(5) is again
     assert state.P == 0
 

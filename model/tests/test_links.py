@@ -81,7 +81,7 @@ def test_grant_malformed():
 
 
 def test_queue_state_word():
-    state = QueueState(D=-64, C=6, I=1, P=0, A=1, F=0, B=1, O=0, N=0xABC, W=2, T=3)
+    state = QueueState(D=-64, C=6, G=1, S=1, P=0, A=1, F=0, B=1, O=0, N=0xABC, W=2, T=3)
     word = state.pack()
     assert word & 0x7F == 0x40
     assert (word >> 7) & 7 == 6

@@ -1,9 +1,12 @@
 """Broken variants of the model that the tests must catch."""
 
+import dataclasses
+
 import pytest
 
 import sqs_model as sqs
 import test_events
+import test_grants
 import test_properties
 import test_scheduler
 import test_transmit
@@ -24,11 +27,17 @@ def reset_deficit_when_idle(monkeypatch):
 
 
 def ignore_fence_block(monkeypatch):
-    def eligible(self, queue, traffic_class):
-        state = self.queues[queue]
-        return bool(state.A and not state.I and not state.P and state.C == traffic_class)
+    original = sqs.QueueModel.visit_case
 
-    monkeypatch.setattr(sqs.QueueModel, "eligible", eligible)
+    def visit_case(self, queue, engine_class):
+        state = self.queues[queue]
+        blocked, state.B = state.B, 0
+        try:
+            return original(self, queue, engine_class)
+        finally:
+            state.B = blocked
+
+    monkeypatch.setattr(sqs.QueueModel, "visit_case", visit_case)
 
 
 def uncapped_interval(monkeypatch):
@@ -47,7 +56,7 @@ def no_mark_on_class_change(monkeypatch):
     def doorbell(self, word):
         self.mark_ready = lambda queue, traffic_class: None
         previous = self.queues[sqs.decode_doorbell(word).queue]
-        idle = not previous.A and not previous.I
+        idle = not previous.A and not previous.G
         try:
             result = sqs.QueueModel.doorbell(self, word)
         finally:
@@ -64,7 +73,7 @@ def stale_without_grant(monkeypatch):
     original = sqs.QueueModel.completion
 
     def completion(self, word):
-        if not self.queues[word & sqs.QUEUE_MASK].I:
+        if not self.queues[word & sqs.QUEUE_MASK].G:
             self.count("CPL_STALE")
             return sqs.CompletionResult(sqs.decode_completion(word), "stale")
         return original(self, word)
@@ -139,6 +148,98 @@ def stale_overrun_not_counted(monkeypatch):
     monkeypatch.setattr(sqs.QueueModel, "completion", completion)
 
 
+def fence_unreached_never_ignored(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        result = original(self, word)
+        if result.unreached_ignored:
+            state = self.queues[result.completion.queue]
+            state.F, state.B = 1, 0
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def entry_freed_with_debt(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        result = original(self, word)
+        state = self.queues[result.completion.queue]
+        if result.outcome == "charged" and state.E and not state.G:
+            self.free_entry(result.completion.queue)
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def work_expected_kept_on_empty(monkeypatch):
+    original = sqs.QueueModel.completion
+
+    def completion(self, word):
+        state = self.queues[word & sqs.QUEUE_MASK]
+        before = state.S
+        result = original(self, word)
+        if result.outcome == "charged" and result.completion.empty:
+            state.S = before
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+
+
+def budget_always_deficit(monkeypatch):
+    original = sqs.QueueModel.visit
+
+    def visit(self, queue, engine_class, only_ready=False, slot_time=0):
+        result = original(self, queue, engine_class, only_ready, slot_time)
+        if result.grant:
+            budget = max(1, min(self.queues[queue].D, sqs.DEFICIT_MAX))
+            result.grant = dataclasses.replace(result.grant, budget=budget)
+        return result
+
+    monkeypatch.setattr(sqs.QueueModel, "visit", visit)
+
+
+def no_grant_limit(monkeypatch):
+    monkeypatch.setattr(sqs, "GRANTS_MAX", 1000)
+
+
+def no_table_limit(monkeypatch):
+    monkeypatch.setattr(sqs.QueueModel, "entry_free", lambda self, queue: True)
+
+
+def narrow_deficit_with_grants(monkeypatch):
+    monkeypatch.setattr(sqs, "ENTRY_DEFICIT_MAX", sqs.DEFICIT_MAX)
+
+
+def freed_entry_keeps_credit(monkeypatch):
+    def free_entry(self, queue):
+        self.table[sqs.bank_of(queue)].discard(queue)
+        self.queues[queue].E = 0
+
+    monkeypatch.setattr(sqs.QueueModel, "free_entry", free_entry)
+
+
+def overrun_charged_in_full(monkeypatch):
+    monkeypatch.setattr(sqs, "CHARGE_UNITS_MAX", 1 << 20)
+
+
+def release_visit_sets_no_bit(monkeypatch):
+    original = sqs.Scheduler.engine_visit
+
+    def engine_visit(self, engine_class, queue, from_release=False):
+        if not from_release:
+            return original(self, engine_class, queue, from_release)
+        self.mark_ready = lambda queue, traffic_class: None
+        try:
+            return original(self, engine_class, queue, from_release)
+        finally:
+            del self.mark_ready
+
+    monkeypatch.setattr(sqs.Scheduler, "engine_visit", engine_visit)
+
+
 def random_traffic_fails():
     for seed in test_properties.SEEDS:
         test_properties.test_random_traffic(seed)
@@ -156,7 +257,6 @@ def random_traffic_fails():
     (wheel_runs_past_bound, test_wheel.test_long_park_during_drain_misses_draining_slots),
     (wheel_runs_past_bound,
      lambda: test_wheel.test_bounded_wheel_never_parks_in_a_draining_slot(0)),
-    (wheel_runs_past_bound, random_traffic_fails),
     (no_mark_on_class_change, test_scheduler.test_class_change_during_flight),
     (stale_without_grant, lambda: test_events.test_fence_clear_after_grant_completion(
         sqs.QueueModel())),
@@ -172,6 +272,28 @@ def random_traffic_fails():
     (ignore_order_unreached, test_scheduler.test_two_ordered_doorbells_before_one_grant),
     (stale_overrun_not_counted, lambda: test_events.test_stale_overrun_is_counted_not_charged(
         sqs.QueueModel())),
+    (fence_unreached_never_ignored,
+     lambda: test_grants.test_fence_unreached_of_an_older_grant_is_ignored(sqs.QueueModel())),
+    (fence_unreached_never_ignored, test_grants.test_older_grants_stop_at_the_fenced_wqe),
+    (entry_freed_with_debt,
+     lambda: test_grants.test_entry_held_for_debt_and_freed_when_debt_is_paid(sqs.QueueModel())),
+    (work_expected_kept_on_empty,
+     lambda: test_grants.test_empty_completion_clears_work_expected(sqs.QueueModel())),
+    (work_expected_kept_on_empty, test_grants.test_empty_grant_bound_of_a_single_wqe_queue),
+    (budget_always_deficit,
+     lambda: test_grants.test_first_grant_budget_is_the_deficit_later_ones_the_quantum(
+         sqs.QueueModel())),
+    (no_grant_limit, lambda: test_grants.test_no_grant_beyond_127(sqs.QueueModel())),
+    (no_table_limit, test_grants.test_table_exhaustion_in_one_bank),
+    (no_table_limit, test_grants.test_exhausted_queue_is_granted_after_its_grant_completes),
+    (narrow_deficit_with_grants,
+     lambda: test_grants.test_deficit_limit_depends_on_grants_outstanding(sqs.QueueModel())),
+    (freed_entry_keeps_credit,
+     lambda: test_grants.test_entry_freed_with_credit_drops_it(sqs.QueueModel())),
+    (overrun_charged_in_full,
+     lambda: test_grants.test_overrun_charge_is_limited_to_127_units(sqs.QueueModel())),
+    (release_visit_sets_no_bit, test_grants.test_release_visit_in_case_three_sets_the_ready_bit),
+    (release_visit_sets_no_bit, random_traffic_fails),
 ])
 def test_broken_model_is_caught(monkeypatch, mutant, check):
     mutant(monkeypatch)

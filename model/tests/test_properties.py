@@ -26,11 +26,13 @@ def run_random(seed, cycles=3000, drain_limit=40000):
     classes = rng.choice([4, 8])
     harness = Harness(
         num_classes=classes,
-        latency=rng.randint(1, 40),
+        latency=rng.choice([rng.randint(1, 40), sqs.COMPLETION_TIME]),
         fence_hold=rng.choice([0, 0, 5, 30]),
         fifo_depth=rng.randint(1, 4),
         release_cycles=rng.randint(1, 4),
         append_cycles=rng.randint(0, 4),
+        table_entries=rng.choice([1, 2, sqs.TABLE_ENTRIES]),
+        release_depth=rng.choice([1, sqs.RELEASE_DEPTH]),
     )
     random_configuration(rng, harness)
     queues = rng.sample(range(sqs.NUM_QUEUES), 14) + [0, sqs.NUM_QUEUES - 1]
@@ -73,11 +75,18 @@ def run_random(seed, cycles=3000, drain_limit=40000):
 def test_random_traffic(seed):
     start = time.monotonic()
     harness, rung, drained, flagged = run_random(seed)
+    scheduler = harness.scheduler
     print(f"seed {seed}: {len(harness.grants)} grants, {len(harness.completions)} completions,"
-          f" {harness.cycle} cycles, {time.monotonic() - start:.2f} s")
+          f" {harness.cycle} cycles, {scheduler.table_entries} entries a bank,"
+          f" most grants {max(scheduler.queues[queue].G for queue in rung) if rung else 0},"
+          f" {time.monotonic() - start:.2f} s")
     assert drained, "posted work was not all sent"
     assert all(harness.grant_count[queue] > 0 for queue in rung)
     assert not harness.outstanding
+    for queue in rung:
+        state = harness.queues[queue]
+        assert state.G == 0
+        assert not state.E or (state.A and state.D < sqs.DEFICIT_MIN)
     for _, grant in harness.grants:
         assert 1 <= grant.budget <= 63
     for _, _, result in harness.completions:

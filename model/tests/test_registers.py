@@ -13,6 +13,7 @@ RESET_VALUES = {
     sqs.REG_QUEUE_SEL: 0,
     sqs.REG_QUEUE_CFG: 0,
     sqs.REG_QUEUE_STATE: 0,
+    sqs.REG_QUEUE_GRANTS: 0,
     sqs.REG_DB_DROPPED: 0,
     sqs.REG_CPL_DROPPED: 0,
     sqs.REG_CPL_STALE: 0,
@@ -41,7 +42,7 @@ def test_reset_configuration_decodes():
     assert model.rate_slot_cycles() == 64
 
 
-@pytest.mark.parametrize("address", [0x001, 0x002, 0x00C, 0x02C, 0x030, 0x054, 0xFFC])
+@pytest.mark.parametrize("address", [0x001, 0x002, 0x00C, 0x02E, 0x030, 0x054, 0xFFC])
 def test_bad_address_errors(address):
     model = QueueModel()
     assert model.apb_read(address)[1]
@@ -60,7 +61,7 @@ def test_access_while_initializing_errors():
 def test_read_only_write_has_no_effect():
     model = QueueModel()
     model.queues[0].D = 5
-    for address in (sqs.REG_ID, sqs.REG_STATUS, sqs.REG_QUEUE_STATE):
+    for address in (sqs.REG_ID, sqs.REG_STATUS, sqs.REG_QUEUE_STATE, sqs.REG_QUEUE_GRANTS):
         assert model.apb_write(address, 0) is False
     assert model.apb_read(sqs.REG_ID)[0] == sqs.ID_VALUE
     assert model.queues[0].D == 5

@@ -73,7 +73,7 @@ def test_grant_count_excludes_grants_waiting():
     backlog(harness, 3, 0, 4)
     harness.run(10, grant_ready=False)
     assert harness.scheduler.counters["GRANTS"] == 0
-    assert harness.scheduler.waiting_grants() == 1
+    assert harness.scheduler.waiting_grants() == harness.scheduler.fifo_depth
     harness.run(1)
     assert harness.scheduler.counters["GRANTS"] == 1
 
@@ -88,33 +88,49 @@ def test_class_change_during_flight():
     harness.ring(7, 2)
     harness.run(60)
     classes = [grant.traffic_class for _, grant in harness.grants]
-    assert classes[0] == 1 and set(classes[1:]) == {2}
+    assert classes[0] == 1 and classes[-1] == 2 and classes == sorted(classes)
     assert 7 not in harness.scheduler.ready_sets[1]
+    assert not harness.transmit.posted[7]
 
 
-def test_ring_during_flight_is_granted_after_completion():
+def test_ring_during_flight_is_granted_without_waiting():
     harness = Harness(latency=10)
     harness.post(5, 0, 64)
     harness.run(3)
-    harness.post(5, 0, 64)
-    harness.run(30)
-    empties = [completion.empty for _, completion, _ in harness.completions]
-    assert empties == [True, True]
-    assert [cycle for cycle, _ in harness.grants] == [0, 10]
+    serial = harness.post(5, 0, 64)
+    harness.run(40)
+    sent = [(cycle, wqe) for cycle, _, wqe, _, _ in harness.transmit.sent]
+    assert [wqe for _, wqe in sent] == [1, serial]
+    assert sent[1][0] < 10
+    assert harness.queues[5].G == 0 and harness.queues[5].A == 0
+    assert not harness.scheduler.late_grants
 
 
 # throughput and latency
 
-def test_two_classes_one_queue_each_grant_rate():
-    """One grant per queue until its completion limits the link to
-    two grants per completion latency."""
-    harness = Harness(latency=100)
-    backlog(harness, 1, 0, 2000)
-    backlog(harness, 2, 1, 2000)
+@pytest.mark.parametrize("latency", [100, 128])
+def test_two_classes_one_queue_each_grant_rate(latency):
+    """Several grants per queue let one queue in each of two classes fill the link."""
+    harness = Harness(latency=latency)
+    backlog(harness, 1, 0, 6000)
+    backlog(harness, 2, 1, 6000)
     harness.run(2100)
     rate = per_mille(len(grants_between(harness, 100, 2100)), 2000)
-    print(f"grant rate with one queue in each of two classes {rate} per mille")
-    assert rate == 20
+    most = max(len(harness.scheduler.table[bank]) for bank in range(sqs.NUM_BANKS))
+    print(f"latency {latency}: grant rate with one queue in each of two classes"
+          f" {rate} per mille, {harness.queues[1].G} grants outstanding")
+    assert rate == 1000
+    assert most == 1
+    assert harness.queues[1].G <= latency // 2 + 2
+
+
+def test_one_queue_in_one_class_grant_rate():
+    harness = Harness(latency=128)
+    backlog(harness, 1, 0, 6000)
+    harness.run(2100)
+    rate = per_mille(len(grants_between(harness, 100, 2100)), 2000)
+    print(f"grant rate with one queue in one class {rate} per mille")
+    assert rate == 500
 
 
 @pytest.mark.parametrize("classes, expected", [(2, 1000), (1, 500)])
@@ -135,13 +151,15 @@ def test_single_message_queue_beside_backlogged_classes():
         backlog(harness, 8 * (index // 2) + index % 2, index % 2, 60)
     harness.post(2000, 2, 64)
     harness.run(1400)
-    assert harness.grant_count[2000] == 1
+    print(f"single-message queue: {harness.grant_count[2000]} grants")
+    assert 1 < harness.grant_count[2000] <= 1 + 100 // 2 + 1
+    assert not harness.scheduler.late_grants
     assert len(grants_between(harness, 400, 1400)) == 1000
     assert len(grants_between(harness, 400, 1400, 2)) == 0
 
 
 def test_idle_queue_in_debt_is_granted_on_first_visit():
-    harness = Harness(latency=4)
+    harness = Harness(latency=1)
     harness.post(1, 0, 4096)
     harness.run(20)
     assert harness.queues[1].D == 4 - 64 and harness.queues[1].A == 0
@@ -156,11 +174,12 @@ def test_idle_queue_in_debt_is_granted_on_first_visit():
 
 
 def test_queue_in_debt_waits_when_another_queue_is_marked():
-    harness = Harness(latency=400)
+    harness = Harness(latency=1)
     harness.post(1, 0, 4096)
-    harness.run(410)
+    harness.run(10)
     assert harness.queues[1].D == -60
-    harness.post(2, 0, 64)
+    harness.transmit.latency = 128
+    backlog(harness, 2, 0, 200)
     harness.run(3)
     assert harness.queues[2].I == 1
     start = harness.cycle
@@ -195,7 +214,8 @@ def test_fence_on_idle_queue():
     assert harness.queues[1].B == 0
     harness.post(1, 0, 64)
     harness.run(20)
-    assert harness.grant_count[1] == 2
+    assert not harness.transmit.posted[1]
+    assert harness.queues[1].G == 0 and harness.queues[1].B == 0
 
 
 def test_fence_on_queue_in_flight():
@@ -262,7 +282,8 @@ def test_completion_from_before_core_reset_is_stale():
     grants_before = len(harness.grants)
     harness.post(1, 0, 64)
     harness.run(5)
-    assert len(harness.grants) == grants_before + 1
+    assert len(harness.grants) > grants_before
+    assert not harness.transmit.posted[1]
 
 
 def run_emptying_pair(cycles=6000):
@@ -362,24 +383,28 @@ def test_two_fenced_doorbells_before_one_grant(fence_hold):
     fenced WQE with fence_unreached, and the scheduler carries the fence again."""
     harness = Harness(latency=20, fence_hold=fence_hold)
     harness.post(1, 0, 64)
-    harness.run(2)
+
+    # hold the grant link so that the full grant FIFO stops visits
+    harness.run(12, grant_ready=False)
     assert harness.queues[1].I == 1
     first = harness.post(1, 0, 64, fence=True)
     second = harness.post(1, 0, 64, fence=True)
     harness.post(1, 0, 64)
-    harness.run(5)
+    harness.run(5, grant_ready=False)
     assert harness.queues[1].F == 1 and harness.queues[1].I == 1
     harness.run(300)
 
-    zero_byte = [c for _, c, _ in harness.completions
+    # only the grants issued before the fenced grant stop at its WQE unsent
+    zero_byte = [result for _, c, result in harness.completions
                  if c.byte_count == 0 and not c.empty and not c.fence_clear]
     print(f"fence hold {fence_hold}: {len(harness.grants)} grants,"
           f" {len(zero_byte)} zero-byte grants")
     assert not harness.transmit.posted[1]
     assert sent_under(harness, first).fence and sent_under(harness, second).fence
     assert sent_under(harness, first) is not sent_under(harness, second)
-    assert len(zero_byte) == (0 if fence_hold == 0 else 1)
-    assert len(harness.grants) <= 5
+    assert zero_byte and all(result.unreached_ignored for result in zero_byte)
+    assert len(zero_byte) < harness.scheduler.fifo_depth
+    assert not harness.scheduler.late_grants
     assert harness.queues[1].B == 0 and harness.queues[1].F == 0
 
 
@@ -403,22 +428,22 @@ def test_fenced_wqe_rung_without_fence_is_fenced():
     harness.run(40)
     assert not harness.transmit.posted[1]
     assert sent_under(harness, serial).fence
-    assert harness.grant_count[1] == 2
+    assert sent_under(harness, 1) is not sent_under(harness, serial)
 
 
 def test_two_ordered_doorbells_before_one_grant():
     harness = Harness(latency=20)
     harness.post(1, 0, 64)
-    harness.run(2)
+    harness.run(12, grant_ready=False)
     first = harness.post(1, 0, 64, order=True)
     second = harness.post(1, 0, 64, order=True)
-    harness.run(5)
+    harness.run(5, grant_ready=False)
     assert harness.queues[1].O == 1 and harness.queues[1].I == 1
     harness.run(200)
     assert not harness.transmit.posted[1]
     assert sent_under(harness, first).order and sent_under(harness, second).order
-    assert harness.grant_count[1] == 3
-    assert not [c for _, c, _ in harness.completions if c.byte_count == 0]
+    assert sent_under(harness, first) is not sent_under(harness, second)
+    assert not harness.scheduler.late_grants
 
 
 def test_idle_scheduler_grants_queue_in_debt_on_first_visit():
@@ -446,31 +471,34 @@ def test_idle_scheduler_grants_queue_in_debt_on_first_visit():
     assert granted - start <= 11
 
 
-# limits of the stated rules
+# byte shares with several grants outstanding
 
-@pytest.mark.parametrize("weights, long_ratio", [((1, 1), 7.09), ((0, 1), 6.17)])
-def test_shares_follow_quanta_only_within_a_lap(weights, long_ratio):
-    """Shares follow quanta while completions return within a lap. A queue in
-    flight earns no quantum, so with completions far slower than a lap a 4 KB
-    queue recovers its debt while a 64 B queue waits, and gets more than its
-    share. The long-latency figure is that stated limit, as the model gives it."""
+@pytest.mark.parametrize("latency", [3, 128])
+@pytest.mark.parametrize("sizes", [(64, 64), (4096, 4096), (4096, 64)])
+def test_shares_follow_quanta_with_several_grants(latency, sizes):
+    """Every eligible visit adds one quantum and every unit sent is charged, so
+    byte shares follow the quanta with completions as slow as the contract
+    allows. A 4 KB queue with a small quantum sends in bursts of one completion
+    time, so the shares are measured over many bursts."""
+    harness = Harness(latency=latency)
     quanta = {}
-    ratios = {}
-    for latency in (3, 200):
-        harness = Harness(latency=latency)
-        for queue, weight in zip((1, 2), weights):
-            harness.configure(queue, weight=weight)
-            quanta[queue] = harness.scheduler.quantum(weight)
-        backlog(harness, 1, 0, 3000, size=4096)
-        backlog(harness, 2, 0, 30000, size=64)
-        harness.run(8000)
-        assert harness.transmit.posted[1] and harness.transmit.posted[2]
-        totals = harness.bytes_by_queue(since=1000)
-        ratios[latency] = totals[1] / totals[2]
-        error = sqs.share_error(totals, quanta)
-        print(f"latency {latency}: 4 KB to 64 B byte ratio {ratios[latency]:.2f},"
-              f" quanta {quanta[1]}:{quanta[2]}, share error {error:.3f}")
-        if latency == 3:
-            assert error < 0.10
-    assert abs(ratios[200] - long_ratio) < 0.25
-    assert ratios[200] > 5 * quanta[1] / quanta[2]
+    for queue, weight, size in zip((1, 2), (0, 2), sizes):
+        harness.configure(queue, weight=weight)
+        quanta[queue] = harness.scheduler.quantum(weight)
+        backlog(harness, queue, 0, 16 * 24000 * 64 // size, size=size)
+    most = 0
+    lowest = 0
+    for _ in range(24000):
+        harness.step()
+        most = max(most, harness.queues[1].G, harness.queues[2].G)
+        lowest = min(lowest, harness.queues[1].D, harness.queues[2].D)
+    assert harness.transmit.posted[1] and harness.transmit.posted[2]
+    totals = harness.bytes_by_queue(since=4000)
+    error = sqs.share_error(totals, quanta)
+    print(f"latency {latency}, sizes {sizes}, quanta {quanta[1]}:{quanta[2]}:"
+          f" byte ratio {totals[1] / totals[2]:.3f}, share error {error:.3f},"
+          f" up to {most} grants outstanding, lowest deficit {lowest}")
+    assert error < 0.05
+    assert lowest > sqs.ENTRY_DEFICIT_MIN
+    if latency == 128:
+        assert most > 16
