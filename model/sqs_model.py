@@ -10,12 +10,12 @@ QUEUE_MASK = NUM_QUEUES - 1
 UNIT_BYTES = 64
 DEFICIT_MAX = 63
 DEFICIT_MIN = -64
-ENTRY_DEFICIT_MAX = 8191
-ENTRY_DEFICIT_MIN = -8192
+ENTRY_DEFICIT_MAX = 16383
+ENTRY_DEFICIT_MIN = -16384
 GRANTS_MAX = 127
 CHARGE_UNITS_MAX = 127
 NUM_BANKS = 8
-TABLE_ENTRIES = 8
+TABLE_ENTRIES = 12
 RELEASE_DEPTH = 4
 COMPLETION_TIME = 128
 MAX_MESSAGE_BYTES = 4096
@@ -232,7 +232,7 @@ class QueueState:
         word = self.G
         word |= self.S << 8
         word |= self.E << 9
-        word |= (self.D & 0x3FFF) << 16
+        word |= (self.D & 0x7FFF) << 16
         return word
 
     @classmethod
@@ -275,7 +275,7 @@ class VisitResult:
     grant: Grant | None = None
     park_slot: int | None = None
     quantum: int = 0
-    case: int = 4
+    case: int = 5
 
 
 @dataclass
@@ -406,15 +406,17 @@ class QueueModel:
 
     def visit_case(self, queue, engine_class):
         """Bank operation case of a visit: 1 idle or elsewhere, 2 blocked,
-        3 held back, 4 eligible."""
+        3 no work expected, 4 held back, 5 eligible."""
         state = self.queues[queue]
         if state.C != engine_class or state.P or (not state.A and not state.G):
             return 1
         if state.B:
             return 2
-        if not self.eligible(queue, engine_class):
+        if not state.A and not state.S:
             return 3
-        return 4
+        if not self.eligible(queue, engine_class):
+            return 4
+        return 5
 
     # events
 
@@ -436,7 +438,7 @@ class QueueModel:
 
     def visit(self, queue, engine_class, only_ready=False, slot_time=0):
         case = self.visit_case(queue, engine_class)
-        if case != 4:
+        if case != 5:
             return VisitResult(queue, engine_class, eligible=False, case=case)
 
         state = self.queues[queue]
@@ -725,13 +727,16 @@ class Scheduler(QueueModel):
         queue = result.doorbell.queue
         self.touched.add(queue)
         self.reported_empty.discard(queue)
+        # a visit may have cleared the bit of a queue with no work pending
         previous = result.previous
-        idle = not previous.A and not previous.G
-        if idle or previous.C != result.doorbell.traffic_class:
+        unmarked = not previous.A and (not previous.G or not previous.S)
+        if unmarked or previous.C != result.doorbell.traffic_class:
             self.mark_ready(queue, result.doorbell.traffic_class)
         return result
 
     def completion(self, word):
+        before = self.queues[word & QUEUE_MASK]
+        waiting = bool(not before.A and not before.S and before.G)
         result = super().completion(word)
         if result.outcome != "charged":
             return result
@@ -739,6 +744,8 @@ class Scheduler(QueueModel):
         if not result.completion.empty:
             self.reported_empty.discard(result.completion.queue)
         if result.unblocked and state.A and not state.P:
+            self.mark_ready(result.completion.queue, state.C)
+        elif (waiting and not result.completion.empty and not state.B and not state.P):
             self.mark_ready(result.completion.queue, state.C)
         return result
 
@@ -753,9 +760,8 @@ class Scheduler(QueueModel):
         return visit_again
 
     def engine_visit(self, engine_class, queue, from_release=False):
-        # A visit from the release queue reads no leaf word, so it never
-        # carries the only-ready flag.
-        only_ready = not from_release and len(self.ready[engine_class]) == 1
+        only_ready = (not from_release and len(self.ready[engine_class]) == 1
+                      and not self.release_queues[engine_class])
         in_wheel = self.is_parked(queue)
         result = self.visit(queue, engine_class, only_ready, self.wheel.slot_time)
         if result.grant and in_wheel:
@@ -766,9 +772,9 @@ class Scheduler(QueueModel):
         # ready bit after the visit
         parked = result.park_slot is not None
         if from_release:
-            if result.case == 3 or (result.case == 4 and not parked):
+            if result.case == 4 or (result.case == 5 and not parked):
                 self.mark_ready(queue, engine_class)
-        elif result.case in (1, 2) or parked:
+        elif result.case in (1, 2, 3) or parked:
             self.clear_ready(queue, engine_class)
 
         if parked:

@@ -56,7 +56,7 @@ def test_deficit_limit_depends_on_grants_outstanding(model):
     assert model.queues[1].D == 63
     model.visit(1, 0)
     assert model.queues[1].D == 95
-    model.queues[1].D = 8180
+    model.queues[1].D = 16380
     model.visit(1, 0)
     assert model.queues[1].D == sqs.ENTRY_DEFICIT_MAX
 
@@ -66,7 +66,7 @@ def test_no_grant_beyond_127(model):
     grants = grant_times(model, 1, 130)
     assert sum(grant is not None for grant in grants) == sqs.GRANTS_MAX
     result = model.visit(1, 0)
-    assert result.case == 3 and not result.eligible
+    assert result.case == 4 and not result.eligible
     complete(model, 1, byte_count=64)
     assert model.visit(1, 0).grant is not None
 
@@ -117,7 +117,7 @@ def test_charge_saturates_within_the_entry(model):
     for _ in range(2):
         complete(model, 1, byte_count=8128)
     assert model.queues[1].D == 12 - 2 * 127
-    model.queues[1].D = -8100
+    model.queues[1].D = -16300
     complete(model, 1, byte_count=8128)
     assert model.queues[1].D == sqs.ENTRY_DEFICIT_MIN
 
@@ -263,16 +263,16 @@ def test_weight_change_with_grants_outstanding(model):
 
 def test_table_exhaustion_in_one_bank():
     scheduler = Scheduler(num_classes=8)
-    queues = same_bank_queues(3, 9)
+    queues = same_bank_queues(3, sqs.TABLE_ENTRIES + 1)
     for queue in queues:
         scheduler.doorbell(sqs.encode_doorbell(sqs.Doorbell(queue, 0)))
-    for queue in queues[:8]:
+    for queue in queues[:-1]:
         assert scheduler.visit(queue, 0).grant and scheduler.visit(queue, 0).grant
-    last = queues[8]
+    last = queues[-1]
     assert scheduler.visit(last, 0).grant is not None
     assert not scheduler.entry_free(last)
     result = scheduler.engine_visit(0, last)
-    assert result.case == 3 and result.grant is None
+    assert result.case == 4 and result.grant is None
     assert last in scheduler.ready_sets[0]
     assert (scheduler.queues[last].G, scheduler.queues[last].E) == (1, 0)
     word = scheduler.read_queue_grants(last)
@@ -295,7 +295,7 @@ def test_exhausted_queue_is_granted_after_its_grant_completes():
     scheduler = Scheduler(num_classes=8, table_entries=0)
     ring(scheduler, 5)
     assert scheduler.visit(5, 0).grant
-    assert scheduler.visit(5, 0).case == 3
+    assert scheduler.visit(5, 0).case == 4
     complete(scheduler, 5, byte_count=256)
     assert scheduler.visit(5, 0).grant
 
@@ -364,6 +364,63 @@ def test_empty_grant_bound_of_a_single_wqe_queue():
     assert state.D == 0
 
 
+def test_deficit_extremes_fit_fifteen_bits(model):
+    model.write_queue_config(1, 3)
+    model.apb_write(sqs.REG_QUANTUM, 0x3F10_0804)
+    ring(model, 1)
+    model.queues[1].D = 63 - 63
+    grant_times(model, 1, 127)
+    assert model.queues[1].D == 63 + 126 * 63 == 8001
+    model.queues[1].D = 1
+    for _ in range(127):
+        complete(model, 1, byte_count=8128)
+    assert model.queues[1].D == 1 - 127 * 127 == -16128
+    word = model.read_queue_grants(1)
+    assert (word >> 16) & 0x7FFF == -16128 & 0x7FFF
+
+
+# ready bits of a queue that empties
+
+def test_emptied_queue_leaves_the_ready_map():
+    scheduler = Scheduler(num_classes=8)
+    ring(scheduler, 1)
+    scheduler.mark_ready(1, 0)
+    scheduler.engine_visit(0, 1)
+    scheduler.engine_visit(0, 1)
+    complete(scheduler, 1, byte_count=64, empty=True)
+    result = scheduler.engine_visit(0, 1)
+    assert result.case == 3 and 1 not in scheduler.ready_sets[0]
+
+    # a not-empty completion of an older grant sets the bit again
+    complete(scheduler, 1, byte_count=64)
+    assert 1 in scheduler.ready_sets[0]
+    assert scheduler.engine_visit(0, 1).grant is not None
+
+
+def test_ring_of_a_queue_waiting_for_empty_grants_sets_the_ready_bit():
+    scheduler = Scheduler(num_classes=8)
+    ring(scheduler, 1)
+    scheduler.mark_ready(1, 0)
+    scheduler.engine_visit(0, 1)
+    scheduler.engine_visit(0, 1)
+    complete(scheduler, 1, byte_count=64, empty=True)
+    scheduler.engine_visit(0, 1)
+    assert 1 not in scheduler.ready_sets[0] and scheduler.queues[1].G == 1
+    ring(scheduler, 1)
+    assert 1 in scheduler.ready_sets[0]
+
+
+def test_only_ready_flag_needs_an_empty_release_queue():
+    scheduler = Scheduler(num_classes=8)
+    ring(scheduler, 1)
+    scheduler.queues[1].D = -30
+    scheduler.mark_ready(1, 0)
+    scheduler.release_queues[0].append(9)
+    assert scheduler.engine_visit(0, 1).grant is None
+    scheduler.release_queues[0].clear()
+    assert scheduler.engine_visit(0, 1).grant is not None
+
+
 # release queues
 
 def test_rate_limited_queue_costs_one_leaf_write():
@@ -394,7 +451,7 @@ def test_full_release_queue_falls_back_to_the_ready_bit():
     assert harness.scheduler.leaf_writes > 2 * len(queues)
 
 
-def test_release_visit_in_case_three_sets_the_ready_bit():
+def test_release_visit_held_back_sets_the_ready_bit():
     scheduler = Scheduler(num_classes=8)
     ring(scheduler, 1)
     scheduler.queues[1].T = 1
@@ -406,7 +463,7 @@ def test_release_visit_in_case_three_sets_the_ready_bit():
     assert list(scheduler.release_queues[0]) == [1]
     scheduler.release_queues[0].clear()
     result = scheduler.engine_visit(0, 1, from_release=True)
-    assert result.case == 3
+    assert result.case == 4
     assert 1 in scheduler.ready_sets[0]
 
 
@@ -417,7 +474,7 @@ def test_release_visit_carries_no_only_ready_flag():
     scheduler.mark_ready(1, 0)
     scheduler.log_visits = True
     result = scheduler.engine_visit(0, 1, from_release=True)
-    assert result.grant is None and result.case == 4
+    assert result.grant is None and result.case == 5
     assert 1 in scheduler.ready_sets[0]
     assert scheduler.engine_visit(0, 1).grant is not None
 

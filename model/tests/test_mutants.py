@@ -240,6 +240,34 @@ def release_visit_sets_no_bit(monkeypatch):
     monkeypatch.setattr(sqs.Scheduler, "engine_visit", engine_visit)
 
 
+def no_set_when_work_returns(monkeypatch):
+    original = sqs.Scheduler.completion
+
+    def completion(self, word):
+        self.mark_ready = lambda queue, traffic_class: None
+        try:
+            return original(self, word)
+        finally:
+            del self.mark_ready
+
+    monkeypatch.setattr(sqs.Scheduler, "completion", completion)
+
+
+def ring_sets_only_idle_queues(monkeypatch):
+    original = sqs.Scheduler.doorbell
+
+    def doorbell(self, word):
+        state = self.queues[word & sqs.QUEUE_MASK]
+        if state.G:
+            self.mark_ready = lambda queue, traffic_class: None
+        try:
+            return original(self, word)
+        finally:
+            self.__dict__.pop("mark_ready", None)
+
+    monkeypatch.setattr(sqs.Scheduler, "doorbell", doorbell)
+
+
 def random_traffic_fails():
     for seed in test_properties.SEEDS:
         test_properties.test_random_traffic(seed)
@@ -292,8 +320,14 @@ def random_traffic_fails():
      lambda: test_grants.test_entry_freed_with_credit_drops_it(sqs.QueueModel())),
     (overrun_charged_in_full,
      lambda: test_grants.test_overrun_charge_is_limited_to_127_units(sqs.QueueModel())),
-    (release_visit_sets_no_bit, test_grants.test_release_visit_in_case_three_sets_the_ready_bit),
+    (release_visit_sets_no_bit, test_grants.test_release_visit_held_back_sets_the_ready_bit),
     (release_visit_sets_no_bit, random_traffic_fails),
+    (no_set_when_work_returns, test_grants.test_emptied_queue_leaves_the_ready_map),
+    (no_set_when_work_returns, random_traffic_fails),
+    (ring_sets_only_idle_queues,
+     test_grants.test_ring_of_a_queue_waiting_for_empty_grants_sets_the_ready_bit),
+    (narrow_deficit_with_grants,
+     lambda: test_grants.test_deficit_extremes_fit_fifteen_bits(sqs.QueueModel())),
 ])
 def test_broken_model_is_caught(monkeypatch, mutant, check):
     mutant(monkeypatch)
