@@ -210,6 +210,9 @@ its engine. The transmit engine answers the grants of one queue in the order
 they were granted. The scheduler stops granting a queue on the first
 completion that reports it empty, so at most the grants already outstanding
 at that point find no work (the bound is given under Latency and throughput).
+A doorbell that reaches the scheduler after the WQEs it posted were sent by
+earlier grants starts the queue once more, and the grants made until the
+completion of the first of them can find no work too.
 
 Queue state
 ~~~~~~~~~~~
@@ -247,7 +250,8 @@ The state of every queue can be read through ``QUEUE_STATE`` and
      - parked in the timing wheel
    * - A
      - 1
-     - work pending: a doorbell or a not-empty completion since the last grant
+     - work pending: a doorbell since the last grant, or a not-empty
+       completion that left no grant outstanding
    * - F
      - 1
      - fence pending: to be carried by the next grant
@@ -313,9 +317,9 @@ Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
   fence_unreached is ignored when B is set and G is still not 0, because the
   fenced grant, which is the youngest one outstanding, has yet to complete;
   otherwise it sets F and clears B. order_unreached sets O. A completion
-  with empty clear sets A and S; one with empty set clears S. If G is now 0
-  and A is clear, D becomes min(D, 0), so that a queue that went idle keeps
-  any debt but no credit.
+  with empty clear sets S, and sets A too if G is now 0; one with empty set
+  clears S. If G is now 0 and A is clear, D becomes min(D, 0), so that a
+  queue that went idle keeps any debt but no credit.
 
 Release from the timing wheel:
   P is cleared.
@@ -365,7 +369,8 @@ A queue that the transmit engine finds empty can still receive the grants
 that were issued before its first empty completion arrived, at most 126
 beyond the grant that emptied it (79 at a 128-cycle completion time). Each
 such grant is answered with bytes = 0 and empty = 1 and costs only its own
-class's turn at the grant link.
+class's turn at the grant link. A doorbell whose WQEs were all sent before it
+reached the scheduler costs at most the same number of such grants again.
 
 With every queue of two active classes rate limited, rates that add up to at
 least one top-up a cycle, and completions that charge no more than the

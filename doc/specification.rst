@@ -209,8 +209,9 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
 2. Else D = D - u, saturating at -64 without an entry and at -16,384 with one,
    and G = G - 1 unless G is 0. fence_clear clears B. fence_unreached is
    dropped if B is set and the new G is not 0; otherwise it sets F and clears
-   B. order_unreached sets O. A not-empty charge sets A and S, an empty one
-   clears S. If G is now 0 and A is clear, D = min(D, 0).
+   B. order_unreached sets O. A not-empty charge sets S, and sets A too when
+   the new G is 0, and an empty one clears S. If G is now 0 and A is clear,
+   D = min(D, 0).
 3. If the new G is 0 and the queue holds an entry, the entry is freed when D
    is at least -64 or A is clear, and D, limited to -64 to 63, I = 0 and the
    other fields are written to the flags lane.
@@ -303,11 +304,11 @@ queue holds an entry with G of 2 or more, it carries none of fence_clear,
 fence_unreached and order_unreached, no charge of the same queue is in the
 address, modify or commit stage, and it would emit no ready-bit update (it
 is empty, or A or S is set). It then decrements G, subtracts its units from
-D, and sets A and S when not empty or clears S when empty. When an operation
+D, and sets S when not empty or clears S when empty. When an operation
 in the modify stage writes the same entry in that cycle, the charge is
 folded into that write as if it came just after the operation: G and D take
 the operation's result less one grant and the charge's units, S takes the
-charge's value and A is set if either sets it. Charges of one queue thus
+charge's value and A the operation's. Charges of one queue thus
 keep their link order, which the fence rules need. Every other charge enters the pipeline. A bank therefore spends one
 pipeline cycle on each visit of a backlogged queue and almost none on its
 completions, and one queue alone in a bank can be visited every two cycles
