@@ -286,7 +286,11 @@ below -64 is forgiven.
 
 A queue is *eligible* in class c when C is c, P and B are clear, and either
 A is set, or G is not 0 and S is set. It is not eligible while G is 127, nor
-while G is 1, it holds no grant-table entry and its bank has none free.
+while G is 1, it holds no grant-table entry and its bank has none free, nor
+while F is set and G is not 0. A grant with fence is therefore the only grant
+of its queue outstanding, and no grant follows it until B is cleared, so its
+grants reach the transmit engine in the order they were made even when a
+class change put earlier grants in another class's queue at the grant port.
 
 Events and their effect
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,9 +318,7 @@ Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
   and counted in ``CPL_STALE``. Otherwise D becomes D - ceil(bytes / 64),
   limited to -64 if the queue holds no grant-table entry and to -16,384 if it
   does, and G is decremented unless it is 0. fence_clear clears B.
-  fence_unreached is ignored when B is set and G is still not 0, because the
-  fenced grant, which is the youngest one outstanding, has yet to complete;
-  otherwise it sets F and clears B. order_unreached sets O. A completion
+  fence_unreached then sets F and clears B. order_unreached sets O. A completion
   with empty clear sets S, and sets A too if G is now 0; one with empty set
   clears S. If G is now 0 and A is clear, D becomes min(D, 0), so that a
   queue that went idle keeps any debt but no credit.
@@ -371,6 +373,12 @@ beyond the grant that emptied it (79 at a 128-cycle completion time). Each
 such grant is answered with bytes = 0 and empty = 1 and costs only its own
 class's turn at the grant link. A doorbell whose WQEs were all sent before it
 reached the scheduler costs at most the same number of such grants again.
+
+A queue with a fence pending gets one grant at a time, because it waits for
+its grants outstanding before the grant that carries the fence and is
+blocked from that grant until its completion. A fenced WQE posted behind a
+backlog therefore takes one completion time for each grant needed to reach
+it, with the budget of one quantum each.
 
 With every queue of two active classes rate limited, rates that add up to at
 least one top-up a cycle, and completions that charge no more than the
@@ -601,11 +609,10 @@ the listed outcomes is correct.
      - each visit adds the quantum of the weight code in force when it
        happens, and each completion charges the bytes it reports, so no
        correction is owed to the grants already outstanding
-   * - two completions of one queue for grants issued before and after a
-       fence
-     - applied in link order, which is the order of the grants; the
-       fence_unreached of the older grant is ignored while the fenced grant
-       is outstanding
+   * - a doorbell with fence for a queue with grants outstanding
+     - the queue waits until every grant outstanding has completed, and the
+       next grant carries the fence; grants that reach the fenced WQE before
+       it stop there and report fence_unreached, which only sets F again
    * - writes of ``QUANTUM``, ``RATE_SLOT`` or ``RATE_INTERVAL`` during traffic
      - a visit or park uses either the old or the new value
    * - a counter write and an event that counts in the same cycle

@@ -178,8 +178,9 @@ in its class and the class's release queue is empty:
 1. If C is not e, or P is set, or A is clear and G is 0: a ready-bit clear in
    class e, nothing else.
 2. Else if B is set: a ready-bit clear in class e.
-3. Else if A and S are both clear: a ready-bit clear in class e. The not-empty
-   completion that sets A or S again sets the bit.
+3. Else if A and S are both clear, or F is set and G is not 0: a ready-bit
+   clear in class e. The not-empty completion that sets A or S again, or the
+   completion that brings G to 0 with F set, sets the bit.
 4. Else if G is 127, or G is 1 with no entry held and none free: no change.
 5. Else the queue is eligible. D' = D + quantum(W), limited to 63 when G is
    0 and to 16,383 otherwise. It is granted if D' > 0, or if D' <= 0, L is
@@ -207,9 +208,8 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
 1. If G is 0 and B is clear, the charge is stale: no change, one pulse on
    ``stale``.
 2. Else D = D - u, saturating at -64 without an entry and at -16,384 with one,
-   and G = G - 1 unless G is 0. fence_clear clears B. fence_unreached is
-   dropped if B is set and the new G is not 0; otherwise it sets F and clears
-   B. order_unreached sets O. A not-empty charge sets S, and sets A too when
+   and G = G - 1 unless G is 0. fence_clear clears B. fence_unreached then
+   sets F and clears B. order_unreached sets O. A not-empty charge sets S, and sets A too when
    the new G is 0, and an empty one clears S. If G is now 0 and A is clear,
    D = min(D, 0).
 3. If the new G is 0 and the queue holds an entry, the entry is freed when D
@@ -219,7 +219,8 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
    C, because a visit may have cleared the bit while the queue was blocked.
    A not-empty charge that finds A and S both clear, with B and P clear and
    G not 0 before it, also emits a ready-bit set in class C (case 3 of the
-   visit). Otherwise no ready-bit update.
+   visit), and so does a charge that brings G from 1 to 0 with F set and B
+   and P clear. Otherwise no ready-bit update.
 
 Most charges of a queue that holds an entry skip the pipeline (see Grant
 table), so that a backlogged queue costs its bank only its visits.
