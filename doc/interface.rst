@@ -315,9 +315,9 @@ Visit by the engine of class e:
 
 Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
   A completion for a queue with G = 0 and B clear is stale: it is dropped
-  and counted in ``CPL_STALE``. Otherwise D becomes D - ceil(bytes / 64),
-  limited to -64 if the queue holds no grant-table entry and to -16,384 if it
-  does, and G is decremented unless it is 0. fence_clear clears B.
+  and counted in ``CPL_STALE``. Otherwise D becomes D - u, where u is
+  ceil(bytes / 64) limited to 127, and D is limited to -64 if the queue holds
+  no grant-table entry and to -16,384 if it does, and G is decremented unless it is 0. fence_clear clears B.
   fence_unreached then sets F and clears B. order_unreached sets O. A completion
   with empty clear sets S, and sets A too if G is now 0; one with empty set
   clears S. If G is now 0 and A is clear, D becomes min(D, 0), so that a
