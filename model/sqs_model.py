@@ -284,7 +284,6 @@ class CompletionResult:
     outcome: str
     overrun: bool = False
     unblocked: bool = False
-    unreached_ignored: bool = False
 
 
 # helpers for tests and benches
@@ -392,7 +391,7 @@ class QueueModel:
     def wants_visit(self, queue, traffic_class):
         """Eligible but for the grant limit and a full grant table."""
         state = self.queues[queue]
-        if state.C != traffic_class or state.P or state.B:
+        if state.C != traffic_class or state.P or state.B or (state.F and state.G):
             return False
         return bool(state.A or (state.G and state.S))
 
@@ -400,19 +399,19 @@ class QueueModel:
         if not self.wants_visit(queue, traffic_class):
             return False
         state = self.queues[queue]
-        if state.G >= GRANTS_MAX:
+        if state.G >= GRANTS_MAX or (state.F and state.G):
             return False
         return not (state.G == 1 and not state.E and not self.entry_free(queue))
 
     def visit_case(self, queue, engine_class):
         """Bank operation case of a visit: 1 idle or elsewhere, 2 blocked,
-        3 no work expected, 4 held back, 5 eligible."""
+        3 no work expected or a fence waiting, 4 held back, 5 eligible."""
         state = self.queues[queue]
         if state.C != engine_class or state.P or (not state.A and not state.G):
             return 1
         if state.B:
             return 2
-        if not state.A and not state.S:
+        if (not state.A and not state.S) or (state.F and state.G):
             return 3
         if not self.eligible(queue, engine_class):
             return 4
@@ -501,22 +500,19 @@ class QueueModel:
             state.G -= 1
 
         # fence, order and work bits
-        ignored = False
         if completion.fence_clear:
             state.B = 0
         if completion.fence_unreached:
-            if state.B and state.G:
-                ignored = True
-            else:
-                state.F = 1
-                state.B = 0
+            state.F = 1
+            state.B = 0
         if completion.order_unreached:
             state.O = 1
         if completion.empty:
             state.S = 0
         else:
-            state.A = 1
             state.S = 1
+            if not state.G:
+                state.A = 1
         if not state.G and not state.A:
             state.D = min(state.D, 0)
 
@@ -525,7 +521,7 @@ class QueueModel:
             self.free_entry(completion.queue)
 
         unblocked = bool(blocked and not state.B)
-        return CompletionResult(completion, "charged", completion.overrun, unblocked, ignored)
+        return CompletionResult(completion, "charged", completion.overrun, unblocked)
 
     def release(self, queue):
         state = self.queues[queue]
@@ -737,6 +733,7 @@ class Scheduler(QueueModel):
     def completion(self, word):
         before = self.queues[word & QUEUE_MASK]
         waiting = bool(not before.A and not before.S and before.G)
+        last = before.G == 1
         result = super().completion(word)
         if result.outcome != "charged":
             return result
@@ -746,6 +743,8 @@ class Scheduler(QueueModel):
         if result.unblocked and state.A and not state.P:
             self.mark_ready(result.completion.queue, state.C)
         elif (waiting and not result.completion.empty and not state.B and not state.P):
+            self.mark_ready(result.completion.queue, state.C)
+        elif last and not state.G and state.F and not state.B and not state.P:
             self.mark_ready(result.completion.queue, state.C)
         return result
 

@@ -133,18 +133,21 @@ def test_overrun_charge_is_limited_to_127_units(model):
 
 # fences with several grants
 
-def test_fence_unreached_of_an_older_grant_is_ignored(model):
+def test_fence_waits_for_grants_outstanding(model):
     ring(model, 1)
     model.visit(1, 0)
     ring(model, 1, fence=True)
-    fenced = model.visit(1, 0).grant
-    assert fenced.fence and model.queues[1].B == 1
-    assert model.visit(1, 0).case == 2
-
-    result = complete(model, 1, byte_count=128, fence_unreached=True)
+    result = model.visit(1, 0)
     state = model.queues[1]
-    assert result.unreached_ignored
-    assert (state.B, state.F, state.G) == (1, 0, 1)
+    assert result.case == 3 and result.grant is None
+    assert (state.G, state.F, state.B) == (1, 1, 0)
+
+    # the older grant stops at the fenced WQE
+    complete(model, 1, byte_count=128, fence_unreached=True)
+    assert (state.G, state.F, state.B, state.A) == (0, 1, 0, 1)
+    fenced = model.visit(1, 0).grant
+    assert fenced.fence and state.B == 1 and state.G == 1
+    assert model.visit(1, 0).case == 2
     result = complete(model, 1, byte_count=64, fence_clear=True)
     assert result.unblocked and (state.B, state.F, state.G) == (0, 0, 0)
 
@@ -153,11 +156,11 @@ def test_fence_unreached_from_the_fenced_grant_restores_the_fence(model):
     ring(model, 1)
     model.visit(1, 0)
     ring(model, 1, fence=True)
-    model.visit(1, 0)
-    complete(model, 1, byte_count=128, fence_unreached=True)
+    complete(model, 1, byte_count=128)
+    assert model.visit(1, 0).grant.fence
     result = complete(model, 1, byte_count=256, fence_unreached=True)
     state = model.queues[1]
-    assert not result.unreached_ignored and result.unblocked
+    assert result.unblocked
     assert (state.B, state.F, state.G, state.A) == (0, 1, 0, 1)
     assert model.visit(1, 0).grant.fence
 
@@ -166,13 +169,13 @@ def test_second_fence_while_blocked_with_grants_outstanding(model):
     ring(model, 1)
     grant_times(model, 1, 2)
     ring(model, 1, fence=True)
-    model.visit(1, 0)
-    ring(model, 1, fence=True)
     state = model.queues[1]
-    assert (state.G, state.B, state.F) == (3, 1, 1)
+    assert model.visit(1, 0).grant is None
     complete(model, 1, byte_count=64, fence_unreached=True)
     complete(model, 1, byte_count=64, fence_unreached=True)
-    assert (state.B, state.F) == (1, 1)
+    assert model.visit(1, 0).grant.fence
+    ring(model, 1, fence=True)
+    assert (state.G, state.B, state.F) == (1, 1, 1)
     complete(model, 1, byte_count=64, fence_clear=True)
     assert (state.G, state.B, state.F) == (0, 0, 1)
     grant = model.visit(1, 0).grant
@@ -196,10 +199,11 @@ def test_older_grants_stop_at_the_fenced_wqe():
     fenced_grant = next(grant for serial, grant in sent if serial == fenced)
     assert fenced_grant.fence
     assert not next(grant for serial, grant in sent if serial == first).fence
-    ignored = [c for _, c, result in harness.completions if result.unreached_ignored]
-    print(f"{len(ignored)} older grants stopped at the fenced WQE")
-    assert len(ignored) == harness.scheduler.fifo_depth
-    assert all(c.fence_unreached for c in ignored)
+    fenced_cycle = next(cycle for cycle, grant in harness.grants if grant.fence)
+    older = [c for cycle, c, _ in harness.completions if cycle <= fenced_cycle]
+    print(f"{len(older)} older grants completed before the fenced grant")
+    assert len(older) == harness.scheduler.fifo_depth
+    assert all(c.fence_unreached for c in older)
     assert not harness.transmit.posted[1]
     assert harness.queues[1].B == 0 and harness.queues[1].G == 0
 

@@ -148,17 +148,24 @@ def stale_overrun_not_counted(monkeypatch):
     monkeypatch.setattr(sqs.QueueModel, "completion", completion)
 
 
-def fence_unreached_never_ignored(monkeypatch):
-    original = sqs.QueueModel.completion
+def fence_granted_with_grants_outstanding(monkeypatch):
+    wants_visit = sqs.QueueModel.wants_visit
+    visit_case = sqs.QueueModel.visit_case
+    eligible = sqs.QueueModel.eligible
 
-    def completion(self, word):
-        result = original(self, word)
-        if result.unreached_ignored:
-            state = self.queues[result.completion.queue]
-            state.F, state.B = 1, 0
-        return result
+    def without_fence(method):
+        def call(self, queue, traffic_class):
+            state = self.queues[queue]
+            fence, state.F = state.F, 0
+            try:
+                return method(self, queue, traffic_class)
+            finally:
+                state.F = fence
+        return call
 
-    monkeypatch.setattr(sqs.QueueModel, "completion", completion)
+    monkeypatch.setattr(sqs.QueueModel, "wants_visit", without_fence(wants_visit))
+    monkeypatch.setattr(sqs.QueueModel, "visit_case", without_fence(visit_case))
+    monkeypatch.setattr(sqs.QueueModel, "eligible", without_fence(eligible))
 
 
 def entry_freed_with_debt(monkeypatch):
@@ -300,9 +307,11 @@ def random_traffic_fails():
     (ignore_order_unreached, test_scheduler.test_two_ordered_doorbells_before_one_grant),
     (stale_overrun_not_counted, lambda: test_events.test_stale_overrun_is_counted_not_charged(
         sqs.QueueModel())),
-    (fence_unreached_never_ignored,
-     lambda: test_grants.test_fence_unreached_of_an_older_grant_is_ignored(sqs.QueueModel())),
-    (fence_unreached_never_ignored, test_grants.test_older_grants_stop_at_the_fenced_wqe),
+    (fence_granted_with_grants_outstanding,
+     lambda: test_grants.test_fence_waits_for_grants_outstanding(sqs.QueueModel())),
+    (fence_granted_with_grants_outstanding,
+     test_grants.test_class_change_with_grants_outstanding_keeps_the_fence),
+    (fence_granted_with_grants_outstanding, random_traffic_fails),
     (entry_freed_with_debt,
      lambda: test_grants.test_entry_held_for_debt_and_freed_when_debt_is_paid(sqs.QueueModel())),
     (work_expected_kept_on_empty,

@@ -395,15 +395,17 @@ def test_two_fenced_doorbells_before_one_grant(fence_hold):
     harness.run(300)
 
     # only the grants issued before the fenced grant stop at its WQE unsent
-    zero_byte = [result for _, c, result in harness.completions
+    zero_byte = [c for _, c, _ in harness.completions
                  if c.byte_count == 0 and not c.empty and not c.fence_clear]
     print(f"fence hold {fence_hold}: {len(harness.grants)} grants,"
           f" {len(zero_byte)} zero-byte grants")
     assert not harness.transmit.posted[1]
     assert sent_under(harness, first).fence and sent_under(harness, second).fence
     assert sent_under(harness, first) is not sent_under(harness, second)
-    assert zero_byte and all(result.unreached_ignored for result in zero_byte)
-    assert len(zero_byte) < harness.scheduler.fifo_depth
+    stopped = [c for _, c, _ in harness.completions
+               if c.byte_count == 0 and not c.empty and not c.fence_clear]
+    assert stopped and all(c.fence_unreached for c in stopped)
+    assert len(stopped) < harness.scheduler.fifo_depth
     assert not harness.scheduler.late_grants
     assert harness.queues[1].B == 0 and harness.queues[1].F == 0
 
