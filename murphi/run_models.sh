@@ -5,7 +5,7 @@ set -u
 repo=$(cd "$(dirname "$0")/.." && pwd)
 build="$repo/build/murphi"
 time_limit=300
-threads=4
+threads=${MODEL_THREADS:-2}
 
 mode=check
 case "${1:-}" in
@@ -108,22 +108,42 @@ fail() {
 }
 
 if [ "$mode" = check ]; then
-  run queue_fences queue_protocol pass FENCES=1 ORDERS=0 CLASS_CHANGES=0
-  run queue_orders_classes queue_protocol pass FENCES=0 ORDERS=1 CLASS_CHANGES=1
+  run queue_fences queue_protocol pass RINGS=3 FENCES=1
+  run queue_fences_classes queue_protocol pass RINGS=3 FENCES=1 CLASS_CHANGES=1 SECOND_QUEUE=0
+  run queue_orders_classes queue_protocol pass RINGS=3 ORDERS=1 CLASS_CHANGES=1 SECOND_QUEUE=0
+  run queue_rate_limits queue_protocol pass RINGS=2 FENCES=1 RATE_LIMITS=1
+  run queue_release_full queue_protocol pass RINGS=2 FENCES=1 RATE_LIMITS=2
+  run queue_reset queue_protocol pass RINGS=2 FENCES=1 RESETS=1
   run bank_pipeline bank_pipeline pass
 else
   # broken rules must be caught
-  run broken_visit_ignores_block queue_protocol "grant while fence blocked" BROKEN_RULE=1
-  run broken_ring_class_change queue_protocol "ready bits never miss an eligible queue" \
-    FENCES=0 ORDERS=1 CLASS_CHANGES=1 BROKEN_RULE=2
-  run broken_charge_unblock queue_protocol "ready bits never miss an eligible queue" BROKEN_RULE=3
+  run broken_visit_ignores_block queue_protocol "grant while fence blocked" FENCES=1 BROKEN_RULE=1
+  run broken_ring_class_change queue_protocol "no queue with work is left without a ready bit" \
+    ORDERS=1 CLASS_CHANGES=1 SECOND_QUEUE=0 BROKEN_RULE=2
+  run broken_charge_unblock queue_protocol "no queue with work is left without a ready bit" \
+    FENCES=1 BROKEN_RULE=3
+  run broken_empty_keeps_work_expected queue_protocol "grant after the queue was reported empty" \
+    FENCES=1 BROKEN_RULE=4
+  run broken_release_visit_held_back queue_protocol \
+    "no queue with work is left without a ready bit" FENCES=1 RATE_LIMITS=1 BROKEN_RULE=5
+  run broken_release_dropped queue_protocol "no queue with work is left without a ready bit" \
+    RATE_LIMITS=2 BROKEN_RULE=6
+  run broken_unreached_not_ignored queue_protocol "no queue with work is left without a ready bit" \
+    RINGS=3 FENCES=1 FENCE_RULE=0 BROKEN_RULE=7
   run broken_same_edge_forwarding bank_pipeline "operation saw a stale queue state" BROKEN_RULE=1
   run broken_summary_clear bank_pipeline "a summary bit is set while its leaf word holds a set bit" \
     BROKEN_RULE=2
   run broken_admission bank_pipeline "ready update FIFO overflow" BROKEN_RULE=3
+  run broken_hit_correction bank_pipeline "operation saw a stale queue state" BROKEN_RULE=4
+  run broken_entry_freed_with_debt bank_pipeline "debt of a queue with work pending was dropped" \
+    BROKEN_RULE=5
+  run broken_fold_order bank_pipeline "operation saw a stale queue state" BROKEN_RULE=6
 
-  # the completion bits as the specification now words them lose a fence
-  run written_unreached_rule queue_protocol "fence of a rung WQE lost" UNREACHED_WIDENED=0
+  # the rules as first written fail
+  run first_work_rule queue_protocol "grant after the queue was reported empty" \
+    RINGS=3 FENCES=1 WORK_RULE=0
+  run first_fence_rule queue_protocol "grant behind a fenced grant" \
+    FENCES=1 CLASS_CHANGES=1 FENCE_RULE=0
 fi
 
 echo "$passed passed, $failed failed"
