@@ -665,7 +665,7 @@ begin
         reported_empty[q] := true;
       end;
     else
-      state[q].S := true;
+      state[q].S := state[q].G > 0;
       if WORK_RULE = 0 | state[q].G = 0 then
         state[q].A := true;
       end;

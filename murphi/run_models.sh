@@ -114,7 +114,8 @@ if [ "$mode" = check ]; then
   run queue_rate_limits queue_protocol pass RINGS=2 FENCES=1 RATE_LIMITS=1
   run queue_release_full queue_protocol pass RINGS=2 FENCES=1 RATE_LIMITS=2
   run queue_reset queue_protocol pass RINGS=2 FENCES=1 RESETS=1
-  run bank_pipeline bank_pipeline pass
+  run bank_grants bank_pipeline pass RINGS_0=2 RINGS_1=0
+  run bank_table_release bank_pipeline pass RINGS_0=1 RINGS_1=1 FENCES=0 CLASS_CHANGES=0 MORE_WORK_1=0
 else
   # broken rules must be caught
   run broken_visit_ignores_block queue_protocol "grant while fence blocked" FENCES=1 BROKEN_RULE=1
@@ -135,9 +136,9 @@ else
     BROKEN_RULE=2
   run broken_admission bank_pipeline "ready update FIFO overflow" BROKEN_RULE=3
   run broken_hit_correction bank_pipeline "operation saw a stale queue state" BROKEN_RULE=4
-  run broken_entry_freed_with_debt bank_pipeline "debt of a queue with work pending was dropped" \
-    BROKEN_RULE=5
-  run broken_fold_order bank_pipeline "operation saw a stale queue state" BROKEN_RULE=6
+  run broken_entry_freed_with_debt bank_pipeline "operation saw a stale queue state" BROKEN_RULE=5
+  run broken_fold_order bank_pipeline "a charge that skipped the pipeline freed the entry" \
+    BROKEN_RULE=6
 
   # the rules as first written fail
   run first_work_rule queue_protocol "grant after the queue was reported empty" \
