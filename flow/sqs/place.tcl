@@ -29,6 +29,15 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 
+# Keep the port buffers through later repairs, because sign-off wants a buffer at every port that switches. The
+# supply ports are skipped, since their nets reach every cell and would hold every buffer of the design.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+  }
+}
 repair_design
 global_connect
 require_supplies 0
