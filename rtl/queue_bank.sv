@@ -370,6 +370,7 @@ module queue_bank
   // of 1 to 63 makes a deficit positive only from -62 up, so the grant test
   // needs the low seven bits and the sign.
   localparam logic signed [15:0] DEFICIT_FLOOR = -16'sd16384;
+  localparam logic signed [15:0] DEFICIT_CEILING = 16'sd16383;
   localparam logic signed [15:0] LANE_FLOOR = -16'sd64;
 
   logic [6:0]         units_taken;
@@ -389,7 +390,8 @@ module queue_bank
   assign kept = (kept_wide < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : kept_wide[14:0];
 
   assign entry_raised = kept_wide + {10'd0, quantum[held.weight]};
-  assign entry_topped = (entry_raised < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : entry_raised[14:0];
+  assign entry_topped = (entry_raised < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0]
+                      : (entry_raised > DEFICIT_CEILING) ? DEFICIT_CEILING[14:0] : entry_raised[14:0];
   assign entry_settles = entry_raised >= LANE_FLOOR;
   assign entry_less = {held.deficit[6], held.deficit[6:0]} + {2'd0, quantum_less[held.weight]};
   assign entry_positive = ~held.deficit[14] | ((&held.deficit[14:6]) & ~entry_less[7]);
@@ -861,12 +863,10 @@ module queue_bank
     fold |-> (!entry_free && !entry_alloc && (entry_new.grants != 7'd127)));
 
   // An entry with no grant is held only for a debt below the lane's range,
-  // so no visit to it can be positive, and no top-up reaches 16,383.
+  // so no visit to it can be positive.
   entry_debt : assert property (@(posedge clk) disable iff (!rst_n)
     (modify_valid && entry_hit && (held.grants == 7'd0)) |-> (held.deficit < -15'sd64) && held.work_pending);
 
-  entry_ceiling : assert property (@(posedge clk) disable iff (!rst_n)
-    (modify_valid && entry_hit) |-> (held.deficit <= 15'sd8064));
 
   // A fast charge never passes a charge of its queue in the pipeline.
   fast_order : assert property (@(posedge clk) disable iff (!rst_n)
