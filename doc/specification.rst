@@ -327,9 +327,10 @@ lane, so the entry's deficit add takes its quantum from flops. Every
 operation that hits an entry rewrites it, and an operation without a hit
 writes the first free entry, which stays free unless the operation
 allocates it. Each entry is clocked through its own gate, opened only for
-these writes. The limit of 16,383 on a top-up is never reached, because the
-deficit of an entry grows by at most one quantum for each grant and stays at
-or below 8,001, so no clamp is built and an assertion checks the bound.
+these writes. The limit of 16,383 on a top-up is reached by a queue that
+keeps grants outstanding while its completions charge less than its
+quantum, for example zero-byte completions, so the bound of 8,001 given
+above holds only for completions that charge at least the quantum.
 
 Release queues
 --------------
