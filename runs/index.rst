@@ -84,6 +84,33 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
+   * - synth-2
+     - 76fbffd
+     - synthesis, equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,053.3 with macros
+   * - place-3
+     - 76fbffd
+     - detailed placement, equivalence
+     - 0 (+47.0)
+     - 0
+     - +1.1
+     - not routed
+     - not routed
+     - 17,797 with macros
+   * - bench-rate-2
+     - 057e27f
+     - probe and bench workload only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -100,5 +127,12 @@ Records
 - signoff-full-3: the run of record, whose figures are in signoff.csv.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
   per 1,000 cycles, against 424 with classes 0 and 1 in one leaf memory.
+- synth-2: the grant tables and release queues take the design to 72,278
+  cells, against 48,104 in synth-1.
+- place-3: placement on the frozen outline at 72% utilization, and the long
+  paths that the RTL then shortened.
+- bench-rate-2: the release queues and three changes of the wheel take the
+  rate-limited case from 333 to about 840 grants per 1,000 cycles, short of
+  1,000.
 
 Short excerpts of the reports are in excerpts/.
