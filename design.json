@@ -62,10 +62,10 @@
       "+test=backpressure +seed=2",
       "+test=malformed",
       "+test=apb +seed=3",
-      "+test=reset",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=review",
-      "+test=mixed +seed=4"
+      "+test=mixed +seed=4",
+      "+test=grants"
     ]
   },
   "spec": "doc/interface.rst",

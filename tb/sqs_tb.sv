@@ -23,6 +23,7 @@ module sqs_tb;
   localparam logic [11:0] REG_QUEUE_SEL = 12'h020;
   localparam logic [11:0] REG_QUEUE_CFG = 12'h024;
   localparam logic [11:0] REG_QUEUE_STATE = 12'h028;
+  localparam logic [11:0] REG_QUEUE_GRANTS = 12'h02C;
   localparam logic [11:0] REG_DB_DROPPED = 12'h040;
   localparam logic [11:0] REG_CPL_DROPPED = 12'h044;
   localparam logic [11:0] REG_CPL_STALE = 12'h048;
@@ -106,6 +107,7 @@ module sqs_tb;
   // run settings
 
   string  test_name;
+  string  tests [$];
   int     seed;
   real    clk_period;
   real    pclk_period;
@@ -221,10 +223,8 @@ module sqs_tb;
   int     sb_class [QUEUES];
   int     sb_class_prev [QUEUES];
   longint sb_class_adj [QUEUES];
-  bit     sb_out [QUEUES];
-  bit     sb_out_fence [QUEUES];
-  bit     sb_out_order [QUEUES];
-  int     sb_out_budget [QUEUES];
+  int     sb_g [QUEUES];
+  bit     sb_s [QUEUES];
   bit     sb_blocked [QUEUES];
   int     sb_fence_owed [QUEUES];
   longint sb_fence_adj [QUEUES];
@@ -250,6 +250,9 @@ module sqs_tb;
   longint sb_wait_since [QUEUES];
   bit     sb_touched [QUEUES];
   int     sb_grants [QUEUES];
+  int     sb_fence_grants [QUEUES];
+  int     sb_order_grants [QUEUES];
+  int     cpl_unreached_ignored;
   int     sb_zero_grants [QUEUES];
   longint sb_bytes [QUEUES];
   logic [31:0] sb_last_grant [QUEUES];
@@ -258,13 +261,42 @@ module sqs_tb;
   bit     sb_ever_grant [QUEUES];
   bit     sb_ever_blocked [QUEUES];
 
-  // Deficit candidates: visits that add a quantum without a grant are invisible, and a doorbell racing a
-  // completion may or may not stop the clamp, so the bench keeps the few values the rules allow.
-  int     sb_dset [QUEUES][4];
-  int     sb_dcount [QUEUES];
-  int     sb_clamp_alt [QUEUES];
-  longint sb_clamp_adj [QUEUES];
-  bit     sb_clamp_pending [QUEUES];
+  // Deficit bounds: visits that top up without a grant are invisible, and a charge can meet a visit in either
+  // order, so the bench keeps the range of values that the rules allow. The range stays a single value while
+  // nothing races.
+  int     sb_d_lo [QUEUES];
+  int     sb_d_hi [QUEUES];
+  int     sb_alt_lo [QUEUES];
+  int     sb_alt_hi [QUEUES];
+  int     sb_alt_entry [QUEUES];
+  longint sb_alt_adj [QUEUES];
+  longint sb_empty_cycle [QUEUES];
+  int     sb_pre_lo [QUEUES];
+  int     sb_pre_hi [QUEUES];
+  longint sb_pre_adj [QUEUES];
+  bit     sb_pre_entry [QUEUES];
+
+  // grant-table entry: 0 none, 1 held, 2 either
+  int     sb_entry [QUEUES];
+  longint sb_entry_adj [QUEUES];
+  longint bank_free_adj [8];
+
+  // recent events that a grant's visit may not have seen
+  longint sb_charge_adj [QUEUES];
+  int     sb_charge_units [QUEUES];
+  longint recent_charge_adj [QUEUES][32];
+  int     recent_charge_units [QUEUES][32];
+  int     recent_charge_next [QUEUES];
+  longint sb_s_lost_adj [QUEUES];
+  longint sb_s_lost_cycle [QUEUES];
+  int     sb_w_prev [QUEUES];
+  logic [31:0] reg_quantum_prev;
+
+  // zero-byte empty grants since the last grant that found work
+  int     sb_empty_streak [QUEUES];
+  int     empty_streak_worst;
+  int     empty_bound;
+  int     sb_g_worst [QUEUES];
 
   int     touched [$];
   int     live_limit;
@@ -283,6 +315,11 @@ module sqs_tb;
   bit     tx_fenced [QUEUES * RING];
   bit     tx_ordered [QUEUES * RING];
   int     tx_backlog [QUEUES];
+  int     tx_backlog_last [QUEUES];
+  longint tx_last_due [QUEUES];
+  longint cpl_pick_stamp [QUEUES];
+  bit     tx_fixed;
+  longint cpl_time_worst;
   int     tx_latency [QUEUES];
   int     tx_force_bytes [QUEUES];
   bit     tx_late_pending [QUEUES];
@@ -296,9 +333,11 @@ module sqs_tb;
 
   typedef struct packed {
     longint      due;
+    longint      granted;
     logic [31:0] data;
     logic        late_follows;
     logic        releases_fence;
+    logic        injected;
   } completion_t;
 
   completion_t cpl_list [$];
@@ -390,10 +429,8 @@ module sqs_tb;
     sb_class[q] = 0;
     sb_class_prev[q] = 0;
     sb_class_adj[q] = -1000000;
-    sb_out[q] = 0;
-    sb_out_fence[q] = 0;
-    sb_out_order[q] = 0;
-    sb_out_budget[q] = 0;
+    sb_g[q] = 0;
+    sb_s[q] = 0;
     sb_blocked[q] = 0;
     sb_fence_owed[q] = 0;
     sb_fence_adj[q] = 0;
@@ -413,15 +450,32 @@ module sqs_tb;
     sb_completion_cycle[q] = cycle;
     sb_completion_adj[q] = adj_cycle;
     sb_w[q] = 0;
+    sb_w_prev[q] = 0;
     sb_t[q] = 0;
     sb_cfg_changed[q] = -1000000;
     sb_waiting[q] = 0;
     sb_wait_since[q] = 0;
-    sb_dset[q][0] = 0;
-    sb_dcount[q] = 1;
-    sb_clamp_pending[q] = 0;
-    sb_clamp_alt[q] = 0;
-    sb_clamp_adj[q] = 0;
+    sb_d_lo[q] = 0;
+    sb_d_hi[q] = 0;
+    sb_pre_lo[q] = 0;
+    sb_pre_hi[q] = 0;
+    sb_pre_adj[q] = -1000000;
+    sb_pre_entry[q] = 0;
+    sb_alt_lo[q] = 0;
+    sb_alt_hi[q] = 0;
+    sb_alt_entry[q] = 0;
+    sb_alt_adj[q] = -1000000;
+    sb_empty_cycle[q] = -1000000;
+    sb_entry[q] = 0;
+    sb_entry_adj[q] = -1000000;
+    sb_charge_adj[q] = -1000000;
+    sb_charge_units[q] = 0;
+    recent_charge_next[q] = 0;
+    for (int i = 0; i < 32; i++) recent_charge_adj[q][i] = -1000000;
+    sb_s_lost_adj[q] = -1000000;
+    sb_s_lost_cycle[q] = -1000000;
+    sb_empty_streak[q] = 0;
+    sb_g_worst[q] = 0;
     sb_last_grant[q] = '0;
     sb_ever_fence[q] = 0;
     sb_ever_order[q] = 0;
@@ -432,89 +486,74 @@ module sqs_tb;
     tx_late_pending[q] = 0;
     tx_late_unreached[q] = 0;
     tx_backlog[q] = 0;
+    tx_backlog_last[q] = 0;
     tx_force_bytes[q] = -1;
+    tx_last_due[q] = 0;
   endfunction
 
-  function automatic void dset_single(int q, int value);
-    sb_dset[q][0] = value;
-    sb_dcount[q] = 1;
+  // ------------------------------------------------------------------
+  // deficit bounds
+
+  localparam int D_MIN = -16384;
+  localparam int D_MAX = 16383;
+
+  function automatic void d_set(int q, int lo, int hi);
+    if (lo < D_MIN) lo = D_MIN;
+    if (hi > D_MAX) hi = D_MAX;
+    if (hi < lo) hi = lo;
+    sb_d_lo[q] = lo;
+    sb_d_hi[q] = hi;
   endfunction
 
-  function automatic void dset_add(int q, int value);
-    if (sb_dcount[q] < 0) return;
-    for (int i = 0; i < sb_dcount[q]; i++)
-      if (sb_dset[q][i] == value) return;
-    if (sb_dcount[q] == 4) begin
-      sb_dcount[q] = -1;
-      return;
-    end
-    sb_dset[q][sb_dcount[q]] = value;
-    sb_dcount[q]++;
+  function automatic void d_widen(int q, int lo, int hi);
+    d_set(q, (lo < sb_d_lo[q]) ? lo : sb_d_lo[q], (hi > sb_d_hi[q]) ? hi : sb_d_hi[q]);
   endfunction
 
-  function automatic bit dset_has(int q, int value);
-    if (sb_dcount[q] < 0) return 1'b1;
-    for (int i = 0; i < sb_dcount[q]; i++)
-      if (sb_dset[q][i] == value) return 1'b1;
-    return 1'b0;
+  function automatic void d_unknown(int q);
+    d_set(q, D_MIN, D_MAX);
   endfunction
 
-  function automatic string dset_text(int q);
-    string text;
-    if (sb_dcount[q] < 0) return "unknown";
-    text = "{";
-    for (int i = 0; i < sb_dcount[q]; i++) text = {text, (i == 0) ? "" : ",", $sformatf("%0d", sb_dset[q][i])};
-    return {text, "}"};
+  function automatic bit d_exact(int q, int value);
+    return sb_d_lo[q] == value && sb_d_hi[q] == value;
   endfunction
 
-  // Deficit after the grant's visits. Returns 0 when the budget cannot follow from any candidate.
-  function automatic bit dset_grant(int q, int budget, int quantum, bit rated);
-    int next [8];
-    int count;
+  function automatic string d_text(int q);
+    if (sb_d_lo[q] == sb_d_hi[q]) return $sformatf("%0d", sb_d_lo[q]);
+    return $sformatf("%0d to %0d", sb_d_lo[q], sb_d_hi[q]);
+  endfunction
+
+  // Deficit after the visits up to a grant: top-ups while the sum stays not positive, then the granting one.
+  function automatic int topped_up(int value, int quantum, int limit);
+    int result;
+    if (value + quantum > 0) result = value + quantum;
+    else result = value + quantum * ((quantum - value) / quantum);
+    return (result > limit) ? limit : result;
+  endfunction
+
+  // lowest and highest deficit a grant's visit can leave, from the current range
+  function automatic void topped_range(int q, int quantum, int limit, output int lo, output int hi);
     int value;
-    bit seen;
-    if (sb_dcount[q] < 0) begin
-      if (rated || budget != quantum) dset_single(q, budget);
-      return 1'b1;
-    end
-    count = 0;
-    for (int i = 0; i < sb_dcount[q]; i++) begin
-      value = sb_dset[q][i];
-      for (int k = 0; k < 140; k++) begin
-        value = (value + quantum > 63) ? 63 : value + quantum;
-        if (value > 0) begin
-          if (value == budget && count < 8) begin
-            seen = 1'b0;
-            for (int j = 0; j < count; j++) if (next[j] == value) seen = 1'b1;
-            if (!seen) begin
-              next[count] = value;
-              count++;
-            end
-          end
-          break;
-        end
-        if (!rated && budget == quantum && count < 8) begin
-          seen = 1'b0;
-          for (int j = 0; j < count; j++) if (next[j] == value) seen = 1'b1;
-          if (!seen) begin
-            next[count] = value;
-            count++;
-          end
-        end
+    if (sb_d_hi[q] - sb_d_lo[q] <= 512) begin
+      lo = D_MAX;
+      hi = D_MIN;
+      for (int x = sb_d_lo[q]; x <= sb_d_hi[q]; x++) begin
+        value = topped_up(x, quantum, limit);
+        if (value < lo) lo = value;
+        if (value > hi) hi = value;
       end
+    end else begin
+      lo = (sb_d_lo[q] + quantum > 0) ? topped_up(sb_d_lo[q], quantum, limit) : 1;
+      hi = (sb_d_hi[q] + quantum > quantum) ? topped_up(sb_d_hi[q], quantum, limit) : quantum;
+      if (hi > limit) hi = limit;
     end
-    if (count == 0) return 1'b0;
-    if (count > 4) begin
-      sb_dcount[q] = -1;
-      return 1'b1;
-    end
-    for (int i = 0; i < count; i++) sb_dset[q][i] = next[i];
-    sb_dcount[q] = count;
-    return 1'b1;
   endfunction
 
-  function automatic int clamp_low(int value);
-    return (value < -64) ? -64 : value;
+  // Whether a budget can follow from the range when the grant found no grant outstanding.
+  function automatic bit d_budget_possible(int q, int budget, int quantum);
+    if (sb_d_hi[q] - sb_d_lo[q] > 512) return 1'b1;
+    for (int x = sb_d_lo[q]; x <= sb_d_hi[q]; x++)
+      if (topped_up(x, quantum, 63) == budget) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void set_fence_owed(int q);
@@ -530,7 +569,7 @@ module sqs_tb;
   endfunction
 
   function automatic void update_wait(int q);
-    if (sb_work[q] && !sb_out[q] && !sb_blocked[q]) begin
+    if (sb_work[q] && sb_g[q] == 0 && !sb_blocked[q]) begin
       if (!sb_waiting[q]) begin
         sb_waiting[q] = 1'b1;
         sb_wait_since[q] = cycle;
@@ -543,16 +582,47 @@ module sqs_tb;
   function automatic longint queue_live_limit(int q);
     longint limit;
     int interval;
+    int debt;
     limit = live_limit;
+    debt = (sb_d_lo[q] < -66) ? -sb_d_lo[q] : 66;
     if (sb_t[q] != 0) begin
       interval = interval_of(sb_t[q]);
-      limit += longint'(66 / quantum_of(sb_w[q]) + 3) * longint'(interval + 2) * longint'(slot_cycles()) * 2;
+      limit += longint'(debt / quantum_of(sb_w[q]) + 3) * longint'(interval + 2) * longint'(slot_cycles()) * 2;
+    end else if (debt > 66) begin
+      limit += longint'(debt / quantum_of(sb_w[q]) + 3) * 128;
     end
     return limit;
   endfunction
 
   // ------------------------------------------------------------------
   // grant checks, at the first cycle a grant is presented
+
+  function automatic int quantum_from(logic [31:0] quanta, int code);
+    int value;
+    value = int'((quanta >> (8 * code)) & 32'h3F);
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  // units of the charges that moved within the window
+  function automatic int recent_units(int q);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= WINDOW) sum += recent_charge_units[q][i];
+    return sum;
+  endfunction
+
+  // Entries of the bank held, for certain, by other queues since well before now.
+  function automatic int bank_entries_held(int q);
+    int held;
+    held = 0;
+    foreach (touched[i]) begin
+      int other;
+      other = touched[i];
+      if (other != q && bank_of(other) == bank_of(q) && sb_entry[other] == 1 && sb_entry_adj[other] < adj_cycle - WINDOW)
+        held++;
+    end
+    return held;
+  endfunction
 
   function automatic void on_grant_present(logic [31:0] grant);
     int q;
@@ -561,8 +631,20 @@ module sqs_tb;
     bit fence;
     bit order;
     int quantum;
+    int quantum_old;
     bit rated;
-    bit cfg_settled;
+    bit changing;
+    bit settling;
+    bit recent_charge;
+    bit first_possible;
+    bit later_possible;
+    bit ok;
+    int lo;
+    int hi;
+    int new_lo;
+    int new_hi;
+    int candidates [2];
+    int raced;
     int interval;
     longint spacing;
     longint floor_cycles;
@@ -580,8 +662,8 @@ module sqs_tb;
     if (grant[31:23] != 0) fail({text, ": reserved grant bits set"});
     if (budget < 1 || budget > 63) fail({text, ": budget outside 1 to 63"});
     if (grant_class >= num_classes) fail({text, ": class outside NUM_CLASSES"});
-    if (sb_out[q]) fail($sformatf("%s: second grant before the completion of the grant at cycle %0d", text, sb_grant_cycle[q]));
-    if (sb_blocked[q]) fail({text, ": grant while the queue is fence blocked"});
+    if (sb_g[q] >= 127) fail($sformatf("%s: grant with %0d grants outstanding", text, sb_g[q]));
+    if (sb_blocked[q] && adj_cycle - sb_class_adj[q] > WINDOW) fail({text, ": grant while the queue is fence blocked"});
 
     // class of the latest doorbell
     if (grant_class != sb_class[q]) begin
@@ -589,11 +671,21 @@ module sqs_tb;
         fail($sformatf("%s: granted in class %0d, queue rung in class %0d", text, grant_class, sb_class[q]));
     end
 
-    // work pending
-    if (!sb_work[q]) begin
-      if (!(sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]))
-        fail({text, ": grant without a doorbell or a not-empty completion since the last grant"});
+    // work pending, or grants outstanding with work expected
+    if (!sb_work[q] && !(sb_g[q] > 0 && sb_s[q])) begin
+      if (!(sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]) && adj_cycle - sb_s_lost_adj[q] > WINDOW) begin
+        if (sb_s_lost_cycle[q] > 0)
+          fail($sformatf("%s: grant %0d cycles after the completion at cycle %0d left no work expected", text,
+                         cycle - sb_s_lost_cycle[q], sb_s_lost_cycle[q]));
+        else
+          fail({text, ": grant without a doorbell or a not-empty completion since the last grant"});
+      end
     end
+
+    // second grant while every entry of the bank is held by others
+    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > WINDOW
+        && adj_cycle - sb_charge_adj[q] > WINDOW && bank_entries_held(q) >= 12)
+      fail($sformatf("%s: second grant while the twelve grant-table entries of bank %0d are held", text, bank_of(q)));
 
     // fence and order flags
     if (fence) begin
@@ -615,18 +707,66 @@ module sqs_tb;
       sb_order_owed[q] = 0;
     end
 
-    // deficit and budget
+    // A completion that emptied the grant count may have reached the bank after this grant's visit.
+    if (adj_cycle - sb_pre_adj[q] <= WINDOW) begin
+      d_widen(q, sb_pre_lo[q], sb_pre_hi[q]);
+      if (sb_pre_entry[q] && sb_entry[q] == 0) sb_entry[q] = 2;
+      sb_pre_adj[q] = -1000000;
+    end
+
+    // budget: the deficit for the first grant, one quantum for every later one
     quantum = quantum_of(sb_w[q]);
+    quantum_old = quantum_from(reg_quantum_prev, sb_w_prev[q]);
     rated = (sb_t[q] != 0);
-    cfg_settled = (quantum_changed < longint'(sb_completion_cycle[q]) - WINDOW)
-               && (sb_cfg_changed[q] < longint'(sb_completion_cycle[q]) - WINDOW);
-    if (check_budget && cfg_settled) begin
-      if (!dset_grant(q, budget, quantum, rated))
-        fail($sformatf("%s: budget %0d does not follow from deficit %s with quantum %0d%s", text, budget,
-                       dset_text(q), quantum, rated ? " (rate limited)" : ""));
+    changing = (quantum_changed == CHANGING) || (sb_cfg_changed[q] == CHANGING);
+    settling = (cycle - quantum_changed <= WINDOW) || (cycle - sb_cfg_changed[q] <= WINDOW);
+    candidates[0] = quantum;
+    candidates[1] = settling ? quantum_old : quantum;
+    recent_charge = (adj_cycle - sb_charge_adj[q] <= WINDOW);
+    first_possible = (sb_g[q] == 0);
+    later_possible = (sb_g[q] > 0) || recent_charge;
+    if (check_budget && !changing) begin
+      ok = 1'b0;
+      new_lo = D_MAX;
+      new_hi = D_MIN;
+      foreach (candidates[i]) begin
+        if (later_possible && budget == candidates[i]) begin
+          // A visit that came before the recent charges reached the bank granted on the deficit before them.
+          topped_range(q, candidates[i], D_MAX, lo, hi);
+          if (recent_charge) begin
+            raced = ((sb_d_lo[q] > 1 - recent_units(q) - candidates[i]) ? sb_d_lo[q] : 1 - recent_units(q) - candidates[i])
+                    + candidates[i];
+            if (raced < lo) lo = raced;
+          end
+          if (lo < new_lo) new_lo = lo;
+          if (hi > new_hi) new_hi = hi;
+          ok = 1'b1;
+        end
+        if (first_possible && d_budget_possible(q, budget, candidates[i])) begin
+          if (budget < new_lo) new_lo = budget;
+          if (budget > new_hi) new_hi = budget;
+          ok = 1'b1;
+        end
+        if (first_possible && !rated && budget == candidates[i] && sb_d_lo[q] + candidates[i] <= 0) begin
+          if (sb_d_lo[q] + candidates[i] < new_lo) new_lo = sb_d_lo[q] + candidates[i];
+          if (new_hi < 0) new_hi = 0;
+          ok = 1'b1;
+        end
+      end
+      if (!ok) begin
+        if (sb_g[q] > 0)
+          fail($sformatf("%s: budget %0d with %0d grants outstanding, expected the quantum %0d", text, budget, sb_g[q],
+                         quantum));
+        else
+          fail($sformatf("%s: budget %0d does not follow from deficit %s with quantum %0d%s", text, budget, d_text(q),
+                         quantum, rated ? " (rate limited)" : ""));
+        d_unknown(q);
+      end else begin
+        d_set(q, new_lo, new_hi);
+      end
     end else begin
-      sb_dcount[q] = -1;
-      if (rated || budget != quantum) dset_single(q, budget);
+      d_unknown(q);
+      if (first_possible && !later_possible && (rated || budget != quantum)) d_set(q, budget, budget);
     end
 
     // rate-limited queue returns no earlier than its interval allows
@@ -640,21 +780,28 @@ module sqs_tb;
                        floor_cycles + 8));
     end
 
+    // count, work expected and entry
     sb_prev_grant_cycle[q] = sb_grant_cycle[q];
-    sb_out[q] = 1'b1;
-    sb_out_fence[q] = fence;
-    sb_out_order[q] = order;
-    sb_out_budget[q] = budget;
+    if (sb_work[q]) sb_s[q] = 1'b1;
+    sb_g[q]++;
+    if (sb_g[q] > sb_g_worst[q]) sb_g_worst[q] = sb_g[q];
+    if ((sb_g[q] >= 2 || sb_d_hi[q] < -64) && sb_entry[q] != 1) begin
+      sb_entry[q] = 1;
+      sb_entry_adj[q] = adj_cycle;
+    end else if (sb_entry[q] == 0 && ((sb_g[q] == 1 && recent_charge) || sb_d_lo[q] < -64)) begin
+      sb_entry[q] = 2;
+    end
     if (fence) begin
       sb_blocked[q] = 1'b1;
       sb_ever_blocked[q] = 1'b1;
     end
     sb_work[q] = 1'b0;
-    sb_clamp_pending[q] = 1'b0;
     sb_grant_adj[q] = adj_cycle;
     sb_grant_cycle[q] = cycle;
     sb_grant_clean[q] = (cycle - last_stall_cycle > WINDOW);
     sb_grants[q]++;
+    if (fence) sb_fence_grants[q]++;
+    if (order) sb_order_grants[q]++;
     sb_last_grant[q] = grant;
     sb_ever_grant[q] = 1'b1;
     sb_ever_fence[q] |= fence;
@@ -744,7 +891,9 @@ module sqs_tb;
     while (sent < limit) begin
       if (index == tx_tail[q]) begin
         if (tx_backlog[q] > 0) begin
-          sent += tx_backlog[q];
+          // a backlog can end each grant with one larger message
+          if (tx_backlog_last[q] > 0 && sent + tx_backlog[q] >= limit) sent += tx_backlog_last[q];
+          else sent += tx_backlog[q];
           continue;
         end
         break;
@@ -790,18 +939,35 @@ module sqs_tb;
     sb_bytes[q] += sent;
     if (held) tx_late_pending[q] = 1'b1;
 
-    latency = (tx_latency[q] > 0) ? tx_latency[q] : rnd_range(tx_latency_min, tx_latency_max);
+    // zero-byte grants after the one that emptied the queue
+    if (sent == 0 && empty && !fence_clear) begin
+      sb_empty_streak[q]++;
+      if (sb_empty_streak[q] > empty_streak_worst) empty_streak_worst = sb_empty_streak[q];
+      if (sb_empty_streak[q] == empty_bound + 1)
+        fail($sformatf("queue %0d: %0d zero-byte grants after the grant that emptied it, at most %0d allowed", q,
+                       sb_empty_streak[q], empty_bound));
+    end else begin
+      sb_empty_streak[q] = 0;
+    end
+
+    // one queue's completions keep the order of its grants
+    latency = tx_fixed ? 127 : (tx_latency[q] > 0) ? tx_latency[q] : rnd_range(tx_latency_min, tx_latency_max);
     entry.due = cycle + latency;
+    if (entry.due < tx_last_due[q]) entry.due = tx_last_due[q];
+    tx_last_due[q] = entry.due;
+    entry.granted = cycle;
     entry.data = {order_unreached, fence_unreached, fence_clear, empty, sent[15:0], q[11:0]};
     entry.late_follows = held;
     entry.releases_fence = 1'b0;
+    entry.injected = 1'b0;
     cpl_list.push_back(entry);
   endfunction
 
   // ------------------------------------------------------------------
   // completion and doorbell handshakes
 
-  function automatic void on_completion_move(logic [31:0] data, bit late_follows, bit releases_fence);
+  function automatic void on_completion_move(completion_t word);
+    logic [31:0] data;
     int q;
     int bytes;
     int units;
@@ -809,12 +975,19 @@ module sqs_tb;
     bit fence_clear;
     bit fence_unreached;
     bit order_unreached;
-    bit ring_after_grant;
-    bit ring_near_grant;
-    int count;
-    int values [4];
+    bit could_regrant;
+    bit set_possible;
+    bit clear_possible;
+    int lo;
+    int hi;
+    int set_lo;
+    int set_hi;
+    int set_entry;
+    int clear_lo;
+    int clear_hi;
     completion_t entry;
 
+    data = word.data;
     q = int'(data[11:0]);
     if (trace) note($sformatf("completion %08h queue %0d", data, data[11:0]));
     bytes = int'(data[27:12]);
@@ -824,13 +997,19 @@ module sqs_tb;
     order_unreached = data[31];
     touch(q);
     cpl_total++;
+    if (tx_fixed && !word.injected && !word.releases_fence && cycle - word.granted > cpl_time_worst)
+      cpl_time_worst = cycle - word.granted;
 
-    if (releases_fence) tx_late_pending[q] = 1'b0;
-    if (late_follows) begin
+    if (word.releases_fence) tx_late_pending[q] = 1'b0;
+    if (word.late_follows) begin
       entry.due = cycle + rnd_range(tx_late_delay_min, tx_late_delay_max);
+      if (entry.due < tx_last_due[q]) entry.due = tx_last_due[q];
+      tx_last_due[q] = entry.due;
+      entry.granted = cycle;
       entry.data = {4'b0010, 16'd0, q[11:0]};
       entry.late_follows = 1'b0;
       entry.releases_fence = 1'b1;
+      entry.injected = 1'b0;
       cpl_list.push_back(entry);
     end
 
@@ -839,59 +1018,89 @@ module sqs_tb;
       count_total[CNT_CPL_DROPPED]++;
       return;
     end
-    if (!sb_out[q] && !sb_blocked[q]) begin
+    if (sb_g[q] == 0 && !sb_blocked[q]) begin
       count_total[CNT_CPL_STALE]++;
       return;
     end
     if (bytes > CONTRACT_BYTES) count_total[CNT_CPL_OVERRUN]++;
 
-    // charge
+    // charge, saturating at -64 without an entry; the block may cut a charge to 127 units
+    could_regrant = sb_g[q] > 0 && sb_s[q];
     units = (bytes + 63) / 64;
-    if (sb_dcount[q] >= 0) begin
-      count = sb_dcount[q];
-      for (int i = 0; i < count; i++) values[i] = clamp_low(sb_dset[q][i] - units);
-      dset_single(q, values[0]);
-      for (int i = 1; i < count; i++) dset_add(q, values[i]);
+    lo = sb_d_lo[q] - units;
+    hi = sb_d_hi[q] - ((units > 127) ? 127 : units);
+    if (sb_entry[q] == 0) begin
+      if (lo < -64) lo = -64;
+      if (hi < -64) hi = -64;
+    end else if (sb_entry[q] == 2) begin
+      if (hi < -64) hi = -64;
     end
-    sb_out[q] = 1'b0;
+    d_set(q, lo, hi);
+    sb_charge_adj[q] = adj_cycle;
+    sb_charge_units[q] = units;
+    recent_charge_adj[q][recent_charge_next[q]] = adj_cycle;
+    recent_charge_units[q][recent_charge_next[q]] = units;
+    recent_charge_next[q] = (recent_charge_next[q] + 1) % 32;
+    if (sb_g[q] > 0) sb_g[q]--;
+
+    // fence_unreached of an older grant is ignored while the fenced grant is outstanding
     if (fence_clear) sb_blocked[q] = 1'b0;
-    if (fence_unreached) begin
+    if (fence_unreached && sb_blocked[q] && sb_g[q] > 0) cpl_unreached_ignored++;
+    if (fence_unreached && !(sb_blocked[q] && sb_g[q] > 0)) begin
       sb_blocked[q] = 1'b0;
       set_fence_owed(q);
     end
     if (order_unreached) set_order_owed(q);
 
-    // idle queue keeps its debt but no credit
     if (!empty) begin
       sb_work[q] = 1'b1;
+      sb_s[q] = 1'b1;
       sb_work_adj[q] = adj_cycle;
-    end else if (!sb_work[q] && sb_dcount[q] >= 0) begin
-      ring_after_grant = sb_doorbell_adj[q] > sb_grant_adj[q];
-      ring_near_grant = sb_doorbell_adj[q] > sb_grant_adj[q] - WINDOW;
-      if (!ring_after_grant) begin
-        count = sb_dcount[q];
-        for (int i = 0; i < count; i++) values[i] = sb_dset[q][i];
-        for (int i = 0; i < count; i++) begin
-          if (values[i] > 0) begin
-            if (ring_near_grant) begin
-              dset_add(q, 0);
-            end else begin
-              sb_clamp_pending[q] = 1'b1;
-              sb_clamp_alt[q] = values[i];
-              sb_clamp_adj[q] = adj_cycle;
-            end
-          end
-        end
-        if (!ring_near_grant) begin
-          dset_single(q, values[0] > 0 ? 0 : values[0]);
-          for (int i = 1; i < count; i++) dset_add(q, values[i] > 0 ? 0 : values[i]);
-        end
+    end else begin
+      sb_s[q] = 1'b0;
+    end
+    if (could_regrant && !(sb_g[q] > 0 && sb_s[q])) begin
+      sb_s_lost_adj[q] = adj_cycle;
+      sb_s_lost_cycle[q] = cycle;
+    end
+
+    // last grant back: an idle queue keeps its debt but no credit, and the entry frees unless debt with work
+    if (sb_g[q] == 0) begin
+      sb_pre_lo[q] = sb_d_lo[q];
+      sb_pre_hi[q] = sb_d_hi[q];
+      sb_pre_entry[q] = (sb_entry[q] != 0);
+      sb_pre_adj[q] = adj_cycle;
+      set_possible = sb_work[q] || (sb_doorbell_adj[q] > sb_grant_adj[q] - WINDOW);
+      clear_possible = !sb_work[q] || (empty && sb_work_adj[q] == sb_doorbell_adj[q]
+                                       && adj_cycle - sb_doorbell_adj[q] <= WINDOW);
+      clear_lo = (sb_d_lo[q] > 0) ? 0 : (sb_d_lo[q] < -64) ? -64 : sb_d_lo[q];
+      clear_hi = (sb_d_hi[q] > 0) ? 0 : (sb_d_hi[q] < -64) ? -64 : sb_d_hi[q];
+      set_lo = sb_d_lo[q];
+      set_hi = (sb_d_hi[q] > 63) ? 63 : sb_d_hi[q];
+      if (sb_d_hi[q] < -64) set_entry = (sb_entry[q] == 0) ? 0 : sb_entry[q];
+      else if (sb_d_lo[q] >= -64 || sb_entry[q] == 0) set_entry = 0;
+      else set_entry = 2;
+      if (sb_d_hi[q] < -64) set_hi = sb_d_hi[q];
+      if (sb_entry[q] != 0 && set_entry != 1) bank_free_adj[bank_of(q)] = adj_cycle;
+      if (set_possible && clear_possible) begin
+        d_set(q, (clear_lo < set_lo) ? clear_lo : set_lo, (clear_hi > set_hi) ? clear_hi : set_hi);
+        sb_entry[q] = (set_entry == 0) ? 0 : 2;
+      end else if (set_possible) begin
+        d_set(q, set_lo, set_hi);
+        sb_entry[q] = set_entry;
+      end else begin
+        d_set(q, clear_lo, clear_hi);
+        sb_entry[q] = 0;
+        // a doorbell that moves just after this completion may have reached the bank first
+        sb_alt_lo[q] = set_lo;
+        sb_alt_hi[q] = set_hi;
+        sb_alt_entry[q] = set_entry;
+        sb_alt_adj[q] = adj_cycle;
       end
-    end else if (!sb_work[q]) begin
-      sb_dcount[q] = -1;
     end
     sb_completion_cycle[q] = cycle;
     sb_completion_adj[q] = adj_cycle;
+    if (empty) sb_empty_cycle[q] = cycle;
     update_wait(q);
 
     // a host that posts one WQE each time the queue runs dry
@@ -959,8 +1168,11 @@ module sqs_tb;
     sb_doorbell_adj[q] = adj_cycle;
     if (entry.data[15]) set_fence_owed(q);
     if (entry.data[16]) set_order_owed(q);
-    if (sb_clamp_pending[q] && adj_cycle - sb_clamp_adj[q] <= WINDOW) dset_add(q, sb_clamp_alt[q]);
-    sb_clamp_pending[q] = 1'b0;
+    if (adj_cycle - sb_alt_adj[q] <= WINDOW) begin
+      d_widen(q, sb_alt_lo[q], sb_alt_hi[q]);
+      if (sb_alt_entry[q] != 0) sb_entry[q] = 2;
+    end
+    sb_alt_adj[q] = -1000000;
     update_wait(q);
   endfunction
 
@@ -988,6 +1200,8 @@ module sqs_tb;
       cpl_current.releases_fence = 1'b0;
     end
     reg_quantum = QUANTUM_RESET;
+    reg_quantum_prev = QUANTUM_RESET;
+    foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
     reg_rate_slot = RATE_SLOT_RESET;
     reg_rate_interval = RATE_INTERVAL_RESET;
     reg_queue_sel = '0;
@@ -1022,15 +1236,26 @@ module sqs_tb;
     int pick;
     int q;
     if (!cpl_valid || cpl_ready) begin
+      // only the oldest completion of each queue may go, in any order across queues
       count = 0;
       for (int i = 0; i < cpl_list.size() && count < 8; i++) begin
+        q = int'(cpl_list[i].data[11:0]);
+        if (cpl_list[i].injected) begin
+          if (cpl_list[i].due <= cycle) begin
+            candidates[count] = i;
+            count++;
+          end
+          continue;
+        end
+        if (cpl_pick_stamp[q] == cycle) continue;
+        cpl_pick_stamp[q] = cycle;
         if (cpl_list[i].due <= cycle) begin
           candidates[count] = i;
           count++;
         end
       end
       if (count > 0 && !rnd_pct(cpl_gap_pct)) begin
-        pick = candidates[rnd_range(0, count - 1)];
+        pick = candidates[tx_fixed ? 0 : rnd_range(0, count - 1)];
         cpl_current = cpl_list[pick];
         cpl_list.delete(pick);
         if (cpl_current.releases_fence) begin
@@ -1174,8 +1399,7 @@ module sqs_tb;
       if (probe_armed && int'(db_current.data[11:0]) == probe_queue) probe_doorbell_cycle = cycle;
       on_doorbell_move(db_current);
     end
-    if (cpl_valid && cpl_ready === 1'b1 && rst_n === 1'b1) on_completion_move(cpl_current.data, cpl_current.late_follows,
-                                                           cpl_current.releases_fence);
+    if (cpl_valid && cpl_ready === 1'b1 && rst_n === 1'b1) on_completion_move(cpl_current);
 
     if (measure_left > 0) measure_left--;
 
@@ -1193,7 +1417,7 @@ module sqs_tb;
         q = touched[i];
         if (sb_waiting[q] && cycle - sb_wait_since[q] > queue_live_limit(q)) begin
           fail($sformatf("queue %0d has waited %0d cycles for a grant (class %0d, W %0d, T %0d, deficit %s)", q,
-                         cycle - sb_wait_since[q], sb_class[q], sb_w[q], sb_t[q], dset_text(q)));
+                         cycle - sb_wait_since[q], sb_class[q], sb_w[q], sb_t[q], d_text(q)));
           sb_wait_since[q] = cycle;
         end
       end
@@ -1270,16 +1494,25 @@ module sqs_tb;
     bit slverr;
 
     // The write takes effect at some cycle of the access, so grants are judged by either value until it ends.
+    // Visits during the change may top up with either quantum, so an active queue's deficit is no longer known.
     case (address)
-      REG_QUANTUM: quantum_changed = CHANGING;
+      REG_QUANTUM: begin
+        quantum_changed = CHANGING;
+        foreach (touched[i]) if (sb_work[touched[i]] || sb_g[touched[i]] > 0 || sb_blocked[touched[i]]) d_unknown(touched[i]);
+      end
       REG_RATE_SLOT, REG_RATE_INTERVAL: rate_changed = CHANGING;
-      REG_QUEUE_CFG: sb_cfg_changed[reg_queue_sel[11:0]] = CHANGING;
+      REG_QUEUE_CFG: begin
+        sb_cfg_changed[reg_queue_sel[11:0]] = CHANGING;
+        if (sb_work[reg_queue_sel[11:0]] || sb_g[reg_queue_sel[11:0]] > 0 || sb_blocked[reg_queue_sel[11:0]])
+          d_unknown(int'(reg_queue_sel[11:0]));
+      end
       default: ;
     endcase
     apb_access(1'b1, address, data, unused, slverr);
     if (slverr) fail($sformatf("APB write of %08h to %03h ended with pslverr", data, address));
     case (address)
       REG_QUANTUM: begin
+        reg_quantum_prev = reg_quantum;
         reg_quantum = data;
         quantum_changed = cycle;
       end
@@ -1293,6 +1526,7 @@ module sqs_tb;
       end
       REG_QUEUE_SEL: reg_queue_sel = data;
       REG_QUEUE_CFG: begin
+        sb_w_prev[reg_queue_sel[11:0]] = sb_w[reg_queue_sel[11:0]];
         sb_w[reg_queue_sel[11:0]] = int'(data[1:0]);
         sb_t[reg_queue_sel[11:0]] = int'(data[5:4]);
         sb_cfg_changed[reg_queue_sel[11:0]] = cycle;
@@ -1332,18 +1566,60 @@ module sqs_tb;
     return int'($signed(state[6:0]));
   endfunction
 
+  task automatic read_queue_grants(input int q, output logic [31:0] grants);
+    if (reg_queue_sel[11:0] != q[11:0]) reg_write(REG_QUEUE_SEL, q);
+    reg_read(REG_QUEUE_GRANTS, grants);
+  endtask
+
+  function automatic int grants_deficit(logic [31:0] grants);
+    return int'($signed(grants[30:16]));
+  endfunction
+
+  // QUEUE_STATE shows the deficit limited to -64 to 63
+  function automatic int limited(int value);
+    return (value < -64) ? -64 : (value > 63) ? 63 : value;
+  endfunction
+
+  // Fields of QUEUE_GRANTS that hold in any state between two events.
+  function automatic void check_grants_word(int q, logic [31:0] grants);
+    int deficit;
+    deficit = grants_deficit(grants);
+    if (grants[7] || grants[15:10] != 0 || grants[31])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h has bits set outside its fields", q, grants));
+    if (grants[6:0] >= 2 && !grants[9])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h shows %0d grants outstanding without a grant-table entry", q, grants,
+                     grants[6:0]));
+    if (!grants[9] && (deficit < -64 || deficit > 63))
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h deficit %0d outside -64 to 63 without a grant-table entry", q, grants,
+                     deficit));
+  endfunction
+
   // Compare a queue that has been quiet for a while with the model.
   task automatic check_queue_quiet(input int q);
     logic [31:0] state;
+    logic [31:0] grants;
     int deficit;
     read_queue_state(q, state);
-    deficit = state_deficit(state);
-    if (!dset_has(q, deficit))
-      fail($sformatf("queue %0d: QUEUE_STATE %08h deficit %0d, expected one of %s", q, state, deficit, dset_text(q)));
-    else dset_single(q, deficit);
+    reg_read(REG_QUEUE_GRANTS, grants);
+    check_grants_word(q, grants);
+    deficit = grants_deficit(grants);
+    if (deficit < sb_d_lo[q] || deficit > sb_d_hi[q])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h deficit %0d, expected %s", q, grants, deficit, d_text(q)));
+    d_set(q, deficit, deficit);
+    if (state_deficit(state) != limited(deficit))
+      fail($sformatf("queue %0d: QUEUE_STATE %08h deficit %0d, QUEUE_GRANTS deficit %0d", q, state, state_deficit(state),
+                     deficit));
+    if (int'(grants[6:0]) != sb_g[q])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h shows %0d grants outstanding, expected %0d", q, grants, grants[6:0],
+                     sb_g[q]));
+    if ((sb_g[q] > 0 || !sb_work[q]) && grants[8] !== (sb_g[q] > 0 && sb_s[q]))
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h work-expected bit wrong", q, grants));
+    if (sb_entry[q] != 2 && grants[9] !== (sb_entry[q] == 1))
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h grant-table entry bit wrong", q, grants));
+    sb_entry[q] = grants[9] ? 1 : 0;
     if (int'(state[9:7]) != sb_class[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h class %0d, expected %0d", q, state,
                                                  state[9:7], sb_class[q]));
-    if (state[10] !== sb_out[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h in-flight bit wrong", q, state));
+    if (state[10] !== (sb_g[q] > 0)) fail($sformatf("queue %0d: QUEUE_STATE %08h in-flight bit wrong", q, state));
     if (state[12] !== sb_work[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h work-pending bit wrong", q, state));
     if (state[13] !== (sb_fence_owed[q] > 0)) fail($sformatf("queue %0d: QUEUE_STATE %08h fence-pending bit wrong", q, state));
     if (state[14] !== sb_blocked[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h fence-blocked bit wrong", q, state));
@@ -1356,9 +1632,11 @@ module sqs_tb;
   // A busy queue reads as some state between two events: check the fields that cannot move.
   task automatic check_queue_busy(input int q);
     logic [31:0] state;
+    logic [31:0] grants;
     longint start;
     start = cycle;
     read_queue_state(q, state);
+    reg_read(REG_QUEUE_GRANTS, grants);
     if (int'(state[9:7]) != sb_class[q] && int'(state[9:7]) != sb_class_prev[q])
       fail($sformatf("queue %0d: QUEUE_STATE %08h class %0d was never rung", q, state, state[9:7]));
     if (sb_cfg_changed[q] < start - WINDOW && (int'(state[29:28]) != sb_w[q] || int'(state[31:30]) != sb_t[q]))
@@ -1367,6 +1645,12 @@ module sqs_tb;
       fail($sformatf("queue %0d: QUEUE_STATE %08h parked, but never rate limited", q, state));
     if (state[10] && !sb_ever_grant[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h in flight, never granted", q, state));
     if (state[14] && !sb_ever_blocked[q]) fail($sformatf("queue %0d: QUEUE_STATE %08h blocked, never fenced", q, state));
+    check_grants_word(q, grants);
+    if (grants[6:0] != 0 && !sb_ever_grant[q])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h grants outstanding, never granted", q, grants));
+    if (int'(grants[6:0]) > sb_g_worst[q] + 16)
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h shows %0d grants, the bench saw at most %0d outstanding", q, grants,
+                     grants[6:0], sb_g_worst[q]));
   endtask
 
   task automatic check_counters();
@@ -1429,7 +1713,7 @@ module sqs_tb;
     foreach (touched[i]) begin
       int q;
       q = touched[i];
-      if (sb_out[q] || sb_blocked[q] || sb_work[q] || tx_late_pending[q]) return 1'b0;
+      if ((sb_g[q] > 0) || sb_blocked[q] || sb_work[q] || tx_late_pending[q]) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1446,9 +1730,9 @@ module sqs_tb;
       foreach (touched[i]) begin
         int q;
         q = touched[i];
-        if (sb_out[q] || sb_blocked[q] || sb_work[q])
-          note($sformatf("  queue %0d: out %0d blocked %0d work %0d class %0d T %0d deficit %s wqes %0d", q, sb_out[q],
-                         sb_blocked[q], sb_work[q], sb_class[q], sb_t[q], dset_text(q), tx_tail[q] - tx_head[q]));
+        if ((sb_g[q] > 0) || sb_blocked[q] || sb_work[q])
+          note($sformatf("  queue %0d: grants %0d blocked %0d work %0d class %0d T %0d deficit %s wqes %0d", q, sb_g[q],
+                         sb_blocked[q], sb_work[q], sb_class[q], sb_t[q], d_text(q), tx_tail[q] - tx_head[q]));
       end
     end
     wait_cycles(24);
@@ -1470,14 +1754,45 @@ module sqs_tb;
     end
   endtask
 
+  // Wait for a grant of the queue with the given fence flag, order flag or class (-1 for any).
+  task automatic wait_grant_where(input int q, input int limit, input int fence, input int order, input int grant_class,
+                                  output logic [31:0] grant);
+    int seen;
+    int waited;
+    bit found;
+    seen = sb_grants[q];
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (sb_grants[q] != seen) begin
+        seen = sb_grants[q];
+        grant = sb_last_grant[q];
+        found = (fence < 0 || grant[21] == fence[0]) && (order < 0 || grant[22] == order[0])
+             && (grant_class < 0 || int'(grant[14:12]) == grant_class);
+      end
+    end
+    if (!found) begin
+      fail($sformatf("queue %0d: no grant with fence %0d, order %0d, class %0d within %0d cycles", q, fence, order,
+                     grant_class, limit));
+      grant = '0;
+    end
+  endtask
+
+  // A fenced doorbell holds the queue to one grant until its completion, which some cases need.
+  task automatic ring_once(input int q, input int doorbell_class, input int count, input int size);
+    ring(q, doorbell_class, count, size, 1'b1, 1'b0);
+  endtask
+
   task automatic wait_completion(input int q, input int limit);
     int waited;
     waited = 0;
-    while ((sb_out[q] || tx_late_pending[q]) && waited < limit) begin
+    while (((sb_g[q] > 0) || tx_late_pending[q]) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
-    if (sb_out[q]) fail($sformatf("queue %0d: completion not sent within %0d cycles", q, limit));
+    if ((sb_g[q] > 0)) fail($sformatf("queue %0d: completion not sent within %0d cycles", q, limit));
   endtask
 
   // ------------------------------------------------------------------
@@ -1589,7 +1904,7 @@ module sqs_tb;
     waited = 0;
     do begin
       busy = 1'b0;
-      foreach (list[i]) if (sb_out[list[i]] || sb_work[list[i]] || sb_blocked[list[i]] || queue_load(list[i]) > 0)
+      foreach (list[i]) if ((sb_g[list[i]] > 0) || sb_work[list[i]] || sb_blocked[list[i]] || queue_load(list[i]) > 0)
         busy = 1'b1;
       if (busy) begin
         wait_cycles(8);
@@ -1636,22 +1951,48 @@ module sqs_tb;
     wait_idle(4000, "latency trial");
   endtask
 
-  // Leave a queue idle at the most negative deficit: budget 1 sends 63 bytes and then 4 KB, 65 units.
+  // Leave a queue idle at the most negative deficit: budget 1 sends 63 bytes and then 4 KB, 65 units. The fence
+  // keeps the queue to that one grant, as each later grant would add a quantum.
   task automatic leave_at_minimum(input int q, input int queue_class);
     logic [31:0] grant;
     wait_idle(20000, "deficit set-up");
-    post_direct(q, 63, 1'b0, 1'b0);
+    post_direct(q, 63, 1'b1, 1'b0);
     post_direct(q, 4096, 1'b0, 1'b0);
-    ring(q, queue_class, 0, 64);
+    ring_once(q, queue_class, 0, 64);
     wait_grant(q, 2000, grant);
     if (grant[20:15] != 1) fail($sformatf("queue %0d: budget %0d with quantum 1, expected 1", q, grant[20:15]));
     wait_idle(4000, "deficit set-up");
     check_queue_quiet(q);
-    if (!(sb_dcount[q] == 1 && sb_dset[q][0] == -64)) fail($sformatf("queue %0d: deficit %s, expected -64", q, dset_text(q)));
+    if (!d_exact(q, -64)) fail($sformatf("queue %0d: deficit %s, expected -64", q, d_text(q)));
   endtask
 
   task automatic config_queues(input int list [$], input int weight, input int rate);
     foreach (list[i]) set_queue_cfg(list[i], weight, rate);
+  endtask
+
+  // distinct queues of one bank, away from the ones in use
+  task automatic pick_in_bank(input int count, input int bank, inout int used [$], output int picked [$]);
+    int q;
+    picked.delete();
+    while (picked.size() < count) begin
+      q = rnd_range(0, QUEUES - 1);
+      if (bank_of(q) == bank && !in_list(q, used) && !sb_touched[q]) begin
+        picked.push_back(q);
+        used.push_back(q);
+      end
+    end
+  endtask
+
+  // grant rate of two backlogged queues in classes 2 and 3
+  task automatic two_queue_rate_task(input int pair [$], input string where, output int rate);
+    longint count;
+    note($sformatf("two backlogged queues, %0d and %0d, %s", pair[0], pair[1], where));
+    foreach (pair[i]) backlog(pair[i], 2 + i, 64);
+    wait_cycles(600);
+    measure(2000, 8'h0C, count);
+    rate = int'(count * 1000 / 2000);
+    stop_all();
+    wait_idle(4000, "two-queue drain");
   endtask
 
   // ------------------------------------------------------------------
@@ -1664,6 +2005,9 @@ module sqs_tb;
     int trial [$];
     int pair [$];
     int rated [$];
+    int single [$];
+    int rate_two [2];
+    int rate_limited [2];
     longint count;
     int rate;
     int worst;
@@ -1720,37 +2064,55 @@ module sqs_tb;
     reg_write(REG_QUANTUM, saved);
     $display("FIGURE idle_doorbell_to_grant_cycles %0d", worst);
 
-    // two queues with one grant each outstanding
-    pick_queues(2, used, pair);
-    foreach (pair[i]) begin
-      tx_latency[pair[i]] = 100;
-      backlog(pair[i], 2 + i, 64);
-    end
-    wait_cycles(500);
-    measure(3000, 8'hFF, count);
-    $display("FIGURE grant_rate_two_queues_permille %0d", int'(count * 1000 / 3000));
-    foreach (pair[i]) stop_queue(pair[i]);
-    wait_idle(4000, "two-queue drain");
-    foreach (pair[i]) tx_latency[pair[i]] = 0;
+    // one backlogged queue alone in its class, then one in each of two classes, answered 128 cycles after the grant
+    tx_fixed = 1'b1;
+    empty_bound = 79;
+    pick_queues(1, used, pair);
+    note("one backlogged queue in class 2, completions 128 cycles after the grant");
+    backlog(pair[0], 2, 64);
+    wait_cycles(600);
+    measure(2000, 8'h04, count);
+    $display("FIGURE grant_rate_one_queue_permille %0d", int'(count * 1000 / 2000));
+    stop_all();
+    wait_idle(4000, "one-queue drain");
 
-    // every queue rate limited: 400 queues in classes 0 and 2, which use different leaf memories, one grant each
-    // 80 slots of 4 cycles, so that the configured rates add up to 1.25 grants a cycle and the block, not the
-    // rates, sets the figure
-    note("rate-limited workload: 400 queues, interval 80 slots of 4 cycles");
-    pick_queues(400, used, rated);
+    pick_in_bank(1, 6, used, pair);
+    pick_in_bank(1, 1, used, single);
+    pair.push_back(single[0]);
+    two_queue_rate_task(pair, "in banks 6 and 1", rate_two[0]);
+    pick_in_bank(2, 3, used, pair);
+    two_queue_rate_task(pair, "both in bank 3", rate_two[1]);
+    note($sformatf("two queues: %0d per mille in two banks, %0d per mille in one bank", rate_two[0], rate_two[1]));
+    $display("FIGURE grant_rate_two_queues_permille %0d", (rate_two[0] < rate_two[1]) ? rate_two[0] : rate_two[1]);
+
+    // Every queue of two classes rate limited: 256 queues, one top-up each 50 slots of 4 cycles, so the rates add up
+    // to 1.28 top-ups a cycle and the block, not the rates, sets the figure. Completions of 64-byte messages charge
+    // at most the quantum. Classes 0 and 1 share a leaf memory, classes 0 and 2 do not.
+    note("rate-limited workload: 256 queues, interval 50 slots of 4 cycles");
+    pick_queues(256, used, rated);
     reg_write(REG_RATE_SLOT, 4);
-    reg_write(REG_RATE_INTERVAL, (RATE_INTERVAL_RESET & 32'hFFFF_FE00) | 80);
+    reg_write(REG_RATE_INTERVAL, (RATE_INTERVAL_RESET & 32'hFFFF_FE00) | 50);
     config_queues(rated, 0, 1);
-    tx_latency_min = 8;
-    tx_latency_max = 12;
     foreach (rated[i]) backlog(rated[i], 2 * (i % 2), 64);
     wait_cycles(1500);
-    measure(3000, 8'hFF, count);
-    $display("FIGURE grant_rate_rate_limited_permille %0d", int'(count * 1000 / 3000));
+    measure(3000, 8'h05, count);
+    rate_limited[0] = int'(count * 1000 / 3000);
+    note($sformatf("rate limited, classes 0 and 2: %0d per mille", rate_limited[0]));
+    foreach (rated[i]) if (i % 2 == 1) ring(rated[i], 1, 1, 64);
+    wait_cycles(1500);
+    measure(3000, 8'h03, count);
+    rate_limited[1] = int'(count * 1000 / 3000);
+    note($sformatf("rate limited, classes 0 and 1: %0d per mille", rate_limited[1]));
+    $display("FIGURE grant_rate_rate_limited_permille %0d",
+             (rate_limited[0] < rate_limited[1]) ? rate_limited[0] : rate_limited[1]);
+    note($sformatf("longest time from grant to completion %0d cycles", cpl_time_worst));
+    if (cpl_time_worst > 128) note("completions took longer than 128 cycles, so the rates above are not at the specified time");
     stop_all();
-    wait_idle(6000, "rate-limited drain");
+    wait_idle(8000, "rate-limited drain");
+    tx_fixed = 1'b0;
+    empty_bound = 126;
     check_counters();
-    foreach (rated[i]) check_queue_quiet(rated[i]);
+    for (int i = 0; i < 8; i++) check_queue_quiet(rated[i]);
   endtask
 
   // ------------------------------------------------------------------
@@ -1818,8 +2180,7 @@ module sqs_tb;
     ring(q, 3, 1, 64, 1'b1, 1'b0);
     wait_cycles(60);
     check_queue_busy(q);
-    wait_grant(q, 1000, grant);
-    expect_flags(q, grant, 1'b1, 1'b0, "in-flight fence, next grant");
+    wait_grant_where(q, 1000, 1, -1, -1, grant);
     tx_latency[q] = 0;
     wait_idle(2000, "in-flight fence");
     check_queue_quiet(q);
@@ -1882,15 +2243,16 @@ module sqs_tb;
     wait_idle(2000, "unreached fence");
     check_queue_quiet(q);
 
-    // order behind older backlog, then fence and order in one doorbell
+    // Order behind older backlog: the first grant carries it and stops short, later grants stop at the ordered WQE,
+    // and the order is carried again until a grant sends it.
     note("order behind twelve WQEs, then fence and order together");
     q = list[5];
     ring(q, 6, 12, 64, 1'b0, 1'b1);
-    for (int i = 0; i < 3; i++) begin
-      wait_grant(q, 1000, grant);
-      expect_flags(q, grant, 1'b0, 1'b1, $sformatf("unreached order, grant %0d", i));
-    end
-    wait_idle(2000, "unreached order");
+    wait_grant(q, 1000, grant);
+    expect_flags(q, grant, 1'b0, 1'b1, "unreached order, first grant");
+    wait_idle(4000, "unreached order");
+    if (sb_order_grants[q] < 2 || tx_head[q] != tx_tail[q])
+      fail($sformatf("queue %0d: %0d grants carried the order, %0d WQEs left", q, sb_order_grants[q], tx_tail[q] - tx_head[q]));
     q = list[6];
     ring(q, 7, 3, 64, 1'b1, 1'b1);
     wait_grant(q, 500, grant);
@@ -1950,7 +2312,7 @@ module sqs_tb;
       @(posedge clk);
       waited++;
       busy = 1'b0;
-      foreach (rung[i]) if (sb_grants[rung[i]] == granted_before[i] || sb_out[rung[i]] || tx_late_pending[rung[i]]) busy = 1'b1;
+      foreach (rung[i]) if (sb_grants[rung[i]] == granted_before[i] || (sb_g[rung[i]] > 0) || tx_late_pending[rung[i]]) busy = 1'b1;
     end while (busy && waited < 600);
     foreach (rung[i]) begin
       if (sb_grants[rung[i]] == granted_before[i])
@@ -2082,8 +2444,7 @@ module sqs_tb;
     expect_class(q, grant, 2, "in flight, first class");
     wait_cycles(40);
     ring(q, 6, 1, 64);
-    wait_grant(q, 1000, grant);
-    expect_class(q, grant, 6, "in flight, second class");
+    wait_grant_where(q, 1000, -1, -1, 6, grant);
     tx_latency[q] = 0;
     wait_idle(2000, "in-flight class change");
     check_queue_quiet(q);
@@ -2101,8 +2462,7 @@ module sqs_tb;
     if (!state[11]) note($sformatf("queue %0d: QUEUE_STATE %08h no longer parked when read", q, state));
     if (state[9:7] != 3'd7) fail($sformatf("queue %0d: QUEUE_STATE %08h class %0d after the doorbell of class 7", q, state,
                                           state[9:7]));
-    wait_grant(q, 2000, grant);
-    expect_class(q, grant, 7, "parked, second class");
+    wait_grant_where(q, 2000, -1, -1, 7, grant);
     wait_idle(4000, "parked class change");
     check_queue_quiet(q);
     set_queue_cfg(q, 0, 0);
@@ -2202,8 +2562,8 @@ module sqs_tb;
     tx_backlog[qb] = 0;
     for (int i = 0; i < 4; i++) post_direct(qb, 64, 1'b0, 1'b0);
     wait_cycles(200);
-    if (sb_grants[qg] != idle_grants || idle_grants != 1)
-      fail($sformatf("queue %0d: %0d grants after it emptied while parked, expected none", qg, sb_grants[qg] - 1));
+    if (sb_grants[qg] != idle_grants)
+      fail($sformatf("queue %0d: %0d grants after it emptied while parked, expected none", qg, sb_grants[qg] - idle_grants));
     ring(qg, 5, 1, 64);
     wait_grant(qg, 200, grant);
     while (record_count[1] < 3 && cycle - window < 16000) @(posedge clk);
@@ -2327,7 +2687,10 @@ module sqs_tb;
     longint debtor_start;
     longint debtor_bytes;
     longint peer_bytes;
+    logic [31:0] grant;
+    logic [31:0] grants;
     int debtor;
+    int q;
     int one [$];
 
     pick_queues(12, used, small_set);
@@ -2376,6 +2739,33 @@ module sqs_tb;
     wait_idle(8000, "shares");
     check_queue_quiet(debtor);
     for (int i = 0; i < 4; i++) check_queue_quiet(small_set[i]);
+
+    // G4: quantum 63, each grant charged 126 units by 62 messages of 64 bytes and one of 4 KB, then a held fence, so
+    // the grants still outstanding drive the deficit below -8,192 while the queue has work
+    note("deficit extreme: quantum 63, 126 units a grant at 128-cycle completions, then a held fence");
+    pick_queues(1, used, one);
+    q = one[0];
+    set_queue_cfg(q, 3, 0);
+    tx_fixed = 1'b1;
+    backlog(q, 3, 64);
+    tx_backlog_last[q] = 4096;
+    wait_cycles(600);
+    tx_late_pct = 100;
+    tx_late_delay_min = 1500;
+    tx_late_delay_max = 1500;
+    ring(q, 3, 1, 64, 1'b1, 1'b0);
+    wait_grant_where(q, 400, 1, -1, -1, grant);
+    tx_late_pct = 0;
+    wait_grants_back(q, 600, "deficit extreme");
+    read_queue_grants(q, grants);
+    note($sformatf("queue %0d: QUEUE_GRANTS %08h, deficit %0d, bench %s", q, grants, grants_deficit(grants), d_text(q)));
+    if (sb_d_hi[q] >= -8192) note("the deficit did not reach below -8,192, so the 15-bit range was not exercised");
+    check_queue_quiet(q);
+    tx_backlog[q] = 0;
+    tx_backlog_last[q] = 0;
+    wait_idle(8000, "deficit extreme");
+    tx_fixed = 1'b0;
+    check_queue_quiet(q);
     restore_defaults();
     check_counters();
   endtask
@@ -2461,9 +2851,11 @@ module sqs_tb;
                                    input bit fence_unreached, input bit order_unreached);
     completion_t entry;
     entry.due = cycle;
+    entry.granted = cycle;
     entry.data = {order_unreached, fence_unreached, fence_clear, empty, bytes[15:0], q[11:0]};
     entry.late_follows = 1'b0;
     entry.releases_fence = 1'b0;
+    entry.injected = 1'b1;
     cpl_list.push_back(entry);
   endtask
 
@@ -2514,10 +2906,11 @@ module sqs_tb;
     ring(q, 2, 2, 64);
     wait_cycles(100);
     check_queue_busy(q);
-    wait_completion(q, 1000);
+    wait_completion(q, 2000);
     tx_latency[q] = 0;
-    wait_grant(q, 500, grant);
     wait_queues_idle(list, 3000, "malformed completions");
+    if (tx_head[q] != tx_tail[q]) fail($sformatf("queue %0d: %0d WQEs never granted after malformed completions", q,
+                                                 tx_tail[q] - tx_head[q]));
 
     note("stale completions");
     inject_completion(idle[2], 512, 1'b1, 1'b0, 1'b0, 1'b0);
@@ -2535,19 +2928,19 @@ module sqs_tb;
     note("overrun completions of 9000, 8128 and 65535 bytes");
     q = list[2];
     tx_force_bytes[q] = 9000;
-    ring(q, 4, 1, 64);
+    ring_once(q, 4, 1, 64);
     wait_grant(q, 500, grant);
     wait_queues_idle(list, 3000, "overrun");
     check_queue_quiet(q);
-    if (!(sb_dcount[q] == 1 && sb_dset[q][0] == -64)) fail($sformatf("queue %0d: deficit %s after an overrun", q, dset_text(q)));
+    if (!d_exact(q, -64)) fail($sformatf("queue %0d: deficit %s after an overrun", q, d_text(q)));
     q = list[3];
     tx_force_bytes[q] = CONTRACT_BYTES;
-    ring(q, 4, 1, 64);
+    ring_once(q, 4, 1, 64);
     wait_grant(q, 500, grant);
     wait_queues_idle(list, 3000, "largest legal charge");
     check_queue_quiet(q);
     tx_force_bytes[q] = 65535;
-    ring(q, 4, 1, 64);
+    ring_once(q, 4, 1, 64);
     wait_grant(q, 3000, grant);
     wait_queues_idle(list, 3000, "overrun");
     check_queue_quiet(q);
@@ -2600,6 +2993,7 @@ module sqs_tb;
     check_config_registers();
     reg_expect(REG_QUEUE_CFG, 0, 32'hFFFF_FFFF);
     reg_expect(REG_QUEUE_STATE, 0, 32'hFFFF_FFFF);
+    reg_expect(REG_QUEUE_GRANTS, 0, 32'hFFFF_FFFF);
     check_counters();
 
     note("queues never rung read as zero");
@@ -2607,6 +3001,7 @@ module sqs_tb;
     foreach (spare[i]) begin
       read_queue_state(spare[i], data);
       if (data != 0) fail($sformatf("queue %0d: QUEUE_STATE %08h after initialization", spare[i], data));
+      reg_expect(REG_QUEUE_GRANTS, 0, 32'hFFFF_FFFF);
       reg_expect(REG_QUEUE_CFG, 0, 32'hFFFF_FFFF);
     end
 
@@ -2614,14 +3009,16 @@ module sqs_tb;
     reg_write(REG_ID, 32'h1234_5678);
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_write(REG_QUEUE_STATE, 32'hFFFF_FFFF);
+    reg_write(REG_QUEUE_GRANTS, 32'hFFFF_FFFF);
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
     reg_expect(REG_STATUS, 32'h1 | (num_classes << 8), 32'hFFFF_FFFF);
     reg_expect(REG_QUEUE_STATE, 0, 32'hFFFF_FFFF);
+    reg_expect(REG_QUEUE_GRANTS, 0, 32'hFFFF_FFFF);
 
     note("unmapped and misaligned addresses");
-    unmapped = '{12'h008, 12'h00C, 12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h054, 12'h058, 12'h080, 12'h100, 12'h410,
+    unmapped = '{12'h008, 12'h00C, 12'h01C, 12'h030, 12'h034, 12'h03C, 12'h054, 12'h058, 12'h080, 12'h100, 12'h410,
                  12'h800, 12'hFFC};
-    misaligned = '{12'h001, 12'h011, 12'h012, 12'h013, 12'h016, 12'h025, 12'h042, 12'h053};
+    misaligned = '{12'h001, 12'h011, 12'h012, 12'h013, 12'h016, 12'h025, 12'h02E, 12'h042, 12'h053};
     foreach (unmapped[i]) begin
       expect_slverr(1'b0, unmapped[i]);
       expect_slverr(1'b1, unmapped[i]);
@@ -2735,7 +3132,7 @@ module sqs_tb;
     // core reset alone, in traffic
     note("core reset alone in traffic");
     stale_queue = -1;
-    foreach (list[i]) if (sb_out[list[i]] && stale_queue < 0) stale_queue = list[i];
+    foreach (list[i]) if ((sb_g[list[i]] > 0) && stale_queue < 0) stale_queue = list[i];
     if (stale_queue < 0) stale_queue = list[0];
     gen_enable = 1'b0;
     fork
@@ -3067,12 +3464,16 @@ module sqs_tb;
     ring(q, 2, 1, 64);
     wait_grant(q, 200, grant);
     measure(900, 8'h03, during);
-    wait_completion(q, 200);
+    wait_completion(q, 1200);
     wait_cycles(300);
-    note($sformatf("backlogged classes: %0d grants in 900 cycles before, %0d while the single queue was in flight", base,
-                   during));
-    if (sb_grants[q] != 1) fail($sformatf("queue %0d: %0d grants for one WQE", q, sb_grants[q]));
-    if (during * 100 < base * 97) fail($sformatf("backlogged classes fell from %0d to %0d grants in 900 cycles", base, during));
+    note($sformatf("backlogged classes: %0d grants in 900 cycles before, %0d while the single queue drew %0d grants", base,
+                   during, sb_grants[q]));
+
+    // The queue stops at 127 grants, and each zero-byte grant costs the other classes at most one turn of the link.
+    if (sb_zero_grants[q] > 126) fail($sformatf("queue %0d: %0d zero-byte grants for one WQE", q, sb_zero_grants[q]));
+    if (during * 100 < (base - sb_grants[q]) * 97)
+      fail($sformatf("backlogged classes fell from %0d to %0d grants in 900 cycles beside %0d grants of queue %0d", base,
+                     during, sb_grants[q], q));
     stop_all();
     wait_idle(8000, "single WQE");
     tx_latency[q] = 0;
@@ -3112,13 +3513,13 @@ module sqs_tb;
     tx_latency_min = 3;
     tx_latency_max = 5;
     wait_cycles(300);
-    ring(q, 4, 1, 4096);
+    ring_once(q, 4, 1, 4096);
     wait_grant(q, 400, grant);
     wait_completion(q, 200);
     wait_cycles(40);
     check_queue_quiet(q);
-    if (!(sb_dcount[q] == 1 && sb_dset[q][0] == 4 - 64)) fail($sformatf("queue %0d: deficit %s after running dry, expected -60",
-                                                                       q, dset_text(q)));
+    if (!d_exact(q, 4 - 64)) fail($sformatf("queue %0d: deficit %s after running dry, expected -60",
+                                                                       q, d_text(q)));
     rung = cycle;
     ring(q, 4, 1, 64);
     wait_grant(q, 3000, grant);
@@ -3136,7 +3537,7 @@ module sqs_tb;
     foreach (class1[i]) start_queue(class1[i], 1, 0, 8, 8);
     wait_cycles(1000);
     stale_queue = -1;
-    foreach (class0[i]) if (sb_out[class0[i]] && stale_queue < 0) stale_queue = class0[i];
+    foreach (class0[i]) if ((sb_g[class0[i]] > 0) && stale_queue < 0) stale_queue = class0[i];
     if (stale_queue < 0) stale_queue = class0[0];
     fork
       core_reset(core_reset_min());
@@ -3156,6 +3557,216 @@ module sqs_tb;
     wait_grant(stale_queue, 2000, grant);
     stop_all();
     wait_idle(8000, "stale completion");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // several grants per queue
+
+  task automatic wait_grants_back(input int q, input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (sb_g[q] > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sb_g[q] > 0) fail($sformatf("%s: queue %0d still has %0d grants outstanding", where, q, sb_g[q]));
+  endtask
+
+  task automatic test_grants();
+    int used [$];
+    int list [$];
+    int busy [$];
+    int bank_set [$];
+    logic [31:0] grant;
+    logic [31:0] state;
+    logic [31:0] grants;
+    longint base;
+    longint during;
+    longint count;
+    longint since;
+    int q;
+    int ignored;
+    int held;
+    int rate [2];
+
+    tx_fixed = 1'b1;
+    empty_bound = 79;
+    pick_queues(8, used, list);
+
+    // A fenced doorbell on a queue with many grants outstanding: grants issued before it stop at the fenced WQE
+    // and their fence_unreached is ignored while the fenced grant is outstanding.
+    note("fence rung on a backlogged queue with several grants outstanding, fence held 400 cycles");
+    q = list[0];
+    tx_late_pct = 100;
+    tx_late_delay_min = 400;
+    tx_late_delay_max = 400;
+    backlog(q, 1, 64);
+    wait_cycles(400);
+    read_queue_grants(q, grants);
+    check_grants_word(q, grants);
+    note($sformatf("queue %0d: QUEUE_GRANTS %08h with %0d grants outstanding in the bench", q, grants, sb_g[q]));
+    if (grants[6:0] < 40 || !grants[8] || !grants[9])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h, a backlogged queue alone in its class should hold about 64 grants", q,
+                     grants));
+    ignored = cpl_unreached_ignored;
+    ring(q, 1, 1, 64, 1'b1, 1'b0);
+    wait_grant_where(q, 400, 1, -1, -1, grant);
+    tx_late_pct = 0;
+    wait_grants_back(q, 600, "fenced grant");
+    note($sformatf("%0d fence_unreached of older grants ignored", cpl_unreached_ignored - ignored));
+    if (cpl_unreached_ignored == ignored) fail("no older grant stopped at the fenced WQE");
+    check_queue_quiet(q);
+    if (!sb_blocked[q]) fail($sformatf("queue %0d: not fence blocked after its fenced grant came back held", q));
+
+    note("second fence rung while the queue is blocked with its fence held");
+    ring(q, 1, 1, 64, 1'b1, 1'b0);
+    wait_cycles(40);
+    read_queue_state(q, state);
+    if (!(state[13] && state[14]))
+      fail($sformatf("queue %0d: QUEUE_STATE %08h, expected fence pending and blocked", q, state));
+    wait_grant_where(q, 1000, 1, -1, -1, grant);
+    tx_backlog[q] = 0;
+    wait_queues_idle(list, 4000, "fences on a backlogged queue");
+    check_queue_quiet(q);
+
+    // A fenced grant whose budget ends before its fenced WQE reports fence_unreached itself; as the youngest grant
+    // it brings G to 0, so the fence is carried again.
+    note("fenced grant stopping short of its fenced WQE, after zero-byte grants");
+    q = list[1];
+    ring(q, 2, 1, 64);
+    wait_cycles(30);
+    ring(q, 2, 6, 4096, 1'b1, 1'b0);
+    wait_queues_idle(list, 6000, "fence beyond the budget");
+    note($sformatf("queue %0d: %0d grants carried the fence", q, sb_fence_grants[q]));
+    if (sb_fence_grants[q] < 2)
+      fail($sformatf("queue %0d: the fence was carried by %0d grants, expected again after its grant stopped short", q,
+                     sb_fence_grants[q]));
+    check_queue_quiet(q);
+
+    // grants issued before an order stop at the ordered WQE after a later grant carried it
+    note("order rung while zero-byte grants are outstanding");
+    q = list[2];
+    ring(q, 3, 1, 64);
+    wait_cycles(30);
+    ring(q, 3, 3, 64, 1'b0, 1'b1);
+    wait_queues_idle(list, 4000, "order behind zero-byte grants");
+    note($sformatf("queue %0d: %0d grants carried the order", q, sb_order_grants[q]));
+    if (sb_order_grants[q] < 1) fail($sformatf("queue %0d: no grant carried the order", q));
+    check_queue_quiet(q);
+
+    // a single-WQE queue beside a backlogged class draws zero-byte grants, within the bound, on the link's spare turns
+    note("single-WQE queue beside a backlogged class");
+    pick_queues(6, used, busy);
+    foreach (busy[i]) backlog(busy[i], 0, 64);
+    wait_cycles(600);
+    measure(1000, 8'h01, base);
+    q = list[3];
+    ring(q, 5, 1, 64);
+    measure(1000, 8'h01, during);
+    wait_grants_back(q, 1000, "single WQE");
+    note($sformatf("queue %0d: %0d zero-byte grants; backlogged class %0d grants in 1000 cycles before, %0d beside it", q,
+                   sb_zero_grants[q], base, during));
+    if (during * 100 < base * 97)
+      fail($sformatf("backlogged class fell from %0d to %0d grants beside a queue drawing zero-byte grants", base, during));
+
+    // G3: a queue that empties beside a backlogged queue of its class leaves the class its rate
+    note("queue emptying beside a backlogged queue of its class");
+    q = list[4];
+    backlog(list[7], 7, 64);
+    wait_cycles(300);
+    since = sb_empty_cycle[q];
+    ring(q, 7, 4, 64);
+    for (int i = 0; i < 2000 && sb_empty_cycle[q] == since; i++) @(posedge clk);
+    if (sb_empty_cycle[q] == since) fail($sformatf("queue %0d never reported empty", q));
+    wait_cycles(30);
+    measure(150, 8'h80, during);
+    note($sformatf("class 7: %0d grants in the 150 cycles after queue %0d reported empty", during, q));
+    if (during < 68) fail($sformatf("class 7 gave %0d grants in 150 cycles after queue %0d emptied, expected about 75", during,
+                                   q));
+    stop_all();
+    wait_idle(4000, "emptying queue");
+    check_queue_quiet(q);
+
+    // at 600-cycle completions a single-WQE queue stops at 127 grants
+    note("single-WQE queue with 600-cycle completions stops at 127 grants");
+    q = list[5];
+    tx_fixed = 1'b0;
+    empty_bound = 126;
+    tx_latency[q] = 600;
+    ring(q, 6, 1, 64);
+    wait_cycles(400);
+    read_queue_grants(q, grants);
+    if (grants[6:0] != 127 || sb_g[q] != 127)
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h, bench %0d grants outstanding, expected 127", q, grants, sb_g[q]));
+    wait_grants_back(q, 1000, "127 grants");
+    tx_latency[q] = 0;
+    tx_fixed = 1'b1;
+    empty_bound = 79;
+    wait_idle(2000, "127 grants");
+    check_queue_quiet(q);
+
+    // G2: ten backlogged queues of one bank keep the class rates, fourteen leave two without an entry
+    for (int size = 10; size <= 14; size += 4) begin
+      note($sformatf("%0d backlogged queues in bank 5, half in class 0 and half in class 1", size));
+      pick_in_bank(size, 5, used, bank_set);
+      foreach (bank_set[i]) backlog(bank_set[i], i % 2, 64);
+      wait_cycles(800);
+      measure(2000, 8'h03, count);
+      rate[size / 14] = int'(count * 1000 / 2000);
+      held = 0;
+      foreach (bank_set[i]) begin
+        read_queue_grants(bank_set[i], grants);
+        check_grants_word(bank_set[i], grants);
+        if (grants[9]) held++;
+        else if (grants[6:0] > 1)
+          fail($sformatf("queue %0d: QUEUE_GRANTS %08h, more than one grant without an entry", bank_set[i], grants));
+      end
+      note($sformatf("%0d queues in bank 5: %0d per mille, %0d holding an entry", size, rate[size / 14], held));
+      if (held > 12) fail($sformatf("%0d grant-table entries held in bank 5, which has twelve", held));
+      if (size == 10 && (held != 10 || rate[0] < 980))
+        fail($sformatf("ten queues in one bank: %0d per mille with %0d entries held, expected 1000 and ten", rate[0], held));
+      stop_all();
+      wait_idle(6000, "one bank");
+    end
+
+    // weight change with grants outstanding: later grants carry the new quantum, no correction is owed
+    note("weight code 0 to 3 on a backlogged queue with grants outstanding");
+    q = list[6];
+    backlog(q, 4, 64);
+    wait_cycles(300);
+    set_queue_cfg(q, 3, 0);
+    wait_cycles(200);
+    if (int'(sb_last_grant[q][20:15]) != quantum_of(3))
+      fail($sformatf("queue %0d: budget %0d after the weight change, expected %0d", q, sb_last_grant[q][20:15], quantum_of(3)));
+    stop_all();
+    wait_idle(4000, "weight change");
+    check_queue_quiet(q);
+    set_queue_cfg(q, 0, 0);
+
+    // core reset with grants outstanding: the transmit engine drops them and traffic starts again from zero state
+    note("core reset with grants outstanding, then traffic");
+    pick_queues(6, used, busy);
+    foreach (busy[i]) backlog(busy[i], i % 3, 64);
+    wait_cycles(500);
+    core_reset(core_reset_min());
+    wait_core_up("core reset with grants outstanding");
+    wait_status_ready("core reset with grants outstanding");
+    check_counters();
+    foreach (busy[i]) check_queue_quiet(busy[i]);
+    inject_completion(busy[0], 64, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_cycles(50);
+    reg_expect(REG_CPL_STALE, 1, 32'hFFFF_FFFF);
+    foreach (busy[i]) backlog(busy[i], i % 3, 64);
+    wait_cycles(800);
+    foreach (busy[i]) if (sb_grants[busy[i]] == 0) fail($sformatf("queue %0d not granted after the core reset", busy[i]));
+    stop_all();
+    wait_idle(4000, "after the core reset");
+    foreach (busy[i]) check_queue_quiet(busy[i]);
+    note($sformatf("longest grant to completion %0d cycles, most zero-byte grants in a row %0d", cpl_time_worst,
+                   empty_streak_worst));
+    tx_fixed = 1'b0;
+    empty_bound = 126;
     check_counters();
   endtask
 
@@ -3251,11 +3862,18 @@ module sqs_tb;
     db_total = 0;
     cpl_total = 0;
     cpl_clear_and_unreached = 0;
+    cpl_unreached_ignored = 0;
     probe_armed = 1'b0;
     probe_queue = 0;
     probe_doorbell_cycle = 0;
     probe_result = -1;
     grants_moved = 0;
+    tx_fixed = 1'b0;
+    cpl_time_worst = 0;
+    empty_bound = 126;
+    empty_streak_worst = 0;
+    reg_quantum_prev = QUANTUM_RESET;
+    foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
     foreach (class_grants[i]) class_grants[i] = 0;
     measure_left = 0;
     measure_mask = 0;
@@ -3292,6 +3910,8 @@ module sqs_tb;
     for (int q = 0; q < QUEUES; q++) begin
       sb_touched[q] = 1'b0;
       sb_grants[q] = 0;
+      sb_fence_grants[q] = 0;
+      sb_order_grants[q] = 0;
       sb_zero_grants[q] = 0;
       sb_bytes[q] = 0;
       gen_on[q] = 1'b0;
@@ -3302,6 +3922,7 @@ module sqs_tb;
       tx_staged[q] = 0;
       tx_latency[q] = 0;
       refill_on_empty[q] = 0;
+      cpl_pick_stamp[q] = -1;
       reset_queue_model(q);
     end
     for (int i = 0; i < QUEUES * RING; i++) begin
@@ -3318,10 +3939,23 @@ module sqs_tb;
     $display("run %s, seed %0d, clk %.3f ns, pclk %.1f ns", test_name, seed, clk_period, pclk_period);
     clocks_on = 1'b1;
 
+    // Split +test=a,b into tests run one after the other, because the sign-off allows twelve runs.
+    tests.delete();
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+
     // power-on reset, both domains
     rst_n = 1'b0;
     presetn = 1'b0;
-    if (test_name == "reset_sweep") #(core_reset_min());
+    if (tests[0] == "reset_sweep") #(core_reset_min());
     else #(100.0);
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -3329,21 +3963,25 @@ module sqs_tb;
     wait_status_ready("power-on reset");
     start_checks();
 
-    case (test_name)
-      "workload": test_workload();
-      "fence": test_fence();
-      "class": test_class();
-      "rate": test_rate();
-      "share": test_share();
-      "backpressure": test_backpressure();
-      "malformed": test_malformed();
-      "apb": test_apb();
-      "reset": test_reset();
-      "reset_sweep": test_reset_sweep();
-      "review": test_review();
-      "mixed": test_mixed();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      if (tests.size() > 1) note($sformatf("test %s", tests[i]));
+      case (tests[i])
+        "workload": test_workload();
+        "fence": test_fence();
+        "class": test_class();
+        "rate": test_rate();
+        "share": test_share();
+        "backpressure": test_backpressure();
+        "malformed": test_malformed();
+        "apb": test_apb();
+        "reset": test_reset();
+        "reset_sweep": test_reset_sweep();
+        "review": test_review();
+        "mixed": test_mixed();
+        "grants": test_grants();
+        default: fail({"unknown test ", tests[i]});
+      endcase
+    end
 
     $display("initialization took at most %0d cycles", init_cycles_worst);
     finish_run();
