@@ -951,7 +951,8 @@ module sqs_tb;
     end
 
     // one queue's completions keep the order of its grants
-    latency = tx_fixed ? 127 : (tx_latency[q] > 0) ? tx_latency[q] : rnd_range(tx_latency_min, tx_latency_max);
+    // A completion due in cycle N moves in cycle N + 1 at the earliest, so 126 gives 127 and leaves a cycle in hand.
+    latency = tx_fixed ? 126 : (tx_latency[q] > 0) ? tx_latency[q] : rnd_range(tx_latency_min, tx_latency_max);
     entry.due = cycle + latency;
     if (entry.due < tx_last_due[q]) entry.due = tx_last_due[q];
     tx_last_due[q] = entry.due;
