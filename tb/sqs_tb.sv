@@ -3764,6 +3764,35 @@ module sqs_tb;
     stop_all();
     wait_idle(4000, "after the core reset");
     foreach (busy[i]) check_queue_quiet(busy[i]);
+    // counterexamples of the protocol models
+    note("two fenced doorbells on an idle queue before its first grant");
+    pick_queues(3, used, busy);
+    q = busy[0];
+    ring(q, 0, 1, 64, 1'b1, 1'b0);
+    ring(q, 0, 1, 64, 1'b1, 1'b0);
+    wait_grant_where(q, 500, 1, -1, -1, grant);
+    wait_grant_where(q, 1000, 1, -1, -1, grant);
+    wait_idle(4000, "two fenced doorbells");
+    check_queue_quiet(q);
+    if (tx_head[q] != tx_tail[q]) fail($sformatf("queue %0d: %0d fenced WQEs never sent", q, tx_tail[q] - tx_head[q]));
+
+    note("doorbells of classes 1 and 0 back to back on one queue");
+    q = busy[1];
+    ring(q, 1, 1, 64);
+    ring(q, 0, 1, 64);
+    wait_grant_where(q, 1000, -1, -1, 0, grant);
+    wait_idle(4000, "class change at once");
+    check_queue_quiet(q);
+
+    note("QUEUE_STATE read right after a fenced doorbell");
+    q = busy[2];
+    reg_write(REG_QUEUE_SEL, q);
+    ring(q, 1, 1, 64, 1'b1, 1'b0);
+    while (db_fifo.size() > 0 || db_valid) @(posedge clk);
+    check_queue_busy(q);
+    wait_idle(4000, "read after a fenced doorbell");
+    check_queue_quiet(q);
+
     note($sformatf("longest grant to completion %0d cycles, most zero-byte grants in a row %0d", cpl_time_worst,
                    empty_streak_worst));
     tx_fixed = 1'b0;
