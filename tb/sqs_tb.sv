@@ -638,6 +638,7 @@ module sqs_tb;
     bit recent_charge;
     bit first_possible;
     bit later_possible;
+    bit on_work;
     bit ok;
     int lo;
     int hi;
@@ -672,8 +673,9 @@ module sqs_tb;
     end
 
     // work pending, or grants outstanding with work expected
+    on_work = sb_work[q] || (sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]);
     if (!sb_work[q] && !(sb_g[q] > 0 && sb_s[q])) begin
-      if (!(sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]) && adj_cycle - sb_s_lost_adj[q] > WINDOW) begin
+      if (!on_work && adj_cycle - sb_s_lost_adj[q] > WINDOW) begin
         if (sb_s_lost_cycle[q] > 0)
           fail($sformatf("%s: grant %0d cycles after the completion at cycle %0d left no work expected", text,
                          cycle - sb_s_lost_cycle[q], sb_s_lost_cycle[q]));
@@ -781,8 +783,9 @@ module sqs_tb;
     end
 
     // count, work expected and entry
+    // A doorbell or not-empty completion that reached the bank after the previous grant's visit left A set there.
     sb_prev_grant_cycle[q] = sb_grant_cycle[q];
-    if (sb_work[q]) sb_s[q] = 1'b1;
+    if (on_work) sb_s[q] = 1'b1;
     sb_g[q]++;
     if (sb_g[q] > sb_g_worst[q]) sb_g_worst[q] = sb_g[q];
     if ((sb_g[q] >= 2 || sb_d_hi[q] < -64) && sb_entry[q] != 1) begin
@@ -1057,6 +1060,7 @@ module sqs_tb;
       sb_work[q] = 1'b1;
       sb_s[q] = 1'b1;
       sb_work_adj[q] = adj_cycle;
+      sb_empty_streak[q] = 0;
     end else begin
       sb_s[q] = 1'b0;
     end
@@ -1071,7 +1075,7 @@ module sqs_tb;
       sb_pre_hi[q] = sb_d_hi[q];
       sb_pre_entry[q] = (sb_entry[q] != 0);
       sb_pre_adj[q] = adj_cycle;
-      set_possible = sb_work[q] || (sb_doorbell_adj[q] > sb_grant_adj[q] - WINDOW);
+      set_possible = sb_work[q] || (sb_work_adj[q] > sb_grant_adj[q] - WINDOW);
       clear_possible = !sb_work[q] || (empty && sb_work_adj[q] == sb_doorbell_adj[q]
                                        && adj_cycle - sb_doorbell_adj[q] <= WINDOW);
       clear_lo = (sb_d_lo[q] > 0) ? 0 : (sb_d_lo[q] < -64) ? -64 : sb_d_lo[q];
@@ -2133,6 +2137,7 @@ module sqs_tb;
     logic [31:0] grant;
     logic [31:0] state;
     int q;
+    int fenced;
 
     pick_queues(8, used, list);
     pick_queues(2, used, extra);
@@ -2178,10 +2183,12 @@ module sqs_tb;
     wait_grant(q, 500, grant);
     expect_flags(q, grant, 1'b0, 1'b0, "in-flight fence, first grant");
     wait_cycles(50);
+    fenced = sb_fence_grants[q];
     ring(q, 3, 1, 64, 1'b1, 1'b0);
     wait_cycles(60);
     check_queue_busy(q);
-    wait_grant_where(q, 1000, 1, -1, -1, grant);
+    for (int i = 0; i < 1000 && sb_fence_grants[q] == fenced; i++) @(posedge clk);
+    if (sb_fence_grants[q] == fenced) fail($sformatf("queue %0d: fence rung in flight never carried", q));
     tx_latency[q] = 0;
     wait_idle(2000, "in-flight fence");
     check_queue_quiet(q);
