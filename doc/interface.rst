@@ -244,7 +244,7 @@ The state of every queue can be read through ``QUEUE_STATE`` and
      - 1
      - work expected: no completion has reported the queue empty since its
        latest grant that was made on A or since its latest not-empty
-       completion
+       completion; always 0 while G is 0
    * - P
      - 1
      - parked in the timing wheel
@@ -319,8 +319,8 @@ Completion (bytes, empty, fence_clear, fence_unreached, order_unreached):
   ceil(bytes / 64) limited to 127, and D is limited to -64 if the queue holds
   no grant-table entry and to -16,384 if it does, and G is decremented unless it is 0. fence_clear clears B.
   fence_unreached then sets F and clears B. order_unreached sets O. A completion
-  with empty clear sets S, and sets A too if G is now 0; one with empty set
-  clears S. If G is now 0 and A is clear, D becomes min(D, 0), so that a
+  with empty clear sets S if G is now not 0 and A if G is now 0; one with
+  empty set clears S. If G is now 0 and A is clear, D becomes min(D, 0), so that a
   queue that went idle keeps any debt but no credit.
 
 Release from the timing wheel:

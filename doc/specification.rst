@@ -212,8 +212,8 @@ A charge with units u = ceil(bytes / 64), saturated to 127:
    ``stale``.
 2. Else D = D - u, saturating at -64 without an entry and at -16,384 with one,
    and G = G - 1 unless G is 0. fence_clear clears B. fence_unreached then
-   sets F and clears B. order_unreached sets O. A not-empty charge sets S, and sets A too when
-   the new G is 0, and an empty one clears S. If G is now 0 and A is clear,
+   sets F and clears B. order_unreached sets O. A not-empty charge sets S
+   when the new G is not 0 and A when it is 0, and an empty one clears S. If G is now 0 and A is clear,
    D = min(D, 0).
 3. If the new G is 0 and the queue holds an entry, the entry is freed when D
    is at least -64 or A is clear, and D, limited to -64 to 63, I = 0 and the

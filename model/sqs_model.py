@@ -513,6 +513,8 @@ class QueueModel:
             state.S = 1
             if not state.G:
                 state.A = 1
+        if not state.G:
+            state.S = 0
         if not state.G and not state.A:
             state.D = min(state.D, 0)
 
