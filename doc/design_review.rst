@@ -42,7 +42,7 @@ First review
      - high
      - The fence is pending (F) until the next grant carries it, and blocks
        (B) only from that grant until ``fence_clear``.
-     - Bench run ``test=fences``: fence on an idle queue, on a queue in
+     - Bench run ``test=fence``: fence on an idle queue, on a queue in
        flight, a second fence while blocked. Murphi queue protocol model.
    * - R4
      - With one message per visit and an 8-bit deficit, shares followed
@@ -51,7 +51,7 @@ First review
      - The quantum is added at every visit, grants carry a byte budget, the
        transmit contract bounds a charge, D saturates and overruns are
        counted.
-     - Bench run ``test=shares`` at 64-byte and 4 KB messages against the
+     - Bench run ``test=share`` at 64-byte and 4 KB messages against the
        quantum ratio. Reference model tests.
    * - R5
      - An idle queue left at D = -64 needed four top-ups after its next
@@ -144,11 +144,14 @@ requirements. Each held for the plan.
        queue each and a 100-cycle completion latency give about 20 grants
        per 1,000 cycles, against the required 1,000.
      - high
-     - Open. Several grants per queue need per-queue state beyond the 32 bits
-       that the two bank memories hold, and the memory set is fixed by the
-       requirements. The limit is stated in the interface specification.
-     - Bench run ``test=workload`` prints ``grant_rate_two_queues_permille``;
-       the goal on it stays listed as open.
+     - Fixed by the several-grants change: a queue holds up to 127 grants,
+       with its count, work-expected bit and a 15-bit deficit in a grant table
+       of twelve entries a bank, in flops, and most charges of such a queue
+       skip the bank pipeline. The review of that change is below (G1 to
+       G6).
+     - Bench run ``test=workload``: ``grant_rate_two_queues_permille`` 1,000
+       (two banks and one bank) and ``grant_rate_one_queue_permille`` 500 at
+       a 128-cycle completion time. Bench run ``test=grants``.
    * - S2
      - A fence granted on older backlog is spent before the fenced WQE is
        reached, so the fenced work goes out unfenced or the queue hangs. The
@@ -156,7 +159,7 @@ requirements. Each held for the plan.
      - high
      - Completion bits ``fence_unreached`` and ``order_unreached`` restore F
        (clearing B) and O, so a later grant carries the flag.
-     - Bench run ``test=fences``. Reference model tests.
+     - Bench run ``test=fence``. Reference model tests.
    * - S3
      - A completion from before a core reset sets A on a queue with no ready
        bit, which is then never visited under load.
@@ -164,14 +167,14 @@ requirements. Each held for the plan.
      - A charge that finds I and B both clear is dropped and counted in
        ``CPL_STALE``. The transmit contract requires discarding grants issued
        before a core reset.
-     - Bench run ``test=resets``. Reference model tests.
+     - Bench run ``test=reset_sweep,reset``. Reference model tests.
    * - S4
      - Clearing D on empty forgave debt, so a queue that empties every lap
        got its whole message each lap and took up to 16 times its share.
      - high
      - On empty only a positive D is cleared. The idle latency is kept by
        the only-ready-queue grant of one quantum (T = 0).
-     - Bench run ``test=shares``. Reference model tests.
+     - Bench run ``test=share``. Reference model tests.
    * - S5
      - A serial walk of a slot's list, three or more cycles a queue, limits
        fully rate-limited traffic to about a third of a grant a cycle.
@@ -182,11 +185,17 @@ requirements. Each held for the plan.
        the leaf memory's write port becomes the limit: each rate-limited
        grant costs a clear and a set of its ready bit, so a leaf memory
        carries about 0.45 rate-limited grants a cycle for its two classes.
-       Open for the rest, listed in the sign-off's pending list.
+       The release queues of the several-grants change take the leaf write
+       port out of the case. Three wheel changes followed (parks made while
+       the slot time is held land later, two lists a slot walked at once,
+       two parks of one slot paired in one sequencer operation), which raised
+       the figure to about 840 per mille in a probe. Still open: the four
+       park credits of each engine and visits waiting behind wheel
+       operations set the rest (run record bench-rate-2).
      - Bench run ``test=workload`` prints
-       ``grant_rate_rate_limited_permille``: 254 before the walker and
-       priority changes and 424 after, with classes 0 and 1 in one leaf
-       memory; 533 with classes 0 and 2, as in the failing case.
+       ``grant_rate_rate_limited_permille``, the lowest of classes 0 and 1
+       (one leaf memory) and 0 and 2: 254, then 424 and 533 before the
+       several-grants change, about 800 after it.
    * - S6
      - A rate-limited queue with 4 KB messages topped up every two cycles
        after its release and sent 16 times the bytes of the same queue with
@@ -221,17 +230,17 @@ as first written.
        the grant carried the fence. A completion may carry ``fence_clear``
        and ``fence_unreached`` together. The same holds for order.
      - Reference model test of two fenced doorbells before one grant. Bench
-       run ``test=fences``.
+       run ``test=fence``.
    * - M2
      - A queue in flight earns no quantum. With completions slower than one
        lap of the engine, equal-weight queues with 4 KB messages send about
        seven times the bytes of queues with 64-byte messages (latency of 200
        model cycles).
      - medium
-     - Open. Shares follow the quanta only while completions return within a
-       lap; the interface specification states this. Adding the quantum at
-       visits in flight would change the accounting that the review fixed,
-       and is not done.
+     - Fixed by the several-grants change: a queue with grants outstanding
+       is visited and topped up, and every completion charges its bytes, so
+       the shares follow the quanta at any completion time while the debt
+       fits the 15-bit deficit of a grant-table entry.
      - Reference model test of shares against completion latency.
 
 Review of the several-grants change
@@ -315,7 +324,7 @@ are the faults it showed and the fixes now in the specifications.
        contract already requires the transmit engine to discard grants
        issued before a core reset and send no completion for them; the
        interface specification now states what happens if it does.
-     - Bench runs ``test=reset`` and ``test=review`` (a stale completion with
+     - Bench runs ``test=reset_sweep,reset`` and ``test=review`` (a stale completion with
        nothing outstanding is counted in ``CPL_STALE``).
    * - G6
      - The table of requests that meet said that queues of one bank change
@@ -335,3 +344,53 @@ rate-limited figure counts top-ups with completions no larger than the
 quantum. The reader did not work through release-queue overflow when walker
 steps align, nor the same-cycle hazards of the grant-table pipeline, which
 the bank pipeline model checks.
+
+Found by the models of the several-grants change
+------------------------------------------------
+
+The Murphi models and the reference model, brought up to the several-grants
+specification before its RTL, showed these cases against the reviewed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M3
+     - A queue holds two grants. The older one's completion reports more
+       work and sets A, the younger one's reports the queue empty and clears
+       S, but A stays set. The next visit grants on that A and sets S again,
+       and the queue draws about 64 grants that find no work (queue protocol
+       model, 22,458 states).
+     - high
+     - A not-empty completion sets S, and sets A only when it leaves no grant
+       outstanding. S reads 0 whenever G is 0.
+     - Murphi queue protocol model; reference model test of no empty grants
+       after a fenced grant reports empty; bench run ``test=grants``.
+   * - M4
+     - A grant of queue 0 waits in the class 0 grant FIFO, a doorbell moves
+       the queue to class 1 with a fence, and the class 1 engine grants it
+       with the fence at once. The older grant reaches the transmit engine
+       behind the fenced grant, so the rule that ignored fence_unreached
+       while the fenced grant was outstanding no longer held (queue protocol
+       model, 14,442 states, and random reference-model traffic).
+     - high
+     - A queue with F set is not eligible while it has grants outstanding;
+       the completion that brings G to 0 sets its ready bit again. The
+       fenced grant is then the only one outstanding, and the exception for
+       fence_unreached is removed. A fence that finds grants outstanding
+       waits one completion time, as with one grant per queue.
+     - Murphi queue protocol model; reference model test of a class change
+       with grants outstanding; bench run ``test=grants`` (doorbells of two
+       classes back to back on one queue).
+   * - M5
+     - The interface limited a charge only by the deficit's floor, while the
+       bank limits each charge to 127 units, so an overrun completion on a
+       queue with an entry gave -924 in the interface and -27 in the bank.
+     - low
+     - The interface now takes the bank's rule.
+     - Reference model test of an overrun charge on a queue with an entry.
