@@ -22,12 +22,14 @@ set hold_before [worst_slack -min -scene fast_func]
 puts [format "before the ECO: setup wns %.2f ps at SS, hold wns %.2f ps at FF" $setup_before $hold_before]
 
 # Pass a database without violations through unchanged. Extraction drops the router's patches from what the
-# session would write, so the input files are copied rather than written again.
+# session would write, so the input files are copied rather than written again, and dated now, so that make
+# sees the stage done.
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "no ECO needed"
   file mkdir [file dirname $::env(STAGE_OUT)]
   foreach extension {odb def v} {
     file copy -force $::env(STAGE_IN).$extension $::env(STAGE_OUT).$extension
+    file mtime $::env(STAGE_OUT).$extension [clock seconds]
   }
   exit
 }
