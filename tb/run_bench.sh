@@ -43,7 +43,10 @@ binary=$build_dir/obj_dir/V$top
 if [ ! -x "$binary" ] || [ -n "$(find "${sources[@]}" -newer "$binary" 2>/dev/null)" ]; then
   echo "building $top from ${#sources[@]} files"
   start=$(date +%s)
+  # Compile the C++ without optimization. The bench's one large unit takes about 50 minutes at the default
+  # level and under 2 at -O0, and the runs stay short.
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale "$timescale" -j "${BENCH_BUILD_JOBS:-4}" \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       --top-module "$top" --Mdir "$build_dir/obj_dir" "${sources[@]}" > "$build_dir/build.log" 2>&1; then
     tail -20 "$build_dir/build.log"
     echo "build failed"
