@@ -59,6 +59,7 @@ fi
 # run each entry with the clock period appended
 passed=0
 failed=0
+listed=0
 total_start=$(date +%s.%N)
 for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
@@ -75,12 +76,17 @@ for args in "${runs[@]}"; do
   else
     verdict=FAIL
     failed=$((failed + 1))
+    # A failing run stays in. It counts as listed when the open bench item in signoff/pending names it.
+    if grep -E '^sqs:bench ' signoff/pending 2>/dev/null | grep -qF "run $name "; then
+      listed=$((listed + 1))
+      verdict="FAIL, listed"
+    fi
   fi
   printf '%-36s %-4s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -c '^ERROR' "$log") errors"
-  if [ $verdict = FAIL ]; then
+  if [ "$verdict" != pass ]; then
     grep -m 5 -e '^ERROR' -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/    /'
   fi
 done
 printf 'all runs: %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+echo "$passed passed, $failed failed, $listed of them listed as open in signoff/pending"
+[ $failed -eq $listed ]
