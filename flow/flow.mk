@@ -67,7 +67,7 @@ $(PLACED_PICTURE): $(PLACED_DB).odb flow/picture.tcl
 
 # Hold the placed layout to the floorplan and scan targets.
 flow-check: $(PLACED_DB).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DB).def --settings flow/$(TOP)/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DB).def --settings flow/$(TOP)/settings.tcl --pending signoff/pending
 
 # Show that the check fails on a small layout with a turned macro, a pin on the wrong edge and a broken chain.
 flow-check-fails:

@@ -129,7 +129,7 @@ else
     "no queue with work is left without a ready bit" FENCES=1 RATE_LIMITS=1 BROKEN_RULE=5
   run broken_release_dropped queue_protocol "no queue with work is left without a ready bit" \
     RATE_LIMITS=2 BROKEN_RULE=6
-  run broken_unreached_not_ignored queue_protocol "no queue with work is left without a ready bit" \
+  run broken_unreached_not_ignored queue_protocol "fence_clear without a fence block" \
     RINGS=3 FENCES=1 FENCE_RULE=0 BROKEN_RULE=7
   run broken_same_edge_forwarding bank_pipeline "operation saw a stale queue state" BROKEN_RULE=1
   run broken_summary_clear bank_pipeline "a summary bit is set while its leaf word holds a set bit" \

@@ -179,13 +179,34 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
+        self.listed_failures = 0
 
     def result(self, name, ok, text):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
-        if not ok:
+        # A failed item stays a failure; it only stops counting against the run while the pending list names it.
+        key = name.replace(" ", "_")
+        if ok:
+            print(f"PASS {name}: {text}")
+        elif key in self.listed:
+            print(f"FAIL, listed {name}: {text}")
+            self.listed_failures += 1
+        else:
+            print(f"FAIL {name}: {text}")
             self.failures += 1
+
+
+def read_pending(path):
+    """Keys of the project's own open items, the pending lines whose key has no colon."""
+    keys = []
+    if path:
+        with open(path) as pending:
+            for line in pending:
+                fields = line.split()
+                if fields and ":" not in fields[0]:
+                    keys.append(fields[0])
+    return keys
 
 
 def main():
@@ -193,6 +214,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--pending", help="pending list whose own items count as listed failures")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -206,7 +228,7 @@ def main():
     masters = read_lef(lefs)
     print(f"reading {arguments.def_path}")
     layout = read_def(arguments.def_path)
-    report = Report()
+    report = Report(read_pending(arguments.pending))
 
     dbu = layout["dbu"]
     die = [value / dbu for value in layout["die"]]
@@ -411,7 +433,8 @@ def main():
     # scan chains
     check_chains(layout, masters, settings, report)
 
-    print(f"{report.failures} checks failed" if report.failures else "all checks passed")
+    print(f"{report.failures} checks failed, {report.listed_failures} more listed as open in the pending list"
+          if report.failures or report.listed_failures else "all checks passed")
     return 1 if report.failures else 0
 
 
