@@ -4,110 +4,170 @@ Eulytite-SQS integration notes
 These notes are for the NIC top that places two copies of ``sqs``, one for
 each network port. The block is flat, with no hardened partition inside it,
 so flat timing across a hierarchy has nothing to judge at this level. The
-top balances its clock against the figures below.
+figures come from the run of record named in each section. Figures that rest
+on the register file's typical-only timing view are estimates.
 
-Clock insertion by sink group
------------------------------
+Clock
+-----
 
-The table gives the clock arrival at the sinks of each group, from the
-``clk`` pin, with the sign-off extraction of the routed layout of run signoff-full-3. Late arrivals carry the 5% derate. A group's macros are
-counted by their clock pins (``rclk`` and ``wclk``).
+``clk`` enters at mid-height on the west edge and ``pclk`` on the same edge.
+One tree drives the flops and the 44 clock pins of the register files. The
+table gives the clock arrival at the sinks of each group from the ``clk`` or
+``pclk`` pin, with the sign-off extraction of the routed layout. Late
+arrivals carry the 5% derate. A group's macros are counted by their clock
+pins (``rclk`` and ``wclk``).
 
-.. list-table::
-   :header-rows: 1
+.. include:: insertion_table.rst
 
-   * - sink group
-     - sinks
-     - SS early min (ps)
-     - SS late max (ps)
-     - FF early min (ps)
-     - FF late max (ps)
-   * - flops, class engines
-     - 1,920
-     - 206.6
-     - 265.1
-     - 129.3
-     - 165.8
-   * - flops, queue banks
-     - 2,032
-     - 207.5
-     - 265.4
-     - 127.0
-     - 162.9
-   * - flops, ready maps
-     - 704
-     - 208.1
-     - 261.0
-     - 128.4
-     - 162.3
-   * - flops, timing wheel
-     - 1,149
-     - 212.1
-     - 267.2
-     - 131.5
-     - 167.6
-   * - flops, grant arbiter
-     - 741
-     - 209.0
-     - 257.3
-     - 128.8
-     - 159.7
-   * - flops, ingress units and crossbar
-     - 1,695
-     - 207.0
-     - 261.3
-     - 128.4
-     - 163.0
-   * - flops, register file and memory clearing
-     - 380
-     - 208.0
-     - 264.3
-     - 128.5
-     - 164.7
-   * - macros, flags banks
-     - 16
-     - 207.0
-     - 253.3
-     - 125.3
-     - 150.7
-   * - macros, links banks
-     - 16
-     - 206.0
-     - 252.3
-     - 123.5
-     - 149.5
-   * - macros, ready leaves
-     - 8
-     - 210.4
-     - 251.2
-     - 128.3
-     - 155.2
-   * - macros, wheel
-     - 4
-     - 217.9
-     - 256.0
-     - 131.3
-     - 156.6
-   * - ``pclk`` flops
-     - 86
-     - 62.2
-     - 75.7
-     - 36.3
-     - 44.5
-
-The specification's cap is 350 ps at every sink at SS, and the skew limit is
-80 ps. The measured skew of ``clk`` is 28.9 ps at SS and 26.0 ps at FF. These
+The figures are from run signoff-full-4 (commit 432e1a6). At SS every sink
+arrives within 304.4 ps of the ``clk`` pin, with a mean late arrival of about
+290 ps, and the skew of ``clk`` is 26.5 ps (24.5 ps at FF). The
+host-interface and transmit blocks are built to the same cap of 350 ps, so
+your top must build the shared root to the ``clk`` pin of each copy of
+``sqs`` with the same arrival as at their clock pins, and no later than
+45.6 ps after it, to keep every sink within the cap. To align the mean
+arrival with blocks built to the full 350 ps, deliver ``clk`` to this block
+about 60 ps later than to theirs. The register file clock pins lead the
+flops that feed them by at most 10.3 ps at SS and 14.1 ps at FF. These
 figures rest on the register file's typical-only timing view and are
 estimates.
 
 Ports
 -----
 
-The port budgets count from the mean clock arrival at the registers, about
-250 ps at SS for ``clk`` in this layout. ``gnt_ready`` drives the grant register's
-load enable directly and has 450 ps of the period outside the block. The
-clock and reset pins are on the west edge with the doorbell and APB pins,
-the grant pins on the north edge and the completion pins on the east edge.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget outside the block
+   * - ``db_valid``, ``db_data``, ``db_ready``
+     - west
+     - ``clk``
+     - 450 ps in and out
+   * - ``cpl_valid``, ``cpl_data``, ``cpl_ready``
+     - east
+     - ``clk``
+     - 610 ps in and out
+   * - ``gnt_valid``, ``gnt_data``, ``gnt_ready``
+     - north
+     - ``clk``
+     - 450 ps in and out
+   * - ``apb_*``
+     - west
+     - ``pclk``
+     - 5 ns in and out
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - ``clk``
+     - 40% of the period at each end, in shift mode
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - south
+     - ``pclk``
+     - 40% of the period at each end, in shift mode
+
+The budgets count from the mean clock arrival at the block's registers
+(the ``-reference_pin`` of the resolved SDC), so your top must time a port
+from its own register to the block's pin within the budget, counting from
+the same arrival. ``gnt_ready`` drives the grant register's load enable
+directly, within its 450 ps. Inputs are driven by a ``BUFx2`` and outputs
+see 4 fF in the block's own analysis.
+
+Resets
+------
+
+Each reset can be asserted alone. ``rst_n`` must stay low for at least 32
+``clk`` cycles and at least four ``pclk`` cycles, and ``presetn`` for at
+least four ``pclk`` cycles with ``clk`` running. While the core is in reset,
+and until the memories are cleared (at most 140 ``clk`` cycles after the
+release), ``db_ready``, ``cpl_ready`` and ``gnt_valid`` are low and every
+APB access ends with ``apb_pslverr``. ``presetn`` abandons an APB access in
+progress and keeps the queue state. At a core reset the transmit engine
+must discard every grant issued before it and send no completion for it.
+The interface specification gives the full rules (section Resets and
+initialization).
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - access
+   * - 0x000
+     - ``ID``
+     - read
+   * - 0x004
+     - ``STATUS``
+     - read
+   * - 0x010
+     - ``QUANTUM``
+     - read, write
+   * - 0x014
+     - ``RATE_SLOT``
+     - read, write
+   * - 0x018
+     - ``RATE_INTERVAL``
+     - read, write
+   * - 0x020
+     - ``QUEUE_SEL``
+     - read, write
+   * - 0x024
+     - ``QUEUE_CFG``
+     - read, write
+   * - 0x028
+     - ``QUEUE_STATE``
+     - read
+   * - 0x02C
+     - ``QUEUE_GRANTS``
+     - read
+   * - 0x040 to 0x050
+     - ``DB_DROPPED``, ``CPL_DROPPED``, ``CPL_STALE``, ``CPL_OVERRUN``,
+       ``GRANTS``
+     - read, write clears
+
+The fields and reset values are in the interface specification (section
+Registers).
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are static inputs, low in functional use.
+Scan shift runs at 100 MHz. Every flop but the reset synchronizers' is a
+scan flop (SDFH, whose output is inverted, so each chain inverts at every
+stage). Clock gates take ``scan_en`` as their test enable and
+``test_mode`` bypasses the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 7
+     - ``clk``
+     - 1,703 or 1,704 each
+   * - 8
+     - ``pclk``
+     - 84
+
+Power
+-----
+
+The block's supply pins are the VDD and VSS straps of the M8 and M9 mesh,
+1.6 um wide at a 10 um pitch, which your top lands its grid on. The static
+drop inside the block, fed over those pins, is 1.07% on VDD and 1.22% on
+VSS at SS with the workload's activity (118.7 mW for the block), measured by
+the project's own drop check on run signoff-full-4, because the sign-off's
+power check stops on the register file power of the limits (see
+signoff/pending). The chip's 3% per rail is shared between levels, so the
+drop of your grid to these pins must stay within what is left, about 1.8%.
+Each register file counts only its own Liberty power, about 5 mW at
+900 MHz, which is a typical-only estimate.
+
 
 Hand-off views
 --------------

@@ -156,6 +156,15 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - not routed
      - not routed
      - 17,797 with macros
+   * - signoff-full-4
+     - 432e1a6
+     - routed, filled, GDS, whole sign-off
+     - 0 (slack passed)
+     - 0
+     - slack passed
+     - 204 over the adjusted capacity
+     - 3 router, 0 DRC
+     - 11,014 cells at the floorplan, without macros
    * - bench-rate-2
      - 057e27f
      - probe and bench workload only
@@ -189,6 +198,8 @@ Records
   M6.W.2, and the static drop at the register files (ir-base, route-base,
   pdn-1, ir-a1, pdn-2, ir-a2, route-2, slack-2). WNS and hold are the
   sign-off's in slack-2 and the flow's own final report in the other rows.
+- signoff-full-4: the several-grants design laid out and signed off.
+- eco-trial: the timing ECO stage on a routed database.
 - place-dont-touch: why holding the port buffers changed the function that
   the sign-off read, and the fix in the scan chain stitch.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants

@@ -6,20 +6,22 @@ engine per class picks ready queues by weighted deficit round robin, and
 grants go to the WQE fetch engine at up to one a cycle. Completions from the
 transmit engine charge the bytes sent and clear fences, and rate-limited
 queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
-`sqs`, at 900 MHz, with about 51,000 cells after layout and 22
+`sqs`, at 900 MHz, with about 72,000 cells and 22
 `fakeregfile_128x64` register files.
 
 ![Routed layout](doc/images/routed.png)
 
-The block is **not signed off**. It has been placed, clocked, routed and
-streamed to GDS, and a whole sign-off run has been made on it. Timing, the
-clock tree, the bench, coverage, mutants, equivalence and gate-level
-simulation pass in the run of record, signoff-full-3; routing, LVS, DRC and
-IR drop fail, and every open item is listed with its figure in
-signoff/pending.
+The block is **not signed off**. The run of record, signoff-full-4 (commit
+432e1a6), gives SIGNOFF FAIL: timing, LVS, DRC, the clock tree, equivalence
+and electrical checks pass; three router markers, the mixed bench run (also
+at gate level), the rate-limited grant rate and the run record are open, and
+the sign-off's power and drop checks stop on the locked register file power.
+Every open item is listed with its figure in signoff/pending.
 
-The RTL is frozen at commit e8bbadd. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+A queue can hold several grants (a grant table of twelve entries in each
+bank), and rate-limited queues return through release queues. The RTL is
+frozen at commit dcc9a1c; from there an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -27,41 +29,42 @@ Run names refer to the run table in runs/index.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| grant rate, two classes | at least 1,000 per mille | 1,000 | signoff-full-3, 4e176bb |
-| grant rate, one class | at least 500 per mille | 500 | signoff-full-3, 4e176bb |
-| idle doorbell to grant | at most 12 cycles | 10 | signoff-full-3, 4e176bb |
-| grant rate, one queue in each of two classes | 1,000 per mille (review case S1) | 16, **open** | signoff-full-3, 4e176bb |
-| grant rate, all queues rate limited | 1,000 per mille (review case S5) | 533, **open** | signoff-full-3, 4e176bb |
-| setup slack at SS, functional mode | not negative | +114.9 ps | signoff-full-3, 4e176bb |
-| hold slack at FF, functional mode | not negative | +4.7 ps | signoff-full-3, 4e176bb |
-| clock insertion at every sink, SS | at most 350 ps | 267.2 ps | signoff-full-3, 4e176bb |
-| clock skew | at most 80 ps | 28.9 ps (SS), 26.0 ps (FF) | signoff-full-3, 4e176bb |
-| macro clock pins ahead of their flops | at most 15 ps | 15.2 ps at one pin at SS, **open** | signoff-full-3, 4e176bb |
-| hold buffers | under 10% of cell area | 3.10% | signoff-full-3, 4e176bb |
-| SLVT share of cells | at most 28% | 1.3% | signoff-full-3, 4e176bb |
-| utilization at the start, region density | 53%, at most 70% | 55.8% routed, 57.9% | signoff-full-3, 4e176bb |
-| static IR drop | at most 3% per rail | 1.06% VDD, 1.23% VSS by `make ir-drop`; the sign-off's check does not run, **open** | ir-a2, d2a8182 |
-| router and DRC markers | none | 2,756 router, 87 DRC, **open** | signoff-full-3, 4e176bb |
-| cells | about 50,000, at most 100,000 | 45,489 synthesized, 51,391 routed | signoff-full-3, 4e176bb |
-| bench coverage | 90% of lines and branches | 99.7%, 99.0% | signoff-full-3, 4e176bb |
-| mutants caught | 26 of 30, 14 of 20 | 27, 19 | signoff-full-3, 4e176bb |
+| grant rate, two classes | at least 1,000 per mille | 1,000 | signoff-full-4, 432e1a6 |
+| grant rate, one class | at least 500 per mille | 500 | signoff-full-4, 432e1a6 |
+| grant rate, one queue in each of two classes | at least 1,000 per mille | 1,000 | signoff-full-4, 432e1a6 |
+| grant rate, one queue alone | at least 500 per mille | 500 | signoff-full-4, 432e1a6 |
+| grant rate, all queues rate limited | at least 1,000 per mille | 800, **open** | signoff-full-4, 432e1a6 |
+| idle doorbell to grant | at most 12 cycles | 10 | signoff-full-4, 432e1a6 |
+| setup at SS, hold at FF | not negative | pass (42 of 42 items) | signoff-full-4, 432e1a6 |
+| clock insertion at every sink, SS | at most 350 ps | 304.4 ps | signoff-full-4, 432e1a6 |
+| clock skew | at most 80 ps | 26.5 ps (SS), 24.5 ps (FF) | signoff-full-4, 432e1a6 |
+| macro clock pins ahead of their flops | at most 15 ps | 10.3 ps (SS), 14.1 ps (FF) | signoff-full-4, 432e1a6 |
+| hold buffers | under 10% of cell area | 4.43% | signoff-full-4, 432e1a6 |
+| SLVT share of cells | at most 28% | 2.1% | signoff-full-4, 432e1a6 |
+| die area | at most 26,100 um2 | 26,059 um2 | signoff-full-4, 432e1a6 |
+| utilization routed, region density | at most 70% | 75.6%, 75.3%, **open** | signoff-full-4, 432e1a6 |
+| static IR drop | at most 3% per rail | 1.07% VDD, 1.22% VSS (own check; sign-off's check stops, **open**) | signoff-full-4, 432e1a6 |
+| router markers, DRC, LVS | none | 3 router, **open**; DRC and LVS clean | signoff-full-4, 432e1a6 |
+| cells | about 50,000, at most 100,000 | 72,464 synthesized | signoff-full-4, 432e1a6 |
+| bench coverage, mutants | 90%; 26 of 30, 14 of 20 | not measured while the mixed run fails, **open** | signoff-full-4, 432e1a6 |
 
 ## What is closed and what is open
 
-Closed: the specification, the Murphi models of the queue protocol and the
-bank pipeline, the Python reference model, the whole RTL at full size, the
-self-checking testbench, constraints for both modes, synthesis, floorplan,
-placement, scan chains, the clock tree, routing, fill, GDS, a whole sign-off
-run and CI.
+Closed: the specification of several grants per queue and of the release
+queues, its review (rows G1 to G6) and its Murphi and reference models, the
+RTL and bench of that change, the register file pin access with the kit's
+own abstract, the power grid's M6 width rule and drop, the macro clock lead,
+the cause of the function change after placement (the scan stitch), the
+timing ECO stage, the hand-off views (`make handoff`, read back in run
+handoff-readback) and CI run side by side in about 13 minutes.
 
-Open, each with its cause in signoff/pending and the review table: the router
-markers, LVS shorts and most DRC markers at the register files' pin edges,
-whose abstract starts its supply rails 0.024 um from the pins; the sign-off's
-power and drop checks, which stop on the locked register file power of 0.0 mW
-(the project's own drop check stands in); one macro clock pin 0.2 ps over its lead
-limit at SS; and two throughput cases of the design review (S1, S5). The
-block's timing models are optimistic on the two reset inputs (run
-handoff-readback).
+Open, each in signoff/pending: model findings M3 and M4, whose fixes are in
+the specification and the models but not yet in the RTL and bench (the mixed
+run shows M3); the rate-limited grant rate (800 of 1,000, review row S5);
+three router markers; utilization and region density over 70% on the frozen
+outline; the sign-off's power and drop checks, which stop on the locked
+register file power of 0.0 mW; the run record; coverage and mutants. The
+timing models are optimistic on the two reset inputs (run handoff-readback).
 
 ## Using the repository
 
@@ -74,7 +77,7 @@ handoff-readback).
 | `make gds` | the layout through routing, fill and GDS |
 | `make handoff` | the hand-off views for the NIC top under build/handoff/, described in doc/integration.rst |
 | `make handoff-readback` | the hand-off views read back, with port paths through the timing models compared with the routed block |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own layout checks |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own layout and drop checks |
 
 The test command is `make test`. The project needs the tools named in
 tools/README.rst, Verilator, OpenROAD, KLayout, Python 3 with pytest, and the
