@@ -454,7 +454,7 @@ module queue_bank
   assign from_release = modify_op.arg[6];
   assign blocked_after_clear = old_flags.fence_blocked & ~modify_op.arg[8];
   assign grants_left = grants_zero ? 7'd0 : grants_old - 7'd1;
-  assign work_new = work_old | ~modify_op.arg[7];
+  assign work_new = work_old | (~modify_op.arg[7] & (grants_left == 7'd0));
   assign charged = (~work_new & (grants_left == 7'd0) & ~kept[14]) ? 15'd0 : kept;
 
   always_comb begin
@@ -509,7 +509,7 @@ module queue_bank
           update_push = ~from_release;
         end else if (old_flags.fence_blocked) begin
           update_push = ~from_release;
-        end else if (~work_old & ~expected_old) begin
+        end else if ((~work_old & ~expected_old) | (old_flags.fence_pending & ~grants_zero)) begin
           update_push = ~from_release;
         end else if ((grants_old == 7'd127) | (grants_one & ~entry_hit & ~free_any)) begin
           update_push = from_release;
@@ -566,7 +566,7 @@ module queue_bank
         end else begin
           write_flags = 1'b1;
           new_flags.fence_blocked = blocked_after_clear;
-          if (modify_op.arg[9] & ~(blocked_after_clear & (grants_left != 7'd0))) begin
+          if (modify_op.arg[9]) begin
             new_flags.fence_pending = 1'b1;
             new_flags.fence_blocked = 1'b0;
           end
@@ -574,7 +574,7 @@ module queue_bank
             new_flags.order_pending = 1'b1;
           end
           entry_new.grants = grants_left;
-          entry_new.expected = ~modify_op.arg[7];
+          entry_new.expected = ~modify_op.arg[7] & (grants_left != 7'd0);
           entry_new.work_pending = work_new;
           entry_new.deficit = charged;
           if (entry_hit) begin
@@ -593,6 +593,9 @@ module queue_bank
             update_push = 1'b1;
           end
           if (~modify_op.arg[7] & ~work_old & ~expected_old & ~old_flags.fence_blocked & ~old_flags.parked & ~grants_zero) begin
+            update_push = 1'b1;
+          end
+          if (grants_one & new_flags.fence_pending & ~new_flags.fence_blocked & ~old_flags.parked) begin
             update_push = 1'b1;
           end
         end
@@ -642,7 +645,6 @@ module queue_bank
     if (fold) begin
       entry_new.grants = entry_new.grants - 7'd1;
       entry_new.expected = ~fast_empty;
-      entry_new.work_pending = entry_new.work_pending | ~fast_empty;
     end
   end
 
@@ -657,7 +659,7 @@ module queue_bank
     if (modify_op.arg[0]) begin
       read_word = '0;
       read_word[6:0] = grants_old;
-      read_word[8] = expected_old;
+      read_word[8] = expected_old & ~grants_zero;
       read_word[9] = entry_hit;
       read_word[30:16] = entry_hit ? held.deficit : 15'(signed'(old_flags.deficit));
     end
@@ -678,7 +680,6 @@ module queue_bank
     fast_next.grants = fast_entry.grants - 7'd1;
     fast_next.deficit = (fast_lowered < DEFICIT_FLOOR) ? DEFICIT_FLOOR[14:0] : fast_lowered[14:0];
     fast_next.expected = ~fast_empty;
-    fast_next.work_pending = fast_entry.work_pending | ~fast_empty;
   end
 
   always_ff @(posedge clk) begin
