@@ -252,7 +252,7 @@ module sqs_tb;
   int     sb_grants [QUEUES];
   int     sb_fence_grants [QUEUES];
   int     sb_order_grants [QUEUES];
-  int     cpl_unreached_ignored;
+  int     cpl_unreached_pending;
   int     sb_zero_grants [QUEUES];
   longint sb_bytes [QUEUES];
   logic [31:0] sb_last_grant [QUEUES];
@@ -664,7 +664,7 @@ module sqs_tb;
     if (budget < 1 || budget > 63) fail({text, ": budget outside 1 to 63"});
     if (grant_class >= num_classes) fail({text, ": class outside NUM_CLASSES"});
     if (sb_g[q] >= 127) fail($sformatf("%s: grant with %0d grants outstanding", text, sb_g[q]));
-    if (sb_blocked[q] && adj_cycle - sb_class_adj[q] > WINDOW) fail({text, ": grant while the queue is fence blocked"});
+    if (sb_blocked[q]) fail({text, ": grant while the queue is fence blocked"});
 
     // class of the latest doorbell
     if (grant_class != sb_class[q]) begin
@@ -690,14 +690,23 @@ module sqs_tb;
       fail($sformatf("%s: second grant while the twelve grant-table entries of bank %0d are held", text, bank_of(q)));
 
     // fence and order flags
+    // A queue with a fence pending is held while it has grants outstanding, and the fenced grant is their only one.
     if (fence) begin
       if (sb_fence_owed[q] == 0 && !(sb_fence_set_adj[q] > sb_fence_taken_adj[q] - WINDOW))
         fail({text, ": fence carried with no fence pending"});
+      if (sb_g[q] > 0)
+        fail($sformatf("%s: grant with fence while %0d grants are outstanding", text, sb_g[q]));
       sb_fence_owed[q] = 0;
       sb_fence_taken_adj[q] = adj_cycle;
     end else if (sb_fence_owed[q] > 0 && adj_cycle - sb_fence_adj[q] > WINDOW) begin
-      fail($sformatf("%s: fence pending for %0d cycles not carried", text, adj_cycle - sb_fence_adj[q]));
-      sb_fence_owed[q] = 0;
+      if (sb_g[q] > 0) begin
+        fail($sformatf("%s: grant while a fence has been pending for %0d cycles with %0d grants outstanding", text,
+                       adj_cycle - sb_fence_adj[q], sb_g[q]));
+        sb_fence_adj[q] = adj_cycle;
+      end else begin
+        fail($sformatf("%s: fence pending for %0d cycles not carried", text, adj_cycle - sb_fence_adj[q]));
+        sb_fence_owed[q] = 0;
+      end
     end
     if (order) begin
       if (sb_order_owed[q] == 0 && !(sb_order_set_adj[q] > sb_order_taken_adj[q] - WINDOW))
@@ -1047,23 +1056,29 @@ module sqs_tb;
     recent_charge_next[q] = (recent_charge_next[q] + 1) % 32;
     if (sb_g[q] > 0) sb_g[q]--;
 
-    // fence_unreached of an older grant is ignored while the fenced grant is outstanding
+    // fence_unreached always sets F and clears B
     if (fence_clear) sb_blocked[q] = 1'b0;
-    if (fence_unreached && sb_blocked[q] && sb_g[q] > 0) cpl_unreached_ignored++;
-    if (fence_unreached && !(sb_blocked[q] && sb_g[q] > 0)) begin
+    if (fence_unreached) begin
+      if (sb_fence_owed[q] > 0 && sb_g[q] > 0) cpl_unreached_pending++;
       sb_blocked[q] = 1'b0;
       set_fence_owed(q);
     end
     if (order_unreached) set_order_owed(q);
 
+    // A not-empty completion sets S while grants remain and A when it leaves none. The bank's G is never below the
+    // bench's, which counts a grant only once it is presented, so a bench G of 0 may still mean S at the bank, and
+    // the grant that explains it is presented later.
     if (!empty) begin
-      sb_work[q] = 1'b1;
-      sb_s[q] = 1'b1;
-      sb_work_adj[q] = adj_cycle;
-      sb_empty_streak[q] = 0;
+      if (sb_g[q] > 0) begin
+        sb_s[q] = 1'b1;
+      end else begin
+        sb_work[q] = 1'b1;
+        sb_work_adj[q] = adj_cycle;
+      end
     end else begin
       sb_s[q] = 1'b0;
     end
+    if (sb_g[q] == 0) sb_s[q] = 1'b0;
     if (could_regrant && !(sb_g[q] > 0 && sb_s[q])) begin
       sb_s_lost_adj[q] = adj_cycle;
       sb_s_lost_cycle[q] = cycle;
@@ -1591,6 +1606,8 @@ module sqs_tb;
     deficit = grants_deficit(grants);
     if (grants[7] || grants[15:10] != 0 || grants[31])
       fail($sformatf("queue %0d: QUEUE_GRANTS %08h has bits set outside its fields", q, grants));
+    if (grants[6:0] == 0 && grants[8])
+      fail($sformatf("queue %0d: QUEUE_GRANTS %08h shows work expected with no grant outstanding", q, grants));
     if (grants[6:0] >= 2 && !grants[9])
       fail($sformatf("queue %0d: QUEUE_GRANTS %08h shows %0d grants outstanding without a grant-table entry", q, grants,
                      grants[6:0]));
@@ -1617,7 +1634,7 @@ module sqs_tb;
     if (int'(grants[6:0]) != sb_g[q])
       fail($sformatf("queue %0d: QUEUE_GRANTS %08h shows %0d grants outstanding, expected %0d", q, grants, grants[6:0],
                      sb_g[q]));
-    if ((sb_g[q] > 0 || !sb_work[q]) && grants[8] !== (sb_g[q] > 0 && sb_s[q]))
+    if (grants[8] !== (sb_g[q] > 0 && sb_s[q]))
       fail($sformatf("queue %0d: QUEUE_GRANTS %08h work-expected bit wrong", q, grants));
     if (sb_entry[q] != 2 && grants[9] !== (sb_entry[q] == 1))
       fail($sformatf("queue %0d: QUEUE_GRANTS %08h grant-table entry bit wrong", q, grants));
@@ -3594,7 +3611,10 @@ module sqs_tb;
     longint count;
     longint since;
     int q;
-    int ignored;
+    int unreached;
+    int earlier;
+    int outstanding;
+    longint rung;
     int held;
     int rate [2];
 
@@ -3602,8 +3622,8 @@ module sqs_tb;
     empty_bound = 79;
     pick_queues(8, used, list);
 
-    // A fenced doorbell on a queue with many grants outstanding: grants issued before it stop at the fenced WQE
-    // and their fence_unreached is ignored while the fenced grant is outstanding.
+    // A fenced doorbell on a queue with many grants outstanding: the queue is held until they have all completed,
+    // and those that reach the fenced WQE report fence_unreached, which only sets F again.
     note("fence rung on a backlogged queue with several grants outstanding, fence held 400 cycles");
     q = list[0];
     tx_late_pct = 100;
@@ -3617,13 +3637,26 @@ module sqs_tb;
     if (grants[6:0] < 40 || !grants[8] || !grants[9])
       fail($sformatf("queue %0d: QUEUE_GRANTS %08h, a backlogged queue alone in its class should hold about 64 grants", q,
                      grants));
-    ignored = cpl_unreached_ignored;
+    unreached = cpl_unreached_pending;
+    earlier = sb_grants[q];
     ring(q, 1, 1, 64, 1'b1, 1'b0);
+    while (db_fifo.size() > 0 || db_valid) @(posedge clk);
+    rung = cycle;
+    outstanding = sb_g[q];
+    wait_cycles(10);
+    read_queue_state(q, state);
+    if (!state[13] || state[14] || !state[10])
+      fail($sformatf("queue %0d: QUEUE_STATE %08h while held for its fence, expected F and I set and B clear", q, state));
     wait_grant_where(q, 400, 1, -1, -1, grant);
+    note($sformatf("queue %0d: fenced grant %0d cycles after its doorbell, which found %0d grants outstanding", q,
+                   cycle - rung, outstanding));
+    note($sformatf("queue %0d: %0d grants between the doorbell and the fenced grant, %0d older grants reported fence_unreached",
+                   q, sb_grants[q] - earlier - 1, cpl_unreached_pending - unreached));
+    if (sb_completion_cycle[q] < rung)
+      fail($sformatf("queue %0d: fenced grant before any older grant completed", q));
     tx_late_pct = 0;
     wait_grants_back(q, 600, "fenced grant");
-    note($sformatf("%0d fence_unreached of older grants ignored", cpl_unreached_ignored - ignored));
-    if (cpl_unreached_ignored == ignored) fail("no older grant stopped at the fenced WQE");
+    if (cpl_unreached_pending == unreached) fail("no older grant stopped at the fenced WQE");
     check_queue_quiet(q);
     if (!sb_blocked[q]) fail($sformatf("queue %0d: not fence blocked after its fenced grant came back held", q));
 
@@ -3899,7 +3932,7 @@ module sqs_tb;
     db_total = 0;
     cpl_total = 0;
     cpl_clear_and_unreached = 0;
-    cpl_unreached_ignored = 0;
+    cpl_unreached_pending = 0;
     probe_armed = 1'b0;
     probe_queue = 0;
     probe_doorbell_cycle = 0;
