@@ -234,6 +234,10 @@ module sqs_tb;
   longint sb_fence_taken_adj [QUEUES];
   longint sb_order_set_adj [QUEUES];
   longint sb_order_taken_adj [QUEUES];
+  int     sb_fence_sets [QUEUES];
+  int     sb_fence_takes [QUEUES];
+  int     sb_order_sets [QUEUES];
+  int     sb_order_takes [QUEUES];
   bit     sb_work [QUEUES];
   longint sb_work_adj [QUEUES];
   longint sb_doorbell_adj [QUEUES];
@@ -440,6 +444,10 @@ module sqs_tb;
     sb_fence_taken_adj[q] = -1000000;
     sb_order_set_adj[q] = -1000000;
     sb_order_taken_adj[q] = -1000000;
+    sb_fence_sets[q] = 0;
+    sb_fence_takes[q] = 0;
+    sb_order_sets[q] = 0;
+    sb_order_takes[q] = 0;
     sb_work[q] = 0;
     sb_work_adj[q] = -1000000;
     sb_doorbell_adj[q] = -1000000;
@@ -560,12 +568,14 @@ module sqs_tb;
     if (sb_fence_owed[q] == 0) sb_fence_adj[q] = adj_cycle;
     sb_fence_owed[q] = 1;
     sb_fence_set_adj[q] = adj_cycle;
+    sb_fence_sets[q]++;
   endfunction
 
   function automatic void set_order_owed(int q);
     if (sb_order_owed[q] == 0) sb_order_adj[q] = adj_cycle;
     sb_order_owed[q] = 1;
     sb_order_set_adj[q] = adj_cycle;
+    sb_order_sets[q]++;
   endfunction
 
   function automatic void update_wait(int q);
@@ -691,9 +701,13 @@ module sqs_tb;
 
     // fence and order flags
     // A queue with a fence pending is held while it has grants outstanding, and the fenced grant is their only one.
+    // Charges that carry an unreached bit queue at a bank busy with visits, each up to 16 cycles, so one of them can
+    // reach the bank well after the window. A grant may carry a flag then as long as fewer grants than events did.
     if (fence) begin
-      if (sb_fence_owed[q] == 0 && !(sb_fence_set_adj[q] > sb_fence_taken_adj[q] - WINDOW))
+      if (sb_fence_owed[q] == 0 && !(sb_fence_set_adj[q] > sb_fence_taken_adj[q] - WINDOW)
+          && sb_fence_takes[q] >= sb_fence_sets[q])
         fail({text, ": fence carried with no fence pending"});
+      sb_fence_takes[q]++;
       if (sb_g[q] > 0)
         fail($sformatf("%s: grant with fence while %0d grants are outstanding", text, sb_g[q]));
       sb_fence_owed[q] = 0;
@@ -709,8 +723,10 @@ module sqs_tb;
       end
     end
     if (order) begin
-      if (sb_order_owed[q] == 0 && !(sb_order_set_adj[q] > sb_order_taken_adj[q] - WINDOW))
+      if (sb_order_owed[q] == 0 && !(sb_order_set_adj[q] > sb_order_taken_adj[q] - WINDOW)
+          && sb_order_takes[q] >= sb_order_sets[q])
         fail({text, ": order carried with no order pending"});
+      sb_order_takes[q]++;
       sb_order_owed[q] = 0;
       sb_order_taken_adj[q] = adj_cycle;
     end else if (sb_order_owed[q] > 0 && adj_cycle - sb_order_adj[q] > WINDOW) begin
@@ -1509,17 +1525,26 @@ module sqs_tb;
 
   localparam longint CHANGING = 64'sh3FFF_FFFF_FFFF_FFFF;
 
+  // A QUANTUM write takes effect at some cycle of its access. Visits during it may top up with either quantum, so
+  // an active queue's deficit is no longer known, and grants are judged by either value until the access ends.
+  function automatic void quantum_change_begin();
+    quantum_changed = CHANGING;
+    foreach (touched[i]) if (sb_work[touched[i]] || sb_g[touched[i]] > 0 || sb_blocked[touched[i]]) d_unknown(touched[i]);
+  endfunction
+
+  function automatic void quantum_change_end(logic [31:0] previous, logic [31:0] value);
+    reg_quantum_prev = previous;
+    reg_quantum = value;
+    quantum_changed = cycle;
+  endfunction
+
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit slverr;
 
     // The write takes effect at some cycle of the access, so grants are judged by either value until it ends.
-    // Visits during the change may top up with either quantum, so an active queue's deficit is no longer known.
     case (address)
-      REG_QUANTUM: begin
-        quantum_changed = CHANGING;
-        foreach (touched[i]) if (sb_work[touched[i]] || sb_g[touched[i]] > 0 || sb_blocked[touched[i]]) d_unknown(touched[i]);
-      end
+      REG_QUANTUM: quantum_change_begin();
       REG_RATE_SLOT, REG_RATE_INTERVAL: rate_changed = CHANGING;
       REG_QUEUE_CFG: begin
         sb_cfg_changed[reg_queue_sel[11:0]] = CHANGING;
@@ -1531,11 +1556,7 @@ module sqs_tb;
     apb_access(1'b1, address, data, unused, slverr);
     if (slverr) fail($sformatf("APB write of %08h to %03h ended with pslverr", data, address));
     case (address)
-      REG_QUANTUM: begin
-        reg_quantum_prev = reg_quantum;
-        reg_quantum = data;
-        quantum_changed = cycle;
-      end
+      REG_QUANTUM: quantum_change_end(reg_quantum, data);
       REG_RATE_SLOT: begin
         reg_rate_slot = data;
         rate_changed = cycle;
@@ -3179,7 +3200,7 @@ module sqs_tb;
     note("APB reset alone in traffic, during a write");
     previous = reg_quantum;
     wanted = 32'h0404_0404;
-    quantum_changed = CHANGING;
+    quantum_change_begin();
     fork
       begin
         logic [31:0] unused;
@@ -3194,8 +3215,7 @@ module sqs_tb;
     if (slverr) fail("first access after the APB reset ended with pslverr");
     if ((data & 32'h3F3F_3F3F) != (previous & 32'h3F3F_3F3F) && (data & 32'h3F3F_3F3F) != (wanted & 32'h3F3F_3F3F))
       fail($sformatf("QUANTUM reads %08h after an abandoned write, neither %08h nor %08h", data, previous, wanted));
-    reg_quantum = data;
-    quantum_changed = cycle;
+    quantum_change_end(previous, data);
     check_config_registers();
     wait_cycles(1500);
 
@@ -3308,7 +3328,7 @@ module sqs_tb;
     assert_time = 0.0;
     end_time = 0.0;
     ended = 1'b0;
-    if (write) quantum_changed = CHANGING;
+    if (write) quantum_change_begin();
     fork
       begin
         apb_access(write, write ? REG_QUANTUM : REG_ID, wanted, data, slverr);
@@ -3348,8 +3368,7 @@ module sqs_tb;
         fail($sformatf("QUANTUM reads %08h after an abandoned write, neither %08h nor %08h", data, previous, wanted));
       if (!write && (data & 32'h3F3F_3F3F) != (previous & 32'h3F3F_3F3F))
         fail($sformatf("QUANTUM reads %08h after an APB reset, expected %08h", data, previous));
-      reg_quantum = data;
-      quantum_changed = cycle;
+      quantum_change_end(previous, data);
     end
     check_config_registers();
   endtask
