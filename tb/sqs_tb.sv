@@ -3632,6 +3632,9 @@ module sqs_tb;
     int q;
     int unreached;
     int earlier;
+    int zero;
+    longint emptied;
+    longint released;
     int outstanding;
     longint rung;
     int held;
@@ -3851,6 +3854,77 @@ module sqs_tb;
     check_queue_busy(q);
     wait_idle(4000, "read after a fenced doorbell");
     check_queue_quiet(q);
+
+    // A not-empty completion that leaves grants outstanding sets S and not A, so the queue's grants end at its empty
+    // completion. The first completion comes late and the others right behind it, so that the not-empty and the
+    // empty one reach the bank between two visits of the queue, whose class has 15 other backlogged queues.
+    note("queue emptied with grants outstanding and its completions bunched: no grant after its empty completion");
+    pick_queues(16, used, busy);
+    q = busy[15];
+    tx_fixed = 1'b0;
+    empty_bound = 126;
+    for (int i = 0; i < 15; i++) backlog(busy[i], 6, 64);
+    wait_cycles(300);
+    earlier = sb_grants[q];
+    zero = sb_zero_grants[q];
+    since = sb_empty_cycle[q];
+    tx_latency[q] = 300;
+    ring(q, 6, 2, 256);
+    wait_grant(q, 500, grant);
+    tx_latency[q] = 1;
+    for (int i = 0; i < 1000 && sb_empty_cycle[q] == since; i++) @(posedge clk);
+    if (sb_empty_cycle[q] == since) fail($sformatf("queue %0d never reported empty", q));
+    emptied = cycle;
+    wait_cycles(80);
+    outstanding = sb_grants[q];
+    read_queue_state(q, state);
+    reg_read(REG_QUEUE_GRANTS, grants);
+    if (state[12] || grants[8])
+      fail($sformatf("queue %0d: QUEUE_STATE %08h and QUEUE_GRANTS %08h after its empty completion, expected A and S clear",
+                     q, state, grants));
+    wait_grants_back(q, 1000, "bunched completions");
+    wait_cycles(1500);
+    note($sformatf("queue %0d: %0d grants, %0d of them zero-byte, before its empty completion at cycle %0d", q,
+                   outstanding - earlier, sb_zero_grants[q] - zero, emptied));
+    if (sb_grants[q] != outstanding)
+      fail($sformatf("queue %0d: %0d grants after its empty completion, with no doorbell", q, sb_grants[q] - outstanding));
+    check_queue_quiet(q);
+    tx_latency[q] = 0;
+    ring(q, 6, 1, 64);
+    wait_grant(q, 2000, grant);
+    stop_all();
+    wait_idle(4000, "bunched completions");
+    check_queue_quiet(q);
+    tx_fixed = 1'b1;
+    empty_bound = 79;
+
+    // A fenced doorbell moves a queue to class 1 while its older grants of class 0 wait at the grant port. The
+    // queue is held until they have completed, and then granted in class 1 with the fence. Those older grants stop
+    // at the fenced WQE, and their fence_unreached with grants left only sets F again.
+    note("fenced doorbell in a new class while older grants wait at the grant port");
+    pick_queues(2, used, busy);
+    q = busy[1];
+    unreached = cpl_unreached_pending;
+    gnt_mode = 2;
+    gnt_pct = 0;
+    ring(busy[0], 0, 1, 64);
+    ring(q, 0, 2, 64);
+    wait_cycles(60);
+    earlier = sb_grants[q];
+    ring(q, 1, 1, 64, 1'b1, 1'b0);
+    while (db_fifo.size() > 0 || db_valid) @(posedge clk);
+    wait_cycles(30);
+    released = cycle;
+    gnt_mode = 0;
+    wait_grant_where(q, 1000, 1, -1, 1, grant);
+    note($sformatf("queue %0d: %0d older grants, fenced grant %0d cycles after the port was released, %0d fence_unreached",
+                   q, sb_grants[q] - earlier - 1, cycle - released, cpl_unreached_pending - unreached));
+    if (sb_grants[q] - earlier < 2) fail($sformatf("queue %0d: no older grant waited at the grant port", q));
+    if (cpl_unreached_pending == unreached)
+      fail($sformatf("queue %0d: no older grant reported fence_unreached with grants left", q));
+    wait_idle(4000, "fence in a new class");
+    check_queue_quiet(q);
+    if (tx_head[q] != tx_tail[q]) fail($sformatf("queue %0d: %0d WQEs never sent", q, tx_tail[q] - tx_head[q]));
 
     note($sformatf("longest grant to completion %0d cycles, most zero-byte grants in a row %0d", cpl_time_worst,
                    empty_streak_worst));
