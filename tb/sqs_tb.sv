@@ -3633,6 +3633,7 @@ module sqs_tb;
     int unreached;
     int earlier;
     int zero;
+    int zero_seen;
     longint emptied;
     longint released;
     int outstanding;
@@ -3856,8 +3857,10 @@ module sqs_tb;
     check_queue_quiet(q);
 
     // A not-empty completion that leaves grants outstanding sets S and not A, so the queue's grants end at its empty
-    // completion. The first completion comes late and the others right behind it, so that the not-empty and the
-    // empty one reach the bank between two visits of the queue, whose class has 15 other backlogged queues.
+    // completion. The queue's class has 15 other backlogged queues, so it is visited about every 32 cycles and
+    // holds two grants when the first completes 48 cycles after its grant. The second completion follows right
+    // behind, so that the not-empty and the empty one reach the bank between two visits. Later grants are answered
+    // after 300 cycles, so that a grant made on a stale A would draw more well after the empty completion.
     note("queue emptied with grants outstanding and its completions bunched: no grant after its empty completion");
     pick_queues(16, used, busy);
     q = busy[15];
@@ -3868,15 +3871,17 @@ module sqs_tb;
     earlier = sb_grants[q];
     zero = sb_zero_grants[q];
     since = sb_empty_cycle[q];
-    tx_latency[q] = 300;
+    tx_latency[q] = 48;
     ring(q, 6, 2, 256);
     wait_grant(q, 500, grant);
     tx_latency[q] = 1;
     for (int i = 0; i < 1000 && sb_empty_cycle[q] == since; i++) @(posedge clk);
     if (sb_empty_cycle[q] == since) fail($sformatf("queue %0d never reported empty", q));
+    tx_latency[q] = 300;
     emptied = cycle;
     wait_cycles(80);
     outstanding = sb_grants[q];
+    zero_seen = sb_zero_grants[q];
     read_queue_state(q, state);
     reg_read(REG_QUEUE_GRANTS, grants);
     if (state[12] || grants[8])
@@ -3885,7 +3890,7 @@ module sqs_tb;
     wait_grants_back(q, 1000, "bunched completions");
     wait_cycles(1500);
     note($sformatf("queue %0d: %0d grants, %0d of them zero-byte, before its empty completion at cycle %0d", q,
-                   outstanding - earlier, sb_zero_grants[q] - zero, emptied));
+                   outstanding - earlier, zero_seen - zero, emptied));
     if (sb_grants[q] != outstanding)
       fail($sformatf("queue %0d: %0d grants after its empty completion, with no doorbell", q, sb_grants[q] - outstanding));
     check_queue_quiet(q);
