@@ -2692,6 +2692,23 @@ module sqs_tb;
       check_queue_quiet(q);
       set_queue_cfg(q, 0, 0);
     end
+
+    // Parks of two classes whose rate codes reach different slots wait side by side, after class 7 has parked at
+    // code 1. An append takes along another class's park only when both reach the same slot, so no queue of
+    // class 1 may return at the interval of class 0.
+    note("classes 0 and 1 at rate codes 2 and 3, intervals 3 and 9 slots of 16 cycles, after class 7 parked at code 1");
+    reg_write(REG_RATE_SLOT, 16);
+    reg_write(REG_RATE_INTERVAL, (9 << 20) | (3 << 10) | 2);
+    pick_queues(16, used, crowd);
+    foreach (crowd[i]) set_queue_cfg(crowd[i], 0, 2 + i % 2);
+    foreach (crowd[i]) backlog(crowd[i], i % 2, 64);
+    wait_cycles(3000);
+    stop_all();
+    foreach (crowd[i]) if (sb_grants[crowd[i]] < 4)
+      fail($sformatf("queue %0d at rate code %0d granted %0d times in 3000 cycles", crowd[i], 2 + i % 2,
+                     sb_grants[crowd[i]]));
+    wait_idle(4000, "two rate codes");
+    for (int i = 0; i < 4; i++) check_queue_quiet(crowd[i]);
   endtask
 
   // ------------------------------------------------------------------
