@@ -2447,6 +2447,37 @@ module sqs_tb;
     end
   endtask
 
+  // APB resets at each nanosecond of a QUEUE_STATE read of a bank kept busy by visits, so that some fall while the
+  // core waits for the bank's answer, which it must then drop.
+  task automatic apb_reset_during_bank_read();
+    int members [$];
+    logic [31:0] data;
+    bit slverr;
+    int ended;
+    for (int q = 4001; q >= 0 && members.size() < 24; q -= 5)
+      if (bank_of(q) == 6 && !sb_touched[q]) members.push_back(q);
+    foreach (members[i]) backlog(members[i], i % 4, 64);
+    wait_cycles(300);
+    reg_write(REG_QUEUE_SEL, members[0]);
+    ended = 0;
+    for (int step = 0; step < 40; step++) begin
+      fork
+        apb_access(1'b0, REG_QUEUE_STATE, '0, data, slverr);
+        begin
+          @(posedge apb_psel_q);
+          #(step * 1.0);
+          apb_reset(4.0 * pclk_period);
+        end
+      join
+      if (!apb_abandoned) ended++;
+      reg_expect(REG_QUEUE_SEL, members[0], 32'hFFFF_FFFF);
+    end
+    note($sformatf("APB reset swept over a QUEUE_STATE read of busy bank 6: %0d of 40 reads ended before it", ended));
+    check_queue_busy(members[0]);
+    foreach (members[i]) tx_backlog[members[i]] = 0;
+    wait_queues_idle(members, 3000, "APB resets during bank reads");
+  endtask
+
   task automatic test_class();
     int used [$];
     int list [$];
@@ -2466,6 +2497,8 @@ module sqs_tb;
     tx_latency_max = 30;
     note("four classes sharing one bank");
     bank_contention();
+    note("APB resets during QUEUE_STATE reads of a busy bank");
+    apb_reset_during_bank_read();
     pick_queues(4, used, list);
     pick_queues(16, used, background);
     pick_queues(8, used, hoppers);
@@ -2709,6 +2742,21 @@ module sqs_tb;
                      sb_grants[crowd[i]]));
     wait_idle(4000, "two rate codes");
     for (int i = 0; i < 4; i++) check_queue_quiet(crowd[i]);
+
+    // Slots of two cycles hold the slot time behind slots still draining, while rate code 1 reaches 511 slots, so
+    // that a reach with its hold periods is cut to 508.
+    note("slots of two cycles, 16 queues at interval 1 in four classes, rate code 1 at 511 slots");
+    reg_write(REG_RATE_SLOT, 2);
+    reg_write(REG_RATE_INTERVAL, (1 << 20) | (1 << 10) | 511);
+    pick_queues(16, used, fast);
+    foreach (fast[i]) set_queue_cfg(fast[i], 0, 2 + i % 2);
+    foreach (fast[i]) backlog(fast[i], 4 + i % 4, 64);
+    wait_cycles(1500);
+    stop_all();
+    foreach (fast[i]) if (sb_grants[fast[i]] < 10)
+      fail($sformatf("queue %0d at two-cycle slots granted %0d times in 1500 cycles", fast[i], sb_grants[fast[i]]));
+    wait_idle(4000, "two-cycle slots");
+    for (int i = 0; i < 2; i++) check_queue_quiet(fast[i]);
   endtask
 
   // ------------------------------------------------------------------
