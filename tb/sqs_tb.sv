@@ -2757,6 +2757,19 @@ module sqs_tb;
       fail($sformatf("queue %0d at two-cycle slots granted %0d times in 1500 cycles", fast[i], sb_grants[fast[i]]));
     wait_idle(4000, "two-cycle slots");
     for (int i = 0; i < 2; i++) check_queue_quiet(fast[i]);
+
+    // Slots of one cycle, as RATE_SLOT of 0 or 1 gives: every parked queue must still return after its interval.
+    note("slots of one cycle, 8 queues at interval 1 in four classes");
+    reg_write(REG_RATE_SLOT, 1);
+    pick_queues(8, used, fast);
+    foreach (fast[i]) set_queue_cfg(fast[i], 0, 2 + i % 2);
+    foreach (fast[i]) backlog(fast[i], 4 + i % 4, 64);
+    wait_cycles(1500);
+    stop_all();
+    foreach (fast[i]) if (sb_grants[fast[i]] < 10)
+      fail($sformatf("queue %0d at one-cycle slots granted %0d times in 1500 cycles", fast[i], sb_grants[fast[i]]));
+    wait_idle(4000, "one-cycle slots");
+    for (int i = 0; i < 2; i++) check_queue_quiet(fast[i]);
   endtask
 
   // ------------------------------------------------------------------
