@@ -65,14 +65,14 @@ $(ROUTED_DB).odb: $(CTS_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(
 	  || { tail -30 $(ROUTED_DB).log; exit 1; }
 	@grep -E '^global route overflow|^antenna|^wiring' $(ROUTED_DB).log
 
-# timing ECO on the routed database, a copy of it when nothing violates
+# timing and marker ECO on the routed database, a copy of it when nothing violates and no marker is left
 $(ECO_DB).odb: $(ROUTED_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/eco.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(dir $@)
 	@echo "timing ECO of $(TOP)"
 	STAGE_IN=$(ROUTED_DB) STAGE_OUT=$(ECO_DB) \
 	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco.tcl > $(ECO_DB).log 2>&1 \
 	  || { tail -30 $(ECO_DB).log; exit 1; }
-	@grep -E '^(before|after) the ECO|^no ECO|^ECO added' $(ECO_DB).log
+	@grep -E '^(before|after) the ECO|^no ECO|^ECO added|^router markers|^marker round' $(ECO_DB).log
 
 # fill and the final database, DEF and netlist
 $(FINAL_DB).odb: $(ECO_DB).odb flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/final.tcl $(CONSTRAINT_FILES)
