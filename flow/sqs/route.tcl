@@ -50,8 +50,11 @@ if {$short > 0} {
   utl::error FLW 20 "Global route left $short edges short of tracks, see $::env(STAGE_OUT).congestion.rpt."
 }
 
-# detailed route
-detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+# Route in detail, with the access vias kept inside the M1 pins where they fit. A via that stands out of a short
+# pin bar, such as that of B2 in a flipped AOI221x1, can come within the corner spacing of the pin's own notch,
+# and the router's later rounds do not move it.
+detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 
 # ASAP7's technology LEF has no antenna rules, so this check can only come out clean.
 puts "antenna violations: [check_antennas]"
