@@ -52,14 +52,32 @@ proc route_markers {check_report router_report} {
   lsort -unique [concat [read_markers $check_report] [read_markers $router_report]]
 }
 
-# Nets at the markers, and the signal nets on the pins of every cell within a halo of them, in um. Clock nets,
-# supplies and the pins of macros stay unless a marker names them.
+# Whether a box in database units overlaps one of the windows, kept in buckets of a given size.
+proc in_windows {bbox windows bucket} {
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  set x1 [$bbox xMax]
+  set y1 [$bbox yMax]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $windows $bx,$by]} continue
+      foreach window [dict get $windows $bx,$by] {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# Nets at the markers, and the signal nets on the pins of every cell within a halo of them, in um. Of a macro
+# only the pins inside the halo count. Clock nets and supplies stay unless a marker names them.
 proc marker_nets {markers halo} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set bucket [expr {10 * $units}]
   set nets [dict create]
-  set boxes [dict create]
+  set windows [dict create]
   foreach marker $markers {
     lassign $marker type layer box names
     foreach name $names {
@@ -72,35 +90,18 @@ proc marker_nets {markers halo} {
     lassign $window wx0 wy0 wx1 wy1
     for {set bx [expr {$wx0 / $bucket}]} {$bx <= $wx1 / $bucket} {incr bx} {
       for {set by [expr {$wy0 / $bucket}]} {$by <= $wy1 / $bucket} {incr by} {
-        dict lappend boxes $bx,$by $window
+        dict lappend windows $bx,$by $window
       }
     }
   }
 
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set bbox [$inst getBBox]
-    set ix0 [$bbox xMin]
-    set iy0 [$bbox yMin]
-    set ix1 [$bbox xMax]
-    set iy1 [$bbox yMax]
-    set near 0
-    foreach key [lsort -unique [list [expr {$ix0 / $bucket}],[expr {$iy0 / $bucket}] \
-        [expr {$ix1 / $bucket}],[expr {$iy1 / $bucket}]]] {
-      if {![dict exists $boxes $key]} continue
-      foreach window [dict get $boxes $key] {
-        lassign $window wx0 wy0 wx1 wy1
-        if {$ix1 >= $wx0 && $ix0 <= $wx1 && $iy1 >= $wy0 && $iy0 <= $wy1} {
-          set near 1
-          break
-        }
-      }
-      if {$near} break
-    }
-    if {!$near} continue
+    if {![in_windows [$inst getBBox] $windows $bucket]} continue
+    set macro [[$inst getMaster] isBlock]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {$macro && ![in_windows [$iterm getBBox] $windows $bucket]} continue
       dict set nets [$net getName] $net
     }
   }
