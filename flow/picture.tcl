@@ -26,6 +26,19 @@ set view {
     gui::set_display_controls "Instances/Physical/*" visible false
   }
   set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-  save_image -width $width $::env(PICTURE_PNG)
+
+  # Show a small area, x0 y0 x1 y1 in um, with the wires, vias and pins of M1 and M2 and the cell names.
+  if {[info exists ::env(PICTURE_AREA)]} {
+    gui::set_display_controls "Layers/*" visible false
+    foreach layer {M1 V1 M2} { gui::set_display_controls "Layers/$layer" visible true }
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    save_image -area $::env(PICTURE_AREA) -width $width $::env(PICTURE_PNG)
+  } else {
+    save_image -width $width $::env(PICTURE_PNG)
+  }
 }
 gui::show $view false
