@@ -13,9 +13,10 @@ queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
 
 The block is **not signed off**. The run of record, signoff-full-4 (commit
 432e1a6), gives SIGNOFF FAIL: timing, LVS, DRC, the clock tree, equivalence
-and electrical checks pass; three router markers, the mixed bench run (also
-at gate level), the rate-limited grant rate and the run record are open, and
-the sign-off's power and drop checks stop on the locked register file power.
+and electrical checks pass; three router markers (cleared since by the ECO
+stage's marker rounds, run route-markers), the mixed bench run (also at gate
+level), the rate-limited grant rate and the run record are open, and the
+sign-off's power and drop checks stop on the locked register file power.
 Every open item is listed with its figure in signoff/pending.
 
 A queue can hold several grants (a grant table of twelve entries in each
@@ -55,16 +56,17 @@ queues, its review (rows G1 to G6) and its Murphi and reference models, the
 RTL and bench of that change, the register file pin access with the kit's
 own abstract, the power grid's M6 width rule and drop, the macro clock lead,
 the cause of the function change after placement (the scan stitch), the
-timing ECO stage, the hand-off views (`make handoff`, read back in run
-handoff-readback) and CI run side by side in about 13 minutes.
+timing ECO stage and its rounds on the router's last markers, the hand-off
+views (`make handoff`, read back in run handoff-readback) and CI run side by
+side in about 13 minutes.
 
 Open, each in signoff/pending: model findings M3 and M4, whose fixes are in
 the specification and the models but not yet in the RTL and bench (the mixed
 run shows M3); the rate-limited grant rate (800 of 1,000, review row S5);
-three router markers; utilization and region density over 70% on the frozen
-outline; the sign-off's power and drop checks, which stop on the locked
-register file power of 0.0 mW; the run record; coverage and mutants. The
-timing models are optimistic on the two reset inputs (run handoff-readback).
+utilization and region density over 70% on the frozen outline; the
+sign-off's power and drop checks, which stop on the locked register file
+power of 0.0 mW; the run record; coverage and mutants. The timing models are
+optimistic on the two reset inputs (run handoff-readback).
 
 ## Using the repository
 
