@@ -165,6 +165,15 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 204 over the adjusted capacity
      - 3 router, 0 DRC
      - 11,014 cells at the floorplan, without macros
+   * - route-markers (route-d)
+     - e857f9f
+     - routed, ECO, filled, GDS, sign-off routing, drc, slack, electrical
+     - 0 (+77.3)
+     - 0
+     - +1.3
+     - 204 over the adjusted capacity
+     - 0 router, 0 DRC
+     - netlist of signoff-full-4
    * - bench-rate-2
      - 057e27f
      - probe and bench workload only
@@ -200,6 +209,9 @@ Records
   sign-off's in slack-2 and the flow's own final report in the other rows.
 - signoff-full-4: the several-grants design laid out and signed off.
 - eco-trial: the timing ECO stage on a routed database.
+- route-markers: the three M1 corner markers at AOI221x1 pins, access vias
+  kept in the M1 pins, and the ECO stage's rounds on the router's last markers
+  (eco-a, eco-b, route-c, route-d; sign-off runs rt1 to rt3).
 - place-dont-touch: why holding the port buffers changed the function that
   the sign-off read, and the fix in the scan chain stitch.
 - bench-rate-1: the rate-limited case with classes 0 and 2 gives 533 grants
