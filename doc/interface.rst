@@ -390,7 +390,10 @@ Rate limiting
 A queue with T not 0 is rate limited: each top-up of its deficit parks it
 for the interval of its rate code, so its long-term rate is one quantum for
 each interval. The wheel has 512 slots. The slot time advances by one slot
-every ``RATE_SLOT`` cycles. A queue parked when the slot time is s returns at
+every ``RATE_SLOT`` cycles. While a park waits for the wheel, the slot time
+does not advance in two cycles running, because a slot-time step and an
+append share the wheel's sequencer, so with ``RATE_SLOT`` of 0 or 1 a slot then
+lasts two cycles and the extra cycle counts as a hold (see below). A queue parked when the slot time is s returns at
 slot s + k (modulo 512), where k is its code's interval from
 ``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. The slot
 time of a park is read when the wheel appends the queue, a few cycles after

@@ -504,7 +504,11 @@ The slot time advances every ``RATE_SLOT`` cycles, unless it would move
 more than three slots past the oldest slot still draining (empty slots never
 drain, so this also holds time behind a long drain). A parked queue arrives
 at the wheel's park queue of its class. The append sequencer takes one
-operation a cycle, a drain start or an append. An append computes the slot
+operation a cycle, a drain start or an append. A drain start goes first,
+except in the cycle after another drain start while a park can be appended:
+the slot time then waits a cycle for the append. Without that, slots of one
+cycle would give every sequencer cycle to drain starts and no park would ever
+reach the wheel. An append computes the slot
 s + k + h, where s is the slot time, k the interval of the queue's rate code
 (0 taken as 1) and h the number of whole slot periods, up to three, that the
 slot time has been held at s, with k + h cut to 508. Parks made during a

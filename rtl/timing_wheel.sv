@@ -165,7 +165,22 @@ module timing_wheel
   // advance the slot time when the slot is due and its walker free
   assign slot_last_count = (cfg_rate_slot == 16'd0) ? 16'd0 : cfg_rate_slot - 16'd1;
   assign slot_due = slot_count >= slot_last_count;
-  assign advance = ~init_busy & slot_due & walker_free[start_walker];
+
+  // An advance right after another one waits a cycle while a park can be
+  // appended. With slots of one cycle the drain starts would otherwise take
+  // every sequencer cycle, and no park would ever reach the wheel.
+  logic advance_last;
+  logic append_ready;
+
+  assign advance = ~init_busy & slot_due & walker_free[start_walker] & ~(advance_last & append_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_last <= 1'b0;
+    end else begin
+      advance_last <= advance;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -346,7 +361,8 @@ module timing_wheel
   logic                   start_append;
   logic [NUM_CLASSES-1:0] park_take;
 
-  assign start_append = ~init_busy & ~advance & park_found & append_room;
+  assign append_ready = park_found & append_room;
+  assign start_append = ~init_busy & ~advance & append_ready;
   assign park_take = (park_pick | partner_pick) & {NUM_CLASSES{start_append}};
 
   always_ff @(posedge wheel_clk) begin
