@@ -69,3 +69,5 @@ After function-3 a last case was added to the rate run, with slots of one
 cycle, which the RTL fails: no park is ever appended while the slot time
 advances every cycle. The run is listed as a failure, and coverage and
 mutants are not measured while it fails. The gate-level runs were not done.
+
+The fault is fixed, and the runs are repeated, in function-4.

@@ -5,9 +5,13 @@ Each run that decided something has a record beside this table. Slack is in
 ps, setup at SS and hold at FF with the constraints of the functional mode.
 Until the clock tree exists, clocks are ideal and hold is only indicative.
 
-The RTL is frozen at commit e8bbadd, the last RTL change, which the
-rate-limited throughput of the design review's case S5 called for. From there
-on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 4fa5e46. The RTL changes after the freeze of
+dcc9a1c each had a failing test or model finding as their reason: the bank
+took the fixes of model findings M3 and M4 (the mixed bench run and the
+protocol models), and the wheel's sequencer lets a waiting park in after a
+slot-time step (the rate run's case of one-cycle slots, run function-4).
+From there on an RTL change needs a reason from a report, a review or a
+failing test.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +187,24 @@ on an RTL change needs a reason from a report, a review or a failing test.
      - 
      - 
      - 
+   * - function-3
+     - a0059dd
+     - bench, coverage and mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - function-4
+     - 4fa5e46
+     - bench, coverage and mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -223,5 +245,10 @@ Records
 - bench-rate-2: the release queues and three changes of the wheel take the
   rate-limited case from 333 to about 840 grants per 1,000 cycles, short of
   1,000.
+
+- function-3: the bench on the model-checked rules of findings M3 and M4,
+  with coverage and mutants.
+- function-4: the wheel's sequencer with slots of one cycle, and the bench,
+  coverage and mutants on the frozen RTL.
 
 Short excerpts of the reports are in excerpts/.
