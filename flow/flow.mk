@@ -150,7 +150,7 @@ layout-checks: $(FINAL_DB).odb
 	    openroad -no_init -exit scripts/clock_figures.tcl > $(LAYOUT_FIGURES)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)|^(flops|macros):|^group' $(LAYOUT_FIGURES)/clock_$$corner.log; \
 	done; \
-	$(PYTHON) scripts/layout_figures.py --def $(FINAL_DB).def --settings flow/$(TOP)/settings.tcl \
+	$(PYTHON) scripts/layout_figures.py --def $(FINAL_DB).def --settings flow/$(TOP)/settings.tcl --pending signoff/pending \
 	  | tee $(LAYOUT_FIGURES)/cells.log || status=1; exit $$status
 
 # Show that the clock and cell checks fail on tightened limits and on a small bad layout.

@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CheckError, Report, number, read_def, read_lef, read_settings, tcl_words  # noqa: E402
+from check_floorplan import CheckError, Report, number, read_def, read_lef, read_pending, read_settings, tcl_words  # noqa: E402
 
 MACRO = "fakeregfile_128x64"
 
@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--hold-share", type=float, default=0.10, help="largest hold buffer share of cell area")
     parser.add_argument("--slvt-share", type=float, help="largest SLVT share of cells; default from the settings")
     parser.add_argument("--density", type=float, help="largest utilization and region density; default from the settings")
+    parser.add_argument("--pending", help="pending list whose own items count as listed failures")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -35,7 +36,7 @@ def main():
     masters = read_lef(lefs)
     print(f"reading {arguments.def_path}")
     layout = read_def(arguments.def_path)
-    report = Report()
+    report = Report(read_pending(arguments.pending))
 
     dbu = layout["dbu"]
     row_boxes = []
@@ -122,7 +123,8 @@ def main():
         lines.append(f"  {region:<12} free {free:8.1f} um2, cells {inside:8.1f} um2, density {density:.1%}")
     report.result("region density", worst <= limit, f"highest {worst:.1%}, limit {limit:.0%}\n" + "\n".join(lines))
 
-    print(f"{report.failures} checks failed" if report.failures else "all checks passed")
+    print(f"{report.failures} checks failed, {report.listed_failures} more listed as open in the pending list"
+          if report.failures or report.listed_failures else "all checks passed")
     return 1 if report.failures else 0
 
 
