@@ -19,16 +19,16 @@ pins (``rclk`` and ``wclk``).
 
 .. include:: insertion_table.rst
 
-The figures are from run signoff-full-4 (commit 432e1a6). At SS every sink
-arrives within 304.4 ps of the ``clk`` pin, with a mean late arrival of about
-290 ps, and the skew of ``clk`` is 26.5 ps (24.5 ps at FF). The
+The figures are from run release-1.0 (commit 41664c4). At SS every sink
+arrives within 305.6 ps of the ``clk`` pin, with a mean late arrival of about
+283 ps, and the skew of ``clk`` is 38.2 ps (35.5 ps at FF). The
 host-interface and transmit blocks are built to the same cap of 350 ps, so
 your top must build the shared root to the ``clk`` pin of each copy of
 ``sqs`` with the same arrival as at their clock pins, and no later than
-45.6 ps after it, to keep every sink within the cap. To align the mean
+44.4 ps after it, to keep every sink within the cap. To align the mean
 arrival with blocks built to the full 350 ps, deliver ``clk`` to this block
-about 60 ps later than to theirs. The register file clock pins lead the
-flops that feed them by at most 10.3 ps at SS and 14.1 ps at FF. These
+about 65 ps later than to theirs. The register file clock pins lead the
+flops that feed them by at most 13.3 ps at SS and 14.9 ps at FF. These
 figures rest on the register file's typical-only timing view and are
 estimates.
 
@@ -159,12 +159,12 @@ Power
 
 The block's supply pins are the VDD and VSS straps of the M8 and M9 mesh,
 1.6 um wide at a 10 um pitch, which your top lands its grid on. The static
-drop inside the block, fed over those pins, is 1.07% on VDD and 1.22% on
-VSS at SS with the workload's activity (118.7 mW for the block), measured by
-the project's own drop check on run signoff-full-4, because the sign-off's
+drop inside the block, fed over those pins, is 1.40% on VDD and 1.10% on
+VSS at SS with the workload's activity (118.1 mW for the block), measured by
+the project's own drop check on run release-1.0, because the sign-off's
 power check stops on the register file power of the limits (see
 signoff/pending). The chip's 3% per rail is shared between levels, so the
-drop of your grid to these pins must stay within what is left, about 1.8%.
+drop of your grid to these pins must stay within what is left, about 1.6%.
 Each register file counts only its own Liberty power, about 5 mW at
 900 MHz, which is a typical-only estimate.
 
@@ -217,7 +217,7 @@ each view follows whatever layout the flow last produced.
 ``make handoff-readback`` reads every view back and tables the port paths,
 and ``make handoff-readback-fails`` shows its comparison failing on bad
 inputs. The figures of the last read-back are in the run record
-handoff-readback.
+release-1.0.
 
 The abstract has its signal pins on M4 and M5 at the die edge and its
 supply pins VDD and VSS on the M8 and M9 straps. M1 to M7 are obstructed over
@@ -242,6 +242,10 @@ bounds both to one core period, with the clock latency ignored, and the
 model turns that bound into a setup check at the clock pin that credits the
 block's clock insertion. Budget the resets against ``sqs_func.sdc``, or add
 the clock tree path of the model's clock pin to their arrival.
+
+The models are pessimistic on the doorbell inputs' setup, by 12.2 ps at SS
+and 3.8 ps at FF, and on the APB inputs' hold, by 3.4 ps at SS, against
+the routed block (run release-1.0).
 
 The SDC files are the project's constraints with every value resolved, so
 they read without any file outside the repository. Their port delays refer

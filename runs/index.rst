@@ -205,6 +205,15 @@ failing test.
      - 
      - 
      - 
+   * - release-1.0
+     - 41664c4
+     - clean checkout, routed, GDS, whole sign-off, recorded, hand-off views
+     - 0 (+82.5)
+     - 0
+     - +2.7
+     - 191 over the adjusted capacity, 0 edges short of tracks
+     - 0 router, 0 DRC, LVS clean
+     - 12,263.5 without macros
 
 Records
 -------
@@ -222,7 +231,7 @@ Records
 - signoff-full-1: the first whole sign-off run, every failing item and cause.
 - signoff-full-2: port buffers held through repair, which changed the
   function of the routed netlist; the change was taken back.
-- signoff-full-3: the run of record, whose figures are in signoff.csv.
+- signoff-full-3: the run of record before the several-grants change.
 - handoff-readback: the block's abstract, timing models, netlists, SPEF and
   resolved SDC, read back into a small top and against the routed block.
 - power-grid: M7 straps in place of the M5 to M8 via stacks, which clears
@@ -250,5 +259,9 @@ Records
   with coverage and mutants.
 - function-4: the wheel's sequencer with slots of one cycle, and the bench,
   coverage and mutants on the frozen RTL.
+
+- release-1.0: the release run from a clean checkout, its verdict, figures,
+  open items and the read-back of its hand-off views; its figures are in
+  signoff.csv.
 
 Short excerpts of the reports are in excerpts/.

@@ -11,62 +11,71 @@ queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
 
 ![Routed layout](doc/images/routed.png)
 
-The block is **not signed off**. The run of record, signoff-full-4 (commit
-432e1a6), gives SIGNOFF FAIL: timing, LVS, DRC, the clock tree, equivalence
-and electrical checks pass; three router markers (cleared since by the ECO
-stage's marker rounds, run route-markers), the mixed bench run (also at gate
-level), the rate-limited grant rate and the run record are open, and the
-sign-off's power and drop checks stop on the locked register file power.
-Every open item is listed with its figure in signoff/pending.
+This is release 1.0, and the block is **not signed off**. Its release run,
+release-1.0, was made from a clean checkout of commit 41664c4 and gives
+SIGNOFF OPEN: 25 checks pass, among them timing at both corners, LVS, DRC,
+routing, the clock tree, equivalence, the bench on RTL and netlists,
+coverage and mutants, and every check that fails is a listed open item. The
+annotated tag v1.0 marks the commit that adds the run's records. It differs
+from 41664c4 only in records, documents, the pending list and the
+layout-check recipe, which now counts listed items as the floorplan check
+does. Every open item stands with its figure in signoff/pending.
 
 A queue can hold several grants (a grant table of twelve entries in each
 bank), and rate-limited queues return through release queues. The RTL is
-frozen at commit dcc9a1c; from there an RTL change needs a reason from a
+frozen at commit 4fa5e46. From there an RTL change needs a reason from a
 report, a review or a failing test.
 
 ## Targets and measured results
 
-Run names refer to the run table in runs/index.rst.
+Every figure is from run release-1.0 (commit 41664c4), whose record is in
+runs/release-1.0.rst and whose recorded figures are in runs/signoff.csv.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| grant rate, two classes | at least 1,000 per mille | 1,000 | signoff-full-4, 432e1a6 |
-| grant rate, one class | at least 500 per mille | 500 | signoff-full-4, 432e1a6 |
-| grant rate, one queue in each of two classes | at least 1,000 per mille | 1,000 | signoff-full-4, 432e1a6 |
-| grant rate, one queue alone | at least 500 per mille | 500 | signoff-full-4, 432e1a6 |
-| grant rate, all queues rate limited | at least 1,000 per mille | 800, **open** | signoff-full-4, 432e1a6 |
-| idle doorbell to grant | at most 12 cycles | 10 | signoff-full-4, 432e1a6 |
-| setup at SS, hold at FF | not negative | pass (42 of 42 items) | signoff-full-4, 432e1a6 |
-| clock insertion at every sink, SS | at most 350 ps | 304.4 ps | signoff-full-4, 432e1a6 |
-| clock skew | at most 80 ps | 26.5 ps (SS), 24.5 ps (FF) | signoff-full-4, 432e1a6 |
-| macro clock pins ahead of their flops | at most 15 ps | 10.3 ps (SS), 14.1 ps (FF) | signoff-full-4, 432e1a6 |
-| hold buffers | under 10% of cell area | 4.43% | signoff-full-4, 432e1a6 |
-| SLVT share of cells | at most 28% | 2.1% | signoff-full-4, 432e1a6 |
-| die area | at most 26,100 um2 | 26,059 um2 | signoff-full-4, 432e1a6 |
-| utilization routed, region density | at most 70% | 75.6%, 75.3%, **open** | signoff-full-4, 432e1a6 |
-| static IR drop | at most 3% per rail | 1.07% VDD, 1.22% VSS (own check; sign-off's check stops, **open**) | signoff-full-4, 432e1a6 |
-| router markers, DRC, LVS | none | 3 router, **open**; DRC and LVS clean | signoff-full-4, 432e1a6 |
-| cells | about 50,000, at most 100,000 | 72,464 synthesized | signoff-full-4, 432e1a6 |
-| bench coverage, mutants | 90%; 26 of 30, 14 of 20 | not measured while the mixed run fails, **open** | signoff-full-4, 432e1a6 |
+| target | limit | measured |
+|---|---|---|
+| grant rate, two classes | at least 1,000 per mille | 1,000 |
+| grant rate, one class | at least 500 per mille | 500 |
+| grant rate, one queue in each of two classes | at least 1,000 per mille | 1,000 |
+| grant rate, one queue alone | at least 500 per mille | 500 |
+| grant rate, all queues rate limited | at least 1,000 per mille | 802, **open** |
+| idle doorbell to grant | at most 12 cycles | 10 |
+| setup at SS, hold at FF | not negative | +82.5 ps, +2.7 ps |
+| clock insertion at every sink, SS | at most 350 ps | 305.6 ps |
+| clock skew | at most 80 ps | 38.2 ps (SS), 35.5 ps (FF) |
+| register file clock pins ahead of their flops | at most 15 ps | 13.3 ps (SS), 14.9 ps (FF) |
+| hold buffers | under 10% of cell area | 4.21% |
+| SLVT share of cells | at most 28% | 2.2% |
+| die area | at most 26,100 um2 | 26,059 um2 |
+| utilization routed, region density | at most 70% | 75.5%, 75.8%, **open** |
+| static IR drop | at most 3% per rail | 1.40% VDD, 1.10% VSS (own check; the sign-off's check stops, **open**) |
+| router markers, DRC, LVS | none | none, clean, clean |
+| cells | about 50,000, at most 100,000 | 72,154 synthesized |
+| bench coverage | at least 90% | 99.78% of lines, 98.80% of branches |
+| mutants caught | at least 85%, control logic 70% | 26 of 30, 18 of 20 |
+| bench runs on RTL and netlists | all pass | 12 of 12, gate-level 24 of 24 items |
 
 ## What is closed and what is open
 
 Closed: the specification of several grants per queue and of the release
-queues, its review (rows G1 to G6) and its Murphi and reference models, the
-RTL and bench of that change, the register file pin access with the kit's
-own abstract, the power grid's M6 width rule and drop, the macro clock lead,
-the cause of the function change after placement (the scan stitch), the
-timing ECO stage and its rounds on the router's last markers, the hand-off
-views (`make handoff`, read back in run handoff-readback) and CI run side by
-side in about 13 minutes.
+queues, its review and its Murphi and reference models; the RTL and bench
+of that change, with the fixes of model findings M3 and M4 and a fault of
+one-cycle wheel slots that the bench found (run function-4); the register
+file pin access with the kit's own abstract; the power grid; the macro clock
+lead; the router's last markers (run route-markers); the timing ECO stage;
+the hand-off views and the insertion table in doc/integration.rst; CI side
+by side, about 24 minutes from a clean clone on seven cores.
 
-Open, each in signoff/pending: model findings M3 and M4, whose fixes are in
-the specification and the models but not yet in the RTL and bench (the mixed
-run shows M3); the rate-limited grant rate (800 of 1,000, review row S5);
-utilization and region density over 70% on the frozen outline; the
-sign-off's power and drop checks, which stop on the locked register file
-power of 0.0 mW; the run record; coverage and mutants. The timing models are
-optimistic on the two reset inputs (run handoff-readback).
+Open, each in signoff/pending:
+
+- The sign-off's power and drop checks stop on the locked register file
+  power of 0.0 mW, also in sign-off 1.6d. The project's drop check stands
+  in (`make ir-drop`).
+- The rate-limited grant rate, 802 of 1,000 per mille (review case S5).
+- Utilization and region density above 70% on the frozen outline, whose
+  locked die area leaves no room for the grown netlist.
+- The timing models differ from the routed block by more than 2 ps on five
+  port comparisons. They are optimistic on the two resets and pessimistic
+  on doorbell setup and APB input hold (run release-1.0).
 
 ## Using the repository
 
