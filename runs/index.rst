@@ -214,6 +214,15 @@ failing test.
      - 191 over the adjusted capacity, 0 edges short of tracks
      - 0 router, 0 DRC, LVS clean
      - 12,263.5 without macros
+   * - release-1.0-repeat
+     - 2263028 (tag v1.0)
+     - clean checkout, make signoff repeated
+     - 0 (+82.5)
+     - 0
+     - +2.7
+     - as release-1.0
+     - 0 router, 0 DRC, LVS clean
+     - 12,263.5 without macros
 
 Records
 -------

@@ -118,6 +118,26 @@ functional mode, hold +7.12 ps at FF in shift mode), the GDS outline equals
 the abstract's, and ``make handoff-readback-fails`` showed the comparison
 failing on a model of the wrong corner and a GDS of another outline.
 
+Repeat at the tag
+-----------------
+
+``make signoff``, without ``--record``, was run again from a clean checkout
+of 2263028, the commit tagged v1.0, with the same thread count (run
+release-1.0-repeat). Its synthesized netlist and routed DEF equal those of
+release-1.0, and it gives the same verdict with the record check passing
+against runs/signoff.csv. The project's layout and drop checks pass with
+their two listed items, and ``make signoff`` exits 0.
+
+::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN sqs (not signed off): 26 passed; open: power, ir, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   0 checks failed, 2 more listed as open in the pending list
+
+CI (``.ci/run``) passed on the same commit from a clean clone with an empty
+HOME in 23 minutes on seven cores.
+
 Not run
 -------
 
