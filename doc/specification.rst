@@ -384,16 +384,22 @@ Rules that keep wakeups and queues from being lost
 - At each bank, an operation that has waited 16 cycles goes first, then a
   wheel operation, then engine visits, then the other operations. The wheel
   goes ahead of visits because each release in a walk waits for the one
-  before it. The ingress units queue operations by bank, so a busy bank does
-  not hold up the others.
+  before it. The engine's park credits cover the cycles that a visit waits
+  (see Timing wheel). Visits ahead of the wheel, with a wheel operation
+  going first once it has waited a cycle, and visits behind unparks only,
+  were both tried with eight park credits and lowered the rate-limited
+  rate, because the longer walks held the slot time more often. The ingress
+  units queue operations by bank, so a busy bank does not hold up the
+  others.
 - Each engine has at most one visit waiting at the crossbar, and bank
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
   queue take at most one entry a cycle.
-- An engine issues a visit only while it holds a grant credit and a park
-  credit (four of each). The grant FIFO of each class and the wheel's park
-  queue of each class have four entries, so a bank never waits for room in
-  either, and the wheel's unpark and link operations always progress.
+- An engine has four grant credits and eight park credits, and issues a
+  visit only while it holds one of each. The grant FIFO of each class has
+  four entries and the wheel's park queue of each class eight, so a bank
+  never waits for room in either, and the wheel's unpark and link operations
+  always progress.
 - The wheel never appends to a slot that is draining. Its slot time never
   moves more than three slots past the oldest slot still draining, and an
   append reaches at most 508 slots past the slot time, its hold periods
@@ -492,10 +498,9 @@ need a grant-table entry (see Grant table). Two backlogged queues in one
 bank fill its pipeline with their visits, so each doorbell for that bank
 costs one grant. With every queue of two classes rate limited, each grant
 also costs a park, a release and a link, all of them bank operations and
-none of them leaf writes. The engines' park credits, which return only after
-the wheel has taken the park, and the waits of visits behind wheel
-operations at the banks then set that rate, below one grant a cycle (see
-the record of the rate-limited runs).
+none of them leaf writes. The wheel then sets that rate, below one grant a
+cycle, because it holds the slot time for about one cycle in seven and so
+stretches every interval (see the record of the rate-limited runs).
 
 Timing wheel
 ------------
@@ -514,6 +519,22 @@ s + k + h, where s is the slot time, k the interval of the queue's rate code
 slot time has been held at s, with k + h cut to 508. Parks made during a
 hold then spread over slots as they would if the slot time had moved on, and
 none is released early.
+
+The park queue of a class has eight entries, one for each park credit of
+its engine, and the depth is set by the time a credit takes to return. An
+engine takes a credit in the cycle it finds a queue, cycle 0. Without a
+wait, the visit enters its bank in cycle 1, its result is presented in
+cycle 4 and pushed into the park queue, the sequencer takes the park in
+cycle 5, and the credit returns at the edge that ends cycle 6, in time for a
+leaf read in cycle 7 and the next find in cycle 8. An engine finds at most
+one queue every two cycles, so at full rate it holds (8 + w) / 2 credits,
+where w is the number of cycles that its visit waits for the bank and its
+park waits for the sequencer. Four credits left no room for any wait, and
+the engines lost about 11% of their read slots without a credit. Eight
+credits cover eight cycles of waiting, for example a visit behind wheel
+operations at its bank and a park behind a drain start and appends held by
+a full link queue. With eight, no read slot was lost for a park credit in
+the rate-limited workload, and sixteen gave the same rate.
 
 Each slot holds two lists, whose fronts are in the heads and the tails
 memory. An append pushes the queue onto the front of one list, linked to the
