@@ -65,7 +65,7 @@ V3 also blocked in the strip                 13        V3 vias forced into the s
 
 The floorplan now adds the V4 and M5 strip to every macro after the power grid, so the grid is as before (no
 macro or core M5 strap lies in a strip). The router's pin-access and via-in-pin options were read, not run:
-laypnr has no separate access step, and keeping vias inside the pins had made the earlier run worse (2,735).
+the router has no separate access step, and keeping vias inside the pins had made the earlier run worse (2,735).
 The macro's orientation and the M4 track offset leave the pin to rail geometry as it is, and were not tried.
 
 Sign-off
