@@ -28,6 +28,11 @@ set files [lsearch -all -inline -not [split [string trim [read [open $env(SYNTH_
 set options {}
 foreach param $env(SYNTH_PARAMS) { lappend options -parameter $param }
 read_rtl -top $top {*}$options {*}$files
+
+# Keep the named units apart when only their cells are counted.
+if {[info exists env(SYNTH_UNITS)]} {
+  set_keep_hierarchy {*}$env(SYNTH_UNITS)
+}
 link_design $top
 
 # constraints

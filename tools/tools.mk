@@ -149,3 +149,17 @@ floorplan-fault-fails: $(SYNTH_NETLIST)
 	  echo "the floorplan stage passed two stacked macros"; exit 1; fi
 	@grep -E 'overlaps|FLW-0004' build/flow/fault/floorplan.log | head -3
 	@echo "the floorplan stage stopped on the stacked macros, as it must"
+
+# Count the cells of each unit in a second synthesis that keeps the units apart. Its netlist serves nothing else.
+UNITS_DIR = build/synth-units
+UNIT_MODULES = db_ingress cpl_ingress ready_map class_engine bank_xbar queue_bank timing_wheel grant_arb apb_regs \
+  apb_bridge init_seq
+$(UNITS_DIR)/synth.log: $(RTL_FILES) $(FUNC_SDC) $(CONSTRAINT_FILES) tools/synth.tcl
+	@mkdir -p $(UNITS_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(UNITS_DIR)/files.f
+	@echo "synthesis of $(TOP) with the units kept apart"
+	@rm -rf $(UNITS_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_DIR=$(UNITS_DIR) SYNTH_FILES=$(UNITS_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(FLOW_THREADS) SYNTH_UNITS="$(UNIT_MODULES)" \
+	  $(PINNED) $(SYNTHESIS) tools/synth.tcl > $(UNITS_DIR)/synth.tmp 2>&1 || { tail -30 $(UNITS_DIR)/synth.tmp; exit 1; }
+	@mv $(UNITS_DIR)/synth.tmp $@
