@@ -35,10 +35,14 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
+.PHONY: synth cells-by-unit floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
   layout-checks layout-checks-fail ir-drop ir-drop-fail signoff handoff handoff-readback handoff-readback-fails
 
 synth: $(SYNTH_NETLIST)
+
+# Table the cells of each unit, from a synthesis that keeps the units apart.
+cells-by-unit: $(UNITS_DIR)/synth.log scripts/cells_by_unit.py
+	$(PYTHON) scripts/cells_by_unit.py $(UNITS_DIR)/synth.log --top $(TOP)
 
 floorplan: $(FLOORPLAN_DB).odb
 
