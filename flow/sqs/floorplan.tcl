@@ -61,8 +61,8 @@ if {$leaf_gap >= $row_height - 1e-6} {
   utl::error FLW 9 [format "Leaf macros on the grid would stand %.3f um below the north edge of the core." $leaf_gap]
 }
 set core_area [expr {$core_width * $core_height}]
-puts [format "starting utilization %.1f%%, cells over the core less the macros" \
-  [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts [format "starting utilization %.1f%%, cells at scan size and macros over the core" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 set core_left $core_margin
