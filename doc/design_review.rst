@@ -394,3 +394,82 @@ specification before its RTL, showed these cases against the reviewed text.
      - low
      - The interface now takes the bank's rule.
      - Reference model test of an overrun charge on a queue with an entry.
+
+Park queue review
+-----------------
+
+The change to eight park credits and eight-entry park queues was reviewed
+against the requirements and the changed specification alone, before its
+RTL, on three cases: a full park queue at a slot-time step, a core reset
+with parks queued, and both classes of a shared leaf memory rate limited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Six links to one bank wait in the link queue when a queue q is
+       appended to slot s + 1 in the last cycle of slot s. The slot time
+       steps and the drain start commits while the link of q still waits.
+       Read as written, the walk sent the first unpark at once, read a stale
+       link and lost the other queues of the slot.
+     - high
+     - The wheel already holds an unpark while a link for its bank waits in
+       the link queue. The specification now states that rule in the walk
+       (Timing wheel).
+     - Not yet covered by a case that holds a link in the queue while its
+       slot drains.
+   * - P2
+     - With ``RATE_SLOT`` of 1 and two classes rate limited at intervals of
+       1 and 2 slots, no two parks of the classes go to one slot, so every
+       append serves one park and drain starts take every other sequencer
+       cycle. The interface claimed one grant a cycle for any pair of
+       classes.
+     - medium
+     - The interface states the rate-limited rate that the block reaches
+       and the sequencer's limit for parks that can't be paired.
+     - Not run at two intervals. Bench run ``test=workload`` measures equal
+       intervals.
+   * - P3
+     - A visit that waits at its bank holds the engine's one visit slot, so
+       park credits can't cover that wait, although the depth derivation
+       counted it. The return of a grant credit was not stated.
+     - medium
+     - The derivation counts only the park's wait for the sequencer, states
+       when each credit returns, and says that a bank wait costs read slots
+       whatever the credits.
+     - Run bench-rate-3 (read slots lost for a park credit, by depth).
+   * - P4
+     - The credit timing put the leaf read and the find in different
+       cycles, against the pipeline section, and gave no rounding for
+       (8 + w) / 2.
+     - low
+     - The derivation names the read that tests the credit and rounds up:
+       the next whole number at or above (7 + w) / 2.
+     - Run bench-rate-3.
+   * - P5
+     - With all eight park queues full, a park could wait for a time that no
+       rule bounded, and the order in which the sequencer takes the classes
+       was not stated.
+     - low
+     - The sequencer takes the classes in round-robin order, so a park waits
+       for at most seven other appends, each behind at most one drain
+       start, while the link queue has room. A bound on link queue stalls is
+       not stated.
+     - No run checks a bound on the wait of a park.
+   * - P6
+     - The handshake outputs come from flops, so after ``rst_n`` falls
+       without a clock, ``db_ready``, ``cpl_ready`` or ``gnt_valid`` stays
+       high until the first clock edge, and a transfer can complete at that
+       edge while the logic behind the port is in reset.
+     - low
+     - Each handshake output is cut by the synchronized reset of its
+       domain, which asserts without a clock: ``db_ready``, ``cpl_ready``
+       and ``gnt_valid`` by the core reset, ``apb_pready`` by the APB reset.
+     - Not yet covered by a case that asserts a reset between clock edges
+       with a transfer offered.

@@ -380,9 +380,16 @@ blocked from that grant until its completion. A fenced WQE posted behind a
 backlog therefore takes one completion time for each grant needed to reach
 it, with the budget of one quantum each.
 
-With every queue of two active classes rate limited, rates that add up to at
-least one top-up a cycle, and completions that charge no more than the
-quantum, the grant link carries one grant a cycle for any pair of classes.
+With every queue of two active classes rate limited at one rate code, rates
+that add up to at least one top-up a cycle, and completions that charge no
+more than the quantum, the grant link carries about 0.84 grants a cycle (run
+bench-rate-3), because the wheel holds its slot time for about one cycle in
+seven. Parks of classes with different intervals can't share a slot, so each
+append then serves one park. The wheel's sequencer takes a drain start for
+each slot that holds queues, up to one in ``RATE_SLOT`` cycles (one in two
+when ``RATE_SLOT`` is 0 or 1), and one append in each other cycle, so parks
+that can't be paired allow at most 1 - 1 / ``RATE_SLOT`` grants a cycle (a
+half for ``RATE_SLOT`` of 0 to 2).
 
 Rate limiting
 -------------
@@ -562,6 +569,11 @@ Resets and initialization
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain. ``test_mode`` bypasses the synchronizers.
+
+``db_ready``, ``cpl_ready`` and ``gnt_valid`` fall as soon as ``rst_n`` is
+asserted, and ``apb_pready`` as soon as ``presetn`` is, without waiting for
+a clock edge, so no transfer completes once a reset of its port's logic is
+asserted.
 
 ``rst_n`` resets the core domain: every queue, the ready maps, the wheel, the
 configuration registers and counters, and the core side of the APB crossing.

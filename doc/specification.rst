@@ -522,19 +522,39 @@ none is released early.
 
 The park queue of a class has eight entries, one for each park credit of
 its engine, and the depth is set by the time a credit takes to return. An
-engine takes a credit in the cycle it finds a queue, cycle 0. Without a
-wait, the visit enters its bank in cycle 1, its result is presented in
-cycle 4 and pushed into the park queue, the sequencer takes the park in
-cycle 5, and the credit returns at the edge that ends cycle 6, in time for a
-leaf read in cycle 7 and the next find in cycle 8. An engine finds at most
-one queue every two cycles, so at full rate it holds (8 + w) / 2 credits,
-where w is the number of cycles that its visit waits for the bank and its
-park waits for the sequencer. Four credits left no room for any wait, and
-the engines lost about 11% of their read slots without a credit. Eight
-credits cover eight cycles of waiting, for example a visit behind wheel
-operations at its bank and a park behind a drain start and appends held by
-a full link queue. With eight, no read slot was lost for a park credit in
-the rate-limited workload, and sixteen gave the same rate.
+engine takes a grant credit and a park credit in the cycle it finds a queue,
+and issues a leaf read only while it holds at least one of each. The park
+credit returns in the cycle after the sequencer takes the park, or with the
+visit's result when the queue is not parked. The grant credit returns when
+the grant leaves the grant FIFO, or with the result when the visit grants
+nothing. Take a find in cycle 0 whose visit goes straight into its bank:
+the result is presented in cycle 4 and pushed into the park queue, the
+sequencer takes the park in cycle 5, and the credit counts again from
+cycle 7. The leaf read and the find of a visit share a cycle, and an engine
+reads at most every other cycle, so a credit is used at most once in every
+seven cycles plus the wait w of its park for the sequencer. An engine
+therefore needs the next whole number at or above (7 + w) / 2 park credits
+to read at full rate. Four credits cover a wait of one cycle. Eight cover
+waits of up to nine cycles, for example a drain start and appends held by a
+full link queue. In the rate-limited workload of run bench-rate-3, four
+credits lost about 11% of the engines' read slots and eight lost none, and
+sixteen gave the same grant rate as eight.
+
+A visit that waits at its bank holds the engine's one visit slot, so a bank
+wait costs read slots whatever the number of park credits. The bank order
+that causes such waits is kept (see Rules that keep wakeups and queues from
+being lost). Grant credits stay at four. A grant credit comes back when its
+grant leaves the grant FIFO for the output register, and the read slots lost
+for a grant credit were not counted.
+
+The sequencer takes the parks of the eight classes in round-robin order, one
+class an append, together with the partner of another class that goes to
+the same slot. A park waits for at most the appends of the seven other
+classes, each behind at most one drain start, while the link queue has room.
+The link queue empties at one or two links a cycle whenever their banks take
+them, and the banks take wheel operations ahead of visits, so appends are
+held only behind operations that have waited 16 cycles at a bank. No tighter
+bound is stated.
 
 Each slot holds two lists, whose fronts are in the heads and the tails
 memory. An append pushes the queue onto the front of one list, linked to the
@@ -551,13 +571,14 @@ append in the sequencer and two more.
 
 When the slot time reaches a slot, the walker of that slot (slot s drains in
 walker s mod 4) reads both fronts and marks the slot empty, and its two
-cursors walk the two lists at once. A cursor sends the front's unpark in the
-cycle that the drain start commits, and each later unpark in the cycle that
-the previous one returns N, so a step takes four cycles, and its list ends
+cursors walk the two lists at once. A cursor sends the front's unpark once
+the drain start has committed, and each later unpark once the previous one
+has returned N, so a step takes four cycles, and its list ends
 when an unpark returns the queue itself. A walker is free for the next slot
 when both cursors have seen the end of their lists. Four walkers drain four
 slots at once. Operations of the wheel reach each bank in the order the
-wheel issued them, so a link always lands before the unpark that reads it.
+wheel issued them: an unpark waits while a link for its bank is still in the
+link queue, so a link always lands before the unpark that reads it.
 
 A rate-limited queue that stays backlogged costs one leaf write, its first
 park, and then none: its later releases go through the release queue of its
@@ -580,6 +601,10 @@ Resets
 Every register uses a synchronous reset from the reset synchronizer of its
 domain, because ASAP7 scan flops have no asynchronous reset. Only the
 synchronizer flops clear asynchronously, and ``test_mode`` bypasses them.
+The handshake outputs ``db_ready``, ``cpl_ready`` and ``gnt_valid`` are
+gated by the core synchronizer's output, and ``apb_pready`` by the APB
+synchronizer's, so each falls when its reset asserts, before the first clock
+edge of the reset.
 
 After a core reset ``init_seq`` clears all 128 words of every macro in
 parallel, one word a cycle, and ``core_ready`` rises the cycle after the last
