@@ -93,8 +93,8 @@ module class_engine
   logic [63:0] word_above;
   logic [63:0] bit_above;
   logic        word_done;
-  logic [2:0]  grant_credit;
-  logic [2:0]  park_credit;
+  logic [$clog2(GRANT_CREDITS+1)-1:0] grant_credit;
+  logic [$clog2(PARK_CREDITS+1)-1:0]  park_credit;
 
   // read in flight
   logic [5:0]  fetch_word;
@@ -142,7 +142,7 @@ module class_engine
   assign summary_after = summary & word_start;
   assign word_current = word_above & ~{word_above[62:0], 1'b0};
   assign same_word = ~word_done & |(summary & word_current);
-  assign credits_ok = (grant_credit != 3'd0) & (park_credit != 3'd0);
+  assign credits_ok = (grant_credit != '0) & (park_credit != '0);
 
   always_comb begin
     if (|summary_after) begin
@@ -309,17 +309,17 @@ module class_engine
 
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
-      grant_credit <= 3'(GRANT_CREDITS);
-      park_credit <= 3'(PARK_CREDITS);
+      grant_credit <= $bits(grant_credit)'(GRANT_CREDITS);
+      park_credit <= $bits(park_credit)'(PARK_CREDITS);
     end else begin
-      grant_credit <= grant_credit - 3'(found_new) + 3'(grant_return) + 3'(grant_pop);
-      park_credit <= park_credit - 3'(found_new) + 3'(park_return) + 3'(park_pop);
+      grant_credit <= grant_credit - $bits(grant_credit)'(found_new) + $bits(grant_credit)'(grant_return) + $bits(grant_credit)'(grant_pop);
+      park_credit <= park_credit - $bits(park_credit)'(found_new) + $bits(park_credit)'(park_return) + $bits(park_credit)'(park_pop);
     end
   end
 
   // A credit above its count means a result or pop for a visit never taken.
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    (grant_credit <= 3'(GRANT_CREDITS)) && (park_credit <= 3'(PARK_CREDITS)));
+    (grant_credit <= $bits(grant_credit)'(GRANT_CREDITS)) && (park_credit <= $bits(park_credit)'(PARK_CREDITS)));
 
   // Data arriving while the spare is full would lose a queue.
   spare_room : assert property (@(posedge clk) disable iff (!rst_n)

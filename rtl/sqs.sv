@@ -79,6 +79,20 @@ module sqs
   logic [15:0] cfg_rate_slot;
   logic [26:0] cfg_rate_interval;
 
+  // handshakes cut by a reset
+  // A reset asserts without a clock, so each handshake output is cut by the
+  // synchronized reset of its domain. Otherwise the first clock edge of a
+  // reset could still complete a transfer that the reset then discards.
+  logic db_ready_unit;
+  logic cpl_ready_unit;
+  logic gnt_valid_unit;
+  logic apb_pready_unit;
+
+  assign db_ready = db_ready_unit & core_rst_n;
+  assign cpl_ready = cpl_ready_unit & core_rst_n;
+  assign gnt_valid = gnt_valid_unit & core_rst_n;
+  assign apb_pready = apb_pready_unit & apb_rst_n;
+
   // doorbell ingress
   logic                            early_valid;
   logic [2:0]                      early_class;
@@ -95,7 +109,7 @@ module sqs
     .rst_n       (core_rst_n),
     .core_ready  (core_ready),
     .db_valid    (db_valid),
-    .db_ready    (db_ready),
+    .db_ready    (db_ready_unit),
     .db_data     (db_data),
     .early_valid (early_valid),
     .early_class (early_class),
@@ -120,7 +134,7 @@ module sqs
     .rst_n         (core_rst_n),
     .core_ready    (core_ready),
     .cpl_valid     (cpl_valid),
-    .cpl_ready     (cpl_ready),
+    .cpl_ready     (cpl_ready_unit),
     .cpl_data      (cpl_data),
     .charge_valid  (charge_valid),
     .charge_op     (charge_op),
@@ -374,7 +388,7 @@ module sqs
     .result_valid (result_valid),
     .result       (result),
     .grant_pop    (grant_pop),
-    .gnt_valid    (gnt_valid),
+    .gnt_valid    (gnt_valid_unit),
     .gnt_ready    (gnt_ready),
     .gnt_data     (gnt_data),
     .grant_moved  (grant_moved)
@@ -398,7 +412,7 @@ module sqs
     .apb_paddr   (apb_paddr),
     .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
+    .apb_pready  (apb_pready_unit),
     .apb_pslverr (apb_pslverr),
     .req         (apb_req),
     .req_write   (apb_req_write),
