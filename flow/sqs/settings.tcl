@@ -4,9 +4,9 @@
 set design sqs
 set threads $::env(FLOW_THREADS)
 
-# floorplan, with the outline frozen at the die of the first routed layouts
-set die_width 202.338
-set die_height 128.790
+# floorplan, with the outline derived at RTL freeze from the synthesized netlist (see the floorplan document)
+set die_width 234.738
+set die_height 148.230
 set core_margin 2.16
 set core_utilization 0.53
 set core_aspect 1.6
