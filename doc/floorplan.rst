@@ -1,39 +1,47 @@
 Eulytite-SQS floorplan
 ======================
 
-The block is one flat rectangle of 202.338 x 128.790 um (26,059 um2), which stays fixed while the netlist
-changes. The 22 register files stand upright along the south and north edges and at the east edge, in facing
-pairs around the channels that hold the logic which reads them. Unless a section names another run, the figures
-below come from run place-1 (see Eulytite-SQS runs) of ``make place`` at ``NUM_CLASSES`` = 8, on a netlist of
-45,597 cells.
+The block is one flat rectangle of 234.738 x 148.230 um (34,795 um2), derived from the netlist of the RTL freeze
+and fixed from then on. The 22 register files stand upright along the south and north edges and at the east edge,
+in facing pairs around the channels that hold the logic which reads them. Unless a section names another run, the
+figures below come from run place-1 (see Eulytite-SQS runs) of ``make place`` at ``NUM_CLASSES`` = 8, on a netlist
+of 45,597 cells on the outline of the first freeze.
 
 Core size
 ---------
 
-The die and core are fixed numbers in the flow settings (``die_width``, ``die_height`` and ``core_margin``). They
-were taken from the routed layouts of a core that was still sized from the netlist, at 53% of cells and macros
-over the core and 1.6 times as wide as high. ``core_utilization`` and ``core_aspect`` now only record that start,
-and the floorplan check still holds the placed layout to them. The netlist can grow by some thousands of cells
-without a change to the outline, up to the region density limit below.
+The starting utilization is the area of the synthesized cells, with every plain flop counted at the size of its
+scan twin because the flops are swapped right after the floorplan, plus the area of the macros, over the core. The
+floorplan step prints it. The outline is derived at RTL freeze so that this starts at 53% with a core 1.6 times as
+wide as high, and it is then held in the flow settings (``die_width``, ``die_height`` and ``core_margin``) while the
+netlist changes. ``core_utilization`` and ``core_aspect`` record that start, and the floorplan check holds the
+placed layout to them.
+
+On the netlist of the RTL freeze (run signoff-full-5, 75,422 cells) the cells take 11,393.1 um2 at scan size and the
+macros 6,179.7 um2, 17,572.8 um2 together, so the core must hold 33,156 um2. The core height must be a whole number
+of 0.27 um rows for which the leaf macros, set on the 2.16 um macro grid, still touch the north edge within a row.
+That holds for one row count in every eight. At 533 rows (143.910 um) a core of 1.6:1 needs 230.4 um of width,
+which is 4,267 sites.
 
 =================================  ==========================================
 Quantity                           Value
 =================================  ==========================================
-Die                                202.338 x 128.790 um (26,059.1 um2)
+Die                                234.738 x 148.230 um (34,795.2 um2)
 Core margin                        2.16 um on every side
-Core                               198.018 x 124.470 um (3,667 sites, 461 rows)
-Core area                          24,647.3 um2
+Core                               230.418 x 143.910 um (4,267 sites, 533 rows)
+Core area                          33,159.5 um2
+Aspect ratio of the core           1.601
 Macro area, 22 x 8.36 x 33.6 um    6,179.7 um2
+Starting utilization               53.0%
 =================================  ==========================================
 
 The margin is a multiple of the 2.16 um macro grid (eight rows, 45 M4 pitches), so that macro corners on that
 grid put the register file pins on M4 tracks. The floorplan stops if the core is not a whole number of sites and
 rows, or if leaf macros on the grid would stand a row or more below the north edge of the core.
 
-The floorplan step measures the cell area of the synthesized netlist, with every plain flop counted at the size
-of its scan twin, because the flops are swapped right after the floorplan. It prints the starting utilization as
-that cell area over the core less the macros. On the netlist of run route-access-0 (45,511 cells) the cell area
-is 6,810.7 um2 and the starting utilization is 36.9%, or 52.7% with the macros counted in both.
+The outline of the first freeze, 202.338 x 128.790 um, was derived the same way from a netlist of 45,511 cells. The
+several-grants change grew the netlist to about 72,000 cells, which raised the starting utilization on that outline
+to 69.7% and the utilization after routing to 75.5%.
 
 Macro placement
 ---------------
