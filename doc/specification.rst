@@ -630,3 +630,92 @@ after the first global placement into eight core chains balanced within 5%
 and one ``pclk`` chain. The scan ports are in the RTL, with ``scan_out``
 driven low until the chains are stitched. Clock gates take ``scan_en`` as
 their test enable.
+
+Planned size
+------------
+
+The planned size is the netlist of the several-grants design at its RTL
+freeze: 75,422 cells after synthesis, the 22 register files among them
+(run signoff-full-5), against the estimate of about 50,000 cells. Cells were
+neither added nor cut to meet the estimate. The outline is derived from this
+netlist (see the floorplan document, section Core size).
+
+``make cells-by-unit`` counts the cells of each unit in a second synthesis
+that keeps the units apart. It gives 76,994 standard cells, about 2% more
+than the flat netlist, because optimization then stops at the unit borders.
+The planned column holds the estimate for each unit before scan and repair,
+which added up to about 40,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - planned
+     - at freeze
+     - area (um2)
+   * - ``queue_bank``
+     - 8
+     - 6,000
+     - 31,400
+     - 4,411.2
+   * - ``class_engine``
+     - 8
+     - 18,000
+     - 15,003
+     - 1,920.2
+   * - ``timing_wheel``
+     - 1
+     - 2,500
+     - 9,512
+     - 1,300.0
+   * - ``ready_map``
+     - 4
+     - 2,000
+     - 5,643
+     - 686.7
+   * - ``bank_xbar``
+     - 1
+     - 4,000
+     - 4,372
+     - 522.7
+   * - ``cpl_ingress``
+     - 1
+     - 900
+     - 3,477
+     - 482.9
+   * - ``grant_arb``
+     - 1
+     - 1,500
+     - 2,948
+     - 418.8
+   * - ``db_ingress``
+     - 1
+     - 900
+     - 2,672
+     - 360.7
+   * - ``apb_regs`` and ``apb_bridge``
+     - 1 each
+     - 4,000
+     - 1,830
+     - 259.9
+   * - ``init_seq`` and the top
+     - 1
+     - 300
+     - 137
+     - 15.0
+   * - total
+     -
+     - 40,100
+     - 76,994
+     - 10,378.0
+
+Most of the growth lies in the queue banks. The grant table of twelve
+entries a bank, each with G, S, A and a 15-bit deficit, is held in flops
+with its search and charge paths, and adds about 25,000 cells over the
+plan. The timing wheel grew by about 7,000 cells with its four walkers of
+two cursors each, the link queue, the paired appends and the eight-entry
+park queues. The ready maps, the two ingress units with their operation
+queues by bank, and the grant arbiter grew by about 10,000 cells together.
+The engines, which now hold the release queues, and the register block came
+out below the plan.
