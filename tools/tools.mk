@@ -94,14 +94,14 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(FINAL_DB).odb flow/common.tcl flow/$(TOP)/settings.
 	  || { tail -30 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
 	@grep -E "^wrote" $(HANDOFF_DIR)/logs/layout.log
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_func.sdc \
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_%_resets.sdc: $(HANDOFF_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_func.sdc \
     flow/common.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "hand-off timing views of $(TOP) at $*"
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
 	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/handoff.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
-	@grep -E '^(extraction faults|$* func)' $(HANDOFF_DIR)/logs/timing_$*.log
+	@grep -E '^(extraction faults|$* func|$* reset budget)' $(HANDOFF_DIR)/logs/timing_$*.log
 
 # Equivalence proofs. The checker refuses paths through links and inputs in its own folder, so each runs in the
 # real folder with its inputs one below.
