@@ -31,7 +31,8 @@ HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = SS FF
 HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.odb .def .v .pg.v .lef _func.sdc _shift.sdc)
 HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef \
+    $(HANDOFF_DIR)/$(TOP)_$(corner)_resets.sdc)
 
 include tools/tools.mk
 

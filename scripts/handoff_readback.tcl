@@ -43,10 +43,12 @@ proc port_sdc {from to top} {
 }
 
 # Worst slack of the paths from or to a group of ports, with the far end's cell.
-proc port_paths {name direction ports {checks {setup hold}}} {
+proc port_paths {name direction ports {checks {setup hold}} {targets {}}} {
   foreach check $checks {
     set side [expr {$check eq "setup" ? "max" : "min"}]
-    set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $side -group_path_count 1 -sort_by_slack]
+    set options [expr {[llength $targets] ? [list -to $targets] : {}}]
+    set paths [find_timing_paths -$direction [get_ports $ports] {*}$options -path_delay $side -group_path_count 1 \
+      -sort_by_slack]
     if {![llength $paths]} {
       puts "no $check path $direction $name"
       exit 1
@@ -135,4 +137,33 @@ port_paths completion from {cpl_valid cpl_data[*]}
 port_paths grant to {gnt_valid gnt_data[*]}
 port_paths apb_in from {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
 port_paths apb_out to {apb_prdata[*] apb_pready apb_pslverr}
-port_paths reset from {rst_n presetn} setup
+port_paths reset_out from {rst_n presetn} setup [get_ports {db_ready cpl_ready gnt_valid apb_pready}]
+
+# The model's reset checks credit the block's clock insertion, which the block's own bound at its registers
+# ignores. In the top the resets are held instead to the budgets of the hand-off, at the block's pins, and the
+# block's bound is read at its registers.
+if {$view eq "top"} {
+  set in [open $handoff_dir/${design}_${corner}_resets.sdc]
+  set text [read $in]
+  close $in
+  set worst ""
+  foreach port {rst_n presetn} {
+    if {![regexp "set_max_delay -ignore_clock_latency (\[-0-9.\]+) -to \\\[get_pins \\\$\\{sqs_instance\\}/$port\\\]" \
+          $text -> budget]} {
+      puts "no reset budget for $port at $corner"
+      exit 1
+    }
+    with_output_to_variable arrivals [list report_arrival -digits 3 [get_pins u_sqs/$port]]
+    set late [lmap {- value} [regexp -all -inline {\) [rf] [-0-9.]+:([-0-9.]+)} $arrivals] { set value }]
+    if {![llength $late]} {
+      puts "no arrival at u_sqs/$port at $corner"
+      exit 1
+    }
+    set slack [expr {$budget - [tcl::mathfunc::max {*}$late]}]
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $port] }
+  }
+  lassign $worst slack port
+  puts [format "path reset setup %.2f %s u_sqs/%s budget" $slack $port $port]
+} else {
+  port_paths reset from {rst_n presetn} setup [all_registers]
+}

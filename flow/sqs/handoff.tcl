@@ -119,6 +119,29 @@ write_spef $out_dir/${design}_$corner.spef
 read_spef $out_dir/${design}_$corner.spef
 
 puts [format "%s func setup wns %.2f hold wns %.2f" $corner [worst_slack -max] [worst_slack -min]]
+
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $out_dir/${design}_$corner.lib
 file delete $model_sdc
+
+# Write the reset budgets for the top. The block bounds each reset from its port to its registers by a maximum
+# delay with the clock latency ignored, which a setup arc of the model can't carry, because the arc credits the
+# clock insertion. The budget is the part of that bound the block leaves to the path outside, the bound less the
+# block's own worst delay from its pin, so each reset is given an input delay of 0 from the clock edge, without a
+# reference pin.
+set budgets $out_dir/${design}_${corner}_resets.sdc
+set out [open $budgets w]
+puts $out "# $design reset budgets at $corner, for the top: set sqs_instance to the block's instance first"
+foreach port {rst_n presetn} clock {clk pclk} {
+  set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+  set path [lindex [find_timing_paths -from [get_ports $port] -to [all_registers] -path_delay max -group_path_count 1 \
+    -sort_by_slack] 0]
+  if {$path eq ""} {
+    utl::error FLW 42 "No timed path from $port to bound its budget."
+  }
+  set budget [expr {[get_property $path required] - [get_property $path arrival]}]
+  puts $out [format "set_max_delay -ignore_clock_latency %.2f -to \[get_pins \$\{sqs_instance\}/%s\]" $budget $port]
+  puts [format "%s reset budget %s: %.2f ps to the pin, the block's own delay %.2f ps" $corner $port $budget \
+    [get_property $path arrival]]
+}
+close $out
 puts "wrote the $corner timing views of $design to $out_dir"
