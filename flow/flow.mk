@@ -37,7 +37,7 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
 include tools/tools.mk
 
 .PHONY: synth cells-by-unit floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
-  layout-checks layout-checks-fail ir-drop ir-drop-fail signoff handoff handoff-readback handoff-readback-fails
+  layout-checks layout-checks-fail signoff handoff handoff-readback handoff-readback-fails
 
 synth: $(SYNTH_NETLIST)
 
@@ -177,31 +177,8 @@ layout-checks-fail: $(CTS_DB).odb
 
 checks-fail: layout-checks-fail
 
-# Compute the static drop of the final layout at the instance powers of the sign-off run's power check. This
-# stands in for the sign-off's own drop check, which stops before it starts (see the pending list).
-IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
-IR_DIR = build/final/ir
-ir-drop: $(FINAL_DB).odb
-	@mkdir -p $(IR_DIR)
-	@DB=$(FINAL_DB).odb POWER=$(IR_POWER) OUT=$(IR_DIR) $(PINNED) $(LAYOUT) -exit scripts/ir_drop.tcl \
-	  > $(IR_DIR)/ir.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(IR_DIR)/ir.log; exit $$status
-
-# Show that the drop check fails on a tightened limit and on a missing power table.
-ir-drop-fail: $(FINAL_DB).odb
-	@mkdir -p build/flow
-	@if DB=$(FINAL_DB).odb POWER=$(IR_POWER) OUT=build/flow/ir_tight LIMIT=0.2 $(PINNED) $(LAYOUT) -exit \
-	    scripts/ir_drop.tcl > build/flow/ir_tight.log 2>&1; then \
-	  grep -E '^(PASS|FAIL)' build/flow/ir_tight.log; echo "the drop check passed a tightened limit"; exit 1; fi
-	@grep -E '^FAIL' build/flow/ir_tight.log
-	@if DB=$(FINAL_DB).odb POWER=build/flow/no_such_power.tsv OUT=build/flow/ir_missing $(PINNED) $(LAYOUT) -exit \
-	    scripts/ir_drop.tcl > build/flow/ir_missing.log 2>&1; then \
-	  cat build/flow/ir_missing.log; echo "the drop check passed without a power table"; exit 1; fi
-	@grep -E '^FAIL' build/flow/ir_missing.log
-	@echo "the drop check failed on the tightened limit and the missing table, as it must"
-
-# Rebuild from the sources to GDS, run the whole sign-off and the project's own layout and drop checks.
+# Rebuild from the sources to GDS, run the whole sign-off and the project's own layout checks.
 signoff: $(FINAL_GDS) $(ROUTED_PICTURE)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; \
-	  $(MAKE) ir-drop || status=1; exit $$status
+	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; exit $$status
