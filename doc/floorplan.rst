@@ -17,8 +17,8 @@ wide as high, and it is then held in the flow settings (``die_width``, ``die_hei
 netlist changes. ``core_utilization`` and ``core_aspect`` record that start, and the floorplan check holds the
 placed layout to them.
 
-On the netlist of the RTL freeze (run signoff-full-5, 75,422 cells) the cells take 11,393.1 um2 at scan size and the
-macros 6,179.7 um2, 17,572.8 um2 together, so the core must hold 33,156 um2. The core height must be a whole number
+On the netlist of the park queue change (commit 2b5c126, 75,422 cells) the cells take 11,393.1 um2 at scan size
+and the macros 6,179.7 um2, 17,572.8 um2 together, so the core must hold 33,156 um2. The core height must be a whole number
 of 0.27 um rows for which the leaf macros, set on the 2.16 um macro grid, still touch the north edge within a row.
 That holds for one row count in every eight. At 533 rows (143.910 um) a core of 1.6:1 needs 230.4 um of width,
 which is 4,267 sites.
@@ -32,8 +32,11 @@ Core                               230.418 x 143.910 um (4,267 sites, 533 rows)
 Core area                          33,159.5 um2
 Aspect ratio of the core           1.601
 Macro area, 22 x 8.36 x 33.6 um    6,179.7 um2
-Starting utilization               53.0%
+Starting utilization               53.0%, 52.9% on the frozen netlist
 =================================  ==========================================
+
+The reset constraints were changed after that synthesis, which gave the frozen netlist of run signoff-full-5:
+75,392 cells of 11,378.0 um2, a starting utilization of 52.9%. The outline was kept.
 
 The margin is a multiple of the 2.16 um macro grid (eight rows, 45 M4 pitches), so that macro corners on that
 grid put the register file pins on M4 tracks. The floorplan stops if the core is not a whole number of sites and

@@ -635,7 +635,7 @@ Planned size
 ------------
 
 The planned size is the netlist of the several-grants design at its RTL
-freeze: 75,422 cells after synthesis, the 22 register files among them
+freeze: 75,392 cells after synthesis, the 22 register files among them
 (run signoff-full-5), against the estimate of about 50,000 cells. Cells were
 neither added nor cut to meet the estimate. The outline is derived from this
 netlist (see the floorplan document, section Core size).
