@@ -641,7 +641,7 @@ neither added nor cut to meet the estimate. The outline is derived from this
 netlist (see the floorplan document, section Core size).
 
 ``make cells-by-unit`` counts the cells of each unit in a second synthesis
-that keeps the units apart. It gives 76,994 standard cells, about 2% more
+that keeps the units apart. It gives 77,658 standard cells, about 3% more
 than the flat netlist, because optimization then stops at the unit borders.
 The planned column holds the estimate for each unit before scan and repair,
 which added up to about 40,000 cells.
@@ -657,65 +657,65 @@ which added up to about 40,000 cells.
    * - ``queue_bank``
      - 8
      - 6,000
-     - 31,400
-     - 4,411.2
+     - 32,032
+     - 4,449.2
    * - ``class_engine``
      - 8
      - 18,000
-     - 15,003
-     - 1,920.2
+     - 15,069
+     - 1,924.6
    * - ``timing_wheel``
      - 1
      - 2,500
-     - 9,512
-     - 1,300.0
+     - 9,508
+     - 1,301.2
    * - ``ready_map``
      - 4
      - 2,000
-     - 5,643
-     - 686.7
+     - 5,564
+     - 678.5
    * - ``bank_xbar``
      - 1
      - 4,000
-     - 4,372
-     - 522.7
+     - 4,401
+     - 523.8
    * - ``cpl_ingress``
      - 1
      - 900
-     - 3,477
-     - 482.9
+     - 3,456
+     - 485.5
    * - ``grant_arb``
      - 1
      - 1,500
-     - 2,948
-     - 418.8
+     - 2,979
+     - 422.5
    * - ``db_ingress``
      - 1
      - 900
-     - 2,672
-     - 360.7
+     - 2,706
+     - 362.2
    * - ``apb_regs`` and ``apb_bridge``
      - 1 each
      - 4,000
-     - 1,830
-     - 259.9
+     - 1,861
+     - 261.6
    * - ``init_seq`` and the top
      - 1
      - 300
-     - 137
-     - 15.0
+     - 82
+     - 10.0
    * - total
      -
      - 40,100
-     - 76,994
-     - 10,378.0
+     - 77,658
+     - 10,419.2
 
 Most of the growth lies in the queue banks. The grant table of twelve
 entries a bank, each with G, S, A and a 15-bit deficit, is held in flops
-with its search and charge paths, and adds about 25,000 cells over the
+with its search and charge paths, and adds about 26,000 cells over the
 plan. The timing wheel grew by about 7,000 cells with its four walkers of
 two cursors each, the link queue, the paired appends and the eight-entry
 park queues. The ready maps, the two ingress units with their operation
-queues by bank, and the grant arbiter grew by about 10,000 cells together.
+queues by bank, and the grant arbiter grew by about 9,400 cells together.
 The engines, which now hold the release queues, and the register block came
 out below the plan.

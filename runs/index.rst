@@ -273,4 +273,11 @@ Records
   open items and the read-back of its hand-off views; its figures are in
   signoff.csv.
 
+- bench-rate-3: eight park credits take the rate-limited case from 802 to
+  844 grants per 1,000 cycles; visits ahead of the wheel at the banks gave
+  less, and the wheel's slot time holds now set the rate.
+- signoff-full-5: the frozen park queue design on the outline derived again
+  from its netlist, 234.738 x 148.230 um, with the sign-off's power and
+  drop checks running on the locked register file power.
+
 Short excerpts of the reports are in excerpts/.
