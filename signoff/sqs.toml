@@ -90,6 +90,12 @@ modes = ["func"]
 reason = "reset assertion: the synchronizer's output falls with rst_n and reaches the synchronous resets of the core registers without a clock; every register is entering reset and rst_n stays low for at least 32 cycles, so a register that samples the edge late settles one edge later, and only the release, which is synchronized, must be clean"
 
 [[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["func"]
+reason = "reset assertion: the APB synchronizer's output falls with presetn and reaches the synchronous resets of the APB-side registers, and cuts apb_pready, without a clock; every such register is entering reset and presetn stays low for at least four pclk cycles, so a register that samples the edge late settles one edge later, and only the release, which is synchronized, must be clean"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req", "u_apb_regs.ack", "u_init_seq.core_ready"]
 reason = "request and acknowledge of the four-phase APB handshake, and the core's ready flag, each into a two-flop synchronizer"
