@@ -237,15 +237,31 @@ the block's derates, but the clock-to-output arcs do not, so you must give
 the instance the block's 5% cell derate. For the shift mode, time the
 netlist with its SPEF and ``sqs_shift.sdc``.
 
-Note that the models are optimistic on ``rst_n`` and ``presetn``. The block
-bounds both to one core period, with the clock latency ignored, and the
-model turns that bound into a setup check at the clock pin that credits the
-block's clock insertion. Budget the resets against ``sqs_func.sdc``, or add
-the clock tree path of the model's clock pin to their arrival.
+The block bounds ``rst_n`` and ``presetn`` at its registers to one core
+period from the clock edge, with the clock latency ignored. A setup check of
+a model can't carry such a bound, because it credits the block's clock
+insertion, so the models' reset checks are optimistic. Each corner's views
+therefore hold the reset budgets (``sqs_SS_resets.sdc``,
+``sqs_FF_resets.sdc``): the part of the bound that the block leaves to the
+path outside it, as a maximum delay to each of the block's reset pins with
+the clock latency ignored. Set ``sqs_instance`` to the block's instance path
+before you read the file of a corner. A timer that ends paths at such a pin
+applies it directly. OpenROAD ends no path at a pin without a check, so
+there you read the arrival of each reset at the block's pin with
+``report_arrival`` and hold it to the budget, as the read-back does. On run
+signoff-full-5 the budgets are 434.15 ps for
+``rst_n`` and 831.21 ps for ``presetn`` at SS, and 731.18 ps and 962.91 ps
+at FF. The paths from the resets to ``db_ready``, ``cpl_ready``,
+``gnt_valid`` and ``apb_pready``, which the synchronized resets cut, are
+ordinary arcs of the models.
 
-The models are pessimistic on the doorbell inputs' setup, by 12.2 ps at SS
-and 3.8 ps at FF, and on the APB inputs' hold, by 3.4 ps at SS, against
-the routed block (run release-1.0).
+The models are written by the router's timer. Its delay calculation gives
+some cells with slow input transitions more delay than the open timer that
+the sign-off uses, so the models are pessimistic against the sign-off's
+timing of the routed block by up to 13.2 ps (doorbell setup at SS, run
+signoff-full-5). The largest case, read in both timers on the same view, is
+an ``AO332x1`` with a 122 ps input transition, 96.9 ps in the router's
+timer against 84.8 ps in the open one.
 
 The SDC files are the project's constraints with every value resolved, so
 they read without any file outside the repository. Their port delays refer

@@ -99,9 +99,12 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 
 # Read the hand-off views back: the abstract and each corner's model in a small top, the routed DEF with each
 # corner's SPEF, both netlists with the whole SDC of a mode, and the GDS against the abstract. Port paths through
-# the model are compared with the same paths in the routed block.
+# the model are compared with the same paths in the routed block, timed by the router, whose timer writes the
+# models, and by the open timer of the sign-off, whose delay calculation differs on slow transitions.
 HANDOFF_READBACK = build/handoff/readback
 READBACK = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_READBACK) $(PINNED) openroad -no_init -exit \
+  scripts/handoff_readback.tcl
+READBACK_ROUTER = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_READBACK) $(PINNED) $(LAYOUT) -exit \
   scripts/handoff_readback.tcl
 handoff-readback: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_READBACK)
@@ -109,12 +112,19 @@ handoff-readback: $(HANDOFF_VIEWS)
 	@set -o pipefail; status=0; for corner in $(HANDOFF_CORNERS); do for view in top block; do \
 	  CORNER=$$corner VIEW=$$view $(READBACK) > $(HANDOFF_READBACK)/$${view}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(reading back|abstract|model)' $(HANDOFF_READBACK)/$${view}_$$corner.log; \
-	done; done; \
+	done; \
+	  CORNER=$$corner VIEW=block $(READBACK_ROUTER) > $(HANDOFF_READBACK)/router_$$corner.log 2>&1 || status=1; \
+	done; \
 	CORNER=SS VIEW=netlist MODE=func NETLIST=$(TOP).v $(READBACK) > $(HANDOFF_READBACK)/netlist_func_SS.log 2>&1 \
 	  || status=1; \
 	CORNER=FF VIEW=netlist MODE=shift NETLIST=$(TOP).pg.v $(READBACK) > $(HANDOFF_READBACK)/netlist_shift_FF.log 2>&1 \
 	  || status=1; \
 	grep -hE '^(reading back|netlist|sdc|slack)' $(HANDOFF_READBACK)/netlist_*.log; \
+	echo "the models against the block in the router's timer, which wrote them"; \
+	$(PYTHON_EXE) scripts/handoff_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+	    $(HANDOFF_READBACK)/top_$(corner).log $(HANDOFF_READBACK)/router_$(corner).log) \
+	  | tee $(HANDOFF_READBACK)/compare_router.log || status=1; \
+	echo "the models against the block in the open timer, which the sign-off uses"; \
 	$(PYTHON_EXE) scripts/handoff_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
 	    $(HANDOFF_READBACK)/top_$(corner).log $(HANDOFF_READBACK)/block_$(corner).log) \
 	  --gds $(HANDOFF_DIR)/$(TOP).gds --lef $(HANDOFF_DIR)/$(TOP).lef --top $(TOP) \
