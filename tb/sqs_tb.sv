@@ -2589,6 +2589,92 @@ module sqs_tb;
                    record_count[slot] > 1 ? record_time[slot][1] - record_time[slot][0] : 0));
   endtask
 
+  // Slot periods of 2 to 16 cycles. One backlogged queue in each class is rate limited at interval k slots of P
+  // cycles, with k chosen so that kP is about 32, 64 or 96 cycles, and one unlimited queue backlogged in class P mod 8
+  // makes that class's engine share its turns between the leaf search and the release queue. From the rules of the
+  // wheel, a backlogged queue parks at slot time s and returns at s + k + h with h at most 3, and the slot time never
+  // moves faster than one slot every P cycles. Consecutive grants are therefore at least (k - 1) P + 1 cycles apart,
+  // and m + 1 grants span at least (m k - 1) P + 1 cycles. The rules bound the slots but not the cycles from a release
+  // to the next park, which they only call a few, so the bench allows SWEEP_LOOP cycles for that loop: up to 16 cycles
+  // for the unpark to get its bank, 12 for the visit as for an idle doorbell, and 12 for the park to be appended.
+  // A grant reaches the link up to SWEEP_JITTER cycles after its visit, behind at most four grants of its class.
+  localparam int SWEEP_LOOP = 40;
+  localparam int SWEEP_JITTER = 8;
+  localparam int SWEEP_SETTLE = 224;
+  localparam int SWEEP_WINDOW = 352;
+
+  task automatic slot_period_sweep(inout int used [$]);
+    int rated [$];
+    int plain [$];
+    int interval [4];
+    int k;
+    int slot;
+    int got;
+    int most;
+    int least;
+    longint start;
+    longint spacing;
+    longint spacing_min;
+    longint spacing_max;
+    longint margin_low;
+    longint margin_high;
+
+    pick_queues(8, used, rated);
+    foreach (rated[i]) set_queue_cfg(rated[i], 0, 1 + i % 3);
+    margin_low = 1000000;
+    margin_high = 1000000;
+    for (slot = 2; slot <= 16; slot++) begin
+      for (int code = 1; code <= 3; code++) interval[code] = (32 * code + slot - 1) / slot;
+      reg_write(REG_RATE_SLOT, slot);
+      reg_write(REG_RATE_INTERVAL, (interval[3] << 20) | (interval[2] << 10) | interval[1]);
+      if (slot == 2) foreach (rated[i]) backlog(rated[i], i, 64);
+      pick_queues(1, used, plain);
+      backlog(plain[0], slot % num_classes, 64);
+
+      // let parks made under the old settings come back, then record every grant
+      wait_cycles(SWEEP_SETTLE);
+      for (int i = 0; i < 8; i++) begin
+        record_queue[i] = rated[i];
+        record_count[i] = 0;
+      end
+      start = cycle;
+      wait_cycles(SWEEP_WINDOW);
+      for (int i = 0; i < 8; i++) record_queue[i] = -1;
+      tx_backlog[plain[0]] = 0;
+
+      // judge each queue's grants in the window
+      foreach (rated[i]) begin
+        k = interval[1 + i % 3];
+        got = record_count[i];
+        most = (SWEEP_WINDOW + SWEEP_JITTER + slot - 1) / (k * slot) + 1;
+        spacing_min = longint'(k - 1) * slot + 1 - SWEEP_JITTER;
+        spacing_max = longint'(k + 3) * slot + SWEEP_LOOP + SWEEP_JITTER;
+        least = SWEEP_WINDOW / int'(spacing_max);
+        if (got > most || got < least)
+          fail($sformatf("slot period %0d: queue %0d of class %0d at interval %0d granted %0d times in %0d cycles, %0d to %0d allowed",
+                         slot, rated[i], i, k, got, SWEEP_WINDOW, least, most));
+        for (int j = 1; j < got; j++) begin
+          spacing = record_time[i][j] - record_time[i][j - 1];
+          if (spacing < spacing_min || spacing > spacing_max)
+            fail($sformatf("slot period %0d: queue %0d of class %0d at interval %0d, grants %0d cycles apart, %0d to %0d allowed",
+                           slot, rated[i], i, k, spacing, spacing_min, spacing_max));
+          if (spacing - spacing_min < margin_low) margin_low = spacing - spacing_min;
+          if (spacing_max - spacing < margin_high) margin_high = spacing_max - spacing;
+        end
+        if (got > 0 && record_time[i][0] - start > spacing_max)
+          fail($sformatf("slot period %0d: queue %0d of class %0d first granted %0d cycles into the window", slot, rated[i],
+                         i, record_time[i][0] - start));
+      end
+      note($sformatf("slot period %0d: intervals %0d, %0d and %0d slots, grants %0d to %0d per queue", slot, interval[1],
+                     interval[2], interval[3], record_count[2], record_count[0]));
+    end
+    note($sformatf("slot periods 2 to 16: closest spacing %0d cycles above its floor and %0d below its ceiling",
+                   margin_low, margin_high));
+    stop_all();
+    wait_idle(6000, "slot period sweep");
+    for (int i = 0; i < 2; i++) check_queue_quiet(rated[i]);
+  endtask
+
   task automatic test_rate();
     int used [$];
     int list [$];
@@ -2778,6 +2864,9 @@ module sqs_tb;
       fail($sformatf("queue %0d at one-cycle slots granted %0d times in 1500 cycles", fast[i], sb_grants[fast[i]]));
     wait_idle(4000, "one-cycle slots");
     for (int i = 0; i < 2; i++) check_queue_quiet(fast[i]);
+
+    note("slot periods 2 to 16, a rate-limited queue in every class and an unlimited one in class P mod 8");
+    slot_period_sweep(used);
   endtask
 
   // ------------------------------------------------------------------
