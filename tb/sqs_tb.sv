@@ -2416,6 +2416,53 @@ module sqs_tb;
     note($sformatf("idle latency after a wrapped search: worst %0d cycles over %0d classes", worst, num_classes));
   endtask
 
+  // A lone backlogged queue is visited every two cycles, and each visit is followed by a search that wraps round to
+  // the queue's own word. Odd words 1 to 61 take the search through every node where the lowest word lies in the
+  // lower half, so a wrong word index there costs an extra leaf read each lap. Two classes in different leaf
+  // memories run at once, which fills the grant link without holding either engine back.
+  localparam int WRAP_WARM = 40;
+  localparam int WRAP_WINDOW = 40;
+  localparam int WRAP_SLACK = 4;
+
+  task automatic wrap_rate_sweep();
+    int pair [2];
+    int start [2];
+    int got;
+    int worst;
+    int q;
+    worst = WRAP_WINDOW;
+    tx_latency_min = 8;
+    tx_latency_max = 12;
+    for (int c = 0; c < num_classes / 2; c++) begin
+      for (int w = 61; w >= 1; w -= 2) begin
+        // two idle queues of word w in different banks
+        for (int i = 0; i < 2; i++) begin
+          pair[i] = -1;
+          for (int b = 0; b < 64 && pair[i] < 0; b++) begin
+            q = 64 * w + (b + 17 * c + 29 * i) % 64;
+            if (sb_g[q] == 0 && !sb_work[q] && !gen_on[q] && tx_backlog[q] == 0 && (i == 0 || bank_of(q) != bank_of(pair[0])))
+              pair[i] = q;
+          end
+        end
+        backlog(pair[0], c, 64);
+        backlog(pair[1], c + num_classes / 2, 64);
+        wait_cycles(WRAP_WARM);
+        foreach (pair[i]) start[i] = sb_grants[pair[i]];
+        wait_cycles(WRAP_WINDOW);
+        foreach (pair[i]) begin
+          got = sb_grants[pair[i]] - start[i];
+          if (got < worst) worst = got;
+          if (got < WRAP_WINDOW / 2 - WRAP_SLACK)
+            fail($sformatf("lone queue %0d in word %0d of class %0d: %0d grants in %0d cycles, one every two cycles expected",
+                           pair[i], w, (i == 0) ? c : c + num_classes / 2, got, WRAP_WINDOW));
+          tx_backlog[pair[i]] = 0;
+        end
+      end
+    end
+    note($sformatf("lone queues in odd words: at least %0d grants in %0d cycles in every class", worst, WRAP_WINDOW));
+    wait_idle(4000, "lone queues in odd words");
+  endtask
+
   // Four engines whose queues all sit in one bank compete for it, bank after bank.
   task automatic bank_contention();
     int members [$];
@@ -2501,6 +2548,8 @@ module sqs_tb;
     leaf_word_sweep();
     note("idle latency in word 63 after a grant in word 63, in every class");
     wrap_latency();
+    note("lone backlogged queue in every odd leaf word, in every class");
+    wrap_rate_sweep();
     tx_latency_min = 10;
     tx_latency_max = 30;
     note("four classes sharing one bank");
