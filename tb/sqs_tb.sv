@@ -341,6 +341,8 @@ module sqs_tb;
   int     tx_late_delay_min;
   int     tx_late_delay_max;
   int     refill_on_empty [QUEUES];
+  int     tx_keep [QUEUES];
+  longint sb_units_charged [QUEUES];
   bit     tx_late_unreached [QUEUES];
 
   typedef struct packed {
@@ -1064,6 +1066,7 @@ module sqs_tb;
     // charge, saturating at -64 without an entry; the block may cut a charge to 127 units
     could_regrant = sb_g[q] > 0 && sb_s[q];
     units = (bytes + 63) / 64;
+    sb_units_charged[q] += (units > 127) ? 127 : units;
     lo = sb_d_lo[q] - units;
     hi = sb_d_hi[q] - ((units > 127) ? 127 : units);
     if (sb_entry[q] == 0) begin
@@ -1274,6 +1277,13 @@ module sqs_tb;
     end
   endfunction
 
+  function automatic int completions_waiting(int q);
+    int count;
+    count = 0;
+    foreach (cpl_list[i]) if (int'(cpl_list[i].data[11:0]) == q && !cpl_list[i].injected) count++;
+    return count;
+  endfunction
+
   function automatic void drive_completion();
     int candidates [8];
     int count;
@@ -1293,6 +1303,7 @@ module sqs_tb;
         end
         if (cpl_pick_stamp[q] == cycle) continue;
         cpl_pick_stamp[q] = cycle;
+        if (tx_keep[q] > 0 && completions_waiting(q) <= tx_keep[q]) continue;
         if (cpl_list[i].due <= cycle) begin
           candidates[count] = i;
           count++;
@@ -3841,6 +3852,102 @@ module sqs_tb;
     if (sb_g[q] > 0) fail($sformatf("%s: queue %0d still has %0d grants outstanding", where, q, sb_g[q]));
   endtask
 
+  // Twelve queues of one bank each hold a grant-table entry and are granted until their deficit passes 2,048 units,
+  // and then fenced, which stops their grants. Their completions, all but the last, are charged while three more
+  // queues of the bank keep it busy with visits, so that the charges take the table's own path. Each deficit is read
+  // in full before and after the charges and held to the rules: 63 for the first grant, one quantum for each later
+  // grant, less the units charged.
+  localparam int CROSS_BANK = 2;
+  localparam int CROSS_GRANTS = 40;
+
+  task automatic check_entry_deficit(input int q, input int grants_expected, input longint deficit, input string where);
+    logic [31:0] grants;
+    read_queue_grants(q, grants);
+    check_grants_word(q, grants);
+    if (int'(grants[6:0]) != grants_expected || !grants[9] || longint'(grants_deficit(grants)) != deficit)
+      fail($sformatf("%s: queue %0d QUEUE_GRANTS %08h shows %0d grants, entry %0d, deficit %0d, expected %0d grants, an entry and deficit %0d",
+                     where, q, grants, grants[6:0], grants[9], grants_deficit(grants), grants_expected, deficit));
+  endtask
+
+  task automatic deficit_crossing(inout int used [$]);
+    int set [$];
+    int busy [$];
+    int granted [$];
+    bit fenced [$];
+    longint expected;
+    int count;
+    int waited;
+    int q;
+
+    note($sformatf("twelve queues of bank %0d with entries, deficits from about 2,520 charged across 2,048", CROSS_BANK));
+    reg_write(REG_QUANTUM, (QUANTUM_RESET & 32'hFFFF_FFC0) | 63);
+    pick_in_bank(12, CROSS_BANK, used, set);
+    pick_in_bank(3, CROSS_BANK, used, busy);
+    foreach (set[i]) begin
+      tx_latency[set[i]] = 5000;
+      tx_keep[set[i]] = 1;
+      fenced.push_back(1'b0);
+      ring(set[i], i % 8, 12, 4096);
+    end
+
+    // fence each queue once it holds enough grants
+    count = 0;
+    waited = 0;
+    while (count < set.size() && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      foreach (set[i]) if (!fenced[i] && sb_grants[set[i]] >= CROSS_GRANTS) begin
+        ring(set[i], i % 8, 0, 64, 1'b1, 1'b0);
+        fenced[i] = 1'b1;
+        count++;
+      end
+    end
+    if (count < set.size()) fail($sformatf("deficit crossing: %0d of %0d queues reached %0d grants", count, set.size(),
+                                          CROSS_GRANTS));
+    wait_cycles(100);
+    foreach (set[i]) begin
+      granted.push_back(sb_grants[set[i]]);
+      if (sb_g[set[i]] != granted[i])
+        fail($sformatf("deficit crossing: queue %0d has %0d grants outstanding of %0d", set[i], sb_g[set[i]], granted[i]));
+    end
+    note($sformatf("deficit crossing: all fenced after %0d cycles, queue %0d holds %0d grants", waited, set[0], granted[0]));
+    check_entry_deficit(set[0], granted[0], 63 * longint'(granted[0]), "deficit crossing, before the charges");
+
+    // charge all but the last completion of each queue while the bank is busy
+    foreach (busy[i]) begin
+      tx_latency[busy[i]] = 150;
+      backlog(busy[i], 1 + 2 * i, 64);
+    end
+    wait_cycles(40);
+    foreach (cpl_list[i]) if (in_list(int'(cpl_list[i].data[11:0]), set)) cpl_list[i].due = cycle;
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      count = 0;
+      foreach (set[i]) if (sb_g[set[i]] > 1) count++;
+    end while (count > 0 && waited < 3000);
+    if (count > 0) fail($sformatf("deficit crossing: %0d queues still wait for their completions", count));
+    wait_cycles(100);
+    note($sformatf("deficit crossing: all but the last completion charged in %0d cycles, queue %0d charged %0d units",
+                   waited, set[0], sb_units_charged[set[0]]));
+    foreach (set[i]) begin
+      expected = 63 * longint'(granted[i]) - sb_units_charged[set[i]];
+      check_entry_deficit(set[i], 1, expected, "deficit crossing, after the charges");
+    end
+
+    // release the last completions, which let the fenced grants go
+    foreach (set[i]) begin
+      tx_keep[set[i]] = 0;
+      tx_latency[set[i]] = 0;
+    end
+    foreach (busy[i]) tx_backlog[busy[i]] = 0;
+    wait_idle(8000, "deficit crossing");
+    foreach (busy[i]) tx_latency[busy[i]] = 0;
+    reg_write(REG_QUANTUM, QUANTUM_RESET);
+    check_queue_quiet(set[0]);
+  endtask
+
   task automatic test_grants();
     int used [$];
     int list [$];
@@ -4159,6 +4266,7 @@ module sqs_tb;
                    empty_streak_worst));
     tx_fixed = 1'b0;
     empty_bound = 126;
+    deficit_crossing(used);
     check_counters();
   endtask
 
@@ -4316,6 +4424,8 @@ module sqs_tb;
       tx_staged[q] = 0;
       tx_latency[q] = 0;
       refill_on_empty[q] = 0;
+      tx_keep[q] = 0;
+      sb_units_charged[q] = 0;
       cpl_pick_stamp[q] = -1;
       reset_queue_model(q);
     end
