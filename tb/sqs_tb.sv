@@ -1303,7 +1303,11 @@ module sqs_tb;
         end
         if (cpl_pick_stamp[q] == cycle) continue;
         cpl_pick_stamp[q] = cycle;
-        if (tx_keep[q] > 0 && completions_waiting(q) <= tx_keep[q]) continue;
+        // Test the hold before counting. Verilator drops the short cut of && around a pure function, and the count
+        // on every candidate would then take most of the run time of the workload.
+        if (tx_keep[q] > 0) begin
+          if (completions_waiting(q) <= tx_keep[q]) continue;
+        end
         if (cpl_list[i].due <= cycle) begin
           candidates[count] = i;
           count++;
