@@ -205,6 +205,15 @@ failing test.
      - 
      - 
      - 
+   * - function-5
+     - caca884
+     - bench, coverage and mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - release-1.0
      - 41664c4
      - clean checkout, routed, GDS, whole sign-off, recorded, hand-off views
@@ -268,6 +277,9 @@ Records
   with coverage and mutants.
 - function-4: the wheel's sequencer with slots of one cycle, and the bench,
   coverage and mutants on the frozen RTL.
+- function-5: slot periods of 2 to 16 cycles in the bench, a case or check
+  for each surviving mutant of release 1.0, and the mutants check before and
+  after.
 
 - release-1.0: the release run from a clean checkout, its verdict, figures,
   open items and the read-back of its hand-off views; its figures are in
