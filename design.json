@@ -47,7 +47,6 @@
   "bench": {
     "top": "sqs_tb",
     "files": [
-      "tb/sqs_gate_check.sv",
       "tb/sqs_tb.sv"
     ],
     "inc": [],

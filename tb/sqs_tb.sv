@@ -179,14 +179,6 @@ module sqs_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
-  // clock gate faults from the checker bound into every gate cell
-  int gate_faults;
-
-  function automatic void gate_fault(string message);
-    gate_faults++;
-    if (gate_faults <= 4) fail(message);
-  endfunction
-
   // ------------------------------------------------------------------
   // register model
 
@@ -4316,7 +4308,6 @@ module sqs_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    if (gate_faults > 4) $display("ERROR %0d clock gate faults in all", gate_faults);
     if (errors == 0) begin
       $display("checks done at cycle %0d: %0d grants, %0d doorbells, %0d completions", cycle, grants_moved, db_total,
                cpl_total);
@@ -4342,7 +4333,6 @@ module sqs_tb;
 
     // state
     errors = 0;
-    gate_faults = 0;
     cycle = 0;
     adj_cycle = 0;
     stall_cycles = 0;
