@@ -4,8 +4,8 @@ function-5: slot periods and the surviving mutants
 Release 1.0 ran the timing wheel at slot periods of 1, 2, 4, 12, 16 and 256
 cycles only, and its mutants check left four survivors in the draw over all
 modules and two in control logic. The bench now steps ``RATE_SLOT`` from 2 to
-16 in ``+test=rate`` and has a case or a check for each survivor. The RTL is
-that of release 1.0, unchanged.
+16 in ``+test=rate`` and has a case for three of the four survivors over all
+modules. The RTL is that of release 1.0, unchanged.
 
 The slot-period sweep holds every grant of eight rate-limited queues to the
 wheel's slot rules, with 40 cycles allowed for the loop from a release to the
@@ -14,29 +14,39 @@ derivation). A lone backlogged queue in every odd leaf word of every class
 must be granted every two cycles, which sees a wrong word index in the
 search that wraps to word 0. Twelve queues of bank 2 hold grant-table
 entries whose deficits are charged across 2,048 units on the table's own
-charge path and then read in full. A check bound into every clock gate cell
-sees a gated clock rise with its enable and ``scan_en`` low. Each was seen to
-fail on a fault in a scratch copy of the RTL, as the testbench guide lists.
+charge path and then read in full. Each was seen to fail on a fault in a
+scratch copy of the RTL, as the testbench guide lists.
+
+A check bound into every clock gate cell, that no gated clock rises while its
+enable and ``scan_en`` are low, caught mutant 11 and an inverted test enable
+in a scratch copy, in Verilator and in the simulator. The sign-off's design
+check then failed with "fail bench/inside: 1 places where the bench reaches
+inside the design: tb/sqs_gate_check.sv:19 bind ICGx1_ASAP7_75t_L", so the
+check was taken out again (commit 85e8fd5) rather than leave CI failing.
 
 The first full run took the workload run from 21 to 50 seconds. Verilator
 evaluates ``&&`` around a pure function without the short cut, so the count
 of a queue's held completions ran for every candidate completion in every
 cycle. The hold is now tested first.
 
-``signoff run signoff/sqs.toml --only mutants`` before, and ``--only
-coverage,mutants`` after, both with four CPUs:
+``signoff run signoff/sqs.toml`` with four CPUs: ``--only mutants`` before,
+``--only coverage,mutants`` with the gate check in, and ``--only
+design,bench,mutants`` on 85e8fd5:
 
 ::
 
-   before  PASS  mutants      2 of 2 items passed, 784 s
-   after   PASS  coverage     3 of 3 items passed, 486 s
-   after   PASS  mutants      2 of 2 items passed, 945 s
-           note: survivor 26 (all): rtl/ready_map.sv:111: bit 1 of the value after
-           'release_above <= above_of(release_winner);' stuck at 0, in the logic of
-           g_leaf[1].u_ready_map.release_above
-           note: survivor 92 (control): rtl/queue_bank.sv:752: g_bank[3].u_queue_bank.modify_valid
-           stuck at 1 as the condition of 'if (modify_valid) begin', in the logic of
-           g_bank[3].u_queue_bank.commit_queue
+   before   PASS  mutants      2 of 2 items passed, 784 s
+   with it  PASS  coverage     3 of 3 items passed, 486 s
+   with it  PASS  mutants      2 of 2 items passed, 945 s (survivors 26, 92)
+   85e8fd5  PASS  design       14 of 14 items passed, 10 s
+   85e8fd5  PASS  bench        16 of 16 items passed, 225 s
+   85e8fd5  PASS  mutants      2 of 2 items passed, 931 s
+            note: survivor 11 (all): rtl/sqs_clock_gate.sv:10: ... test_enable inverted at pin SE
+            of u_apb_regs.g_counter[0].u_counter_gate.u_cell
+            note: survivor 26 (all): rtl/ready_map.sv:111: bit 1 of the value after
+            'release_above <= above_of(release_winner);' stuck at 0
+            note: survivor 92 (control): rtl/queue_bank.sv:752: g_bank[3].u_queue_bank.modify_valid
+            stuck at 1 as the condition of 'if (modify_valid) begin'
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +65,22 @@ coverage,mutants`` after, both with four CPUs:
      - 99.8 s
    * - mutants caught, all modules
      - 26 of 30 (survivors 5, 11, 26, 30)
-     - 29 of 30 (survivor 26)
+     - 28 of 30 (survivors 11, 26)
    * - mutants caught, control logic
      - 18 of 20 (survivors 92, 101)
      - 19 of 20 (survivor 92)
    * - lines and branches covered
      - 99.78%, 98.80% (function-4)
-     - 99.78%, 98.80%
+     - 99.78%, 98.80% (with the gate check, which covers no RTL)
 
-Mutant 5 is caught by ``+test=class``, 11 by ``+test=malformed``, 30 by
-``+test=grants`` and 101, the release-queue turn of class 5, by the slot-period
-sweep in ``+test=rate``.
+Mutant 5 is caught by ``+test=class``, 30 by ``+test=grants`` and 101, the
+release-queue turn of class 5, by the slot-period sweep in ``+test=rate``.
+The bench times were taken with the gate check in, which cost no measurable
+time.
+
+Mutant 11 is not caught. It inverts the test enable of the gate of the
+``DB_DROPPED`` counter, which then stays open, and the counter adds zero when
+no event comes, so nothing changes at the ports.
 
 Mutant 26 is not caught. It leaves bank 1 out of the round-robin mask of the
 release arbiter for classes 2 and 3 after bank 0 has won. The order of

@@ -206,7 +206,7 @@ failing test.
      - 
      - 
    * - function-5
-     - caca884
+     - 85e8fd5
      - bench, coverage and mutants only
      - 
      - 
