@@ -98,7 +98,7 @@ In the simulator's four-state runs, ``+test=class`` now fails (three errors of
 the work check at bank 3 of the bank-sharing case, whose timing moved behind
 the new cases), and ``+test=apb +seed=3`` fails on two quiet deficit reads as
 it did with the bench of release 1.0. The testbench guide gives the cause of
-the first. The other ten runs pass there. The gate-level check was not run,
-so the clock gate check has not been seen on the synthesized or final
-netlists. A release one slot early at slots of 2 to 16 cycles is not seen by
-the sweep.
+the first. The other ten runs pass there (run with the gate check still in).
+The gate-level runs were not run, and neither was coverage without the gate
+check. A release one slot early at slots of 2 to 16 cycles is not seen by the
+sweep.
