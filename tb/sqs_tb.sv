@@ -333,6 +333,8 @@ module sqs_tb;
   int     tx_late_delay_min;
   int     tx_late_delay_max;
   int     refill_on_empty [QUEUES];
+  int     tx_keep [QUEUES];
+  longint sb_units_charged [QUEUES];
   bit     tx_late_unreached [QUEUES];
 
   typedef struct packed {
@@ -1056,6 +1058,7 @@ module sqs_tb;
     // charge, saturating at -64 without an entry; the block may cut a charge to 127 units
     could_regrant = sb_g[q] > 0 && sb_s[q];
     units = (bytes + 63) / 64;
+    sb_units_charged[q] += (units > 127) ? 127 : units;
     lo = sb_d_lo[q] - units;
     hi = sb_d_hi[q] - ((units > 127) ? 127 : units);
     if (sb_entry[q] == 0) begin
@@ -1266,6 +1269,13 @@ module sqs_tb;
     end
   endfunction
 
+  function automatic int completions_waiting(int q);
+    int count;
+    count = 0;
+    foreach (cpl_list[i]) if (int'(cpl_list[i].data[11:0]) == q && !cpl_list[i].injected) count++;
+    return count;
+  endfunction
+
   function automatic void drive_completion();
     int candidates [8];
     int count;
@@ -1285,6 +1295,11 @@ module sqs_tb;
         end
         if (cpl_pick_stamp[q] == cycle) continue;
         cpl_pick_stamp[q] = cycle;
+        // Test the hold before counting. Verilator drops the short cut of && around a pure function, and the count
+        // on every candidate would then take most of the run time of the workload.
+        if (tx_keep[q] > 0) begin
+          if (completions_waiting(q) <= tx_keep[q]) continue;
+        end
         if (cpl_list[i].due <= cycle) begin
           candidates[count] = i;
           count++;
@@ -2408,6 +2423,53 @@ module sqs_tb;
     note($sformatf("idle latency after a wrapped search: worst %0d cycles over %0d classes", worst, num_classes));
   endtask
 
+  // A lone backlogged queue is visited every two cycles, and each visit is followed by a search that wraps round to
+  // the queue's own word. Odd words 1 to 61 take the search through every node where the lowest word lies in the
+  // lower half, so a wrong word index there costs an extra leaf read each lap. Two classes in different leaf
+  // memories run at once, which fills the grant link without holding either engine back.
+  localparam int WRAP_WARM = 40;
+  localparam int WRAP_WINDOW = 40;
+  localparam int WRAP_SLACK = 4;
+
+  task automatic wrap_rate_sweep();
+    int pair [2];
+    int start [2];
+    int got;
+    int worst;
+    int q;
+    worst = WRAP_WINDOW;
+    tx_latency_min = 8;
+    tx_latency_max = 12;
+    for (int c = 0; c < num_classes / 2; c++) begin
+      for (int w = 61; w >= 1; w -= 2) begin
+        // two idle queues of word w in different banks
+        for (int i = 0; i < 2; i++) begin
+          pair[i] = -1;
+          for (int b = 0; b < 64 && pair[i] < 0; b++) begin
+            q = 64 * w + (b + 17 * c + 29 * i) % 64;
+            if (sb_g[q] == 0 && !sb_work[q] && !gen_on[q] && tx_backlog[q] == 0 && (i == 0 || bank_of(q) != bank_of(pair[0])))
+              pair[i] = q;
+          end
+        end
+        backlog(pair[0], c, 64);
+        backlog(pair[1], c + num_classes / 2, 64);
+        wait_cycles(WRAP_WARM);
+        foreach (pair[i]) start[i] = sb_grants[pair[i]];
+        wait_cycles(WRAP_WINDOW);
+        foreach (pair[i]) begin
+          got = sb_grants[pair[i]] - start[i];
+          if (got < worst) worst = got;
+          if (got < WRAP_WINDOW / 2 - WRAP_SLACK)
+            fail($sformatf("lone queue %0d in word %0d of class %0d: %0d grants in %0d cycles, one every two cycles expected",
+                           pair[i], w, (i == 0) ? c : c + num_classes / 2, got, WRAP_WINDOW));
+          tx_backlog[pair[i]] = 0;
+        end
+      end
+    end
+    note($sformatf("lone queues in odd words: at least %0d grants in %0d cycles in every class", worst, WRAP_WINDOW));
+    wait_idle(4000, "lone queues in odd words");
+  endtask
+
   // Four engines whose queues all sit in one bank compete for it, bank after bank.
   task automatic bank_contention();
     int members [$];
@@ -2493,6 +2555,8 @@ module sqs_tb;
     leaf_word_sweep();
     note("idle latency in word 63 after a grant in word 63, in every class");
     wrap_latency();
+    note("lone backlogged queue in every odd leaf word, in every class");
+    wrap_rate_sweep();
     tx_latency_min = 10;
     tx_latency_max = 30;
     note("four classes sharing one bank");
@@ -2579,6 +2643,92 @@ module sqs_tb;
     end
     note($sformatf("%s: queue %0d, %0d grants, first spacing %0d cycles", where, q, record_count[slot],
                    record_count[slot] > 1 ? record_time[slot][1] - record_time[slot][0] : 0));
+  endtask
+
+  // Slot periods of 2 to 16 cycles. One backlogged queue in each class is rate limited at interval k slots of P
+  // cycles, with k chosen so that kP is about 32, 64 or 96 cycles, and one unlimited queue backlogged in class P mod 8
+  // makes that class's engine share its turns between the leaf search and the release queue. From the rules of the
+  // wheel, a backlogged queue parks at slot time s and returns at s + k + h with h at most 3, and the slot time never
+  // moves faster than one slot every P cycles. Consecutive grants are therefore at least (k - 1) P + 1 cycles apart,
+  // and m + 1 grants span at least (m k - 1) P + 1 cycles. The rules bound the slots but not the cycles from a release
+  // to the next park, which they only call a few, so the bench allows SWEEP_LOOP cycles for that loop: up to 16 cycles
+  // for the unpark to get its bank, 12 for the visit as for an idle doorbell, and 12 for the park to be appended.
+  // A grant reaches the link up to SWEEP_JITTER cycles after its visit, behind at most four grants of its class.
+  localparam int SWEEP_LOOP = 40;
+  localparam int SWEEP_JITTER = 8;
+  localparam int SWEEP_SETTLE = 224;
+  localparam int SWEEP_WINDOW = 352;
+
+  task automatic slot_period_sweep(inout int used [$]);
+    int rated [$];
+    int plain [$];
+    int interval [4];
+    int k;
+    int slot;
+    int got;
+    int most;
+    int least;
+    longint start;
+    longint spacing;
+    longint spacing_min;
+    longint spacing_max;
+    longint margin_low;
+    longint margin_high;
+
+    pick_queues(8, used, rated);
+    foreach (rated[i]) set_queue_cfg(rated[i], 0, 1 + i % 3);
+    margin_low = 1000000;
+    margin_high = 1000000;
+    for (slot = 2; slot <= 16; slot++) begin
+      for (int code = 1; code <= 3; code++) interval[code] = (32 * code + slot - 1) / slot;
+      reg_write(REG_RATE_SLOT, slot);
+      reg_write(REG_RATE_INTERVAL, (interval[3] << 20) | (interval[2] << 10) | interval[1]);
+      if (slot == 2) foreach (rated[i]) backlog(rated[i], i, 64);
+      pick_queues(1, used, plain);
+      backlog(plain[0], slot % num_classes, 64);
+
+      // let parks made under the old settings come back, then record every grant
+      wait_cycles(SWEEP_SETTLE);
+      for (int i = 0; i < 8; i++) begin
+        record_queue[i] = rated[i];
+        record_count[i] = 0;
+      end
+      start = cycle;
+      wait_cycles(SWEEP_WINDOW);
+      for (int i = 0; i < 8; i++) record_queue[i] = -1;
+      tx_backlog[plain[0]] = 0;
+
+      // judge each queue's grants in the window
+      foreach (rated[i]) begin
+        k = interval[1 + i % 3];
+        got = record_count[i];
+        most = (SWEEP_WINDOW + SWEEP_JITTER + slot - 1) / (k * slot) + 1;
+        spacing_min = longint'(k - 1) * slot + 1 - SWEEP_JITTER;
+        spacing_max = longint'(k + 3) * slot + SWEEP_LOOP + SWEEP_JITTER;
+        least = SWEEP_WINDOW / int'(spacing_max);
+        if (got > most || got < least)
+          fail($sformatf("slot period %0d: queue %0d of class %0d at interval %0d granted %0d times in %0d cycles, %0d to %0d allowed",
+                         slot, rated[i], i, k, got, SWEEP_WINDOW, least, most));
+        for (int j = 1; j < got; j++) begin
+          spacing = record_time[i][j] - record_time[i][j - 1];
+          if (spacing < spacing_min || spacing > spacing_max)
+            fail($sformatf("slot period %0d: queue %0d of class %0d at interval %0d, grants %0d cycles apart, %0d to %0d allowed",
+                           slot, rated[i], i, k, spacing, spacing_min, spacing_max));
+          if (spacing - spacing_min < margin_low) margin_low = spacing - spacing_min;
+          if (spacing_max - spacing < margin_high) margin_high = spacing_max - spacing;
+        end
+        if (got > 0 && record_time[i][0] - start > spacing_max)
+          fail($sformatf("slot period %0d: queue %0d of class %0d first granted %0d cycles into the window", slot, rated[i],
+                         i, record_time[i][0] - start));
+      end
+      note($sformatf("slot period %0d: intervals %0d, %0d and %0d slots, grants %0d to %0d per queue", slot, interval[1],
+                     interval[2], interval[3], record_count[2], record_count[0]));
+    end
+    note($sformatf("slot periods 2 to 16: closest spacing %0d cycles above its floor and %0d below its ceiling",
+                   margin_low, margin_high));
+    stop_all();
+    wait_idle(6000, "slot period sweep");
+    for (int i = 0; i < 2; i++) check_queue_quiet(rated[i]);
   endtask
 
   task automatic test_rate();
@@ -2770,6 +2920,9 @@ module sqs_tb;
       fail($sformatf("queue %0d at one-cycle slots granted %0d times in 1500 cycles", fast[i], sb_grants[fast[i]]));
     wait_idle(4000, "one-cycle slots");
     for (int i = 0; i < 2; i++) check_queue_quiet(fast[i]);
+
+    note("slot periods 2 to 16, a rate-limited queue in every class and an unlimited one in class P mod 8");
+    slot_period_sweep(used);
   endtask
 
   // ------------------------------------------------------------------
@@ -3695,6 +3848,102 @@ module sqs_tb;
     if (sb_g[q] > 0) fail($sformatf("%s: queue %0d still has %0d grants outstanding", where, q, sb_g[q]));
   endtask
 
+  // Twelve queues of one bank each hold a grant-table entry and are granted until their deficit passes 2,048 units,
+  // and then fenced, which stops their grants. Their completions, all but the last, are charged while three more
+  // queues of the bank keep it busy with visits, so that the charges take the table's own path. Each deficit is read
+  // in full before and after the charges and held to the rules: 63 for the first grant, one quantum for each later
+  // grant, less the units charged.
+  localparam int CROSS_BANK = 2;
+  localparam int CROSS_GRANTS = 40;
+
+  task automatic check_entry_deficit(input int q, input int grants_expected, input longint deficit, input string where);
+    logic [31:0] grants;
+    read_queue_grants(q, grants);
+    check_grants_word(q, grants);
+    if (int'(grants[6:0]) != grants_expected || !grants[9] || longint'(grants_deficit(grants)) != deficit)
+      fail($sformatf("%s: queue %0d QUEUE_GRANTS %08h shows %0d grants, entry %0d, deficit %0d, expected %0d grants, an entry and deficit %0d",
+                     where, q, grants, grants[6:0], grants[9], grants_deficit(grants), grants_expected, deficit));
+  endtask
+
+  task automatic deficit_crossing(inout int used [$]);
+    int set [$];
+    int busy [$];
+    int granted [$];
+    bit fenced [$];
+    longint expected;
+    int count;
+    int waited;
+    int q;
+
+    note($sformatf("twelve queues of bank %0d with entries, deficits from about 2,520 charged across 2,048", CROSS_BANK));
+    reg_write(REG_QUANTUM, (QUANTUM_RESET & 32'hFFFF_FFC0) | 63);
+    pick_in_bank(12, CROSS_BANK, used, set);
+    pick_in_bank(3, CROSS_BANK, used, busy);
+    foreach (set[i]) begin
+      tx_latency[set[i]] = 5000;
+      tx_keep[set[i]] = 1;
+      fenced.push_back(1'b0);
+      ring(set[i], i % 8, 12, 4096);
+    end
+
+    // fence each queue once it holds enough grants
+    count = 0;
+    waited = 0;
+    while (count < set.size() && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      foreach (set[i]) if (!fenced[i] && sb_grants[set[i]] >= CROSS_GRANTS) begin
+        ring(set[i], i % 8, 0, 64, 1'b1, 1'b0);
+        fenced[i] = 1'b1;
+        count++;
+      end
+    end
+    if (count < set.size()) fail($sformatf("deficit crossing: %0d of %0d queues reached %0d grants", count, set.size(),
+                                          CROSS_GRANTS));
+    wait_cycles(100);
+    foreach (set[i]) begin
+      granted.push_back(sb_grants[set[i]]);
+      if (sb_g[set[i]] != granted[i])
+        fail($sformatf("deficit crossing: queue %0d has %0d grants outstanding of %0d", set[i], sb_g[set[i]], granted[i]));
+    end
+    note($sformatf("deficit crossing: all fenced after %0d cycles, queue %0d holds %0d grants", waited, set[0], granted[0]));
+    check_entry_deficit(set[0], granted[0], 63 * longint'(granted[0]), "deficit crossing, before the charges");
+
+    // charge all but the last completion of each queue while the bank is busy
+    foreach (busy[i]) begin
+      tx_latency[busy[i]] = 150;
+      backlog(busy[i], 1 + 2 * i, 64);
+    end
+    wait_cycles(40);
+    foreach (cpl_list[i]) if (in_list(int'(cpl_list[i].data[11:0]), set)) cpl_list[i].due = cycle;
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      count = 0;
+      foreach (set[i]) if (sb_g[set[i]] > 1) count++;
+    end while (count > 0 && waited < 3000);
+    if (count > 0) fail($sformatf("deficit crossing: %0d queues still wait for their completions", count));
+    wait_cycles(100);
+    note($sformatf("deficit crossing: all but the last completion charged in %0d cycles, queue %0d charged %0d units",
+                   waited, set[0], sb_units_charged[set[0]]));
+    foreach (set[i]) begin
+      expected = 63 * longint'(granted[i]) - sb_units_charged[set[i]];
+      check_entry_deficit(set[i], 1, expected, "deficit crossing, after the charges");
+    end
+
+    // release the last completions, which let the fenced grants go
+    foreach (set[i]) begin
+      tx_keep[set[i]] = 0;
+      tx_latency[set[i]] = 0;
+    end
+    foreach (busy[i]) tx_backlog[busy[i]] = 0;
+    wait_idle(8000, "deficit crossing");
+    foreach (busy[i]) tx_latency[busy[i]] = 0;
+    reg_write(REG_QUANTUM, QUANTUM_RESET);
+    check_queue_quiet(set[0]);
+  endtask
+
   task automatic test_grants();
     int used [$];
     int list [$];
@@ -4013,6 +4262,7 @@ module sqs_tb;
                    empty_streak_worst));
     tx_fixed = 1'b0;
     empty_bound = 126;
+    deficit_crossing(used);
     check_counters();
   endtask
 
@@ -4168,6 +4418,8 @@ module sqs_tb;
       tx_staged[q] = 0;
       tx_latency[q] = 0;
       refill_on_empty[q] = 0;
+      tx_keep[q] = 0;
+      sb_units_charged[q] = 0;
       cpl_pick_stamp[q] = -1;
       reset_queue_model(q);
     end
