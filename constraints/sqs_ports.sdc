@@ -65,14 +65,17 @@ set_input_delay {*}$core_clock -min 0 $test_in
 # resets
 # Both resets assert asynchronously and release through a synchronizer, so only the synchronizer clear pins see
 # them in functional mode, and the handshake outputs that the synchronized resets cut. They are timed from their
-# own clock, bounded below at the registers, and held to the output budgets at the handshake outputs.
+# own clock and bounded below.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
-# Bound the asynchronous core reset to one core period at every register pin it reaches.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [all_registers]
+# Bound the asynchronous core reset to one core period at every pin it reaches, the output budgets included.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # Drop removal and hold on the core reset, whose release is asynchronous to clk.
 set_false_path -hold -from [get_ports rst_n]
-# Bound the asynchronous APB reset to one core period at every register pin it reaches.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports presetn] -to [all_registers]
+# Bound the asynchronous APB reset to one core period at every pin it reaches.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports presetn]
+# Bound it to apb_pready by one APB period instead, because that output's budget of half an APB period is longer
+# than a core period.
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 # Drop removal and hold on the APB reset, whose release is asynchronous to pclk.
 set_false_path -hold -from [get_ports presetn]
