@@ -87,8 +87,10 @@ set macro_lead_aim 6
 set macro_lead_ceiling 10
 
 # timing repair, in ps
+# Hold is repaired to 10 ps in the router's timer, which gave the worst hold path into a register file 3.7 ps
+# more slack than the sign-off's open timer did (run signoff-full-5, 4.5 against 0.8 ps at FF).
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 set hold_buffer_percent 10
 
 # regions for the density check, x0 y0 x1 y1 in um of the reference core
