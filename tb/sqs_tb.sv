@@ -349,7 +349,6 @@ module sqs_tb;
   completion_t cpl_list [$];
   completion_t cpl_current;
   int          cpl_gap_pct;
-  bit          cpl_hold_on_reset;
 
   // ------------------------------------------------------------------
   // doorbell driver and traffic generator
@@ -1226,18 +1225,17 @@ module sqs_tb;
       reset_queue_model(q);
       tx_staged[q] = 0;
     end
-    // The word on each link stays offered, as a sender holds it until it moves.
+    // The host holds its doorbell on the link until it moves.
     keep_valid = db_valid;
     keep = db_current;
     db_fifo.delete();
     if (keep_valid) begin
       tx_staged[keep.data[11:0]] += int'(keep.count);
     end
+    // The transmit engine discards every grant from before the reset, so the completion it offers is withdrawn
+    // too. It can no longer move at the first edge of the reset, because cpl_ready falls with rst_n.
     cpl_list.delete();
-    if (cpl_valid) begin
-      cpl_current.late_follows = 1'b0;
-      cpl_current.releases_fence = 1'b0;
-    end
+    cpl_valid <= 1'b0;
     reg_quantum = QUANTUM_RESET;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
@@ -4396,7 +4394,6 @@ module sqs_tb;
     gen_fence_pct = 0;
     gen_order_pct = 0;
     reset_hold_links = 1'b0;
-    cpl_hold_on_reset = 1'b0;
     db_current = '0;
     cpl_current = '0;
     db_fifo.delete();
