@@ -1377,6 +1377,21 @@ module sqs_tb;
   // monitor
 
   longint live_scan;
+  bit     core_reset_held;
+
+  // Judge a reset from its first clock edge only when it was seen to fall strictly between two edges. At power-on
+  // the resets are low from the start and the synchronizers clear at the first edge, and a reset asserted in the
+  // time step of an edge races that edge in the simulator, which then may not see the fall before the next edge.
+  // Both keep the allowance of three cycles.
+  realtime rst_n_fall_time = -1.0;
+  realtime presetn_fall_time = -1.0;
+  realtime clk_high_time = 0.0;
+  realtime clk_low_time = -1.0;
+  realtime pclk_high_time = 0.0;
+  realtime pclk_low_time = -1.0;
+
+  always @(negedge rst_n) if ($realtime > 0.0) rst_n_fall_time = $realtime;
+  always @(negedge presetn) if ($realtime > 0.0) presetn_fall_time = $realtime;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -1407,7 +1422,17 @@ module sqs_tb;
         fail("db_ready and cpl_ready not both high 140 cycles after the core reset");
       end
     end
-    if (!core_up && cycle - reset_fall_cycle >= 3) begin
+    // A core reset asserted before this edge has already cut the link outputs. One asserted at the edge itself may
+    // still let a word move there, which is then lost with the core state.
+    if (rst_n === 1'b1) clk_high_time = $realtime;
+    else if (clk_low_time < clk_high_time) clk_low_time = $realtime;
+    core_reset_held = rst_n !== 1'b1 && rst_n_fall_time > clk_high_time && rst_n_fall_time < clk_low_time;
+    if (core_reset_held) begin
+      if (db_valid && db_ready === 1'b1) fail("doorbell moved at a clock edge after rst_n was asserted");
+      if (cpl_valid && cpl_ready === 1'b1) fail("completion moved at a clock edge after rst_n was asserted");
+      if (gnt_valid === 1'b1 && gnt_ready) fail("grant moved at a clock edge after rst_n was asserted");
+    end
+    if (core_reset_held || (!core_up && cycle - reset_fall_cycle >= 3)) begin
       if (db_ready !== 1'b0) fail("db_ready not low during reset or initialization");
       if (cpl_ready !== 1'b0) fail("cpl_ready not low during reset or initialization");
       if (gnt_valid !== 1'b0) fail("gnt_valid not low during reset or initialization");
@@ -1529,6 +1554,15 @@ module sqs_tb;
     apb_end_cycle = cycle;
     apb_busy = 1'b0;
   endtask
+
+  // check the completer side at every pclk edge in an APB reset
+  always @(posedge pclk) begin
+    if (presetn === 1'b1) pclk_high_time = $realtime;
+    else if (pclk_low_time < pclk_high_time) pclk_low_time = $realtime;
+    if (presetn !== 1'b1 && presetn_fall_time > pclk_high_time && presetn_fall_time < pclk_low_time
+        && apb_pready !== 1'b0)
+      fail("apb_pready not low at a pclk edge after presetn was asserted");
+  end
 
   // Drop a request in progress when presetn is asserted, as the requester is reset with it.
   always @(negedge presetn) begin
@@ -3475,6 +3509,16 @@ module sqs_tb;
     check_queue_quiet(fresh[0]);
     check_counters();
     long_core_reset(fresh);
+
+    // each reset between clock edges with its ports busy
+    foreach (list[i]) start_queue(list[i], i % 3, 0, 8, 8);
+    wait_cycles(500);
+    core_reset_between_edges(list);
+    wait_cycles(300);
+    apb_reset_between_edges();
+    stop_all();
+    wait_idle(10000, "resets between clock edges");
+    check_counters();
   endtask
 
   // Count an event in every counter, then hold the core reset for 60 pclk cycles with accesses in it and after it.
@@ -3600,6 +3644,98 @@ module sqs_tb;
       quantum_change_end(previous, data);
     end
     check_config_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets asserted between clock edges
+
+  // Wait until a doorbell, a completion and a grant would all move at the next clock edge.
+  task automatic wait_links_offered(input int list [$], output bit offered);
+    int pick;
+    offered = 1'b0;
+    for (int i = 0; i < 400 && !offered; i++) begin
+      pick = i % list.size();
+      if (db_fifo.size() == 0) ring(list[pick], pick % 3, 1, 64);
+      @(posedge clk);
+      #(0.25 * clk_period);
+      offered = db_valid && db_ready === 1'b1 && cpl_valid && cpl_ready === 1'b1 && gnt_valid === 1'b1 && gnt_ready;
+    end
+  endtask
+
+  task automatic expect_links_cut(input string when);
+    if (db_ready !== 1'b0) fail({"db_ready high ", when});
+    if (cpl_ready !== 1'b0) fail({"cpl_ready high ", when});
+    if (gnt_valid !== 1'b0) fail({"gnt_valid high ", when});
+  endtask
+
+  // Assert rst_n a quarter period after an edge with every link about to move. Each handshake output must fall at
+  // once, and no word may move at the next edge.
+  task automatic core_reset_between_edges(input int list [$]);
+    bit offered;
+    longint doorbells;
+    longint completions;
+    longint grants;
+
+    note("core reset between clock edges with a doorbell, a completion and a grant offered");
+    wait_links_offered(list, offered);
+    if (!offered) begin
+      fail("no cycle found with a doorbell, a completion and a grant all offered");
+      return;
+    end
+    doorbells = db_total;
+    completions = cpl_total;
+    grants = grants_moved;
+    rst_n = 1'b0;
+    #(0.05 * clk_period);
+    expect_links_cut("just after rst_n was asserted");
+    #(0.6 * clk_period);
+    expect_links_cut("before the first clock edge of the core reset");
+
+    // check the edge itself through the bench's own counts
+    @(posedge clk);
+    #(0.1 * clk_period);
+    if (db_total != doorbells || cpl_total != completions || grants_moved != grants)
+      fail($sformatf("%0d doorbells, %0d completions and %0d grants moved at the first edge of the core reset",
+                     db_total - doorbells, cpl_total - completions, grants_moved - grants));
+    #(core_reset_min());
+    rst_n = 1'b1;
+    wait_core_up("core reset between clock edges");
+    wait_status_ready("core reset between clock edges");
+  endtask
+
+  // Assert presetn a fifth of a pclk period after apb_pready rose for a read, so the read must not complete.
+  task automatic apb_reset_between_edges();
+    logic [31:0] data;
+    bit slverr;
+    bit ready_seen;
+
+    note("APB reset between pclk edges while apb_pready answers a read");
+    ready_seen = 1'b0;
+    fork
+      apb_access(1'b0, REG_QUANTUM, '0, data, slverr);
+      begin
+        for (int i = 0; i < 60 && !ready_seen; i++) begin
+          @(posedge pclk);
+          #(0.2 * pclk_period);
+          ready_seen = apb_pready === 1'b1;
+        end
+        if (ready_seen) begin
+          presetn = 1'b0;
+          #(0.05 * pclk_period);
+          if (apb_pready !== 1'b0) fail("apb_pready high just after presetn was asserted");
+          #(0.7 * pclk_period);
+          if (apb_pready !== 1'b0) fail("apb_pready high before the first pclk edge of the APB reset");
+          #(4.0 * pclk_period);
+          presetn = 1'b1;
+        end
+      end
+    join
+    if (!ready_seen) fail("apb_pready never rose for the QUANTUM read");
+
+    // the configuration is kept and the next access completes
+    apb_access(1'b0, REG_QUANTUM, '0, data, slverr);
+    if (slverr || (data & 32'h3F3F_3F3F) != (reg_quantum & 32'h3F3F_3F3F))
+      fail($sformatf("QUANTUM reads %08h, pslverr %0d, after the APB reset between edges", data, slverr));
   endtask
 
   task automatic test_reset_sweep();
