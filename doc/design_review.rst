@@ -471,5 +471,8 @@ with parks queued, and both classes of a shared leaf memory rate limited.
      - Each handshake output is cut by the synchronized reset of its
        domain, which asserts without a clock: ``db_ready``, ``cpl_ready``
        and ``gnt_valid`` by the core reset, ``apb_pready`` by the APB reset.
-     - Not yet covered by a case that asserts a reset between clock edges
-       with a transfer offered.
+     - Bench run ``test=reset_sweep,reset``, whose last case asserts
+       ``rst_n`` between clock edges while a doorbell, a completion and a
+       grant are offered, and ``presetn`` while ``apb_pready`` answers a
+       read. Each output is checked low before the next edge, and no
+       transfer may complete at it.
