@@ -14,7 +14,8 @@ Ports
 
 All links use a valid/ready handshake: a word moves in a ``clk`` cycle in
 which both valid and ready are high. A sender that raises valid holds it and
-the data until the word moves.
+the data until the word moves, unless a reset of the logic behind the link
+intervenes (see Resets and initialization).
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,8 @@ the data until the word moves.
      - 
      - scan chains: bits 7 to 0 on ``clk``, bit 8 on ``pclk``
 
-``db_ready`` and ``cpl_ready`` come from flops. ``gnt_ready`` acts in the
+``db_ready`` and ``cpl_ready`` come from flops, cut by the core reset as it
+asserts. ``gnt_ready`` acts in the
 same cycle: when ``gnt_valid`` is high and ``gnt_ready`` is high, the grant
 moves and the next grant, if one is waiting, is presented in the following
 cycle, so the link carries one grant per cycle.
