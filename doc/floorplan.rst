@@ -35,8 +35,8 @@ Macro area, 22 x 8.36 x 33.6 um    6,179.7 um2
 Starting utilization               53.0%, 52.9% on the frozen netlist
 =================================  ==========================================
 
-The reset constraints were changed after that synthesis, which gave the frozen netlist of run signoff-full-5:
-75,392 cells of 11,378.0 um2, a starting utilization of 52.9%. The outline was kept.
+The reset constraints were changed after that synthesis, which gave the frozen netlist of run release-1.1:
+75,226 cells of 11,370.7 um2, a starting utilization of 52.9%. The outline was kept.
 
 The margin is a multiple of the 2.16 um macro grid (eight rows, 45 M4 pitches), so that macro corners on that
 grid put the register file pins on M4 tracks. The floorplan stops if the core is not a whole number of sites and

@@ -635,13 +635,13 @@ Planned size
 ------------
 
 The planned size is the netlist of the several-grants design at its RTL
-freeze: 75,392 cells after synthesis, the 22 register files among them
-(run signoff-full-5), against the estimate of about 50,000 cells. Cells were
+freeze: 75,226 cells after synthesis, the 22 register files among them
+(run release-1.1), against the estimate of about 50,000 cells. Cells were
 neither added nor cut to meet the estimate. The outline is derived from this
 netlist (see the floorplan document, section Core size).
 
 ``make cells-by-unit`` counts the cells of each unit in a second synthesis
-that keeps the units apart. It gives 77,658 standard cells, about 3% more
+that keeps the units apart. It gives 77,022 standard cells, about 2% more
 than the flat netlist, because optimization then stops at the unit borders.
 The planned column holds the estimate for each unit before scan and repair,
 which added up to about 40,000 cells.
@@ -657,62 +657,62 @@ which added up to about 40,000 cells.
    * - ``queue_bank``
      - 8
      - 6,000
-     - 32,032
-     - 4,449.2
+     - 31,400
+     - 4,411.2
    * - ``class_engine``
      - 8
      - 18,000
-     - 15,069
-     - 1,924.6
+     - 15,038
+     - 1,921.9
    * - ``timing_wheel``
      - 1
      - 2,500
-     - 9,508
-     - 1,301.2
+     - 9,498
+     - 1,300.1
    * - ``ready_map``
      - 4
      - 2,000
-     - 5,564
-     - 678.5
+     - 5,644
+     - 686.7
    * - ``bank_xbar``
      - 1
      - 4,000
-     - 4,401
-     - 523.8
+     - 4,368
+     - 522.7
    * - ``cpl_ingress``
      - 1
      - 900
-     - 3,456
-     - 485.5
+     - 3,489
+     - 484.0
    * - ``grant_arb``
      - 1
      - 1,500
-     - 2,979
-     - 422.5
+     - 2,952
+     - 419.2
    * - ``db_ingress``
      - 1
      - 900
-     - 2,706
-     - 362.2
+     - 2,657
+     - 360.0
    * - ``apb_regs`` and ``apb_bridge``
      - 1 each
      - 4,000
-     - 1,861
-     - 261.6
+     - 1,840
+     - 260.4
    * - ``init_seq`` and the top
      - 1
      - 300
-     - 82
-     - 10.0
+     - 136
+     - 15.1
    * - total
      -
      - 40,100
-     - 77,658
-     - 10,419.2
+     - 77,022
+     - 10,381.3
 
 Most of the growth lies in the queue banks. The grant table of twelve
 entries a bank, each with G, S, A and a 15-bit deficit, is held in flops
-with its search and charge paths, and adds about 26,000 cells over the
+with its search and charge paths, and adds about 25,000 cells over the
 plan. The timing wheel grew by about 7,000 cells with its four walkers of
 two cursors each, the link queue, the paired appends and the eight-entry
 park queues. The ready maps, the two ingress units with their operation

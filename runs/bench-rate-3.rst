@@ -82,8 +82,8 @@ nothing to visit.
 
 The change adds about 480 flops (four entries of 14 bits in each of the
 eight park queues, with their pointers, and one bit in each credit counter).
-Synthesis of the frozen RTL gave 75,392 cells against 72,154 at release 1.0,
-which also holds the handshake gating of review row P6 (run signoff-full-5).
+Synthesis of the frozen RTL gave 75,226 cells against 72,154 at release 1.0,
+which also holds the handshake gating of review row P6 (run release-1.1).
 
 Not reached: 1,000 grants per 1,000 cycles. The figure stays on the pending
 list at 844 with the wheel's slot time holds as its cause. The variants
