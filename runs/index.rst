@@ -232,6 +232,33 @@ failing test.
      - as release-1.0
      - 0 router, 0 DRC, LVS clean
      - 12,263.5 without macros
+   * - bench-rate-3
+     - 2b5c126
+     - bench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-full-5
+     - 98b22a7
+     - clean clone, routed, GDS, sign-off without the bench, hand-off views
+     - 0 (+96.1)
+     - 0
+     - +0.8
+     - 203 over the adjusted capacity, 0 edges short of tracks
+     - 0 router, 0 DRC, LVS clean
+     - 12,761 without macros
+   * - release-1.1
+     - 0f527ea, 0e7573c
+     - clean clone, routed, GDS, whole sign-off, recorded, hand-off views
+     - 0 (+3.6, +64.9 between registers)
+     - 0
+     - +7.4
+     - 149 over the adjusted capacity, 0 edges short of tracks
+     - 0 router, 0 DRC, LVS clean
+     - 12,643.8 without macros
 
 Records
 -------
@@ -292,4 +319,7 @@ Records
   from its netlist, 234.738 x 148.230 um, with the sign-off's power and
   drop checks running on the locked register file power.
 
+- release-1.1: the release run on the new outline from a clean clone, its
+  verdict (SIGNOFF OPEN, one goal open), figures and hand-off read-back;
+  its figures are in signoff.csv.
 Short excerpts of the reports are in excerpts/.
