@@ -274,15 +274,16 @@ in a grant table of twelve entries in each bank.
 The table is sized from the grant rate and the completion time. The grant
 link carries at most one grant a cycle. A grant takes 2 cycles from its bank
 to the link, the transmit engine answers within 128 cycles, a completion
-takes 12 cycles to its bank and waits there at most 44 more (see Rules that
-keep wakeups and queues from being lost), so at most 186 grants are
-outstanding and a lone queue, granted
-every two cycles, holds at most 93. G has seven bits and stops at 127. A
-queue needs an entry only while it holds two grants or more, so at most 93
-queues need one at a time, about twelve in each bank on average. The table
-was sized when the wait was taken as 16 cycles (158 grants, 79 queues, ten a
-bank), and twelve entries a bank still cover the average of the longer
-wait, though with less room for an uneven spread. A set of queues that puts more than twelve
+takes 12 cycles to its bank and waits there at most 67 more (see Rules that
+keep wakeups and queues from being lost), so at most 209 grants are
+outstanding and a lone queue, granted every two cycles, holds at most 104.
+G has seven bits and stops at 127. A queue needs an entry while it holds two
+grants or more, and also while it has work pending with no grant outstanding
+and a deficit below -64. The table was sized when a completion's wait was
+taken as 16 cycles (158 grants outstanding, at most 79 queues with two
+grants or more, ten in each bank on average). At the longest wait up to 104
+queues can hold two grants, thirteen a bank on average, so twelve entries a
+bank cover the usual waits but not that worst case. A set of queues that puts more than twelve
 queues needing an entry into one bank is not covered: each queue beyond the
 twelfth holds one grant in the flags lane and is granted again when its
 grant completes or an entry frees, so a class with few backlogged queues in
@@ -394,24 +395,27 @@ Rules that keep wakeups and queues from being lost
   rate, because the longer walks held the slot time more often. The ingress
   units queue operations by bank, so a busy bank does not hold up the
   others.
-- An operation's wait is counted from the cycle it reaches the head of its
-  bank's queue. Once a charge has waited 16 cycles, the charges queued behind
-  it for that bank keep that priority until the queue is empty, so each of
-  them waits only for its turn among the sources that have waited as long.
-  Doorbells start their count again after each one is taken, because a
-  stream of doorbells for one bank could otherwise hold off its visits for as
-  long as it lasts. Charges can't do that, since each follows a grant that
-  needed a visit.
-- A completion therefore waits at most 44 cycles for its bank while the bank
-  takes an operation every cycle. At most six charges of its bank are ahead
-  of it (four in the bank's queue, one in the ingress register and one in
-  the skid buffer). The first of them is taken within 16 cycles, and each of
-  the seven, the completion's own included, within four cycles of the one
-  before, because the crossbar takes the sources that have waited 16 cycles
-  in round-robin order, and there are four of them. With the count started
-  again for every charge, as release 1.1 did, a completion behind six others
-  could wait more than 100 cycles, which broke the grant bound under
-  Latency and throughput in the interface specification.
+- A doorbell's wait is counted from the cycle it reaches the head of its
+  bank's queue. A charge's wait is counted from the cycle it enters its
+  bank's queue, and each queued charge keeps its own count, so the charge
+  behind one that leaves, whether by the crossbar or straight to the grant
+  table, is already as old as its time in the queue. Release 1.1 counted
+  the charge at the head only and started again for each one behind it, so
+  a completion behind six others of its bank could wait more than 100
+  cycles, which broke the grant bound under Latency and throughput in the
+  interface specification.
+- A completion therefore waits at most 67 cycles for its bank while the
+  bank takes an operation every cycle. The crossbar takes the sources that
+  have waited 16 cycles in round-robin order, and a doorbell, wheel or APB
+  source starts its count again once taken, so a charge that has waited 16
+  cycles is taken within four cycles of the one before it. A charge enters
+  behind at most three older ones, all of which have waited 16 cycles when
+  it has, so it leaves its bank's queue within 32 cycles of entering. A
+  completion that arrives while its bank's queue is full, with one
+  completion of the same bank in the ingress register and one in the skid
+  buffer ahead of it, enters after the four queued charges have left, at
+  most 32 cycles after it arrived, plus three cycles to pass the ingress
+  register, and then leaves within 32 more.
 - Each engine has at most one visit waiting at the crossbar, and bank
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
