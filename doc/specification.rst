@@ -274,16 +274,16 @@ in a grant table of twelve entries in each bank.
 The table is sized from the grant rate and the completion time. The grant
 link carries at most one grant a cycle. A grant takes 2 cycles from its bank
 to the link, the transmit engine answers within 128 cycles, a completion
-takes 12 cycles to its bank and waits there at most 67 more (see Rules that
-keep wakeups and queues from being lost), so at most 209 grants are
-outstanding and a lone queue, granted every two cycles, holds at most 104.
+takes 12 cycles to its bank and waits there at most 55 more (see Rules that
+keep wakeups and queues from being lost), so at most 197 grants are
+outstanding and a lone queue, granted every two cycles, holds at most 98.
 G has seven bits and stops at 127. A queue needs an entry while it holds two
 grants or more, and also while it has work pending with no grant outstanding
 and a deficit below -64. The table was sized when a completion's wait was
 taken as 16 cycles (158 grants outstanding, at most 79 queues with two
-grants or more, ten in each bank on average). At the longest wait up to 104
-queues can hold two grants, thirteen a bank on average, so twelve entries a
-bank cover the usual waits but not that worst case. A set of queues that puts more than twelve
+grants or more, ten in each bank on average). At the longest wait up to 98
+queues can hold two grants, slightly more than twelve a bank on average, so
+twelve entries a bank cover the usual waits but not that worst case. A set of queues that puts more than twelve
 queues needing an entry into one bank is not covered: each queue beyond the
 twelfth holds one grant in the flags lane and is granted again when its
 grant completes or an entry frees, so a class with few backlogged queues in
@@ -397,25 +397,30 @@ Rules that keep wakeups and queues from being lost
   others.
 - A doorbell's wait is counted from the cycle it reaches the head of its
   bank's queue. A charge's wait is counted from the cycle it enters its
-  bank's queue, and each queued charge keeps its own count, so the charge
-  behind one that leaves, whether by the crossbar or straight to the grant
-  table, is already as old as its time in the queue. Release 1.1 counted
-  the charge at the head only and started again for each one behind it, so
-  a completion behind six others of its bank could wait more than 100
-  cycles, which broke the grant bound under Latency and throughput in the
-  interface specification.
-- A completion therefore waits at most 67 cycles for its bank while the
+  bank's queue, and each queued charge keeps its own count, so a charge that
+  leaves, whether by the crossbar or straight to the grant table, no longer
+  starts the count again for the ones behind it. Release 1.1 counted the
+  charge at the head only, so a completion behind six others of its bank
+  could wait more than 100 cycles, which broke the grant bound under Latency
+  and throughput in the interface specification.
+- The count that a new head takes over is held to 12, so the grant table
+  has four cycles to take it before the crossbar puts it ahead of visits. A
+  charge of the same queue just passed to the pipeline keeps the table from
+  it for three of them. Without that limit, every charge queued behind one
+  that needed the pipeline reached 16 at the head and took a visit's cycle.
+- A completion therefore waits at most 55 cycles for its bank while the
   bank takes an operation every cycle. The crossbar takes the sources that
   have waited 16 cycles in round-robin order, and a doorbell, wheel or APB
-  source starts its count again once taken, so a charge that has waited 16
-  cycles is taken within four cycles of the one before it. A charge enters
-  behind at most three older ones, all of which have waited 16 cycles when
-  it has, so it leaves its bank's queue within 32 cycles of entering. A
-  completion that arrives while its bank's queue is full, with one
-  completion of the same bank in the ingress register and one in the skid
-  buffer ahead of it, enters after the four queued charges have left, at
-  most 32 cycles after it arrived, plus three cycles to pass the ingress
-  register, and then leaves within 32 more.
+  source starts its count again once taken, so each of them goes ahead of a
+  charge at most once in 17 cycles. A completion that arrives while its
+  bank's queue is full, with one completion of the same bank in the ingress
+  register and one in the skid buffer ahead of it, has seven charges to wait
+  for, its own included. The first is taken by 16 cycles after the
+  arrival, and each of the others within five cycles of the one before (a
+  count of 12 and four cycles to 16), because the charges that enter behind
+  the four queued ones have waited more than 12 cycles by the time they
+  reach the head. That gives 46 cycles, and the other sources add at most
+  nine.
 - Each engine has at most one visit waiting at the crossbar, and bank
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
