@@ -355,9 +355,9 @@ grant every two cycles, and two or more active classes fill the grant link,
 one grant per cycle. These rates hold for any number of backlogged queues,
 including one queue in a class, while the transmit engine answers every grant
 within 128 cycles of the cycle in which the grant moved. A queue can then
-hold up to 98 grants (one every two cycles over the 128 cycles, the block's
+hold up to 97 grants (one every two cycles over the 128 cycles, the block's
 own 2 cycles from bank to grant link and 12 from completion link to bank, and
-up to 55 cycles that a completion can wait for its bank behind the other
+up to 52 cycles that a completion can wait for its bank behind the other
 completions of that bank), below the limit of 127. With slower completions a queue stops at 127 grants outstanding until
 one completes.
 
@@ -371,7 +371,7 @@ are few in a class.
 
 A queue that the transmit engine finds empty can still receive the grants
 that were issued before its first empty completion arrived, at most 126
-beyond the grant that emptied it (98 at a 128-cycle completion time). Each
+beyond the grant that emptied it (96 at a 128-cycle completion time). Each
 such grant is answered with bytes = 0 and empty = 1 and costs only its own
 class's turn at the grant link. A doorbell whose WQEs were all sent before it
 reached the scheduler costs at most the same number of such grants again.

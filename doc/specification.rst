@@ -274,19 +274,22 @@ in a grant table of twelve entries in each bank.
 The table is sized from the grant rate and the completion time. The grant
 link carries at most one grant a cycle. A grant takes 2 cycles from its bank
 to the link, the transmit engine answers within 128 cycles, a completion
-takes 12 cycles to its bank and waits there at most 55 more (see Rules that
-keep wakeups and queues from being lost), so at most 197 grants are
-outstanding and a lone queue, granted every two cycles, holds at most 98.
-G has seven bits and stops at 127. A queue needs an entry while it holds two
-grants or more, and also while it has work pending with no grant outstanding
-and a deficit below -64. The table was sized when a completion's wait was
-taken as 16 cycles (158 grants outstanding, at most 79 queues with two
-grants or more, ten in each bank on average). At the longest wait up to 98
-queues can hold two grants, slightly more than twelve a bank on average, so
-twelve entries a bank cover the usual waits but not that worst case. A set of queues that puts more than twelve
-queues needing an entry into one bank is not covered: each queue beyond the
-twelfth holds one grant in the flags lane and is granted again when its
-grant completes or an entry frees, so a class with few backlogged queues in
+takes 12 cycles to its bank and waits there at most 52 more (see Rules that
+keep wakeups and queues from being lost), so at most 194 grants are
+outstanding and a lone queue, granted every two cycles, holds at most 97.
+G has seven bits and stops at 127. A queue takes an entry at its second
+grant and keeps it until G returns to 0, and past that while it has work
+pending and a deficit below -64, so the entries in use count the queues
+that have held two grants since their last idle point, not only those that
+hold two now. The table was sized when a completion's wait was taken as 16
+cycles (158 grants outstanding, at most 79 queues holding an entry at once,
+ten in each bank on average). At the longest wait up to 97 queues can hold
+two grants, about twelve a bank on average, so twelve entries a bank cover
+the usual waits but leave no room at that worst case. A set of queues that
+puts more than twelve queues needing an entry into one bank is not covered:
+each queue beyond the twelfth holds one grant in the flags lane and is
+granted again when its grant completes or an entry frees, so a class with
+few backlogged queues in
 such a set gives less than one grant every two cycles.
 
 The deficit of a queue with an entry grows by one quantum at each granted
@@ -408,19 +411,21 @@ Rules that keep wakeups and queues from being lost
   charge of the same queue just passed to the pipeline keeps the table from
   it for three of them. Without that limit, every charge queued behind one
   that needed the pipeline reached 16 at the head and took a visit's cycle.
-- A completion therefore waits at most 55 cycles for its bank while the
+- A completion therefore waits at most 52 cycles for its bank while the
   bank takes an operation every cycle. The crossbar takes the sources that
-  have waited 16 cycles in round-robin order, and a doorbell, wheel or APB
-  source starts its count again once taken, so each of them goes ahead of a
-  charge at most once in 17 cycles. A completion that arrives while its
+  have waited 16 cycles in round-robin order, and a doorbell or APB source
+  starts its count again once taken. A completion that arrives while its
   bank's queue is full, with one completion of the same bank in the ingress
   register and one in the skid buffer ahead of it, has seven charges to wait
   for, its own included. The first is taken by 16 cycles after the
   arrival, and each of the others within five cycles of the one before (a
   count of 12 and four cycles to 16), because the charges that enter behind
   the four queued ones have waited more than 12 cycles by the time they
-  reach the head. That gives 46 cycles, and the other sources add at most
-  nine.
+  reach the head. That gives 46 cycles. The wheel source can't reach 16
+  while the bank takes an operation every cycle, because in any 16 cycles
+  the doorbell and APB sources take at most one cycle each and the charge
+  source at most four, so only those two go ahead of the charges, each at
+  most once in 17 cycles, and they add at most six.
 - Each engine has at most one visit waiting at the crossbar, and bank
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
