@@ -476,3 +476,80 @@ with parks queued, and both classes of a shared leaf memory rate limited.
        grant are offered, and ``presetn`` while ``apb_pready`` answers a
        read. Each output is checked low before the next edge, and no
        transfer may complete at it.
+
+Charge wait review
+------------------
+
+The change to the bank crossbar's charge ages, made as the ECO of release
+1.2, was reviewed three times against the requirements, the changed
+specification and the patch alone, each time by a reader new to it. Each
+reader worked a visit beside an aged charge of its queue, charges with
+several grants outstanding, the freeing of an entry, a core reset with
+charges queued, the wait bound and the starvation of visits, and checked the
+timing-sensitive cases in a model of one bank built around the patched
+ingress and crossbar. The first two readings found the faults below in the
+earlier forms of the change, and the third found none in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - First form: the charges queued behind one that had waited 16 cycles
+       kept its priority until the bank's queue was empty. Two backlogged
+       queues fill a bank with visits while their completions arrive one a
+       cycle by the grant table's fast path. One completion that needs the
+       pipeline ages, and from then on every charge is taken by the crossbar
+       ahead of visits, which also shuts the fast path, for about 140 cycles.
+     - high
+     - Each queued charge keeps its own count from the cycle it enters its
+       bank's queue, so the charges behind it are aged only by their own
+       wait.
+     - Bench run ``test=charge_wait`` (grant counts of the busy classes),
+       ``test=class`` in both simulators.
+   * - C2
+     - First form: a charge that leaves before 16 cycles, by the fast path
+       or in a cycle without visits, starts the count again for the one
+       behind it. Six single-grant completions that each leave at a count of
+       15 hold a completion behind them for 92 cycles, in both release 1.1
+       and the first form, so the 44-cycle bound stated then was false.
+     - medium
+     - The per-charge count of C1. The specification derives the bound
+       again (52 cycles).
+     - Bench run ``test=charge_wait``.
+   * - C3
+     - The table sizing counted the queues that hold two grants. A queue
+       keeps its entry until G returns to 0, and while in debt with work,
+       so twelve queues that each went from one grant to two and back to one
+       hold every entry of their bank.
+     - low
+     - The sizing text states when an entry is taken and kept. The
+       behaviour is that of release 1.1 and is not changed.
+     - Bench run ``test=grants`` (fourteen queues in one bank).
+   * - C4
+     - Second form: the charge behind a head took over the head's count
+       plus one, so when a charge that needed the pipeline left at 16, the
+       three behind it reached 16 at the head in turn and went through the
+       crossbar, though the table could take them. One completion with
+       ``order_unreached`` cost four visits instead of one.
+     - medium
+     - The count handed over is held to 12, so the table has four cycles to
+       take the new head, longer than the three in which a charge of the same
+       queue in the pipeline keeps it from the table.
+     - Bench run ``test=charge_wait`` (one visit lost for each completion
+       that needs the pipeline).
+   * - C5
+     - Second form: the wait bound of 67 cycles counted four cycles for
+       every charge ahead, although a doorbell or APB source that has been
+       taken needs 16 cycles to age again. Third reading: the lone-queue
+       figure of 98 did not follow from the stated sum, which is odd.
+     - low
+     - The specification derives 52 cycles, 97 grants for a lone queue and
+       194 outstanding.
+     - Bench runs ``test=charge_wait`` and ``test=workload`` (empty grants
+       at 128-cycle completions).
