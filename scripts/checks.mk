@@ -84,3 +84,27 @@ checks-fail-dft:
 	@grep -E '^(db_ready|cpl_ready): FAIL' $(DFT_DIR)/fail/xprop.log || { cat $(DFT_DIR)/fail/xprop.log; \
 	  echo "the unknown-value check failed, but not on the ready outputs"; exit 1; }
 	@echo "the unknown-value check failed on the forced unknown, as it must"
+
+# Show that the scan shift fails on mutant 11, the DB_DROPPED counter's clock gate with its test enable inverted,
+# which the testbench can't see at the ports. The mutant is built from a patched copy of the RTL in its own
+# folder, through synthesis, floorplan and placement, so that its chains are stitched as the design's are.
+MUTANT_11_DIR = build/mutant_11
+MUTANT_11_PATCH = tests/cases/mutant_11/mutant_11.patch
+MUTANT_11_BUILD = RTL_FILES="$(addprefix $(MUTANT_11_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(MUTANT_11_DIR)/synth \
+  FLOORPLAN_DB=$(MUTANT_11_DIR)/flow/floorplan PLACED_DB=$(MUTANT_11_DIR)/place/placed
+
+.PHONY: scan-shift-mutant-11
+scan-shift-mutant-11:
+	@rm -rf $(MUTANT_11_DIR)
+	@mkdir -p $(MUTANT_11_DIR)
+	cp -r rtl $(MUTANT_11_DIR)/rtl
+	patch -d $(MUTANT_11_DIR) -p1 < $(MUTANT_11_PATCH)
+	$(MAKE) --no-print-directory -f $(DFT_MAKEFILE) $(MUTANT_11_BUILD) $(MUTANT_11_DIR)/place/placed.odb
+	@echo "shifting through the chains of mutant 11"
+	@if $(MAKE) --no-print-directory -f $(DFT_MAKEFILE) $(MUTANT_11_BUILD) scan-shift \
+	    SCAN_NETLIST=$(MUTANT_11_DIR)/place/placed.v SCAN_DIR=$(MUTANT_11_DIR)/scan > $(MUTANT_11_DIR)/scan.log 2>&1; then \
+	  cat $(MUTANT_11_DIR)/scan.log; echo "the scan shift check passed mutant 11"; exit 1; fi
+	@grep -E '^chain [0-9]+: .*FAIL|^coverage|^[0-9]+ passed|^simulation took' $(MUTANT_11_DIR)/scan.log
+	@grep -qE '^chain [0-9]+: .*FAIL, (no walking one|[0-9]+ bits wrong)' $(MUTANT_11_DIR)/scan.log \
+	  || { cat $(MUTANT_11_DIR)/scan.log; echo "the scan shift check failed, but no chain failed to shift"; exit 1; }
+	@echo "the scan shift check failed on mutant 11, as it must"
