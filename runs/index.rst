@@ -259,6 +259,15 @@ failing test.
      - 149 over the adjusted capacity, 0 edges short of tracks
      - 0 router, 0 DRC, LVS clean
      - 12,643.8 without macros
+   * - mutant-11-scan
+     - ed2bb2f
+     - detailed placement of mutant 11, scan shift only
+     - 0 (+53.7)
+     - 0
+     - +4.1
+     - not routed
+     - not routed
+     - 18,233 with macros
 
 Records
 -------
@@ -322,4 +331,9 @@ Records
 - release-1.1: the release run on the new outline from a clean clone, its
   verdict (SIGNOFF OPEN, one goal open), figures and hand-off read-back;
   its figures are in signoff.csv.
+
+- mutant-11-scan: the scan shift check fails on mutant 11, whose counter
+  gate stops chains 0 and 1 in shift, against a pass on the unmutated
+  placement. ``make scan-shift-mutant-11`` repeats it.
+
 Short excerpts of the reports are in excerpts/.
