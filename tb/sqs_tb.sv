@@ -275,6 +275,9 @@ module sqs_tb;
   int     sb_alt_entry [QUEUES];
   longint sb_alt_adj [QUEUES];
   longint sb_empty_cycle [QUEUES];
+  longint sb_d_mark_adj [QUEUES];
+  longint sb_cfg_end_adj [QUEUES];
+  longint quantum_end_adj;
   int     sb_pre_lo [QUEUES];
   int     sb_pre_hi [QUEUES];
   longint sb_pre_adj [QUEUES];
@@ -466,6 +469,8 @@ module sqs_tb;
     sb_wait_since[q] = 0;
     sb_d_lo[q] = 0;
     sb_d_hi[q] = 0;
+    sb_d_mark_adj[q] = adj_cycle;
+    sb_cfg_end_adj[q] = -1000000;
     sb_pre_lo[q] = 0;
     sb_pre_hi[q] = 0;
     sb_pre_adj[q] = -1000000;
@@ -563,6 +568,37 @@ module sqs_tb;
     for (int x = sb_d_lo[q]; x <= sb_d_hi[q]; x++)
       if (topped_up(x, quantum, 63) == budget) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // Visits that find a queue eligible add one quantum each while the sum stays not positive, and grant nothing, so
+  // the bench cannot see them. Raise the top of the range to the highest value they reach from it before an event
+  // that changes the deficit. A quantum or weight change since the last such event may have mixed two quanta, and
+  // the top is then raised to 0.
+  function automatic void d_visits(int q);
+    int quantum;
+    int top;
+    int best;
+    bit mixed;
+
+    // eligible at some point since the last event
+    if (sb_blocked[q]) return;
+    if (!(sb_work[q] || (sb_g[q] > 0 && sb_s[q]))) return;
+    if (sb_fence_owed[q] > 0 && sb_g[q] > 0 && sb_d_mark_adj[q] - sb_fence_adj[q] > WINDOW) return;
+
+    mixed = (quantum_changed == CHANGING) || (sb_cfg_changed[q] == CHANGING)
+            || (sb_d_mark_adj[q] - WINDOW <= quantum_end_adj) || (sb_d_mark_adj[q] - WINDOW <= sb_cfg_end_adj[q]);
+    quantum = mixed ? 1 : quantum_of(sb_w[q]);
+    if (sb_d_lo[q] + quantum > 0) return;
+
+    top = (sb_d_hi[q] < 0) ? sb_d_hi[q] : 0;
+    if (top - sb_d_lo[q] + 1 >= quantum) begin
+      best = 0;
+    end else begin
+      best = D_MIN;
+      for (int x = sb_d_lo[q]; x <= top; x++)
+        if (-((-x) % quantum) > best) best = -((-x) % quantum);
+    end
+    if (best > sb_d_hi[q]) sb_d_hi[q] = best;
   endfunction
 
   function automatic void set_fence_owed(int q);
@@ -826,6 +862,7 @@ module sqs_tb;
     end
     sb_work[q] = 1'b0;
     sb_grant_adj[q] = adj_cycle;
+    sb_d_mark_adj[q] = adj_cycle;
     sb_grant_cycle[q] = cycle;
     sb_grant_clean[q] = (cycle - last_stall_cycle > WINDOW);
     sb_grants[q]++;
@@ -1054,6 +1091,9 @@ module sqs_tb;
     end
     if (bytes > CONTRACT_BYTES) count_total[CNT_CPL_OVERRUN]++;
 
+    // top-ups without a grant since the last event
+    d_visits(q);
+
     // charge, saturating at -64 without an entry; the block may cut a charge to 127 units
     could_regrant = sb_g[q] > 0 && sb_s[q];
     units = (bytes + 63) / 64;
@@ -1138,6 +1178,7 @@ module sqs_tb;
     end
     sb_completion_cycle[q] = cycle;
     sb_completion_adj[q] = adj_cycle;
+    sb_d_mark_adj[q] = adj_cycle;
     if (empty) sb_empty_cycle[q] = cycle;
     update_wait(q);
 
@@ -1243,6 +1284,7 @@ module sqs_tb;
     reg_rate_interval = RATE_INTERVAL_RESET;
     reg_queue_sel = '0;
     quantum_changed = -1000000;
+    quantum_end_adj = -1000000;
     rate_changed = -1000000;
     for (int i = 0; i < 5; i++) begin
       count_total[i] = 0;
@@ -1583,6 +1625,7 @@ module sqs_tb;
     reg_quantum_prev = previous;
     reg_quantum = value;
     quantum_changed = cycle;
+    quantum_end_adj = adj_cycle;
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1618,6 +1661,7 @@ module sqs_tb;
         sb_w[reg_queue_sel[11:0]] = int'(data[1:0]);
         sb_t[reg_queue_sel[11:0]] = int'(data[5:4]);
         sb_cfg_changed[reg_queue_sel[11:0]] = cycle;
+        sb_cfg_end_adj[reg_queue_sel[11:0]] = adj_cycle;
         touch(int'(reg_queue_sel[11:0]));
       end
       REG_DB_DROPPED, REG_CPL_DROPPED, REG_CPL_STALE, REG_CPL_OVERRUN, REG_GRANTS: begin
