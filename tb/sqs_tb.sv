@@ -14,6 +14,15 @@ module sqs_tb;
   localparam int IDLE_QUIET = 8300;
   localparam int APB_TIMEOUT = 400;
 
+  // Grants a lone queue can hold at 128-cycle completions, and so the empty grants after the one that emptied it:
+  // one every two cycles over 128 + 2 + 12 + 44 cycles.
+  localparam int EMPTY_AT_128 = 93;
+
+  // Cycles from a completion on the link until a grant from a visit that missed it can be presented: 12 to the
+  // bank, up to 44 waiting there and 2 from the bank to the grant link. A grant can also wait in its class FIFO
+  // behind three older ones, each taken within one round of the classes with grants waiting.
+  localparam int CHARGE_TO_GRANT = 12 + 44 + 2;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -651,11 +660,22 @@ module sqs_tb;
   endfunction
 
   // units of the charges that moved within the window
-  function automatic int recent_units(int q);
+  function automatic int recent_units(int q, int window);
     int sum;
     sum = 0;
-    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= WINDOW) sum += recent_charge_units[q][i];
+    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= window) sum += recent_charge_units[q][i];
     return sum;
+  endfunction
+
+  // classes that presented a grant lately
+  longint class_present_adj [8];
+
+  // Window for a grant whose visit may have come before a charge took effect.
+  function automatic int charge_window(int grant_class);
+    int waiting;
+    waiting = 1;
+    for (int c = 0; c < 8; c++) if (c != grant_class && adj_cycle - class_present_adj[c] <= WINDOW) waiting++;
+    return CHARGE_TO_GRANT + 4 * waiting;
   endfunction
 
   // Entries of the bank held, for certain, by other queues since well before now.
@@ -693,6 +713,7 @@ module sqs_tb;
     int new_hi;
     int candidates [2];
     int raced;
+    int window;
     int interval;
     longint spacing;
     longint floor_cycles;
@@ -706,6 +727,7 @@ module sqs_tb;
     order = grant[22];
     touch(q);
     text = $sformatf("queue %0d grant %08h", q, grant);
+    window = charge_window(grant_class);
 
     if (grant[31:23] != 0) fail({text, ": reserved grant bits set"});
     if (budget < 1 || budget > 63) fail({text, ": budget outside 1 to 63"});
@@ -722,7 +744,7 @@ module sqs_tb;
     // work pending, or grants outstanding with work expected
     on_work = sb_work[q] || (sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]);
     if (!sb_work[q] && !(sb_g[q] > 0 && sb_s[q])) begin
-      if (!on_work && adj_cycle - sb_s_lost_adj[q] > WINDOW) begin
+      if (!on_work && adj_cycle - sb_s_lost_adj[q] > window) begin
         if (sb_s_lost_cycle[q] > 0)
           fail($sformatf("%s: grant %0d cycles after the completion at cycle %0d left no work expected", text,
                          cycle - sb_s_lost_cycle[q], sb_s_lost_cycle[q]));
@@ -732,8 +754,8 @@ module sqs_tb;
     end
 
     // second grant while every entry of the bank is held by others
-    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > WINDOW
-        && adj_cycle - sb_charge_adj[q] > WINDOW && bank_entries_held(q) >= 12)
+    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > window
+        && adj_cycle - sb_charge_adj[q] > window && bank_entries_held(q) >= 12)
       fail($sformatf("%s: second grant while the twelve grant-table entries of bank %0d are held", text, bank_of(q)));
 
     // fence and order flags
@@ -772,7 +794,7 @@ module sqs_tb;
     end
 
     // A completion that emptied the grant count may have reached the bank after this grant's visit.
-    if (adj_cycle - sb_pre_adj[q] <= WINDOW) begin
+    if (adj_cycle - sb_pre_adj[q] <= window) begin
       d_widen(q, sb_pre_lo[q], sb_pre_hi[q]);
       if (sb_pre_entry[q] && sb_entry[q] == 0) sb_entry[q] = 2;
       sb_pre_adj[q] = -1000000;
@@ -786,7 +808,7 @@ module sqs_tb;
     settling = (cycle - quantum_changed <= WINDOW) || (cycle - sb_cfg_changed[q] <= WINDOW);
     candidates[0] = quantum;
     candidates[1] = settling ? quantum_old : quantum;
-    recent_charge = (adj_cycle - sb_charge_adj[q] <= WINDOW);
+    recent_charge = (adj_cycle - sb_charge_adj[q] <= window);
     first_possible = (sb_g[q] == 0);
     later_possible = (sb_g[q] > 0) || recent_charge;
     if (check_budget && !changing) begin
@@ -798,8 +820,8 @@ module sqs_tb;
           // A visit that came before the recent charges reached the bank granted on the deficit before them.
           topped_range(q, candidates[i], D_MAX, lo, hi);
           if (recent_charge) begin
-            raced = ((sb_d_lo[q] > 1 - recent_units(q) - candidates[i]) ? sb_d_lo[q] : 1 - recent_units(q) - candidates[i])
-                    + candidates[i];
+            raced = ((sb_d_lo[q] > 1 - recent_units(q, window) - candidates[i])
+                     ? sb_d_lo[q] : 1 - recent_units(q, window) - candidates[i]) + candidates[i];
             if (raced < lo) lo = raced;
           end
           if (lo < new_lo) new_lo = lo;
@@ -863,6 +885,7 @@ module sqs_tb;
     sb_work[q] = 1'b0;
     sb_grant_adj[q] = adj_cycle;
     sb_d_mark_adj[q] = adj_cycle;
+    class_present_adj[grant_class] = adj_cycle;
     sb_grant_cycle[q] = cycle;
     sb_grant_clean[q] = (cycle - last_stall_cycle > WINDOW);
     sb_grants[q]++;
@@ -1280,6 +1303,7 @@ module sqs_tb;
     reg_quantum = QUANTUM_RESET;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
+    foreach (class_present_adj[i]) class_present_adj[i] = -1000000;
     reg_rate_slot = RATE_SLOT_RESET;
     reg_rate_interval = RATE_INTERVAL_RESET;
     reg_queue_sel = '0;
@@ -2200,7 +2224,7 @@ module sqs_tb;
 
     // one backlogged queue alone in its class, then one in each of two classes, answered 128 cycles after the grant
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     pick_queues(1, used, pair);
     note("one backlogged queue in class 2, completions 128 cycles after the grant");
     backlog(pair[0], 2, 64);
@@ -4147,7 +4171,7 @@ module sqs_tb;
     int rate [2];
 
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     pick_queues(8, used, list);
 
     // A fenced doorbell on a queue with many grants outstanding: the queue is held until they have all completed,
@@ -4271,7 +4295,7 @@ module sqs_tb;
     wait_grants_back(q, 1000, "127 grants");
     tx_latency[q] = 0;
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     wait_idle(2000, "127 grants");
     check_queue_quiet(q);
 
@@ -4406,7 +4430,7 @@ module sqs_tb;
     wait_idle(4000, "bunched completions");
     check_queue_quiet(q);
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
 
     // A fenced doorbell moves a queue to class 1 while its older grants of class 0 wait at the grant port. The
     // queue is held until they have completed, and then granted in class 1 with the fence. Those older grants stop
@@ -4548,6 +4572,7 @@ module sqs_tb;
     empty_streak_worst = 0;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
+    foreach (class_present_adj[i]) class_present_adj[i] = -1000000;
     foreach (class_grants[i]) class_grants[i] = 0;
     measure_left = 0;
     measure_mask = 0;
