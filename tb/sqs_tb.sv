@@ -170,6 +170,27 @@ module sqs_tb;
     return int'(rnd() % 100) < pct;
   endfunction
 
+  // Draw the fields of one register value in separate statements, from the top field down. The simulators evaluate
+  // the calls within one expression in different orders, which would give each its own traffic for one seed.
+  function automatic logic [31:0] rnd_quanta(int low_top, int low_bottom);
+    logic [31:0] value;
+    value = '0;
+    value[29:24] = 6'(rnd_range(low_top, 63));
+    value[21:16] = 6'(rnd_range(1, 63));
+    value[13:8] = 6'(rnd_range(1, 63));
+    value[5:0] = 6'(rnd_range(low_bottom, 63));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] rnd_intervals(int low_3, int high_3, int low_2, int high_2, int low_1, int high_1);
+    logic [31:0] value;
+    value = '0;
+    value[28:20] = 9'(rnd_range(low_3, high_3));
+    value[18:10] = 9'(rnd_range(low_2, high_2));
+    value[8:0] = 9'(rnd_range(low_1, high_1));
+    return value;
+  endfunction
+
   // ------------------------------------------------------------------
   // reporting
 
@@ -1619,6 +1640,10 @@ module sqs_tb;
     apb_penable_q <= 1'b0;
     apb_end_cycle = cycle;
     apb_busy = 1'b0;
+    if (trace)
+      note($sformatf("APB %s %03h %08h from cycle %0d, %s at %0t", write ? "write" : "read", address,
+                     write ? wdata : rdata, apb_start_cycle, apb_abandoned ? "abandoned" : slverr ? "pslverr" : "ready",
+                     $realtime));
   endtask
 
   // check the completer side at every pclk edge in an APB reset
@@ -3155,8 +3180,7 @@ module sqs_tb;
     int list [$];
     int pair [$];
     pick_queues(32, used, list);
-    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
-                            6'(rnd_range(1, 63))});
+    reg_write(REG_QUANTUM, rnd_quanta(1, 1));
     for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
     tx_latency_min = 5;
     tx_latency_max = 60;
@@ -3442,10 +3466,9 @@ module sqs_tb;
       reg_expect(REG_QUEUE_CFG, weight, 32'hFFFF_FFFF);
       check_queue_busy(rated[step % 4]);
       case (step % 3)
-        0: reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(0, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)),
-                                   2'b0, 6'(rnd_range(1, 63))});
+        0: reg_write(REG_QUANTUM, rnd_quanta(0, 1));
         1: reg_write(REG_RATE_SLOT, rnd_range(0, 24));
-        default: reg_write(REG_RATE_INTERVAL, (rnd_range(0, 12) << 20) | (rnd_range(1, 12) << 10) | rnd_range(0, 4));
+        default: reg_write(REG_RATE_INTERVAL, rnd_intervals(0, 12, 1, 12, 0, 4));
       endcase
       check_config_registers();
       reg_read(REG_GRANTS, data);
@@ -3665,7 +3688,7 @@ module sqs_tb;
     bit ended;
 
     previous = reg_quantum;
-    wanted = {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63))};
+    wanted = rnd_quanta(1, 1);
     assert_time = 0.0;
     end_time = 0.0;
     ended = 1'b0;
@@ -4475,14 +4498,19 @@ module sqs_tb;
     int used [$];
     int list [$];
     int rated [$];
+    int weight;
+    int queue_class;
+    int low;
     pick_queues(40, used, list);
     pick_queues(6, used, rated);
-    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
-                            6'(rnd_range(0, 63))});
+    reg_write(REG_QUANTUM, rnd_quanta(1, 0));
     reg_write(REG_RATE_SLOT, rnd_range(2, 16));
-    reg_write(REG_RATE_INTERVAL, (rnd_range(0, 6) << 20) | (rnd_range(0, 6) << 10) | rnd_range(0, 6));
+    reg_write(REG_RATE_INTERVAL, rnd_intervals(0, 6, 0, 6, 0, 6));
     for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
-    foreach (rated[i]) set_queue_cfg(rated[i], rnd_range(0, 3), rnd_range(1, 3));
+    foreach (rated[i]) begin
+      weight = rnd_range(0, 3);
+      set_queue_cfg(rated[i], weight, rnd_range(1, 3));
+    end
     tx_latency_min = 2;
     tx_latency_max = 120;
     tx_late_pct = 40;
@@ -4492,7 +4520,11 @@ module sqs_tb;
     cpl_gap_pct = 15;
     gnt_mode = 2;
     gnt_pct = 85;
-    foreach (list[i]) start_queue(list[i], rnd_range(0, num_classes - 1), 0, rnd_range(2, 12), rnd_range(2, 12));
+    foreach (list[i]) begin
+      queue_class = rnd_range(0, num_classes - 1);
+      low = rnd_range(2, 12);
+      start_queue(list[i], queue_class, 0, low, rnd_range(2, 12));
+    end
     foreach (rated[i]) start_queue(rated[i], rnd_range(0, num_classes - 1), 0, 4, 6);
     for (int step = 0; step < 10; step++) begin
       wait_cycles(1000);
