@@ -3832,6 +3832,16 @@ module sqs_tb;
       fail($sformatf("QUANTUM reads %08h, pslverr %0d, after the APB reset between edges", data, slverr));
   endtask
 
+  // Run the resets between clock edges once more at a place named by +reset_edges_at. This order changes the
+  // traffic of the rest of the run, and once showed visits that top up a deficit without a grant.
+  task automatic reset_edges_here(input string place, input string at, input int list [$]);
+    if (place != at) return;
+    note($sformatf("resets between clock edges, %s", place));
+    core_reset_between_edges(list);
+    wait_cycles(300);
+    apb_reset_between_edges();
+  endtask
+
   task automatic test_reset_sweep();
     int used [$];
     int list [$];
@@ -3843,6 +3853,11 @@ module sqs_tb;
     longint pclk_edges;
     int transfer;
     int q;
+    string edges_at;
+
+    if (!$value$plusargs("reset_edges_at=%s", edges_at)) edges_at = "";
+    if (edges_at != "" && edges_at != "after_core" && edges_at != "after_both")
+      fail($sformatf("+reset_edges_at=%s names no place, use after_core or after_both", edges_at));
 
     note("every counter reads 0 after power-on from a random state");
     check_counters();
@@ -3858,6 +3873,7 @@ module sqs_tb;
     wait_status_ready("minimum core reset");
     check_config_registers();
     wait_cycles(rnd_range(500, 1000));
+    reset_edges_here("after_core", edges_at, list);
 
     note("APB reset alone at its minimum length");
     reg_write(REG_QUANTUM, 32'h1018_080C);
@@ -3872,6 +3888,7 @@ module sqs_tb;
     wait_core_up("minimum resets together");
     wait_status_ready("minimum resets together");
     check_config_registers();
+    reset_edges_here("after_both", edges_at, list);
     foreach (list[i]) start_queue(list[i], i % 3, 0, 8, 8);
     wait_cycles(500);
 
