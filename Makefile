@@ -4,13 +4,13 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
-.PHONY: all test model-test bench checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
+.PHONY: all test model-test bench bench-cases bench-cases-reset bench-cases-four-state checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
   handoff handoff-readback handoff-readback-fails
 
 all: place
 
 # Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
-test: model-test bench checks-fail
+test: model-test bench bench-cases checks-fail
 
 # Run the reference model's tests.
 model-test:
@@ -19,6 +19,23 @@ model-test:
 # Build the bench once and run every run in the simulator.
 bench:
 	tb/run_bench.sh
+
+# Run the directed cases of failures seen before: the resets between clock edges placed early in the reset sweep,
+# and two runs in four states, one of them on the sources with the ECO patches applied.
+bench-cases: bench-cases-reset bench-cases-four-state
+
+RESET_CASE = +test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5
+bench-cases-reset:
+	tb/run_bench.sh "$(RESET_CASE) +reset_edges_at=after_core" "$(RESET_CASE) +reset_edges_at=after_both"
+
+# Apply every ECO patch to a copy of the RTL, leaving the frozen sources as they are.
+ECO_RTL = build/tb/eco_rtl
+$(ECO_RTL)/applied: $(wildcard eco/*.patch) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -r rtl $(ECO_RTL)/rtl
+	for patch in eco/*.patch; do patch -s -d $(ECO_RTL) -p1 < $$patch || exit 1; done
+	touch $@
 
 # Show that the project's own checks fail on bad inputs.
 checks-fail: flow-check-fails checks-fail-dft floorplan-fault-fails
