@@ -2617,10 +2617,11 @@ module sqs_tb;
       fork
         apb_access(1'b0, REG_QUEUE_STATE, '0, data, slverr);
         begin
-          // Look at the select only from the next pclk edge on. In the time step of the fork it may still show the
-          // QUEUE_SEL write that ended there, and the simulators differ in whether its clear has landed.
+          // Sample the select and enable between pclk edges, where no process writes them, then start at the next
+          // edge. At an edge the simulators differ in whether the access's update of that edge is seen, and in the
+          // time step of the fork the select may still be the one of the QUEUE_SEL write that ended there.
+          do @(negedge pclk); while (!(apb_psel_q && apb_penable_q));
           @(posedge pclk);
-          while (!(apb_psel_q && apb_penable_q)) @(posedge pclk);
           #(rnd_range(100, 9000) * 0.001);
           apb_reset(4.0 * pclk_period);
         end
