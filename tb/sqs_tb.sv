@@ -2657,7 +2657,9 @@ module sqs_tb;
         begin
           @(posedge apb_psel_q);
           #(step * 1.0);
-          apb_reset(4.0 * pclk_period);
+          // Release half a nanosecond after the fourth pclk period. At the steps that assert on an edge, a release
+          // on an edge too would race the synchronizer and the next access, and the simulators order them apart.
+          apb_reset(4.0 * pclk_period + 0.5);
         end
       join
       if (!apb_abandoned) ended++;
