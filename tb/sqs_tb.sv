@@ -14,14 +14,14 @@ module sqs_tb;
   localparam int IDLE_QUIET = 8300;
   localparam int APB_TIMEOUT = 400;
 
-  // Grants a lone queue can hold at 128-cycle completions, and so the empty grants after the one that emptied it:
-  // one every two cycles over 128 + 2 + 12 + 44 cycles.
-  localparam int EMPTY_AT_128 = 93;
+  // Empty grants after the one that emptied a lone queue at 128-cycle completions: it is granted every two cycles
+  // over 128 + 2 + 12 + 52 cycles, so it can hold 97 grants.
+  localparam int EMPTY_AT_128 = 96;
 
   // Cycles from a completion on the link until a grant from a visit that missed it can be presented: 12 to the
-  // bank, up to 44 waiting there and 2 from the bank to the grant link. A grant can also wait in its class FIFO
+  // bank, up to 52 waiting there and 2 from the bank to the grant link. A grant can also wait in its class FIFO
   // behind three older ones, each taken within one round of the classes with grants waiting.
-  localparam int CHARGE_TO_GRANT = 12 + 44 + 2;
+  localparam int CHARGE_TO_GRANT = 12 + 52 + 2;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
