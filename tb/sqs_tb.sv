@@ -2955,6 +2955,8 @@ module sqs_tb;
 
     note("slot periods 2 to 16, a rate-limited queue in every class and an unlimited one in class P mod 8");
     slot_period_sweep(used);
+    link_before_drain(used);
+    park_wait_bound(used);
   endtask
 
   // ------------------------------------------------------------------
@@ -4438,6 +4440,173 @@ module sqs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // wheel cases of the park queue review
+
+  // Follow the grants of a set of queues and fail on any spacing above its bound, counted from the grant before the
+  // watch for a queue already granted. Returns the widest spacing seen and its margin to the bound.
+  task automatic watch_spacing(input int list [$], input int bound [$], input int cycles, input string where,
+                               output int widest, output int widest_queue, output int margin);
+    int seen [$];
+    longint last [$];
+    longint gap;
+    int q;
+
+    foreach (list[i]) begin
+      seen.push_back(sb_grants[list[i]]);
+      last.push_back(sb_ever_grant[list[i]] ? sb_grant_cycle[list[i]] : cycle);
+    end
+    widest = 0;
+    widest_queue = -1;
+    margin = 1000000;
+    repeat (cycles) begin
+      @(posedge clk);
+      foreach (list[i]) begin
+        q = list[i];
+        if (sb_grants[q] != seen[i]) begin
+          gap = sb_grant_cycle[q] - last[i];
+          seen[i] = sb_grants[q];
+          last[i] = sb_grant_cycle[q];
+        end else begin
+          gap = cycle - last[i];
+          if (gap <= bound[i]) continue;
+          last[i] = cycle;
+        end
+        if (gap > widest) begin
+          widest = int'(gap);
+          widest_queue = q;
+        end
+        if (bound[i] - int'(gap) < margin) margin = bound[i] - int'(gap);
+        if (gap > bound[i])
+          fail($sformatf("%s: queue %0d not granted for %0d cycles, at most %0d allowed", where, q, gap, bound[i]));
+      end
+    end
+  endtask
+
+  // A queue appended to slot s + 1 in the last cycle of slot s drains while its own link may still wait in the link
+  // queue behind the links of other parks of its bank. Every queue here is in bank 6, in four classes that pair
+  // their parks, so one append sends two links to the bank, which takes one a cycle. With slots of two cycles the
+  // sequencer alternates drain starts and appends, so nearly every append goes to the slot whose drain starts next.
+  // A walk that read a stale link would lose the rest of its slot, and those queues would never be granted again.
+  // Completions come 300 cycles after the grant, so each queue holds several grants and a grant-table entry, and
+  // its charges skip the bank's pipeline. The twelve queues fill the bank's twelve entries.
+  localparam int LINK_QUEUES = 12;
+  localparam int LINK_CYCLES = 16000;
+  localparam int LINK_LATENCY = 300;
+  localparam int LINK_BOUND = (1 + 3) * 2 + SWEEP_LOOP + SWEEP_JITTER + 4 * LINK_QUEUES;
+
+  task automatic link_before_drain(inout int used [$]);
+    int crowd [$];
+    int bound [$];
+    int widest;
+    int widest_queue;
+    int margin;
+    int least;
+
+    note($sformatf("link before drain: %0d queues of bank 6 at interval 1 with two-cycle slots, classes 0 to 3",
+                   LINK_QUEUES));
+    pick_in_bank(LINK_QUEUES, 6, used, crowd);
+    reg_write(REG_RATE_SLOT, 2);
+    reg_write(REG_RATE_INTERVAL, (3 << 20) | (2 << 10) | 1);
+    config_queues(crowd, 0, 1);
+    foreach (crowd[i]) tx_latency[crowd[i]] = LINK_LATENCY;
+    foreach (crowd[i]) backlog(crowd[i], i % 4, 64);
+    foreach (crowd[i]) bound.push_back(LINK_BOUND);
+    wait_cycles(800);
+
+    watch_spacing(crowd, bound, LINK_CYCLES, "link before drain", widest, widest_queue, margin);
+    least = 1000000;
+    foreach (crowd[i]) if (sb_grants[crowd[i]] < least) least = sb_grants[crowd[i]];
+    note($sformatf("link before drain: widest spacing %0d cycles (queue %0d), %0d below the bound, fewest grants of a queue %0d",
+                   widest, widest_queue, margin, least));
+    stop_all();
+    wait_idle(8000, "link before drain");
+    foreach (crowd[i]) tx_latency[crowd[i]] = 0;
+    for (int i = 0; i < 2; i++) check_queue_quiet(crowd[i]);
+  endtask
+
+  // Rate codes 1 and 2 reach different slots, so no append can take along a park of the other class, and with slots
+  // of one cycle the interface specification allows such parks at most half a grant a cycle. Every grant of the
+  // window needs an append in it, except for the parks still queued at its end (eight in each class) and the grants
+  // made before it and still held (four in each class's grant FIFO and one in the output register), and one more
+  // append fits at the window's edge.
+  localparam int RATE_CODES_WINDOW = 8000;
+  localparam int RATE_CODES_SLACK = 1 + 2 * 8 + 2 * 4 + 1;
+
+  task automatic two_rate_codes(inout int used [$]);
+    int fast [$];
+    int slow [$];
+    longint count;
+    longint most;
+
+    note("two rate codes: RATE_SLOT 1, 16 queues of class 0 at interval 1 and 16 of class 2 at interval 2");
+    pick_queues(16, used, fast);
+    pick_queues(16, used, slow);
+    reg_write(REG_RATE_SLOT, 1);
+    reg_write(REG_RATE_INTERVAL, (16 << 20) | (2 << 10) | 1);
+    config_queues(fast, 0, 1);
+    config_queues(slow, 0, 2);
+    foreach (fast[i]) backlog(fast[i], 0, 64);
+    foreach (slow[i]) backlog(slow[i], 2, 64);
+    wait_cycles(1000);
+
+    measure(RATE_CODES_WINDOW, 8'h05, count);
+    $display("FIGURE grant_rate_two_rate_codes_permille %0d", int'(count * 1000 / RATE_CODES_WINDOW));
+    most = RATE_CODES_WINDOW / 2 + RATE_CODES_SLACK;
+    note($sformatf("two rate codes: %0d grants in %0d cycles, at most %0d allowed", count, RATE_CODES_WINDOW, most));
+    if (count > most)
+      fail($sformatf("two rate codes: %0d grants in %0d cycles, parks that cannot be paired allow at most %0d", count,
+                     RATE_CODES_WINDOW, most));
+    stop_all();
+    wait_idle(8000, "two rate codes");
+    check_queue_quiet(fast[0]);
+    check_queue_quiet(slow[0]);
+  endtask
+
+  task automatic test_rate_codes();
+    int used [$];
+    two_rate_codes(used);
+    check_counters();
+  endtask
+
+  // Eight backlogged rate-limited queues in every class, spread over the banks, keep parks of every class waiting
+  // for the sequencer. It takes the classes in round robin, and each append waits behind at most one drain start, so
+  // a park behind seven others of its class is appended within 8 turns of 8 appends, 2 cycles each. The wheel, the
+  // visit and the grant link then add what the slot-period check allows.
+  localparam int PARK_WAIT = 8 * 8 * 2;
+  localparam int PARK_SLOT = 2;
+  localparam int PARK_CYCLES = 6000;
+
+  task automatic park_wait_bound(inout int used [$]);
+    int rated [$];
+    int bound [$];
+    int interval [4];
+    int code;
+    int widest;
+    int widest_queue;
+    int margin;
+
+    note("park wait: 8 rate-limited queues in each class, intervals 1, 2 and 3 slots of 2 cycles");
+    pick_queues(64, used, rated);
+    interval = '{0, 1, 2, 3};
+    reg_write(REG_RATE_SLOT, PARK_SLOT);
+    reg_write(REG_RATE_INTERVAL, (interval[3] << 20) | (interval[2] << 10) | interval[1]);
+    foreach (rated[i]) begin
+      code = 1 + (i % 8) % 3;
+      set_queue_cfg(rated[i], 0, code);
+      bound.push_back((interval[code] + 3) * PARK_SLOT + SWEEP_LOOP + PARK_WAIT + SWEEP_JITTER);
+    end
+    foreach (rated[i]) backlog(rated[i], i % 8, 64);
+    wait_cycles(600);
+
+    watch_spacing(rated, bound, PARK_CYCLES, "park wait", widest, widest_queue, margin);
+    note($sformatf("park wait: widest spacing %0d cycles (queue %0d of class %0d), closest %0d below its bound",
+                   widest, widest_queue, sb_class[widest_queue], margin));
+    stop_all();
+    wait_idle(8000, "park wait");
+    for (int i = 0; i < 2; i++) check_queue_quiet(rated[i]);
+  endtask
+
+  // ------------------------------------------------------------------
   // run control
 
   task automatic finish_run();
@@ -4610,6 +4779,7 @@ module sqs_tb;
         "review": test_review();
         "mixed": test_mixed();
         "grants": test_grants();
+        "rate_codes": test_rate_codes();
         default: fail({"unknown test ", tests[i]});
       endcase
     end
