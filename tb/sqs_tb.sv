@@ -4607,6 +4607,152 @@ module sqs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // a completion behind six others of its bank
+
+  // A completion reaches its bank within CHARGE_LINK cycles and waits there at most CHARGE_WAIT more. A visit of its
+  // queue that entered the bank before the charge still sees work expected and may grant, and its grant reaches the
+  // link within SWEEP_JITTER cycles.
+  localparam int CHARGE_LINK = 12;
+  localparam int CHARGE_WAIT = 44;
+  localparam int CHARGE_BANK = 3;
+  localparam int CHARGE_ROUNDS = 24;
+  localparam int CHARGE_HOLD = 4000;
+
+  // Push the due time of every completion of other queues to at least the given cycle.
+  function automatic void hold_other_completions(int keep [$], longint not_before);
+    foreach (cpl_list[i])
+      if (!cpl_list[i].injected && !in_list(int'(cpl_list[i].data[11:0]), keep) && cpl_list[i].due < not_before)
+        cpl_list[i].due = not_before;
+  endfunction
+
+  // Make the oldest completion of a queue due at the given cycle, and its later ones no earlier.
+  function automatic void release_completions(int q, longint first_due, int latency);
+    bit found;
+    found = 1'b0;
+    tx_last_due[q] = first_due;
+    foreach (cpl_list[i]) begin
+      if (cpl_list[i].injected || int'(cpl_list[i].data[11:0]) != q) continue;
+      if (!found) begin
+        cpl_list[i].due = first_due;
+        found = 1'b1;
+      end else begin
+        cpl_list[i].due = cpl_list[i].granted + latency;
+        if (cpl_list[i].due < first_due) cpl_list[i].due = first_due;
+      end
+      if (cpl_list[i].due > tx_last_due[q]) tx_last_due[q] = cpl_list[i].due;
+    end
+  endfunction
+
+  task automatic test_charge_wait();
+    int used [$];
+    int pair [$];
+    int blockers [$];
+    int waiters [$];
+    int keep [$];
+    int q;
+    int bound;
+    int lag;
+    int worst;
+    int after;
+    int waited;
+    bit moved;
+    longint empty_before;
+    longint moved_cycle;
+    int grants_before;
+
+    // two lone backlogged queues of classes 2 and 3 fill the bank with visits
+    bound = CHARGE_LINK + CHARGE_WAIT + SWEEP_JITTER;
+    note($sformatf("charge wait: bank %0d busy with two backlogged queues, each round six fenced empty queues and one queue with a single WQE, bound %0d cycles",
+                   CHARGE_BANK, bound));
+    pick_in_bank(2, CHARGE_BANK, used, pair);
+    pick_in_bank(6, CHARGE_BANK, used, blockers);
+    pick_in_bank(CHARGE_ROUNDS, CHARGE_BANK, used, waiters);
+    foreach (pair[i]) tx_latency[pair[i]] = 126;
+    foreach (blockers[i]) tx_latency[blockers[i]] = CHARGE_HOLD;
+    foreach (waiters[i]) tx_latency[waiters[i]] = CHARGE_HOLD;
+    foreach (pair[i]) backlog(pair[i], 2 + i, 64);
+    wait_cycles(600);
+
+    worst = 0;
+    for (int round = 0; round < CHARGE_ROUNDS; round++) begin
+      q = waiters[round];
+
+      // A fenced doorbell with no WQE gives one grant, answered with zero bytes, empty and fence_clear, and the fence
+      // holds its queue to that grant, so each of these charges needs the bank's pipeline.
+      foreach (blockers[i]) ring(blockers[i], 4, 0, 64, 1'b1, 1'b0);
+      waited = 0;
+      do begin
+        wait_cycles(4);
+        waited += 4;
+        moved = 1'b1;
+        foreach (blockers[i]) if (completions_waiting(blockers[i]) == 0) moved = 1'b0;
+      end while (!moved && waited < 2000);
+      if (!moved) fail($sformatf("charge wait round %0d: the six fenced queues were not granted", round));
+
+      // the queue under test: one WQE, granted again while its first completion is held
+      ring(q, 5, 1, 64);
+      waited = 0;
+      while (completions_waiting(q) == 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(16);
+
+      // send the six completions and then the queue's first one, with nothing else on the link
+      keep = blockers;
+      keep.push_back(q);
+      hold_other_completions(keep, cycle + 4);
+      foreach (blockers[i]) release_completions(blockers[i], cycle + 1 + i, 0);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        hold_other_completions(keep, cycle + 4);
+        moved = 1'b1;
+        foreach (blockers[i]) if (sb_g[blockers[i]] != 0 || sb_blocked[blockers[i]]) moved = 1'b0;
+      end while (!moved && waited < 400);
+      empty_before = sb_empty_cycle[q];
+      tx_latency[q] = 126;
+      release_completions(q, cycle, 126);
+      waited = 0;
+      while (sb_empty_cycle[q] == empty_before && waited < 400) begin
+        hold_other_completions(keep, cycle + 4);
+        @(posedge clk);
+        waited++;
+      end
+      moved_cycle = sb_empty_cycle[q];
+      grants_before = sb_grants[q];
+      if (moved_cycle == empty_before) fail($sformatf("charge wait round %0d: queue %0d sent no empty completion", round, q));
+
+      // the queue must stop being granted once its empty completion has reached the bank
+      waited = 0;
+      while ((sb_g[q] > 0 || completions_waiting(q) > 0) && waited < 4000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      lag = int'(sb_grant_cycle[q] - moved_cycle);
+      after = sb_grants[q] - grants_before;
+      if (after == 0) lag = 0;
+      if (lag > worst) worst = lag;
+      if (lag > bound)
+        fail($sformatf("charge wait round %0d: queue %0d granted %0d cycles after its first empty completion moved behind six others of bank %0d, at most %0d allowed",
+                       round, q, lag, CHARGE_BANK, bound));
+      if (trace || round < 2)
+        note($sformatf("charge wait round %0d: queue %0d, %0d grants after its empty completion, the last %0d cycles after it",
+                       round, q, after, lag));
+    end
+    note($sformatf("charge wait: %0d rounds, latest grant %0d cycles after the empty completion, bound %0d", CHARGE_ROUNDS,
+                   worst, bound));
+
+    stop_all();
+    wait_idle(8000, "charge wait");
+    foreach (pair[i]) tx_latency[pair[i]] = 0;
+    check_queue_quiet(waiters[0]);
+    check_queue_quiet(blockers[0]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
   // run control
 
   task automatic finish_run();
@@ -4780,6 +4926,7 @@ module sqs_tb;
         "mixed": test_mixed();
         "grants": test_grants();
         "rate_codes": test_rate_codes();
+        "charge_wait": test_charge_wait();
         default: fail({"unknown test ", tests[i]});
       endcase
     end
