@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
 .PHONY: all test model-test bench checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
-  handoff handoff-readback handoff-readback-fails
+  handoff handoff-readback handoff-readback-fails bench-charge-wait bench-charge-wait-eco
 
 all: place
 
@@ -19,6 +19,29 @@ model-test:
 # Build the bench once and run every run in the simulator.
 bench:
 	tb/run_bench.sh
+
+# Run the case of a completion behind six others of its bank on the sources, where it must fail on its bound.
+CHARGE_WAIT_LOG = build/tb/verilator/test-charge_wait.log
+CHARGE_WAIT_ERROR = ^ERROR cycle [0-9]+: charge wait round [0-9]+: queue [0-9]+ granted [0-9]+ cycles after its first empty completion
+
+bench-charge-wait:
+	@rm -f $(CHARGE_WAIT_LOG)
+	@if tb/run_bench.sh "+test=charge_wait"; then echo "the charge wait case passed on the sources"; exit 1; fi
+	@grep -qE '$(CHARGE_WAIT_ERROR)' $(CHARGE_WAIT_LOG) \
+	  || { echo "the charge wait case did not fail on its bound"; exit 1; }
+	@echo "the charge wait case failed on the sources, as it must"
+
+# Run the same case on a copy of the sources with the patches in eco/ applied, where it must pass.
+ECO_BENCH_DIR = build/eco-bench
+
+bench-charge-wait-eco:
+	@rm -rf $(ECO_BENCH_DIR)
+	@mkdir -p $(ECO_BENCH_DIR)
+	@cp -r design.json models rtl tb $(ECO_BENCH_DIR)/
+	@for patch in eco/*.patch; do echo "applying $$patch"; patch -s -p1 -d $(ECO_BENCH_DIR) < $$patch || exit 1; done
+	$(ECO_BENCH_DIR)/tb/run_bench.sh "+test=charge_wait"
+	@grep -v -e '^- ' -e '^$$' $(ECO_BENCH_DIR)/build/tb/verilator/test-charge_wait.log | tail -1 | grep -qx 'BENCH PASS'
+	@echo "the charge wait case passed with the patches in eco/"
 
 # Show that the project's own checks fail on bad inputs.
 checks-fail: flow-check-fails checks-fail-dft floorplan-fault-fails
