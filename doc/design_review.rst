@@ -422,8 +422,10 @@ with parks queued, and both classes of a shared leaf memory rate limited.
      - The wheel already holds an unpark while a link for its bank waits in
        the link queue. The specification now states that rule in the walk
        (Timing wheel).
-     - Not yet covered by a case that holds a link in the queue while its
-       slot drains.
+     - Bench run ``test=rate``, case link before drain: twelve queues of
+       one bank whose paired parks queue links for it while nearly every
+       append goes to the next slot to drain, each granted again within
+       104 cycles. The testbench cannot see the link queue.
    * - P2
      - With ``RATE_SLOT`` of 1 and two classes rate limited at intervals of
        1 and 2 slots, no two parks of the classes go to one slot, so every
@@ -433,7 +435,11 @@ with parks queued, and both classes of a shared leaf memory rate limited.
      - medium
      - The interface states the rate-limited rate that the block reaches
        and the sequencer's limit for parks that can't be paired.
-     - Not run at two intervals. Bench run ``test=workload`` measures equal
+     - Bench test ``test=rate_codes``, outside the twelve runs, prints
+       ``grant_rate_two_rate_codes_permille`` at intervals of 1 and 2 slots
+       and fails: the block gives about 0.7 grants a cycle, above the
+       stated limit of a half, because held slots collect the parks of
+       several appends. Bench run ``test=workload`` measures equal
        intervals.
    * - P3
      - A visit that waits at its bank holds the engine's one visit slot, so
@@ -461,7 +467,10 @@ with parks queued, and both classes of a shared leaf memory rate limited.
        for at most seven other appends, each behind at most one drain
        start, while the link queue has room. A bound on link queue stalls is
        not stated.
-     - No run checks a bound on the wait of a park.
+     - Bench run ``test=rate``, case park wait: 64 queues of eight classes,
+       each granted again within the bound that the round robin gives. The
+       case does not fill all eight park queues at once, and a sequencer
+       without the round robin passes it.
    * - P6
      - The handshake outputs come from flops, so after ``rst_n`` falls
        without a clock, ``db_ready``, ``cpl_ready`` or ``gnt_valid`` stays
