@@ -14,6 +14,15 @@ module sqs_tb;
   localparam int IDLE_QUIET = 8300;
   localparam int APB_TIMEOUT = 400;
 
+  // Empty grants after the one that emptied a lone queue at 128-cycle completions: it is granted every two cycles
+  // over 128 + 2 + 12 + 52 cycles, so it can hold 97 grants.
+  localparam int EMPTY_AT_128 = 96;
+
+  // Cycles from a completion on the link until a grant from a visit that missed it can be presented: 12 to the
+  // bank, up to 52 waiting there and 2 from the bank to the grant link. A grant can also wait in its class FIFO
+  // behind three older ones, each taken within one round of the classes with grants waiting.
+  localparam int CHARGE_TO_GRANT = 12 + 52 + 2;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -161,6 +170,27 @@ module sqs_tb;
     return int'(rnd() % 100) < pct;
   endfunction
 
+  // Draw the fields of one register value in separate statements, from the top field down. The simulators evaluate
+  // the calls within one expression in different orders, which would give each its own traffic for one seed.
+  function automatic logic [31:0] rnd_quanta(int low_top, int low_bottom);
+    logic [31:0] value;
+    value = '0;
+    value[29:24] = 6'(rnd_range(low_top, 63));
+    value[21:16] = 6'(rnd_range(1, 63));
+    value[13:8] = 6'(rnd_range(1, 63));
+    value[5:0] = 6'(rnd_range(low_bottom, 63));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] rnd_intervals(int low_3, int high_3, int low_2, int high_2, int low_1, int high_1);
+    logic [31:0] value;
+    value = '0;
+    value[28:20] = 9'(rnd_range(low_3, high_3));
+    value[18:10] = 9'(rnd_range(low_2, high_2));
+    value[8:0] = 9'(rnd_range(low_1, high_1));
+    return value;
+  endfunction
+
   // ------------------------------------------------------------------
   // reporting
 
@@ -275,6 +305,9 @@ module sqs_tb;
   int     sb_alt_entry [QUEUES];
   longint sb_alt_adj [QUEUES];
   longint sb_empty_cycle [QUEUES];
+  longint sb_d_mark_adj [QUEUES];
+  longint sb_cfg_end_adj [QUEUES];
+  longint quantum_end_adj;
   int     sb_pre_lo [QUEUES];
   int     sb_pre_hi [QUEUES];
   longint sb_pre_adj [QUEUES];
@@ -466,6 +499,8 @@ module sqs_tb;
     sb_wait_since[q] = 0;
     sb_d_lo[q] = 0;
     sb_d_hi[q] = 0;
+    sb_d_mark_adj[q] = adj_cycle;
+    sb_cfg_end_adj[q] = -1000000;
     sb_pre_lo[q] = 0;
     sb_pre_hi[q] = 0;
     sb_pre_adj[q] = -1000000;
@@ -565,6 +600,37 @@ module sqs_tb;
     return 1'b0;
   endfunction
 
+  // Visits that find a queue eligible add one quantum each while the sum stays not positive, and grant nothing, so
+  // the bench cannot see them. Raise the top of the range to the highest value they reach from it before an event
+  // that changes the deficit. A quantum or weight change since the last such event may have mixed two quanta, and
+  // the top is then raised to 0.
+  function automatic void d_visits(int q);
+    int quantum;
+    int top;
+    int best;
+    bit mixed;
+
+    // eligible at some point since the last event
+    if (sb_blocked[q]) return;
+    if (!(sb_work[q] || (sb_g[q] > 0 && sb_s[q]))) return;
+    if (sb_fence_owed[q] > 0 && sb_g[q] > 0 && sb_d_mark_adj[q] - sb_fence_adj[q] > WINDOW) return;
+
+    mixed = (quantum_changed == CHANGING) || (sb_cfg_changed[q] == CHANGING)
+            || (sb_d_mark_adj[q] - WINDOW <= quantum_end_adj) || (sb_d_mark_adj[q] - WINDOW <= sb_cfg_end_adj[q]);
+    quantum = mixed ? 1 : quantum_of(sb_w[q]);
+    if (sb_d_lo[q] + quantum > 0) return;
+
+    top = (sb_d_hi[q] < 0) ? sb_d_hi[q] : 0;
+    if (top - sb_d_lo[q] + 1 >= quantum) begin
+      best = 0;
+    end else begin
+      best = D_MIN;
+      for (int x = sb_d_lo[q]; x <= top; x++)
+        if (-((-x) % quantum) > best) best = -((-x) % quantum);
+    end
+    if (best > sb_d_hi[q]) sb_d_hi[q] = best;
+  endfunction
+
   function automatic void set_fence_owed(int q);
     if (sb_fence_owed[q] == 0) sb_fence_adj[q] = adj_cycle;
     sb_fence_owed[q] = 1;
@@ -615,11 +681,22 @@ module sqs_tb;
   endfunction
 
   // units of the charges that moved within the window
-  function automatic int recent_units(int q);
+  function automatic int recent_units(int q, int window);
     int sum;
     sum = 0;
-    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= WINDOW) sum += recent_charge_units[q][i];
+    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= window) sum += recent_charge_units[q][i];
     return sum;
+  endfunction
+
+  // classes that presented a grant lately
+  longint class_present_adj [8];
+
+  // Window for a grant whose visit may have come before a charge took effect.
+  function automatic int charge_window(int grant_class);
+    int waiting;
+    waiting = 1;
+    for (int c = 0; c < 8; c++) if (c != grant_class && adj_cycle - class_present_adj[c] <= WINDOW) waiting++;
+    return CHARGE_TO_GRANT + 4 * waiting;
   endfunction
 
   // Entries of the bank held, for certain, by other queues since well before now.
@@ -657,6 +734,7 @@ module sqs_tb;
     int new_hi;
     int candidates [2];
     int raced;
+    int window;
     int interval;
     longint spacing;
     longint floor_cycles;
@@ -670,6 +748,7 @@ module sqs_tb;
     order = grant[22];
     touch(q);
     text = $sformatf("queue %0d grant %08h", q, grant);
+    window = charge_window(grant_class);
 
     if (grant[31:23] != 0) fail({text, ": reserved grant bits set"});
     if (budget < 1 || budget > 63) fail({text, ": budget outside 1 to 63"});
@@ -686,7 +765,7 @@ module sqs_tb;
     // work pending, or grants outstanding with work expected
     on_work = sb_work[q] || (sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]);
     if (!sb_work[q] && !(sb_g[q] > 0 && sb_s[q])) begin
-      if (!on_work && adj_cycle - sb_s_lost_adj[q] > WINDOW) begin
+      if (!on_work && adj_cycle - sb_s_lost_adj[q] > window) begin
         if (sb_s_lost_cycle[q] > 0)
           fail($sformatf("%s: grant %0d cycles after the completion at cycle %0d left no work expected", text,
                          cycle - sb_s_lost_cycle[q], sb_s_lost_cycle[q]));
@@ -696,8 +775,8 @@ module sqs_tb;
     end
 
     // second grant while every entry of the bank is held by others
-    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > WINDOW
-        && adj_cycle - sb_charge_adj[q] > WINDOW && bank_entries_held(q) >= 12)
+    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > window
+        && adj_cycle - sb_charge_adj[q] > window && bank_entries_held(q) >= 12)
       fail($sformatf("%s: second grant while the twelve grant-table entries of bank %0d are held", text, bank_of(q)));
 
     // fence and order flags
@@ -736,7 +815,7 @@ module sqs_tb;
     end
 
     // A completion that emptied the grant count may have reached the bank after this grant's visit.
-    if (adj_cycle - sb_pre_adj[q] <= WINDOW) begin
+    if (adj_cycle - sb_pre_adj[q] <= window) begin
       d_widen(q, sb_pre_lo[q], sb_pre_hi[q]);
       if (sb_pre_entry[q] && sb_entry[q] == 0) sb_entry[q] = 2;
       sb_pre_adj[q] = -1000000;
@@ -750,7 +829,7 @@ module sqs_tb;
     settling = (cycle - quantum_changed <= WINDOW) || (cycle - sb_cfg_changed[q] <= WINDOW);
     candidates[0] = quantum;
     candidates[1] = settling ? quantum_old : quantum;
-    recent_charge = (adj_cycle - sb_charge_adj[q] <= WINDOW);
+    recent_charge = (adj_cycle - sb_charge_adj[q] <= window);
     first_possible = (sb_g[q] == 0);
     later_possible = (sb_g[q] > 0) || recent_charge;
     if (check_budget && !changing) begin
@@ -762,8 +841,8 @@ module sqs_tb;
           // A visit that came before the recent charges reached the bank granted on the deficit before them.
           topped_range(q, candidates[i], D_MAX, lo, hi);
           if (recent_charge) begin
-            raced = ((sb_d_lo[q] > 1 - recent_units(q) - candidates[i]) ? sb_d_lo[q] : 1 - recent_units(q) - candidates[i])
-                    + candidates[i];
+            raced = ((sb_d_lo[q] > 1 - recent_units(q, window) - candidates[i])
+                     ? sb_d_lo[q] : 1 - recent_units(q, window) - candidates[i]) + candidates[i];
             if (raced < lo) lo = raced;
           end
           if (lo < new_lo) new_lo = lo;
@@ -826,6 +905,8 @@ module sqs_tb;
     end
     sb_work[q] = 1'b0;
     sb_grant_adj[q] = adj_cycle;
+    sb_d_mark_adj[q] = adj_cycle;
+    class_present_adj[grant_class] = adj_cycle;
     sb_grant_cycle[q] = cycle;
     sb_grant_clean[q] = (cycle - last_stall_cycle > WINDOW);
     sb_grants[q]++;
@@ -1054,6 +1135,9 @@ module sqs_tb;
     end
     if (bytes > CONTRACT_BYTES) count_total[CNT_CPL_OVERRUN]++;
 
+    // top-ups without a grant since the last event
+    d_visits(q);
+
     // charge, saturating at -64 without an entry; the block may cut a charge to 127 units
     could_regrant = sb_g[q] > 0 && sb_s[q];
     units = (bytes + 63) / 64;
@@ -1138,6 +1222,7 @@ module sqs_tb;
     end
     sb_completion_cycle[q] = cycle;
     sb_completion_adj[q] = adj_cycle;
+    sb_d_mark_adj[q] = adj_cycle;
     if (empty) sb_empty_cycle[q] = cycle;
     update_wait(q);
 
@@ -1239,10 +1324,12 @@ module sqs_tb;
     reg_quantum = QUANTUM_RESET;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
+    foreach (class_present_adj[i]) class_present_adj[i] = -1000000;
     reg_rate_slot = RATE_SLOT_RESET;
     reg_rate_interval = RATE_INTERVAL_RESET;
     reg_queue_sel = '0;
     quantum_changed = -1000000;
+    quantum_end_adj = -1000000;
     rate_changed = -1000000;
     for (int i = 0; i < 5; i++) begin
       count_total[i] = 0;
@@ -1553,6 +1640,10 @@ module sqs_tb;
     apb_penable_q <= 1'b0;
     apb_end_cycle = cycle;
     apb_busy = 1'b0;
+    if (trace)
+      note($sformatf("APB %s %03h %08h from cycle %0d, %s at %0t", write ? "write" : "read", address,
+                     write ? wdata : rdata, apb_start_cycle, apb_abandoned ? "abandoned" : slverr ? "pslverr" : "ready",
+                     $realtime));
   endtask
 
   // check the completer side at every pclk edge in an APB reset
@@ -1583,6 +1674,7 @@ module sqs_tb;
     reg_quantum_prev = previous;
     reg_quantum = value;
     quantum_changed = cycle;
+    quantum_end_adj = adj_cycle;
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1618,6 +1710,7 @@ module sqs_tb;
         sb_w[reg_queue_sel[11:0]] = int'(data[1:0]);
         sb_t[reg_queue_sel[11:0]] = int'(data[5:4]);
         sb_cfg_changed[reg_queue_sel[11:0]] = cycle;
+        sb_cfg_end_adj[reg_queue_sel[11:0]] = adj_cycle;
         touch(int'(reg_queue_sel[11:0]));
       end
       REG_DB_DROPPED, REG_CPL_DROPPED, REG_CPL_STALE, REG_CPL_OVERRUN, REG_GRANTS: begin
@@ -2156,7 +2249,7 @@ module sqs_tb;
 
     // one backlogged queue alone in its class, then one in each of two classes, answered 128 cycles after the grant
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     pick_queues(1, used, pair);
     note("one backlogged queue in class 2, completions 128 cycles after the grant");
     backlog(pair[0], 2, 64);
@@ -2524,7 +2617,11 @@ module sqs_tb;
       fork
         apb_access(1'b0, REG_QUEUE_STATE, '0, data, slverr);
         begin
-          while (!(apb_psel_q && apb_penable_q)) @(posedge pclk);
+          // Sample the select and enable between pclk edges, where no process writes them, then start at the next
+          // edge. At an edge the simulators differ in whether the access's update of that edge is seen, and in the
+          // time step of the fork the select may still be the one of the QUEUE_SEL write that ended there.
+          do @(negedge pclk); while (!(apb_psel_q && apb_penable_q));
+          @(posedge pclk);
           #(rnd_range(100, 9000) * 0.001);
           apb_reset(4.0 * pclk_period);
         end
@@ -2560,7 +2657,9 @@ module sqs_tb;
         begin
           @(posedge apb_psel_q);
           #(step * 1.0);
-          apb_reset(4.0 * pclk_period);
+          // Release half a nanosecond after the fourth pclk period. At the steps that assert on an edge, a release
+          // on an edge too would race the synchronizer and the next access, and the simulators order them apart.
+          apb_reset(4.0 * pclk_period + 0.5);
         end
       join
       if (!apb_abandoned) ended++;
@@ -3089,8 +3188,7 @@ module sqs_tb;
     int list [$];
     int pair [$];
     pick_queues(32, used, list);
-    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
-                            6'(rnd_range(1, 63))});
+    reg_write(REG_QUANTUM, rnd_quanta(1, 1));
     for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
     tx_latency_min = 5;
     tx_latency_max = 60;
@@ -3376,10 +3474,9 @@ module sqs_tb;
       reg_expect(REG_QUEUE_CFG, weight, 32'hFFFF_FFFF);
       check_queue_busy(rated[step % 4]);
       case (step % 3)
-        0: reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(0, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)),
-                                   2'b0, 6'(rnd_range(1, 63))});
+        0: reg_write(REG_QUANTUM, rnd_quanta(0, 1));
         1: reg_write(REG_RATE_SLOT, rnd_range(0, 24));
-        default: reg_write(REG_RATE_INTERVAL, (rnd_range(0, 12) << 20) | (rnd_range(1, 12) << 10) | rnd_range(0, 4));
+        default: reg_write(REG_RATE_INTERVAL, rnd_intervals(0, 12, 1, 12, 0, 4));
       endcase
       check_config_registers();
       reg_read(REG_GRANTS, data);
@@ -3599,7 +3696,7 @@ module sqs_tb;
     bit ended;
 
     previous = reg_quantum;
-    wanted = {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63))};
+    wanted = rnd_quanta(1, 1);
     assert_time = 0.0;
     end_time = 0.0;
     ended = 1'b0;
@@ -3740,6 +3837,16 @@ module sqs_tb;
       fail($sformatf("QUANTUM reads %08h, pslverr %0d, after the APB reset between edges", data, slverr));
   endtask
 
+  // Run the resets between clock edges once more at a place named by +reset_edges_at. This order changes the
+  // traffic of the rest of the run, and once showed visits that top up a deficit without a grant.
+  task automatic reset_edges_here(input string place, input string at, input int list [$]);
+    if (place != at) return;
+    note($sformatf("resets between clock edges, %s", place));
+    core_reset_between_edges(list);
+    wait_cycles(300);
+    apb_reset_between_edges();
+  endtask
+
   task automatic test_reset_sweep();
     int used [$];
     int list [$];
@@ -3751,6 +3858,11 @@ module sqs_tb;
     longint pclk_edges;
     int transfer;
     int q;
+    string edges_at;
+
+    if (!$value$plusargs("reset_edges_at=%s", edges_at)) edges_at = "";
+    if (edges_at != "" && edges_at != "after_core" && edges_at != "after_both")
+      fail($sformatf("+reset_edges_at=%s names no place, use after_core or after_both", edges_at));
 
     note("every counter reads 0 after power-on from a random state");
     check_counters();
@@ -3766,6 +3878,7 @@ module sqs_tb;
     wait_status_ready("minimum core reset");
     check_config_registers();
     wait_cycles(rnd_range(500, 1000));
+    reset_edges_here("after_core", edges_at, list);
 
     note("APB reset alone at its minimum length");
     reg_write(REG_QUANTUM, 32'h1018_080C);
@@ -3780,6 +3893,7 @@ module sqs_tb;
     wait_core_up("minimum resets together");
     wait_status_ready("minimum resets together");
     check_config_registers();
+    reset_edges_here("after_both", edges_at, list);
     foreach (list[i]) start_queue(list[i], i % 3, 0, 8, 8);
     wait_cycles(500);
 
@@ -4105,7 +4219,7 @@ module sqs_tb;
     int rate [2];
 
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     pick_queues(8, used, list);
 
     // A fenced doorbell on a queue with many grants outstanding: the queue is held until they have all completed,
@@ -4229,7 +4343,7 @@ module sqs_tb;
     wait_grants_back(q, 1000, "127 grants");
     tx_latency[q] = 0;
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     wait_idle(2000, "127 grants");
     check_queue_quiet(q);
 
@@ -4364,7 +4478,7 @@ module sqs_tb;
     wait_idle(4000, "bunched completions");
     check_queue_quiet(q);
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
 
     // A fenced doorbell moves a queue to class 1 while its older grants of class 0 wait at the grant port. The
     // queue is held until they have completed, and then granted in class 1 with the fence. Those older grants stop
@@ -4409,14 +4523,19 @@ module sqs_tb;
     int used [$];
     int list [$];
     int rated [$];
+    int weight;
+    int queue_class;
+    int low;
     pick_queues(40, used, list);
     pick_queues(6, used, rated);
-    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
-                            6'(rnd_range(0, 63))});
+    reg_write(REG_QUANTUM, rnd_quanta(1, 0));
     reg_write(REG_RATE_SLOT, rnd_range(2, 16));
-    reg_write(REG_RATE_INTERVAL, (rnd_range(0, 6) << 20) | (rnd_range(0, 6) << 10) | rnd_range(0, 6));
+    reg_write(REG_RATE_INTERVAL, rnd_intervals(0, 6, 0, 6, 0, 6));
     for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
-    foreach (rated[i]) set_queue_cfg(rated[i], rnd_range(0, 3), rnd_range(1, 3));
+    foreach (rated[i]) begin
+      weight = rnd_range(0, 3);
+      set_queue_cfg(rated[i], weight, rnd_range(1, 3));
+    end
     tx_latency_min = 2;
     tx_latency_max = 120;
     tx_late_pct = 40;
@@ -4426,7 +4545,11 @@ module sqs_tb;
     cpl_gap_pct = 15;
     gnt_mode = 2;
     gnt_pct = 85;
-    foreach (list[i]) start_queue(list[i], rnd_range(0, num_classes - 1), 0, rnd_range(2, 12), rnd_range(2, 12));
+    foreach (list[i]) begin
+      queue_class = rnd_range(0, num_classes - 1);
+      low = rnd_range(2, 12);
+      start_queue(list[i], queue_class, 0, low, rnd_range(2, 12));
+    end
     foreach (rated[i]) start_queue(rated[i], rnd_range(0, num_classes - 1), 0, 4, 6);
     for (int step = 0; step < 10; step++) begin
       wait_cycles(1000);
@@ -4609,11 +4732,9 @@ module sqs_tb;
   // ------------------------------------------------------------------
   // a completion behind six others of its bank
 
-  // A completion reaches its bank within CHARGE_LINK cycles and waits there at most CHARGE_WAIT more. A visit of its
-  // queue that entered the bank before the charge still sees work expected and may grant, and its grant reaches the
-  // link within SWEEP_JITTER cycles.
-  localparam int CHARGE_LINK = 12;
-  localparam int CHARGE_WAIT = 44;
+  // A visit that missed the charge may still grant up to CHARGE_TO_GRANT cycles after the completion, and its grant
+  // waits in its class FIFO behind up to three older ones, each taken within a round of classes 2, 3 and 5.
+  localparam int CHARGE_BOUND = CHARGE_TO_GRANT + 4 * 3;
   localparam int CHARGE_BANK = 3;
   localparam int CHARGE_ROUNDS = 24;
   localparam int CHARGE_HOLD = 4000;
@@ -4661,7 +4782,7 @@ module sqs_tb;
     int grants_before;
 
     // two lone backlogged queues of classes 2 and 3 fill the bank with visits
-    bound = CHARGE_LINK + CHARGE_WAIT + SWEEP_JITTER;
+    bound = CHARGE_BOUND;
     note($sformatf("charge wait: bank %0d busy with two backlogged queues, each round six fenced empty queues and one queue with a single WQE, bound %0d cycles",
                    CHARGE_BANK, bound));
     pick_in_bank(2, CHARGE_BANK, used, pair);
@@ -4819,6 +4940,7 @@ module sqs_tb;
     empty_streak_worst = 0;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
+    foreach (class_present_adj[i]) class_present_adj[i] = -1000000;
     foreach (class_grants[i]) class_grants[i] = 0;
     measure_left = 0;
     measure_mask = 0;
