@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
 .PHONY: all test model-test bench bench-cases bench-cases-reset bench-cases-four-state checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
-  handoff handoff-readback handoff-readback-fails
+  handoff handoff-readback handoff-readback-fails bench-charge-wait bench-charge-wait-eco
 
 all: place
 
@@ -36,6 +36,29 @@ $(ECO_RTL)/applied: $(wildcard eco/*.patch) $(wildcard rtl/*.sv)
 	cp -r rtl $(ECO_RTL)/rtl
 	for patch in eco/*.patch; do patch -s -d $(ECO_RTL) -p1 < $$patch || exit 1; done
 	touch $@
+
+# Run the case of a completion behind six others of its bank on the sources, where it must fail on its bound.
+CHARGE_WAIT_LOG = build/tb/verilator/test-charge_wait.log
+CHARGE_WAIT_ERROR = ^ERROR cycle [0-9]+: charge wait round [0-9]+: queue [0-9]+ granted [0-9]+ cycles after its first empty completion
+
+bench-charge-wait:
+	@rm -f $(CHARGE_WAIT_LOG)
+	@if tb/run_bench.sh "+test=charge_wait"; then echo "the charge wait case passed on the sources"; exit 1; fi
+	@grep -qE '$(CHARGE_WAIT_ERROR)' $(CHARGE_WAIT_LOG) \
+	  || { echo "the charge wait case did not fail on its bound"; exit 1; }
+	@echo "the charge wait case failed on the sources, as it must"
+
+# Run the same case on the RTL with the patches in eco/ applied, where it must pass.
+ECO_BENCH_DIR = build/eco-bench
+
+bench-charge-wait-eco: $(ECO_RTL)/applied
+	@rm -rf $(ECO_BENCH_DIR)
+	@mkdir -p $(ECO_BENCH_DIR)
+	@cp -r design.json models tb $(ECO_BENCH_DIR)/
+	@cp -r $(ECO_RTL)/rtl $(ECO_BENCH_DIR)/rtl
+	$(ECO_BENCH_DIR)/tb/run_bench.sh "+test=charge_wait"
+	@grep -v -e '^- ' -e '^$$' $(ECO_BENCH_DIR)/build/tb/verilator/test-charge_wait.log | tail -1 | grep -qx 'BENCH PASS'
+	@echo "the charge wait case passed with the patches in eco/"
 
 # Show that the project's own checks fail on bad inputs.
 checks-fail: flow-check-fails checks-fail-dft floorplan-fault-fails
