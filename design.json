@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=fence",
       "+test=class",
-      "+test=rate",
+      "+test=rate,rate_codes",
       "+test=share",
       "+test=backpressure +seed=2",
       "+test=malformed",

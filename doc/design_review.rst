@@ -434,13 +434,13 @@ with parks queued, and both classes of a shared leaf memory rate limited.
        classes.
      - medium
      - The interface states the rate-limited rate that the block reaches
-       and the sequencer's limit for parks that can't be paired.
-     - Bench test ``test=rate_codes``, outside the twelve runs, prints
+       and the least rate of parks that can't be paired. Its first
+       statement of that limit, at most half a grant a cycle, was wrong,
+       because held slots collect the parks of several appends.
+     - Bench run ``test=rate,rate_codes`` prints
        ``grant_rate_two_rate_codes_permille`` at intervals of 1 and 2 slots
-       and fails: the block gives about 0.7 grants a cycle, above the
-       stated limit of a half, because held slots collect the parks of
-       several appends. Bench run ``test=workload`` measures equal
-       intervals.
+       (709) and checks at least half a grant a cycle. Bench run
+       ``test=workload`` measures equal intervals.
    * - P3
      - A visit that waits at its bank holds the engine's one visit slot, so
        park credits can't cover that wait, although the depth derivation

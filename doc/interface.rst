@@ -390,8 +390,11 @@ seven. Parks of classes with different intervals can't share a slot, so each
 append then serves one park. The wheel's sequencer takes a drain start for
 each slot that holds queues, up to one in ``RATE_SLOT`` cycles (one in two
 when ``RATE_SLOT`` is 0 or 1), and one append in each other cycle, so parks
-that can't be paired allow at most 1 - 1 / ``RATE_SLOT`` grants a cycle (a
-half for ``RATE_SLOT`` of 0 to 2).
+that can't be paired are served at no less than half a park a cycle. A slot
+collects every park appended while the slot time is held, so one drain start
+can serve several parks. With ``RATE_SLOT`` 1 and two classes at intervals of
+1 and 2 slots, the grant link carries about 0.71 grants a cycle (bench run
+``test=rate_codes``).
 
 Rate limiting
 -------------

@@ -4648,10 +4648,10 @@ module sqs_tb;
   endtask
 
   // Rate codes 1 and 2 reach different slots, so no append can take along a park of the other class, and with slots
-  // of one cycle the interface specification allows such parks at most half a grant a cycle. Every grant of the
-  // window needs an append in it, except for the parks still queued at its end (eight in each class) and the grants
-  // made before it and still held (four in each class's grant FIFO and one in the output register), and one more
-  // append fits at the window's edge.
+  // of one cycle the sequencer takes an append in at least every other cycle while parks wait. Every append of the
+  // window serves a park and so a grant, except for the parks queued at its start (eight in each class) whose grants
+  // came before it, and the grants made in it and still held at its end (four in each class's grant FIFO and one in
+  // the output register), and one append fits at the window's edge.
   localparam int RATE_CODES_WINDOW = 8000;
   localparam int RATE_CODES_SLACK = 1 + 2 * 8 + 2 * 4 + 1;
 
@@ -4659,7 +4659,7 @@ module sqs_tb;
     int fast [$];
     int slow [$];
     longint count;
-    longint most;
+    longint least;
 
     note("two rate codes: RATE_SLOT 1, 16 queues of class 0 at interval 1 and 16 of class 2 at interval 2");
     pick_queues(16, used, fast);
@@ -4674,11 +4674,11 @@ module sqs_tb;
 
     measure(RATE_CODES_WINDOW, 8'h05, count);
     $display("FIGURE grant_rate_two_rate_codes_permille %0d", int'(count * 1000 / RATE_CODES_WINDOW));
-    most = RATE_CODES_WINDOW / 2 + RATE_CODES_SLACK;
-    note($sformatf("two rate codes: %0d grants in %0d cycles, at most %0d allowed", count, RATE_CODES_WINDOW, most));
-    if (count > most)
-      fail($sformatf("two rate codes: %0d grants in %0d cycles, parks that cannot be paired allow at most %0d", count,
-                     RATE_CODES_WINDOW, most));
+    least = RATE_CODES_WINDOW / 2 - RATE_CODES_SLACK;
+    note($sformatf("two rate codes: %0d grants in %0d cycles, at least %0d needed", count, RATE_CODES_WINDOW, least));
+    if (count < least)
+      fail($sformatf("two rate codes: %0d grants in %0d cycles, parks that cannot be paired give at least %0d", count,
+                     RATE_CODES_WINDOW, least));
     stop_all();
     wait_idle(8000, "two rate codes");
     check_queue_quiet(fast[0]);
