@@ -37,7 +37,7 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
 include tools/tools.mk
 
 .PHONY: synth cells-by-unit floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
-  layout-checks layout-checks-fail signoff handoff handoff-readback handoff-readback-fails
+  layout-checks layout-checks-fail signoff signoff-sqs handoff handoff-readback handoff-readback-fails
 
 synth: $(SYNTH_NETLIST)
 
@@ -188,7 +188,19 @@ layout-checks-fail: $(CTS_DB).odb
 checks-fail: layout-checks-fail
 
 # Rebuild from the sources to GDS, run the whole sign-off and the project's own layout checks.
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE)
+# The stamp is written only when the sign-off ends with PASS or OPEN and the layout checks pass, so make runs a
+# configuration again once one of its inputs changes. The pending list and runs/ are left out: a row or a record
+# of another configuration does not change this one's verdict, so after changing a row of this configuration,
+# run make with -B.
+SIGNOFF_INPUTS = design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) $(CONSTRAINT_FILES) \
+  signoff/sqs.limits.toml $(SIGNOFF_CONFIG) $(SYNTH_NETLIST) scripts/clock_figures.tcl scripts/layout_figures.py
+signoff: signoff-sqs
+
+signoff-sqs: $(SIGNOFF_OUT).done
+
+$(SIGNOFF_OUT).done: $(FINAL_GDS) $(ROUTED_PICTURE) $(SIGNOFF_INPUTS)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@rm -f $@
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; exit $$status
+	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; \
+	  if [ $$status -eq 0 ]; then tail -1 $(SIGNOFF_OUT).log > $@; fi; exit $$status
