@@ -47,13 +47,49 @@ def merge(groups, names, path):
     return sum(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows)
 
 
+def read_table(path):
+    """Rows of an earlier table written by this script, by sink group."""
+    rows = {}
+    cells = []
+    with open(path) as table:
+        for line in table:
+            match = re.match(r"^   \* - (.*)$", line.rstrip())
+            if match:
+                cells = [match.group(1)]
+                continue
+            match = re.match(r"^     - (.*)$", line.rstrip())
+            if match and cells:
+                cells.append(match.group(1))
+                if len(cells) == 7 and cells[0] != "sink group":
+                    values = [float(cell.replace(",", "")) for cell in cells[2:]]
+                    rows[cells[0]] = (int(values[0]), *values[1:])
+    if not rows:
+        sys.exit(f"FAIL no sink groups in {path}")
+    return rows
+
+
+def change_text(before, now):
+    """What changed in a row, in sinks and picoseconds."""
+    parts = []
+    if now[0] != before[0]:
+        parts.append(f"{now[0] - before[0]:+,d} sinks")
+    names = ["SS early min", "SS late max", "FF early min", "FF late max"]
+    for name, old, new in zip(names, before[1:], now[1:]):
+        if abs(new - old) >= 0.05:
+            parts.append(f"{name} {new - old:+.1f} ps")
+    return ", ".join(parts) if parts else "none"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ss", required=True, help="clock figures log at SS")
     parser.add_argument("--ff", required=True, help="clock figures log at FF")
     parser.add_argument("--run", required=True, help="run name that made the logs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--before", help="table of an earlier run, to state each group's change")
+    parser.add_argument("--before-run", help="run name of the earlier table")
     args = parser.parse_args()
+    before = read_table(args.before) if args.before else None
 
     print(f"reading {args.ss} and {args.ff}")
     slow = read_groups(args.ss)
@@ -77,6 +113,9 @@ def main():
         "     - FF early min (ps)",
         "     - FF late max (ps)",
     ]
+    if before:
+        lines[0] += f" Each change is from run {args.before_run}."
+        lines.append(f"     - change from {args.before_run}")
     for label, clock, names in ROWS:
         sinks, slow_early, slow_late = merge(slow, names, args.ss)
         fast_sinks, fast_early, fast_late = merge(fast, names, args.ff)
@@ -91,6 +130,10 @@ def main():
             f"     - {fast_early:.1f}",
             f"     - {fast_late:.1f}",
         ]
+        if before:
+            if label not in before:
+                sys.exit(f"FAIL {args.before} has no group {label}")
+            lines.append(f"     - {change_text(before[label], (sinks, slow_early, slow_late, fast_early, fast_late))}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"wrote {len(ROWS)} sink groups to {args.out}")
