@@ -10,7 +10,7 @@ SIGNOFF_CONFIG = signoff/sqs.toml
 all: place
 
 # Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
-test: model-test bench bench-cases checks-fail
+test: model-test bench bench-cases bench-charge-wait bench-charge-wait-eco checks-fail
 
 # Run the reference model's tests.
 model-test:
@@ -23,6 +23,9 @@ bench:
 # Run the directed cases of failures seen before: the resets between clock edges placed early in the reset sweep,
 # and two runs in four states, one of them on the sources with the ECO patches applied.
 bench-cases: bench-cases-reset bench-cases-four-state
+
+# The cases share the bench's build, so they wait for the bench runs, which build it first.
+bench-cases-reset bench-charge-wait: | bench
 
 RESET_CASE = +test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5
 bench-cases-reset:
