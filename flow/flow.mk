@@ -34,6 +34,7 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef \
     $(HANDOFF_DIR)/$(TOP)_$(corner)_resets.sdc)
 
+include flow/eco.mk
 include tools/tools.mk
 
 .PHONY: synth cells-by-unit floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \

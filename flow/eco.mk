@@ -1,0 +1,24 @@
+# Functional ECO on the routed database
+
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SRC_DIR = build/eco_src
+ECO_DESIGN = $(ECO_SRC_DIR)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR = build/eco_synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Copy the RTL, the bench and design.json, and apply every patch of eco/ to the copy.
+$(ECO_DESIGN) $(ECO_RTL_FILES) &: design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_design.py
+	@rm -rf $(ECO_SRC_DIR)
+	@mkdir -p $(ECO_SRC_DIR)
+	cp -r rtl tb $(ECO_SRC_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 -d $(ECO_SRC_DIR) --no-backup-if-mismatch -s < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC_DIR) > $(ECO_DESIGN).tmp
+	@mv $(ECO_DESIGN).tmp $(ECO_DESIGN)
