@@ -14,20 +14,28 @@ EQUIVALENCE_LIBS = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_
   $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
   $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
-# Synthesize, with the inner stages kept for the equivalence check. A constraint that synthesis can't apply is
-# only a warning there (SDC-002), so it stops the build here.
+# Synthesize the files $(2) into the folder $(1), with the inner stages kept for the equivalence check. A
+# constraint that synthesis can't apply is only a warning there (SDC-002), so it stops the build here.
+define synthesize
+@mkdir -p $(1)
+@printf '%s\n' $(2) > $(1)/files.f
+@echo "synthesis of $(TOP) with $(SYNTH_PARAMS)"
+@rm -rf $(1)/stages
+SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_FILES=$(1)/files.f SYNTH_SDC=$(FUNC_SDC) \
+  SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(FLOW_THREADS) \
+  $(PINNED) $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+  || { tail -30 $(1)/synth.log; exit 1; }
+@grep -E '^Note: \[FLOW-040\]|^wns|^tns' $(1)/synth.log || true
+@if grep -E 'SDC-002\] [^ ]*\.sdc:' $(1)/synth.log; then \
+  echo "synthesis dropped the constraints above"; rm -f $@; exit 1; fi
+endef
+
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(CONSTRAINT_FILES) tools/synth.tcl
-	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
-	@echo "synthesis of $(TOP) with $(SYNTH_PARAMS)"
-	@rm -rf $(SYNTH_DIR)/stages
-	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
-	  SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(FLOW_THREADS) \
-	  $(PINNED) $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '^Note: \[FLOW-040\]|^wns|^tns' $(SYNTH_DIR)/synth.log || true
-	@if grep -E 'SDC-002\] [^ ]*\.sdc:' $(SYNTH_DIR)/synth.log; then \
-	  echo "synthesis dropped the constraints above"; rm -f $@; exit 1; fi
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# Synthesize the patched copy of the RTL for the functional ECO, with the same script.
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_FILES) $(FUNC_SDC) $(CONSTRAINT_FILES) tools/synth.tcl
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # floorplan, macros, pins, taps, power grid and scan flops
 $(FLOORPLAN_DB).odb: $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(FUNC_SDC) $(CONSTRAINT_FILES)
