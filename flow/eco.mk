@@ -6,12 +6,17 @@ ECO_DESIGN = $(ECO_SRC_DIR)/design.json
 ECO_RTL_FILES = $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
 ECO_SYNTH_DIR = build/eco_synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_CHANGES_DIR = build/eco_changes
+ECO_REGISTERS = $(ECO_CHANGES_DIR)/registers.txt
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-registers
 
 eco-src: $(ECO_DESIGN)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# List the registers whose next state the patches change.
+eco-registers: $(ECO_REGISTERS)
 
 # Copy the RTL, the bench and design.json, and apply every patch of eco/ to the copy.
 $(ECO_DESIGN) $(ECO_RTL_FILES) &: design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_design.py
