@@ -149,6 +149,27 @@ $(PLACED_EQUIVALENCE_DIR)/report.json: $(PLACED_DB).odb $(EQUIVALENCE_DIR)/repor
 	  || { tail -20 check.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]*' $(PLACED_EQUIVALENCE_DIR)/check.log
 
+# Find the registers whose next state the ECO patches change: the synthesized netlists of the frozen and the
+# patched RTL, compared register by register in one sweep that lists the points that differ. The sweep ends
+# with exit 2 while points differ, and must leave none undecided.
+$(ECO_REGISTERS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/equivalence_changes.yaml.in
+	@rm -rf $(ECO_CHANGES_DIR)
+	@mkdir -p $(ECO_CHANGES_DIR)/in
+	@echo "registers whose next state differs between $(SYNTH_NETLIST) and $(ECO_SYNTH_NETLIST)"
+	cp $(SYNTH_NETLIST) $(ECO_CHANGES_DIR)/in/golden.v
+	cp $(ECO_SYNTH_NETLIST) $(ECO_CHANGES_DIR)/in/netlist.v
+	$(EQUIVALENCE_JOB) tools/equivalence_changes.yaml.in > $(ECO_CHANGES_DIR)/job.yaml
+	cd $$(realpath $(ECO_CHANGES_DIR)) && { $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
+	  status=$$?; test $$status -eq 1 -o $$status -eq 2; } || { tail -20 check.log; exit 1; }
+	$(PYTHON) -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	  counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", report["why"]); \
+	  names = sorted({point["golden"].split(":")[0] for point in report["diagnosis"]["failing"]}); \
+	  ok = counts and counts.group(2) == "0" and int(counts.group(1)) == len(names) > 0; \
+	  print("\n".join(names)) if ok else sys.exit("the sweep left points undecided: " + report["why"])' \
+	  $(ECO_CHANGES_DIR)/report.json > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@echo "$$(wc -l < $@) registers change their next state"; cat $@
+
 # Show that the floorplan stage stops on an illegal macro placement.
 floorplan-fault-fails: $(SYNTH_NETLIST)
 	@mkdir -p build/flow/fault
