@@ -27,3 +27,15 @@ $(ECO_DESIGN) $(ECO_RTL_FILES) &: design.json $(RTL_FILES) $(wildcard tb/*) $(EC
 	  echo "applying $$patch"; patch -p1 -d $(ECO_SRC_DIR) --no-backup-if-mismatch -s < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC_DIR) > $(ECO_DESIGN).tmp
 	@mv $(ECO_DESIGN).tmp $(ECO_DESIGN)
+
+ECO_EDITS = build/eco_final/edits.txt
+
+# List the gates of the changed registers' cones that the routed design lacks, on top of the nets that already
+# carry the rest of each cone. The routed database before fill is the start of the layout ECO.
+$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_DB).odb scripts/eco_cones.py
+	@mkdir -p $(dir $@)
+	@echo "cones of the changed registers"
+	$(PINNED) $(PYTHON) scripts/eco_cones.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	  --routed $(ECO_DB).v --routed-def $(ECO_DB).def --registers $(ECO_REGISTERS) --liberty $(EQUIVALENCE_LIBS) --out $@ \
+	  > $(dir $@)edits.log 2>&1 || { tail -20 $(dir $@)edits.log; exit 1; }
+	@grep -E '^(registers|new cells|the edits)' $(dir $@)edits.log
