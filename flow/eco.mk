@@ -28,7 +28,15 @@ $(ECO_DESIGN) $(ECO_RTL_FILES) &: design.json $(RTL_FILES) $(wildcard tb/*) $(EC
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC_DIR) > $(ECO_DESIGN).tmp
 	@mv $(ECO_DESIGN).tmp $(ECO_DESIGN)
 
+ECO_FINAL_DB = build/eco_final/$(TOP)
+ECO_FINAL_GDS = build/eco_final/$(TOP).gds
 ECO_EDITS = build/eco_final/edits.txt
+ECO_ROUTED = build/eco_final/routed
+ECO_SPLICED = build/eco_final/spliced
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_FINAL_GDS)
 
 # List the gates of the changed registers' cones that the routed design lacks, on top of the nets that already
 # carry the rest of each cone. The routed database before fill is the start of the layout ECO.
@@ -39,3 +47,50 @@ $(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_DB).o
 	  --routed $(ECO_DB).v --routed-def $(ECO_DB).def --registers $(ECO_REGISTERS) --liberty $(EQUIVALENCE_LIBS) --out $@ \
 	  > $(dir $@)edits.log 2>&1 || { tail -20 $(dir $@)edits.log; exit 1; }
 	@grep -E '^(registers|new cells|the edits)' $(dir $@)edits.log
+
+# new cells, reconnected registers, swept gates, legal places, repair and incremental route
+$(ECO_ROUTED).def: $(ECO_DB).odb $(ECO_EDITS) flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \
+    flow/$(TOP)/eco_functional.tcl $(CONSTRAINT_FILES)
+	@echo "functional ECO of $(TOP)"
+	STAGE_IN=$(ECO_DB) STAGE_OUT=$(ECO_ROUTED) ECO_EDITS=$(ECO_EDITS) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_functional.tcl > $(ECO_ROUTED).log 2>&1 \
+	  || { tail -30 $(ECO_ROUTED).log; exit 1; }
+	@grep -E '^(before|after) the ECO|^(placed|repaired|routed|repaired routed) ECO|^ECO |^repair|^router markers|^marker' \
+	  $(ECO_ROUTED).log
+
+# The router redraws the patches of nets that it did not route, all over the design. Those nets get the wires
+# of the start database back where the router only added patches to them. Where the router's check then finds a
+# marker, the nets at it keep their routed wires, and the check runs again, four rounds at most. Markers left
+# after that go to the router in the next stage.
+$(ECO_SPLICED).def: $(ECO_ROUTED).def $(ECO_DB).odb scripts/eco_splice.py flow/common.tcl flow/eco_route.tcl \
+    flow/$(TOP)/settings.tcl flow/$(TOP)/eco_check.tcl
+	@rm -f $(ECO_SPLICED).keep.txt
+	@touch $(ECO_SPLICED).keep.txt
+	@for round in 1 2 3 4; do \
+	  $(PYTHON) scripts/eco_splice.py --start $(ECO_DB).def --routed $(ECO_ROUTED).def \
+	    --touched $(ECO_ROUTED).touched.txt --keep $(ECO_SPLICED).keep.txt --out $@ | grep -v '^wrote' || exit 1; \
+	  STAGE_IN=$(ECO_SPLICED) MARKER_NETS=$(ECO_SPLICED).markers.txt \
+	    $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_check.tcl > $(ECO_SPLICED).round$$round.log 2>&1 \
+	    || { tail -30 $(ECO_SPLICED).round$$round.log; exit 1; }; \
+	  grep -E '^router markers' $(ECO_SPLICED).round$$round.log; \
+	  test -s $(ECO_SPLICED).markers.txt || break; \
+	  cat $(ECO_SPLICED).markers.txt >> $(ECO_SPLICED).keep.txt; \
+	done
+
+# router check, fill, final views and timing
+$(ECO_FINAL_DB).odb: $(ECO_SPLICED).def $(ECO_EDITS) flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \
+    flow/$(TOP)/eco_fill.tcl $(CONSTRAINT_FILES)
+	@echo "fill and final views of the ECO of $(TOP)"
+	STAGE_IN=$(ECO_SPLICED) STAGE_OUT=$(ECO_FINAL_DB) ECO_EDITS=$(ECO_EDITS) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_fill.tcl > $(ECO_FINAL_DB).log 2>&1 \
+	  || { tail -30 $(ECO_FINAL_DB).log; exit 1; }
+	@grep -E '^after the ECO|^router markers|^marker|^antenna|^wiring' $(ECO_FINAL_DB).log
+
+# Merge the ECO's DEF with the cell layouts, as for the frozen design.
+$(ECO_FINAL_GDS): $(ECO_FINAL_DB).odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py --def $(ECO_FINAL_DB).def --top $(TOP) --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	  --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --allow-empty 'fakeregfile_128x64' --out $@ > $(dir $@)stream.log 2>&1 || { tail -20 $(dir $@)stream.log; exit 1; }
+	@tail -1 $(dir $@)stream.log

@@ -1,0 +1,54 @@
+# sqs functional ECO: fill and final views
+
+source flow/common.tcl
+source flow/eco_route.tcl
+source flow/sqs/settings.tcl
+set_thread_count $threads
+
+# routed ECO, with the wires of the nets that it did not route set back as they were
+set libraries [read_corner_libraries]
+read_def $::env(STAGE_IN).def
+set ::clock_tree_built 1
+read_scenes $libraries
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set changed_pins [changed_pins [read_edits $::env(ECO_EDITS)]]
+
+# The DEF carries no supply rules, so state them again for the fill cells.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# Check the wires as sign-off does. Markers on wires that were set back go to the router, which then redraws
+# patches over the whole design again.
+set markers [route_markers $::env(STAGE_OUT).drc.rpt ""]
+puts "router markers with the other wires set back: [llength $markers]"
+for {set round 1} {$round <= 3 && [llength $markers]} {incr round} {
+  set marked [dict create]
+  foreach marker $markers {
+    foreach name [lindex $marker 3] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name $net }
+    }
+  }
+  if {![dict size $marked]} break
+  puts "marker round $round: [llength $markers] markers, routes [dict size $marked] nets again"
+  destroy_wires [dict values $marked]
+  route_again $::env(STAGE_OUT).round$round.drc.rpt
+  set markers [route_markers $::env(STAGE_OUT).drc.rpt $::env(STAGE_OUT).round$round.drc.rpt]
+}
+puts "router markers after the ECO: [llength $markers]"
+puts "antenna violations: [check_antennas]"
+puts "wiring faults: [check_wiring]"
+
+# fill every row, as the final stage does
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+require_supplies 1
+
+# Write the views before extraction, then time the result.
+save_stage $::env(STAGE_OUT)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_scenes $::env(STAGE_OUT).timing.rpt
+report_slack "after the ECO" $changed_pins
