@@ -170,6 +170,41 @@ $(ECO_REGISTERS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/equivalence_change
 	@mv $@.tmp $@
 	@echo "$$(wc -l < $@) registers change their next state"; cat $@
 
+# Prove the ECO's routed netlist against an RTL, guided by the inner stages of that RTL's synthesis: $(1) the
+# folder, $(2) the RTL files, $(3) the stages. The scan outputs come off the reference and become plain wires in a
+# copy of the netlist, and tap and fill cells are left out.
+define eco_equivalence
+@rm -rf $(1)
+@mkdir -p $(1)/in
+$(SYNTHESIS) ref --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMS)) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+  --remove-port scan_out -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(2) \
+  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+$(NO_SCAN_OUTPUTS) < $(ECO_FINAL_DB).v > $(1)/in/netlist.v
+cp -r $(3) $(1)/in/stages
+$(EQUIVALENCE_JOB) tools/equivalence_eco.yaml.in > $(1)/job.yaml
+cd $$(realpath $(1)) && { $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1; echo $$? > status; }
+endef
+
+# Prove the ECO's netlist equal to the patched RTL. Only exit 0 passes.
+$(ECO_EQUIVALENCE_DIR)/report.json: $(ECO_FINAL_DB).odb $(ECO_RTL_FILES) $(ECO_SYNTH_NETLIST) tools/equivalence_eco.yaml.in
+	@echo "equivalence of $(ECO_FINAL_DB).v with the patched RTL"
+	$(call eco_equivalence,$(ECO_EQUIVALENCE_DIR),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)
+	@grep -o 'Verdict: [A-Z-]* ([a-z]* [0-9])' $(ECO_EQUIVALENCE_DIR)/check.log
+	@test "$$(cat $(ECO_EQUIVALENCE_DIR)/status)" = 0 || { tail -20 $(ECO_EQUIVALENCE_DIR)/check.log; rm -f $@; exit 1; }
+
+# Show that the same proof fails against the frozen RTL. Only exit 1, a difference found, passes. The registers
+# are free in this proof, so the points that differ are ports and macro pins, reached some cycles after the
+# changed registers first differ.
+$(ECO_FROZEN_EQUIVALENCE_DIR)/report.json: $(ECO_FINAL_DB).odb $(RTL_FILES) $(SYNTH_NETLIST) tools/equivalence_eco.yaml.in
+	@echo "equivalence of $(ECO_FINAL_DB).v with the frozen RTL, which must fail"
+	$(call eco_equivalence,$(ECO_FROZEN_EQUIVALENCE_DIR),$(RTL_FILES),$(SYNTH_DIR)/stages)
+	@grep -o 'Verdict: [A-Z-]* ([a-z]* [0-9])' $(ECO_FROZEN_EQUIVALENCE_DIR)/check.log
+	@test "$$(cat $(ECO_FROZEN_EQUIVALENCE_DIR)/status)" = 1 || \
+	  { tail -20 $(ECO_FROZEN_EQUIVALENCE_DIR)/check.log; echo "the proof against the frozen RTL did not fail"; \
+	    rm -f $@; exit 1; }
+	@grep -E 'Found difference for PO|points that differ' $(ECO_FROZEN_EQUIVALENCE_DIR)/check.log | sed 's/.*\] //'
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["why"])' $@
+
 # Show that the floorplan stage stops on an illegal macro placement.
 floorplan-fault-fails: $(SYNTH_NETLIST)
 	@mkdir -p build/flow/fault
