@@ -33,10 +33,17 @@ ECO_FINAL_GDS = build/eco_final/$(TOP).gds
 ECO_EDITS = build/eco_final/edits.txt
 ECO_ROUTED = build/eco_final/routed
 ECO_SPLICED = build/eco_final/spliced
+ECO_EQUIVALENCE_DIR = build/eco_final/equivalence
+ECO_FROZEN_EQUIVALENCE_DIR = build/eco_final/equivalence_frozen
 
-.PHONY: eco-layout
+.PHONY: eco-layout eco-equivalence eco-equivalence-frozen-fails
 
 eco-layout: $(ECO_FINAL_GDS)
+
+# Prove the ECO's netlist equal to the patched RTL, and show the proof failing against the frozen RTL.
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/report.json
+
+eco-equivalence-frozen-fails: $(ECO_FROZEN_EQUIVALENCE_DIR)/report.json
 
 # List the gates of the changed registers' cones that the routed design lacks, on top of the nets that already
 # carry the rest of each cone. The routed database before fill is the start of the layout ECO.
