@@ -259,6 +259,15 @@ failing test.
      - 149 over the adjusted capacity, 0 edges short of tracks
      - 0 router, 0 DRC, LVS clean
      - 12,643.8 without macros
+   * - eco-1
+     - 695b893
+     - charge age ECO on the routed release 1.1, filled, GDS, frozen check
+     - 0 (+14.01 in the flow's timer)
+     - 0
+     - +8.23 in the flow's timer
+     - incremental, 83 nets
+     - 0 router
+     - 12,644.7 without macros (+0.9)
 
 Records
 -------
@@ -322,4 +331,8 @@ Records
 - release-1.1: the release run on the new outline from a clean clone, its
   verdict (SIGNOFF OPEN, one goal open), figures and hand-off read-back;
   its figures are in signoff.csv.
+
+- eco-1: the charge age fix carried into the routed release 1.1 as a
+  functional ECO: eight changed registers, 28 gates added and 16 removed,
+  no cell moved, the frozen check and both equivalence targets.
 Short excerpts of the reports are in excerpts/.
