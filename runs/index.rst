@@ -268,6 +268,15 @@ failing test.
      - incremental, 83 nets
      - 0 router
      - 12,644.7 without macros (+0.9)
+   * - mutant-11-scan
+     - ed2bb2f
+     - detailed placement of mutant 11, scan shift only
+     - 0 (+53.7)
+     - 0
+     - +4.1
+     - not routed
+     - not routed
+     - 18,233 with macros
 
 Records
 -------
@@ -335,4 +344,8 @@ Records
 - eco-1: the charge age fix carried into the routed release 1.1 as a
   functional ECO: eight changed registers, 28 gates added and 16 removed,
   no cell moved, the frozen check and both equivalence targets.
+- mutant-11-scan: the scan shift check fails on mutant 11, whose counter
+  gate stops chains 0 and 1 in shift, against a pass on the unmutated
+  placement. ``make scan-shift-mutant-11`` repeats it.
+
 Short excerpts of the reports are in excerpts/.

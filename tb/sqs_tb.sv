@@ -14,6 +14,15 @@ module sqs_tb;
   localparam int IDLE_QUIET = 8300;
   localparam int APB_TIMEOUT = 400;
 
+  // Empty grants after the one that emptied a lone queue at 128-cycle completions: it is granted every two cycles
+  // over 128 + 2 + 12 + 52 cycles, so it can hold 97 grants.
+  localparam int EMPTY_AT_128 = 96;
+
+  // Cycles from a completion on the link until a grant from a visit that missed it can be presented: 12 to the
+  // bank, up to 52 waiting there and 2 from the bank to the grant link. A grant can also wait in its class FIFO
+  // behind three older ones, each taken within one round of the classes with grants waiting.
+  localparam int CHARGE_TO_GRANT = 12 + 52 + 2;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -161,6 +170,27 @@ module sqs_tb;
     return int'(rnd() % 100) < pct;
   endfunction
 
+  // Draw the fields of one register value in separate statements, from the top field down. The simulators evaluate
+  // the calls within one expression in different orders, which would give each its own traffic for one seed.
+  function automatic logic [31:0] rnd_quanta(int low_top, int low_bottom);
+    logic [31:0] value;
+    value = '0;
+    value[29:24] = 6'(rnd_range(low_top, 63));
+    value[21:16] = 6'(rnd_range(1, 63));
+    value[13:8] = 6'(rnd_range(1, 63));
+    value[5:0] = 6'(rnd_range(low_bottom, 63));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] rnd_intervals(int low_3, int high_3, int low_2, int high_2, int low_1, int high_1);
+    logic [31:0] value;
+    value = '0;
+    value[28:20] = 9'(rnd_range(low_3, high_3));
+    value[18:10] = 9'(rnd_range(low_2, high_2));
+    value[8:0] = 9'(rnd_range(low_1, high_1));
+    return value;
+  endfunction
+
   // ------------------------------------------------------------------
   // reporting
 
@@ -275,6 +305,9 @@ module sqs_tb;
   int     sb_alt_entry [QUEUES];
   longint sb_alt_adj [QUEUES];
   longint sb_empty_cycle [QUEUES];
+  longint sb_d_mark_adj [QUEUES];
+  longint sb_cfg_end_adj [QUEUES];
+  longint quantum_end_adj;
   int     sb_pre_lo [QUEUES];
   int     sb_pre_hi [QUEUES];
   longint sb_pre_adj [QUEUES];
@@ -466,6 +499,8 @@ module sqs_tb;
     sb_wait_since[q] = 0;
     sb_d_lo[q] = 0;
     sb_d_hi[q] = 0;
+    sb_d_mark_adj[q] = adj_cycle;
+    sb_cfg_end_adj[q] = -1000000;
     sb_pre_lo[q] = 0;
     sb_pre_hi[q] = 0;
     sb_pre_adj[q] = -1000000;
@@ -565,6 +600,37 @@ module sqs_tb;
     return 1'b0;
   endfunction
 
+  // Visits that find a queue eligible add one quantum each while the sum stays not positive, and grant nothing, so
+  // the bench cannot see them. Raise the top of the range to the highest value they reach from it before an event
+  // that changes the deficit. A quantum or weight change since the last such event may have mixed two quanta, and
+  // the top is then raised to 0.
+  function automatic void d_visits(int q);
+    int quantum;
+    int top;
+    int best;
+    bit mixed;
+
+    // eligible at some point since the last event
+    if (sb_blocked[q]) return;
+    if (!(sb_work[q] || (sb_g[q] > 0 && sb_s[q]))) return;
+    if (sb_fence_owed[q] > 0 && sb_g[q] > 0 && sb_d_mark_adj[q] - sb_fence_adj[q] > WINDOW) return;
+
+    mixed = (quantum_changed == CHANGING) || (sb_cfg_changed[q] == CHANGING)
+            || (sb_d_mark_adj[q] - WINDOW <= quantum_end_adj) || (sb_d_mark_adj[q] - WINDOW <= sb_cfg_end_adj[q]);
+    quantum = mixed ? 1 : quantum_of(sb_w[q]);
+    if (sb_d_lo[q] + quantum > 0) return;
+
+    top = (sb_d_hi[q] < 0) ? sb_d_hi[q] : 0;
+    if (top - sb_d_lo[q] + 1 >= quantum) begin
+      best = 0;
+    end else begin
+      best = D_MIN;
+      for (int x = sb_d_lo[q]; x <= top; x++)
+        if (-((-x) % quantum) > best) best = -((-x) % quantum);
+    end
+    if (best > sb_d_hi[q]) sb_d_hi[q] = best;
+  endfunction
+
   function automatic void set_fence_owed(int q);
     if (sb_fence_owed[q] == 0) sb_fence_adj[q] = adj_cycle;
     sb_fence_owed[q] = 1;
@@ -615,11 +681,22 @@ module sqs_tb;
   endfunction
 
   // units of the charges that moved within the window
-  function automatic int recent_units(int q);
+  function automatic int recent_units(int q, int window);
     int sum;
     sum = 0;
-    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= WINDOW) sum += recent_charge_units[q][i];
+    for (int i = 0; i < 32; i++) if (adj_cycle - recent_charge_adj[q][i] <= window) sum += recent_charge_units[q][i];
     return sum;
+  endfunction
+
+  // classes that presented a grant lately
+  longint class_present_adj [8];
+
+  // Window for a grant whose visit may have come before a charge took effect.
+  function automatic int charge_window(int grant_class);
+    int waiting;
+    waiting = 1;
+    for (int c = 0; c < 8; c++) if (c != grant_class && adj_cycle - class_present_adj[c] <= WINDOW) waiting++;
+    return CHARGE_TO_GRANT + 4 * waiting;
   endfunction
 
   // Entries of the bank held, for certain, by other queues since well before now.
@@ -657,6 +734,7 @@ module sqs_tb;
     int new_hi;
     int candidates [2];
     int raced;
+    int window;
     int interval;
     longint spacing;
     longint floor_cycles;
@@ -670,6 +748,7 @@ module sqs_tb;
     order = grant[22];
     touch(q);
     text = $sformatf("queue %0d grant %08h", q, grant);
+    window = charge_window(grant_class);
 
     if (grant[31:23] != 0) fail({text, ": reserved grant bits set"});
     if (budget < 1 || budget > 63) fail({text, ": budget outside 1 to 63"});
@@ -686,7 +765,7 @@ module sqs_tb;
     // work pending, or grants outstanding with work expected
     on_work = sb_work[q] || (sb_work_adj[q] > sb_grant_adj[q] - WINDOW && sb_ever_grant[q]);
     if (!sb_work[q] && !(sb_g[q] > 0 && sb_s[q])) begin
-      if (!on_work && adj_cycle - sb_s_lost_adj[q] > WINDOW) begin
+      if (!on_work && adj_cycle - sb_s_lost_adj[q] > window) begin
         if (sb_s_lost_cycle[q] > 0)
           fail($sformatf("%s: grant %0d cycles after the completion at cycle %0d left no work expected", text,
                          cycle - sb_s_lost_cycle[q], sb_s_lost_cycle[q]));
@@ -696,8 +775,8 @@ module sqs_tb;
     end
 
     // second grant while every entry of the bank is held by others
-    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > WINDOW
-        && adj_cycle - sb_charge_adj[q] > WINDOW && bank_entries_held(q) >= 12)
+    if (sb_g[q] >= 1 && sb_entry[q] == 0 && adj_cycle - bank_free_adj[bank_of(q)] > window
+        && adj_cycle - sb_charge_adj[q] > window && bank_entries_held(q) >= 12)
       fail($sformatf("%s: second grant while the twelve grant-table entries of bank %0d are held", text, bank_of(q)));
 
     // fence and order flags
@@ -736,7 +815,7 @@ module sqs_tb;
     end
 
     // A completion that emptied the grant count may have reached the bank after this grant's visit.
-    if (adj_cycle - sb_pre_adj[q] <= WINDOW) begin
+    if (adj_cycle - sb_pre_adj[q] <= window) begin
       d_widen(q, sb_pre_lo[q], sb_pre_hi[q]);
       if (sb_pre_entry[q] && sb_entry[q] == 0) sb_entry[q] = 2;
       sb_pre_adj[q] = -1000000;
@@ -750,7 +829,7 @@ module sqs_tb;
     settling = (cycle - quantum_changed <= WINDOW) || (cycle - sb_cfg_changed[q] <= WINDOW);
     candidates[0] = quantum;
     candidates[1] = settling ? quantum_old : quantum;
-    recent_charge = (adj_cycle - sb_charge_adj[q] <= WINDOW);
+    recent_charge = (adj_cycle - sb_charge_adj[q] <= window);
     first_possible = (sb_g[q] == 0);
     later_possible = (sb_g[q] > 0) || recent_charge;
     if (check_budget && !changing) begin
@@ -762,8 +841,8 @@ module sqs_tb;
           // A visit that came before the recent charges reached the bank granted on the deficit before them.
           topped_range(q, candidates[i], D_MAX, lo, hi);
           if (recent_charge) begin
-            raced = ((sb_d_lo[q] > 1 - recent_units(q) - candidates[i]) ? sb_d_lo[q] : 1 - recent_units(q) - candidates[i])
-                    + candidates[i];
+            raced = ((sb_d_lo[q] > 1 - recent_units(q, window) - candidates[i])
+                     ? sb_d_lo[q] : 1 - recent_units(q, window) - candidates[i]) + candidates[i];
             if (raced < lo) lo = raced;
           end
           if (lo < new_lo) new_lo = lo;
@@ -826,6 +905,8 @@ module sqs_tb;
     end
     sb_work[q] = 1'b0;
     sb_grant_adj[q] = adj_cycle;
+    sb_d_mark_adj[q] = adj_cycle;
+    class_present_adj[grant_class] = adj_cycle;
     sb_grant_cycle[q] = cycle;
     sb_grant_clean[q] = (cycle - last_stall_cycle > WINDOW);
     sb_grants[q]++;
@@ -1054,6 +1135,9 @@ module sqs_tb;
     end
     if (bytes > CONTRACT_BYTES) count_total[CNT_CPL_OVERRUN]++;
 
+    // top-ups without a grant since the last event
+    d_visits(q);
+
     // charge, saturating at -64 without an entry; the block may cut a charge to 127 units
     could_regrant = sb_g[q] > 0 && sb_s[q];
     units = (bytes + 63) / 64;
@@ -1138,6 +1222,7 @@ module sqs_tb;
     end
     sb_completion_cycle[q] = cycle;
     sb_completion_adj[q] = adj_cycle;
+    sb_d_mark_adj[q] = adj_cycle;
     if (empty) sb_empty_cycle[q] = cycle;
     update_wait(q);
 
@@ -1239,10 +1324,12 @@ module sqs_tb;
     reg_quantum = QUANTUM_RESET;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
+    foreach (class_present_adj[i]) class_present_adj[i] = -1000000;
     reg_rate_slot = RATE_SLOT_RESET;
     reg_rate_interval = RATE_INTERVAL_RESET;
     reg_queue_sel = '0;
     quantum_changed = -1000000;
+    quantum_end_adj = -1000000;
     rate_changed = -1000000;
     for (int i = 0; i < 5; i++) begin
       count_total[i] = 0;
@@ -1553,6 +1640,10 @@ module sqs_tb;
     apb_penable_q <= 1'b0;
     apb_end_cycle = cycle;
     apb_busy = 1'b0;
+    if (trace)
+      note($sformatf("APB %s %03h %08h from cycle %0d, %s at %0t", write ? "write" : "read", address,
+                     write ? wdata : rdata, apb_start_cycle, apb_abandoned ? "abandoned" : slverr ? "pslverr" : "ready",
+                     $realtime));
   endtask
 
   // check the completer side at every pclk edge in an APB reset
@@ -1583,6 +1674,7 @@ module sqs_tb;
     reg_quantum_prev = previous;
     reg_quantum = value;
     quantum_changed = cycle;
+    quantum_end_adj = adj_cycle;
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1618,6 +1710,7 @@ module sqs_tb;
         sb_w[reg_queue_sel[11:0]] = int'(data[1:0]);
         sb_t[reg_queue_sel[11:0]] = int'(data[5:4]);
         sb_cfg_changed[reg_queue_sel[11:0]] = cycle;
+        sb_cfg_end_adj[reg_queue_sel[11:0]] = adj_cycle;
         touch(int'(reg_queue_sel[11:0]));
       end
       REG_DB_DROPPED, REG_CPL_DROPPED, REG_CPL_STALE, REG_CPL_OVERRUN, REG_GRANTS: begin
@@ -2156,7 +2249,7 @@ module sqs_tb;
 
     // one backlogged queue alone in its class, then one in each of two classes, answered 128 cycles after the grant
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     pick_queues(1, used, pair);
     note("one backlogged queue in class 2, completions 128 cycles after the grant");
     backlog(pair[0], 2, 64);
@@ -2524,7 +2617,11 @@ module sqs_tb;
       fork
         apb_access(1'b0, REG_QUEUE_STATE, '0, data, slverr);
         begin
-          while (!(apb_psel_q && apb_penable_q)) @(posedge pclk);
+          // Sample the select and enable between pclk edges, where no process writes them, then start at the next
+          // edge. At an edge the simulators differ in whether the access's update of that edge is seen, and in the
+          // time step of the fork the select may still be the one of the QUEUE_SEL write that ended there.
+          do @(negedge pclk); while (!(apb_psel_q && apb_penable_q));
+          @(posedge pclk);
           #(rnd_range(100, 9000) * 0.001);
           apb_reset(4.0 * pclk_period);
         end
@@ -2560,7 +2657,9 @@ module sqs_tb;
         begin
           @(posedge apb_psel_q);
           #(step * 1.0);
-          apb_reset(4.0 * pclk_period);
+          // Release half a nanosecond after the fourth pclk period. At the steps that assert on an edge, a release
+          // on an edge too would race the synchronizer and the next access, and the simulators order them apart.
+          apb_reset(4.0 * pclk_period + 0.5);
         end
       join
       if (!apb_abandoned) ended++;
@@ -2955,6 +3054,8 @@ module sqs_tb;
 
     note("slot periods 2 to 16, a rate-limited queue in every class and an unlimited one in class P mod 8");
     slot_period_sweep(used);
+    link_before_drain(used);
+    park_wait_bound(used);
   endtask
 
   // ------------------------------------------------------------------
@@ -3087,8 +3188,7 @@ module sqs_tb;
     int list [$];
     int pair [$];
     pick_queues(32, used, list);
-    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
-                            6'(rnd_range(1, 63))});
+    reg_write(REG_QUANTUM, rnd_quanta(1, 1));
     for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
     tx_latency_min = 5;
     tx_latency_max = 60;
@@ -3374,10 +3474,9 @@ module sqs_tb;
       reg_expect(REG_QUEUE_CFG, weight, 32'hFFFF_FFFF);
       check_queue_busy(rated[step % 4]);
       case (step % 3)
-        0: reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(0, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)),
-                                   2'b0, 6'(rnd_range(1, 63))});
+        0: reg_write(REG_QUANTUM, rnd_quanta(0, 1));
         1: reg_write(REG_RATE_SLOT, rnd_range(0, 24));
-        default: reg_write(REG_RATE_INTERVAL, (rnd_range(0, 12) << 20) | (rnd_range(1, 12) << 10) | rnd_range(0, 4));
+        default: reg_write(REG_RATE_INTERVAL, rnd_intervals(0, 12, 1, 12, 0, 4));
       endcase
       check_config_registers();
       reg_read(REG_GRANTS, data);
@@ -3597,7 +3696,7 @@ module sqs_tb;
     bit ended;
 
     previous = reg_quantum;
-    wanted = {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63))};
+    wanted = rnd_quanta(1, 1);
     assert_time = 0.0;
     end_time = 0.0;
     ended = 1'b0;
@@ -3738,6 +3837,16 @@ module sqs_tb;
       fail($sformatf("QUANTUM reads %08h, pslverr %0d, after the APB reset between edges", data, slverr));
   endtask
 
+  // Run the resets between clock edges once more at a place named by +reset_edges_at. This order changes the
+  // traffic of the rest of the run, and once showed visits that top up a deficit without a grant.
+  task automatic reset_edges_here(input string place, input string at, input int list [$]);
+    if (place != at) return;
+    note($sformatf("resets between clock edges, %s", place));
+    core_reset_between_edges(list);
+    wait_cycles(300);
+    apb_reset_between_edges();
+  endtask
+
   task automatic test_reset_sweep();
     int used [$];
     int list [$];
@@ -3749,6 +3858,11 @@ module sqs_tb;
     longint pclk_edges;
     int transfer;
     int q;
+    string edges_at;
+
+    if (!$value$plusargs("reset_edges_at=%s", edges_at)) edges_at = "";
+    if (edges_at != "" && edges_at != "after_core" && edges_at != "after_both")
+      fail($sformatf("+reset_edges_at=%s names no place, use after_core or after_both", edges_at));
 
     note("every counter reads 0 after power-on from a random state");
     check_counters();
@@ -3764,6 +3878,7 @@ module sqs_tb;
     wait_status_ready("minimum core reset");
     check_config_registers();
     wait_cycles(rnd_range(500, 1000));
+    reset_edges_here("after_core", edges_at, list);
 
     note("APB reset alone at its minimum length");
     reg_write(REG_QUANTUM, 32'h1018_080C);
@@ -3778,6 +3893,7 @@ module sqs_tb;
     wait_core_up("minimum resets together");
     wait_status_ready("minimum resets together");
     check_config_registers();
+    reset_edges_here("after_both", edges_at, list);
     foreach (list[i]) start_queue(list[i], i % 3, 0, 8, 8);
     wait_cycles(500);
 
@@ -4103,7 +4219,7 @@ module sqs_tb;
     int rate [2];
 
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     pick_queues(8, used, list);
 
     // A fenced doorbell on a queue with many grants outstanding: the queue is held until they have all completed,
@@ -4227,7 +4343,7 @@ module sqs_tb;
     wait_grants_back(q, 1000, "127 grants");
     tx_latency[q] = 0;
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
     wait_idle(2000, "127 grants");
     check_queue_quiet(q);
 
@@ -4362,7 +4478,7 @@ module sqs_tb;
     wait_idle(4000, "bunched completions");
     check_queue_quiet(q);
     tx_fixed = 1'b1;
-    empty_bound = 79;
+    empty_bound = EMPTY_AT_128;
 
     // A fenced doorbell moves a queue to class 1 while its older grants of class 0 wait at the grant port. The
     // queue is held until they have completed, and then granted in class 1 with the fence. Those older grants stop
@@ -4407,14 +4523,19 @@ module sqs_tb;
     int used [$];
     int list [$];
     int rated [$];
+    int weight;
+    int queue_class;
+    int low;
     pick_queues(40, used, list);
     pick_queues(6, used, rated);
-    reg_write(REG_QUANTUM, {2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0, 6'(rnd_range(1, 63)), 2'b0,
-                            6'(rnd_range(0, 63))});
+    reg_write(REG_QUANTUM, rnd_quanta(1, 0));
     reg_write(REG_RATE_SLOT, rnd_range(2, 16));
-    reg_write(REG_RATE_INTERVAL, (rnd_range(0, 6) << 20) | (rnd_range(0, 6) << 10) | rnd_range(0, 6));
+    reg_write(REG_RATE_INTERVAL, rnd_intervals(0, 6, 0, 6, 0, 6));
     for (int i = 0; i < 8; i++) set_queue_cfg(list[i], rnd_range(0, 3), 0);
-    foreach (rated[i]) set_queue_cfg(rated[i], rnd_range(0, 3), rnd_range(1, 3));
+    foreach (rated[i]) begin
+      weight = rnd_range(0, 3);
+      set_queue_cfg(rated[i], weight, rnd_range(1, 3));
+    end
     tx_latency_min = 2;
     tx_latency_max = 120;
     tx_late_pct = 40;
@@ -4424,7 +4545,11 @@ module sqs_tb;
     cpl_gap_pct = 15;
     gnt_mode = 2;
     gnt_pct = 85;
-    foreach (list[i]) start_queue(list[i], rnd_range(0, num_classes - 1), 0, rnd_range(2, 12), rnd_range(2, 12));
+    foreach (list[i]) begin
+      queue_class = rnd_range(0, num_classes - 1);
+      low = rnd_range(2, 12);
+      start_queue(list[i], queue_class, 0, low, rnd_range(2, 12));
+    end
     foreach (rated[i]) start_queue(rated[i], rnd_range(0, num_classes - 1), 0, 4, 6);
     for (int step = 0; step < 10; step++) begin
       wait_cycles(1000);
@@ -4434,6 +4559,317 @@ module sqs_tb;
     stop_all();
     wait_idle(12000, "mixed_set traffic");
     for (int i = 0; i < 6; i++) check_queue_quiet(list[i]);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // wheel cases of the park queue review
+
+  // Follow the grants of a set of queues and fail on any spacing above its bound, counted from the grant before the
+  // watch for a queue already granted. Returns the widest spacing seen and its margin to the bound.
+  task automatic watch_spacing(input int list [$], input int bound [$], input int cycles, input string where,
+                               output int widest, output int widest_queue, output int margin);
+    int seen [$];
+    longint last [$];
+    longint gap;
+    int q;
+
+    foreach (list[i]) begin
+      seen.push_back(sb_grants[list[i]]);
+      last.push_back(sb_ever_grant[list[i]] ? sb_grant_cycle[list[i]] : cycle);
+    end
+    widest = 0;
+    widest_queue = -1;
+    margin = 1000000;
+    repeat (cycles) begin
+      @(posedge clk);
+      foreach (list[i]) begin
+        q = list[i];
+        if (sb_grants[q] != seen[i]) begin
+          gap = sb_grant_cycle[q] - last[i];
+          seen[i] = sb_grants[q];
+          last[i] = sb_grant_cycle[q];
+        end else begin
+          gap = cycle - last[i];
+          if (gap <= bound[i]) continue;
+          last[i] = cycle;
+        end
+        if (gap > widest) begin
+          widest = int'(gap);
+          widest_queue = q;
+        end
+        if (bound[i] - int'(gap) < margin) margin = bound[i] - int'(gap);
+        if (gap > bound[i])
+          fail($sformatf("%s: queue %0d not granted for %0d cycles, at most %0d allowed", where, q, gap, bound[i]));
+      end
+    end
+  endtask
+
+  // A queue appended to slot s + 1 in the last cycle of slot s drains while its own link may still wait in the link
+  // queue behind the links of other parks of its bank. Every queue here is in bank 6, in four classes that pair
+  // their parks, so one append sends two links to the bank, which takes one a cycle. With slots of two cycles the
+  // sequencer alternates drain starts and appends, so nearly every append goes to the slot whose drain starts next.
+  // A walk that read a stale link would lose the rest of its slot, and those queues would never be granted again.
+  // Completions come 300 cycles after the grant, so each queue holds several grants and a grant-table entry, and
+  // its charges skip the bank's pipeline. The twelve queues fill the bank's twelve entries.
+  localparam int LINK_QUEUES = 12;
+  localparam int LINK_CYCLES = 16000;
+  localparam int LINK_LATENCY = 300;
+  localparam int LINK_BOUND = (1 + 3) * 2 + SWEEP_LOOP + SWEEP_JITTER + 4 * LINK_QUEUES;
+
+  task automatic link_before_drain(inout int used [$]);
+    int crowd [$];
+    int bound [$];
+    int widest;
+    int widest_queue;
+    int margin;
+    int least;
+
+    note($sformatf("link before drain: %0d queues of bank 6 at interval 1 with two-cycle slots, classes 0 to 3",
+                   LINK_QUEUES));
+    pick_in_bank(LINK_QUEUES, 6, used, crowd);
+    reg_write(REG_RATE_SLOT, 2);
+    reg_write(REG_RATE_INTERVAL, (3 << 20) | (2 << 10) | 1);
+    config_queues(crowd, 0, 1);
+    foreach (crowd[i]) tx_latency[crowd[i]] = LINK_LATENCY;
+    foreach (crowd[i]) backlog(crowd[i], i % 4, 64);
+    foreach (crowd[i]) bound.push_back(LINK_BOUND);
+    wait_cycles(800);
+
+    watch_spacing(crowd, bound, LINK_CYCLES, "link before drain", widest, widest_queue, margin);
+    least = 1000000;
+    foreach (crowd[i]) if (sb_grants[crowd[i]] < least) least = sb_grants[crowd[i]];
+    note($sformatf("link before drain: widest spacing %0d cycles (queue %0d), %0d below the bound, fewest grants of a queue %0d",
+                   widest, widest_queue, margin, least));
+    stop_all();
+    wait_idle(8000, "link before drain");
+    foreach (crowd[i]) tx_latency[crowd[i]] = 0;
+    for (int i = 0; i < 2; i++) check_queue_quiet(crowd[i]);
+  endtask
+
+  // Rate codes 1 and 2 reach different slots, so no append can take along a park of the other class, and with slots
+  // of one cycle the sequencer takes an append in at least every other cycle while parks wait. Every append of the
+  // window serves a park and so a grant, except for the parks queued at its start (eight in each class) whose grants
+  // came before it, and the grants made in it and still held at its end (four in each class's grant FIFO and one in
+  // the output register), and one append fits at the window's edge.
+  localparam int RATE_CODES_WINDOW = 8000;
+  localparam int RATE_CODES_SLACK = 1 + 2 * 8 + 2 * 4 + 1;
+
+  task automatic two_rate_codes(inout int used [$]);
+    int fast [$];
+    int slow [$];
+    longint count;
+    longint least;
+
+    note("two rate codes: RATE_SLOT 1, 16 queues of class 0 at interval 1 and 16 of class 2 at interval 2");
+    pick_queues(16, used, fast);
+    pick_queues(16, used, slow);
+    reg_write(REG_RATE_SLOT, 1);
+    reg_write(REG_RATE_INTERVAL, (16 << 20) | (2 << 10) | 1);
+    config_queues(fast, 0, 1);
+    config_queues(slow, 0, 2);
+    foreach (fast[i]) backlog(fast[i], 0, 64);
+    foreach (slow[i]) backlog(slow[i], 2, 64);
+    wait_cycles(1000);
+
+    measure(RATE_CODES_WINDOW, 8'h05, count);
+    $display("FIGURE grant_rate_two_rate_codes_permille %0d", int'(count * 1000 / RATE_CODES_WINDOW));
+    least = RATE_CODES_WINDOW / 2 - RATE_CODES_SLACK;
+    note($sformatf("two rate codes: %0d grants in %0d cycles, at least %0d needed", count, RATE_CODES_WINDOW, least));
+    if (count < least)
+      fail($sformatf("two rate codes: %0d grants in %0d cycles, parks that cannot be paired give at least %0d", count,
+                     RATE_CODES_WINDOW, least));
+    stop_all();
+    wait_idle(8000, "two rate codes");
+    check_queue_quiet(fast[0]);
+    check_queue_quiet(slow[0]);
+  endtask
+
+  task automatic test_rate_codes();
+    int used [$];
+    two_rate_codes(used);
+    check_counters();
+  endtask
+
+  // Eight backlogged rate-limited queues in every class, spread over the banks, keep parks of every class waiting
+  // for the sequencer. It takes the classes in round robin, and each append waits behind at most one drain start, so
+  // a park behind seven others of its class is appended within 8 turns of 8 appends, 2 cycles each. The wheel, the
+  // visit and the grant link then add what the slot-period check allows.
+  localparam int PARK_WAIT = 8 * 8 * 2;
+  localparam int PARK_SLOT = 2;
+  localparam int PARK_CYCLES = 6000;
+
+  task automatic park_wait_bound(inout int used [$]);
+    int rated [$];
+    int bound [$];
+    int interval [4];
+    int code;
+    int widest;
+    int widest_queue;
+    int margin;
+
+    note("park wait: 8 rate-limited queues in each class, intervals 1, 2 and 3 slots of 2 cycles");
+    pick_queues(64, used, rated);
+    interval = '{0, 1, 2, 3};
+    reg_write(REG_RATE_SLOT, PARK_SLOT);
+    reg_write(REG_RATE_INTERVAL, (interval[3] << 20) | (interval[2] << 10) | interval[1]);
+    foreach (rated[i]) begin
+      code = 1 + (i % 8) % 3;
+      set_queue_cfg(rated[i], 0, code);
+      bound.push_back((interval[code] + 3) * PARK_SLOT + SWEEP_LOOP + PARK_WAIT + SWEEP_JITTER);
+    end
+    foreach (rated[i]) backlog(rated[i], i % 8, 64);
+    wait_cycles(600);
+
+    watch_spacing(rated, bound, PARK_CYCLES, "park wait", widest, widest_queue, margin);
+    note($sformatf("park wait: widest spacing %0d cycles (queue %0d of class %0d), closest %0d below its bound",
+                   widest, widest_queue, sb_class[widest_queue], margin));
+    stop_all();
+    wait_idle(8000, "park wait");
+    for (int i = 0; i < 2; i++) check_queue_quiet(rated[i]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // a completion behind six others of its bank
+
+  // A visit that missed the charge may still grant up to CHARGE_TO_GRANT cycles after the completion, and its grant
+  // waits in its class FIFO behind up to three older ones, each taken within a round of classes 2, 3 and 5.
+  localparam int CHARGE_BOUND = CHARGE_TO_GRANT + 4 * 3;
+  localparam int CHARGE_BANK = 3;
+  localparam int CHARGE_ROUNDS = 24;
+  localparam int CHARGE_HOLD = 4000;
+
+  // Push the due time of every completion of other queues to at least the given cycle.
+  function automatic void hold_other_completions(int keep [$], longint not_before);
+    foreach (cpl_list[i])
+      if (!cpl_list[i].injected && !in_list(int'(cpl_list[i].data[11:0]), keep) && cpl_list[i].due < not_before)
+        cpl_list[i].due = not_before;
+  endfunction
+
+  // Make the oldest completion of a queue due at the given cycle, and its later ones no earlier.
+  function automatic void release_completions(int q, longint first_due, int latency);
+    bit found;
+    found = 1'b0;
+    tx_last_due[q] = first_due;
+    foreach (cpl_list[i]) begin
+      if (cpl_list[i].injected || int'(cpl_list[i].data[11:0]) != q) continue;
+      if (!found) begin
+        cpl_list[i].due = first_due;
+        found = 1'b1;
+      end else begin
+        cpl_list[i].due = cpl_list[i].granted + latency;
+        if (cpl_list[i].due < first_due) cpl_list[i].due = first_due;
+      end
+      if (cpl_list[i].due > tx_last_due[q]) tx_last_due[q] = cpl_list[i].due;
+    end
+  endfunction
+
+  task automatic test_charge_wait();
+    int used [$];
+    int pair [$];
+    int blockers [$];
+    int waiters [$];
+    int keep [$];
+    int q;
+    int bound;
+    int lag;
+    int worst;
+    int after;
+    int waited;
+    bit moved;
+    longint empty_before;
+    longint moved_cycle;
+    int grants_before;
+
+    // two lone backlogged queues of classes 2 and 3 fill the bank with visits
+    bound = CHARGE_BOUND;
+    note($sformatf("charge wait: bank %0d busy with two backlogged queues, each round six fenced empty queues and one queue with a single WQE, bound %0d cycles",
+                   CHARGE_BANK, bound));
+    pick_in_bank(2, CHARGE_BANK, used, pair);
+    pick_in_bank(6, CHARGE_BANK, used, blockers);
+    pick_in_bank(CHARGE_ROUNDS, CHARGE_BANK, used, waiters);
+    foreach (pair[i]) tx_latency[pair[i]] = 126;
+    foreach (blockers[i]) tx_latency[blockers[i]] = CHARGE_HOLD;
+    foreach (waiters[i]) tx_latency[waiters[i]] = CHARGE_HOLD;
+    foreach (pair[i]) backlog(pair[i], 2 + i, 64);
+    wait_cycles(600);
+
+    worst = 0;
+    for (int round = 0; round < CHARGE_ROUNDS; round++) begin
+      q = waiters[round];
+
+      // A fenced doorbell with no WQE gives one grant, answered with zero bytes, empty and fence_clear, and the fence
+      // holds its queue to that grant, so each of these charges needs the bank's pipeline.
+      foreach (blockers[i]) ring(blockers[i], 4, 0, 64, 1'b1, 1'b0);
+      waited = 0;
+      do begin
+        wait_cycles(4);
+        waited += 4;
+        moved = 1'b1;
+        foreach (blockers[i]) if (completions_waiting(blockers[i]) == 0) moved = 1'b0;
+      end while (!moved && waited < 2000);
+      if (!moved) fail($sformatf("charge wait round %0d: the six fenced queues were not granted", round));
+
+      // the queue under test: one WQE, granted again while its first completion is held
+      ring(q, 5, 1, 64);
+      waited = 0;
+      while (completions_waiting(q) == 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(16);
+
+      // send the six completions and then the queue's first one, with nothing else on the link
+      keep = blockers;
+      keep.push_back(q);
+      hold_other_completions(keep, cycle + 4);
+      foreach (blockers[i]) release_completions(blockers[i], cycle + 1 + i, 0);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        hold_other_completions(keep, cycle + 4);
+        moved = 1'b1;
+        foreach (blockers[i]) if (sb_g[blockers[i]] != 0 || sb_blocked[blockers[i]]) moved = 1'b0;
+      end while (!moved && waited < 400);
+      empty_before = sb_empty_cycle[q];
+      tx_latency[q] = 126;
+      release_completions(q, cycle, 126);
+      waited = 0;
+      while (sb_empty_cycle[q] == empty_before && waited < 400) begin
+        hold_other_completions(keep, cycle + 4);
+        @(posedge clk);
+        waited++;
+      end
+      moved_cycle = sb_empty_cycle[q];
+      grants_before = sb_grants[q];
+      if (moved_cycle == empty_before) fail($sformatf("charge wait round %0d: queue %0d sent no empty completion", round, q));
+
+      // the queue must stop being granted once its empty completion has reached the bank
+      waited = 0;
+      while ((sb_g[q] > 0 || completions_waiting(q) > 0) && waited < 4000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      lag = int'(sb_grant_cycle[q] - moved_cycle);
+      after = sb_grants[q] - grants_before;
+      if (after == 0) lag = 0;
+      if (lag > worst) worst = lag;
+      if (lag > bound)
+        fail($sformatf("charge wait round %0d: queue %0d granted %0d cycles after its first empty completion moved behind six others of bank %0d, at most %0d allowed",
+                       round, q, lag, CHARGE_BANK, bound));
+      if (trace || round < 2)
+        note($sformatf("charge wait round %0d: queue %0d, %0d grants after its empty completion, the last %0d cycles after it",
+                       round, q, after, lag));
+    end
+    note($sformatf("charge wait: %0d rounds, latest grant %0d cycles after the empty completion, bound %0d", CHARGE_ROUNDS,
+                   worst, bound));
+
+    stop_all();
+    wait_idle(8000, "charge wait");
+    foreach (pair[i]) tx_latency[pair[i]] = 0;
+    check_queue_quiet(waiters[0]);
+    check_queue_quiet(blockers[0]);
     check_counters();
   endtask
 
@@ -4504,6 +4940,7 @@ module sqs_tb;
     empty_streak_worst = 0;
     reg_quantum_prev = QUANTUM_RESET;
     foreach (bank_free_adj[i]) bank_free_adj[i] = -1000000;
+    foreach (class_present_adj[i]) class_present_adj[i] = -1000000;
     foreach (class_grants[i]) class_grants[i] = 0;
     measure_left = 0;
     measure_mask = 0;
@@ -4610,6 +5047,8 @@ module sqs_tb;
         "review": test_review();
         "mixed": test_mixed();
         "grants": test_grants();
+        "rate_codes": test_rate_codes();
+        "charge_wait": test_charge_wait();
         default: fail({"unknown test ", tests[i]});
       endcase
     end
