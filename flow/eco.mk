@@ -8,6 +8,7 @@ ECO_SYNTH_DIR = build/eco_synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_CHANGES_DIR = build/eco_changes
 ECO_REGISTERS = $(ECO_CHANGES_DIR)/registers.txt
+ECO_NEW_REGISTERS = $(ECO_CHANGES_DIR)/new_registers.txt
 
 .PHONY: eco-src eco-synth eco-registers
 
@@ -46,14 +47,17 @@ eco-equivalence: $(ECO_EQUIVALENCE_DIR)/report.json
 eco-equivalence-frozen-fails: $(ECO_FROZEN_EQUIVALENCE_DIR)/report.json
 
 # List the gates of the changed registers' cones that the routed design lacks, on top of the nets that already
-# carry the rest of each cone. The routed database before fill is the start of the layout ECO.
-$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_DB).odb scripts/eco_cones.py
+# carry the rest of each cone, and the registers that only the patched design has, with their own cones. The
+# routed database before fill is the start of the layout ECO.
+$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_NEW_REGISTERS) $(ECO_DB).odb \
+    scripts/eco_cones.py
 	@mkdir -p $(dir $@)
 	@echo "cones of the changed registers"
 	$(PINNED) $(PYTHON) scripts/eco_cones.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-	  --routed $(ECO_DB).v --routed-def $(ECO_DB).def --registers $(ECO_REGISTERS) --liberty $(EQUIVALENCE_LIBS) --out $@ \
+	  --routed $(ECO_DB).v --routed-def $(ECO_DB).def --registers $(ECO_REGISTERS) \
+	  --new-registers $(ECO_NEW_REGISTERS) --liberty $(EQUIVALENCE_LIBS) --out $@ \
 	  > $(dir $@)edits.log 2>&1 || { tail -20 $(dir $@)edits.log; exit 1; }
-	@grep -E '^(registers|new cells|the edits)' $(dir $@)edits.log
+	@grep -E '^(registers|new registers|the edits)' $(dir $@)edits.log
 
 # new cells, reconnected registers, swept gates, legal places, repair and incremental route
 $(ECO_ROUTED).def: $(ECO_DB).odb $(ECO_EDITS) flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \

@@ -187,6 +187,7 @@ def main():
     parser.add_argument("--routed-def", required=True, help="DEF of the routed database, for the places of cells")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell")
     parser.add_argument("--registers", required=True, help="registers whose next state changed, one a line")
+    parser.add_argument("--new-registers", required=True, help="registers that only the patched netlist has")
     parser.add_argument("--patterns", type=int, default=8192, help="random patterns for the values of nets")
     parser.add_argument("--least", type=int, default=16,
                         help="fewest ones, and zeros, that a value needs before a match with it is trusted")
@@ -231,6 +232,18 @@ def main():
                 changed.append((frozen_registers[key], pin, net))
     print(f"registers listed as changed: {len(listed)}, inputs whose values differ: {len(changed)}")
 
+    # Registers that only the patched netlist has. The sweep that listed the changed registers gives them too,
+    # and both lists must agree.
+    added_registers = sorted(key for key in patched_registers if key not in frozen_registers)
+    with open(args.new_registers) as handle:
+        expected = sorted(line.split()[0] for line in handle if line.strip() and not line.startswith("#"))
+    if expected != added_registers:
+        sys.exit(f"error: {len(added_registers)} registers are new in the patched netlist, "
+                 f"and {args.new_registers} lists {len(expected)}")
+    if any(key not in patched_registers for key in frozen_registers):
+        sys.exit("error: the patched netlist lacks registers of the frozen one")
+    print(f"new registers: {len(added_registers)}")
+
     # Nets of the routed design by value. Layout buffered, resized and remapped the synthesized logic, and a
     # gate that kept its name can drive another function there, so the routed netlist is simulated itself on
     # the same patterns, with the registers under the same names. Of the nets that carry a value, a new gate
@@ -263,27 +276,80 @@ def main():
     used = {}
     inverter = next(master for master in sorted(functions) if master.startswith("INVx1_") and master.endswith("_L"))
 
-    def existing(value, register):
-        key = (value, register)
+    def existing(value, near):
+        key = (value, near)
         if key not in used and simulation.informative(value, args.least):
-            target = routed_net(value, places[register])
+            target = routed_net(value, near)
             if target is not None:
                 used[key] = target
         return used.get(key)
+
+    # A new register has no place yet. It is expected at the middle of the registers that it reads and that
+    # read it, through logic, of those that the routed design has.
+    def related_registers(start_nets, forward):
+        found = set()
+        seen = set()
+        nets = list(start_nets)
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if forward:
+                cells = [name for name, pin in patched.loads.get(net, [])]
+            else:
+                cells = [patched.driver[net][0]] if net in patched.driver else []
+            for name in cells:
+                master, connections = patched.cells[name]
+                if patched.sequential(name):
+                    found.add(name)
+                    continue
+                for cell_pin, cell_net in connections.items():
+                    if (cell_pin in outputs[master]) == forward:
+                        nets.append(cell_net)
+        return found
+
+    def expected_place(name):
+        master, connections = patched.cells[name]
+        inputs = [net for pin, net in connections.items() if pin not in outputs[master]]
+        results = [net for pin, net in connections.items() if pin in outputs[master]]
+        points = sorted(places[register_key(other)] for other in
+                        related_registers(inputs, False) | related_registers(results, True)
+                        if register_key(other) in places)
+        if not points:
+            sys.exit(f"error: new register {name} reads and feeds no register of the routed design")
+        xs = sorted(point[0] for point in points)
+        ys = sorted(point[1] for point in points)
+        return (xs[len(xs) // 2], ys[len(ys) // 2])
+
+    routed_places = {}
+    for name in routed.cells:
+        key = register_key(name)
+        if name in places and key not in routed_places:
+            routed_places[key] = places[name]
+    places.update(routed_places)
+    new_places = {key: expected_place(patched_registers[key]) for key in added_registers}
+    new_outputs = {}
 
     def add_net():
         name = f"{args.prefix}net_{len(new_nets)}"
         new_nets[name] = True
         return name
 
-    def carry(net, register):
+    def carry(net, near):
         value = patched_values[net]
-        target = existing(value, register)
+        target = existing(value, near)
         if target is not None:
             return target
         if ("net", net) in used:
             return used[("net", net)]
-        complement = existing(value ^ simulation.mask, register)
+        name, pin = patched.driver.get(net, (None, None))
+        if name is not None and register_key(name) in new_places:
+            if net not in new_outputs:
+                new_outputs[net] = add_net()
+            used[("net", net)] = new_outputs[net]
+            return new_outputs[net]
+        complement = existing(value ^ simulation.mask, near)
         if complement is not None:
             new_net = add_net()
             new_cells.append((f"{args.prefix}cell_{len(new_cells)}", inverter, {"A": complement, "Y": new_net}))
@@ -297,13 +363,30 @@ def main():
         master, connections = patched.cells[name]
         pins = {}
         for cell_pin, cell_net in connections.items():
-            pins[cell_pin] = new_net if cell_pin == pin else carry(cell_net, register)
+            pins[cell_pin] = new_net if cell_pin == pin else carry(cell_net, near)
         new_cells.append((f"{args.prefix}cell_{len(new_cells)}", master, pins))
         return new_net
 
     reconnect = []
     for old, pin, net in changed:
-        reconnect.append((old, pin, carry(net, old)))
+        reconnect.append((old, pin, carry(net, places[old])))
+
+    # Give each new register its output net and carry the cone of its data input.
+    new_registers = []
+    for key in added_registers:
+        name = patched_registers[key]
+        master, connections = patched.cells[name]
+        pins = {}
+        for pin, net in sorted(connections.items()):
+            if pin == "CLK":
+                continue
+            if pin in outputs[master]:
+                if net not in new_outputs:
+                    new_outputs[net] = add_net()
+                pins[pin] = new_outputs[net]
+            else:
+                pins[pin] = carry(net, new_places[key])
+        new_registers.append((key, master, new_places[key], pins))
 
     taken = set(routed.cells) | set(routed.driver)
     for name, master, pins in new_cells:
@@ -313,6 +396,11 @@ def main():
     # Check the edits: the new gates on the routed values must give each changed register the patched next
     # state on every pattern.
     values = dict(routed_values)
+    for key, master, place, pins in new_registers:
+        name = patched_registers[key]
+        for pin, net in patched.cells[name][1].items():
+            if pin in outputs[master]:
+                values[pins[pin]] = patched_values[net]
     for name, master, pins in new_cells:
         inputs = {pin: values[net] for pin, net in pins.items() if pin not in functions[master]}
         for pin, function in functions[master].items():
@@ -320,19 +408,30 @@ def main():
     for (old, pin, net), (name, _, new_net) in zip(changed, reconnect):
         if values[new_net] != patched_values[net]:
             sys.exit(f"error: the edits give {name}/{pin} another value than the patched netlist")
-    print(f"the edits give the {len(reconnect)} changed register inputs their patched values on "
-          f"{args.patterns} patterns")
+    for key, master, place, pins in new_registers:
+        name = patched_registers[key]
+        for pin, net in patched.cells[name][1].items():
+            if pin != "CLK" and pin not in outputs[master] and values[pins[pin]] != patched_values[net]:
+                sys.exit(f"error: the edits give the new register {key}/{pin} another value than the patched netlist")
+    print(f"the edits give the {len(reconnect)} changed register inputs and the {len(new_registers)} new registers "
+          f"their patched values on {args.patterns} patterns")
 
     with open(args.out, "w") as handle:
         for name, master, pins in new_cells:
             handle.write("cell {%s} %s {%s}\n" % (name, master,
                          " ".join("%s {%s}" % (pin, net) for pin, net in sorted(pins.items()))))
+        for key, master, place, pins in new_registers:
+            handle.write("register {%s} %s {%d %d} {%s}\n" % (patched_registers[key], master, place[0], place[1],
+                         " ".join("%s {%s}" % (pin, net) for pin, net in sorted(pins.items()))))
         for name, pin, net in reconnect:
             handle.write("connect {%s} %s {%s}\n" % (name, pin, net))
     existing_nets = {net for key, net in used.items() if key[0] != "net"}
-    print(f"new cells: {len(new_cells)}, new nets: {len(new_nets)}, existing nets used: {len(existing_nets)}")
+    print(f"new registers: {len(new_registers)}, new cells: {len(new_cells)}, new nets: {len(new_nets)}, "
+          f"existing nets used: {len(existing_nets)}")
     for name, master, pins in new_cells:
         print(f"  {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
+    for key, master, place, pins in new_registers:
+        print(f"  {key} {master} at {place[0]} {place[1]} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
     for name, pin, net in reconnect:
         print(f"  {name}/{pin} to {net}")
     print(f"wrote {args.out}")
