@@ -80,7 +80,7 @@ proc route_again {report} {
   utl::error FLW 30 "Detailed route kept stopping on pins without access."
 }
 
-# Worst setup slack at SS and hold slack at FF over the D pins of the changed registers, in ps.
+# Worst setup slack at SS and hold slack at FF over the given pins, in ps.
 proc changed_slack {pins} {
   set setup 1e9
   set hold 1e9
@@ -97,14 +97,15 @@ proc changed_slack {pins} {
   list $setup $hold
 }
 
-# Print the design's worst slacks and those of the changed registers.
+# Print the design's worst slacks and those of the changed and new registers.
 proc report_slack {label pins} {
   lassign [changed_slack $pins] setup hold
   puts [format "%s: setup wns %.2f ps at SS, hold wns %.2f ps at FF; changed registers: setup %.2f ps, hold %.2f ps" \
     $label [worst_slack -max -scene slow_func] [worst_slack -min -scene fast_func] $setup $hold]
 }
 
-# Read an ECO edit list, one edit a line: new cells with their pins and nets, and register pins to connect.
+# Read an ECO edit list, one edit a line: new cells and new registers with their pins and nets, and register pins
+# to connect.
 proc read_edits {file} {
   set channel [open $file]
   set edits [split [string trim [read $channel]] \n]
@@ -112,18 +113,36 @@ proc read_edits {file} {
   return $edits
 }
 
-# Register pins that an edit list reconnects, as the database names them.
+# Register pins that an edit list reconnects, and the data pins of the registers that it adds, as the database
+# names them.
 proc changed_pins {edits} {
   set block [ord::get_db_block]
   set pins {}
   foreach edit $edits {
-    if {[lindex $edit 0] ne "connect"} continue
+    switch -- [lindex $edit 0] {
+      connect { set pin [lindex $edit 2] }
+      register { set pin D }
+      default continue
+    }
     set name [string map {[ \\[ ] \\]} [lindex $edit 1]]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       utl::error FLW 41 "No instance [lindex $edit 1] in the edit list's design."
     }
-    lappend pins "[$inst getName]/[lindex $edit 2]"
+    lappend pins "[$inst getName]/$pin"
   }
   return $pins
+}
+
+# Hold slack at FF of every endpoint under a margin, by pin name.
+proc short_holds {margin} {
+  with_output_to_variable text [list report_checks -path_delay min -scene fast_func -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin -format end]
+  set slacks [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+      dict set slacks $pin $slack
+    }
+  }
+  return $slacks
 }

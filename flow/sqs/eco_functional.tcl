@@ -28,9 +28,9 @@ foreach net [$block getNets] {
   dict set nets [string map {\\ ""} [$net getName]] $net
 }
 
-# Read the edit list: new cells with their pins and nets, and register pins to connect to new nets.
+# Read the edit list: new cells and registers with their pins and nets, and register pins to connect to new nets.
 set edits [read_edits $::env(ECO_EDITS)]
-set changed_pins [changed_pins $edits]
+set changed_pins [changed_pins [lsearch -all -inline -index 0 $edits connect]]
 puts "edit list: [llength $edits] lines, [llength $changed_pins] register pins to reconnect"
 
 # time the routed wires before the change
@@ -40,7 +40,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scenes $::env(STAGE_OUT).before.rpt
 report_slack "before the ECO" $changed_pins
 set setup_before [worst_slack -max -scene slow_func]
-set hold_before [worst_slack -min -scene fast_func]
+set short_before [short_holds $hold_margin]
 
 # note every instance, its place and its master before the edits
 set places [dict create]
@@ -71,6 +71,34 @@ foreach edit $edits {
     dict set touched [$net getName] $net
   }
 }
+
+# Add the new registers as scan flops, as the floorplan stage swaps them, at the middle of the registers that
+# they read and feed. Clock, scan enable and scan input follow once the cells have places.
+set new_registers {}
+foreach edit $edits {
+  if {[lindex $edit 0] ne "register"} continue
+  lassign $edit - name master_name place pins
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size flavour]} {
+    utl::error FLW 42 "New register $name is a $master_name, which has no scan twin."
+  }
+  set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+  dict set instances $name $inst
+  lappend added $inst
+  lappend new_registers $inst
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  foreach {pin net_name} $pins {
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create $block $net_name]
+    }
+    set net [dict get $nets $net_name]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] $net
+  }
+}
+puts "ECO added [llength $new_registers] registers"
+set changed_pins [changed_pins $edits]
 
 # Connect the changed registers to their new cones.
 set loose {}
@@ -155,6 +183,93 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# Whether a flop's clock comes from the clock port through buffers alone, with no clock gate on the way.
+proc ungated_clock {inst port} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq $port}] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
+# The scan flop that a flop's output shifts into, if that is the only scan input on the net, the net reaches no
+# port and the next flop does not also take the net as data, as a synchronizer's second stage does.
+proc chain_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  set successors {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { lappend successors [$iterm getInst] }
+  }
+  if {[llength $successors] != 1} { return "" }
+  set next [lindex $successors 0]
+  if {[[$next findITerm D] getNet] eq $net} { return "" }
+  return $next
+}
+
+# Scan flops of the core clock's ungated leaves, with their places, for the new registers to join.
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_registers $inst] >= 0} continue
+  if {![ungated_clock $inst clk]} continue
+  lassign [$inst getLocation] x y
+  lappend neighbours [list $inst $x $y]
+}
+puts "scan flops on ungated leaves of clk: [llength $neighbours]"
+
+# Clock each new register from the leaf of the nearest such flop that can take a flop behind it in its chain,
+# share that flop's branch of the scan enable tree, and shift right behind it. A leaf takes a few new sinks at
+# most, because every sink added to a leaf makes its clock later and takes hold slack from the paths that it
+# captures.
+set scan_pins {}
+set chain_growth [dict create]
+set leaf_growth [dict create]
+foreach inst $new_registers {
+  lassign [$inst getLocation] x y
+  set by_distance [lsort -integer -index 0 [lmap entry $neighbours {
+    list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
+  }]]
+  set previous ""
+  foreach entry $by_distance {
+    set candidate [lindex $entry 1]
+    set leaf [[$candidate findITerm CLK] getNet]
+    if {[dict exists $leaf_growth $leaf] && [dict get $leaf_growth $leaf] >= $eco_leaf_sinks} continue
+    if {[chain_successor $candidate] ne ""} {
+      set previous $candidate
+      break
+    }
+  }
+  if {$previous eq ""} {
+    utl::error FLW 43 "No scan flop on an ungated clk leaf can take [plain_name $inst] behind it."
+  }
+  set next [chain_successor $previous]
+  set shift_net [[$previous findITerm QN] getNet]
+  [$inst findITerm CLK] connect [[$previous findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+  [$inst findITerm SI] connect $shift_net
+  set next_si [$next findITerm SI]
+  $next_si disconnect
+  $next_si connect [[$inst findITerm QN] getNet]
+  foreach net [list $shift_net [[$inst findITerm CLK] getNet] [[$inst findITerm SE] getNet]] {
+    dict set touched [$net getName] $net
+  }
+  lappend scan_pins "[$inst getName]/SI" "[$next getName]/SI"
+  dict incr chain_growth [plain_name $previous]
+  dict incr leaf_growth [[$inst findITerm CLK] getNet]
+  puts "register [plain_name $inst]: clock [[[$inst findITerm CLK] getNet] getName], scan enable\
+    [[[$inst findITerm SE] getNet] getName], shifts from [plain_name $previous] into [plain_name $next]"
+}
+puts "new registers joined [dict size $chain_growth] places in the chains and [dict size $leaf_growth] clock leaves"
+lappend changed_pins {*}$scan_pins
+
 # Lock every other cell while the new ones are legalized, and restore the statuses after.
 proc lock_unchanged {added} {
   set locked {}
@@ -177,8 +292,9 @@ check_placement -verbose
 global_connect
 
 # Keep the repair to the changed paths: every cell and net outside them is held while it runs. The free part
-# is the new cells with their nets, and the drivers of the nets that the change loaded or rerouted.
-proc hold_unchanged {added nets} {
+# is the new cells with their nets, the drivers of the nets that the change loaded or rerouted, and the input
+# nets of endpoints whose hold slack the change took below the margin, where the repair may add hold buffers.
+proc hold_unchanged {added nets {inputs {}}} {
   set free [dict create]
   foreach inst $added {
     dict set free $inst 1
@@ -191,6 +307,9 @@ proc hold_unchanged {added nets} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} { dict set free [$iterm getInst] 1 }
     }
+  }
+  foreach net $inputs {
+    dict set free $net 1
   }
   set held {}
   set block [ord::get_db_block]
@@ -270,14 +389,28 @@ puts "router markers after the ECO route: [llength $markers]"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_slack "routed ECO" $changed_pins
 set setup_floor [expr {min($setup_before, $setup_margin) - 1}]
-set hold_floor [expr {min($hold_before, $hold_margin) - 1}]
-if {[worst_slack -max -scene slow_func] < $setup_floor || [worst_slack -min -scene fast_func] < $hold_floor} {
+
+# Endpoints under the hold margin that were not, or had more slack, before the change. Rerouted clock leaves
+# move the clock at their other sinks by a picosecond or so, also at sinks behind clock gates on those leaves.
+set degraded {}
+dict for {pin slack} [short_holds $hold_margin] {
+  if {[dict exists $short_before $pin] && $slack >= [dict get $short_before $pin] - 0.05} continue
+  set slash [string last / $pin]
+  if {$slash < 0} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {$net ne "NULL"} { lappend degraded $net }
+}
+set degraded [lsort -unique $degraded]
+puts "endpoints that the change took below the hold margin: [llength $degraded]"
+if {[worst_slack -max -scene slow_func] < $setup_floor || [llength $degraded]} {
   set routed_places [dict create]
   foreach inst [$block getInsts] {
     dict set routed_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  set held [hold_unchanged $added [dict values $touched]]
+  set held [hold_unchanged $added [dict values $touched] $degraded]
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
   release $held
