@@ -150,14 +150,17 @@ $(PLACED_EQUIVALENCE_DIR)/report.json: $(PLACED_DB).odb $(EQUIVALENCE_DIR)/repor
 	@grep -o 'Verdict: [A-Z]*' $(PLACED_EQUIVALENCE_DIR)/check.log
 
 # Find the registers whose next state the ECO patches change: the synthesized netlists of the frozen and the
-# patched RTL, compared register by register in one sweep that lists the points that differ. The sweep ends
-# with exit 2 while points differ, and must leave none undecided.
-$(ECO_REGISTERS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/equivalence_changes.yaml.in
+# patched RTL, compared register by register in one sweep that lists the points that differ. Registers that only
+# the patched netlist has become inputs of both copies, since the sweep pairs registers one to one. The sweep
+# ends with exit 2 while points differ, and must leave none undecided.
+$(ECO_REGISTERS) $(ECO_NEW_REGISTERS) &: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/equivalence_changes.yaml.in \
+    scripts/eco_cut_registers.py
 	@rm -rf $(ECO_CHANGES_DIR)
 	@mkdir -p $(ECO_CHANGES_DIR)/in
 	@echo "registers whose next state differs between $(SYNTH_NETLIST) and $(ECO_SYNTH_NETLIST)"
-	cp $(SYNTH_NETLIST) $(ECO_CHANGES_DIR)/in/golden.v
-	cp $(ECO_SYNTH_NETLIST) $(ECO_CHANGES_DIR)/in/netlist.v
+	$(PYTHON) scripts/eco_cut_registers.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	  --golden-out $(ECO_CHANGES_DIR)/in/golden.v --netlist-out $(ECO_CHANGES_DIR)/in/netlist.v \
+	  --list-out $(ECO_NEW_REGISTERS)
 	$(EQUIVALENCE_JOB) tools/equivalence_changes.yaml.in > $(ECO_CHANGES_DIR)/job.yaml
 	cd $$(realpath $(ECO_CHANGES_DIR)) && { $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
 	  status=$$?; test $$status -eq 1 -o $$status -eq 2; } || { tail -20 check.log; exit 1; }
@@ -166,9 +169,9 @@ $(ECO_REGISTERS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/equivalence_change
 	  names = sorted({point["golden"].split(":")[0] for point in report["diagnosis"]["failing"]}); \
 	  ok = counts and counts.group(2) == "0" and int(counts.group(1)) == len(names) > 0; \
 	  print("\n".join(names)) if ok else sys.exit("the sweep left points undecided: " + report["why"])' \
-	  $(ECO_CHANGES_DIR)/report.json > $@.tmp || { rm -f $@.tmp; exit 1; }
-	@mv $@.tmp $@
-	@echo "$$(wc -l < $@) registers change their next state"; cat $@
+	  $(ECO_CHANGES_DIR)/report.json > $(ECO_REGISTERS).tmp || { rm -f $(ECO_REGISTERS).tmp; exit 1; }
+	@mv $(ECO_REGISTERS).tmp $(ECO_REGISTERS)
+	@echo "$$(wc -l < $(ECO_REGISTERS)) registers change their next state"; cat $(ECO_REGISTERS)
 
 # Prove the ECO's routed netlist against an RTL, guided by the inner stages of that RTL's synthesis: $(1) the
 # folder, $(2) the RTL files, $(3) the stages. The scan outputs come off the reference and become plain wires in a
