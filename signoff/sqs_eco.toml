@@ -7,15 +7,21 @@ synth = "build/eco_synth/sqs.v"
 def = "build/eco_final/sqs.def"
 gds = "build/eco_final/sqs.gds"
 
-# The ECO starts from the routed database of release 1.1 and changes the logic of the charge age counters.
+# The ECO starts from the routed database of release 1.1. It gives each queued charge its own age counter and
+# changes the next state of the charge age counters.
 [frozen]
 start = "build/final/sqs.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "_091106_", "_097273_", "_113512_", "_120462_", "_127719_", "_129006_", "_129064_", "_130139_",
-  "_130196_", "_130497_", "_130504_", "_131580_", "_132247_", "_132509_", "_132563_", "_134249_",
+  "_084658_", "_091104_", "_091756_", "_091758_", "_095126_", "_095686_", "_095688_", "_095692_",
+  "_096650_", "_096654_", "_096656_", "_106146_", "_127180_", "_127181_", "_127182_", "_127204_",
+  "_128898_", "_128899_", "_128900_", "_130243_", "_130244_", "_130245_", "_130246_", "_130493_",
+  "_130494_", "_130495_", "_130496_", "_130500_", "_130501_", "_130502_", "_130503_", "_131576_",
+  "_131577_", "_131578_", "_131579_", "_132235_", "_132246_", "_132560_", "_132561_", "_132562_",
+  "_134442_", "_134443_", "_134444_", "_134481_", "_134482_",
+  "u_cpl_ingress.queue_age*",
 ]
-reason = "the charge age ECO removes the 16 gates that fed only the old next state of the eight changed registers; the 28 gates that it adds (eco_cell_*) are placed in free sites and change none of the kept items"
+reason = "the charge age ECO removes the 45 gates that fed only the old next state of the changed charge age bits, and adds 120 age registers (u_cpl_ingress.queue_age*), each a new sink on a leaf of the existing clock tree; the gates that it adds (eco_cell_*) and its hold buffers are placed in free sites and change none of the kept items"
 
 [[mode]]
 name = "func"
