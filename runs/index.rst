@@ -259,6 +259,15 @@ failing test.
      - 149 over the adjusted capacity, 0 edges short of tracks
      - 0 router, 0 DRC, LVS clean
      - 12,643.8 without macros
+   * - eco-1
+     - 695b893
+     - charge age ECO on the routed release 1.1, filled, GDS, frozen check
+     - 0 (+14.01 in the flow's timer)
+     - 0
+     - +8.23 in the flow's timer
+     - incremental, 83 nets
+     - 0 router
+     - 12,644.7 without macros (+0.9)
    * - mutant-11-scan
      - ed2bb2f
      - detailed placement of mutant 11, scan shift only
@@ -332,6 +341,9 @@ Records
   verdict (SIGNOFF OPEN, one goal open), figures and hand-off read-back;
   its figures are in signoff.csv.
 
+- eco-1: the charge age fix carried into the routed release 1.1 as a
+  functional ECO: eight changed registers, 28 gates added and 16 removed,
+  no cell moved, the frozen check and both equivalence targets.
 - mutant-11-scan: the scan shift check fails on mutant 11, whose counter
   gate stops chains 0 and 1 in shift, against a pass on the unmutated
   placement. ``make scan-shift-mutant-11`` repeats it.
