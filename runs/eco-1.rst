@@ -99,8 +99,9 @@ DEF.
 The worst hold path at FF is now a scan path in bank 6
 (``commit_holds[5]`` to ``g_entry[8].stored[3]``, 8.23 ps). The ECO did
 not change its net. The worst setup path is still rst_n to cpl_ready.
-Both slacks are from the flow's own extraction, and no sign-off timing
-check was run on the ECO.
+These slacks are from the flow's own extraction. The sign-off's slack
+check puts the same two paths at +2.81 ps and +7.19 ps, against +3.64 ps
+and +7.41 ps in release 1.1.
 
 Results
 -------
@@ -117,12 +118,12 @@ Results
    * - nets rerouted (frozen check)
      - 
      - 1,172 (7,267 without the splice)
-   * - setup WNS at SS
-     - +14.06 ps
-     - +14.01 ps
-   * - hold WNS at FF
-     - +8.33 ps
-     - +8.23 ps
+   * - setup WNS at SS, flow / sign-off
+     - +14.06 / +3.64 ps
+     - +14.01 / +2.81 ps
+   * - hold WNS at FF, flow / sign-off
+     - +8.33 / +7.41 ps
+     - +8.23 / +7.19 ps
    * - changed registers, setup at SS / hold at FF
      - +217.80 / +32.63 ps
      - +174.47 / +32.28 ps
@@ -162,19 +163,54 @@ above.
    Verdict: NOT-EQUIVALENT (exit 1)
    the designs differ at g_leaf[2].u_ready_map.u_leaf_ram.u_macro.ren_in in frame 518
 
-``signoff run signoff/sqs_eco.toml --only equiv`` also passes (6 of 6
-items, 113 s): it compares build/eco_final/sqs.def's netlist with
-build/eco_synth/sqs.v, with scan_en and test_mode at 0 and the scan
-outputs left out.
+Further runs of ``signoff run signoff/sqs_eco.toml --only`` passed, each
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - equiv
+     - 6 of 6 items, the layout's netlist against build/eco_synth/sqs.v
+     - 113 s
+   * - structure, crossings
+     - 7 of 7 and 9 of 9 items
+     - 3 min 16 s
+   * - bench, on the patched copy
+     - 16 of 16 items
+     - 4 min 37 s
+   * - slack, electrical
+     - 42 of 42 and 13 of 13 items, setup +2.81 ps, hold +7.19 ps
+     - 19 min 7 s
+
+::
+
+   output_setup/func/SS 0.002808 ns (at least 0), rst_n to cpl_ready
+   hold/func/FF 0.007188 ns (at least 0), g_bank[6].u_queue_bank.commit_holds[5]$_DFFE_PP_/QN to
+     g_bank[6].u_queue_bank.g_entry[8].stored[3]$_DFF_P_/SI
+
+The worst path between registers at SS went from +64.9 to +51.1 ps. It
+still ends at ``g_bank[3].u_queue_bank.commit_flags[12]``, and now starts
+at ``u_cpl_ingress.queue_count[9]``. Two of its nets (``_020470_`` and
+``_030346_``) feed a new gate of bank 3's cone, so they carry one more load
+and were routed again.
+
+On the patched copy the bench gives 832 grants per 1,000 cycles in the
+rate-limited case, against 844 on the frozen RTL. That goal was already
+open, and this run does not explain the difference.
 
 Open
 ----
 
-- No other check of sqs_eco ran: no timing, routing, DRC, LVS, drop or
-  bench. A whole sign-off run was not started, since at this size it
-  needs more memory than was free beside the other runs.
+- These sign-off checks of sqs_eco did not run: lock, design, coverage,
+  mutants, gatesim, rtl, placement, routing, antenna, grid, power, drop,
+  DRC, LVS and the rest of the timing group. A whole sign-off run was not
+  started, since at this size it needs more memory than was free beside
+  the other runs.
 - The except list names gates of the release-1.1 database. A rebuild
   whose layout differs would need the list again.
 - The timing repair of the changed paths and the repair after the route
   are written but were not exercised, since no margin was missed.
-- The bench was not run on the patched copy.
+- ``make signoff`` does not build or check the ECO yet.

@@ -261,10 +261,10 @@ failing test.
      - 12,643.8 without macros
    * - eco-1
      - 695b893
-     - charge age ECO on the routed release 1.1, filled, GDS, frozen check
-     - 0 (+14.01 in the flow's timer)
+     - charge age ECO on the routed release 1.1, filled, GDS, sign-off checks frozen, equiv, structure, crossings, bench, slack, electrical
+     - 0 (+2.8, +51.1 between registers)
      - 0
-     - +8.23 in the flow's timer
+     - +7.2
      - incremental, 83 nets
      - 0 router
      - 12,644.7 without macros (+0.9)
