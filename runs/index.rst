@@ -335,4 +335,5 @@ Records
 - eco-1: the charge age fix carried into the routed release 1.1 as a
   functional ECO: eight changed registers, 28 gates added and 16 removed,
   no cell moved, the frozen check and both equivalence targets.
+
 Short excerpts of the reports are in excerpts/.
