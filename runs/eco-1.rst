@@ -209,8 +209,12 @@ Open
   DRC, LVS and the rest of the timing group. A whole sign-off run was not
   started, since at this size it needs more memory than was free beside
   the other runs.
-- The except list names gates of the release-1.1 database. A rebuild
-  whose layout differs would need the list again.
+- The except list names gates of the release-1.1 database. A clean clone
+  of commit 8d7f725, built with four threads by ``make eco-layout
+  eco-equivalence eco-equivalence-frozen-fails``, gave the release's final
+  DEF and the ECO's DEF bit for bit, with the same figures and verdicts,
+  in 21 minutes 42 seconds from synthesis. The frozen check passed there
+  too. A layout that differs from the release would need the list again.
 - The timing repair of the changed paths and the repair after the route
   are written but were not exercised, since no margin was missed.
 - ``make signoff`` does not build or check the ECO yet.
