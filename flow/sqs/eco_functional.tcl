@@ -229,6 +229,7 @@ puts "scan flops on ungated leaves of clk: [llength $neighbours]"
 # share that flop's branch of the scan enable tree, and shift right behind it. A leaf takes a few new sinks at
 # most, because every sink added to a leaf makes its clock later and takes hold slack from the paths that it
 # captures.
+set eco_leaf_sinks 3
 set scan_pins {}
 set chain_growth [dict create]
 set leaf_growth [dict create]

@@ -93,9 +93,6 @@ set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 10
 
-# functional ECO: new sinks that one clock leaf may take
-set eco_leaf_sinks 3
-
 # regions for the density check, x0 y0 x1 y1 in um of the reference core
 set regions {
   west        {0 0 34 122}
