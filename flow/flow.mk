@@ -205,3 +205,4 @@ $(SIGNOFF_OUT).done: $(FINAL_GDS) $(ROUTED_PICTURE) $(SIGNOFF_INPUTS)
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; \
 	  if [ $$status -eq 0 ]; then tail -1 $(SIGNOFF_OUT).log > $@; fi; exit $$status
+include flow/eco_signoff.mk
