@@ -268,6 +268,15 @@ failing test.
      - incremental, 83 nets
      - 0 router
      - 12,644.7 without macros (+0.9)
+   * - eco-2
+     - c6a1f9b
+     - final charge age ECO with 120 new registers on the routed release 1.1, filled, GDS, frozen check
+     - 0 (+12.75 in the flow's timer)
+     - 0
+     - +8.29 in the flow's timer
+     - incremental, 1,064 nets
+     - 0 router
+     - 12,740.8 without macros (+97.0)
    * - mutant-11-scan
      - ed2bb2f
      - detailed placement of mutant 11, scan shift only
@@ -344,6 +353,10 @@ Records
 - eco-1: the charge age fix carried into the routed release 1.1 as a
   functional ECO: eight changed registers, 28 gates added and 16 removed,
   no cell moved, the frozen check and both equivalence targets.
+- eco-2: the final charge age patch, which adds 120 age registers, carried
+  into the routed release 1.1: new scan flops on existing clock leaves and
+  chains, 32 changed registers, 736 cells added and 45 removed, no cell
+  moved, the frozen check, both equivalence targets and the scan shift.
 - mutant-11-scan: the scan shift check fails on mutant 11, whose counter
   gate stops chains 0 and 1 in shift, against a pass on the unmutated
   placement. ``make scan-shift-mutant-11`` repeats it.
