@@ -74,7 +74,7 @@ new sinks each, and the capture clock on them came later. The worst hold
 path at FF fell from 8.33 to 5.93 ps, a scan path into
 ``g_bank[1].u_queue_bank.table_valid[1]`` on ``clknet_leaf_177_clk``. A
 leaf now takes three new sinks at most (``eco_leaf_sinks`` in
-flow/sqs/settings.tcl), and the 120 registers went onto 43 leaves. Hold
+flow/sqs/eco_functional.tcl), and the 120 registers went onto 43 leaves. Hold
 still fell to 6.88 ps after the route. The worst endpoint,
 ``g_class[6].u_class_engine.release_taken[11]/SI``, sits behind a clock
 gate whose leaf took new sinks, and its rerouted clock net moved the gate's
