@@ -519,8 +519,9 @@ earlier forms of the change, and the third found none in the RTL.
      - Each queued charge keeps its own count from the cycle it enters its
        bank's queue, so the charges behind it are aged only by their own
        wait.
-     - Bench run ``test=charge_wait`` (grant counts of the busy classes),
-       ``test=class`` in both simulators.
+     - No bench case checks the busy classes' grants while charges queue.
+       Bench test ``test=charge_wait`` and run ``test=class`` in both
+       simulators pass with the final form.
    * - C2
      - First form: a charge that leaves before 16 cycles, by the fast path
        or in a cycle without visits, starts the count again for the one
@@ -530,7 +531,8 @@ earlier forms of the change, and the third found none in the RTL.
      - medium
      - The per-charge count of C1. The specification derives the bound
        again (52 cycles).
-     - Bench run ``test=charge_wait``.
+     - Bench test ``test=charge_wait``, which fails on release 1.1 in all
+       24 rounds and passes with the final form.
    * - C3
      - The table sizing counted the queues that hold two grants. A queue
        keeps its entry until G returns to 0, and while in debt with work,
@@ -550,8 +552,8 @@ earlier forms of the change, and the third found none in the RTL.
      - The count handed over is held to 12, so the table has four cycles to
        take the new head, longer than the three in which a charge of the same
        queue in the pipeline keeps it from the table.
-     - Bench run ``test=charge_wait`` (one visit lost for each completion
-       that needs the pipeline).
+     - Not covered by a bench case. The third reading's model of one bank
+       lost one visit for each such completion with the final form.
    * - C5
      - Second form: the wait bound of 67 cycles counted four cycles for
        every charge ahead, although a doorbell or APB source that has been
@@ -560,5 +562,5 @@ earlier forms of the change, and the third found none in the RTL.
      - low
      - The specification derives 52 cycles, 97 grants for a lone queue and
        194 outstanding.
-     - Bench runs ``test=charge_wait`` and ``test=workload`` (empty grants
-       at 128-cycle completions).
+     - Bench test ``test=charge_wait`` (the 52-cycle wait in its window)
+       and the empty-grant check at 128-cycle completions.
