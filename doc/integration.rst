@@ -19,18 +19,26 @@ pins (``rclk`` and ``wclk``).
 
 .. include:: insertion_table.rst
 
-The figures are from run release-1.1 (commit 0e7573c). At SS every sink
-arrives within 318.4 ps of the ``clk`` pin, with a mean late arrival of about
-300 ps, and the skew of ``clk`` is 30.2 ps (28.3 ps at FF). The
-host-interface and transmit blocks are built to the same cap of 350 ps, so
-your top must build the shared root to the ``clk`` pin of each copy of
-``sqs`` with the same arrival as at their clock pins, and no later than
-31.6 ps after it, to keep every sink within the cap. To align the mean
-arrival with blocks built to the full 350 ps, deliver ``clk`` to this block
-about 50 ps later than to theirs. The register file clock pins lead the
-flops that feed them by at most 9.0 ps at SS and 8.1 ps at FF. These
-figures rest on the register file's typical-only timing view and are
-estimates.
+The figures are from run release-1.2, on the ECO layout. The last column
+states each group's change from the table of release 1.1
+(doc/insertion_table_release_1_1.rst), which a top built against release 1.1
+balanced its tree to. The ECO added 120 flops to the ingress units and
+crossbar group, on existing leaves of the tree, three at most on one leaf,
+and moved no clock buffer, so every arrival changed by 0.5 ps or less except
+the late arrivals of that group (2.9 ps at SS, 2.1 ps at FF) and of the
+timing wheel's flops, which share leaves with them (3.2 ps and 1.5 ps). At SS
+every sink arrives within 318.7 ps of the ``clk`` pin (318.4 ps in release
+1.1), with a mean late arrival of about 300 ps, and the skew of ``clk`` is
+30.0 ps (28.3 ps at FF). The host-interface and transmit blocks are built to
+the same cap of 350 ps, so your top must build the shared root to the
+``clk`` pin of each copy of ``sqs`` with the same arrival as at their clock
+pins, and no later than 31.3 ps after it, to keep every sink within the cap.
+To align the mean arrival with blocks built to the full 350 ps, deliver
+``clk`` to this block about 50 ps later than to theirs. A top balanced to
+release 1.1 needs no change for these differences. The register file clock
+pins lead the flops that feed them by at most 9.8 ps at SS and 8.3 ps at
+FF. These figures rest on the register file's typical-only timing view and
+are estimates.
 
 Ports
 -----
@@ -139,7 +147,9 @@ Test
 Scan shift runs at 100 MHz. Every flop but the reset synchronizers' is a
 scan flop (SDFH, whose output is inverted, so each chain inverts at every
 stage). Clock gates take ``scan_en`` as their test enable and
-``test_mode`` bypasses the reset synchronizers.
+``test_mode`` bypasses the reset synchronizers. The ECO of release 1.2
+stitched its 120 new registers into chains 0 to 6 next to the flops nearest
+them, so the chains are no longer of equal length (run eco-2).
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +159,7 @@ stage). Clock gates take ``scan_en`` as their test enable and
      - flops
    * - 0 to 7
      - ``clk``
-     - 1,763 or 1,764 each
+     - 1,764 to 1,801 each
    * - 8
      - ``pclk``
      - 84
@@ -160,8 +170,8 @@ Power
 The block's supply pins are the VDD and VSS straps of the M8 and M9 mesh,
 1.6 um wide at a 10 um pitch, which your top lands its grid on. The
 sign-off's static drop inside the block, fed over those pins, is 1.27% on
-VDD and 1.05% on VSS with the workload's activity (173.7 mW for the block,
-run release-1.1). It counts each register file at its own Liberty power,
+VDD and 1.05% on VSS with the workload's activity (173.9 mW for the block,
+run release-1.2). It counts each register file at its own Liberty power,
 about 5 mW at 900 MHz, plus 2.5 mW, which is an estimate from a
 typical-only view. The chip's 3% per rail is shared between levels, so the
 drop of your grid to these pins must stay within what is left, about 1.7%.
@@ -213,8 +223,10 @@ each view follows whatever layout the flow last produced.
 
 ``make handoff-readback`` reads every view back and tables the port paths,
 and ``make handoff-readback-fails`` shows its comparison failing on bad
-inputs. The figures of the last read-back are in the run record
-release-1.1.
+inputs. The views of release 1.2 are those of the ECO layout, which
+``make eco-handoff`` writes into build/eco_handoff/ and
+``make eco-handoff-readback`` reads back. The figures of the last read-back
+are in the run record release-1.2.
 
 The abstract has its signal pins on M4 and M5 at the die edge and its
 supply pins VDD and VSS on the M8 and M9 straps. M1 to M7 are obstructed over
@@ -246,21 +258,21 @@ before you read the file of a corner. A timer that ends paths at such a pin
 applies it directly. OpenROAD ends no path at a pin without a check, so
 there you read the arrival of each reset at the block's pin with
 ``report_arrival`` and hold it to the budget, as the read-back does. On run
-release-1.1 the budgets are 430.58 ps for
-``rst_n`` and 867.45 ps for ``presetn`` at SS, and 710.39 ps and 974.34 ps
-at FF. The paths from the resets to ``db_ready``, ``cpl_ready``,
+release-1.2 the budgets are 430.41 ps for
+``rst_n`` and 867.45 ps for ``presetn`` at SS, and 710.30 ps and 974.34 ps
+at FF (430.58 ps and 710.39 ps for ``rst_n`` in release 1.1). The paths from the resets to ``db_ready``, ``cpl_ready``,
 ``gnt_valid`` and ``apb_pready``, which the synchronized resets cut, are
 ordinary arcs of the models.
 
 The models are written by the router's timer. Its delay calculation gives
 some cells with slow input transitions more delay than the open timer that
 the sign-off uses, so the models are pessimistic against the sign-off's
-timing of the routed block by up to 5.5 ps in run release-1.1 (grant
-setup at SS), and by up to 13.2 ps on doorbell setup in run signoff-full-5.
+timing of the routed block by up to 5.5 ps in runs release-1.1 and
+release-1.2 (grant setup at SS), and by up to 13.2 ps on doorbell setup in run signoff-full-5.
 The largest case, read in both timers on the same view, is an ``AO332x1``
 with a 122 ps input transition, 96.9 ps in the router's timer against
 84.8 ps in the open one. Against the block in the router's timer, every
-port comparison agrees within 0.4 ps.
+port comparison agrees within 0.41 ps.
 
 The SDC files are the project's constraints with every value resolved, so
 they read without any file outside the repository. Their port delays refer

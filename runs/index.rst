@@ -259,6 +259,15 @@ failing test.
      - 149 over the adjusted capacity, 0 edges short of tracks
      - 0 router, 0 DRC, LVS clean
      - 12,643.8 without macros
+   * - release-1.2
+     - 8d0a299, 64fd181, ad68818, 58d4051
+     - clean clone, frozen layout and ECO layout, whole sign-off of both, recorded, hand-off views of the ECO layout
+     - 0 (+3.3, +63.4 between registers, ECO layout)
+     - 0
+     - +7.4
+     - incremental, 1,064 nets routed by the ECO
+     - 0 router, 0 DRC, LVS clean
+     - 12,740.8 without macros
    * - eco-1
      - 695b893
      - charge age ECO on the routed release 1.1, filled, GDS, sign-off checks frozen, equiv, structure, crossings, bench, slack, electrical
@@ -349,6 +358,12 @@ Records
 - release-1.1: the release run on the new outline from a clean clone, its
   verdict (SIGNOFF OPEN, one goal open), figures and hand-off read-back;
   its figures are in signoff.csv.
+- release-1.2: the release run of the charge wait ECO from a clean clone,
+  both configurations SIGNOFF OPEN with one goal open, the ECO's frozen,
+  equivalence and scan checks, figures and hand-off read-back; its figures
+  are in signoff.csv.
+- eco-2: the final charge age patch carried into release 1.1 with 120 new
+  registers.
 
 - eco-1: the charge age fix carried into the routed release 1.1 as a
   functional ECO: eight changed registers, 28 gates added and 16 removed,

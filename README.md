@@ -11,26 +11,34 @@ queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
 
 ![Routed layout](doc/images/routed.png)
 
-This is release 1.1, and the block is **not signed off**. Its release run,
-release-1.1, laid the block out from a clean clone of commit 0f527ea and
-ran the sign-off at commit 0e7573c, which changes only the bench and
-documents. It gives SIGNOFF OPEN: 27 checks pass, among them timing at both
-corners, the power and drop checks, LVS, DRC, routing, the clock tree,
-equivalence, the bench on RTL and netlists, coverage and mutants. The one
-check that fails, the rate-limited grant rate, is a listed open item. The
-annotated tag v1.1 marks the commit that adds the run's records; after
-0e7573c only documents, records and the pending list's figures changed.
+This is release 1.2, and the block is **not signed off**. Release 1.2 is
+the layout of release 1.1 with one functional ECO, which fixes a fault of
+the bank crossbar: each queued completion now counts its own wait for its
+bank, so a completion behind others of a busy bank no longer waits 16
+cycles for each of them. The frozen design's RTL and scripts are those of
+release 1.1, the fix is the patch in eco/, and the ECO carries it into the
+routed database of release 1.1 without moving a cell. Its release run,
+release-1.2, gives SIGNOFF OPEN for both sign-off configurations, the
+frozen design (`sqs`) and the ECO layout (`sqs_eco`), with only the
+rate-limited goal failing, which is listed. The ECO layout is the one
+handed over.
 
-A queue can hold several grants (a grant table of twelve entries in each
-bank), rate-limited queues return through release queues, and each engine
-has eight park credits. The RTL is frozen at commit 2b5c126, with the reset
-constraints of commit a04403f. From there an RTL change needs a reason from
-a report, a review or a failing test.
+## Releases
+
+Tags do not reach the delivered repository, so each release is named by its
+commit.
+
+| release | commit | run | layout | verdict |
+|---|---|---|---|---|
+| 1.0 | 2263028 (tagged v1.0), layout and sign-off from 41664c4 | release-1.0 | first full layout | SIGNOFF OPEN, power, drop and goals open |
+| 1.1 | 2236bed (tagged v1.1), layout from 0f527ea, sign-off at 0e7573c | release-1.1 | new outline, eight park credits | SIGNOFF OPEN, rate-limited goal open |
+| 1.2 | the commit that adds runs/release-1.2.rst (see that record) | release-1.2 | release 1.1 with the charge wait ECO | SIGNOFF OPEN for `sqs` and `sqs_eco`, rate-limited goal open |
 
 ## Targets and measured results
 
-Every figure is from run release-1.1, whose record is in
-runs/release-1.1.rst and whose recorded figures are in runs/signoff.csv.
+Every figure is from run release-1.2 on the ECO layout (configuration
+`sqs_eco`), whose record is in runs/release-1.2.rst and whose recorded
+figures are in runs/signoff.csv.
 
 | target | limit | measured |
 |---|---|---|
@@ -38,65 +46,78 @@ runs/release-1.1.rst and whose recorded figures are in runs/signoff.csv.
 | grant rate, one class | at least 500 per mille | 500 |
 | grant rate, one queue in each of two classes | at least 1,000 per mille | 1,000 |
 | grant rate, one queue alone | at least 500 per mille | 500 |
-| grant rate, all queues rate limited | at least 1,000 per mille | 844, **open** |
+| grant rate, all queues rate limited | at least 1,000 per mille | 849, **open** |
 | idle doorbell to grant | at most 12 cycles | 10 |
-| setup at SS, hold at FF | not negative | +3.6 ps (+64.9 ps between registers), +7.4 ps |
-| clock insertion at every sink, SS | at most 350 ps | 318.4 ps |
-| clock skew | at most 80 ps | 30.2 ps (SS), 28.3 ps (FF) |
-| register file clock pins ahead of their flops | at most 15 ps | 9.0 ps (SS), 8.1 ps (FF) |
-| hold buffers | under 10% of cell area | 4.95% |
-| SLVT share of cells | at most 28% | 8.6% |
+| setup at SS, hold at FF | not negative | +3.3 ps (+63.4 ps between registers), +7.4 ps |
+| clock insertion at every sink, SS | at most 350 ps | 318.7 ps |
+| clock skew | at most 80 ps | 30.0 ps (SS), 28.3 ps (FF) |
+| register file clock pins ahead of their flops | at most 15 ps | 9.8 ps (SS), 8.3 ps (FF) |
+| hold buffers | under 10% of cell area | 4.93% |
+| SLVT share of cells | at most 28% | 8.5% |
 | die area | at most 35,000 um2 | 34,795 um2 |
-| utilization routed, region density | at most 70% | 57.4%, 58.7% |
+| utilization routed, region density | at most 70% | 57.7%, 59.2% |
 | static IR drop | at most 3% per rail | 1.27% VDD, 1.05% VSS |
 | router markers, DRC, LVS | none | none, clean, clean |
-| cells | about 50,000, at most 100,000 | 75,226 synthesized |
-| bench coverage | at least 90% | 99.78% of lines, 98.80% of branches |
-| mutants caught | at least 85%, control logic 70% | 28 of 30, 19 of 20 |
+| cells | about 50,000, at most 100,000 | 75,548 synthesized (patched RTL) |
+| bench coverage | at least 90% | 99.78% of lines, 98.83% of branches |
+| mutants caught | at least 85%, control logic 70% | 26 of 30, 19 of 20 |
 | bench runs on RTL and netlists | all pass | 12 of 12, gate-level 24 of 24 items |
+| ECO against release 1.1 (frozen check) | ports, pins, outline, placement and clock tree kept | 736 cells added, 45 removed, none resized or moved, 2,341 nets rerouted |
 
 ## What is closed and what is open
 
-Closed in this release: eight park credits and eight-entry park queues,
-reviewed before the RTL (rows P1 to P6 of the design review), which take the
-rate-limited rate from 802 to 844 (run bench-rate-3); handshake outputs that
-fall as soon as a reset asserts; the bench at slot periods of 2 to 16 cycles
-and cases for the surviving mutants (run function-5); an outline derived
-again from the frozen netlist at 53%, which brings utilization and density
-under 70%; the sign-off's own power and drop checks, which replace the
-project's drop check; the planned size by unit in the design specification;
-a hold margin kept against the gap between the router's timer and the
-sign-off's; reset budgets for the top in the hand-off views; CI, which
-passed on 0e7573c from a clean clone with an empty HOME in 26 minutes on
-seven cores.
+Closed in this release:
+
+- The three failing runs of release 1.1 have a cause and a permanent case
+  in `make test`. The quiet deficit checks of `test=reset` (with the resets
+  between clock edges run early) and of the four-state `test=apb,seed=3`
+  were the bench's: it left out visits that add a quantum without a grant,
+  which the specification allows. The four-state traffic of `test=apb` and
+  `test=class` parted from Verilator's at a random draw whose order the
+  language leaves open and at two races around APB resets, all fixed in the
+  bench. The shifted traffic of `test=class` showed a fault of the block.
+- The block fault: a completion could wait 16 cycles for each completion of
+  its bank ahead of it, more than 100 cycles in all, which broke the grant
+  bound of the interface specification. The specification now counts each
+  charge's wait from its entry into its bank's queue and bounds the wait at
+  52 cycles. Three readings of the change found five faults in its earlier
+  forms and none in the final one (design review, Charge wait review). The
+  ECO adds 120 registers and 598 gates and removes 45, with no cell moved,
+  and the sign-off's frozen check holds it to release 1.1.
+- Review rows P1, P2 and P5 have covering cases. P2 showed that the
+  interface's limit for parks that can't be paired was wrong, and it now
+  states the least rate instead.
+- Mutant 11 fails the project's scan shift check (run mutant-11-scan).
 
 Open, each in signoff/pending:
 
-- The rate-limited grant rate, 844 of 1,000 per mille. The wheel holds its
-  slot time for about one cycle in seven (review case S5, run bench-rate-3).
+- The rate-limited grant rate, 849 of 1,000 per mille. The wheel holds
+  its slot time for about one cycle in seven (review case S5, run
+  bench-rate-3). This release does not change the wheel.
 - The hand-off timing models differ from the routed block in the sign-off's
   timer by more than 2 ps on 8 of 24 port comparisons, all pessimistic and
-  at most 5.5 ps. The models come from the router's timer, against which
-  all 24 agree within 0.4 ps.
+  at most 5.5 ps. Against the router's timer, which writes them, all 24
+  agree within 0.41 ps.
+- On the frozen design, the charge wait fault, with its case
+  (`make bench-charge-wait`) and the ECO that fixes it.
 
-Weaknesses that no failing check shows are listed in runs/release-1.1.rst:
-the clock gate mutant that a bench inside the design would catch, a deficit
-check that failed when a reset case ran earlier, review rows without a
-covering case, and two runs that fail in the four-state simulator.
+Weaknesses that no failing check shows are listed in runs/release-1.2.rst.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | reference model tests, the bench's runs in the simulator, and the failing cases of the project's own checks |
+| `make test` | reference model tests, the bench's runs in the simulator, the directed cases of earlier failures, the charge wait case on the frozen and the patched RTL, and the failing cases of the project's own checks |
 | `make model` | the Murphi models (needs Debian's `rumur`; outside CI) |
 | `make synth floorplan place` | synthesis and layout through detailed placement, under build/ |
 | `make ci-flow` | placement, the equivalence proofs, the scan shift and unknown-value checks, the early sign-off and the floorplan check |
-| `make gds` | the layout through routing, fill and GDS |
-| `make handoff` | the hand-off views for the NIC top under build/handoff/, described in doc/integration.rst |
-| `make handoff-readback` | the hand-off views read back, with port paths through the timing models compared with the routed block in both timers |
+| `make gds` | the frozen design's layout through routing, fill and GDS (release 1.1's database) |
+| `make eco-layout` | the ECO of eco/ on that database, through fill and GDS, under build/eco_final/ |
+| `make eco-equivalence eco-equivalence-frozen-fails eco-scan-shift` | the ECO netlist proved equal to the patched RTL and not to the frozen RTL, and its scan chains shifted |
+| `make handoff`, `make eco-handoff` | the hand-off views of the frozen or the ECO layout, described in doc/integration.rst |
+| `make handoff-readback`, `make eco-handoff-readback` | the hand-off views read back, with port paths through the timing models compared with the routed block in both timers |
 | `make cells-by-unit` | the cells of each unit, from a synthesis that keeps the units apart |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own layout checks |
+| `make signoff` | everything from a clean checkout to both layouts, the sign-off command on both configurations and the project's own layout and ECO checks |
 
 The test command is `make test`. The project needs the tools named in
 tools/README.rst, Verilator, OpenROAD, KLayout, Python 3 with pytest, and the
@@ -113,5 +134,6 @@ PASS signs the block off. build/ holds every result and is never committed.
 | Eulytite-SQS integration notes | doc/integration.rst |
 | Eulytite-SQS model checking | doc/model_checking.rst |
 | Eulytite-SQS design review | doc/design_review.rst |
+| Eulytite-SQS testbench | tb/README.rst |
 | Eulytite-SQS runs | runs/index.rst |
 | Tools | tools/README.rst |
