@@ -393,8 +393,8 @@ when ``RATE_SLOT`` is 0 or 1), and one append in each other cycle, so parks
 that can't be paired are served at no less than half a park a cycle. A slot
 collects every park appended while the slot time is held, so one drain start
 can serve several parks. With ``RATE_SLOT`` 1 and two classes at intervals of
-1 and 2 slots, the grant link carries about 0.71 grants a cycle (bench run
-``test=rate_codes``).
+1 and 2 slots, the grant link carries about 0.68 grants a cycle (bench run
+``test=rate,rate_codes`` in run release-1.2).
 
 Rate limiting
 -------------
