@@ -5,12 +5,12 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
 .PHONY: all test model-test bench bench-cases bench-cases-reset bench-cases-four-state checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
-  handoff handoff-readback handoff-readback-fails bench-charge-wait bench-charge-wait-eco
+  handoff handoff-readback handoff-readback-fails bench-charge-wait
 
 all: place
 
 # Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
-test: model-test bench bench-cases bench-charge-wait bench-charge-wait-eco checks-fail
+test: model-test bench bench-cases checks-fail
 
 # Run the reference model's tests.
 model-test:
@@ -21,8 +21,8 @@ bench:
 	tb/run_bench.sh
 
 # Run the directed cases of failures seen before: the resets between clock edges placed early in the reset sweep,
-# and two runs in four states, one of them on the sources with the ECO patches applied.
-bench-cases: bench-cases-reset bench-cases-four-state
+# two runs in four states, and the completion behind six others of its bank.
+bench-cases: bench-cases-reset bench-cases-four-state bench-charge-wait
 
 # The cases share the bench's build, so they wait for the bench runs, which build it first.
 bench-cases-reset bench-charge-wait: | bench
@@ -31,37 +31,19 @@ RESET_CASE = +test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5
 bench-cases-reset:
 	tb/run_bench.sh "$(RESET_CASE) +reset_edges_at=after_core" "$(RESET_CASE) +reset_edges_at=after_both"
 
-# Apply every ECO patch to a copy of the RTL, leaving the frozen sources as they are.
+# Apply every ECO patch in eco/ to a copy of the RTL, leaving the sources as they are. The functional ECO flow
+# (flow/eco.mk) builds on this copy; with no patch in eco/ the copy equals the sources.
 ECO_RTL = build/tb/eco_rtl
 $(ECO_RTL)/applied: $(wildcard eco/*.patch) $(wildcard rtl/*.sv)
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
 	cp -r rtl $(ECO_RTL)/rtl
-	for patch in eco/*.patch; do patch -s -d $(ECO_RTL) -p1 < $$patch || exit 1; done
+	for patch in $(wildcard eco/*.patch); do patch -s -d $(ECO_RTL) -p1 < $$patch || exit 1; done
 	touch $@
 
-# Run the case of a completion behind six others of its bank on the sources, where it must fail on its bound.
-CHARGE_WAIT_LOG = build/tb/verilator/test-charge_wait.log
-CHARGE_WAIT_ERROR = ^ERROR cycle [0-9]+: charge wait round [0-9]+: queue [0-9]+ granted [0-9]+ cycles after its first empty completion
-
+# Run the case of a completion behind six others of its bank, which must end within its bound.
 bench-charge-wait:
-	@rm -f $(CHARGE_WAIT_LOG)
-	@if tb/run_bench.sh "+test=charge_wait"; then echo "the charge wait case passed on the sources"; exit 1; fi
-	@grep -qE '$(CHARGE_WAIT_ERROR)' $(CHARGE_WAIT_LOG) \
-	  || { echo "the charge wait case did not fail on its bound"; exit 1; }
-	@echo "the charge wait case failed on the sources, as it must"
-
-# Run the same case on the RTL with the patches in eco/ applied, where it must pass.
-ECO_BENCH_DIR = build/eco-bench
-
-bench-charge-wait-eco: $(ECO_RTL)/applied
-	@rm -rf $(ECO_BENCH_DIR)
-	@mkdir -p $(ECO_BENCH_DIR)
-	@cp -r design.json models tb $(ECO_BENCH_DIR)/
-	@cp -r $(ECO_RTL)/rtl $(ECO_BENCH_DIR)/rtl
-	$(ECO_BENCH_DIR)/tb/run_bench.sh "+test=charge_wait"
-	@grep -v -e '^- ' -e '^$$' $(ECO_BENCH_DIR)/build/tb/verilator/test-charge_wait.log | tail -1 | grep -qx 'BENCH PASS'
-	@echo "the charge wait case passed with the patches in eco/"
+	tb/run_bench.sh "+test=charge_wait"
 
 # Show that the project's own checks fail on bad inputs.
 checks-fail: flow-check-fails checks-fail-dft floorplan-fault-fails

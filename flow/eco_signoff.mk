@@ -1,5 +1,7 @@
 # ECO layout: sign-off, layout checks and hand-off views
 
+# The configuration of a functional ECO holds its layout to the frozen design's ([frozen]); each ECO writes its
+# own beside its patch in eco/. make signoff runs only the frozen design's configuration.
 ECO_SIGNOFF_CONFIG = signoff/sqs_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/eco
 ECO_LAYOUT_FIGURES = build/eco_final/figures
@@ -12,8 +14,6 @@ ECO_VIEWS = FINAL_DB=$(ECO_FINAL_DB) FINAL_GDS=$(ECO_FINAL_GDS) \
   -o $(ECO_FINAL_DB).odb -o $(ECO_FINAL_DB).def -o $(ECO_FINAL_GDS)
 
 .PHONY: signoff-eco eco-handoff eco-handoff-readback
-
-signoff: signoff-eco
 
 # The project's own checks of the ECO: its netlist proved equal to the patched RTL and not to the frozen one, and
 # its scan chains shifted.

@@ -22,6 +22,7 @@ module bank_xbar
   input  bank_op_t [NUM_BANKS-1:0]        charge_op,
   output logic [NUM_BANKS-1:0]            charge_accept,
   input  logic [NUM_BANKS-1:0]            charge_fast,
+  input  logic [NUM_BANKS-1:0][$clog2(AGE_LIMIT + 1)-1:0] charge_next_age,
 
   input  logic [NUM_BANKS-1:0]            wheel_valid,
   input  bank_op_t [NUM_BANKS-1:0]        wheel_op,
@@ -204,15 +205,19 @@ module bank_xbar
     end
   end
 
-  // Count the cycles each source has waited. A charge applied to its bank's
-  // grant table leaves the source as if picked.
+  // Count the cycles each source has waited. The charge source counts the
+  // wait of the charge at the head of its bank's queue since it entered the
+  // queue, so when a charge leaves, by the crossbar or straight to its bank's
+  // grant table, the count of the charge behind it takes over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_age <= '0;
     end else begin
       for (int k = 0; k < NUM_BANKS; k++) begin
         for (int s = 0; s < SOURCES; s++) begin
-          if (!source_request[k][s] | source_pick[k][s] | ((s == SOURCE_CHARGE) & charge_fast[k])) begin
+          if ((s == SOURCE_CHARGE) & (source_pick[k][s] | charge_fast[k])) begin
+            source_age[k][s] <= charge_next_age[k];
+          end else if (!source_request[k][s] | source_pick[k][s]) begin
             source_age[k][s] <= '0;
           end else if (!source_aged[k][s]) begin
             source_age[k][s] <= source_age[k][s] + AGE_BITS'(1);

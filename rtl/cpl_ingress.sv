@@ -16,6 +16,7 @@ module cpl_ingress
   input  logic [NUM_BANKS-1:0]     charge_accept,
   output logic [NUM_BANKS-1:0]     fast_valid,
   input  logic [NUM_BANKS-1:0]     fast_accept,
+  output logic [NUM_BANKS-1:0][$clog2(AGE_LIMIT + 1)-1:0] charge_next_age,
 
   output logic                     dropped,
   output logic                     overrun
@@ -106,6 +107,46 @@ module cpl_ingress
           queue_entry[k][slot] <= held_charge;
         end else if (pop[k] & (slot < QUEUE_DEPTH - 1)) begin
           queue_entry[k][slot] <= queue_entry[k][(slot + 1) % QUEUE_DEPTH];
+        end
+      end
+    end
+  end
+
+  // Count each queued charge's wait from the cycle it entered its bank's
+  // queue. The crossbar keeps the count of the charge at the head, and takes
+  // the count of the one behind it when the head leaves, so every charge is
+  // aged by its own wait and not by the time it spent at the head. The count
+  // handed over stops at 12, so that the grant table has four cycles to take
+  // the new head before the crossbar puts it ahead of visits. A charge of the
+  // same queue just passed to the pipeline holds the table off for three.
+  localparam int AGE_BITS = $clog2(AGE_LIMIT + 1);
+  localparam int HANDOVER_LIMIT = AGE_LIMIT - 4;
+
+  logic [NUM_BANKS-1:0][QUEUE_DEPTH-1:1][AGE_BITS-1:0] queue_age;
+
+  function automatic logic [AGE_BITS-1:0] older(input logic [AGE_BITS-1:0] age);
+    return (age == AGE_BITS'(AGE_LIMIT)) ? age : age + AGE_BITS'(1);
+  endfunction
+
+  function automatic logic [AGE_BITS-1:0] handed_over(input logic [AGE_BITS-1:0] age);
+    return (age >= AGE_BITS'(HANDOVER_LIMIT)) ? AGE_BITS'(HANDOVER_LIMIT) : age + AGE_BITS'(1);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      charge_next_age[k] = (queue_count[k] > 3'd1) ? handed_over(queue_age[k][1]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      for (int slot = 1; slot < QUEUE_DEPTH; slot++) begin
+        if (push[k] & (3'(slot) == queue_count[k] - 3'(pop[k]))) begin
+          queue_age[k][slot] <= '0;
+        end else if (pop[k] & (slot < QUEUE_DEPTH - 1)) begin
+          queue_age[k][slot] <= older(queue_age[k][(slot < QUEUE_DEPTH - 1) ? slot + 1 : slot]);
+        end else begin
+          queue_age[k][slot] <= older(queue_age[k][slot]);
         end
       end
     end

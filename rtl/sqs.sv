@@ -126,6 +126,7 @@ module sqs
   logic [NUM_BANKS-1:0]            charge_accept;
   logic [NUM_BANKS-1:0]            fast_valid;
   logic [NUM_BANKS-1:0]            fast_accept;
+  logic [NUM_BANKS-1:0][$clog2(AGE_LIMIT + 1)-1:0] charge_next_age;
   logic                            cpl_dropped;
   logic                            cpl_overrun;
 
@@ -141,6 +142,7 @@ module sqs
     .charge_accept (charge_accept),
     .fast_valid    (fast_valid),
     .fast_accept   (fast_accept),
+    .charge_next_age (charge_next_age),
     .dropped       (cpl_dropped),
     .overrun       (cpl_overrun)
   );
@@ -298,6 +300,7 @@ module sqs
     .charge_op          (charge_op),
     .charge_accept      (charge_accept),
     .charge_fast        (fast_accept),
+    .charge_next_age    (charge_next_age),
     .wheel_valid        (wheel_valid),
     .wheel_op           (wheel_op),
     .wheel_accept       (wheel_accept),
