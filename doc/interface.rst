@@ -384,17 +384,15 @@ it, with the budget of one quantum each.
 
 With every queue of two active classes rate limited at one rate code, rates
 that add up to at least one top-up a cycle, and completions that charge no
-more than the quantum, the grant link carries about 0.84 grants a cycle (run
-bench-rate-3), because the wheel holds its slot time for about one cycle in
-seven. Parks of classes with different intervals can't share a slot, so each
-append then serves one park. The wheel's sequencer takes a drain start for
-each slot that holds queues, up to one in ``RATE_SLOT`` cycles (one in two
-when ``RATE_SLOT`` is 0 or 1), and one append in each other cycle, so parks
-that can't be paired are served at no less than half a park a cycle. A slot
-collects every park appended while the slot time is held, so one drain start
-can serve several parks. With ``RATE_SLOT`` 1 and two classes at intervals of
-1 and 2 slots, the grant link carries about 0.68 grants a cycle (bench run
-``test=rate,rate_codes`` in run release-1.2).
+more than the quantum, the grant link's rate is set by the wheel's walkers
+and sequencer, and run bench-rate-4 measures it. Parks of classes with different intervals can't
+share a slot, so each append then serves one park. The wheel's sequencer
+takes a drain start for each slot that holds queues, at most one in two
+cycles while parks wait, and an append in each other cycle, so parks that
+can't be paired are served at no less than half a park a cycle while the
+drains keep up with the slot time (see Rate limiting). With ``RATE_SLOT`` 1
+and two classes at intervals of 1 and 2 slots, the bench run
+``test=rate,rate_codes`` measures the rate in run bench-rate-4.
 
 Rate limiting
 -------------
@@ -402,24 +400,25 @@ Rate limiting
 A queue with T not 0 is rate limited: each top-up of its deficit parks it
 for the interval of its rate code, so its long-term rate is one quantum for
 each interval. The wheel has 512 slots. The slot time advances by one slot
-every ``RATE_SLOT`` cycles. While a park waits for the wheel, the slot time
-does not advance in two cycles running, because a slot-time step and an
-append share the wheel's sequencer, so with ``RATE_SLOT`` of 0 or 1 a slot then
-lasts two cycles and the extra cycle counts as a hold (see below). A queue parked when the slot time is s returns at
-slot s + k (modulo 512), where k is its code's interval from
-``RATE_INTERVAL``, taken as 1 if it is 0 and as 508 if it is larger. The slot
-time of a park is read when the wheel appends the queue, a few cycles after
-the visit. A park made while the slot time has been held at s (see below) for
-h whole slot periods returns at slot s + k + h instead, with h at most three
-and k + h at most 508. When the slot time reaches a slot that holds queues,
-the slot drains: its queues are released one by one in any order, two about
-every four cycles. An empty slot never drains. The wheel drains up to four slots at a time, and the
-slot time never moves more than three slots past the oldest slot still
-draining. When the slot time is due to advance and cannot, it waits until
-that slot has drained, and the next period starts then, so that under load
-every interval stretches evenly and no queue is released early. Because of
-that bound and the cut of intervals to 508, a park never lands in a slot that
-is draining.
+every ``RATE_SLOT`` cycles (0 acts as 1) and never waits. A queue that the
+wheel appends when the slot time is s returns at slot s + k (modulo 512),
+where k is its code's interval from ``RATE_INTERVAL``, taken as 1 if it is 0
+and as 508 if it is larger. The slot time of a park is read when the wheel
+appends the queue, a few cycles after the visit. When the slot time reaches a
+slot that holds queues, the slot is due, and it drains once one of the
+wheel's four walkers is free: its queues are released one by one in any
+order, two about every four cycles. Due slots drain in slot order, and under
+load they lag behind the slot time, so a queue is released at or after its
+slot, never before.
+
+The wheel admits an append only while its target lies less than one lap
+ahead of the oldest due slot that has not drained, so a park never lands in
+a slot whose earlier queues are still waiting. While the drains lag by L
+slots, parks with intervals above 512 - L wait at the wheel. If the slot
+time laps the drains (all 512 slots due), no park is appended until every
+due slot has drained. With ``RATE_SLOT`` of 0 or 1 and many rate-limited
+queues, the wheel cannot start a drain every cycle and append as well, so
+the drains lag and parks wait.
 
 A released queue that has work or a grant in flight, and no fence block, is
 visited again in its class.

@@ -394,8 +394,9 @@ Rules that keep wakeups and queues from being lost
   before it. The engine's park credits cover the cycles that a visit waits
   (see Timing wheel). Visits ahead of the wheel, with a wheel operation
   going first once it has waited a cycle, and visits behind unparks only,
-  were both tried with eight park credits and lowered the rate-limited
-  rate, because the longer walks held the slot time more often. The ingress
+  were both tried with eight park credits on release 1.1's wheel and lowered
+  the rate-limited rate, because the longer walks held its slot time more
+  often (run bench-rate-3). The ingress
   units queue operations by bank, so a busy bank does not hold up the
   others.
 - A doorbell's wait is counted from the cycle it reaches the head of its
@@ -435,10 +436,9 @@ Rules that keep wakeups and queues from being lost
   four entries and the wheel's park queue of each class eight, so a bank
   never waits for room in either, and the wheel's unpark and link operations
   always progress.
-- The wheel never appends to a slot that is draining. Its slot time never
-  moves more than three slots past the oldest slot still draining, and an
-  append reaches at most 508 slots past the slot time, its hold periods
-  included, so an append cannot reach a slot that is still draining.
+- The wheel never appends to a due slot whose drain has not started. An
+  append to slot s + k is admitted only while k + L is at most 512 (see Timing
+  wheel, Lag and wrap).
 
 Pipelines and latency
 ---------------------
@@ -533,27 +533,143 @@ need a grant-table entry (see Grant table). Two backlogged queues in one
 bank fill its pipeline with their visits, so each doorbell for that bank
 costs one grant. With every queue of two classes rate limited, each grant
 also costs a park, a release and a link, all of them bank operations and
-none of them leaf writes. The wheel then sets that rate, below one grant a
-cycle, because it holds the slot time for about one cycle in seven and so
-stretches every interval (see the record of the rate-limited runs).
+none of them leaf writes. Release 1.1's wheel held its slot time for about
+one cycle in seven, which stretched every interval and set that rate below
+one grant a cycle (run bench-rate-3). Its slot time now never waits (see
+Timing wheel), and the figure of the current wheel is in run bench-rate-4.
 
 Timing wheel
 ------------
 
-The slot time advances every ``RATE_SLOT`` cycles, unless it would move
-more than three slots past the oldest slot still draining (empty slots never
-drain, so this also holds time behind a long drain). A parked queue arrives
-at the wheel's park queue of its class. The append sequencer takes one
-operation a cycle, a drain start or an append. A drain start goes first,
-except in the cycle after another drain start while a park can be appended:
-the slot time then waits a cycle for the append. Without that, slots of one
-cycle would give every sequencer cycle to drain starts and no park would ever
-reach the wheel. An append computes the slot
-s + k + h, where s is the slot time, k the interval of the queue's rate code
-(0 taken as 1) and h the number of whole slot periods, up to three, that the
-slot time has been held at s, with k + h cut to 508. Parks made during a
-hold then spread over slots as they would if the slot time had moved on, and
-none is released early.
+The wheel has 512 slots, each holding two lists of parked queues, and a slot
+time s that advances by one slot every ``RATE_SLOT`` cycles (0 acts as 1).
+The slot time never waits for the drains. When it advances to a slot, that
+slot is due. Due slots are drained in slot order by a pool of four walkers,
+and a due slot that no walker has taken yet waits. The lag L counts the due
+slots whose drain has not started. Under load the lag grows and shrinks, so
+the spread of list lengths delays some releases by a few slots instead of
+stretching every interval.
+
+An occupancy bitmap of 512 flops has one bit for each slot that holds a list.
+The bit is set when an append to the slot enters the sequencer and cleared
+when the slot's drain start enters it. The drain pointer d is the oldest due
+slot not started. Each cycle it either starts a drain, when the bit of d is
+set, a walker is free and the sequencer takes a drain start, or skips empty
+due slots, up to the end of d's memory word (four slots). An empty slot
+therefore costs neither a sequencer cycle nor a walker, and the drain pointer
+catches up with the slot time at up to four slots a cycle over empty slots.
+
+Appends
+~~~~~~~
+
+A parked queue arrives at the wheel's park queue of its class. An append
+takes the oldest park of one class and computes the target slot s + k, where
+s is the slot time in the cycle of the append and k the interval of the
+queue's rate code (0 taken as 1, more than 508 taken as 508). It is admitted
+only while k + L is at most 512, so the target is never a due slot whose
+drain has not started (see Lag and wrap). A class whose oldest park is not
+admitted is passed over, and its park waits.
+
+The sequencer takes the parks of the eight classes in round-robin order, one
+class an append, together with the oldest park of another class with the same
+interval, which goes to the same slot. One read of the slot serves both, one
+for each list. An append pushes each queue onto the front of its list, linked
+to the old front or, in an empty list, to itself, so that a link to itself
+marks the end of a list. Every pushed queue sends one link operation, to its
+own bank. The sequencer forwards its own recent writes, so appends to one slot
+can follow each other in consecutive cycles. Links wait in a queue of eight,
+and the two oldest go to their banks in one cycle when the banks differ. An
+append is admitted only while that queue has room for the links of every
+append in the sequencer and two more.
+
+Sequencer budget
+~~~~~~~~~~~~~~~~
+
+The heads and tails memories each have one read port and one write port. A
+drain start or an append reads both memories at the target slot's word in one
+cycle and writes each at most once three cycles later, so the sequencer takes
+one operation a cycle. A drain start goes first, except in the cycle after
+another drain start while an append can be admitted. Drain starts therefore
+take at most every other cycle while parks wait, and appends at least every
+other cycle, each serving up to two parks. Only slots that hold queues take a
+drain start.
+
+At the locked workload (slots of 4 cycles, two classes with intervals of 50
+slots, about one park a cycle) the sequencer needs about one drain start in
+four cycles and one append in two, well inside its budget. With slots of one
+cycle, every slot holds about one park, so drain starts alone would need every
+cycle. The sequencer then gives them every other cycle, the lag grows by
+about half a slot a cycle until k + L exceeds 512 and appends wait, and the
+drain pointer catches up over the slots that no admitted append reached. Parks
+then wait in their park queues, the engines run out of park credits, and the
+grant rate falls. Slots of one cycle are meant for few rate-limited queues.
+
+Walkers
+~~~~~~~
+
+A drain start takes the lowest free walker, reads both fronts of the slot and
+marks it empty in the same write. The walker's two cursors walk the two lists
+at once. A cursor sends the front's unpark once the drain start has committed,
+and each later unpark once the previous one has returned its link, so a step
+takes four cycles, and its list ends when an unpark returns the queue itself.
+A walker is free again when both cursors have seen the end of their lists.
+Operations of the wheel reach each bank in the order the wheel issued them: an
+unpark waits while a link for its bank is still in the link queue, so a link
+always lands before the unpark that reads it.
+
+The locked workload parks about one queue a cycle, so the walkers must release
+one a cycle. A cursor releases one queue in four cycles, so four cursors kept
+busy would do. A slot of the workload holds about four parks, two in each list
+when the pairs keep the lists even, and a walker then takes about
+3 + 2 x 4 = 11 cycles for it, so four walkers, each with a slot every 16
+cycles, are about 70% busy. Eight cursors cover lists of uneven length.
+
+Release order and intervals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Drains start in slot order. A slot's two lists are walked at once, each from
+its front, that is from the last queue pushed, and walks of consecutive slots
+overlap, so a queue of a later slot can be released before the last queue of
+an earlier one. A queue appended at slot time s to slot s + k is released
+after the slot time has reached s + k, so never before its interval. It is
+released later by the lag and the walk ahead of it in its list.
+
+Lag and wrap
+~~~~~~~~~~~~
+
+The due slots whose drains have not started are the last L slots up to and
+including s. An append goes to s + k with k at least 1, so it never lands in
+a slot that is due. It could land, one lap on, in the memory word of a due
+slot that has not started, which would merge it into that slot's lists and
+release it a lap early, only if s + k - 512 is at least s - L + 1, that is if
+k + L exceeds 512. The admission rule forbids exactly that, and since the
+oldest due slot only moves forward, an admitted append stays clear of it until
+it commits. A slot whose drain has started is empty in the memory and owned by
+its walker's cursors, so later appends to it form new lists for its next lap.
+
+L is counted exactly up to 512. If the slot time advances while all 512 slots
+are due and not started, the slot time has lapped the drains. The wheel then
+admits no append and drains every slot in order from d until the occupancy
+bitmap is empty, and then sets d to the slot after s and L to 0. No queue is
+released early, because every list in the memory was then appended more than
+one interval before. This takes 512 slot periods with every walker busy, for
+example all parked queues in one slot with slots of one cycle, and the locked
+workload does not come near it.
+
+Rate registers and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``RATE_SLOT`` takes effect at once: the slot counter compares with
+the new value, so the current period ends at the new length, or at the next
+cycle when the counter has already passed it. A write of ``RATE_INTERVAL``
+changes the target and the admission of appends from the next cycle. Queues
+already in the wheel keep their slots. A core reset mid-walk clears the wheel
+with the rest of the core: the slot time, lag, bitmap, park queues, links and
+cursors reset, and the memories are cleared by the initialization sequence, so
+no unpark from before the reset completes and no queue stays parked.
+
+Park credits
+~~~~~~~~~~~~
 
 The park queue of a class has eight entries, one for each park credit of
 its engine, and the depth is set by the time a credit takes to return. An
@@ -569,55 +685,16 @@ cycle 7. The leaf read and the find of a visit share a cycle, and an engine
 reads at most every other cycle, so a credit is used at most once in every
 seven cycles plus the wait w of its park for the sequencer. An engine
 therefore needs the next whole number at or above (7 + w) / 2 park credits
-to read at full rate. Four credits cover a wait of one cycle. Eight cover
-waits of up to nine cycles, for example a drain start and appends held by a
-full link queue. In the rate-limited workload of run bench-rate-3, four
-credits lost about 11% of the engines' read slots and eight lost none, and
-sixteen gave the same grant rate as eight.
+to read at full rate. Eight cover waits of up to nine cycles, for example a
+drain start and appends held by a full link queue. In the rate-limited
+workload of run bench-rate-3, four credits lost about 11% of the engines'
+read slots and eight lost none.
 
 A visit that waits at its bank holds the engine's one visit slot, so a bank
-wait costs read slots whatever the number of park credits. The bank order
-that causes such waits is kept (see Rules that keep wakeups and queues from
-being lost). Grant credits stay at four. A grant credit comes back when its
-grant leaves the grant FIFO for the output register, and the read slots lost
-for a grant credit were not counted.
-
-The sequencer takes the parks of the eight classes in round-robin order, one
-class an append, together with the partner of another class that goes to
-the same slot. A park waits for at most the appends of the seven other
-classes, each behind at most one drain start, while the link queue has room.
-The link queue empties at one or two links a cycle whenever their banks take
-them, and the banks take wheel operations ahead of visits, so appends are
-held only behind operations that have waited 16 cycles at a bank. No tighter
-bound is stated.
-
-Each slot holds two lists, whose fronts are in the heads and the tails
-memory. An append pushes the queue onto the front of one list, linked to the
-old front, or to itself when the list was empty, so that a link to itself
-marks the end of a list. Every append therefore sends one link operation, to
-the appended queue's bank. Appends alternate between the two lists, and an
-append takes along the oldest park of another class that goes to the same
-slot, pushed onto the other list, so one read of the slot serves two parks.
-The sequencer forwards its own recent writes, so appends to one slot can
-follow each other in consecutive cycles. Links wait in a queue of eight, and
-the two oldest go to their banks in one cycle when the banks differ. An
-append is admitted only while that queue has room for the links of every
-append in the sequencer and two more.
-
-When the slot time reaches a slot, the walker of that slot (slot s drains in
-walker s mod 4) reads both fronts and marks the slot empty, and its two
-cursors walk the two lists at once. A cursor sends the front's unpark once
-the drain start has committed, and each later unpark once the previous one
-has returned N, so a step takes four cycles, and its list ends
-when an unpark returns the queue itself. A walker is free for the next slot
-when both cursors have seen the end of their lists. Four walkers drain four
-slots at once. Operations of the wheel reach each bank in the order the
-wheel issued them: an unpark waits while a link for its bank is still in the
-link queue, so a link always lands before the unpark that reads it.
-
-A rate-limited queue that stays backlogged costs one leaf write, its first
-park, and then none: its later releases go through the release queue of its
-class.
+wait costs read slots whatever the number of park credits. Grant credits stay
+at four. A rate-limited queue that stays backlogged costs one leaf write, its
+first park, and then none: its later releases go through the release queue of
+its class.
 
 Clocks
 ------
