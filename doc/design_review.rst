@@ -564,3 +564,110 @@ earlier forms of the change, and the third found none in the RTL.
        194 outstanding.
      - Bench test ``test=charge_wait`` (the 52-cycle wait in its window)
        and the empty-grant check at 128-cycle completions.
+
+Wheel review
+------------
+
+The timing wheel whose slot time never waits was reviewed twice against the
+requirements and the changed specifications alone, before its RTL, each time
+by a reader new to it. The readers worked a backlog of due slots with slots
+of one cycle, every parked queue in one slot, a park at the wrap of the 512
+slots, rate register writes during a drain, a core reset during a walk, a
+link and an unpark for one bank, and deadlock with the banks at full load.
+They found no fault in the wrap arithmetic of the admission rule, in the core
+reset, in the order of links and unparks, or in the wait cycles between the
+wheel, the banks and the engines. The rows below are the faults they showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The text let only appends forward the sequencer's writes. With
+       ``RATE_SLOT`` 1 and an interval of 1, an append to slot 101 at slot
+       time 100 is followed by the drain start of slot 101 one cycle later,
+       which would read the slot before the append's write and mark it
+       empty over the queue, so the queue stays parked.
+     - high
+     - Forwarding serves the next operation on the same slot, drain starts
+       included, as the design does for appends.
+     - Bench run ``test=rate,rate_codes`` (``RATE_SLOT`` 1, interval 1, every
+       queue granted again), and the wheel's assertion that no append lands
+       in a due slot not yet started.
+   * - W2
+     - The exit from the lapped state set the lag to 0, but with slots of
+       one cycle the slot time advances in that cycle, so the new slot is
+       due and the lag is one short. An append with an interval of 508 at a
+       true lag of 5 would then land in a due slot and be released about one
+       slot after it was parked.
+     - high
+     - The lag is set to 1 when the slot time advances in the cycle of the
+       exit.
+     - The Murphi model of the wheel (see Eulytite-SQS model checking).
+   * - W3
+     - The text gave no list for an append without a partner. If every such
+       append used one list, a slot of 128 parks (``RATE_SLOT`` 128, one park
+       a cycle) would take one walker 515 cycles, four walkers could not keep
+       up, and releases would come one in four cycles.
+     - medium
+     - Appends alternate between the two lists, and a partner goes to the
+       other list, as the wheel did before.
+     - Bench run ``test=workload``, rate-limited part.
+   * - W4
+     - A park whose interval k exceeds 512 - L waits at the head of its
+       class's park queue, and the later parks of the class wait behind it.
+       With ``RATE_SLOT`` 1 and another class keeping the lag at 5, eight
+       parks of interval 508 hold all park credits of their engine, and a
+       backlogged queue of that class without a rate limit gets no grant
+       while the lag stays up.
+     - medium
+     - None in this release. The specification and the interface state the
+       wait and that no bound on it is given. Any slot nearer than k would
+       release the queue early, and a queue's state has no room for a count
+       of laps.
+     - No bench case.
+   * - W5
+     - The stated example of a lap, every parked queue in one slot, can't
+       lap: it keeps one walker busy, the other three take later slots, and
+       empty slots are skipped. The text also gave no upper bound on a
+       release's delay past its slot.
+     - low
+     - The example is replaced by one that laps (five slots of about 250
+       parks at ``RATE_SLOT`` 2,048, then ``RATE_SLOT`` written to 1), and
+       the text states that no upper bound is given.
+     - The Murphi model of the wheel checks the lapped state and its exit.
+       No bench case reaches a lap.
+   * - W6
+     - A ``RATE_SLOT`` write during traffic changes the wait of queues
+       already parked: at ``RATE_SLOT`` 64 and an interval of 50, a write to
+       1 after 25 slots releases the queue after about 1,625 cycles, neither
+       the old 3,200 nor the new 50, against the interface's "either the old
+       or the new value".
+     - low
+     - The interface states that a parked queue keeps its slot and that the
+       periods after the write take the new length.
+     - No bench case.
+   * - W7
+     - The interface said that due slots drain in slot order, while the
+       walks of consecutive slots overlap, so a checker built from it would
+       flag a queue of slot 101 released before the last of slot 100.
+     - low
+     - The interface says that due slots start to drain in slot order and
+       that walks overlap.
+     - Text only.
+   * - W8
+     - The 52-cycle bound on a completion's wait counts only the doorbell
+       and APB sources ahead of the charges once they have aged. When the
+       eight cursors walk lists whose queues lie in one bank, wheel
+       operations can take every cycle of that bank, the visits of up to
+       eight engines age to 16 cycles and join the round robin with the
+       charges, and a completion can wait longer than 52 cycles.
+     - medium
+     - None in this release. The case needs every walked queue in one bank,
+       which the bank hash spreads. Listed as open.
+     - No bench case.

@@ -386,7 +386,7 @@ With every queue of two active classes rate limited at one rate code, rates
 that add up to at least one top-up a cycle, and completions that charge no
 more than the quantum, the grant link's rate is set by the wheel's walkers
 and sequencer, and run bench-rate-4 measures it. Parks of classes with different intervals can't
-share a slot, so each append then serves one park. The wheel's sequencer
+share an append, so each append then serves one park. The wheel's sequencer
 takes a drain start for each slot that holds queues, at most one in two
 cycles while parks wait, and an append in each other cycle, so parks that
 can't be paired are served at no less than half a park a cycle while the
@@ -407,14 +407,18 @@ and as 508 if it is larger. The slot time of a park is read when the wheel
 appends the queue, a few cycles after the visit. When the slot time reaches a
 slot that holds queues, the slot is due, and it drains once one of the
 wheel's four walkers is free: its queues are released one by one in any
-order, two about every four cycles. Due slots drain in slot order, and under
-load they lag behind the slot time, so a queue is released at or after its
-slot, never before.
+order, two about every four cycles. Due slots start to drain in slot order,
+and under load they lag behind the slot time, so a queue is released at or
+after its slot, never before. Walks of consecutive slots overlap, so a queue
+of a later slot can be released before the last queue of an earlier one.
 
 The wheel admits an append only while its target lies less than one lap
-ahead of the oldest due slot that has not drained, so a park never lands in
-a slot whose earlier queues are still waiting. While the drains lag by L
-slots, parks with intervals above 512 - L wait at the wheel. If the slot
+ahead of the oldest due slot that has not started to drain, so a park never
+lands in a slot whose earlier queues are still waiting. While the drains lag
+by L slots, a park with an interval above 511 - L waits at the wheel, and the
+later parks of its class wait behind it. Once its engine's eight park credits
+are held, the class is not visited, its queues without a rate limit
+included, until the lag shrinks. If the slot
 time laps the drains (all 512 slots due), no park is appended until every
 due slot has drained. With ``RATE_SLOT`` of 0 or 1 and many rate-limited
 queues, the wheel cannot start a drain every cycle and append as well, so
@@ -635,7 +639,9 @@ the listed outcomes is correct.
        next grant carries the fence; grants that reach the fenced WQE before
        it stop there and report fence_unreached, which only sets F again
    * - writes of ``QUANTUM``, ``RATE_SLOT`` or ``RATE_INTERVAL`` during traffic
-     - a visit or park uses either the old or the new value
+     - a visit or park uses either the old or the new value; a queue already
+       parked keeps its slot, and the slot periods after a ``RATE_SLOT``
+       write take the new length
    * - a counter write and an event that counts in the same cycle
      - the counter reads 0 or 1 afterwards
    * - several queues parked into one wheel slot

@@ -566,18 +566,26 @@ A parked queue arrives at the wheel's park queue of its class. An append
 takes the oldest park of one class and computes the target slot s + k, where
 s is the slot time in the cycle of the append and k the interval of the
 queue's rate code (0 taken as 1, more than 508 taken as 508). It is admitted
-only while k + L is at most 512, so the target is never a due slot whose
-drain has not started (see Lag and wrap). A class whose oldest park is not
-admitted is passed over, and its park waits.
+only while k + L is below 512, with L taken in the cycle before the append,
+so that k + L is at most 512 even when the slot time advances in the cycle
+of the append, and the target is never a due slot whose drain has not
+started (see Lag and wrap). A class whose oldest park is not admitted is
+passed over, and its park waits, with every later park of its class behind
+it. Such a wait lasts while the lag stays above 512 - k, and no bound on it
+is stated. While it lasts, the class's engine stops visiting once its eight
+park credits are held, its queues without a rate limit included.
 
 The sequencer takes the parks of the eight classes in round-robin order, one
 class an append, together with the oldest park of another class with the same
 interval, which goes to the same slot. One read of the slot serves both, one
-for each list. An append pushes each queue onto the front of its list, linked
+for each list. Appends alternate between the two lists, and a partner goes to
+the other list. An append pushes each queue onto the front of its list, linked
 to the old front or, in an empty list, to itself, so that a link to itself
 marks the end of a list. Every pushed queue sends one link operation, to its
-own bank. The sequencer forwards its own recent writes, so appends to one slot
-can follow each other in consecutive cycles. Links wait in a queue of eight,
+own bank. The sequencer forwards its own recent writes to the next operation
+on the same slot, so appends and a drain start of one slot can follow each
+other in consecutive cycles, and a drain start right after an append sees
+the appended queue. Links wait in a queue of eight,
 and the two oldest go to their banks in one cycle when the banks differ. An
 append is admitted only while that queue has room for the links of every
 append in the sequencer and two more.
@@ -642,26 +650,32 @@ including s. An append goes to s + k with k at least 1, so it never lands in
 a slot that is due. It could land, one lap on, in the memory word of a due
 slot that has not started, which would merge it into that slot's lists and
 release it a lap early, only if s + k - 512 is at least s - L + 1, that is if
-k + L exceeds 512. The admission rule forbids exactly that, and since the
-oldest due slot only moves forward, an admitted append stays clear of it until
-it commits. A slot whose drain has started is empty in the memory and owned by
+k + L exceeds 512. The admission rule forbids that, with one slot to spare
+for the register that holds its result, and since the oldest due slot only
+moves forward, an admitted append stays clear of it until it commits. A slot whose drain has started is empty in the memory and owned by
 its walker's cursors, so later appends to it form new lists for its next lap.
 
 L is counted exactly up to 512. If the slot time advances while all 512 slots
 are due and not started, the slot time has lapped the drains. The wheel then
 admits no append and drains every slot in order from d until the occupancy
-bitmap is empty, and then sets d to the slot after s and L to 0. No queue is
-released early, because every list in the memory was then appended more than
-one interval before. This takes 512 slot periods with every walker busy, for
-example all parked queues in one slot with slots of one cycle, and the locked
-workload does not come near it.
+bitmap is empty. It then sets d to the slot after s, and L to 1 if the slot
+time advances in that cycle (that slot is then due) or to 0 if it does not.
+No queue is released early, because every list in the memory was appended
+more than one interval before. A lap needs 512 slot periods in which no drain
+starts, so every walker busy all that time. For example, with ``RATE_SLOT``
+at 2,048, five consecutive slots filled with about 250 parks each and
+``RATE_SLOT`` then written to 1, the four walkers stay busy for over 512
+cycles and the wheel laps. No upper bound on a release's delay past its slot
+is stated: it is the lag plus the walk ahead of the queue in its list.
 
 Rate registers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write of ``RATE_SLOT`` takes effect at once: the slot counter compares with
 the new value, so the current period ends at the new length, or at the next
-cycle when the counter has already passed it. A write of ``RATE_INTERVAL``
+cycle when the counter has already passed it. Queues already parked keep
+their slots, so a queue parked across the write waits the periods before the
+write at the old length and the rest at the new one. A write of ``RATE_INTERVAL``
 changes the target and the admission of appends from the next cycle. Queues
 already in the wheel keep their slots. A core reset mid-walk clears the wheel
 with the rest of the core: the slot time, lag, bitmap, park queues, links and
