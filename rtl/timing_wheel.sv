@@ -145,42 +145,11 @@ module timing_wheel
   logic [15:0] slot_last_count;
   logic        slot_due;
   logic        advance;
-  logic [15:0] hold_count;
-  logic [1:0]  hold_periods;
 
-  // Slot s drains in walker s mod 4. The next slot's walker is still busy
-  // exactly when the slot three behind the slot time is still draining, so
-  // the slot time holds and the draining slots stay the latest four.
-  logic [WALKERS-1:0] walker_free;
-  logic [1:0]         start_walker;
-
-  always_comb begin
-    for (int w = 0; w < WALKERS; w++) begin
-      walker_free[w] = (cursor_state[w] == WALKER_IDLE) & (cursor_state[w + WALKERS] == WALKER_IDLE);
-    end
-  end
-
-  assign start_walker = slot_time[1:0] + 2'd1;
-
-  // advance the slot time when the slot is due and its walker free
+  // The slot time never waits for the drains.
   assign slot_last_count = (cfg_rate_slot == 16'd0) ? 16'd0 : cfg_rate_slot - 16'd1;
   assign slot_due = slot_count >= slot_last_count;
-
-  // An advance right after another one waits a cycle while a park can be
-  // appended. With slots of one cycle the drain starts would otherwise take
-  // every sequencer cycle, and no park would ever reach the wheel.
-  logic advance_last;
-  logic append_ready;
-
-  assign advance = ~init_busy & slot_due & walker_free[start_walker] & ~(advance_last & append_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance_last <= 1'b0;
-    end else begin
-      advance_last <= advance;
-    end
-  end
+  assign advance = ~init_busy & slot_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,21 +163,92 @@ module timing_wheel
     end
   end
 
-  // Count the whole slot periods that the slot time has been held, up to
-  // three. Parks made meanwhile land that many slots further on, so that a
-  // hold spreads them over slots as an advancing slot time would.
-  always_ff @(posedge clk) begin
-    if (!rst_n || advance) begin
-      hold_count <= '0;
-      hold_periods <= '0;
-    end else if (slot_due & !init_busy) begin
-      if (hold_count >= slot_last_count) begin
-        hold_count <= '0;
-        if (hold_periods != 2'd3) begin
-          hold_periods <= hold_periods + 2'd1;
+  // walker pool
+  logic [WALKERS-1:0] walker_free;
+  logic [WALKERS-1:0] walker_pick;
+  logic               walker_found;
+  logic [1:0]         start_walker;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      walker_free[w] = (cursor_state[w] == WALKER_IDLE) & (cursor_state[w + WALKERS] == WALKER_IDLE);
+    end
+    walker_pick = WALKERS'(lowest_of(8'(walker_free)));
+    walker_found = |walker_free;
+    start_walker = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      start_walker = start_walker | ({2{walker_pick[w]}} & 2'(w));
+    end
+  end
+
+  // Due slots. The lag counts the due slots whose drain has not started, the
+  // oldest of which is the drain slot. The occupancy bitmap marks the slots
+  // that hold a list.
+  logic [9:0]             lag;
+  logic [8:0]             drain_slot;
+  logic                   lapped;
+  logic [WHEEL_SLOTS-1:0] occupied;
+  logic [3:0]             word_occupied;
+  logic [3:0]             lane_due;
+  logic [3:0]             lane_waiting;
+  logic                   drain_ready;
+  logic                   drain_start;
+  logic                   drain_last;
+  logic [2:0]             skip_count;
+  logic                   wheel_empty;
+  logic                   append_ready;
+
+  assign word_occupied = occupied[{drain_slot[8:2], 2'd0} +: 4];
+  assign wheel_empty = ~(|occupied);
+
+  // Skip empty due slots up to the end of the drain slot's word, or start the
+  // drain slot when it holds a list.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_due[i] = (2'(i) >= drain_slot[1:0]) & ({8'd0, 2'(i) - drain_slot[1:0]} < lag);
+    end
+    lane_waiting = word_occupied & lane_due;
+    drain_ready = lane_waiting[drain_slot[1:0]] & walker_found;
+    skip_count = '0;
+    if ((lag != '0) & ~lane_waiting[drain_slot[1:0]]) begin
+      skip_count = 3'(lane_due[0]) + 3'(lane_due[1]) + 3'(lane_due[2]) + 3'(lane_due[3]);
+      for (int i = 3; i >= 0; i--) begin
+        if (lane_waiting[i]) begin
+          skip_count = 3'(i) - {1'b0, drain_slot[1:0]};
         end
+      end
+    end
+  end
+
+  // A drain start goes first, except in the cycle after another one while a
+  // park can be appended, so that appends keep at least every other cycle.
+  assign drain_start = ~init_busy & drain_ready & ~(drain_last & append_ready);
+
+  // Once the slot time laps the drains, every slot is due: the lag stays at
+  // 512 and no append is admitted until the bitmap is empty.
+  logic [2:0] drain_step;
+
+  assign drain_step = drain_start ? 3'd1 : skip_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_last <= 1'b0;
+      lag <= '0;
+      drain_slot <= 9'd1;
+      lapped <= 1'b0;
+    end else begin
+      drain_last <= drain_start;
+      if (lapped & wheel_empty) begin
+        lapped <= 1'b0;
+        lag <= 10'(advance);
+        drain_slot <= slot_time + 9'd1;
       end else begin
-        hold_count <= hold_count + 16'd1;
+        drain_slot <= drain_slot + 9'(drain_step);
+        if (advance & (lag == 10'(WHEEL_SLOTS)) & (drain_step == '0)) begin
+          lapped <= 1'b1;
+        end else if (!lapped) begin
+          lag <= lag + 10'(advance) - 10'(drain_step);
+        end
       end
     end
   end
@@ -220,7 +260,7 @@ module timing_wheel
   logic                   wheel_clk;
 
   always_comb begin
-    wheel_busy = lookup_valid | modify_valid | commit_valid | (|link_count) | (|op_valid) | (|park_pop);
+    wheel_busy = lookup_valid | modify_valid | commit_valid | (|link_count) | (|op_valid) | (|park_pop) | (lag != '0);
     for (int e = 0; e < NUM_CLASSES; e++) begin
       park_push[e] = result_valid[e] & result[e].parked;
       wheel_busy = wheel_busy | park_push[e] | (park_count[e] != '0);
@@ -267,28 +307,20 @@ module timing_wheel
   assign links_ahead = 5'(link_count) + 5'(lookup_appends) + 5'(modify_appends) + 5'(commit_appends);
   assign append_room = links_ahead <= 5'(LINK_DEPTH - 2);
 
-  // Register the reach of each rate code, its hold included, and which rate
-  // codes reach equally far, so that appends need neither the adds nor the
-  // slot compares. The hold then acts one cycle late, which only delays a
-  // park.
-  logic [3:0][9:0] reach;
+  // Register the reach of each rate code, whether it is admitted, and which
+  // rate codes reach equally far, so that appends need neither the adds nor
+  // the compares. Admission allows for the lag rising by one in the cycle of
+  // the append.
   logic [3:0][8:0] reach_held;
+  logic [3:0]      reach_admitted;
   logic [3:0][3:0] reach_same;
-
-  always_comb begin
-    for (int rate = 0; rate < 4; rate++) begin
-      reach[rate] = {1'b0, interval[rate]} + {8'd0, hold_periods};
-      if (reach[rate] > 10'(MAX_INTERVAL)) begin
-        reach[rate] = 10'(MAX_INTERVAL);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int rate = 0; rate < 4; rate++) begin
-      reach_held[rate] <= reach[rate][8:0];
+      reach_held[rate] <= interval[rate];
+      reach_admitted[rate] <= ({1'b0, interval[rate]} + lag) < 10'(WHEEL_SLOTS);
       for (int other = 0; other < 4; other++) begin
-        reach_same[rate][other] <= reach[rate] == reach[other];
+        reach_same[rate][other] <= interval[rate] == interval[other];
       end
     end
   end
@@ -320,7 +352,7 @@ module timing_wheel
 
   always_comb begin
     for (int e = 0; e < NUM_CLASSES; e++) begin
-      park_waiting[e] = park_count[e] != '0;
+      park_waiting[e] = (park_count[e] != '0) & reach_admitted[park_rate[e]];
     end
     park_pick = NUM_CLASSES'(round_robin(8'(park_waiting), 3'(park_last)));
     park_found = |park_waiting;
@@ -356,13 +388,13 @@ module timing_wheel
     end
   end
 
-  // A drain start for the new slot goes first. An append takes the slot time
-  // of this cycle, so a drain start issued later sees it.
+  // An append takes the slot time of this cycle, so a drain start issued
+  // later sees it.
   logic                   start_append;
   logic [NUM_CLASSES-1:0] park_take;
 
   assign append_ready = park_found & append_room;
-  assign start_append = ~init_busy & ~advance & append_ready;
+  assign start_append = ~init_busy & ~drain_start & append_ready;
   assign park_take = (park_pick | partner_pick) & {NUM_CLASSES{start_append}};
 
   always_ff @(posedge wheel_clk) begin
@@ -371,7 +403,7 @@ module timing_wheel
       park_last <= '0;
       append_list <= 1'b0;
     end else begin
-      lookup_valid <= advance | start_append;
+      lookup_valid <= drain_start | start_append;
       if (start_append) begin
         park_last <= park_class;
         append_list <= ~append_list;
@@ -380,9 +412,9 @@ module timing_wheel
   end
 
   always_ff @(posedge wheel_clk) begin
-    if (advance) begin
+    if (drain_start) begin
       lookup_drain <= 1'b1;
-      lookup_slot <= slot_time + 9'd1;
+      lookup_slot <= drain_slot;
       lookup_walker <= start_walker;
     end else if (start_append) begin
       lookup_drain <= 1'b0;
@@ -421,6 +453,19 @@ module timing_wheel
         park_entry[e][park_tail[e]].queue_id <= result[e].queue;
         park_entry[e][park_tail[e]].rate <= result[e].rate;
       end
+    end
+  end
+
+  // Mark a slot when an append to it enters the sequencer and clear it when
+  // its drain start does, so the drain slot never skips a slot that an
+  // append in flight will fill.
+  always_ff @(posedge wheel_clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else if (start_append) begin
+      occupied[park_target] <= 1'b1;
+    end else if (drain_start) begin
+      occupied[drain_slot] <= 1'b0;
     end
   end
 
@@ -764,7 +809,7 @@ module timing_wheel
       for (int c = 0; c < CURSORS; c++) begin
         case (cursor_state[c])
           WALKER_IDLE: begin
-            if (advance & (start_walker == 2'(c % WALKERS))) begin
+            if (drain_start & (start_walker == 2'(c % WALKERS))) begin
               cursor_state[c] <= WALKER_START;
             end
           end
@@ -826,6 +871,14 @@ module timing_wheel
       partner_slot = partner_slot | ({9{partner_pick[e]}} & park_slot[e]);
     end
   end
+
+  // An append never lands in a due slot whose drain has not started.
+  logic [8:0] target_lead;
+
+  assign target_lead = park_target - drain_slot;
+
+  append_clear : assert property (@(posedge clk) disable iff (!rst_n)
+    start_append |-> ({1'b0, target_lead} >= lag));
 
   pair_slot : assert property (@(posedge clk) disable iff (!rst_n)
     (start_append && partner_found) |-> ($onehot(partner_pick) && !(|(partner_pick & park_pick)) && (partner_slot == park_target)));
