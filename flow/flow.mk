@@ -73,7 +73,7 @@ $(PLACED_PICTURE): $(PLACED_DB).odb flow/picture.tcl
 
 # Hold the placed layout to the floorplan and scan targets.
 flow-check: $(PLACED_DB).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DB).def --settings flow/$(TOP)/settings.tcl --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DB).def --settings flow/$(TOP)/settings.tcl --pending tb/pending
 
 # Show that the check fails on a small layout with a turned macro, a pin on the wrong edge and a broken chain.
 flow-check-fails:
@@ -166,7 +166,7 @@ layout-checks: $(FINAL_DB).odb
 	    openroad -no_init -exit scripts/clock_figures.tcl > $(LAYOUT_FIGURES)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)|^(flops|macros):|^group' $(LAYOUT_FIGURES)/clock_$$corner.log; \
 	done; \
-	$(PYTHON) scripts/layout_figures.py --def $(FINAL_DB).def --settings flow/$(TOP)/settings.tcl --pending signoff/pending \
+	$(PYTHON) scripts/layout_figures.py --def $(FINAL_DB).def --settings flow/$(TOP)/settings.tcl --pending tb/pending \
 	  | tee $(LAYOUT_FIGURES)/cells.log || status=1; exit $$status
 
 # Show that the clock and cell checks fail on tightened limits and on a small bad layout.

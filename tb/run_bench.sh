@@ -76,8 +76,8 @@ for args in "${runs[@]}"; do
   else
     verdict=FAIL
     failed=$((failed + 1))
-    # A failing run stays in. It counts as listed when the open bench item in signoff/pending names it.
-    if grep -E '^sqs:bench ' signoff/pending 2>/dev/null | grep -qF "run $name "; then
+    # A failing run stays in. It counts as listed when the open bench item in tb/pending names it.
+    if grep -E '^sqs:bench ' tb/pending 2>/dev/null | grep -qF "run $name "; then
       listed=$((listed + 1))
       verdict="FAIL, listed"
     fi
@@ -88,5 +88,5 @@ for args in "${runs[@]}"; do
   fi
 done
 printf 'all runs: %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
-echo "$passed passed, $failed failed, $listed of them listed as open in signoff/pending"
+echo "$passed passed, $failed failed, $listed of them listed as open in tb/pending"
 [ $failed -eq $listed ]

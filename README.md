@@ -89,7 +89,7 @@ Closed in this release:
   states the least rate instead.
 - Mutant 11 fails the project's scan shift check (run mutant-11-scan).
 
-Open, each in signoff/pending:
+Open, each in tb/pending:
 
 - The rate-limited grant rate, 849 of 1,000 per mille. The wheel holds
   its slot time for about one cycle in seven (review case S5, run
