@@ -350,9 +350,10 @@ grant outstanding, and no word has moved on the doorbell, completion or
 grant link for 8,300 cycles, or since initialization ended, long enough for
 every engine to clear the stale marks of its class.
 
-An engine visits at most once every two cycles, so one class gives at most one
-grant every two cycles, and two or more active classes fill the grant link,
-one grant per cycle. These rates hold for any number of backlogged queues,
+An engine's leaf search visits at most once every two cycles, so a class
+whose queues are not rate limited gives at most one grant every two cycles,
+and two or more active classes fill the grant link, one grant per cycle.
+Queues released by the timing wheel can be visited in every cycle. These rates hold for any number of backlogged queues,
 including one queue in a class, while the transmit engine answers every grant
 within 128 cycles of the cycle in which the grant moved. A queue can then
 hold up to 97 grants (one every two cycles over the 128 cycles, the block's

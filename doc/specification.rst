@@ -347,9 +347,11 @@ Release queues
 Each class has a release queue of four entries in flops. An unpark that
 would set the queue's ready bit sends the queue to the release queue of its
 class when it has room, and sets the ready bit as before when it is full.
-The engine takes its next visit from the release queue and from its leaf
-search in turn when both have work, and from whichever has work otherwise,
-at its usual rate of one visit every two cycles. A visit taken from the
+The engine gives its read slot to the leaf search whenever the summary shows
+work, and takes release-queue entries in the other cycle of each pair, and
+in the read slot too while the summary is empty. Release-queue visits can
+therefore follow each other in every cycle, while the leaf search keeps one
+visit every two cycles. A visit taken from the
 release queue carries the flag R, and changes the ready-bit updates of its
 result as given under Bank operations. A rate-limited queue that stays
 backlogged therefore costs no leaf write after its first park, and the leaf
@@ -361,9 +363,22 @@ queue. A release whose class has room goes to its release queue through a
 round-robin arbiter of its own, and every other update, a release to a full
 queue included, writes the leaf through the usual arbiter, so the two go
 from different banks in the same cycle. Room is judged from the release
-queue's count, without the entry that the engine may take in that cycle. The
-engine takes a release-queue entry in its leaf read slot, in place of a leaf
-read, and its visit follows one cycle later, as a leaf search's would. The
+queue's count, without the entry that the engine may take in that cycle. A
+visit taken from the release queue follows one cycle later, as a leaf
+search's would.
+
+Found queues wait in a visit queue of three entries in the engine, whose
+oldest entry is offered to the crossbar, so only one visit of an engine waits
+at the crossbar at a time. An engine issues a leaf read or a release-queue
+take only while the visit queue has room for it and for a queue found in the
+same cycle, and only while it holds a grant credit and a park credit beyond
+the ones such a find takes. A visit that waits one or two cycles at its bank
+then costs no read slot. In the rate-limited workload of run bench-rate-4,
+with one visit slot and a spare, the engines lost about 7% of their read slots to visits waiting
+at their banks, and the alternation between leaf search and release queue
+lost about 6% more to leaf words read as zero, because every release that
+found its release queue full set a leaf bit, whose summary bit stayed set
+after the visit cleared the leaf bit until a read found the word empty. The
 early write of a doorbell is dropped while any bank update for its leaf
 waits, a release included.
 
@@ -431,9 +446,9 @@ Rules that keep wakeups and queues from being lost
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
   queue take at most one entry a cycle.
-- An engine has four grant credits and eight park credits, and issues a
+- An engine has eight grant credits and eight park credits, and issues a
   visit only while it holds one of each. The grant FIFO of each class has
-  four entries and the wheel's park queue of each class eight, so a bank
+  eight entries and the wheel's park queue of each class eight, so a bank
   never waits for room in either, and the wheel's unpark and link operations
   always progress.
 - The wheel never appends to a due slot whose drain has not started. An
@@ -446,7 +461,8 @@ Pipelines and latency
 An engine reads its leaf word, finds the first set bit at or after its
 pointer and whether any follows, and in the same cycle searches the summary
 for the next word. The next pointer is registered and drives the leaf read
-in the following cycle, so an engine visits at most once every two cycles.
+in the following cycle, so the leaf search visits at most once every two
+cycles. Release-queue takes need no leaf read and can come in every cycle.
 The two engines of a leaf memory read it in alternate cycles, class 2m in
 even cycles and class 2m + 1 in odd ones.
 
@@ -519,7 +535,7 @@ one whose write landed at the same edge as the read.
 Throughput
 ----------
 
-One engine gives one grant every two cycles. Two engines fall into opposite
+One engine's leaf search gives one grant every two cycles. Two engines fall into opposite
 cycles after their first conflict, and each class FIFO absorbs the shift, so
 the grant port carries one grant a cycle. Each grant costs two bank
 operations, its visit and its charge, and one ring more for each doorbell,
@@ -577,8 +593,13 @@ park credits are held, its queues without a rate limit included.
 
 The sequencer takes the parks of the eight classes in round-robin order, one
 class an append, together with the oldest park of another class with the same
-interval, which goes to the same slot. One read of the slot serves both, one
-for each list. Appends alternate between the two lists, and a partner goes to
+interval, which goes to the same slot, or, when no other class has one, with
+the next park of the same class if that has the same rate code. One read of
+the slot serves both, one for each list. The engine gets back both park
+credits in the cycle after the append. Two classes' parks rarely wait
+together, because their results come from different banks in different
+cycles, so without pairs within a class most appends of the rate-limited
+workload served one park. Appends alternate between the two lists, and a partner goes to
 the other list. An append pushes each queue onto the front of its list, linked
 to the old front or, in an empty list, to itself, so that a link to itself
 marks the end of a list. Every pushed queue sends one link operation, to its
@@ -699,14 +720,20 @@ cycle 7. The leaf read and the find of a visit share a cycle, and an engine
 reads at most every other cycle, so a credit is used at most once in every
 seven cycles plus the wait w of its park for the sequencer. An engine
 therefore needs the next whole number at or above (7 + w) / 2 park credits
-to read at full rate. Eight cover waits of up to nine cycles, for example a
-drain start and appends held by a full link queue. In the rate-limited
+to read at one visit every two cycles, and 7 + w to take release-queue
+entries in every cycle. Eight cover waits of up to nine cycles at the first
+rate and of one cycle at the second. Each class of the rate-limited workload
+needs about 0.6 visits a cycle, between the two. In the rate-limited
 workload of run bench-rate-3, four credits lost about 11% of the engines'
 read slots and eight lost none.
 
-A visit that waits at its bank holds the engine's one visit slot, so a bank
-wait costs read slots whatever the number of park credits. Grant credits stay
-at four. A rate-limited queue that stays backlogged costs one leaf write, its
+A grant credit is held from the find until its grant leaves the grant FIFO
+for the output register, and the credit counts again a cycle later. At the
+rate-limited workload each class needs half the link. With four credits
+each engine found about 0.47 queues a cycle, so a credit's loop from the find
+through the bank, the FIFO and the output register took about 8.5 cycles,
+and the link carried 938 and 829 per mille (run bench-rate-4). With eight the
+link carried a grant every cycle and the FIFOs absorbed the waits. A rate-limited queue that stays backlogged costs one leaf write, its
 first park, and then none: its later releases go through the release queue of
 its class.
 

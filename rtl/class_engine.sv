@@ -39,7 +39,7 @@ module class_engine
   input  visit_result_t result,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic          grant_pop,
-  input  logic          park_pop
+  input  logic [1:0]    park_pop
 );
 
   // bits at and after the lowest set bit
@@ -100,18 +100,23 @@ module class_engine
   logic [5:0]  fetch_word;
   logic [63:0] fetch_mask;
 
-  // visit found while the last one still waits
-  logic        spare_valid;
-  logic [11:0] spare_queue;
-  logic        spare_lone;
-  logic        spare_release;
+  // Visits found and not yet taken by the crossbar. The oldest is offered.
+  localparam int VISIT_DEPTH = 3;
+
+  typedef struct packed {
+    logic [11:0] queue;
+    logic        lone;
+    logic        from_release;
+  } visit_t;
+
+  visit_t [VISIT_DEPTH-1:0] visit_entry;
+  logic [1:0]               visit_count;
 
   // release queue, and the entry taken in the read slot
   logic [RELEASE_DEPTH-1:0][11:0]      release_entry;
   logic [$clog2(RELEASE_DEPTH)-1:0]    release_head;
   logic [$clog2(RELEASE_DEPTH)-1:0]    release_tail;
   logic [$clog2(RELEASE_DEPTH+1)-1:0]  release_count;
-  logic                                release_turn;
   logic                                release_pending;
   logic [11:0]                         release_taken;
 
@@ -121,7 +126,7 @@ module class_engine
   logic engine_clk;
 
   assign summary_any = |summary;
-  assign engine_enable = ~rst_n | summary_any | data_valid | visit_valid | spare_valid | clear_valid | result_valid | grant_pop | park_pop
+  assign engine_enable = ~rst_n | summary_any | data_valid | visit_valid | clear_valid | result_valid | grant_pop | (|park_pop)
                        | release_push | (release_count != '0) | release_pending;
 
   sqs_clock_gate u_clock_gate (
@@ -136,13 +141,20 @@ module class_engine
   logic [63:0] summary_after;
   logic [63:0] word_current;
   logic        same_word;
+  logic        find_now;
   logic        credits_ok;
+  logic        visit_room;
 
   assign word_start = word_done ? {word_above[62:0], 1'b0} : word_above;
   assign summary_after = summary & word_start;
   assign word_current = word_above & ~{word_above[62:0], 1'b0};
   assign same_word = ~word_done & |(summary & word_current);
-  assign credits_ok = (grant_credit != '0) & (park_credit != '0);
+
+  // A read or take finds its queue in the next cycle, after any find of this
+  // cycle has taken its credits and its place in the visit queue.
+  assign find_now = data_valid | release_pending;
+  assign credits_ok = (grant_credit > $bits(grant_credit)'(find_now)) & (park_credit > $bits(park_credit)'(find_now));
+  assign visit_room = (2'(visit_count) + 2'(find_now)) < 2'(VISIT_DEPTH);
 
   always_comb begin
     if (|summary_after) begin
@@ -152,14 +164,12 @@ module class_engine
     end
   end
 
-  // Take the next visit from the release queue and the leaf search in turn,
-  // each in the engine's read slot.
-  logic release_wanted;
+  // Give the read slot to the leaf search and every other cycle to the
+  // release queue, which also takes the read slot when the summary is empty.
   logic release_take;
 
-  assign release_wanted = core_ready & (release_count != '0) & credits_ok & ~spare_valid & (release_turn | ~summary_any);
-  assign release_take = release_wanted & read_slot;
-  assign read_valid = core_ready & summary_any & credits_ok & ~spare_valid & ~release_wanted;
+  assign release_take = core_ready & (release_count != '0) & credits_ok & visit_room & ~(read_slot & summary_any);
+  assign read_valid = core_ready & summary_any & credits_ok & visit_room;
 
   // remember the word being read
   always_ff @(posedge engine_clk) begin
@@ -212,39 +222,35 @@ module class_engine
     end
   end
 
-  // A read may go out while the last visit waits, to keep one visit every
-  // two cycles. A queue it finds then waits in the spare register, and no
-  // read is issued until the spare has moved on.
-  logic visit_busy;
-  logic found_new;
-  logic visit_take;
+  // visit queue
+  logic   visit_pop;
+  visit_t found_visit;
+  logic   found_new;
 
-  assign visit_busy = visit_valid & ~visit_accept;
   assign found_new = (data_valid & found) | release_pending;
-  assign visit_take = found_new | spare_valid;
+  assign found_visit = '{queue: found_queue, lone: found_lone, from_release: release_pending};
+  assign visit_valid = visit_count != '0;
+  assign visit_pop = visit_valid & visit_accept;
+  assign visit_queue = visit_entry[0].queue;
+  assign visit_lone = visit_entry[0].lone;
+  assign visit_release = visit_entry[0].from_release;
 
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
-      visit_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!visit_busy) begin
-      visit_valid <= visit_take;
-      spare_valid <= spare_valid & found_new;
+      visit_count <= '0;
     end else begin
-      spare_valid <= spare_valid | found_new;
+      visit_count <= visit_count + 2'(found_new) - 2'(visit_pop);
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    if (!visit_busy && visit_take) begin
-      visit_queue <= spare_valid ? spare_queue : found_queue;
-      visit_lone <= spare_valid ? spare_lone : found_lone;
-      visit_release <= spare_valid ? spare_release : release_pending;
-    end
-    if (found_new) begin
-      spare_queue <= found_queue;
-      spare_lone <= found_lone;
-      spare_release <= release_pending;
+    for (int i = 0; i < VISIT_DEPTH; i++) begin
+      if (visit_pop & (i < VISIT_DEPTH - 1)) begin
+        visit_entry[i] <= visit_entry[(i + 1) % VISIT_DEPTH];
+      end
+      if (found_new & (2'(i) == visit_count - 2'(visit_pop))) begin
+        visit_entry[i] <= found_visit;
+      end
     end
   end
 
@@ -254,7 +260,6 @@ module class_engine
       release_head <= '0;
       release_tail <= '0;
       release_count <= '0;
-      release_turn <= 1'b0;
       release_pending <= 1'b0;
     end else begin
       if (release_push) begin
@@ -264,11 +269,6 @@ module class_engine
         release_head <= release_head + 1'b1;
       end
       release_count <= release_count + $bits(release_count)'(release_push) - $bits(release_count)'(release_take);
-      if (release_take) begin
-        release_turn <= 1'b0;
-      end else if (read_accept) begin
-        release_turn <= 1'b1;
-      end
       release_pending <= release_take;
     end
   end
@@ -321,9 +321,9 @@ module class_engine
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
     (grant_credit <= $bits(grant_credit)'(GRANT_CREDITS)) && (park_credit <= $bits(park_credit)'(PARK_CREDITS)));
 
-  // Data arriving while the spare is full would lose a queue.
-  spare_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(spare_valid && (data_valid || release_pending)));
+  // A find with the visit queue full would lose a queue.
+  visit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    !(found_new && !visit_pop && (visit_count == 2'(VISIT_DEPTH))));
 
   // The ready map pushes a release only with room, and one slot serves
   // either the leaf read or the release queue.

@@ -214,7 +214,7 @@ module sqs
   logic [NUM_CLASSES-1:0]          result_valid;
   visit_result_t [NUM_CLASSES-1:0] result;
   logic [NUM_CLASSES-1:0]          grant_pop;
-  logic [NUM_CLASSES-1:0]          park_pop;
+  logic [NUM_CLASSES-1:0][1:0]     park_pop;
 
   for (genvar e = 0; e < NUM_CLASSES; e++) begin : g_class
     class_engine #(

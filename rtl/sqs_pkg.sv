@@ -11,7 +11,7 @@ package sqs_pkg;
   localparam int WALKERS = 4;
   localparam int CURSORS = 2 * WALKERS;
   localparam int MAX_INTERVAL = WHEEL_SLOTS - WALKERS;
-  localparam int GRANT_CREDITS = 4;
+  localparam int GRANT_CREDITS = 8;
   localparam int PARK_CREDITS = 8;
   localparam int AGE_LIMIT = 16;
   localparam int OVERRUN_BYTES = 8128;

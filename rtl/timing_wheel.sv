@@ -15,7 +15,7 @@ module timing_wheel
 
   input  logic [NUM_CLASSES-1:0]          result_valid,
   input  visit_result_t [NUM_CLASSES-1:0] result,
-  output logic [NUM_CLASSES-1:0]          park_pop,
+  output logic [NUM_CLASSES-1:0][1:0]     park_pop,
 
   output logic [NUM_BANKS-1:0]            op_valid,
   output bank_op_t [NUM_BANKS-1:0]        op,
@@ -376,26 +376,40 @@ module timing_wheel
   logic                   partner_found;
   logic [11:0]            partner_queue;
 
+  // Without such a class, pair it with the next park of its own class when
+  // that has the same rate code.
+  logic [NUM_CLASSES-1:0] second_waiting;
+  logic                   second_found;
+  logic [11:0]            second_queue;
+  logic [11:0]            pair_queue;
+
   always_comb begin
     for (int e = 0; e < NUM_CLASSES; e++) begin
       partner_waiting[e] = park_waiting[e] & ~park_pick[e] & reach_same[park_rate[e]][park_picked_rate];
+      second_waiting[e] = (park_count[e] > 1) & (park_entry[e][park_head[e] + 1'b1].rate == park_rate[e]);
     end
     partner_pick = NUM_CLASSES'(lowest_of(8'(partner_waiting)));
     partner_found = |partner_waiting;
+    second_found = |(second_waiting & park_pick) & ~partner_found;
     partner_queue = '0;
+    second_queue = '0;
     for (int e = 0; e < NUM_CLASSES; e++) begin
       partner_queue = partner_queue | ({12{partner_pick[e]}} & park_entry[e][park_head[e]].queue_id);
+      second_queue = second_queue | ({12{park_pick[e]}} & park_entry[e][park_head[e] + 1'b1].queue_id);
     end
+    pair_queue = partner_found ? partner_queue : second_queue;
   end
 
   // An append takes the slot time of this cycle, so a drain start issued
   // later sees it.
   logic                   start_append;
   logic [NUM_CLASSES-1:0] park_take;
+  logic [NUM_CLASSES-1:0] park_take_second;
 
   assign append_ready = park_found & append_room;
   assign start_append = ~init_busy & ~drain_start & append_ready;
   assign park_take = (park_pick | partner_pick) & {NUM_CLASSES{start_append}};
+  assign park_take_second = park_pick & {NUM_CLASSES{start_append & second_found}};
 
   always_ff @(posedge wheel_clk) begin
     if (!rst_n) begin
@@ -420,8 +434,8 @@ module timing_wheel
       lookup_drain <= 1'b0;
       lookup_slot <= park_target;
       lookup_queue <= park_queue;
-      lookup_pair <= partner_found;
-      lookup_partner <= partner_queue;
+      lookup_pair <= partner_found | second_found;
+      lookup_partner <= pair_queue;
       lookup_list <= append_list;
     end
   end
@@ -438,12 +452,11 @@ module timing_wheel
         if (park_push[e]) begin
           park_tail[e] <= park_tail[e] + 1'b1;
         end
-        if (park_take[e]) begin
-          park_head[e] <= park_head[e] + 1'b1;
-        end
-        park_count[e] <= park_count[e] + $bits(park_count[e])'(park_push[e]) - $bits(park_count[e])'(park_take[e]);
+        park_head[e] <= park_head[e] + $bits(park_head[e])'(park_take[e]) + $bits(park_head[e])'(park_take_second[e]);
+        park_count[e] <= park_count[e] + $bits(park_count[e])'(park_push[e]) - $bits(park_count[e])'(park_take[e])
+                       - $bits(park_count[e])'(park_take_second[e]);
+        park_pop[e] <= 2'(park_take[e]) + 2'(park_take_second[e]);
       end
-      park_pop <= park_take;
     end
   end
 
@@ -882,5 +895,9 @@ module timing_wheel
 
   pair_slot : assert property (@(posedge clk) disable iff (!rst_n)
     (start_append && partner_found) |-> ($onehot(partner_pick) && !(|(partner_pick & park_pick)) && (partner_slot == park_target)));
+
+  // A second park of the picked class has its rate code, so its slot.
+  pair_second : assert property (@(posedge clk) disable iff (!rst_n)
+    (start_append && second_found) |-> ($onehot(park_pick) && !partner_found && (|(park_pick & second_waiting))));
 
 endmodule
