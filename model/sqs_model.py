@@ -21,11 +21,12 @@ COMPLETION_TIME = 128
 MAX_MESSAGE_BYTES = 4096
 OVERRUN_BYTES = DEFICIT_MAX * UNIT_BYTES + MAX_MESSAGE_BYTES
 WHEEL_SLOTS = 512
-WHEEL_DRAIN_SLOTS = 4
+WHEEL_WORD_SLOTS = 4
+WHEEL_WALKERS = 4
 WHEEL_RELEASE_CYCLES = 4
-# the slot time stays at most this many slots past the oldest draining slot
-WHEEL_MAX_LEAD = WHEEL_DRAIN_SLOTS - 1
-MAX_INTERVAL = WHEEL_SLOTS - WHEEL_DRAIN_SLOTS
+WHEEL_START_CYCLES = 3
+PARK_CREDITS = 8
+MAX_INTERVAL = 508
 ENGINE_VISIT_CYCLES = 2
 COUNTER_MASK = 0xFFFF_FFFF
 
@@ -590,92 +591,243 @@ class QueueModel:
 # timing wheel
 
 @dataclass
+class Park:
+    queue: int
+    traffic_class: int
+    rate: int
+    ready_cycle: int = 0
+
+
+@dataclass
 class Walker:
     slot: int
-    queues: deque
-    wait: int = 0
+    lists: tuple
+    wait: int
 
 
 class TimingWheel:
-    def __init__(self, release_cycles=WHEEL_RELEASE_CYCLES):
-        self.release_cycles = release_cycles
+    def __init__(self, num_classes=8, release_cycles=WHEEL_RELEASE_CYCLES,
+                 start_cycles=WHEEL_START_CYCLES):
+        self.num_classes = num_classes
+        self.release_cycles = max(release_cycles, 1)
+        self.start_cycles = max(start_cycles, 1)
         self.reset()
 
     def reset(self):
         self.slot_time = 0
         self.slot_cycles = 0
-        self.slots = [[] for _ in range(WHEEL_SLOTS)]
-        self.draining = []
+        self.slot_count = 0
+        self.lists = [(deque(), deque()) for _ in range(WHEEL_SLOTS)]
+        self.occupied = set()
+        self.drain_pointer = 1
+        self.lag = 0
+        self.lapped = False
+        self.walkers = [None] * WHEEL_WALKERS
+        self.park_queues = [deque() for _ in range(self.num_classes)]
+        self.class_pointer = self.num_classes - 1
+        self.last_was_drain = False
         self.members = set()
-        self.held_cycles = 0
+        self.cycle = 0
+        self.advances = []
+        self.drain_starts = []
+        self.max_lag = 0
+        self.max_busy = 0
+        self.laps = 0
+        self.passed_over = 0
 
-    def append(self, queue, slot):
-        """Add a queue at the tail of a slot, returning the old tail."""
-        tail = self.slots[slot][-1] if self.slots[slot] else None
-        self.slots[slot].append(queue)
+    # placement
+
+    def push(self, queue, slot, which=0):
+        """Push a queue onto the front of one list of a slot, returning the old front."""
+        chain = self.lists[slot][which]
+        front = chain[0] if chain else None
+        chain.appendleft(queue)
+        self.occupied.add(slot)
         self.members.add(queue)
-        return tail
+        return front
 
-    def tick(self, rate_slot_cycles):
-        """Advance one cycle, returning the (queue, slot) pairs released."""
+    def append(self, queue, slot, which=0):
+        return self.push(queue, slot, which)
+
+    def park(self, queue, traffic_class, rate, ready_cycle=0):
+        self.park_queues[traffic_class].append(Park(queue, traffic_class, rate, ready_cycle))
+
+    # one cycle
+
+    def tick(self, rate_slot_cycles, interval_of=effective_interval):
+        """Advance one cycle, returning the released (queue, slot) pairs and the appends."""
+        self.advance_slot_time(rate_slot_cycles)
+        released = self.step_walkers()
+
+        # drain pointer and sequencer
+        appended = []
+        self.leave_lapped_mode()
+        choice = self.choose_append(interval_of)
+        start = self.drain_ready()
+        if start and not (self.last_was_drain and choice):
+            self.start_drain()
+            self.last_was_drain = True
+            self.leave_lapped_mode()
+        else:
+            self.last_was_drain = False
+            if not start:
+                self.skip_empty_slots()
+                self.leave_lapped_mode()
+                choice = self.choose_append(interval_of)
+            if choice:
+                appended = self.commit_append(choice)
+        self.cycle += 1
+        return released, appended
+
+    def advance_slot_time(self, rate_slot_cycles):
+        # a shorter RATE_SLOT written mid-period ends the period at once
         self.slot_cycles += 1
-        if self.slot_cycles >= rate_slot_cycles:
-            if self.can_advance():
-                self.slot_time = (self.slot_time + 1) % WHEEL_SLOTS
-                self.slot_cycles = 0
-                # an empty slot never drains
-                if self.slots[self.slot_time]:
-                    queues = deque(self.slots[self.slot_time])
-                    self.slots[self.slot_time] = []
-                    self.draining.append(Walker(self.slot_time, queues))
-            else:
-                self.slot_cycles = rate_slot_cycles
-                self.held_cycles += 1
+        if self.slot_cycles < max(rate_slot_cycles, 1):
+            return
+        self.slot_cycles = 0
+        self.slot_time = (self.slot_time + 1) % WHEEL_SLOTS
+        self.slot_count += 1
+        self.advances.append(self.cycle)
+        if self.lapped:
+            return
+        if self.lag == WHEEL_SLOTS:
+            self.lapped = True
+            self.laps += 1
+        else:
+            self.lag += 1
+            self.max_lag = max(self.max_lag, self.lag)
 
-        # one queue per walker every release_cycles
+    def step_walkers(self):
         released = []
-        for walker in self.draining:
+        for index, walker in enumerate(self.walkers):
+            if walker is None:
+                continue
             if walker.wait:
                 walker.wait -= 1
                 continue
-            queue = walker.queues.popleft()
-            self.members.discard(queue)
-            released.append((queue, walker.slot))
+            if not any(walker.lists):
+                self.walkers[index] = None
+                continue
+            for chain in walker.lists:
+                if chain:
+                    queue = chain.popleft()
+                    self.members.discard(queue)
+                    released.append((queue, walker.slot))
             walker.wait = self.release_cycles - 1
-        self.draining = [walker for walker in self.draining if walker.queues]
         return released
 
-    def lead(self):
-        """Slots from the oldest slot still draining to the slot time."""
-        if not self.draining:
-            return 0
-        return (self.slot_time - self.draining[0].slot) % WHEEL_SLOTS
+    def due_waiting(self):
+        return self.lapped or self.lag > 0
 
-    def can_advance(self):
-        return not self.draining or self.lead() < WHEEL_MAX_LEAD
+    def drain_ready(self):
+        if not self.due_waiting() or self.drain_pointer not in self.occupied:
+            return False
+        return None in self.walkers
 
-    def draining_slots(self):
-        return [walker.slot for walker in self.draining]
+    def start_drain(self):
+        slot = self.drain_pointer
+        index = self.walkers.index(None)
+        heads, tails = self.lists[slot]
+        self.walkers[index] = Walker(slot, (deque(heads), deque(tails)), self.start_cycles - 1)
+        self.lists[slot] = (deque(), deque())
+        self.occupied.discard(slot)
+        self.drain_starts.append((self.cycle, slot, index, tuple(heads) + tuple(tails)))
+        self.max_busy = max(self.max_busy, self.busy_walkers())
+        self.drain_pointer = (slot + 1) % WHEEL_SLOTS
+        if not self.lapped:
+            self.lag -= 1
+
+    def skip_empty_slots(self):
+        # skip to the end of the drain pointer's memory word at most
+        while self.due_waiting() and self.drain_pointer not in self.occupied:
+            self.drain_pointer = (self.drain_pointer + 1) % WHEEL_SLOTS
+            if not self.lapped:
+                self.lag -= 1
+            if self.drain_pointer % WHEEL_WORD_SLOTS == 0:
+                break
+
+    def leave_lapped_mode(self):
+        if self.lapped and not self.occupied:
+            self.lapped = False
+            self.drain_pointer = (self.slot_time + 1) % WHEEL_SLOTS
+            self.lag = 0
+
+    def admitted(self, interval):
+        return not self.lapped and interval + self.lag <= WHEEL_SLOTS
+
+    def choose_append(self, interval_of):
+        """Pick the next class in turn whose oldest park is admitted, and a partner."""
+        if self.lapped:
+            return None
+        chosen = None
+        for offset in range(1, self.num_classes + 1):
+            traffic_class = (self.class_pointer + offset) % self.num_classes
+            parks = self.park_queues[traffic_class]
+            if not parks or parks[0].ready_cycle > self.cycle:
+                continue
+            interval = interval_of(parks[0].rate)
+            if self.admitted(interval):
+                chosen = (traffic_class, interval)
+                break
+            self.passed_over += 1
+        if chosen is None:
+            return None
+
+        # partner of another class with the same interval
+        traffic_class, interval = chosen
+        for offset in range(1, self.num_classes):
+            other = (traffic_class + offset) % self.num_classes
+            parks = self.park_queues[other]
+            if parks and parks[0].ready_cycle <= self.cycle and interval_of(parks[0].rate) == interval:
+                return traffic_class, other, interval
+        return traffic_class, None, interval
+
+    def commit_append(self, choice):
+        traffic_class, partner, interval = choice
+        self.class_pointer = traffic_class
+        target = (self.slot_time + interval) % WHEEL_SLOTS
+        appended = []
+        for which, source in enumerate((traffic_class, partner)):
+            if source is None:
+                continue
+            park = self.park_queues[source].popleft()
+            front = self.push(park.queue, target, which)
+            appended.append((park.queue, self.slot_time, target, front))
+        return appended
+
+    # views
+
+    def due_unstarted_slots(self):
+        if self.lapped:
+            return set(range(WHEEL_SLOTS))
+        return {(self.drain_pointer + offset) % WHEEL_SLOTS for offset in range(self.lag)}
+
+    def busy_walkers(self):
+        return sum(walker is not None for walker in self.walkers)
+
+    def waiting_parks(self):
+        return [park.queue for parks in self.park_queues for park in parks]
 
     def parked(self):
-        return set(self.members)
+        return set(self.members) | set(self.waiting_parks())
 
 
 # scheduler
 
 class Scheduler(QueueModel):
     def __init__(self, num_classes=8, fifo_depth=4, release_cycles=WHEEL_RELEASE_CYCLES,
-                 append_cycles=0, table_entries=TABLE_ENTRIES, release_depth=RELEASE_DEPTH):
+                 append_cycles=0, table_entries=TABLE_ENTRIES, release_depth=RELEASE_DEPTH,
+                 park_credits=PARK_CREDITS, start_cycles=WHEEL_START_CYCLES):
         self.fifo_depth = fifo_depth
         self.append_cycles = append_cycles
         self.release_depth = release_depth
-        self.wheel = TimingWheel(release_cycles)
+        self.park_credits = park_credits
+        self.wheel = TimingWheel(num_classes, release_cycles, start_cycles)
         super().__init__(num_classes, table_entries)
 
     def reset(self):
         super().reset()
         self.wheel.reset()
-        self.appending = deque()
         self.ready = [[] for _ in range(self.num_classes)]
         self.ready_sets = [set() for _ in range(self.num_classes)]
         self.pointers = [QUEUE_MASK] * self.num_classes
@@ -779,45 +931,48 @@ class Scheduler(QueueModel):
             self.clear_ready(queue, engine_class)
 
         if parked:
-            self.appending.append((self.cycle + self.append_cycles, queue,
-                                   self.queues[queue].T))
-            if not self.append_cycles:
-                self.append_parks()
+            self.wheel.park(queue, engine_class, self.queues[queue].T,
+                            self.cycle + 1 + self.append_cycles)
         if self.log_visits:
             self.visits.append((self.cycle, result, only_ready))
         return result
 
-    def append_parks(self):
-        """Append the parks that are due, reading the slot time now."""
-        while self.appending and self.appending[0][0] <= self.cycle:
-            _, queue, rate = self.appending.popleft()
-            slot_time = self.wheel.slot_time
-            slot = expected_release_slot(slot_time, self.interval_field(rate))
-            if slot in self.wheel.draining_slots():
-                self.violations.append(f"queue {queue} parked in draining slot {slot}")
-            tail = self.wheel.append(queue, slot)
-            if tail is not None:
-                self.queues[tail].N = queue
+    def interval_of(self, rate):
+        return effective_interval(self.interval_field(rate))
+
+    def wheel_cycle(self):
+        """Run the wheel for one cycle and apply its appends and releases."""
+        released, appended = self.wheel.tick(self.rate_slot_cycles(), self.interval_of)
+
+        # link each pushed queue to the old front of its list
+        unstarted = self.wheel.due_unstarted_slots() if appended else ()
+        for queue, slot_time, slot, front in appended:
+            if slot in unstarted:
+                self.violations.append(f"queue {queue} appended to due slot {slot}")
+            self.queues[queue].N = queue if front is None else front
             self.parks.append((self.cycle, queue, slot_time, slot))
+        for queue, slot in released:
+            self.release(queue)
+            self.releases.append((self.cycle, queue, slot))
 
     def parked(self):
-        return self.wheel.members | {queue for _, queue, _ in self.appending}
+        return self.wheel.parked()
 
     def is_parked(self, queue):
-        return queue in self.wheel.members or any(entry[1] == queue for entry in self.appending)
+        return queue in self.wheel.members or queue in self.wheel.waiting_parks()
 
     def step(self, grant_ready=True):
         """Advance one clk cycle, returning the grant that moved, if any."""
-        for queue, slot in self.wheel.tick(self.rate_slot_cycles()):
-            self.release(queue)
-            self.releases.append((self.cycle, queue, slot))
-        self.append_parks()
+        self.wheel_cycle()
 
         # class engines
         for engine_class in range(self.num_classes):
             if self.cycle - self.last_visit[engine_class] < ENGINE_VISIT_CYCLES:
                 continue
             if len(self.fifos[engine_class]) >= self.fifo_depth:
+                continue
+            # a visit needs a park credit, held while its park waits for the wheel
+            if len(self.wheel.park_queues[engine_class]) >= self.park_credits:
                 continue
             queue = self.next_ready(engine_class)
             releases = self.release_queues[engine_class]
@@ -985,9 +1140,10 @@ class TransmitEngine:
 class Harness:
     def __init__(self, num_classes=8, latency=1, fence_hold=0, fifo_depth=4,
                  release_cycles=WHEEL_RELEASE_CYCLES, append_cycles=0, check=True,
-                 table_entries=TABLE_ENTRIES, release_depth=RELEASE_DEPTH):
+                 table_entries=TABLE_ENTRIES, release_depth=RELEASE_DEPTH,
+                 park_credits=PARK_CREDITS, start_cycles=WHEEL_START_CYCLES):
         self.scheduler = Scheduler(num_classes, fifo_depth, release_cycles, append_cycles,
-                                   table_entries, release_depth)
+                                   table_entries, release_depth, park_credits, start_cycles)
         self.transmit = TransmitEngine(latency, fence_hold)
         self.check = check
         self.doorbell_link = deque()

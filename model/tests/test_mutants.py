@@ -44,10 +44,155 @@ def uncapped_interval(monkeypatch):
     monkeypatch.setattr(sqs, "effective_interval", lambda field: field or 1)
 
 
-def wheel_runs_past_bound(monkeypatch):
-    # holds only while four slots drain
-    monkeypatch.setattr(sqs.TimingWheel, "can_advance",
-                        lambda self: len(self.draining) < sqs.WHEEL_DRAIN_SLOTS)
+def slot_time_waits_for_drains(monkeypatch):
+    # the rule of release 1.1: no advance while the drains lag by more than three
+    original = sqs.TimingWheel.advance_slot_time
+
+    def advance_slot_time(self, rate_slot_cycles):
+        if self.lag > 3:
+            return
+        original(self, rate_slot_cycles)
+
+    monkeypatch.setattr(sqs.TimingWheel, "advance_slot_time", advance_slot_time)
+
+
+def admission_without_lag(monkeypatch):
+    monkeypatch.setattr(sqs.TimingWheel, "admitted", lambda self, interval: not self.lapped)
+
+
+def no_lapped_mode(monkeypatch):
+    # the lag stops counting at a full lap
+    original = sqs.TimingWheel.advance_slot_time
+
+    def advance_slot_time(self, rate_slot_cycles):
+        original(self, rate_slot_cycles)
+        if self.lapped:
+            self.lapped = False
+            self.laps -= 1
+
+    monkeypatch.setattr(sqs.TimingWheel, "advance_slot_time", advance_slot_time)
+
+
+def highest_free_walker(monkeypatch):
+    original = sqs.TimingWheel.start_drain
+
+    def start_drain(self):
+        self.walkers.reverse()
+        try:
+            original(self)
+        finally:
+            self.walkers.reverse()
+            cycle, slot, index, queues = self.drain_starts[-1]
+            self.drain_starts[-1] = (cycle, slot, len(self.walkers) - 1 - index, queues)
+
+    monkeypatch.setattr(sqs.TimingWheel, "start_drain", start_drain)
+
+
+def empty_slots_take_a_walker(monkeypatch):
+    def drain_ready(self):
+        return self.due_waiting() and None in self.walkers
+
+    monkeypatch.setattr(sqs.TimingWheel, "drain_ready", drain_ready)
+
+
+def skip_past_word_end(monkeypatch):
+    def skip_empty_slots(self):
+        while self.due_waiting() and self.drain_pointer not in self.occupied:
+            self.drain_pointer = (self.drain_pointer + 1) % sqs.WHEEL_SLOTS
+            if not self.lapped:
+                self.lag -= 1
+
+    monkeypatch.setattr(sqs.TimingWheel, "skip_empty_slots", skip_empty_slots)
+
+
+def drain_before_due(monkeypatch):
+    # the slot after the slot time counts as due
+    original = sqs.TimingWheel.drain_ready
+
+    def drain_ready(self):
+        if not self.lapped and self.lag == 0 and self.drain_pointer in self.occupied:
+            self.lag = 1
+            if None in self.walkers:
+                return True
+            self.lag = 0
+        return original(self)
+
+    monkeypatch.setattr(sqs.TimingWheel, "drain_ready", drain_ready)
+
+
+def drain_newest_first(monkeypatch):
+    # a free walker takes the newest due slot that holds queues
+    original = sqs.TimingWheel.start_drain
+
+    def start_drain(self):
+        due = [(self.drain_pointer + offset) % sqs.WHEEL_SLOTS for offset in range(self.lag)]
+        held = [slot for slot in due if slot in self.occupied]
+        if self.lapped or len(held) < 2:
+            return original(self)
+        pointer, lag = self.drain_pointer, self.lag
+        self.drain_pointer = held[-1]
+        original(self)
+        self.drain_pointer, self.lag = pointer, lag
+
+    monkeypatch.setattr(sqs.TimingWheel, "start_drain", start_drain)
+
+
+def walker_drops_second_list(monkeypatch):
+    original = sqs.TimingWheel.start_drain
+
+    def start_drain(self):
+        slot = self.drain_pointer
+        for queue in self.lists[slot][1]:
+            self.members.discard(queue)
+        self.lists[slot][1].clear()
+        original(self)
+
+    monkeypatch.setattr(sqs.TimingWheel, "start_drain", start_drain)
+
+
+def rate_slot_latched_per_period(monkeypatch):
+    original = sqs.TimingWheel.advance_slot_time
+
+    def advance_slot_time(self, rate_slot_cycles):
+        if self.slot_cycles == 0 or not hasattr(self, "period"):
+            self.period = rate_slot_cycles
+        original(self, self.period)
+
+    monkeypatch.setattr(sqs.TimingWheel, "advance_slot_time", advance_slot_time)
+
+
+def interval_read_at_visit(monkeypatch):
+    visit = sqs.Scheduler.engine_visit
+    interval_of = sqs.Scheduler.interval_of
+
+    def engine_visit(self, engine_class, queue, from_release=False):
+        parks = self.wheel.park_queues[engine_class]
+        count = len(parks)
+        result = visit(self, engine_class, queue, from_release)
+        if len(parks) > count:
+            parks[-1].rate = ("fixed", interval_of(self, parks[-1].rate))
+        return result
+
+    def fixed_interval_of(self, rate):
+        return rate[1] if isinstance(rate, tuple) else interval_of(self, rate)
+
+    monkeypatch.setattr(sqs.Scheduler, "engine_visit", engine_visit)
+    monkeypatch.setattr(sqs.Scheduler, "interval_of", fixed_interval_of)
+
+
+def reset_keeps_walkers(monkeypatch):
+    original = sqs.TimingWheel.reset
+
+    def reset(self):
+        walkers = getattr(self, "walkers", None)
+        original(self)
+        if walkers:
+            self.walkers = walkers
+            for walker in walkers:
+                if walker:
+                    self.members.update(queue for chain in walker.lists for queue in chain)
+
+    monkeypatch.setattr(sqs.TimingWheel, "reset", reset)
 
 
 def no_mark_on_class_change(monkeypatch):
@@ -287,11 +432,28 @@ def random_traffic_fails():
     (ignore_fence_block, random_traffic_fails),
     (ignore_fence_block, test_scheduler.test_second_fence_while_blocked),
     (uncapped_interval, lambda: test_wheel.test_release_slot_rule(0, 511, 508)),
-    (wheel_runs_past_bound,
-     lambda: test_wheel.test_slot_time_stops_three_slots_past_a_long_drain(1)),
-    (wheel_runs_past_bound, test_wheel.test_long_park_during_drain_misses_draining_slots),
-    (wheel_runs_past_bound,
-     lambda: test_wheel.test_bounded_wheel_never_parks_in_a_draining_slot(0)),
+    (slot_time_waits_for_drains, test_wheel.test_slot_time_never_waits_for_drains),
+    (highest_free_walker, test_wheel.test_each_walker_releases_one_queue_a_list_every_step),
+    (empty_slots_take_a_walker, test_wheel.test_empty_slots_are_skipped_without_a_walker),
+    (skip_past_word_end, test_wheel.test_drain_pointer_skips_to_the_end_of_a_memory_word),
+    (admission_without_lag, test_wheel.test_admission_waits_while_interval_and_lag_exceed_a_lap),
+    (admission_without_lag,
+     lambda: test_wheel.test_random_parks_are_released_once_in_slot_order_never_early(0)),
+    (admission_without_lag,
+     test_wheel.test_long_interval_park_waits_for_the_lag_then_keeps_its_interval),
+    (no_lapped_mode, test_wheel.test_lapped_wheel_drains_every_slot_then_recovers),
+    (drain_before_due,
+     lambda: test_wheel.test_random_parks_are_released_once_in_slot_order_never_early(4)),
+    (drain_before_due, test_wheel.test_rate_register_writes_mid_traffic),
+    (drain_newest_first,
+     lambda: test_wheel.test_random_parks_are_released_once_in_slot_order_never_early(0)),
+    (walker_drops_second_list,
+     lambda: test_wheel.test_random_parks_are_released_once_in_slot_order_never_early(0)),
+    (walker_drops_second_list, test_wheel.test_rate_limited_traffic_loses_no_park),
+    (rate_slot_latched_per_period,
+     test_wheel.test_rate_slot_write_ends_the_period_at_the_new_length),
+    (interval_read_at_visit, test_wheel.test_rate_register_writes_mid_traffic),
+    (reset_keeps_walkers, test_wheel.test_core_reset_mid_walk),
     (no_mark_on_class_change, test_scheduler.test_class_change_during_flight),
     (stale_without_grant, lambda: test_events.test_fence_clear_after_grant_completion(
         sqs.QueueModel())),

@@ -319,7 +319,10 @@ def test_rate_limited_queue_gets_one_quantum_per_interval(size):
     harness.run(intervals * 8 * 4)
     sent = harness.transmit.sent_bytes[1]
     print(f"{size} byte messages: {sent} bytes in {intervals} intervals")
-    assert abs(sent - intervals * 4 * 64) <= 4096
+
+    # The append a cycle after the visit and the walk's start add one slot to
+    # each round, so a quantum moves every 9 slots.
+    assert abs(sent - intervals * 8 * 4 * 64 // 9) <= 4096
 
 
 @pytest.mark.parametrize("size", [64, 4096])
@@ -368,7 +371,7 @@ def test_burst_of_rate_limited_queues_drains():
         harness.configure(queue, weight=0, rate=1)
         backlog(harness, queue, index % 8, 20)
     assert harness.run_until_idle(20000)
-    assert harness.scheduler.wheel.held_cycles > 0
+    assert harness.scheduler.wheel.max_busy == sqs.WHEEL_WALKERS
     assert not any(harness.transmit.posted[queue] for queue in queues)
     assert all(harness.queues[queue].P == 0 for queue in queues)
 
