@@ -82,8 +82,14 @@ run() {
     return
   fi
 
+  # a cover property that was never hit means the run missed a corner
+  local missed
+  missed=$(grep -a -E 'cover ".*" hit 0 times' "$log" | sed 's/^[[:space:]]*//' | head -1)
+
   if [ "$expect" = pass ]; then
-    if [ "$status" -eq 0 ] && grep -a -q 'No error found' "$log"; then
+    if [ -n "$missed" ]; then
+      fail "$name" "$missed, $states states, ${seconds} s (see $log)"
+    elif [ "$status" -eq 0 ] && grep -a -q 'No error found' "$log"; then
       pass "$name" "no error, $states states, ${seconds} s"
     else
       fail "$name" "${message:-error}, $states states, ${seconds} s (see $log)"
@@ -116,6 +122,8 @@ if [ "$mode" = check ]; then
   run queue_reset queue_protocol pass RINGS=2 FENCES=1 RESETS=1
   run bank_grants bank_pipeline pass RINGS_0=2 RINGS_1=0
   run bank_table_release bank_pipeline pass RINGS_0=1 RINGS_1=1 FENCES=0 CLASS_CHANGES=0 MORE_WORK_1=0
+  run wheel_two_queues timing_wheel pass QUEUES=2
+  run wheel_three_queues timing_wheel pass SLOTS=6 MAX_INTERVAL=4
 else
   # broken rules must be caught
   run broken_visit_ignores_block queue_protocol "grant while fence blocked" FENCES=1 BROKEN_RULE=1
@@ -139,6 +147,14 @@ else
   run broken_entry_freed_with_debt bank_pipeline "operation saw a stale queue state" BROKEN_RULE=5
   run broken_fold_order bank_pipeline "a charge that skipped the pipeline freed the entry" \
     BROKEN_RULE=6
+  run broken_wheel_admission timing_wheel "append to a due slot that has not started" \
+    QUEUES=2 BROKEN_RULE=1
+  run broken_wheel_no_lapped_mode timing_wheel "a slot holds the queues of one lap" \
+    QUEUES=2 BROKEN_RULE=2
+  run broken_wheel_early_drain timing_wheel "a queue in a walker has reached its slot" \
+    QUEUES=2 BROKEN_RULE=3
+  run broken_wheel_lost_list timing_wheel "every parked queue is held exactly once" \
+    QUEUES=2 BROKEN_RULE=4
 
   # the rules as first written fail
   run first_work_rule queue_protocol "grant after the queue was reported empty" \
