@@ -5,12 +5,12 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
 .PHONY: all test model-test bench bench-cases bench-cases-reset bench-cases-four-state checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
-  handoff handoff-readback handoff-readback-fails bench-charge-wait
+  handoff handoff-readback handoff-readback-fails bench-charge-wait bench-directed bench-directed-faults
 
 all: place
 
 # Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
-test: model-test bench bench-cases checks-fail
+test: model-test bench bench-cases bench-directed checks-fail
 
 # Run the reference model's tests.
 model-test:
@@ -44,6 +44,14 @@ $(ECO_RTL)/applied: $(wildcard eco/*.patch) $(wildcard rtl/*.sv)
 # Run the case of a completion behind six others of its bank, which must end within its bound.
 bench-charge-wait:
 	tb/run_bench.sh "+test=charge_wait"
+
+# Build the bench of directed cases beside the main bench and run each case alone.
+bench-directed:
+	tb/run_cases.sh
+
+# Run each directed case on a copy of the sources with the fault it is written against, which it must fail.
+bench-directed-faults:
+	tb/run_case_faults.sh
 
 # Show that the project's own checks fail on bad inputs.
 checks-fail: flow-check-fails checks-fail-dft floorplan-fault-fails

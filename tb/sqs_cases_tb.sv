@@ -1,0 +1,922 @@
+// Eulytite-SQS directed cases
+
+`timescale 1ns/1ps
+
+module sqs_cases_tb;
+
+  // sizes and limits
+  localparam int QUEUES = 4096;
+  localparam int INIT_LIMIT = 140;
+  localparam int APB_TIMEOUT = 400;
+
+  // register map
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_QUANTUM = 12'h010;
+  localparam logic [11:0] REG_RATE_SLOT = 12'h014;
+  localparam logic [11:0] REG_RATE_INTERVAL = 12'h018;
+  localparam logic [11:0] REG_QUEUE_SEL = 12'h020;
+  localparam logic [11:0] REG_QUEUE_CFG = 12'h024;
+
+  localparam logic [31:0] RATE_SLOT_RESET = 32'h0000_0040;
+  localparam logic [31:0] RATE_INTERVAL_RESET = 32'h0100_2001;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        db_valid = 1'b0;
+  logic [31:0] db_data = '0;
+  wire         db_ready;
+  logic        cpl_valid = 1'b0;
+  logic [31:0] cpl_data = '0;
+  wire         cpl_ready;
+  wire         gnt_valid;
+  wire  [31:0] gnt_data;
+  logic        gnt_ready = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
+  wire  [8:0]  scan_out;
+
+  sqs dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .db_valid    (db_valid),
+    .db_data     (db_data),
+    .db_ready    (db_ready),
+    .cpl_valid   (cpl_valid),
+    .cpl_data    (cpl_data),
+    .cpl_ready   (cpl_ready),
+    .gnt_valid   (gnt_valid),
+    .gnt_data    (gnt_data),
+    .gnt_ready   (gnt_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  real    clk_period;
+  bit     clocks_on = 1'b0;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    wait (clocks_on);
+    high_ps = $rtoi(clk_period * 1000.0 + 0.5) / 2;
+    low_ps = $rtoi(clk_period * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(high_ps * 0.001) clk = 1'b1;
+      #(low_ps * 0.001) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #3.37;
+    forever begin
+      #5.0 pclk = 1'b1;
+      #5.0 pclk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  int     errors;
+  int     case_errors;
+  longint cycle;
+  longint max_cycles;
+  bit     trace;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 40) $display("ERROR further errors are counted only");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  function automatic int bank_of(int q);
+    return int'(q[11:9] ^ q[8:6] ^ q[5:3] ^ q[2:0]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // host and transmit engine model
+
+  typedef struct packed {
+    logic [15:0] size;
+    logic        fence;
+    logic        order;
+  } wqe_t;
+
+  typedef struct packed {
+    longint      due;
+    logic [31:0] data;
+  } completion_t;
+
+  // WQEs posted and not yet sent, and the size of the endless backlog behind them (0 for none)
+  wqe_t        wqes [QUEUES][$];
+  int          backlog_size [QUEUES];
+
+  // completions in grant order for each queue, and the queues that have any
+  completion_t pending [QUEUES][$];
+  int          pending_queues [$];
+  int          tx_latency [QUEUES];
+  bit          tx_hold [QUEUES];
+
+  // what the bench saw on the links
+  int          queue_class [QUEUES];
+  bit          rung [QUEUES];
+  int          outstanding [QUEUES];
+  bit          blocked [QUEUES];
+  int          fence_events [QUEUES];
+  int          fence_grants [QUEUES];
+  int          order_events [QUEUES];
+  int          order_grants [QUEUES];
+  int          grant_count [QUEUES];
+  longint      last_grant [QUEUES];
+  int          class_grants [8];
+  longint      grants_total;
+  longint      last_grant_cycle;
+  longint      cpl_total;
+  longint      db_total;
+  int          touched [$];
+
+  logic [31:0] db_fifo [$];
+  logic [31:0] db_current;
+  completion_t cpl_current;
+  bit          gnt_pending;
+  logic [31:0] gnt_held;
+  bit          core_up;
+
+  function automatic void touch(int q);
+    foreach (touched[i]) if (touched[i] == q) return;
+    touched.push_back(q);
+  endfunction
+
+  // Post WQEs and ring once for them. A flagged doorbell marks its last WQE.
+  function automatic void ring(int q, int queue_class_rung, int count, int size, bit fence = 0, bit order = 0);
+    wqe_t entry;
+    for (int i = 0; i < count; i++) begin
+      entry.size = 16'(size);
+      entry.fence = fence && (i == count - 1);
+      entry.order = order && (i == count - 1);
+      wqes[q].push_back(entry);
+    end
+    touch(q);
+    db_fifo.push_back({15'd0, order, fence, 3'(queue_class_rung), 12'(q)});
+  endfunction
+
+  // Post WQEs without a doorbell, as a host does before it rings once for several.
+  function automatic void post(int q, int count, int size, bit fence = 0, bit order = 0);
+    wqe_t entry;
+    for (int i = 0; i < count; i++) begin
+      entry.size = 16'(size);
+      entry.fence = fence && (i == count - 1);
+      entry.order = order && (i == count - 1);
+      wqes[q].push_back(entry);
+    end
+  endfunction
+
+  function automatic void start_backlog(int q, int queue_class_rung, int size, int latency);
+    backlog_size[q] = size;
+    tx_latency[q] = latency;
+    ring(q, queue_class_rung, 1, size);
+  endfunction
+
+  // Send the queue's WQEs in order up to the budget, each flag opening its first WQE once, and queue one
+  // completion for the grant.
+  function automatic void on_grant_move(logic [31:0] grant);
+    int q;
+    int limit;
+    int sent;
+    bit fence;
+    bit order;
+    bit fence_exists;
+    bit order_exists;
+    bit fence_used;
+    bit order_used;
+    bit stop_fence;
+    bit stop_order;
+    bit empty;
+    bit fence_clear;
+    bit fence_unreached;
+    bit order_unreached;
+    completion_t entry;
+    wqe_t next;
+
+    q = int'(grant[11:0]);
+    fence = grant[21];
+    order = grant[22];
+    limit = 64 * int'(grant[20:15]);
+    fence_exists = 1'b0;
+    order_exists = 1'b0;
+    foreach (wqes[q][i]) begin
+      fence_exists |= wqes[q][i].fence;
+      order_exists |= wqes[q][i].order;
+    end
+
+    sent = 0;
+    fence_used = 1'b0;
+    order_used = 1'b0;
+    stop_fence = 1'b0;
+    stop_order = 1'b0;
+    while (sent < limit) begin
+      if (wqes[q].size() == 0) begin
+        if (backlog_size[q] == 0) break;
+        next.size = 16'(backlog_size[q]);
+        next.fence = 1'b0;
+        next.order = 1'b0;
+        wqes[q].push_back(next);
+      end
+      next = wqes[q][0];
+      if (next.fence) begin
+        if (!fence || fence_used) begin
+          stop_fence = 1'b1;
+          break;
+        end
+        fence_used = 1'b1;
+      end
+      if (next.order) begin
+        if (!order || order_used) begin
+          stop_order = 1'b1;
+          break;
+        end
+        order_used = 1'b1;
+      end
+      sent += int'(next.size);
+      void'(wqes[q].pop_front());
+    end
+
+    fence_clear = fence && (fence_used || !fence_exists);
+    fence_unreached = stop_fence || (fence && !fence_used && fence_exists);
+    order_unreached = stop_order || (order && !order_used && order_exists);
+    empty = (wqes[q].size() == 0) && (backlog_size[q] == 0);
+    if (sent > 65535) sent = 65535;
+
+    outstanding[q]++;
+    if (fence) blocked[q] = 1'b1;
+    entry.due = cycle + tx_latency[q];
+    if (pending[q].size() > 0 && pending[q][$].due > entry.due) entry.due = pending[q][$].due;
+    entry.data = {order_unreached, fence_unreached, fence_clear, empty, sent[15:0], q[11:0]};
+    if (pending[q].size() == 0) pending_queues.push_back(q);
+    pending[q].push_back(entry);
+  endfunction
+
+  function automatic void on_completion_move(logic [31:0] word);
+    int q;
+    q = int'(word[11:0]);
+    cpl_total++;
+    outstanding[q]--;
+    if (word[29] || word[30]) blocked[q] = 1'b0;
+    if (word[30]) fence_events[q]++;
+    if (word[31]) order_events[q]++;
+    if (trace) note($sformatf("completion %08h", word));
+  endfunction
+
+  function automatic void on_doorbell_move(logic [31:0] word);
+    int q;
+    q = int'(word[11:0]);
+    db_total++;
+    rung[q] = 1'b1;
+    queue_class[q] = int'(word[14:12]);
+    if (word[15]) fence_events[q]++;
+    if (word[16]) order_events[q]++;
+    if (flag_waiting && q == flag_queue) begin
+      flag_moved = cycle;
+      flag_armed = 1'b1;
+      flag_waiting = 1'b0;
+    end
+    if (trace) note($sformatf("doorbell %08h", word));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // per-case hooks on every grant presented
+
+  // spacing of the grants of watched queues
+  bit     spacing_watch [QUEUES];
+  longint spacing_worst [QUEUES];
+  int     spacing_limit;
+
+  // flag windows after a doorbell with order or fence
+  int     flag_queue;
+  bit     flag_is_fence;
+  longint flag_moved;
+  bit     flag_waiting;
+  bit     flag_armed;
+  bit     flag_carried;
+  longint flag_delay;
+  longint flag_unflagged_last;
+  int     flag_window;
+
+  function automatic void on_grant_present(logic [31:0] grant);
+    int q;
+    q = int'(grant[11:0]);
+    grants_total++;
+    grant_count[q]++;
+    class_grants[grant[14:12]]++;
+    if (trace) note($sformatf("grant %08h", grant));
+
+    // fields and rules that hold in every case
+    if (grant[31:23] != '0) fail($sformatf("grant %08h has reserved bits set", grant));
+    if (grant[20:15] == '0) fail($sformatf("grant %08h has a budget of 0", grant));
+    if (!rung[q]) fail($sformatf("grant %08h for a queue never rung", grant));
+    else if (int'(grant[14:12]) != queue_class[q])
+      fail($sformatf("grant %08h in class %0d, the queue was rung in class %0d", grant, grant[14:12], queue_class[q]));
+    if (blocked[q]) fail($sformatf("grant %08h while a fenced grant of the queue has not been cleared", grant));
+    if (grant[21]) begin
+      if (fence_grants[q] >= fence_events[q]) fail($sformatf("grant %08h carries a fence that no event set", grant));
+      fence_grants[q]++;
+    end
+    if (grant[22]) begin
+      if (order_grants[q] >= order_events[q]) fail($sformatf("grant %08h carries an order that no event set", grant));
+      order_grants[q]++;
+    end
+
+    if (spacing_watch[q] && last_grant[q] > 0 && cycle - last_grant[q] > spacing_worst[q]) begin
+      spacing_worst[q] = cycle - last_grant[q];
+      if (spacing_worst[q] > spacing_limit)
+        fail($sformatf("queue %0d granted %0d cycles after its previous grant, at most %0d allowed", q,
+                       spacing_worst[q], spacing_limit));
+    end
+    last_grant[q] = cycle;
+
+    if (flag_armed && q == flag_queue) begin
+      if (grant[flag_is_fence ? 21 : 22]) begin
+        flag_carried = 1'b1;
+        flag_armed = 1'b0;
+        flag_delay = cycle - flag_moved;
+      end else begin
+        flag_unflagged_last = cycle - flag_moved;
+        if (cycle - flag_moved > flag_window)
+          fail($sformatf("grant %08h without %s %0d cycles after the doorbell that set it, window %0d", grant,
+                         flag_is_fence ? "fence" : "order", cycle - flag_moved, flag_window));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // drivers and monitor
+
+  function automatic void drive_doorbell();
+    if (!db_valid || db_ready) begin
+      if (db_fifo.size() > 0) begin
+        db_current = db_fifo.pop_front();
+        db_valid <= 1'b1;
+        db_data <= db_current;
+      end else begin
+        db_valid <= 1'b0;
+      end
+    end
+  endfunction
+
+  // Offer the completion that has been due longest among the first ones of each queue.
+  function automatic void drive_completion();
+    int pick;
+    int q;
+    if (!cpl_valid || cpl_ready) begin
+      pick = -1;
+      foreach (pending_queues[i]) begin
+        q = pending_queues[i];
+        if (tx_hold[q] || pending[q][0].due > cycle) continue;
+        if (pick < 0 || pending[q][0].due < pending[pending_queues[pick]][0].due) pick = i;
+      end
+      if (pick >= 0) begin
+        q = pending_queues[pick];
+        cpl_current = pending[q].pop_front();
+        if (pending[q].size() == 0) pending_queues.delete(pick);
+        cpl_valid <= 1'b1;
+        cpl_data <= cpl_current.data;
+      end else begin
+        cpl_valid <= 1'b0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (rst_n === 1'b1 && !core_up && db_ready === 1'b1 && cpl_ready === 1'b1) core_up = 1'b1;
+
+    // grants: judge when first presented, then hold until taken
+    if (core_up && gnt_valid === 1'b1) begin
+      if (!gnt_pending) on_grant_present(gnt_data);
+      else if (gnt_data !== gnt_held) fail($sformatf("grant changed from %08h to %08h before it moved", gnt_held, gnt_data));
+      last_grant_cycle = cycle;
+      if (gnt_ready) begin
+        on_grant_move(gnt_data);
+        gnt_pending = 1'b0;
+      end else begin
+        gnt_pending = 1'b1;
+        gnt_held = gnt_data;
+      end
+    end else begin
+      if (core_up && gnt_pending) fail($sformatf("grant %08h withdrawn before it moved", gnt_held));
+      gnt_pending = 1'b0;
+    end
+
+    if (db_valid && db_ready === 1'b1) on_doorbell_move(db_current);
+    if (cpl_valid && cpl_ready === 1'b1) on_completion_move(cpl_current.data);
+
+    drive_doorbell();
+    drive_completion();
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // APB requester
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waits;
+    rdata = '0;
+    slverr = 1'b0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %03h got no pready in %0d pclk cycles", address, APB_TIMEOUT));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit slverr;
+    apb_access(1'b1, address, data, unused, slverr);
+    if (slverr) fail($sformatf("APB write of %08h to %03h ended with pslverr", data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    apb_access(1'b0, address, '0, data, slverr);
+    if (slverr) fail($sformatf("APB read of %03h ended with pslverr", address));
+  endtask
+
+  task automatic set_queue_cfg(input int q, input int weight, input int rate);
+    reg_write(REG_QUEUE_SEL, q);
+    reg_write(REG_QUEUE_CFG, (rate << 4) | weight);
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit in_list(int value, int list [$]);
+    foreach (list[i]) if (list[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // distinct queues of one bank from a start number upward, away from the ones in use
+  task automatic pick_in_bank(input int bank, input int count, input int start, inout int used [$], output int picked [$]);
+    picked = {};
+    for (int q = start; picked.size() < count; q = (q + 1) % QUEUES) begin
+      if (bank_of(q) == bank && !in_list(q, used)) begin
+        picked.push_back(q);
+        used.push_back(q);
+      end
+    end
+  endtask
+
+  function automatic int grants_of(int list [$]);
+    int sum;
+    sum = 0;
+    foreach (list[i]) sum += grant_count[list[i]];
+    return sum;
+  endfunction
+
+  // Stop every backlog, release held completions and wait until no grant is outstanding and the links are quiet.
+  task automatic drain(input string where);
+    int waited;
+    bit busy;
+    foreach (touched[i]) begin
+      backlog_size[touched[i]] = 0;
+      tx_hold[touched[i]] = 1'b0;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(50);
+      waited += 50;
+      busy = db_fifo.size() > 0 || pending_queues.size() > 0 || cycle - last_grant_cycle < 300;
+      foreach (touched[i]) if (outstanding[touched[i]] != 0) busy = 1'b1;
+    end while (busy && waited < 20000);
+    if (busy) fail({where, ": queues still busy 20,000 cycles after their backlogs stopped"});
+    else note({where, ": drained"});
+  endtask
+
+  function automatic void begin_case(string name);
+    case_errors = errors;
+    note({"case ", name});
+  endfunction
+
+  function automatic void end_case(string name);
+    note($sformatf("case %s: %s", name, (errors == case_errors) ? "pass" : "FAIL"));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // cases
+
+  // A lone backlogged queue in leaf word 63 of its class. After every visit the engine's search from its pointer
+  // finds nothing and wraps to the lowest set summary bit, which is bit 63 alone, so each lap takes exactly the
+  // wrapped search of the summary. One class gives one grant every two cycles with any number of backlogged
+  // queues, one included, while completions come within 128 cycles, so a window of W cycles holds W / 2 grants of
+  // each queue. The bench allows four fewer for the window's edges and the grant FIFO. A wrong word from the
+  // wrapped search costs one more leaf read each lap and halves the rate. Classes c and c + 4 run together, in
+  // different leaf memories, to fill the grant link without holding either engine back.
+  localparam int WRAP_SETTLE = 300;
+  localparam int WRAP_WINDOW = 400;
+
+  task automatic case_wrap_cadence();
+    int pair [2];
+    int earlier [2];
+    int count;
+    begin_case("wrap_cadence");
+    for (int c = 0; c < 4; c++) begin
+      pair[0] = 63 * 64 + 8 * c;
+      pair[1] = 63 * 64 + 8 * c + 5;
+      start_backlog(pair[0], c, 64, 40);
+      start_backlog(pair[1], c + 4, 64, 40);
+      wait_cycles(WRAP_SETTLE);
+      foreach (pair[i]) earlier[i] = grant_count[pair[i]];
+      wait_cycles(WRAP_WINDOW);
+      foreach (pair[i]) begin
+        count = grant_count[pair[i]] - earlier[i];
+        note($sformatf("wrap cadence: queue %0d (word 63, class %0d, bank %0d) granted %0d times in %0d cycles",
+                       pair[i], c + 4 * i, bank_of(pair[i]), count, WRAP_WINDOW));
+        if (count < WRAP_WINDOW / 2 - 4)
+          fail($sformatf("wrap cadence: queue %0d of class %0d in leaf word 63 granted %0d times in %0d cycles, at least %0d needed",
+                         pair[i], c + 4 * i, count, WRAP_WINDOW, WRAP_WINDOW / 2 - 4));
+      end
+      drain($sformatf("wrap cadence, classes %0d and %0d", c, c + 4));
+    end
+    end_case("wrap_cadence");
+  endtask
+
+  // Eight classes rate limited at once, twelve backlogged queues each, with slots of one cycle and interval 1.
+  // Each grant sends one 1 KB message, 16 units, and the quantum is 4, so a queue parks four times for every grant:
+  // the granting visit and three top-ups that grant nothing, none of which needs the grant link. The eight engines
+  // can offer up to four parks a cycle, while the sequencer appends at most one a cycle (two when paired), so the
+  // park queues fill, and each engine waits for its park credits.
+  //
+  // Share bound. While every park queue holds a park, the round robin gives each class one append in every eight,
+  // and an append takes at most one partner along, so a class's own appends are at least A / 8 - 1 of A appends,
+  // and all parks together are at most 2A. Each class thus gets at least P / 16 - 1 of P parks. With four parks a
+  // grant for every queue, give or take the one grant each of its twelve queues may have in hand at the window's
+  // edges, each class gets at least G / 16 - 13 of the G grants in the window. A sequencer that serves the classes
+  // in a fixed order leaves the last class's parks waiting while the others keep their queues full.
+  //
+  // Every queue must also come back: each is granted at least once in the window.
+  localparam int PARK_PER_CLASS = 12;
+  localparam int PARK_SETTLE = 2000;
+  localparam int PARK_WINDOW = 4000;
+  localparam logic [31:0] PARK_INTERVALS = (32'd3 << 20) | (32'd2 << 10) | 32'd1;
+
+  task automatic case_park_round_robin();
+    int used [$];
+    int picked [$];
+    int members [8][$];
+    int class_before [8];
+    int queue_before [QUEUES];
+    int total;
+    int count;
+    int floor_count;
+    begin_case("park_round_robin");
+    reg_write(REG_RATE_SLOT, 32'd1);
+    reg_write(REG_RATE_INTERVAL, PARK_INTERVALS);
+    for (int c = 0; c < 8; c++) begin
+      pick_in_bank(c, PARK_PER_CLASS / 2, 64 * c + 1, used, picked);
+      foreach (picked[i]) members[c].push_back(picked[i]);
+      pick_in_bank((c + 3) % 8, PARK_PER_CLASS / 2, 64 * c + 2048, used, picked);
+      foreach (picked[i]) members[c].push_back(picked[i]);
+      foreach (members[c][i]) set_queue_cfg(members[c][i], 0, c % 3 + 1);
+    end
+    for (int c = 0; c < 8; c++) foreach (members[c][i]) start_backlog(members[c][i], c, 1024, 4);
+    wait_cycles(PARK_SETTLE);
+
+    foreach (class_grants[c]) class_before[c] = class_grants[c];
+    for (int c = 0; c < 8; c++) foreach (members[c][i]) queue_before[members[c][i]] = grant_count[members[c][i]];
+    wait_cycles(PARK_WINDOW);
+    total = 0;
+    foreach (class_grants[c]) total += class_grants[c] - class_before[c];
+    floor_count = total / 16 - (PARK_PER_CLASS + 1);
+    note($sformatf("park round robin: %0d grants in %0d cycles, at least %0d a class", total, PARK_WINDOW, floor_count));
+    for (int c = 0; c < 8; c++) begin
+      count = class_grants[c] - class_before[c];
+      note($sformatf("park round robin: class %0d granted %0d times", c, count));
+      if (count < floor_count || count == 0)
+        fail($sformatf("park round robin: class %0d granted %0d times of %0d in %0d cycles, at least %0d needed", c,
+                       count, total, PARK_WINDOW, floor_count));
+      foreach (members[c][i]) begin
+        if (grant_count[members[c][i]] == queue_before[members[c][i]])
+          fail($sformatf("park round robin: rate-limited queue %0d of class %0d not granted in %0d cycles",
+                         members[c][i], c, PARK_WINDOW));
+      end
+    end
+
+    drain("park round robin");
+    for (int c = 0; c < 8; c++) foreach (members[c][i]) set_queue_cfg(members[c][i], 0, 0);
+    reg_write(REG_RATE_SLOT, RATE_SLOT_RESET);
+    reg_write(REG_RATE_INTERVAL, RATE_INTERVAL_RESET);
+    end_case("park_round_robin");
+  endtask
+
+  // Twelve backlogged queues of bank 6, three in each of classes 0 to 3, at rate code 1 with interval 1 and slots
+  // of two cycles, completions 300 cycles after the grant. Every grant costs bank 6 a visit, a link and an unpark,
+  // and each append of a pair sends two links to it. Spacing bound between two grants of one queue q:
+  //
+  //   24  q's park waits in its class's park queue behind at most two others (three queues a class), each turn of
+  //       the round robin at most one append of each of the four classes, each behind at most one drain start
+  //    2  a park appended at slot time s returns at slot s + 1, which comes within one slot period
+  //    5  the drain start waits behind at most one other, and q is at most the second of its list (a slot of two
+  //       cycles takes at most two appends), one walk step of four cycles
+  //   36  bank 6 takes one operation a cycle, wheel operations before visits, and nothing in the case waits
+  //       16 cycles there (no doorbells, and charges of queues that hold grant-table entries go to the table).
+  //       Ahead of q's link, unpark and next visit there are at most one link, one unpark and one visit of each of
+  //       the eleven other queues, since each holds at most one park at a time: 33, and q's own three
+  //    5  the unpark's result reaches q's release queue: 3 cycles of the bank pipeline and 2 as for a ready-bit
+  //       write to the engine (the release path's own latency is not stated)
+  //    7  the release queue holds at most the other two queues of q's class ahead, the engine takes one in each of
+  //       its read slots, every two cycles, and the visit follows one cycle after
+  //    4  the visit's result 3 cycles after the bank takes it, and the grant 1 cycle after the result
+  //   12  the grant waits in its class FIFO behind at most three older grants, each taken within one round of the
+  //       four classes
+  //
+  // 95 cycles in all. Each queue must also be granted again, which a walk that read a stale link would break.
+  localparam int LINK_SLOT = 4;
+  localparam int LINK_SETTLE = 1000;
+  localparam int LINK_WINDOW = 8000;
+  localparam int LINK_SPACING = 24 + 2 + 5 + 36 + 5 + 7 + 4 + 12;
+
+  task automatic case_link_before_drain();
+    int used [$];
+    int queues [$];
+    int worst;
+    int earlier;
+    begin_case("link_before_drain");
+    reg_write(REG_RATE_SLOT, LINK_SLOT);
+    pick_in_bank(6, 12, 300, used, queues);
+    foreach (queues[i]) set_queue_cfg(queues[i], 0, 1);
+    foreach (queues[i]) start_backlog(queues[i], i % 4, 64, 300);
+    wait_cycles(LINK_SETTLE);
+
+    spacing_limit = LINK_SPACING;
+    foreach (queues[i]) begin
+      spacing_watch[queues[i]] = 1'b1;
+      spacing_worst[queues[i]] = 0;
+      last_grant[queues[i]] = 0;
+    end
+    earlier = grants_of(queues);
+    wait_cycles(LINK_WINDOW);
+    worst = 0;
+    foreach (queues[i]) begin
+      spacing_watch[queues[i]] = 1'b0;
+      if (cycle - last_grant[queues[i]] > LINK_SPACING)
+        fail($sformatf("link before drain: queue %0d not granted in the last %0d cycles", queues[i],
+                       cycle - last_grant[queues[i]]));
+      if (spacing_worst[queues[i]] > worst) worst = int'(spacing_worst[queues[i]]);
+    end
+    note($sformatf("link before drain: %0d grants of twelve queues of bank 6 in %0d cycles, widest spacing %0d, bound %0d",
+                   grants_of(queues) - earlier, LINK_WINDOW, worst, LINK_SPACING));
+
+    drain("link before drain");
+    foreach (queues[i]) set_queue_cfg(queues[i], 0, 0);
+    reg_write(REG_RATE_SLOT, RATE_SLOT_RESET);
+    end_case("link_before_drain");
+  endtask
+
+  // Two backlogged queues of bank 5, in classes 2 and 3, take every cycle of the bank with their visits, and the
+  // grant link carries one grant a cycle. Their completions come one a cycle and go to the grant table. Six fenced
+  // queues of the bank, each granted once, hold their completions, which carry fence_clear and so need the bank's
+  // pipeline. Each is let go alone, and the interface specification gives each such completion the cost of one
+  // visit, one grant. The charge waits 16 cycles at the head of its bank's queue, while the completions of the
+  // two queues pile up behind it. Those must go on to the table afterwards, not through the crossbar ahead of
+  // visits. The bench allows four grants for the window's edges.
+  localparam int CHARGE_BANK = 5;
+  localparam int CHARGE_SETTLE = 400;
+  localparam int CHARGE_BASE = 400;
+  localparam int CHARGE_EVENTS = 6;
+  localparam int CHARGE_GAP = 150;
+  localparam int CHARGE_TAIL = 200;
+
+  task automatic case_charge_order();
+    int used [$];
+    int pair [$];
+    int fenced [$];
+    int earlier;
+    int count;
+    int window;
+    begin_case("charge_order");
+    pick_in_bank(CHARGE_BANK, 2, 100, used, pair);
+    pick_in_bank(CHARGE_BANK, CHARGE_EVENTS, 1000, used, fenced);
+
+    // one fenced grant each, completions held
+    foreach (fenced[i]) begin
+      tx_latency[fenced[i]] = 10;
+      tx_hold[fenced[i]] = 1'b1;
+      ring(fenced[i], 4, 1, 64, 1'b1);
+    end
+    wait_cycles(200);
+    foreach (fenced[i]) if (grant_count[fenced[i]] != 1)
+      fail($sformatf("charge order: fenced queue %0d granted %0d times, once expected", fenced[i], grant_count[fenced[i]]));
+
+    start_backlog(pair[0], 2, 64, 40);
+    start_backlog(pair[1], 3, 64, 40);
+    wait_cycles(CHARGE_SETTLE);
+
+    earlier = grants_of(pair);
+    wait_cycles(CHARGE_BASE);
+    count = grants_of(pair) - earlier;
+    note($sformatf("charge order: queues %0d and %0d of bank %0d granted %0d times in %0d cycles", pair[0], pair[1],
+                   CHARGE_BANK, count, CHARGE_BASE));
+    if (count < CHARGE_BASE - 4)
+      fail($sformatf("charge order: two backlogged queues of one bank granted %0d times in %0d cycles, at least %0d needed",
+                     count, CHARGE_BASE, CHARGE_BASE - 4));
+
+    earlier = grants_of(pair);
+    foreach (fenced[i]) begin
+      tx_hold[fenced[i]] = 1'b0;
+      wait_cycles(CHARGE_GAP);
+    end
+    wait_cycles(CHARGE_TAIL);
+    window = CHARGE_EVENTS * CHARGE_GAP + CHARGE_TAIL;
+    count = grants_of(pair) - earlier;
+    note($sformatf("charge order: %0d grants in %0d cycles with %0d fence_clear completions of bank %0d, %0d lost",
+                   count, window, CHARGE_EVENTS, CHARGE_BANK, window - count));
+    if (count < window - CHARGE_EVENTS - 4)
+      fail($sformatf("charge order: %0d grants in %0d cycles with %0d completions that need the bank's pipeline, at least %0d needed",
+                     count, window, CHARGE_EVENTS, window - CHARGE_EVENTS - 4));
+    foreach (fenced[i]) if (blocked[fenced[i]] || outstanding[fenced[i]] != 0)
+      fail($sformatf("charge order: fenced queue %0d still holds its grant", fenced[i]));
+
+    drain("charge order");
+    end_case("charge_order");
+  endtask
+
+  // Window for the fence and order flags after a doorbell. A doorbell that moves in cycle 0 is in the ingress
+  // register in cycle 1 and queued for its bank. Ahead of it there can be six doorbells of the same bank: four in
+  // the bank's queue, one in the ingress register and one in the other skid entry. A doorbell at the head of its
+  // bank's queue has waited 16 cycles after 16 cycles, and the crossbar then takes the aged sources in round
+  // robin, at most three others (completion, wheel, APB) before it, so it is taken within 19 cycles, and the one
+  // behind reaches the head in the next cycle: 20 cycles for each of the seven. A visit taken just before the ring
+  // still sees the old state, and its grant leaves the bank 2 cycles later. It can then wait in its class FIFO
+  // behind three older grants, each taken within one round of the n classes with grants waiting.
+  //
+  //   1 + 7 x 20 + 2 + 4n, with n = 6 here (classes 2 to 7): 167 cycles
+  localparam int DOORBELL_BANK = 3;
+  localparam int DOORBELL_AHEAD = 6;
+  localparam int DOORBELL_CLASSES = 6;
+  localparam int DOORBELL_WINDOW = 1 + (DOORBELL_AHEAD + 1) * (16 + 3 + 1) + 2 + 4 * DOORBELL_CLASSES;
+
+  task automatic flag_behind_doorbells(input int q, input int queue_class_rung, input bit fence, inout int used [$]);
+    int others [$];
+    pick_in_bank(DOORBELL_BANK, DOORBELL_AHEAD, 2000 + used.size() * 13, used, others);
+
+    // Post the flagged WQE behind 40 others, so that grants made before the flag took effect still find work.
+    post(q, 40, 64);
+    foreach (others[i]) ring(others[i], 4 + i % 4, 1, 64);
+    flag_queue = q;
+    flag_is_fence = fence;
+    flag_carried = 1'b0;
+    flag_unflagged_last = 0;
+    flag_window = DOORBELL_WINDOW;
+    flag_waiting = 1'b1;
+    ring(q, queue_class_rung, 1, 64, fence, !fence);
+    while (flag_waiting) @(posedge clk);
+    wait_cycles(2 * DOORBELL_WINDOW + 600);
+    if (!flag_carried)
+      fail($sformatf("doorbell wait: queue %0d had no grant with %s in %0d cycles after its doorbell", q,
+                     fence ? "fence" : "order", 2 * DOORBELL_WINDOW + 600));
+    note($sformatf("doorbell wait: queue %0d behind %0d doorbells of bank %0d, first grant with %s %0d cycles after the doorbell, last one without %0d, window %0d",
+                   q, DOORBELL_AHEAD, DOORBELL_BANK, fence ? "fence" : "order", flag_delay, flag_unflagged_last,
+                   DOORBELL_WINDOW));
+    flag_armed = 1'b0;
+  endtask
+
+  task automatic case_doorbell_wait();
+    int used [$];
+    int pair [$];
+    begin_case("doorbell_wait");
+    pick_in_bank(DOORBELL_BANK, 2, 500, used, pair);
+    start_backlog(pair[0], 2, 64, 40);
+    start_backlog(pair[1], 3, 64, 40);
+    wait_cycles(400);
+    flag_behind_doorbells(pair[0], 2, 1'b0, used);
+    flag_behind_doorbells(pair[1], 3, 1'b1, used);
+    drain("doorbell wait");
+    end_case("doorbell_wait");
+  endtask
+
+  // ------------------------------------------------------------------
+  // run control
+
+  task automatic power_on();
+    logic [31:0] status;
+    bit          slverr;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #60.0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    for (int waited = 0; !core_up && waited < INIT_LIMIT + 20; waited++) @(posedge clk);
+    if (!core_up) fail("db_ready and cpl_ready not high after initialization");
+
+    // The APB side learns of the end of initialization through its synchronizer, some pclk cycles later.
+    for (int tries = 0; tries < 20; tries++) begin
+      apb_access(1'b0, REG_STATUS, '0, status, slverr);
+      if (!slverr && status[0]) return;
+    end
+    fail("STATUS never reported initialization done");
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d grants, %0d doorbells, %0d completions", grants_total, db_total, cpl_total);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    string cases_arg;
+    string names [$];
+    int    start;
+
+    if (!$value$plusargs("case=%s", cases_arg)) cases_arg = "wrap_cadence,park_round_robin,link_before_drain,charge_order,doorbell_wait";
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.111;
+    if (clk_period <= 0.0) clk_period = 1.111;
+    trace = $test$plusargs("trace");
+    max_cycles = 200000;
+    errors = 0;
+    cycle = 0;
+    start = 0;
+    for (int i = 0; i <= cases_arg.len(); i++) begin
+      if (i == cases_arg.len() || cases_arg[i] == ",") begin
+        if (i > start) names.push_back(cases_arg.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    clocks_on = 1'b1;
+    power_on();
+    foreach (names[i]) begin
+      case (names[i])
+        "wrap_cadence": case_wrap_cadence();
+        "park_round_robin": case_park_round_robin();
+        "link_before_drain": case_link_before_drain();
+        "charge_order": case_charge_order();
+        "doorbell_wait": case_doorbell_wait();
+        default: fail({"unknown case ", names[i]});
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule
