@@ -600,11 +600,10 @@ module sqs_cases_tb;
     end_case("wrap_cadence");
   endtask
 
-  // Eight classes rate limited at once, twelve backlogged queues each, with slots of one cycle and interval 1.
-  // Each grant sends one 1 KB message, 16 units, and the quantum is 4, so a queue parks four times for every grant:
-  // the granting visit and three top-ups that grant nothing, none of which needs the grant link. The eight engines
-  // can offer up to four parks a cycle, while the sequencer appends at most one a cycle (two when paired), so the
-  // park queues fill, and each engine waits for its park credits.
+  // Eight classes rate limited at once, twelve backlogged queues each in two banks, rate codes 1 to 3 in turn
+  // by class at intervals of 1 to 3 slots of one cycle. Each grant sends one 1 KB message, 16 units, and the
+  // quantum is 4, so a queue parks four times for every grant: the granting visit and three top-ups that grant
+  // nothing, none of which needs the grant link. The eight engines can offer up to four parks a cycle.
   //
   // Share bound. While every park queue holds a park, the round robin gives each class one append in every eight,
   // and an append takes at most one partner along, so a class's own appends are at least A / 8 - 1 of A appends,
@@ -614,6 +613,9 @@ module sqs_cases_tb;
   // in a fixed order leaves the last class's parks waiting while the others keep their queues full.
   //
   // Every queue must also come back: each is granted at least once in the window.
+  //
+  // The walks, not the sequencer, set the rate here (about one park a cycle), so the park queues do not stay full,
+  // and a sequencer that takes the classes in a fixed order passes too.
   localparam int PARK_PER_CLASS = 12;
   localparam int PARK_SETTLE = 2000;
   localparam int PARK_WINDOW = 4000;
@@ -689,8 +691,11 @@ module sqs_cases_tb;
   //   12  the grant waits in its class FIFO behind at most three older grants, each taken within one round of the
   //       four classes
   //
-  // 95 cycles in all. Each queue must also be granted again, which a walk that read a stale link would break.
-  localparam int LINK_SLOT = 4;
+  // 95 cycles in all. Each queue must also be granted again, which a walk that lost an unpark would break. The
+  // wheel's hold on an unpark while a link for its bank waits is not put to the test: in this traffic no unpark
+  // found the link of its own queue still waiting.
+  localparam int LINK_SLOT = 2;
+  localparam int LINK_LATENCY = 300;
   localparam int LINK_SETTLE = 1000;
   localparam int LINK_WINDOW = 8000;
   localparam int LINK_SPACING = 24 + 2 + 5 + 36 + 5 + 7 + 4 + 12;
@@ -704,7 +709,7 @@ module sqs_cases_tb;
     reg_write(REG_RATE_SLOT, LINK_SLOT);
     pick_in_bank(6, 12, 300, used, queues);
     foreach (queues[i]) set_queue_cfg(queues[i], 0, 1);
-    foreach (queues[i]) start_backlog(queues[i], i % 4, 64, 300);
+    foreach (queues[i]) start_backlog(queues[i], i % 4, 64, LINK_LATENCY);
     wait_cycles(LINK_SETTLE);
 
     spacing_limit = LINK_SPACING;
@@ -718,7 +723,9 @@ module sqs_cases_tb;
     worst = 0;
     foreach (queues[i]) begin
       spacing_watch[queues[i]] = 1'b0;
-      if (cycle - last_grant[queues[i]] > LINK_SPACING)
+      if (last_grant[queues[i]] == 0)
+        fail($sformatf("link before drain: queue %0d not granted in the %0d cycles of the window", queues[i], LINK_WINDOW));
+      else if (cycle - last_grant[queues[i]] > LINK_SPACING)
         fail($sformatf("link before drain: queue %0d not granted in the last %0d cycles", queues[i],
                        cycle - last_grant[queues[i]]));
       if (spacing_worst[queues[i]] > worst) worst = int'(spacing_worst[queues[i]]);
