@@ -425,7 +425,10 @@ with parks queued, and both classes of a shared leaf memory rate limited.
      - Bench run ``test=rate``, case link before drain: twelve queues of
        one bank whose paired parks queue links for it while nearly every
        append goes to the next slot to drain, each granted again within
-       104 cycles. The testbench cannot see the link queue.
+       104 cycles. The testbench cannot see the link queue. Directed case
+       ``link_before_drain`` holds the same traffic to a spacing of 95
+       cycles derived from the specification. Neither case reaches an unpark
+       whose own queue's link still waits, so the hold itself is not tested.
    * - P2
      - With ``RATE_SLOT`` of 1 and two classes rate limited at intervals of
        1 and 2 slots, no two parks of the classes go to one slot, so every
@@ -470,7 +473,11 @@ with parks queued, and both classes of a shared leaf memory rate limited.
      - Bench run ``test=rate``, case park wait: 64 queues of eight classes,
        each granted again within the bound that the round robin gives. The
        case does not fill all eight park queues at once, and a sequencer
-       without the round robin passes it.
+       without the round robin passes it. Directed case
+       ``park_round_robin`` rate-limits all eight classes at once and holds
+       each to the share that the round robin guarantees. A sequencer with a
+       fixed order passes it too, because the walks set the park rate, so
+       the order of the classes is still not checked.
    * - P6
      - The handshake outputs come from flops, so after ``rst_n`` falls
        without a clock, ``db_ready``, ``cpl_ready`` or ``gnt_valid`` stays
@@ -519,9 +526,11 @@ earlier forms of the change, and the third found none in the RTL.
      - Each queued charge keeps its own count from the cycle it enters its
        bank's queue, so the charges behind it are aged only by their own
        wait.
-     - No bench case checks the busy classes' grants while charges queue.
-       Bench test ``test=charge_wait`` and run ``test=class`` in both
-       simulators pass with the final form.
+     - Directed case ``charge_order``: six ``fence_clear`` completions
+       behind a bank full of visits cost the two busy classes six grants,
+       and a copy of the RTL with the first form lost 384. Bench test
+       ``test=charge_wait`` and run ``test=class`` in both simulators pass
+       with the final form.
    * - C2
      - First form: a charge that leaves before 16 cycles, by the fast path
        or in a cycle without visits, starts the count again for the one
@@ -552,8 +561,9 @@ earlier forms of the change, and the third found none in the RTL.
      - The count handed over is held to 12, so the table has four cycles to
        take the new head, longer than the three in which a charge of the same
        queue in the pipeline keeps it from the table.
-     - Not covered by a bench case. The third reading's model of one bank
-       lost one visit for each such completion with the final form.
+     - Directed case ``charge_order``: each completion that needs the
+       pipeline costs one grant. With the count handed over no longer held
+       to 12, a copy of the RTL lost 24 grants for six such completions.
    * - C5
      - Second form: the wait bound of 67 cycles counted four cycles for
        every charge ahead, although a doorbell or APB source that has been
