@@ -195,3 +195,41 @@ estimates.
 
 You can check the placed layout against this floorplan with ``make flow-check``, which reads the placed DEF and
 the flow settings.
+
+Spare cells
+-----------
+
+The layout carries spare cells so that a later logic fix can be made as a metal-only ECO, by rewiring cells
+that are already placed. They make up about 1% of the cells, 768 spare cells against the 75,570 cells of the
+synthesized netlist of run flow-prep, in 96 clusters on a grid of 12 columns by 8 rows over the core. Each
+cluster stands at the centre of its grid cell (19.2 x 18.0 um), so that no logic lies more than about 13 um
+from a cluster, and holds one cell of each kind below with one tie cell.
+
+===================  ===================  ===========  ======
+Kind                 Cell                 In cluster   In all
+===================  ===================  ===========  ======
+inverter             ``INVx2``            1            96
+buffer               ``BUFx2``            1            96
+two-input NAND       ``NAND2x1``          1            96
+two-input NOR        ``NOR2x1``           1            96
+AND-OR-invert        ``AOI21x1``          1            96
+OR-AND-invert        ``OAI21x1``          1            96
+two-input mux        ``AO22x1``           1            96
+scan flop            ``SDFHx1``           1            96
+tie low              ``TIELOx1``          1            96
+===================  ===================  ===========  ======
+
+ASAP7 has no mux cell, so the mux spare is an ``AO22x1``, which makes a two-input mux with the cluster's
+inverter on the select. The flop is the scan flop that the flow swaps in for every register.
+
+Every input of a spare, the flop's clock included, is tied low by the cluster's tie cell, and every output is
+left open. The clusters go in right after the global placement that follows scan stitching, so no spare flop
+joins a chain, and with its clock tied low a spare flop gets no clock from the tree. A cluster whose grid point
+falls on a macro or its halo moves along its row to the nearest clear place. After legalization the spare cells
+are locked in place, and they and their tie nets are kept from every repair (dont_touch), from timing repair
+and buffer removal to the ECO stage. Every stage from placement on stops unless each cluster is whole, in place
+and tied as it was placed. The cell names start with ``spare_`` and give the cluster's column and row (for
+example ``spare_03_05_nand2``), so that you can find the nearest spare of a kind by name.
+
+The spare cells and their tie cells take 103.6 um2, 0.31% of the core. They count in the placed and final
+utilization that the floorplan and layout checks report.

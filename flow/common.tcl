@@ -69,6 +69,51 @@ proc require_port_names {} {
   }
 }
 
+# Stop unless every spare cluster is whole: each cell of its own kind, locked in place and kept from repair, every
+# input on the cluster's tie net and every other output open.
+proc require_spares {} {
+  global spare_prefix spare_columns spare_rows spare_cells spare_tie
+  set block [ord::get_db_block]
+  set kinds [concat [list tie $spare_tie] $spare_cells]
+  set faults {}
+  set count 0
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+      set cluster [format "%s%02d_%02d" $spare_prefix $column $row]
+      set low [$block findNet ${cluster}_low]
+      if {$low eq "NULL" || ![$low isDoNotTouch]} {
+        lappend faults "$cluster has lost its kept tie net"
+        continue
+      }
+      foreach {kind master_name} $kinds {
+        set inst [$block findInst ${cluster}_$kind]
+        if {$inst eq "NULL"} {
+          lappend faults "${cluster}_$kind is missing"
+          continue
+        }
+        if {[[$inst getMaster] getName] ne $master_name} { lappend faults "${cluster}_$kind is now [[$inst getMaster] getName]" }
+        if {![$inst isDoNotTouch]} { lappend faults "${cluster}_$kind is no longer kept from repair" }
+        if {[$inst getPlacementStatus] ne "LOCKED"} { lappend faults "${cluster}_$kind is [$inst getPlacementStatus], not locked" }
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getSigType] in {POWER GROUND}} continue
+          set tied [expr {[$iterm getNet] eq $low}]
+          set open [expr {[$iterm getNet] eq "NULL"}]
+          if {[$mterm getIoType] eq "INPUT" ? !$tied : ($kind eq "tie" ? !$tied : !$open)} {
+            lappend faults "${cluster}_$kind/[$mterm getName] is not as placed"
+          }
+        }
+        if {$kind ne "tie"} { incr count }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] { puts "spare fault: $fault" }
+    utl::error FLW 14 "[llength $faults] faults in the spare clusters."
+  }
+  puts "spare cells: $count in [expr {$spare_rows * $spare_columns}] clusters, each whole, locked and kept"
+}
+
 # Write the stage's database, DEF and netlist.
 proc save_stage {path} {
   require_port_names

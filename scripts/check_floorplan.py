@@ -506,7 +506,10 @@ def check_chains(layout, masters, settings, report):
             nets = following
         return False
 
-    scan_flops = {name for name, (master, *_rest) in layout["components"].items() if master.startswith("SDFH")}
+    # Spare flops keep every input tied and belong to no chain.
+    spare_prefix = settings.get("spare_prefix")
+    scan_flops = {name for name, (master, *_rest) in layout["components"].items() if master.startswith("SDFH")
+                  and not (spare_prefix and name.lstrip("\\").startswith(spare_prefix))}
     chains = {}
     seen = set()
     faults = []

@@ -14,6 +14,7 @@ DFT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
   $(wildcard models/*.sv)
 
 SCAN_NETLIST ?= build/place/placed.v
+SPARE_PREFIX ?= $(shell sed -n 's/^set spare_prefix //p' flow/$(TOP)/settings.tcl)
 SCAN_DIR ?= $(DFT_DIR)/scan
 SCAN_BENCH = tests/scan/scan_shift_tb.sv
 XPROP_NETLIST ?= build/synth/sqs.v
@@ -30,7 +31,7 @@ PASSED = grep -qE '^[1-9][0-9]* passed, 0 failed$$'
 scan-shift:
 	@test -s $(SCAN_NETLIST) || { echo "scan-shift: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) scripts/scan_shift/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
+	$(PYTHON) scripts/scan_shift/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) --spare-prefix $(SPARE_PREFIX) \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) --bench $(SCAN_BENCH)
 	@echo "shifting through the chains of $(SCAN_NETLIST)"
 	@start=$$(date +%s); $(call simulate,$(SCAN_DIR)/files.f $(SCAN_DIR)/plusargs.f,scan_shift_tb,$(SCAN_DIR)/shift.log,$(GATE_OPTIONS)); \

@@ -72,6 +72,31 @@ def main():
     if not logic:
         raise CheckError("the layout has no cells")
 
+    # spare cells, each cluster with one cell of every kind and its tie cell
+    prefix = settings.get("spare_prefix")
+    spare_area = 0.0
+    if prefix is not None:
+        words = tcl_words(settings["spare_cells"])
+        kinds = dict(zip(words[0::2], words[1::2]))
+        kinds["tie"] = settings["spare_tie"]
+        clusters = int(number(settings, "spare_columns")) * int(number(settings, "spare_rows"))
+        spares = {name.replace("\\", ""): cell for name, cell in logic.items()
+                  if name.replace("\\", "").startswith(prefix)}
+        found = {kind: 0 for kind in kinds}
+        wrong = []
+        for name, cell in spares.items():
+            kind = name.rsplit("_", 1)[-1]
+            if kinds.get(kind) != cell["master"]:
+                wrong.append(name)
+            else:
+                found[kind] += 1
+        spare_area = sum(cell["area"] for cell in spares.values())
+        mix = ", ".join(f"{found[kind]} {kind} ({kinds[kind].split('_')[0]})" for kind in kinds if kind != "tie")
+        count = sum(found[kind] for kind in kinds if kind != "tie")
+        report.result("spare cells", not wrong and all(found[kind] == clusters for kind in kinds),
+                      f"{count} in {clusters} clusters: {mix}, with {found['tie']} tie cells, "
+                      f"{spare_area:.1f} um2 in all" + (f", {len(wrong)} of another master such as {wrong[0]}" if wrong else ""))
+
     # hold buffers
     hold = [cell for name, cell in logic.items() if HOLD_BUFFER.match(name.replace("\\", ""))]
     hold_area = sum(cell["area"] for cell in hold)
@@ -90,7 +115,8 @@ def main():
     used = cell_area + sum(cell["area"] for cell in taps.values()) + sum(cell["area"] for cell in macros.values())
     utilization = used / (core_width * core_height)
     report.result("utilization", utilization <= limit,
-                  f"{utilization:.1%} of {core_width:.2f} x {core_height:.2f} um, at most {limit:.0%}")
+                  f"{utilization:.1%} of {core_width:.2f} x {core_height:.2f} um, spare cells "
+                  f"{spare_area / (core_width * core_height):.2%} of it, at most {limit:.0%}")
 
     # region density, cells and taps over the area outside the macro halos
     halo = number(settings, "macro_halo")

@@ -168,4 +168,5 @@ require_supplies 1
 
 estimate_parasitics -placement
 report_scenes $::env(STAGE_OUT).timing.rpt
+require_spares
 save_stage $::env(STAGE_OUT)

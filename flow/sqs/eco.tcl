@@ -242,6 +242,7 @@ puts "antenna violations: [check_antennas]"
 puts "wiring faults: [check_wiring]"
 
 # Write the views, then time the result on fresh extraction.
+require_spares
 save_stage $::env(STAGE_OUT)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scenes $::env(STAGE_OUT).after.rpt

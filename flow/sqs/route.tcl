@@ -60,4 +60,5 @@ detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer M1 -t
 puts "antenna violations: [check_antennas]"
 puts "wiring faults: [check_wiring]"
 
+require_spares
 save_stage $::env(STAGE_OUT)

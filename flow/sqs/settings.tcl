@@ -70,6 +70,22 @@ set max_slvt_share 0.28
 set core_chains 8
 set chain_balance 0.05
 
+# spare cells, one cluster of each kind at every point of a grid over the core (see the floorplan document)
+set spare_prefix spare_
+set spare_columns 12
+set spare_rows 8
+set spare_cells {
+  inv   INVx2_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  mux2  AO22x1_ASAP7_75t_L
+  flop  SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

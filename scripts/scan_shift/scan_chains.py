@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--core-chains", type=int, default=8)
     parser.add_argument("--core-clock", default="clk")
     parser.add_argument("--apb-clock", default="pclk")
+    parser.add_argument("--spare-prefix", help="name start of the spare flops, which belong to no chain")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -138,6 +139,10 @@ def main():
     print(f"reading {args.netlist}")
     netlist = Netlist(text)
     scan_flops = [name for name in netlist.master if netlist.is_scan_flop(name)]
+    if args.spare_prefix:
+        spares = [name for name in scan_flops if name.lstrip("\\").startswith(args.spare_prefix)]
+        scan_flops = [name for name in scan_flops if name not in set(spares)]
+        print(f"{len(spares)} spare flops left out of the chains")
     print(f"{len(netlist.master)} instances, {len(scan_flops)} scan flops")
 
     # trace every chain from its scan input
