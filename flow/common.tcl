@@ -265,3 +265,140 @@ proc late_arrival {pin clock scene} {
   }
   return $late
 }
+
+# Nets of the port paths: forward from each input and back from each output through gates, up to the registers
+# and macros. The clocks and the test ports are left out, since the timing models carry no arc of theirs.
+proc port_path_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk|pclk|scan_.*|test_mode)$} [$bterm getName]]} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          foreach other [$inst getITerms] {
+            if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  dict values $found
+}
+
+# Slowest transition at the loads of a net, in ps, over every scene.
+proc load_transition {net} {
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew > $slowest} { set slowest $slew }
+  }
+  return $slowest
+}
+
+# Larger drives of a cell in its own family and threshold flavour, weakest first, without the cells that repair
+# may not use.
+proc stronger_cells {master dont_use} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family drive - flavour]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${family}x(\\d+)(f?)_$flavour\$" [$other getName] -> other_drive fast]} continue
+      if {$other_drive <= $drive} continue
+      set barred 0
+      foreach pattern $dont_use { if {[string match $pattern [$other getName]]} { set barred 1 } }
+      if {!$barred} { lappend sizes [list [expr {$other_drive + ($fast eq "f" ? 0.5 : 0)}] [$other getName]] }
+    }
+  }
+  lmap size [lsort -real -index 0 $sizes] { lindex $size 1 }
+}
+
+# Resize a driver up within its family to the first size that brings its net's load transition under a limit in
+# ps, else to the size that comes nearest, and return the transition that it leaves.
+proc sharpen_driver {driver net limit dont_use} {
+  set cell [get_cells [$driver getName]]
+  set first [[$driver getMaster] getName]
+  set best [list [load_transition $net] $first]
+  foreach name [stronger_cells [$driver getMaster] $dont_use] {
+    replace_cell $cell $name
+    set transition [load_transition $net]
+    if {$transition < [lindex $best 0]} { set best [list $transition $name] }
+    if {$transition <= $limit} break
+  }
+  if {[get_property $cell ref_name] ne [lindex $best 1]} { replace_cell $cell [lindex $best 1] }
+  return [lindex $best 0]
+}
+
+# Keep the load transitions of port-path nets under a limit in ps: drivers are resized up within their family, and
+# a net that no size brings under it gets a buffer ahead of its loads. The two timers' delay calculations part on
+# slow input transitions, so the block's timing models follow its layout only where these stay sharp. A larger
+# driver loads the net before it, so the nets are walked again while a pass changes any cell.
+proc sharpen_port_paths {limit dont_use} {
+  set block [ord::get_db_block]
+  set nets [port_path_nets]
+  set resized 0
+  set buffered 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed 0
+    set over 0
+    set slow {}
+    foreach net $nets {
+      if {[load_transition $net] <= $limit} continue
+      incr over
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} continue
+      set before [[$driver getMaster] getName]
+      set transition [sharpen_driver $driver $net $limit $dont_use]
+      if {[[$driver getMaster] getName] ne $before} { incr changed }
+      set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+      if {$transition > $limit && $loads > 1 && ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        lappend slow [list $net $driver]
+      }
+    }
+
+    # Buffer the loads of a gate that no size of its own brings under the limit, and size the buffer the same way.
+    # A buffer or inverter at its strongest is left alone, since one more stage adds nothing.
+    foreach entry $slow {
+      lassign $entry net driver
+      set name port_slew[incr buffered]
+      set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name \
+        -net_name ${name}_net]
+      set output [lindex [lmap iterm [$buffer getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+      sharpen_driver $buffer [$output getNet] $limit $dont_use
+      lappend nets [$output getNet]
+      incr changed
+    }
+    incr resized $changed
+    puts [format "port path transitions, pass %d: %d of %d nets over %.0f ps, %d cells resized or added" $pass $over \
+      [llength $nets] $limit $changed]
+    if {!$changed} break
+  }
+
+  set left {}
+  foreach net $nets {
+    set transition [load_transition $net]
+    if {$transition > $limit} { lappend left [list $transition [$net getName]] }
+  }
+  set left [lsort -real -decreasing -index 0 $left]
+  puts [format "port path transitions: %d cells resized, %d buffers added, %d nets still over %.0f ps%s" \
+    [expr {$resized - $buffered}] $buffered [llength $left] $limit \
+    [expr {[llength $left] ? [format ", worst %.1f ps on %s" {*}[lindex $left 0]] : ""}]]
+}

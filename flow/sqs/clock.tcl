@@ -157,6 +157,7 @@ report_scenes $::env(STAGE_OUT).before_repair.rpt
 
 # timing repair at both corners in both modes
 repair_design
+sharpen_port_paths $port_path_transition $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 global_connect

@@ -185,6 +185,7 @@ if {!$timing_ok} {
 
   # repair on the extracted wires, under an open incremental global route
   global_route -start_incremental
+  sharpen_port_paths $port_path_transition $dont_use_cells
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
   detailed_placement

@@ -24,6 +24,7 @@ puts "global route totals: $overflow"
 # repair on global routes
 estimate_parasitics -global_routing
 repair_design
+sharpen_port_paths $port_path_transition $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 detailed_placement

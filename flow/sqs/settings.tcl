@@ -108,6 +108,8 @@ set macro_lead_ceiling 10
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 10
+# Port paths keep their transitions under 40 ps at SS, where the router's timer and the open timer still agree.
+set port_path_transition 40
 
 # regions for the density check, x0 y0 x1 y1 in um of the reference core
 set regions {
