@@ -402,3 +402,23 @@ proc sharpen_port_paths {limit dont_use} {
     [expr {$resized - $buffered}] $buffered [llength $left] $limit \
     [expr {[llength $left] ? [format ", worst %.1f ps on %s" {*}[lindex $left 0]] : ""}]]
 }
+
+# Print each scene's worst hold slack and its endpoints under a margin in ps, with the worst of them, and return
+# the count over all scenes.
+proc report_hold_margin {margin} {
+  set under 0
+  foreach scene {slow_func fast_func slow_shift fast_shift} {
+    set ends [find_timing_paths -scene $scene -path_delay min -slack_max [expr {$margin - 0.005}] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set names [lsort -unique [lmap end $ends { get_full_name [get_property $end endpoint] }]]
+    set text [format "hold at %s: worst %.2f ps, %d endpoints under the %.0f ps margin" $scene \
+      [worst_slack -min -scene $scene] [llength $names] $margin]
+    if {[llength $ends]} {
+      set end [lindex $ends 0]
+      append text [format " (worst %s at %.2f ps)" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    puts $text
+    incr under [llength $names]
+  }
+  return $under
+}

@@ -159,7 +159,8 @@ report_scenes $::env(STAGE_OUT).before_repair.rpt
 repair_design
 sharpen_port_paths $port_path_transition $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_overshoot -max_buffer_percent $hold_buffer_percent \
+  -warn_on_max_buffer_count
 global_connect
 
 # detailed placement
@@ -169,5 +170,6 @@ require_supplies 1
 
 estimate_parasitics -placement
 report_scenes $::env(STAGE_OUT).timing.rpt
+report_hold_margin $hold_margin
 require_spares
 save_stage $::env(STAGE_OUT)

@@ -161,11 +161,13 @@ report_scenes $::env(STAGE_OUT).before.rpt
 set setup_before [worst_slack -max -scene slow_func]
 set hold_before [worst_slack -min -scene fast_func]
 puts [format "before the ECO: setup wns %.2f ps at SS, hold wns %.2f ps at FF" $setup_before $hold_before]
+set setup_worst [tcl::mathfunc::min {*}[lmap scene {slow_func fast_func slow_shift fast_shift} { worst_slack -max -scene $scene }]]
+set hold_under [report_hold_margin $hold_margin]
 
-# Pass a clean database without violations through unchanged. Extraction drops the router's patches from what
-# the session would write, so the input files are copied rather than written again, and dated now, so that make
-# sees the stage done.
-set timing_ok [expr {$setup_before >= 0 && $hold_before >= 0}]
+# Pass a clean database through unchanged when setup holds and every endpoint keeps the hold margin in both modes
+# at both corners. Extraction drops the router's patches from what the session would write, so the input files
+# are copied rather than written again, and dated now, so that make sees the stage done.
+set timing_ok [expr {$setup_worst >= 0 && $hold_under == 0}]
 if {$timing_ok && ![llength $markers] && $open_wires == 0} {
   puts "no ECO needed"
   file mkdir [file dirname $::env(STAGE_OUT)]
@@ -187,7 +189,8 @@ if {!$timing_ok} {
   global_route -start_incremental
   sharpen_port_paths $port_path_transition $dont_use_cells
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+  repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_overshoot -max_buffer_percent $hold_buffer_percent \
+    -warn_on_max_buffer_count
   detailed_placement
   check_placement -verbose
   global_connect
@@ -249,3 +252,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scenes $::env(STAGE_OUT).after.rpt
 puts [format "after the ECO: setup wns %.2f ps at SS, hold wns %.2f ps at FF" \
   [worst_slack -max -scene slow_func] [worst_slack -min -scene fast_func]]
+
+# Fail the stage on any endpoint under the hold margin, and take its views away so that make runs it again.
+set hold_under [report_hold_margin $hold_margin]
+if {$hold_under > 0} {
+  foreach extension {odb def v} { file delete $::env(STAGE_OUT).$extension }
+  utl::error FLW 31 "$hold_under endpoints are under the hold margin of $hold_margin ps after the ECO."
+}

@@ -26,7 +26,8 @@ estimate_parasitics -global_routing
 repair_design
 sharpen_port_paths $port_path_transition $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_overshoot -max_buffer_percent $hold_buffer_percent \
+  -warn_on_max_buffer_count
 detailed_placement
 check_placement -verbose
 global_connect
@@ -38,6 +39,7 @@ global_route -allow_congestion -congestion_report_file $::env(STAGE_OUT).congest
 set text [utl::teeStringEnd]
 estimate_parasitics -global_routing
 report_scenes $::env(STAGE_OUT).global.rpt
+report_hold_margin $hold_margin
 write_db $::env(STAGE_OUT)_global.odb
 set totals [regexp -all -inline -line {^Total\s.*$} $text]
 if {![llength $totals]} {

@@ -108,6 +108,9 @@ set macro_lead_ceiling 10
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 10
+# Hold repair aims 3 ps past the margin at the ends that miss it, because legalization and routing took up to 1.7 ps
+# of it back in release 1.2.
+set hold_overshoot 3
 # Port paths keep their transitions under 40 ps at SS, where the router's timer and the open timer still agree.
 set port_path_transition 40
 
