@@ -114,7 +114,9 @@ def main():
         "     - FF late max (ps)",
     ]
     if before:
-        lines[0] += f" Each change is from run {args.before_run}."
+        lines[0] += f" The figures of run {args.before_run} come from {args.before}, and each change is from them."
+        for name in ("SS early min", "SS late max", "FF early min", "FF late max"):
+            lines.append(f"     - {name}, {args.before_run} (ps)")
         lines.append(f"     - change from {args.before_run}")
     for label, clock, names in ROWS:
         sinks, slow_early, slow_late = merge(slow, names, args.ss)
@@ -133,6 +135,7 @@ def main():
         if before:
             if label not in before:
                 sys.exit(f"FAIL {args.before} has no group {label}")
+            lines += [f"     - {value:.1f}" for value in before[label][1:]]
             lines.append(f"     - {change_text(before[label], (sinks, slow_early, slow_late, fast_early, fast_late))}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
