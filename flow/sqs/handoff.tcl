@@ -102,6 +102,18 @@ set model_sdc $out_dir/${design}_func_$corner.model.sdc
 filter_sdc $out_dir/${design}_func.sdc $model_sdc "$design functional mode for the $corner timing model" {^set_driving_cell }
 read_constraints $model_sdc
 
+# Stop if the session holds more than this corner's cells or the model's constraints still name a driving cell,
+# because the model writer would put the slow clock-to-output or the clock port's driver into every arc.
+if {[llength [get_lib_cells */BUFx2_ASAP7_75t_L]] != 1} {
+  utl::error FLW 43 "The $corner timing view must be written with one corner's libraries alone."
+}
+set in [open $model_sdc]
+set model_text [read $in]
+close $in
+if {[regexp -line {^\s*set_driving_cell} $model_text]} {
+  utl::error FLW 44 "The constraints of the $corner timing model still set a driving cell."
+}
+
 # Extract with the platform's rules. The first pass stops on metal that the router left touching another net, and
 # gives the count, and the second keeps those shapes in the parasitics.
 set faults 0
