@@ -19,26 +19,20 @@ pins (``rclk`` and ``wclk``).
 
 .. include:: insertion_table.rst
 
-The figures are from run release-1.2, on the ECO layout. The last column
-states each group's change from the table of release 1.1
-(doc/insertion_table_release_1_1.rst), which a top built against release 1.1
-balanced its tree to. The ECO added 120 flops to the ingress units and
-crossbar group, on existing leaves of the tree, three at most on one leaf,
-and moved no clock buffer, so every arrival changed by 0.5 ps or less except
-the late arrivals of that group (2.9 ps at SS, 2.1 ps at FF) and of the
-timing wheel's flops, which share leaves with them (3.2 ps and 1.5 ps). At SS
-every sink arrives within 318.7 ps of the ``clk`` pin (318.4 ps in release
-1.1), with a mean late arrival of about 300 ps, and the skew of ``clk`` is
-30.0 ps (28.3 ps at FF). The host-interface and transmit blocks are built to
-the same cap of 350 ps, so your top must build the shared root to the
-``clk`` pin of each copy of ``sqs`` with the same arrival as at their clock
-pins, and no later than 31.3 ps after it, to keep every sink within the cap.
-To align the mean arrival with blocks built to the full 350 ps, deliver
-``clk`` to this block about 50 ps later than to theirs. A top balanced to
-release 1.1 needs no change for these differences. The register file clock
-pins lead the flops that feed them by at most 9.8 ps at SS and 8.3 ps at
-FF. These figures rest on the register file's typical-only timing view and
-are estimates.
+The figures are from run flow-prep, the layout flow prepared for release
+2.0 on the sources with the charge age rule, and were read with the sign-off
+extraction of that run. The columns beside them and the last column give
+release 1.2's figures (doc/insertion_table_release_1_2.rst) and each group's
+change from them. This layout is not a release: its sign-off misses setup by
+11.2 ps at SS on the path from ``rst_n`` to ``cpl_ready`` (see the run
+record flow-prep). At SS every ``clk`` sink arrives within 326.3 ps of the
+``clk`` pin (318.7 ps in release 1.2), most groups 6 to 14 ps later than in
+release 1.2, and the skew of ``clk`` is 29.5 ps (18.7 ps at FF). The ``pclk``
+flops arrive about 20 ps earlier. A top balanced to release 1.2 must take
+these changes into account once a release is built from this flow. The
+register file clock pins lead the flops that feed them by at most 10.4 ps at
+SS and 6.8 ps at FF. These figures rest on the register file's typical-only
+timing view and are estimates.
 
 Ports
 -----
