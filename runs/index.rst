@@ -268,6 +268,15 @@ failing test.
      - incremental, 1,064 nets routed by the ECO
      - 0 router, 0 DRC, LVS clean
      - 12,740.8 without macros
+   * - flow-prep
+     - 10566d1
+     - routed, GDS, hand-off views and read-back, sign-off timing and layout groups
+     - -11.2 (``rst_n`` to ``cpl_ready``), +65.5 between registers
+     - -11.2
+     - +10.8
+     - 159 over the adjusted capacity, 0 edges short of tracks
+     - 0 router
+     - 13,090 without macros, 768 spare cells among them
    * - eco-1
      - 695b893
      - charge age ECO on the routed release 1.1, filled, GDS, sign-off checks frozen, equiv, structure, crossings, bench, slack, electrical
@@ -362,6 +371,10 @@ Records
   both configurations SIGNOFF OPEN with one goal open, the ECO's frozen,
   equivalence and scan checks, figures and hand-off read-back; its figures
   are in signoff.csv.
+- flow-prep: the layout flow of release 2.0 on the charge age sources, with
+  spare cells, the hold margin held at every endpoint and port-path
+  transitions under 40 ps; sign-off misses setup by 11.2 ps on ``rst_n`` to
+  ``cpl_ready``, and the hand-off read-back still misses 8 of 24.
 - eco-2: the final charge age patch carried into release 1.1 with 120 new
   registers.
 
