@@ -70,6 +70,22 @@ set max_slvt_share 0.28
 set core_chains 8
 set chain_balance 0.05
 
+# spare cells, one cluster of each kind at every point of a grid over the core (see the floorplan document)
+set spare_prefix spare_
+set spare_columns 12
+set spare_rows 8
+set spare_cells {
+  inv   INVx2_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  mux2  AO22x1_ASAP7_75t_L
+  flop  SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -92,6 +108,11 @@ set macro_lead_ceiling 10
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 10
+# Hold repair aims 3 ps past the margin at the ends that miss it, because legalization and routing took up to 1.7 ps
+# of it back in release 1.2.
+set hold_overshoot 3
+# Port paths keep their transitions under 40 ps at SS, where the router's timer and the open timer still agree.
+set port_path_transition 40
 
 # regions for the density check, x0 y0 x1 y1 in um of the reference core
 set regions {
