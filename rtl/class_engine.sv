@@ -39,6 +39,7 @@ module class_engine
   input  visit_result_t result,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic          grant_pop,
+  input  logic          grant_crowded,
   input  logic [1:0]    park_pop
 );
 
@@ -153,7 +154,12 @@ module class_engine
   // A read or take finds its queue in the next cycle, after any find of this
   // cycle has taken its credits and its place in the visit queue.
   assign find_now = data_valid | release_pending;
-  assign credits_ok = (grant_credit > $bits(grant_credit)'(find_now)) & (park_credit > $bits(park_credit)'(find_now));
+  localparam int CROWDED_HELD = GRANT_CREDITS / 2;
+
+  logic [$clog2(GRANT_CREDITS+1)-1:0] grant_held;
+
+  assign grant_held = $bits(grant_credit)'(find_now) + (grant_crowded ? $bits(grant_credit)'(CROWDED_HELD) : '0);
+  assign credits_ok = (grant_credit > grant_held) & (park_credit > $bits(park_credit)'(find_now));
   assign visit_room = (2'(visit_count) + 2'(find_now)) < 2'(VISIT_DEPTH);
 
   always_comb begin

@@ -12,6 +12,7 @@ module grant_arb
   input  logic [NUM_CLASSES-1:0]          result_valid,
   input  visit_result_t [NUM_CLASSES-1:0] result,
   output logic [NUM_CLASSES-1:0]          grant_pop,
+  output logic                            grant_crowded,
 
   output logic                            gnt_valid,
   input  logic                            gnt_ready,
@@ -54,6 +55,10 @@ module grant_arb
   endfunction
 
   // grant FIFO of each class
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
+
   grant_t [NUM_CLASSES-1:0][DEPTH-1:0]      entry;
   logic [NUM_CLASSES-1:0][POINTER_BITS-1:0] head;
   logic [NUM_CLASSES-1:0][POINTER_BITS-1:0] tail;
@@ -158,10 +163,10 @@ module grant_arb
     end else begin
       for (int e = 0; e < NUM_CLASSES; e++) begin
         if (store[e]) begin
-          tail[e] <= tail[e] + POINTER_BITS'(1);
+          tail[e] <= next_pointer(tail[e]);
         end
         if (remove[e]) begin
-          head[e] <= head[e] + POINTER_BITS'(1);
+          head[e] <= next_pointer(head[e]);
         end
         count[e] <= count[e] + COUNT_BITS'(store[e]) - COUNT_BITS'(remove[e]);
       end
@@ -185,6 +190,25 @@ module grant_arb
     end else begin
       grant_pop <= taken;
       grant_moved <= gnt_valid & gnt_ready;
+    end
+  end
+
+  // Tell the engines when more than two classes have grants waiting, so that
+  // each then fills only half its FIFO and a grant waits at most four rounds.
+  logic [$clog2(NUM_CLASSES+1)-1:0] classes_waiting;
+
+  always_comb begin
+    classes_waiting = '0;
+    for (int e = 0; e < NUM_CLASSES; e++) begin
+      classes_waiting = classes_waiting + $bits(classes_waiting)'(count[e] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_crowded <= 1'b0;
+    end else begin
+      grant_crowded <= classes_waiting > $bits(classes_waiting)'(2);
     end
   end
 

@@ -214,6 +214,7 @@ module sqs
   logic [NUM_CLASSES-1:0]          result_valid;
   visit_result_t [NUM_CLASSES-1:0] result;
   logic [NUM_CLASSES-1:0]          grant_pop;
+  logic                            grant_crowded;
   logic [NUM_CLASSES-1:0][1:0]     park_pop;
 
   for (genvar e = 0; e < NUM_CLASSES; e++) begin : g_class
@@ -244,6 +245,7 @@ module sqs
       .result_valid (result_valid[e]),
       .result       (result[e]),
       .grant_pop    (grant_pop[e]),
+      .grant_crowded (grant_crowded),
       .park_pop     (park_pop[e])
     );
   end
@@ -391,6 +393,7 @@ module sqs
     .result_valid (result_valid),
     .result       (result),
     .grant_pop    (grant_pop),
+    .grant_crowded (grant_crowded),
     .gnt_valid    (gnt_valid_unit),
     .gnt_ready    (gnt_ready),
     .gnt_data     (gnt_data),
