@@ -442,6 +442,31 @@ Rules that keep wakeups and queues from being lost
   the doorbell and APB sources take at most one cycle each and the charge
   source at most four, so only those two go ahead of the charges, each at
   most once in 17 cycles, and they add at most six.
+- A doorbell waits at most 140 cycles for its bank while the bank takes an
+  operation every cycle. Only the doorbell, completion, wheel and APB sources
+  count their waits, and engine visits do not. The doorbell ingress holds four
+  ring operations for each bank behind its ingress register and its two-entry
+  skid buffer, so a doorbell that has moved on the link finds at most six
+  doorbells of its bank ahead of it. A doorbell's count starts when it reaches
+  the head of its bank's queue and reaches 16 after 16 cycles. Only the
+  completion, wheel and APB sources can have waited as long, and the crossbar
+  takes aged sources in round-robin order, so the doorbell is taken within
+  three more cycles. The doorbell behind it starts its own count in the next
+  cycle, so each of the seven takes at most 20 cycles, and a doorbell that
+  moves in cycle 0 is taken by its bank no later than cycle 141.
+- A visit taken just before the ring still sees the older state. Its grant
+  leaves the bank 2 cycles later and waits in its class's grant FIFO behind
+  at most seven older grants, each taken within one round of the n classes
+  with grants waiting. A grant presented more than 143 + 8n cycles after a
+  doorbell (207 cycles with eight classes) has therefore seen its ring: it
+  carries the doorbell's order flag, or its fence flag, unless an earlier
+  grant carried the flag. While more than two classes have grants waiting, an
+  engine finds no queue while it holds more than four of its grants, so once
+  the grants queued before that have left, a grant waits behind at most three
+  and the window is 143 + 4n cycles (175 with eight classes). In the directed
+  case ``doorbell_wait``, a doorbell behind six others of a bank whose cycles
+  are all taken by visits reached the grant link with its order flag 124
+  cycles after it moved, with four grant credits an engine.
 - Each engine has at most one visit waiting at the crossbar, and bank
   pipelines have a fixed length. The results of one engine's visits therefore
   return in order, at most one a cycle, so each class's grant FIFO and park
@@ -729,7 +754,10 @@ read slots and eight lost none.
 
 A grant credit is held from the find until its grant leaves the grant FIFO
 for the output register, and the credit counts again a cycle later. At the
-rate-limited workload each class needs half the link. With four credits
+rate-limited workload each class needs half the link. The grant arbiter
+tells the engines when more than two classes have grants waiting, and each
+engine then keeps four of its credits back, so that with many classes a grant
+waits behind at most three others of its class as before. With four credits
 each engine found about 0.47 queues a cycle, so a credit's loop from the find
 through the bank, the FIFO and the output register took about 8.5 cycles,
 and the link carried 938 and 829 per mille (run bench-rate-4). With eight the

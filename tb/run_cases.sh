@@ -56,8 +56,8 @@ for name in "${cases[@]}"; do
   else
     verdict=FAIL
     failed=$((failed + 1))
-    # A failing case stays in. It counts as listed when signoff/pending holds a row for it.
-    if grep -qE "^bench_case_$name " signoff/pending 2>/dev/null; then
+    # A failing case stays in. It counts as listed when tb/pending holds a row for it.
+    if grep -qE "^bench_case_$name " tb/pending 2>/dev/null; then
       listed=$((listed + 1))
       verdict="FAIL, listed"
     fi
@@ -68,5 +68,5 @@ for name in "${cases[@]}"; do
     grep -m 5 -e '^ERROR' -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/    /'
   fi
 done
-echo "$passed passed, $failed failed, $listed of them listed as open in signoff/pending"
+echo "$passed passed, $failed failed, $listed of them listed as open in tb/pending"
 [ $failed -eq $listed ]
