@@ -625,6 +625,7 @@ class TimingWheel:
         self.walkers = [None] * WHEEL_WALKERS
         self.park_queues = [deque() for _ in range(self.num_classes)]
         self.class_pointer = self.num_classes - 1
+        self.append_list = 0
         self.last_was_drain = False
         self.members = set()
         self.cycle = 0
@@ -773,13 +774,18 @@ class TimingWheel:
         if chosen is None:
             return None
 
-        # partner of another class with the same interval
+        # partner: the lowest other class with the same interval, else the
+        # next park of the same class with the same rate code
         traffic_class, interval = chosen
-        for offset in range(1, self.num_classes):
-            other = (traffic_class + offset) % self.num_classes
+        for other in range(self.num_classes):
             parks = self.park_queues[other]
-            if parks and parks[0].ready_cycle <= self.cycle and interval_of(parks[0].rate) == interval:
+            if other == traffic_class or not parks:
+                continue
+            if parks[0].ready_cycle <= self.cycle and interval_of(parks[0].rate) == interval:
                 return traffic_class, other, interval
+        parks = self.park_queues[traffic_class]
+        if len(parks) > 1 and parks[1].ready_cycle <= self.cycle and parks[1].rate == parks[0].rate:
+            return traffic_class, traffic_class, interval
         return traffic_class, None, interval
 
     def commit_append(self, choice):
@@ -787,11 +793,13 @@ class TimingWheel:
         self.class_pointer = traffic_class
         target = (self.slot_time + interval) % WHEEL_SLOTS
         appended = []
-        for which, source in enumerate((traffic_class, partner)):
+        first_list = self.append_list
+        self.append_list ^= 1
+        for index, source in enumerate((traffic_class, partner)):
             if source is None:
                 continue
             park = self.park_queues[source].popleft()
-            front = self.push(park.queue, target, which)
+            front = self.push(park.queue, target, first_list ^ index)
             appended.append((park.queue, self.slot_time, target, front))
         return appended
 

@@ -392,7 +392,8 @@ def test_parked_queue_list_links():
         scheduler.step()
     assert [scheduler.queues[queue].P for queue in (7, 9, 11)] == [1, 1, 1]
     assert [queue for _, queue, _, _ in scheduler.parks] == [7, 9, 11]
-    assert [scheduler.queues[queue].N for queue in (7, 9, 11)] == [7, 7, 9]
+    # appends alternate between the slot's two lists, each ending on itself
+    assert [scheduler.queues[queue].N for queue in (7, 9, 11)] == [7, 9, 7]
 
 
 def test_long_interval_park_waits_for_the_lag_then_keeps_its_interval():
