@@ -267,13 +267,15 @@ proc late_arrival {pin clock scene} {
 }
 
 # Nets of the port paths: forward from each input and back from each output through gates, up to the registers
-# and macros. The clocks and the test ports are left out, since the timing models carry no arc of theirs.
+# and macros. The clocks and the test ports are left out, since the timing models carry no arc of theirs. The
+# resets are left out too: their cones are the reset trees of the whole core, whose extra buffers put 43 ps on the
+# reset path to cpl_ready, which has no slack to give.
 proc port_path_nets {} {
   set block [ord::get_db_block]
   set found [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk|pclk|scan_.*|test_mode)$} [$bterm getName]]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk|pclk|rst_n|presetn|scan_.*|test_mode)$} [$bterm getName]]} continue
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list $net]
     while {[llength $nets]} {
