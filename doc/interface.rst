@@ -385,15 +385,17 @@ it, with the budget of one quantum each.
 
 With every queue of two active classes rate limited at one rate code, rates
 that add up to at least one top-up a cycle, and completions that charge no
-more than the quantum, the grant link's rate is set by the wheel's walkers
-and sequencer, and run bench-rate-4 measures it. Parks of classes with different intervals can't
-share an append, so each append then serves one park. The wheel's sequencer
+more than the quantum, the grant link carries one grant a cycle (1,000 per
+mille in run bench-rate-4, with slots of 4 cycles and intervals of 50 slots).
+Parks of classes with different intervals can't share an append, so each
+append then serves one park, or two of one class. The wheel's sequencer
 takes a drain start for each slot that holds queues, at most one in two
 cycles while parks wait, and an append in each other cycle, so parks that
 can't be paired are served at no less than half a park a cycle while the
 drains keep up with the slot time (see Rate limiting). With ``RATE_SLOT`` 1
-and two classes at intervals of 1 and 2 slots, the bench run
-``test=rate,rate_codes`` measures the rate in run bench-rate-4.
+and two classes at intervals of 1 and 2 slots, every such park also costs a
+drain start, and the grant link carries about 0.53 grants a cycle (bench run
+``test=rate,rate_codes`` in run bench-rate-4).
 
 Rate limiting
 -------------

@@ -268,6 +268,15 @@ failing test.
      - incremental, 1,064 nets routed by the ECO
      - 0 router, 0 DRC, LVS clean
      - 12,740.8 without macros
+   * - bench-rate-4
+     - de55dda
+     - bench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - flow-prep
      - 10566d1
      - routed, GDS, hand-off views and read-back, sign-off timing and layout groups
@@ -371,6 +380,9 @@ Records
   both configurations SIGNOFF OPEN with one goal open, the ECO's frozen,
   equivalence and scan checks, figures and hand-off read-back; its figures
   are in signoff.csv.
+- bench-rate-4: a wheel whose slot time never waits (862 per mille), then
+  release-queue takes in every cycle, pairs within a class and eight grant
+  credits with a crowding rule fill the grant link at 1,000 per mille.
 - flow-prep: the layout flow of release 2.0 on the charge age sources, with
   spare cells, the hold margin held at every endpoint and port-path
   transitions under 40 ps; sign-off misses setup by 11.2 ps on ``rst_n`` to
