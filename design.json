@@ -65,8 +65,7 @@
       "+test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=review",
       "+test=mixed +seed=4",
-      "+test=grants",
-      "+test=charge_wait"
+      "+test=grants,charge_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -268,8 +268,9 @@ proc late_arrival {pin clock scene} {
 
 # Nets of the port paths: forward from each input and back from each output through gates, up to the registers
 # and macros. The clocks and the test ports are left out, since the timing models carry no arc of theirs. The
-# resets are left out too: their cones are the reset trees of the whole core, whose extra buffers put 43 ps on the
-# reset path to cpl_ready, which has no slack to give.
+# resets and every net with more than 16 loads are left out too: such nets belong to the reset trees, reached
+# backward from the handshake outputs, and their extra buffers put 43 ps on the reset path to cpl_ready, which has
+# no slack to give.
 proc port_path_nets {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -281,7 +282,7 @@ proc port_path_nets {} {
     while {[llength $nets]} {
       set next {}
       foreach net $nets {
-        if {[dict exists $found [$net getName]]} continue
+        if {[dict exists $found [$net getName]] || [llength [$net getITerms]] > 17} continue
         dict set found [$net getName] $net
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
