@@ -38,6 +38,13 @@ Starting utilization               53.0%, 52.9% on the frozen netlist
 The reset constraints were changed after that synthesis, which gave the frozen netlist of run release-1.1:
 75,226 cells of 11,370.7 um2, a starting utilization of 52.9%. The outline was kept.
 
+Release 2.0's netlist (commit de55dda: 82,860 cells and 17,429.0 um2 in synthesis, with its new timing wheel,
+visit queues and grant FIFOs) starts at 56.4% on this outline, 3.5 points above the 53% the outline was derived
+for. Derived again the same way, its cells and macros (about 18,700 um2 at scan size) would need a core of about
+35,300 um2 and a die of about 241.9 x 152.8 um (37,000 um2), over the specification's die-area limit of
+35,000 um2. The outline and the pin positions of release 1.2 are therefore kept, which also keeps the top's
+abstract valid, and the layout runs at the higher utilization (see run release-2.0 for the routed figures).
+
 The margin is a multiple of the 2.16 um macro grid (eight rows, 45 M4 pitches), so that macro corners on that
 grid put the register file pins on M4 tracks. The floorplan stops if the core is not a whole number of sites and
 rows, or if leaf macros on the grid would stand a row or more below the north edge of the core.
@@ -71,6 +78,16 @@ channel (32.72 um), so that the backs of neighbouring groups stay 2 um apart. In
 gave 32.26 um a group, so the groups stand at the 32.72 um pitch, centred on the band. The bank columns span
 x 35.42 to 164.31 um, the leaf pairs x 41.63 to 72.35 um and x 127.33 to 158.05 um, and the wheel macros end
 0.01 um inside the east edge of the core.
+
+The wheel's heads and tails memories stay at the east edge in release 2.0. They are read and written only by
+the append sequencer, one read and one write a cycle, and the sequencer sits between the eight park queues,
+which the engines' results fill, and the drain pointer. The walkers hold no memory: each cursor sends an unpark
+to one of the eight banks and waits for its link to come back through the crossbar, so a step crosses the bank
+band twice, and the cursors belong in the middle of that band. The placer puts them there from their
+connections. In run release-2.0's placement the cursor registers centre at (108.8, 77.1) um, beside the centre
+of the banks' logic at (97.5, 55.9) um, the park queues at (207.8, 75.5) um next to the memories, and the
+512 occupancy flops in the south-east corner (x 202 to 231 um, y 6 to 37 um), about 45 um from the sequencer.
+No region or fence is set for the wheel.
 
 Every macro has a halo of 1 um in which no row is left, so that no cell can be placed against it.
 
@@ -201,7 +218,7 @@ Spare cells
 
 The layout carries spare cells so that a later logic fix can be made as a metal-only ECO, by rewiring cells
 that are already placed. They make up about 1% of the cells, 768 spare cells against the 75,570 cells of the
-synthesized netlist of run flow-prep, in 96 clusters on a grid of 12 columns by 8 rows over the core. Each
+synthesized netlist of run flow-prep (0.93% of release 2.0's 82,860), in 96 clusters on a grid of 12 columns by 8 rows over the core. Each
 cluster stands at the centre of its grid cell (19.2 x 18.0 um), so that no logic lies more than about 13 um
 from a cluster, and holds one cell of each kind below with one tie cell.
 
