@@ -425,3 +425,34 @@ proc report_hold_margin {margin} {
   }
   return $under
 }
+
+# Size up the cells of the worst setup path one at a time, each to the size within its family that gives the best
+# worst slack, while that slack is negative. Timing repair leaves a path across the core whose cells all sit at a
+# middle size when no single change pays for itself.
+proc strengthen_worst_path {dont_use} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq "" || [get_property $path slack] >= 0} return
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    lappend cells [get_property [get_cells -of_objects $pin] full_name]
+  }
+  set resized 0
+  foreach name $cells {
+    set worst [worst_slack -max]
+    if {$worst >= 0} break
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set cell [get_cells $name]
+    set best [list $worst [[$inst getMaster] getName]]
+    foreach master [stronger_cells [$inst getMaster] $dont_use] {
+      replace_cell $cell $master
+      set slack [worst_slack -max]
+      if {$slack > [lindex $best 0]} { set best [list $slack $master] }
+    }
+    if {[get_property $cell ref_name] ne [lindex $best 1]} { replace_cell $cell [lindex $best 1] }
+    if {[lindex $best 1] ne [[$inst getMaster] getName] || [lindex $best 0] > $worst} { incr resized }
+  }
+  puts "worst path: [llength $cells] cells, $resized resized, worst slack now [format %.2f [worst_slack -max]]"
+}

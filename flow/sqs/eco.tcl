@@ -189,6 +189,12 @@ if {!$timing_ok} {
   global_route -start_incremental
   sharpen_port_paths $port_path_transition $dont_use_cells
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+  strengthen_worst_path $dont_use_cells
+  repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_overshoot -max_buffer_percent $hold_buffer_percent \
+    -warn_on_max_buffer_count
+
+  # Hold buffers can drive long wires beyond the slew limit, so repair the design rules once more and hold again.
+  repair_design
   repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_overshoot -max_buffer_percent $hold_buffer_percent \
     -warn_on_max_buffer_count
   detailed_placement
