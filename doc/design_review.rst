@@ -681,3 +681,80 @@ wheel, the banks and the engines. The rows below are the faults they showed.
      - None in this release. The case needs every walked queue in one bank,
        which the bank hash spreads. Listed as open.
      - No bench case.
+
+Engine review
+-------------
+
+The engine changes of release 2.0 (release-queue takes in every cycle, a
+visit queue of three, pairs within a class, eight grant credits and the
+crowding rule) and the new bounds on a doorbell's wait were reviewed once
+against the requirements and the changed specifications alone, after the
+RTL, by a reader new to them. The reader found no fault in the order of
+results, in the pairing within a class, or in deadlock with every grant
+FIFO full. The rows below are the faults it showed. Every fix is to the
+text: the RTL already issued only with a credit beyond the find in flight,
+and kept four credits back while crowded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Two places said an engine issues while it holds one credit of each,
+       which with a take every cycle and ``gnt_ready`` low would take a
+       ninth credit for an eight-entry FIFO.
+     - medium
+     - The text states the one rule: a credit beyond the find in flight.
+     - The grant FIFO's room assertion, and every bench run with
+       ``gnt_ready`` driven at random (``test=backpressure``).
+   * - E2
+     - The park credit sizing left out the find in flight: eight credits
+       cover waits of eight cycles at one read every two cycles and none at
+       a take every cycle, not nine and one.
+     - low
+     - The sizing says (8 + w) / 2 and 8 + w.
+     - Text only.
+   * - E3
+     - The crowding rule said an engine stops at more than four grants held,
+       which allows a fifth, and left out the find issued in the cycle
+       before the registered signal rose.
+     - low
+     - The text states the RTL's rule (four credits kept beyond the finds in
+       flight) and the one-cycle delay.
+     - No bench case.
+   * - E4
+     - The flag windows of 207 and 175 cycles count rounds of the link, which
+       stop while ``gnt_ready`` is low.
+     - low
+     - The windows count cycles with ``gnt_ready`` high, as the bench's
+       adjusted cycle count does.
+     - The bench's flag checks (adjusted cycles).
+   * - E5
+     - The 97-grant bound for a lone queue leaves out the wait in the grant
+       FIFO, which eight credits make longer: with two classes sharing the
+       link and eight grants ahead, a queue holds about 104.
+     - medium
+     - The interface states the added half grant for each cycle of FIFO
+       wait. G still stops at 127.
+     - No bench case checks a lone queue beside another backlogged class.
+   * - E6
+     - The only-ready flag is judged when the engine finds the queue, and the
+       visit can wait in the visit queue and at its bank while a release
+       arrives, so a queue in debt can be granted although another queue of
+       its class has become ready.
+     - low
+     - The interface says the flag is judged at the find. The single spare
+       register of release 1.2 had the same window, one entry shorter.
+     - No bench case.
+   * - E7
+     - The text said a visit that waits one or two cycles at its bank costs
+       no read slot, which holds for leaf reads but not for takes in every
+       cycle.
+     - low
+     - The text says so.
+     - Text only.

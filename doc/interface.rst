@@ -308,8 +308,8 @@ Visit by the engine of class e:
   Nothing happens unless the queue is eligible in class e. For an eligible
   queue, D becomes D + quantum(W), limited to 63 when G is 0 and to 16,383
   otherwise. The queue is granted when D is now positive, or, for a queue
-  with T = 0 and G = 0 that is the only queue marked ready in class e, when D
-  is not positive. The budget is D (at most 63) for a grant with G = 0 and D
+  with T = 0 and G = 0 that was the only queue marked ready in class e when
+  its engine found it, when D is not positive. The budget is D (at most 63) for a grant with G = 0 and D
   positive, and quantum(W) for every other grant. A grant carries F and O,
   increments G, sets B if F was set, sets S if A was set, and clears A, F and
   O. A queue with T not 0 is parked after every visit to it while eligible,
@@ -359,8 +359,12 @@ within 128 cycles of the cycle in which the grant moved. A queue can then
 hold up to 97 grants (one every two cycles over the 128 cycles, the block's
 own 2 cycles from bank to grant link and 12 from completion link to bank, and
 up to 52 cycles that a completion can wait for its bank behind the other
-completions of that bank), below the limit of 127. With slower completions a queue stops at 127 grants outstanding until
-one completes.
+completions of that bank), below the limit of 127, while its grants do not
+wait in its class's grant FIFO. Each cycle that a grant of the queue waits
+there behind other grants, because the link serves other classes or
+``gnt_ready`` is low, adds half a grant, so with eight grants ahead at two
+cycles each a queue can hold about 104. With slower completions a queue
+stops at 127 grants outstanding until one completes.
 
 Two backlogged queues that share a bank take every cycle of that bank with
 their visits, so each doorbell for that bank, and each completion that

@@ -373,7 +373,8 @@ at the crossbar at a time. An engine issues a leaf read or a release-queue
 take only while the visit queue has room for it and for a queue found in the
 same cycle, and only while it holds a grant credit and a park credit beyond
 the ones such a find takes. A visit that waits one or two cycles at its bank
-then costs no read slot. In the rate-limited workload of run bench-rate-4,
+then costs no leaf read slot, although while takes come every cycle one
+cycle of bank wait already costs a take. In the rate-limited workload of run bench-rate-4,
 with one visit slot and a spare, the engines lost about 7% of their read slots to visits waiting
 at their banks, and the alternation between leaf search and release queue
 lost about 6% more to leaf words read as zero, because every release that
@@ -460,10 +461,12 @@ Rules that keep wakeups and queues from being lost
   with grants waiting. A grant presented more than 143 + 8n cycles after a
   doorbell (207 cycles with eight classes) has therefore seen its ring: it
   carries the doorbell's order flag, or its fence flag, unless an earlier
-  grant carried the flag. While more than two classes have grants waiting, an
-  engine finds no queue while it holds more than four of its grants, so once
-  the grants queued before that have left, a grant waits behind at most three
-  and the window is 143 + 4n cycles (175 with eight classes). In the directed
+  grant carried the flag. The rounds count only cycles in which ``gnt_ready``
+  is high. While more than two classes have grants waiting, an engine issues
+  no read or take unless it keeps four credits beyond the ones its finds in
+  flight take, so it holds at most four grants. The signal is registered, so
+  once the grants queued before it rose have left, a grant waits behind at
+  most three and the window is 143 + 4n cycles (175 with eight classes). In the directed
   case ``doorbell_wait``, a doorbell behind six others of a bank whose cycles
   are all taken by visits reached the grant link with its order flag 124
   cycles after it moved, with four grant credits an engine.
@@ -472,7 +475,8 @@ Rules that keep wakeups and queues from being lost
   return in order, at most one a cycle, so each class's grant FIFO and park
   queue take at most one entry a cycle.
 - An engine has eight grant credits and eight park credits, and issues a
-  visit only while it holds one of each. The grant FIFO of each class has
+  read or take only while it holds one of each beyond the ones its find in
+  flight takes. The grant FIFO of each class has
   eight entries and the wheel's park queue of each class eight, so a bank
   never waits for room in either, and the wheel's unpark and link operations
   always progress.
@@ -734,7 +738,8 @@ Park credits
 The park queue of a class has eight entries, one for each park credit of
 its engine, and the depth is set by the time a credit takes to return. An
 engine takes a grant credit and a park credit in the cycle it finds a queue,
-and issues a leaf read only while it holds at least one of each. The park
+and issues a leaf read only while it holds one of each beyond the find in
+flight (see Release queues). The park
 credit returns in the cycle after the sequencer takes the park, or with the
 visit's result when the queue is not parked. The grant credit returns when
 the grant leaves the grant FIFO, or with the result when the visit grants
@@ -744,10 +749,10 @@ sequencer takes the park in cycle 5, and the credit counts again from
 cycle 7. The leaf read and the find of a visit share a cycle, and an engine
 reads at most every other cycle, so a credit is used at most once in every
 seven cycles plus the wait w of its park for the sequencer. An engine
-therefore needs the next whole number at or above (7 + w) / 2 park credits
-to read at one visit every two cycles, and 7 + w to take release-queue
-entries in every cycle. Eight cover waits of up to nine cycles at the first
-rate and of one cycle at the second. Each class of the rate-limited workload
+therefore needs the next whole number at or above (8 + w) / 2 park credits
+to read at one visit every two cycles, and 8 + w to take release-queue
+entries in every cycle, the one more for the find in flight. Eight cover
+waits of up to eight cycles at the first rate and none at the second. Each class of the rate-limited workload
 needs about 0.6 visits a cycle, between the two. In the rate-limited
 workload of run bench-rate-3, four credits lost about 11% of the engines'
 read slots and eight lost none.
