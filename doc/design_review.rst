@@ -607,8 +607,9 @@ wheel, the banks and the engines. The rows below are the faults they showed.
      - Forwarding serves the next operation on the same slot, drain starts
        included, as the design does for appends.
      - Bench run ``test=rate,rate_codes`` (``RATE_SLOT`` 1, interval 1, every
-       queue granted again), and the wheel's assertion that no append lands
-       in a due slot not yet started.
+       queue granted again). The wheel's assertion that no append lands in
+       a due slot not yet started is in the RTL, but the bench's build does
+       not enable assertions.
    * - W2
      - The exit from the lapped state set the lag to 0, but with slots of
        one cycle the slot time advances in that cycle, so the new slot is
@@ -710,8 +711,9 @@ and kept four credits back while crowded.
        ninth credit for an eight-entry FIFO.
      - medium
      - The text states the one rule: a credit beyond the find in flight.
-     - The grant FIFO's room assertion, and every bench run with
-       ``gnt_ready`` driven at random (``test=backpressure``).
+     - Bench run ``test=backpressure`` (``gnt_ready`` driven at random).
+       The grant FIFO's room assertion is in the RTL, but the bench's build
+       does not enable assertions.
    * - E2
      - The park credit sizing left out the find in flight: eight credits
        cover waits of eight cycles at one read every two cycles and none at
