@@ -268,6 +268,15 @@ failing test.
      - incremental, 1,064 nets routed by the ECO
      - 0 router, 0 DRC, LVS clean
      - 12,740.8 without macros
+   * - release-2.0
+     - 693dc98
+     - clean clone to GDS (DEF equal to the working build's), sign-off, hand-off views and read-back
+     - -12.0 (``rst_n`` to ``cpl_ready``), next endpoint +41.3
+     - -12.0
+     - +11.9
+     - 
+     - 0 router, 0 DRC, LVS clean
+     - 14,315.3 without macros, 768 spare cells among them
    * - bench-rate-4
      - de55dda
      - bench only
@@ -380,6 +389,9 @@ Records
   both configurations SIGNOFF OPEN with one goal open, the ECO's frozen,
   equivalence and scan checks, figures and hand-off read-back; its figures
   are in signoff.csv.
+- release-2.0: the new wheel and engines on release 1.2's outline with spare
+  cells; SIGNOFF FAIL on the reset path's slack, the mutant figure and the
+  figures record, with the rate-limited goal met.
 - bench-rate-4: a wheel whose slot time never waits (862 per mille), then
   release-queue takes in every cycle, pairs within a class and eight grant
   credits with a crowding rule fill the grant link at 1,000 per mille.
