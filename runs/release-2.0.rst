@@ -71,9 +71,18 @@ Figures beside release 1.2
    * - hold at FF
      - +7.4 ps
      - +11.9 ps, every endpoint at or above the flow's 10 ps margin in both modes
-   * - clock latency at SS (mean), skew
-     - 318.7 ps insertion, 30.0 ps
-     - 282.1 ps mean arrival, 36.4 ps skew
+   * - clock insertion at SS (most), skew at SS and FF
+     - 318.7 ps, 30.0 and 28.3 ps
+     - 329.0 ps, 39.3 and 29.3 ps
+   * - register file clock lead at SS and FF
+     - 9.8 and 8.3 ps
+     - 14.3 and 12.2 ps
+   * - hold buffers, SLVT share
+     - 4.93%, 8.5%
+     - 6.72%, 10.0%
+   * - region density
+     - 59.2%
+     - 62.1%
    * - power, drop
      - 173.9 mW, 1.27% VDD
      - 174.1 mW, 1.09%
@@ -137,4 +146,10 @@ Weaknesses and what was not done
   their class stops) and W8 (aged visits beside charges) are open.
 - The project's own layout checks (clock figures, cell figures) ran after the
   sign-off, outside ``make signoff``, because make's recursive call of them
-  would have rebuilt the clock tree stage.
+  would have rebuilt the clock tree stage; all passed. The insertion table
+  (doc/insertion_table.rst) sets each sink group at SS and FF beside
+  release 1.2's with the change. The register file lead rose from 9.8 to
+  14.3 ps at SS, within the 15 ps limit with little to spare.
+- doc/integration.rst still gives release 1.2's reset budgets; this run's
+  views give them in build/handoff, and the document was not brought up to
+  date.

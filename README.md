@@ -56,7 +56,13 @@ runs/release-2.0.rst.
 | grant rate, all queues rate limited | at least 1,000 per mille | 1,000 |
 | idle doorbell to grant | at most 12 cycles | 10 |
 | setup at SS, hold at FF | not negative | -12.0 ps on the reset path to `cpl_ready`, **open**; +11.9 ps |
-| clock skew | at most 80 ps | 36.4 ps |
+| clock insertion at every sink, SS | at most 350 ps | 329.0 ps |
+| clock skew | at most 80 ps | 39.3 ps (SS), 29.3 ps (FF) |
+| register file clock pins ahead of their flops | at most 15 ps | 14.3 ps (SS), 12.2 ps (FF) |
+| hold buffers | under 10% of cell area | 6.72% |
+| SLVT share of cells | at most 28% | 10.0% |
+| utilization routed, region density | at most 70% | 62.5%, 62.1% |
+| spare cells | about 1% | 768 (0.93% of synthesized cells) |
 | die area | at most 35,000 um2 | 34,795 um2 |
 | static IR drop | at most 3% | 1.09% |
 | router markers, DRC, LVS | none | none, clean, clean |
