@@ -88,10 +88,14 @@ module sqs
   logic gnt_valid_unit;
   logic apb_pready_unit;
 
-  assign db_ready = db_ready_unit & core_rst_n;
-  assign cpl_ready = cpl_ready_unit & core_rst_n;
-  assign gnt_valid = gnt_valid_unit & core_rst_n;
-  assign apb_pready = apb_pready_unit & apb_rst_n;
+  // The reset input itself cuts them too. Its clear of the synchronizer
+  // already does so, but the direct term gives the asynchronous fall a short
+  // path of its own across the block instead of one through the synchronizer
+  // and the reset tree.
+  assign db_ready = db_ready_unit & core_rst_n & rst_n;
+  assign cpl_ready = cpl_ready_unit & core_rst_n & rst_n;
+  assign gnt_valid = gnt_valid_unit & core_rst_n & rst_n;
+  assign apb_pready = apb_pready_unit & apb_rst_n & presetn;
 
   // doorbell ingress
   logic                            early_valid;

@@ -22,7 +22,11 @@ module sqs_reset_sync (
     end
   end
 
-  // bypass in test mode
-  assign sync_rst_n = test_mode ? async_rst_n : second;
+  // Bypass in test mode. In test mode a low async_rst_n has already cleared
+  // second, so this OR gives the same value as a multiplexer. Written as a
+  // multiplexer, synthesis kept a consensus term (second & async_rst_n) that
+  // still leads from async_rst_n to the output in functional mode, where
+  // test_mode is held low; the AND below leaves no such term.
+  assign sync_rst_n = second | (test_mode & async_rst_n);
 
 endmodule
