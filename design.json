@@ -55,16 +55,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fence",
-      "+test=class",
+      "+test=fence,class",
       "+test=rate,rate_codes",
-      "+test=share",
+      "+test=malformed,share",
       "+test=backpressure +seed=2",
-      "+test=malformed",
       "+test=apb +seed=3",
       "+test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=review",
       "+test=mixed +seed=4",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=5",
       "+test=grants,charge_wait"
     ]
   },
