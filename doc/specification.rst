@@ -786,11 +786,17 @@ Resets
 
 Every register uses a synchronous reset from the reset synchronizer of its
 domain, because ASAP7 scan flops have no asynchronous reset. Only the
-synchronizer flops clear asynchronously, and ``test_mode`` bypasses them.
+synchronizer flops clear asynchronously, and ``test_mode`` bypasses them:
+each synchronizer's output is its second flop ORed with ``test_mode`` AND
+the reset input. In test mode a low reset input has already cleared the
+second flop, so this equals a multiplexer; unlike the multiplexer that
+synthesis mapped with a consensus term, it leaves no path from the reset
+input through the synchronizer's output while ``test_mode`` is held low.
 The handshake outputs ``db_ready``, ``cpl_ready`` and ``gnt_valid`` are
-gated by the core synchronizer's output, and ``apb_pready`` by the APB
-synchronizer's, so each falls when its reset asserts, before the first clock
-edge of the reset.
+gated by the core synchronizer's output and by ``rst_n`` itself, and
+``apb_pready`` by the APB synchronizer's output and ``presetn``, so each
+falls when its reset asserts, before the first clock edge of the reset, over
+a path from the reset input that does not pass through the reset tree.
 
 After a core reset ``init_seq`` clears all 128 words of every macro in
 parallel, one word a cycle, and ``core_ready`` rises the cycle after the last
