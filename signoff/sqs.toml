@@ -83,17 +83,9 @@ to = ["u_apb_reset_sync.first", "u_apb_reset_sync.second"]
 modes = ["func"]
 reason = "the APB reset is released through its two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "reset assertion: the synchronizer's output falls with rst_n and reaches the synchronous resets of the core registers without a clock; every register is entering reset and rst_n stays low for at least 32 cycles, so a register that samples the edge late settles one edge later, and only the release, which is synchronized, must be clean"
-
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-modes = ["func"]
-reason = "reset assertion: the APB synchronizer's output falls with presetn and reaches the synchronous resets of the APB-side registers, and cuts apb_pready, without a clock; every such register is entering reset and presetn stays low for at least four pclk cycles, so a register that samples the edge late settles one edge later, and only the release, which is synchronized, must be clean"
+# The assertion of either reset reaches no register but its synchronizer's flops in functional mode: the
+# synchronizer's output is its second flop ORed with test_mode AND the reset input, which test_mode held low
+# cuts, and the handshake outputs that the reset inputs cut directly are outputs, not registers.
 
 [[crossing]]
 scheme = "synchroniser"
