@@ -44,6 +44,8 @@ for. Derived again the same way, its cells and macros (about 18,700 um2 at scan 
 35,300 um2 and a die of about 241.9 x 152.8 um (37,000 um2), over the specification's die-area limit of
 35,000 um2. The outline and the pin positions of release 1.2 are therefore kept, which also keeps the top's
 abstract valid, and the layout runs at the higher utilization (see run release-2.0 for the routed figures).
+Release 2.1's netlist (commit 60be1df, with the reset synchronizers' new bypass: 82,588 cells and 17,388.8 um2
+in synthesis) starts at 56.3% on the same outline, and its layout keeps it (run release-2.1).
 
 The margin is a multiple of the 2.16 um macro grid (eight rows, 45 M4 pitches), so that macro corners on that
 grid put the register file pins on M4 tracks. The floorplan stops if the core is not a whole number of sites and

@@ -141,9 +141,8 @@ Test
 Scan shift runs at 100 MHz. Every flop but the reset synchronizers' is a
 scan flop (SDFH, whose output is inverted, so each chain inverts at every
 stage). Clock gates take ``scan_en`` as their test enable and
-``test_mode`` bypasses the reset synchronizers. The ECO of release 1.2
-stitched its 120 new registers into chains 0 to 6 next to the flops nearest
-them, so the chains are no longer of equal length (run eco-2).
+``test_mode`` bypasses the reset synchronizers. The chain lengths are those
+of run release-2.1; the spare cells' scan flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +152,7 @@ them, so the chains are no longer of equal length (run eco-2).
      - flops
    * - 0 to 7
      - ``clk``
-     - 1,764 to 1,801 each
+     - 1,941 to 1,942 each
    * - 8
      - ``pclk``
      - 84
@@ -252,21 +251,23 @@ before you read the file of a corner. A timer that ends paths at such a pin
 applies it directly. OpenROAD ends no path at a pin without a check, so
 there you read the arrival of each reset at the block's pin with
 ``report_arrival`` and hold it to the budget, as the read-back does. On run
-release-1.2 the budgets are 430.41 ps for
-``rst_n`` and 867.45 ps for ``presetn`` at SS, and 710.30 ps and 974.34 ps
-at FF (430.58 ps and 710.39 ps for ``rst_n`` in release 1.1). The paths from the resets to ``db_ready``, ``cpl_ready``,
-``gnt_valid`` and ``apb_pready``, which the synchronized resets cut, are
-ordinary arcs of the models.
+release-2.1 the budgets are 1,012.22 ps for ``rst_n`` and 1,113.33 ps for
+``presetn`` at SS, and 1,049.62 ps and 1,111.58 ps at FF (430.41 ps and
+867.45 ps at SS in release 1.2). They grew because in functional mode the
+resets now reach only their synchronizers' clear pins: the synchronizers'
+test bypass no longer leaves a path from the reset input into the reset
+trees (specification, Resets). The paths from the
+resets to ``db_ready``, ``cpl_ready``, ``gnt_valid`` and ``apb_pready``,
+which the reset inputs cut directly, are ordinary arcs of the models.
 
-The models are written by the router's timer. Its delay calculation gives
-some cells with slow input transitions more delay than the open timer that
-the sign-off uses, so the models are pessimistic against the sign-off's
-timing of the routed block by up to 5.5 ps in runs release-1.1 and
-release-1.2 (grant setup at SS), and by up to 13.2 ps on doorbell setup in run signoff-full-5.
-The largest case, read in both timers on the same view, is an ``AO332x1``
-with a 122 ps input transition, 96.9 ps in the router's timer against
-84.8 ps in the open one. Against the block in the router's timer, every
-port comparison agrees within 0.41 ps.
+The models are written by the router's timer. In run release-2.1 they agree
+with the routed block within 1.48 ps at all 24 port comparisons, in the
+router's timer and in the open timer that the sign-off uses. Up to release
+2.0 the models were pessimistic in the open timer by up to 6.16 ps (grant
+setup at SS in run release-2.0) on 7 of 24 comparisons, all on paths from
+the reset synchronizers or the reset inputs; the synchronizers' new bypass
+removed those differences. Why the two timers parted on exactly those paths
+was not traced further.
 
 The SDC files are the project's constraints with every value resolved, so
 they read without any file outside the repository. Their port delays refer
