@@ -19,19 +19,17 @@ pins (``rclk`` and ``wclk``).
 
 .. include:: insertion_table.rst
 
-The figures are from run flow-prep, the layout flow prepared for release
-2.0 on the sources with the charge age rule, and were read with the sign-off
+The figures are from run release-2.1 and were read with the sign-off
 extraction of that run. The columns beside them and the last column give
 release 1.2's figures (doc/insertion_table_release_1_2.rst) and each group's
-change from them. This layout is not a release: its sign-off misses setup by
-11.2 ps at SS on the path from ``rst_n`` to ``cpl_ready`` (see the run
-record flow-prep). At SS every ``clk`` sink arrives within 326.3 ps of the
-``clk`` pin (318.7 ps in release 1.2), most groups 6 to 14 ps later than in
-release 1.2, and the skew of ``clk`` is 29.5 ps (18.7 ps at FF). The ``pclk``
-flops arrive about 20 ps earlier. A top balanced to release 1.2 must take
-these changes into account once a release is built from this flow. The
-register file clock pins lead the flops that feed them by at most 10.4 ps at
-SS and 6.8 ps at FF. These figures rest on the register file's typical-only
+change from them; release 2.0's table, never signed off, stays in
+doc/insertion_table_release_2_0.rst. At SS every ``clk`` sink arrives within
+334.6 ps of the ``clk`` pin (318.7 ps in release 1.2), every group's late
+arrival 15 to 24 ps later than in release 1.2, and the skew of ``clk`` is
+24.2 ps (22.4 ps at FF). The ``pclk`` flops arrive 18 to 22 ps earlier at SS.
+A top balanced to release 1.2 must take these changes into account. The
+register file clock pins lead the flops that feed them by at most 7.3 ps at
+SS and 4.6 ps at FF. These figures rest on the register file's typical-only
 timing view and are estimates.
 
 Ports
@@ -162,9 +160,9 @@ Power
 
 The block's supply pins are the VDD and VSS straps of the M8 and M9 mesh,
 1.6 um wide at a 10 um pitch, which your top lands its grid on. The
-sign-off's static drop inside the block, fed over those pins, is 1.27% on
-VDD and 1.05% on VSS with the workload's activity (173.9 mW for the block,
-run release-1.2). It counts each register file at its own Liberty power,
+sign-off's static drop inside the block, fed over those pins, is 1.17% on
+VDD and 1.32% on VSS with the workload's activity (174.2 mW for the block,
+run release-2.1). It counts each register file at its own Liberty power,
 about 5 mW at 900 MHz, plus 2.5 mW, which is an estimate from a
 typical-only view. The chip's 3% per rail is shared between levels, so the
 drop of your grid to these pins must stay within what is left, about 1.7%.
@@ -216,10 +214,10 @@ each view follows whatever layout the flow last produced.
 
 ``make handoff-readback`` reads every view back and tables the port paths,
 and ``make handoff-readback-fails`` shows its comparison failing on bad
-inputs. The views of release 1.2 are those of the ECO layout, which
-``make eco-handoff`` writes into build/eco_handoff/ and
-``make eco-handoff-readback`` reads back. The figures of the last read-back
-are in the run record release-1.2.
+inputs. The figures of the last read-back are in the run record
+release-2.1. An ECO layout's views are written by ``make eco-handoff`` into
+build/eco_handoff/ and read back by ``make eco-handoff-readback``; release
+1.2's views were of that kind.
 
 The abstract has its signal pins on M4 and M5 at the die edge and its
 supply pins VDD and VSS on the M8 and M9 straps. M1 to M7 are obstructed over

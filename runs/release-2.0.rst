@@ -147,7 +147,7 @@ Weaknesses and what was not done
 - The project's own layout checks (clock figures, cell figures) ran after the
   sign-off, outside ``make signoff``, because make's recursive call of them
   would have rebuilt the clock tree stage; all passed. The insertion table
-  (doc/insertion_table.rst) sets each sink group at SS and FF beside
+  (doc/insertion_table_release_2_0.rst, doc/insertion_table.rst until release 2.1) sets each sink group at SS and FF beside
   release 1.2's with the change. The register file lead rose from 9.8 to
   14.3 ps at SS, within the 15 ps limit with little to spare.
 - doc/integration.rst still gives release 1.2's reset budgets; this run's
