@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Slack is in
 ps, setup at SS and hold at FF with the constraints of the functional mode.
 Until the clock tree exists, clocks are ideal and hold is only indicative.
 
-The RTL is frozen at commit 4fa5e46. The RTL changes after the freeze of
+The RTL is frozen at commit 60be1df (release 2.1, after the freezes of
+de55dda for release 2.0 and 4fa5e46 before it). The RTL changes after the freeze of
 dcc9a1c each had a failing test or model finding as their reason: the bank
 took the fixes of model findings M3 and M4 (the mixed bench run and the
 protocol models), and the wheel's sequencer lets a waiting park in after a
@@ -277,6 +278,15 @@ failing test.
      - 
      - 0 router, 0 DRC, LVS clean
      - 14,315.3 without macros, 768 spare cells among them
+   * - release-2.1
+     - 0f6103f (clean clone), a5bfaf3
+     - clean clone to GDS (DEF equal to the working build's), whole sign-off recorded, SIGNOFF PASS, hand-off views and read-back, release run
+     - +27.7 (``rst_n`` to ``cpl_ready``), +59.7 between registers
+     - 0
+     - +12.0
+     - 
+     - 0 router, 0 DRC, LVS clean
+     - 14,300.5 without macros, 768 spare cells among them
    * - bench-rate-4
      - de55dda
      - bench only
@@ -392,6 +402,10 @@ Records
 - release-2.0: the new wheel and engines on release 1.2's outline with spare
   cells; SIGNOFF FAIL on the reset path's slack, the mutant figure and the
   figures record, with the rate-limited goal met.
+- release-2.1: release 2.0 with a reset bypass that the functional mode's
+  case analysis cuts and handshake outputs cut by the reset inputs directly,
+  and three runs of ``test=mixed``; SIGNOFF PASS with --record, the hand-off
+  views read back within 2 ps at every port comparison.
 - bench-rate-4: a wheel whose slot time never waits (862 per mille), then
   release-queue takes in every cycle, pairs within a class and eight grant
   credits with a crowding rule fill the grant link at 1,000 per mille.

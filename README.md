@@ -11,20 +11,21 @@ queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
 
 ![Routed layout](doc/images/routed.png)
 
-This is release 2.0, and the block is **not signed off**. Release 2.0 is a
-new frozen design laid out again on release 1.2's outline and pins. Its
-timing wheel advances the slot time every `RATE_SLOT` cycles without waiting
-for drains, its engines take released queues in every cycle, and each class
-has eight grant credits, so the rate-limited workload fills the grant link
-(1,000 per mille). The charge age rule of release 1.2's ECO is now in the
-sources. The layout carries 768 spare cells for later metal-only ECOs. Its
-release run, release-2.0, gives SIGNOFF FAIL: the reset path from `rst_n`
-to `cpl_ready` misses setup by 12.0 ps, 24 of 30 mutants are caught against
-85%, and the figures record still holds release 1.2's figures. The first two
-are listed in tb/pending; the record needs a run with `--record`.
+This is release 2.1, and the block is **signed off**: its release run,
+release-2.1, gives SIGNOFF PASS. Release 2.1 is release 2.0's design with
+the reset synchronizers' test bypass written so that the functional mode's
+case analysis cuts it, and with the handshake outputs cut by the reset
+inputs directly, which closed the reset path to `cpl_ready` that release
+2.0 missed by 12.0 ps. Its timing wheel advances the slot time every
+`RATE_SLOT` cycles without waiting for drains, its engines take released
+queues in every cycle, and each class has eight grant credits, so the
+rate-limited workload fills the grant link (1,000 per mille). The layout
+keeps release 1.2's outline and pins and carries 768 spare cells for later
+metal-only ECOs. The sign-off's release bars
+(`signoff run --release`) passed on the same build.
 
-The RTL is frozen at commit de55dda. Later commits change documents, models,
-tests and layout scripts only.
+The RTL is frozen at commit 60be1df. Later commits change documents,
+tests, the sign-off configuration and the pending list only.
 
 ## Releases
 
@@ -37,6 +38,7 @@ commit.
 | 1.1 | 2236bed (tagged v1.1), layout from 0f527ea, sign-off at 0e7573c | release-1.1 | new outline, eight park credits | SIGNOFF OPEN, rate-limited goal open |
 | 1.2 | 3885cba, layout and sign-off from 8d0a299 to 58d4051 | release-1.2 | release 1.1 with the charge wait ECO | SIGNOFF OPEN for `sqs` and `sqs_eco`, rate-limited goal open |
 | 2.0 | e2c3b4b, layout and sign-off from 693dc98 | release-2.0 | new wheel and engines on release 1.2's outline, spare cells | SIGNOFF FAIL: reset path slack, mutants and record |
+| 2.1 | 93706f0 (a5bfaf3 with the figures that its run recorded), layout from a clean clone of 0f6103f, sign-off with `--record` at a5bfaf3, release bars on 93706f0's sources and figures | release-2.1 | release 2.0 with the new reset bypass | SIGNOFF PASS |
 
 To rebuild an earlier release, check out its commit and run `make signoff`
 there: at release 1.2 (3885cba) that builds release 1.1's layout, applies the
@@ -44,8 +46,8 @@ ECO patch of eco/ and runs both sign-off configurations, `sqs` and `sqs_eco`.
 
 ## Targets and measured results
 
-Every figure is from run release-2.0, whose record is in
-runs/release-2.0.rst.
+Every figure is from run release-2.1, whose record is in
+runs/release-2.1.rst.
 
 | target | limit | measured |
 |---|---|---|
@@ -55,50 +57,46 @@ runs/release-2.0.rst.
 | grant rate, one queue alone | at least 500 per mille | 500 |
 | grant rate, all queues rate limited | at least 1,000 per mille | 1,000 |
 | idle doorbell to grant | at most 12 cycles | 10 |
-| setup at SS, hold at FF | not negative | -12.0 ps on the reset path to `cpl_ready`, **open**; +11.9 ps |
-| clock insertion at every sink, SS | at most 350 ps | 329.0 ps |
-| clock skew | at most 80 ps | 39.3 ps (SS), 29.3 ps (FF) |
-| register file clock pins ahead of their flops | at most 15 ps | 14.3 ps (SS), 12.2 ps (FF) |
-| hold buffers | under 10% of cell area | 6.72% |
-| SLVT share of cells | at most 28% | 10.0% |
-| utilization routed, region density | at most 70% | 62.5%, 62.1% |
+| setup at SS, hold at FF | not negative | +27.7 ps (reset path to `cpl_ready`; +59.7 ps between registers), +12.0 ps |
+| clock insertion at every sink, SS | at most 350 ps | 334.6 ps |
+| clock skew | at most 80 ps | 24.2 ps (SS), 22.4 ps (FF) |
+| register file clock pins ahead of their flops | at most 15 ps | 7.3 ps (SS), 4.6 ps (FF) |
+| hold buffers | under 10% of cell area | 7.06% |
+| SLVT share of cells | at most 28% | 11.3% |
+| utilization routed, region density | at most 70% | 62.4%, 60.3% |
 | spare cells | about 1% | 768 (0.93% of synthesized cells) |
 | die area | at most 35,000 um2 | 34,795 um2 |
-| static IR drop | at most 3% | 1.09% |
+| static IR drop | at most 3% | 1.17% (VDD), 1.32% (VSS) |
 | router markers, DRC, LVS | none | none, clean, clean |
-| cells | about 50,000, at most 100,000 | 82,838 synthesized |
-| bench coverage | at least 90% | 99.36% of lines, 98.24% of branches |
-| mutants caught | at least 85%, control logic 70% | 24 of 30 (80%), **open**; control 90% |
+| cells | about 50,000, at most 100,000 | 82,566 synthesized |
+| bench coverage | at least 90% | 99.36% of lines, 98.23% of branches |
+| mutants caught | at least 85%, control logic 70% | 27 of 30 (90%), control 18 of 20 (90%) |
 | bench runs on RTL and netlists | all pass | 12 of 12 |
+| hand-off views read back | within 2 ps | 24 of 24 port comparisons, at most 1.48 ps |
 
 ## What is closed and what is open
 
-Closed in this release:
+Closed in release 2.1:
 
-- The rate-limited grant rate: 1,000 per mille. The wheel's slot time never
-  waits for drains (specification, Timing wheel), and the engines take
-  released queues in every cycle with eight grant credits (run
-  bench-rate-4). The wheel was reviewed twice and the engine changes once;
-  their faults are rows W1 to W8 and E1 to E7 of the design review. The
-  reference model and a new Murphi model of the wheel follow the new rules.
-- The charge age rule is in the sources, and `test=charge_wait` is among the
-  sign-off's bench runs.
-- Hold repair reaches the flow's 10 ps margin at every endpoint in both modes
-  at both corners.
-- 768 spare cells for metal-only ECOs (floorplan document, Spare cells).
-- A bench of directed cases (tb/README.rst): mutant 5's stuck search index,
-  eight rate-limited classes, a derived bound for review row P1, the charge
-  wait faults C1 and C4, and a derived window for fence and order flags.
+- The reset path from `rst_n` to `cpl_ready`: +27.7 ps at SS, against
+  -12.0 ps in release 2.0 (specification, Resets).
+- Mutants: 27 of 30. The bench's runs were chosen again with the mutated
+  bench of release 2.0's sign-off run (tb/README.rst, Mutants).
+- The hand-off timing models agree with the routed block within 2 ps at all
+  24 port comparisons in both timers.
+- runs/signoff.csv holds release 2.1's figures, written by the release
+  run's `--record`.
 
-Open, each in tb/pending:
+Closed in release 2.0 and kept: the rate-limited grant rate of 1,000 per
+mille (run bench-rate-4; review rows W1 to W8 and E1 to E7), the charge
+age rule in the sources, hold at the 10 ps margin at every endpoint, the
+spare cells (floorplan document, Spare cells) and the bench of directed
+cases (tb/README.rst).
 
-- The reset path from `rst_n` to `cpl_ready`, 12.0 ps short at SS.
-- Mutants: 24 of 30 caught.
-- The hand-off timing models differ from the routed block in the sign-off's
-  timer by more than 2 ps on 7 of 24 port comparisons, at most 6.16 ps.
-- The sign-off's record check needs a whole run with `--record`.
-
-Weaknesses that no failing check shows are listed in runs/release-2.0.rst.
+Nothing is open in tb/pending. Weaknesses that no failing check shows are
+listed in runs/release-2.1.rst: surviving mutants 3 and 25 and the clock
+gate mutant, the bench's run time over 40 s, failing seeds of runs that the
+sign-off does not run, and review rows W4 and W8.
 
 ## Using the repository
 
@@ -110,7 +108,7 @@ Weaknesses that no failing check shows are listed in runs/release-2.0.rst.
 | `make synth floorplan place` | synthesis and layout through detailed placement, under build/ |
 | `make ci-flow` | placement, the equivalence proofs, the scan shift and unknown-value checks, the early sign-off and the floorplan check |
 | `make gds` | the layout through routing, the ECO stage, fill and GDS |
-| `make eco-layout` | a functional ECO of the patches in eco/ on the routed database, for a later release (release 2.0 has none) |
+| `make eco-layout` | a functional ECO of the patches in eco/ on the routed database, for a later release (release 2.1 has none) |
 | `make handoff` | the hand-off views, described in doc/integration.rst |
 | `make handoff-readback` | the hand-off views read back, with port paths through the timing models compared with the routed block in both timers |
 | `make cells-by-unit` | the cells of each unit, from a synthesis that keeps the units apart |
