@@ -64,7 +64,7 @@ set_input_delay {*}$core_clock -min 0 $test_in
 
 # resets
 # Both resets assert asynchronously and release through a synchronizer, so only the synchronizer clear pins see
-# them in functional mode, and the handshake outputs that the synchronized resets cut. They are timed from their
+# them in functional mode, and the handshake outputs that the reset inputs cut directly. They are timed from their
 # own clock and bounded below.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]

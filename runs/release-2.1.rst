@@ -206,9 +206,10 @@ Weaknesses and what was not done
 - The review rows W4 (refused parks of long intervals wait without bound)
   and W8 (aged visits beside charges) stay open, and E5 and E6 have no bench
   case.
-- The comment on the resets in constraints/sqs_ports.sdc still says that the
-  synchronized resets cut the handshake outputs; it was left as it is so that
-  the layout's inputs did not change after the clean-clone build.
+- The comment on the resets in constraints/sqs_ports.sdc said at the release
+  commit that the synchronized resets cut the handshake outputs. It was left
+  so until the release run had ended, so that no input of the layout changed
+  under it, and corrected after it (a comment only).
 - The ``clk`` sinks arrive 15 to 24 ps later at SS than in release 1.2
   (doc/insertion_table.rst), which a top balanced to release 1.2 must take
   up.

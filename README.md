@@ -25,7 +25,8 @@ metal-only ECOs. The sign-off's release bars
 (`signoff run --release`) passed on the same build.
 
 The RTL is frozen at commit 60be1df. Later commits change documents,
-tests, the sign-off configuration and the pending list only.
+tests, the sign-off configuration, the pending list and one comment in the
+constraints only.
 
 ## Releases
 
