@@ -48,7 +48,8 @@ and ``make handoff handoff-readback`` ran in the clean clone at commit
 6e70723 on the same layout. ``signoff run --release`` ran on the same build
 (see Release bars). CI (``.ci/run``) passed on a
 clean clone of a5bfaf3 with an empty HOME in 38 minutes on eight of the
-machine's cores, beside the sign-off run.
+machine's cores, beside the sign-off run, and again on a clean clone of
+1ae3887, after the records, in 21 minutes on all of them.
 
 Two earlier sign-off runs of this layout were stopped: the first failed its
 crossings check on the two dropped entries, and the second counted the
