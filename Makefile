@@ -31,16 +31,6 @@ RESET_CASE = +test=reset_sweep,reset +verilator+rand+reset+2 +verilator+seed+5
 bench-cases-reset:
 	tb/run_bench.sh "$(RESET_CASE) +reset_edges_at=after_core" "$(RESET_CASE) +reset_edges_at=after_both"
 
-# Apply every ECO patch in eco/ to a copy of the RTL, leaving the sources as they are. The functional ECO flow
-# (flow/eco.mk) builds on this copy; with no patch in eco/ the copy equals the sources.
-ECO_RTL = build/tb/eco_rtl
-$(ECO_RTL)/applied: $(wildcard eco/*.patch) $(wildcard rtl/*.sv)
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp -r rtl $(ECO_RTL)/rtl
-	for patch in $(wildcard eco/*.patch); do patch -s -d $(ECO_RTL) -p1 < $$patch || exit 1; done
-	touch $@
-
 # Run the case of a completion behind six others of its bank, which must end within its bound.
 bench-charge-wait:
 	tb/run_bench.sh "+test=charge_wait"

@@ -19,11 +19,12 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # List the registers whose next state the patches change.
 eco-registers: $(ECO_REGISTERS)
 
-# Copy the RTL, the bench and design.json, and apply every patch of eco/ to the copy.
-$(ECO_DESIGN) $(ECO_RTL_FILES) &: design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_design.py
+# Copy the RTL, the benches, the model and design.json, and apply every patch of eco/ to the copy.
+$(ECO_DESIGN) $(ECO_RTL_FILES) &: design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py model/tests/*.py) $(ECO_PATCHES) \
+    scripts/eco_design.py
 	@rm -rf $(ECO_SRC_DIR)
 	@mkdir -p $(ECO_SRC_DIR)
-	cp -r rtl tb $(ECO_SRC_DIR)/
+	cp -r rtl tb model $(ECO_SRC_DIR)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 -d $(ECO_SRC_DIR) --no-backup-if-mismatch -s < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC_DIR) > $(ECO_DESIGN).tmp
@@ -46,39 +47,36 @@ eco-equivalence: $(ECO_EQUIVALENCE_DIR)/report.json
 
 eco-equivalence-frozen-fails: $(ECO_FROZEN_EQUIVALENCE_DIR)/report.json
 
-# List the gates of the changed registers' cones that the routed design lacks, on top of the nets that already
-# carry the rest of each cone, and the registers that only the patched design has, with their own cones. The
-# routed database before fill is the start of the layout ECO.
-$(ECO_EDITS): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_NEW_REGISTERS) $(ECO_DB).odb \
-    scripts/eco_cones.py
+# Map the slot time hold onto spare cells of the final database: find the nets that carry its inputs and the
+# wheel's advance by simulation, take the nearest free spares of each kind, and check that the edited netlist
+# gives the patched netlist's next state at every register.
+$(ECO_EDITS): $(FINAL_DB).odb $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_slot_time_hold.py scripts/eco_cones.py
 	@mkdir -p $(dir $@)
-	@echo "cones of the changed registers"
-	$(PINNED) $(PYTHON) scripts/eco_cones.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-	  --routed $(ECO_DB).v --routed-def $(ECO_DB).def --registers $(ECO_REGISTERS) \
-	  --new-registers $(ECO_NEW_REGISTERS) --liberty $(EQUIVALENCE_LIBS) --out $@ \
+	@echo "spare cells for the slot time hold"
+	$(PINNED) $(PYTHON) scripts/eco_slot_time_hold.py --routed $(FINAL_DB).v --routed-def $(FINAL_DB).def \
+	  --liberty $(EQUIVALENCE_LIBS) --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --out $@ \
 	  > $(dir $@)edits.log 2>&1 || { tail -20 $(dir $@)edits.log; exit 1; }
-	@grep -E '^(registers|new registers|the edits)' $(dir $@)edits.log
+	@sed -n '/register inputs compared/p; /^spare cells used/,$$p' $(dir $@)edits.log
 
-# new cells, reconnected registers, swept gates, legal places, repair and incremental route
-$(ECO_ROUTED).def: $(ECO_DB).odb $(ECO_EDITS) flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \
-    flow/$(TOP)/eco_functional.tcl $(CONSTRAINT_FILES)
-	@echo "functional ECO of $(TOP)"
-	STAGE_IN=$(ECO_DB) STAGE_OUT=$(ECO_ROUTED) ECO_EDITS=$(ECO_EDITS) \
-	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_functional.tcl > $(ECO_ROUTED).log 2>&1 \
+# spare cells connected and the changed nets routed, on the final database with its fill
+$(ECO_ROUTED).def: $(FINAL_DB).odb $(ECO_EDITS) flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \
+    flow/$(TOP)/eco_spares.tcl $(CONSTRAINT_FILES)
+	@echo "metal-only ECO of $(TOP)"
+	STAGE_IN=$(FINAL_DB) STAGE_OUT=$(ECO_ROUTED) ECO_EDITS=$(ECO_EDITS) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_spares.tcl > $(ECO_ROUTED).log 2>&1 \
 	  || { tail -30 $(ECO_ROUTED).log; exit 1; }
-	@grep -E '^(before|after) the ECO|^(placed|repaired|routed|repaired routed) ECO|^ECO |^repair|^router markers|^marker' \
-	  $(ECO_ROUTED).log
+	@grep -E '^(before|after) the ECO|^ECO |^router markers|^marker|^antenna|^wiring' $(ECO_ROUTED).log
 
 # The router redraws the patches of nets that it did not route, all over the design. Those nets get the wires
-# of the start database back where the router only added patches to them. Where the router's check then finds a
+# of the final database back where the router only added patches to them. Where the router's check then finds a
 # marker, the nets at it keep their routed wires, and the check runs again, four rounds at most. Markers left
 # after that go to the router in the next stage.
-$(ECO_SPLICED).def: $(ECO_ROUTED).def $(ECO_DB).odb scripts/eco_splice.py flow/common.tcl flow/eco_route.tcl \
+$(ECO_SPLICED).def: $(ECO_ROUTED).def $(FINAL_DB).odb scripts/eco_splice.py flow/common.tcl flow/eco_route.tcl \
     flow/$(TOP)/settings.tcl flow/$(TOP)/eco_check.tcl
 	@rm -f $(ECO_SPLICED).keep.txt
 	@touch $(ECO_SPLICED).keep.txt
 	@for round in 1 2 3 4; do \
-	  $(PYTHON) scripts/eco_splice.py --start $(ECO_DB).def --routed $(ECO_ROUTED).def \
+	  $(PYTHON) scripts/eco_splice.py --start $(FINAL_DB).def --routed $(ECO_ROUTED).def \
 	    --touched $(ECO_ROUTED).touched.txt --keep $(ECO_SPLICED).keep.txt --out $@ | grep -v '^wrote' || exit 1; \
 	  STAGE_IN=$(ECO_SPLICED) MARKER_NETS=$(ECO_SPLICED).markers.txt \
 	    $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_check.tcl > $(ECO_SPLICED).round$$round.log 2>&1 \
@@ -88,12 +86,12 @@ $(ECO_SPLICED).def: $(ECO_ROUTED).def $(ECO_DB).odb scripts/eco_splice.py flow/c
 	  cat $(ECO_SPLICED).markers.txt >> $(ECO_SPLICED).keep.txt; \
 	done
 
-# router check, fill, final views and timing
-$(ECO_FINAL_DB).odb: $(ECO_SPLICED).def $(ECO_EDITS) flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \
-    flow/$(TOP)/eco_fill.tcl $(CONSTRAINT_FILES)
-	@echo "fill and final views of the ECO of $(TOP)"
-	STAGE_IN=$(ECO_SPLICED) STAGE_OUT=$(ECO_FINAL_DB) ECO_EDITS=$(ECO_EDITS) \
-	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_fill.tcl > $(ECO_FINAL_DB).log 2>&1 \
+# router check, final views and timing
+$(ECO_FINAL_DB).odb: $(ECO_SPLICED).def flow/common.tcl flow/eco_route.tcl flow/$(TOP)/settings.tcl \
+    flow/$(TOP)/eco_spares_final.tcl $(CONSTRAINT_FILES)
+	@echo "final views of the ECO of $(TOP)"
+	STAGE_IN=$(ECO_SPLICED) STAGE_OUT=$(ECO_FINAL_DB) \
+	  $(PINNED) $(LAYOUT) -exit flow/$(TOP)/eco_spares_final.tcl > $(ECO_FINAL_DB).log 2>&1 \
 	  || { tail -30 $(ECO_FINAL_DB).log; exit 1; }
 	@grep -E '^after the ECO|^router markers|^marker|^antenna|^wiring' $(ECO_FINAL_DB).log
 

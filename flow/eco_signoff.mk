@@ -1,7 +1,7 @@
 # ECO layout: sign-off, layout checks and hand-off views
 
-# The configuration of a functional ECO holds its layout to the frozen design's ([frozen]); each ECO writes its
-# own beside its patch in eco/. make signoff runs only the frozen design's configuration.
+# The configuration of the ECO holds its layout to the frozen design's final database ([frozen]). make signoff runs
+# the frozen design's configuration and this one.
 ECO_SIGNOFF_CONFIG = signoff/sqs_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/eco
 ECO_LAYOUT_FIGURES = build/eco_final/figures
@@ -15,9 +15,38 @@ ECO_VIEWS = FINAL_DB=$(ECO_FINAL_DB) FINAL_GDS=$(ECO_FINAL_GDS) \
 
 .PHONY: signoff-eco eco-handoff eco-handoff-readback
 
-# The project's own checks of the ECO: its netlist proved equal to the patched RTL and not to the frozen one, and
-# its scan chains shifted.
-signoff-eco: $(ECO_SIGNOFF_OUT).done eco-equivalence eco-equivalence-frozen-fails eco-scan-shift
+# The project's own checks of the ECO: its netlist proved equal to the patched RTL and not to the frozen one, its
+# scan chains shifted, its RTL and netlist run from unknown state, the bench's four-state cases and the directed
+# cases run on the patched copy, and the new directed case seen failing on the frozen RTL.
+signoff-eco: $(ECO_SIGNOFF_OUT).done eco-equivalence eco-equivalence-frozen-fails eco-scan-shift eco-xprop \
+  eco-bench-cases-four-state eco-bench-directed eco-bench-directed-frozen-fails
+
+# Copy the sources, the benches, the model and design.json to a folder of their own and apply the patches of eco/,
+# all or only those that change no RTL, so that the directed cases run there as in the sources.
+ECO_RTL_PATCHES = eco/slot_time_hold.patch
+ECO_CASES_DIR = build/tb/eco_cases
+ECO_FROZEN_CASES_DIR = build/tb/eco_cases_frozen
+eco_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb models model design.json $(1)/ && \
+  for patch in $(2); do patch -s -p1 -d $(1) --no-backup-if-mismatch < $$patch || exit 1; done
+
+# Run the bench's four-state cases on the patched copy.
+.PHONY: eco-bench-cases-four-state eco-bench-directed eco-bench-directed-frozen-fails
+eco-bench-cases-four-state: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory bench-cases-four-state FOUR_STATE_DESIGN=$(ECO_DESIGN) \
+	  FOUR_STATE_CASES=build/tb/eco_four_state_cases
+
+eco-bench-directed:
+	@$(call eco_copy,$(ECO_CASES_DIR),$(ECO_PATCHES))
+	$(ECO_CASES_DIR)/tb/run_cases.sh
+
+# The case of review row W4 must fail on the frozen wheel, with the queue without a rate limit not granted in time.
+eco-bench-directed-frozen-fails:
+	@$(call eco_copy,$(ECO_FROZEN_CASES_DIR),$(filter-out $(ECO_RTL_PATCHES),$(ECO_PATCHES)))
+	@if $(ECO_FROZEN_CASES_DIR)/tb/run_cases.sh long_park_hold > $(ECO_FROZEN_CASES_DIR)/run.log 2>&1; then \
+	  cat $(ECO_FROZEN_CASES_DIR)/run.log; echo "long_park_hold passed on the frozen wheel"; exit 1; fi
+	@grep -m 1 -E 'without a rate limit not granted' $(ECO_FROZEN_CASES_DIR)/build/tb/cases/long_park_hold.log \
+	  || { cat $(ECO_FROZEN_CASES_DIR)/run.log; echo "long_park_hold failed on the frozen wheel, but not on its gap check"; exit 1; }
+	@echo "long_park_hold failed on the frozen wheel, as it must"
 
 # Draw the ECO layout.
 $(ECO_ROUTED_PICTURE): $(ECO_FINAL_GDS) flow/picture.tcl

@@ -195,7 +195,7 @@ checks-fail: layout-checks-fail
 # run make with -B.
 SIGNOFF_INPUTS = design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) $(CONSTRAINT_FILES) \
   signoff/sqs.limits.toml $(SIGNOFF_CONFIG) $(SYNTH_NETLIST) scripts/clock_figures.tcl scripts/layout_figures.py
-signoff: signoff-sqs
+signoff: signoff-sqs signoff-eco
 
 signoff-sqs: $(SIGNOFF_OUT).done
 
