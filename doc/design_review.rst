@@ -637,11 +637,14 @@ wheel, the banks and the engines. The rows below are the faults they showed.
        backlogged queue of that class without a rate limit gets no grant
        while the lag stays up.
      - medium
-     - None in this release. The specification and the interface state the
-       wait and that no bound on it is given. Any slot nearer than k would
-       release the queue early, and a queue's state has no room for a count
-       of laps.
-     - No bench case.
+     - Fixed in release 2.2 (metal-only ECO): a slot period that ends while
+       the oldest park of a class is not admitted passes without an
+       advance, so the lag only falls until the park is admitted, within
+       the bound of the specification's Slot time hold. No queue is
+       released earlier than before.
+     - Directed case ``long_park_hold`` (fails on release 2.1's wheel, the
+       queue without a rate limit not granted for 5,972 cycles). Model test
+       ``test_blocked_park_holds_the_slot_time``.
    * - W5
      - The stated example of a lap, every parked queue in one slot, can't
        lap: it keeps one walker busy, the other three take later slots, and
@@ -679,9 +682,81 @@ wheel, the banks and the engines. The rows below are the faults they showed.
        eight engines age to 16 cycles and join the round robin with the
        charges, and a completion can wait longer than 52 cycles.
      - medium
-     - None in this release. The case needs every walked queue in one bank,
-       which the bank hash spreads. Listed as open.
-     - No bench case.
+     - Closed without a change: the case gives 52 cycles. Only the
+       doorbell, completion, wheel and APB sources count their waits, and
+       visits do not, so no visit joins the aged round robin. The wheel
+       source's count starts again each time it is taken, and it is taken
+       in every cycle that no aged source claims, so it can't reach 16
+       while it has an operation every cycle. Only the doorbell and APB
+       sources can go ahead of an aged charge, as the bound assumes.
+     - Reading of the crossbar's arbitration. No bench case.
+
+Slot time hold review
+---------------------
+
+The slot time hold of release 2.2 was read against the requirements and the
+changed specification by a reader who had no part in it, with runs of the
+reference model and of the wheel alone in a scratch testbench. The reader
+worked the W4 case at ``RATE_SLOT`` 1, a long interval written during a
+drain, a core reset during a walk, a park at the wrap of the 512 slots, the
+lapped state, a ``RATE_SLOT`` write during a hold, deadlock, the clock gate
+and combinational loops, and found no early release, no deadlock and no
+fault in the RTL. Writing the directed case ``long_park_hold`` from the text
+showed two more faults in it. The rows below are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The text said that with slots of one cycle a blocked park waits for
+       one drain start. A park of interval 508 that arrives while the hold
+       keeps the lag at 460 for classes of interval 50 waits for D = 457
+       due slots, 546 to 561 cycles in a run of the wheel alone.
+     - low
+     - The text gives the wait as about two cycles for each due slot that
+       must start first.
+     - Text only.
+   * - H2
+     - The bound of 68,093 cycles took 16 cycles for each walk step, but
+       the wheel's output register serves cursors in a fixed order, an
+       unpark waits for every link of its bank in the link queue of eight,
+       and a park that is admitted can be blocked again when another class
+       is appended first. Runs of the wheel alone saw one unpark wait 642
+       cycles and one park wait 784.
+     - low
+     - The bound now counts every bank operation, step and renewed block
+       that the wait can contain, 266,600 cycles.
+     - Text only. The bound is derived, not measured.
+   * - H3
+     - D = L - 511 + k does not hold during a lap, where the wheel admits
+       nothing until every occupied slot has started.
+     - low
+     - The text gives D up to 512 for a park that arrives during a lap.
+     - Text only. No run reaches a lap.
+   * - H4
+     - The text cited run bench-rate-4 for the current wheel's rate at
+       ``RATE_SLOT`` 1, which was measured without the hold. Runs of the
+       wheel alone at intervals of 1 and 2 slots released 41,699 queues in
+       50,000 cycles with the hold against 48,219 without.
+     - low
+     - The specification and interface say that the figure is release
+       2.1's and that the hold lowers it. It is not measured again on the
+       whole block.
+     - Open: no bench run measures it on release 2.2.
+   * - H5
+     - The text said that a queue without a rate limit waits only within
+       the bound, which covers the park but not the engine's search back to
+       the queue and the grant's path to the link (74 cycles in the
+       directed case's derivation).
+     - low
+     - The text adds those cycles.
+     - Directed case ``long_park_hold``.
 
 Engine review
 -------------

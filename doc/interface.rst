@@ -398,8 +398,11 @@ cycles while parks wait, and an append in each other cycle, so parks that
 can't be paired are served at no less than half a park a cycle while the
 drains keep up with the slot time (see Rate limiting). With ``RATE_SLOT`` 1
 and two classes at intervals of 1 and 2 slots, every such park also costs a
-drain start, and the grant link carries about 0.53 grants a cycle (bench run
-``test=rate,rate_codes`` in run bench-rate-4).
+drain start, and the grant link carried about 0.53 grants a cycle on the
+wheel of release 2.1 (bench run ``test=rate,rate_codes`` in run
+bench-rate-4). The slot time hold of release 2.2 lowers that figure, because
+held periods add to the intervals. It has not been measured again on the
+whole block, and runs of the wheel alone released about 14% fewer queues.
 
 Rate limiting
 -------------
@@ -407,7 +410,8 @@ Rate limiting
 A queue with T not 0 is rate limited: each top-up of its deficit parks it
 for the interval of its rate code, so its long-term rate is one quantum for
 each interval. The wheel has 512 slots. The slot time advances by one slot
-every ``RATE_SLOT`` cycles (0 acts as 1) and never waits. A queue that the
+every ``RATE_SLOT`` cycles (0 acts as 1), and holds only while a park can't
+be admitted, as described below. A queue that the
 wheel appends when the slot time is s returns at slot s + k (modulo 512),
 where k is its code's interval from ``RATE_INTERVAL``, taken as 1 if it is 0
 and as 508 if it is larger. The slot time of a park is read when the wheel
@@ -423,13 +427,19 @@ The wheel admits an append only while its target lies less than one lap
 ahead of the oldest due slot that has not started to drain, so a park never
 lands in a slot whose earlier queues are still waiting. While the drains lag
 by L slots, a park with an interval above 511 - L waits at the wheel, and the
-later parks of its class wait behind it. Once its engine's eight park credits
-are held, the class is not visited, its queues without a rate limit
-included, until the lag shrinks. If the slot
-time laps the drains (all 512 slots due), no park is appended until every
-due slot has drained. With ``RATE_SLOT`` of 0 or 1 and many rate-limited
-queues, the wheel cannot start a drain every cycle and append as well, so
-the drains lag and parks wait.
+later parks of its class wait behind it. The slot time then holds until the
+drains have caught up far enough to admit the park, which takes at most
+266,600 cycles, and about two cycles for each due slot that must start
+first (see the design specification, Slot time hold). While
+it holds, every slot lasts longer than ``RATE_SLOT`` cycles, so rate-limited
+queues are released later, never earlier. Once its engine's eight park
+credits are held by such parks, the class is not visited, its queues without
+a rate limit included, until the park is admitted. If the slot time laps the
+drains (all 512 slots due), no park is appended until every due slot has
+drained. With ``RATE_SLOT`` of 0 or 1 and many rate-limited queues, the wheel
+cannot start a drain every cycle and append as well, so the drains lag, the
+slot time holds whenever a park can't be admitted, and the rate-limited
+rates fall below their settings.
 
 A released queue that has work or a grant in flight, and no fence block, is
 visited again in its class.

@@ -580,15 +580,20 @@ costs one grant. With every queue of two classes rate limited, each grant
 also costs a park, a release and a link, all of them bank operations and
 none of them leaf writes. Release 1.1's wheel held its slot time for about
 one cycle in seven, which stretched every interval and set that rate below
-one grant a cycle (run bench-rate-3). Its slot time now never waits (see
-Timing wheel), and the figure of the current wheel is in run bench-rate-4.
+one grant a cycle (run bench-rate-3). Release 2.1's slot time never waited,
+and its figure is in run bench-rate-4. Release 2.2 skips advances only while
+a park can't be admitted (see Timing wheel, Slot time hold). The locked
+workload (slots of 4 cycles, intervals of 50 slots) does not reach a hold:
+runs of the wheel alone at that workload released the same queues with and
+without it.
 
 Timing wheel
 ------------
 
 The wheel has 512 slots, each holding two lists of parked queues, and a slot
 time s that advances by one slot every ``RATE_SLOT`` cycles (0 acts as 1).
-The slot time never waits for the drains. When it advances to a slot, that
+The slot time skips its advances only while the oldest park of a class
+can't be admitted (see Slot time hold). When it advances to a slot, that
 slot is due. Due slots are drained in slot order by a pool of four walkers,
 and a due slot that no walker has taken yet waits. The lag L counts the due
 slots whose drain has not started. Under load the lag grows and shrinks, so
@@ -616,9 +621,8 @@ so that k + L is at most 512 even when the slot time advances in the cycle
 of the append, and the target is never a due slot whose drain has not
 started (see Lag and wrap). A class whose oldest park is not admitted is
 passed over, and its park waits, with every later park of its class behind
-it. Such a wait lasts while the lag stays above 512 - k, and no bound on it
-is stated. While it lasts, the class's engine stops visiting once its eight
-park credits are held, its queues without a rate limit included.
+it. The slot time then holds, so the lag falls until the park is admitted
+(see Slot time hold).
 
 The sequencer takes the parks of the eight classes in round-robin order, one
 class an append, together with the oldest park of another class with the same
@@ -656,11 +660,12 @@ At the locked workload (slots of 4 cycles, two classes with intervals of 50
 slots, about one park a cycle) the sequencer needs about one drain start in
 four cycles and one append in two, well inside its budget. With slots of one
 cycle, every slot holds about one park, so drain starts alone would need every
-cycle. The sequencer then gives them every other cycle, the lag grows by
-about half a slot a cycle until k + L exceeds 512 and appends wait, and the
-drain pointer catches up over the slots that no admitted append reached. Parks
-then wait in their park queues, the engines run out of park credits, and the
-grant rate falls. Slots of one cycle are meant for few rate-limited queues.
+cycle. The sequencer then gives them every other cycle, and the lag grows by
+about half a slot a cycle until k + L reaches 512 for the longest interval
+among the waiting parks. From then on the slot time holds whenever such a
+park is not admitted, so slots last longer than ``RATE_SLOT`` cycles and the
+rate of every rate-limited queue falls. Slots of one cycle are meant for few
+rate-limited queues.
 
 Walkers
 ~~~~~~~
@@ -715,8 +720,62 @@ more than one interval before. A lap needs 512 slot periods in which no drain
 starts, so every walker busy all that time. For example, with ``RATE_SLOT``
 at 2,048, five consecutive slots filled with about 250 parks each and
 ``RATE_SLOT`` then written to 1, the four walkers stay busy for over 512
-cycles and the wheel laps. No upper bound on a release's delay past its slot
-is stated: it is the lag plus the walk ahead of the queue in its list.
+cycles and the wheel laps. A park that waits during a lap holds the slot
+time, so the wheel leaves the lap before the slot time moves on. No upper
+bound on a release's delay past its slot is stated: it is the lag plus the
+walk ahead of the queue in its list.
+
+Slot time hold
+~~~~~~~~~~~~~~
+
+The slot periods run on as before, every ``RATE_SLOT`` cycles, but a period
+that ends while the oldest park of any class is not admitted passes without
+an advance of the slot time. The lag then can't grow, and each drain start
+or skipped slot lowers it, so a park with interval k is admitted once the
+drains have started or skipped D = L - 511 + k due slots. D is at most 509,
+and up to 512 when the park arrives during a lap, because the lapped wheel
+admits nothing until every occupied slot has started. A queue is still
+released only after the slot time has reached its slot, so the hold never
+releases a queue early. It only stretches the slots during which it lasts,
+by whole periods.
+
+The hold ends as soon as every class's oldest park is admitted, one cycle
+before the park can be appended. If the sequencer then appends another
+class and the period ends, the slot time advances and the park is blocked
+again until one more due slot has started. The round robin serves the
+waiting classes in turn, so a park is blocked again at most seven times
+before its class is appended.
+
+A bound on the wait follows from counting the work that must be done while
+it lasts, at most 4,096 queues (P) in the wheel's lists:
+
+- Every due slot that the drain pointer passes costs at most two cycles of
+  the sequencer, at most 520 slots with the seven renewed blocks.
+- Each unpark and each link is one operation at its bank. The wheel's
+  operations go ahead of visits, and at most six cycles in every 16 go to
+  aged doorbell, completion and APB sources first. A queue can be released
+  at most eight times more during the wait, by the slots that fall due
+  while the park is blocked again, so there are at most 9P unparks and
+  9P + 64 links, the 64 being the parks waiting at the start.
+- Each unpark adds four cycles of the cursor's step on top of its bank
+  cycle.
+
+Counting every one of these cycles as if none overlapped, a park waits at
+most 2 x 520 + 1.6 x (18P + 64) + 36P cycles, which is at most 266,600
+cycles (296 us). The count covers the cursors that the wheel's output
+register serves in a fixed order and the unparks that wait for links of
+their bank, because both only move the order in which the operations take
+their bank cycles. The waits that runs show are far shorter: 28 cycles in
+the directed case ``long_park_hold`` and up to 784 cycles in runs of the
+wheel alone with three classes parking at ``RATE_SLOT`` 1. A park that
+arrives while the lag is large waits about two cycles for each of the D due
+slots, for example 546 to 561 cycles at a lag of 460.
+
+A class's engine stops visiting while its eight park credits are held by
+such parks, so a backlogged queue of that class without a rate limit waits
+for them within this bound, plus the cycles its engine takes to find it and
+its grant takes to reach the link. Before the hold, that wait lasted for as
+long as the lag stayed above 511 - k.
 
 Rate registers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
