@@ -9,8 +9,9 @@ SIGNOFF_CONFIG = signoff/sqs.toml
 
 all: place
 
-# Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
-test: model-test bench bench-cases bench-directed checks-fail
+# Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks,
+# on the sources and on the ECO's patched copy.
+test: model-test bench bench-cases bench-directed checks-fail eco-test
 
 # Run the reference model's tests.
 model-test:

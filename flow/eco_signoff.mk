@@ -21,6 +21,14 @@ ECO_VIEWS = FINAL_DB=$(ECO_FINAL_DB) FINAL_GDS=$(ECO_FINAL_GDS) \
 signoff-eco: $(ECO_SIGNOFF_OUT).done eco-equivalence eco-equivalence-frozen-fails eco-scan-shift eco-xprop \
   eco-bench-cases-four-state eco-bench-directed eco-bench-directed-frozen-fails
 
+# Run the patched copy's model tests and directed cases, and show the case of review row W4 failing on the
+# frozen wheel. make test runs these.
+.PHONY: eco-test eco-model-test
+eco-test: eco-model-test eco-bench-directed eco-bench-directed-frozen-fails
+
+eco-model-test: $(ECO_DESIGN)
+	cd $(ECO_SRC_DIR) && $(PYTHON) -m pytest -q model/tests
+
 # Copy the sources, the benches, the model and design.json to a folder of their own and apply the patches of eco/,
 # all or only those that change no RTL, so that the directed cases run there as in the sources.
 ECO_RTL_PATCHES = eco/slot_time_hold.patch
