@@ -65,7 +65,7 @@ Block diagram
      - 1
      - clears every memory word after a core reset
    * - wrappers
-     - 
+     -
      - ``sqs_sram_128x64`` (memory), ``sqs_clock_gate`` (ICG cell),
        ``sqs_sync2`` (two-flop synchronizer), ``sqs_reset_sync``
 
@@ -889,13 +889,17 @@ The planned size is the netlist of the several-grants design at its RTL
 freeze: 75,226 cells after synthesis, the 22 register files among them
 (run release-1.1), against the estimate of about 50,000 cells. Cells were
 neither added nor cut to meet the estimate. The outline is derived from this
-netlist (see the floorplan document, section Core size).
+netlist (see the floorplan document, section Core size). Release 2.1's RTL
+(freeze 60be1df) synthesizes to 82,566 cells, which fill the kept outline to
+a starting utilization of 56.3% instead of the 53% it was sized for.
 
 ``make cells-by-unit`` counts the cells of each unit in a second synthesis
-that keeps the units apart. It gives 77,022 standard cells, about 2% more
-than the flat netlist, because optimization then stops at the unit borders.
-The planned column holds the estimate for each unit before scan and repair,
-which added up to about 40,000 cells.
+that keeps the units apart, about 3% more than the flat netlist, because
+optimization then stops at the unit borders. The planned column holds the
+estimate for each unit before scan and repair, which added up to about
+40,000 cells. The next columns give the count at the several-grants freeze
+(release 1.1) and at release 2.1's freeze, from which the next outline is
+to be planned.
 
 .. list-table::
    :header-rows: 1
@@ -903,63 +907,79 @@ which added up to about 40,000 cells.
    * - unit
      - instances
      - planned
-     - at freeze
-     - area (um2)
+     - release 1.1
+     - release 2.1
+     - area at release 2.1 (um2)
    * - ``queue_bank``
      - 8
      - 6,000
      - 31,400
-     - 4,411.2
+     - 32,096
+     - 4,447.8
    * - ``class_engine``
      - 8
      - 18,000
      - 15,038
-     - 1,921.9
+     - 15,614
+     - 1,989.9
    * - ``timing_wheel``
      - 1
      - 2,500
      - 9,498
-     - 1,300.1
+     - 13,274
+     - 1,794.9
    * - ``ready_map``
      - 4
      - 2,000
      - 5,644
-     - 686.7
-   * - ``bank_xbar``
-     - 1
-     - 4,000
-     - 4,368
-     - 522.7
-   * - ``cpl_ingress``
-     - 1
-     - 900
-     - 3,489
-     - 484.0
+     - 5,738
+     - 692.7
    * - ``grant_arb``
      - 1
      - 1,500
      - 2,952
-     - 419.2
+     - 5,514
+     - 783.4
+   * - ``bank_xbar``
+     - 1
+     - 4,000
+     - 4,368
+     - 4,410
+     - 524.1
+   * - ``cpl_ingress``
+     - 1
+     - 900
+     - 3,489
+     - 4,158
+     - 571.3
    * - ``db_ingress``
      - 1
      - 900
      - 2,657
-     - 360.0
+     - 2,681
+     - 361.5
    * - ``apb_regs`` and ``apb_bridge``
      - 1 each
      - 4,000
      - 1,840
-     - 260.4
+     - 1,875
+     - 261.6
    * - ``init_seq`` and the top
      - 1
      - 300
      - 136
-     - 15.1
+     - 85
+     - 10.6
    * - total
      -
      - 40,100
      - 77,022
-     - 10,381.3
+     - 85,445
+     - 11,438.0
+
+From release 1.1 to 2.1 the timing wheel and the grant arbiter grew most, by
+about 3,800 and 2,600 cells, with the wheel and engine changes of release
+2.0. The paragraph below explains the growth over the plan at release 1.1.
 
 Most of the growth lies in the queue banks. The grant table of twelve
 entries a bank, each with G, S, A and a 15-bit deficit, is held in flops

@@ -19,7 +19,22 @@ ECO_VIEWS = FINAL_DB=$(ECO_FINAL_DB) FINAL_GDS=$(ECO_FINAL_GDS) \
 # scan chains shifted, its RTL and netlist run from unknown state, the bench's four-state cases and the directed
 # cases run on the patched copy, and the new directed case seen failing on the frozen RTL.
 signoff-eco: $(ECO_SIGNOFF_OUT).done eco-equivalence eco-equivalence-frozen-fails eco-scan-shift eco-xprop \
-  eco-bench-cases-four-state eco-bench-directed eco-bench-directed-frozen-fails
+  eco-bench-cases-four-state eco-bench-directed eco-bench-directed-frozen-fails eco-bench-lap
+
+# Run the wheel lap of the ECO's bench copy on the patched copy, where it must pass, and with mutant 104, which
+# must fail it. The sign-off's runs leave the lap off for its run time.
+ECO_LAP_DIR = build/tb/eco_lap
+ECO_LAP_RUN = +test=rate,rate_codes +wheel_lap
+.PHONY: eco-bench-lap
+eco-bench-lap:
+	@$(call eco_copy,$(ECO_LAP_DIR)/patched,$(ECO_PATCHES))
+	$(ECO_LAP_DIR)/patched/tb/run_bench.sh "$(ECO_LAP_RUN)"
+	@$(call eco_copy,$(ECO_LAP_DIR)/mutant,$(ECO_PATCHES) tests/cases/mutant_104/mutant_104.patch)
+	@if $(ECO_LAP_DIR)/mutant/tb/run_bench.sh "$(ECO_LAP_RUN)" > $(ECO_LAP_DIR)/mutant.log 2>&1; then \
+	  cat $(ECO_LAP_DIR)/mutant.log; echo "the wheel lap passed with mutant 104"; exit 1; fi
+	@grep -m 1 'none again within' $(ECO_LAP_DIR)/mutant.log \
+	  || { cat $(ECO_LAP_DIR)/mutant.log; echo "the wheel lap failed with mutant 104, but not on its exit check"; exit 1; }
+	@echo "the wheel lap failed with mutant 104, as it must"
 
 # Run the patched copy's model tests and directed cases, and show the case of review row W4 failing on the
 # frozen wheel. make test runs these.
