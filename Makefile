@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/sqs.toml
 
 .PHONY: all test model-test bench bench-cases bench-cases-reset bench-cases-four-state checks-fail model model-self-test signoff-early signoff-function ci-flow clean \
-  handoff handoff-readback handoff-readback-fails bench-charge-wait bench-directed bench-directed-faults
+  handoff handoff-readback handoff-readback-fails bench-charge-wait bench-directed bench-directed-faults bench-sweep \
+  bench-sweep-fails
 
 all: place
 
@@ -35,6 +36,30 @@ bench-cases-reset:
 # Run the case of a completion behind six others of its bank, which must end within its bound.
 bench-charge-wait:
 	tb/run_bench.sh "+test=charge_wait"
+
+# Sweep the random tests over 140 seeds, which takes minutes and stays out of make test. SWEEP_SOURCES can name a
+# patched copy of the sources instead.
+SWEEP_JOBS ?= 2
+bench-sweep:
+	tb/run_sweep.sh -j $(SWEEP_JOBS) $(SWEEP_SOURCES)
+
+# Show that the sweep fails on a copy whose bench has a watchdog shorter than every run of its list. The copy is
+# built again each time, in about five minutes.
+SWEEP_BAD = build/tb/sweep_bad
+bench-sweep-fails:
+	rm -rf $(SWEEP_BAD)
+	mkdir -p $(SWEEP_BAD)
+	cp -r rtl tb models design.json $(SWEEP_BAD)/
+	patch -s -d $(SWEEP_BAD) -p1 < tests/cases/sweep_bad/short_watchdog.patch
+	tb/run_sweep.sh -j $(SWEEP_JOBS) -l tests/cases/sweep_bad/runs.txt $(SWEEP_BAD) | tee $(SWEEP_BAD).log; \
+	  status=$${PIPESTATUS[0]}; \
+	  runs=$$(grep -c -v -e '^#' -e '^$$' tests/cases/sweep_bad/runs.txt); \
+	  caught=$$(grep -c ' FAIL .*watchdog' $(SWEEP_BAD).log); \
+	  if [ $$status -ne 0 ] && [ $$caught -eq $$runs ]; then \
+	    echo "the sweep failed on all $$runs runs with the short watchdog, as it must"; \
+	  else \
+	    echo "FAIL: exit status $$status, $$caught of $$runs runs failed on the watchdog"; exit 1; \
+	  fi
 
 # Build the bench of directed cases beside the main bench and run each case alone.
 bench-directed:

@@ -105,6 +105,8 @@ sign-off does not run, and review rows W4 and W8.
 |---|---|
 | `make test` | reference model tests, the bench's runs in the simulator, the directed cases of earlier failures (reset edges, four-state runs, the charge wait case), the bench of directed cases (tb/run_cases.sh), and the failing cases of the project's own checks |
 | `make bench-directed-faults` | each directed case on a copy of the sources with the fault it is written against, which it must catch (outside `make test`) |
+| `make bench-sweep` | `test=mixed` seeds 1 to 100 and `test=apb` and `test=backpressure` seeds 1 to 20, with one line a run and the failing runs named (outside `make test`; the failing seeds of release 2.1 are traced in run release-2.2-traces, with monitors in tests/traces) |
+| `make bench-sweep-fails` | the sweep on a copy whose bench has a too-short watchdog, which it must fail |
 | `make model` | the Murphi models (needs Debian's `rumur`; outside CI) |
 | `make synth floorplan place` | synthesis and layout through detailed placement, under build/ |
 | `make ci-flow` | placement, the equivalence proofs, the scan shift and unknown-value checks, the early sign-off and the floorplan check |
