@@ -423,6 +423,10 @@ Records
   into the routed release 1.1: new scan flops on existing clock leaves and
   chains, 32 changed registers, 736 cells added and 45 removed, no cell
   moved, the frozen check, both equivalence targets and the scan shift.
+- release-2.2-traces: release 2.1 swept over 140 random seeds, 18 of which
+  fail, and each failing seed traced to a bench limit shorter than the
+  specification's bound (14) or a bench expectation that the rules do not
+  support (4), with no fault of the block.
 - mutant-11-scan: the scan shift check fails on mutant 11, whose counter
   gate stops chains 0 and 1 in shift, against a pass on the unmutated
   placement. ``make scan-shift-mutant-11`` repeats it.
