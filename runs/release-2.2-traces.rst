@@ -283,9 +283,12 @@ each fenced WQE can block the queue for one grant lifetime of 194 cycles (2
 to the link, 128 to the completion, 12 and 52 to the bank). The bound is
 loose (1,671,474 cycles on seed 26, 762,978 on seed 33 and 2,751,986 on seed
 37), but only a drain that really stalls waits that long. The bench patch
-``tests/traces/drain/drain_bound.patch`` computes it, and a copy with it
-passed seeds 26, 33 and 37 of ``+test=mixed`` in an earlier sweep of seeds 1
-to 100, in which no seed failed the drain check.
+``tests/traces/drain/drain_bound.patch`` computes it.
+``tests/traces/drain/sweep_bound.sh`` applies the patch to a copy and sweeps
+the copy with ``tb/run_sweep.sh``. On this branch it printed
+``125 passed, 15 failed`` in 467 s. Seeds 26, 33 and 37 pass, no run fails
+the drain check, and the other 15 fail with the same first error as on the
+release bench.
 
 Repeating the traces
 --------------------
@@ -356,7 +359,5 @@ Not traced or not checked
   of 143 + 8n are not in ``tb/sqs_tb.sv``, which is locked. The failing
   seeds stay out of the sign-off's run list, and the sweep fails until the
   bench is changed.
-- ``tests/traces/drain/sweep_bound.sh`` was not run on this branch, so the
-  sweep with the drain bound rests on the earlier run named above.
 - Seeds beyond 100 of ``+test=mixed`` and 20 of the other two tests, and
   the other random tests, were not swept.
