@@ -36,6 +36,13 @@ eco-bench-lap:
 	  || { cat $(ECO_LAP_DIR)/mutant.log; echo "the wheel lap failed with mutant 104, but not on its exit check"; exit 1; }
 	@echo "the wheel lap failed with mutant 104, as it must"
 
+# Run the randomized sweep on the patched copy, where every run must pass.
+ECO_SWEEP_DIR = build/tb/eco_sweep
+.PHONY: eco-bench-sweep
+eco-bench-sweep:
+	@$(call eco_copy,$(ECO_SWEEP_DIR),$(ECO_PATCHES))
+	tb/run_sweep.sh -j $(SWEEP_JOBS) $(ECO_SWEEP_DIR)
+
 # Run the patched copy's model tests and directed cases, and show the case of review row W4 failing on the
 # frozen wheel. make test runs these.
 .PHONY: eco-test eco-model-test
