@@ -745,10 +745,9 @@ showed two more faults in it. The rows below are the faults shown.
        wheel alone at intervals of 1 and 2 slots released 41,699 queues in
        50,000 cycles with the hold against 48,219 without.
      - low
-     - The specification and interface say that the figure is release
-       2.1's and that the hold lowers it. It is not measured again on the
-       whole block.
-     - Open: no bench run measures it on release 2.2.
+     - The interface gives release 2.1's figure and release 2.2's, 528
+       and 518 per mille.
+     - Bench run ``test=rate,rate_codes`` in run release-2.2.
    * - H5
      - The text said that a queue without a rate limit waits only within
        the bound, which covers the park but not the engine's search back to

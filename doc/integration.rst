@@ -19,18 +19,17 @@ pins (``rclk`` and ``wclk``).
 
 .. include:: insertion_table.rst
 
-The figures are from run release-2.1 and were read with the sign-off
-extraction of that run. The columns beside them and the last column give
-release 1.2's figures (doc/insertion_table_release_1_2.rst) and each group's
-change from them; release 2.0's table, never signed off, stays in
-doc/insertion_table_release_2_0.rst. At SS every ``clk`` sink arrives within
-334.6 ps of the ``clk`` pin (318.7 ps in release 1.2), every group's late
-arrival 15 to 24 ps later than in release 1.2, and the skew of ``clk`` is
-24.2 ps (22.4 ps at FF). The ``pclk`` flops arrive 18 to 22 ps earlier at SS.
-A top balanced to release 1.2 must take these changes into account. The
-register file clock pins lead the flops that feed them by at most 7.3 ps at
-SS and 4.6 ps at FF. These figures rest on the register file's typical-only
-timing view and are estimates.
+The figures are from run release-2.2, the metal-only ECO on release 2.1's
+layout, and were read with the sign-off extraction of that run. The columns
+beside them and the last column give release 2.1's figures
+(doc/insertion_table_release_2_1.rst, which compares them with release 1.2's)
+and each group's change from them. The ECO kept every clock buffer and sink,
+so no group moved by more than 0.2 ps. At SS every ``clk`` sink arrives
+within 334.5 ps of the ``clk`` pin, and the skew of ``clk`` is 24.2 ps
+(22.5 ps at FF). The register file clock pins lead the flops that feed them
+by at most 7.3 ps at SS and 4.6 ps at FF. These figures rest on the register
+file's typical-only timing view and are estimates. Release 2.0's table,
+never signed off, stays in doc/insertion_table_release_2_0.rst.
 
 Ports
 -----

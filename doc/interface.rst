@@ -400,9 +400,8 @@ drains keep up with the slot time (see Rate limiting). With ``RATE_SLOT`` 1
 and two classes at intervals of 1 and 2 slots, every such park also costs a
 drain start, and the grant link carried about 0.53 grants a cycle on the
 wheel of release 2.1 (bench run ``test=rate,rate_codes`` in run
-bench-rate-4). The slot time hold of release 2.2 lowers that figure, because
-held periods add to the intervals. It has not been measured again on the
-whole block, and runs of the wheel alone released about 14% fewer queues.
+bench-rate-4) and 0.518 with the slot time hold of release 2.2, whose held
+periods add to the intervals (the same bench run in run release-2.2).
 
 Rate limiting
 -------------

@@ -15,11 +15,31 @@ ECO_VIEWS = FINAL_DB=$(ECO_FINAL_DB) FINAL_GDS=$(ECO_FINAL_GDS) \
 
 .PHONY: signoff-eco eco-handoff eco-handoff-readback
 
-# The project's own checks of the ECO: its netlist proved equal to the patched RTL and not to the frozen one, its
-# scan chains shifted, its RTL and netlist run from unknown state, the bench's four-state cases and the directed
+# The project's own checks of the ECO: its netlist proved equal to the patched RTL and shown to differ from the
+# frozen one, its scan chains shifted, its RTL and netlist run from unknown state, the bench's four-state cases and the directed
 # cases run on the patched copy, and the new directed case seen failing on the frozen RTL.
-signoff-eco: $(ECO_SIGNOFF_OUT).done eco-equivalence eco-equivalence-frozen-fails eco-scan-shift eco-xprop \
+signoff-eco: $(ECO_SIGNOFF_OUT).done eco-equivalence eco-frozen-differs eco-frozen-differs-fails eco-scan-shift eco-xprop \
   eco-bench-cases-four-state eco-bench-directed eco-bench-directed-frozen-fails eco-bench-lap
+
+# Show the ECO netlist taking other next states than the frozen netlist at some registers, by simulation on random
+# patterns, with the frozen design's own layout as the control. The equivalence checker gave no answer on this pair
+# within its budget, in either of its modes (tools/README.rst).
+ECO_WITNESS = $(PINNED) $(PYTHON) scripts/eco_frozen_witness.py --frozen $(SYNTH_NETLIST) --liberty $(EQUIVALENCE_LIBS)
+.PHONY: eco-frozen-differs eco-frozen-differs-fails
+eco-frozen-differs: $(ECO_FINAL_DB).odb $(FINAL_DB).odb
+	@mkdir -p build/eco_final
+	$(ECO_WITNESS) --eco $(ECO_FINAL_DB).v --control $(FINAL_DB).v > build/eco_final/witness.log 2>&1 \
+	  || { cat build/eco_final/witness.log; exit 1; }
+	@grep -E 'register inputs compared|^DIFFERS' build/eco_final/witness.log
+
+# The same comparison must find nothing on the frozen design's own layout.
+eco-frozen-differs-fails: $(FINAL_DB).odb
+	@mkdir -p build/eco_final
+	@if $(ECO_WITNESS) --eco $(FINAL_DB).v > build/eco_final/witness_fails.log 2>&1; then \
+	  cat build/eco_final/witness_fails.log; echo "the frozen layout was taken for a changed one"; exit 1; fi
+	@grep -E '^NOT SHOWN' build/eco_final/witness_fails.log \
+	  || { cat build/eco_final/witness_fails.log; echo "the comparison failed, but not for want of a difference"; exit 1; }
+	@echo "the comparison found no difference on the frozen layout, as it must"
 
 # Run the wheel lap of the ECO's bench copy on the patched copy, where it must pass, and with mutant 104, which
 # must fail it. The sign-off's runs leave the lap off for its run time.
