@@ -287,6 +287,15 @@ failing test.
      - 
      - 0 router, 0 DRC, LVS clean
      - 14,300.5 without macros, 768 spare cells among them
+   * - release-2.2
+     - 004755a
+     - release 2.1's layout rebuilt byte for byte, the metal-only ECO of the slot time hold from 19 spare cells, whole sign-off of ``sqs_eco`` recorded, SIGNOFF FAIL on the mutant figure (25 of 30), hand-off views and read-back
+     - +19.7 between registers, +25.3 (``rst_n`` to ``cpl_ready``)
+     - 0
+     - +12.0
+     - 
+     - 0 router, 0 DRC, LVS clean
+     - 14,300.5 without macros, 19 of 768 spare cells connected
    * - bench-rate-4
      - de55dda
      - bench only
@@ -406,6 +415,11 @@ Records
   case analysis cuts and handshake outputs cut by the reset inputs directly,
   and three runs of ``test=mixed``; SIGNOFF PASS with --record, the hand-off
   views read back within 2 ps at every port comparison.
+- release-2.2: the slot time hold as a metal-only ECO on release 2.1's
+  final database, 19 spare cells connected and no cell added, moved or
+  resized; the frozen check, equivalence with the patched RTL, scan shift
+  and read-back pass, and the sign-off of ``sqs_eco`` fails only the mutant
+  figure (25 of 30), which is listed.
 - bench-rate-4: a wheel whose slot time never waits (862 per mille), then
   release-queue takes in every cycle, pairs within a class and eight grant
   credits with a crowding rule fill the grant link at 1,000 per mille.

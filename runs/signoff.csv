@@ -22,26 +22,26 @@ sqs,setup_slack_ns,0.027655
 sqs,synth_cells,82566
 sqs,timed_endpoints,69121
 sqs,wire_length_um,719585
-sqs_eco,bench_cycles,133095
+sqs_eco,bench_cycles,133032
 sqs_eco,bench_grant_rate_one_class_permille,500
 sqs_eco,bench_grant_rate_one_queue_permille,500
-sqs_eco,bench_grant_rate_rate_limited_permille,849
+sqs_eco,bench_grant_rate_rate_limited_permille,1000
 sqs_eco,bench_grant_rate_two_classes_permille,1000
 sqs_eco,bench_grant_rate_two_queues_permille,1000
-sqs_eco,bench_grant_rate_two_rate_codes_permille,679
+sqs_eco,bench_grant_rate_two_rate_codes_permille,518
 sqs_eco,bench_idle_doorbell_to_grant_cycles,10
 sqs_eco,bench_workload_window_end_ns,8780
 sqs_eco,bench_workload_window_start_ns,2114
-sqs_eco,cell_area_um2,12740.8
+sqs_eco,cell_area_um2,14300.5
 sqs_eco,core_area_um2,33159.5
 sqs_eco,die_area_um2,34795.2
-sqs_eco,excepted_endpoints,12230
+sqs_eco,excepted_endpoints,7388
 sqs_eco,exceptions,13
-sqs_eco,hold_slack_ns,0.007417
+sqs_eco,hold_slack_ns,0.011998
 sqs_eco,max_delays_ns,11.111
 sqs_eco,period_ns,1.111
-sqs_eco,power_mw,173.883
-sqs_eco,setup_slack_ns,0.003278
-sqs_eco,synth_cells,75548
-sqs_eco,timed_endpoints,63914
-sqs_eco,wire_length_um,681828
+sqs_eco,power_mw,174.197
+sqs_eco,setup_slack_ns,0.019682
+sqs_eco,synth_cells,83007
+sqs_eco,timed_endpoints,69121
+sqs_eco,wire_length_um,720212
