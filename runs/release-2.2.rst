@@ -220,7 +220,7 @@ Verdict
 check caught 25 of the 30 mutants of its draw over all modules, one short
 of 26, and 18 of 20 in control logic (its bar passed). Antenna, rebuilt,
 levels, faults and record were not applicable. The mutant item is listed in
-signoff/pending, under which the same results give SIGNOFF OPEN; the
+tb/pending, under which the same results give SIGNOFF OPEN; the
 release bars (``signoff run --release``) were not run, since they allow
 nothing open. The survivors are 5, 12, 19, 25 and 26:
 

@@ -27,7 +27,7 @@ check**: the mutant check caught 25 of its 30 mutants, one short of the 26
 it needs, because the bench copy now judges flag windows by the bound that
 the specification derives, which two mutants that the 64-cycle windows of
 release 2.1 caught no longer overrun. Every other check passed, the item is
-listed in signoff/pending, and release 2.2 is **not signed off**.
+listed in tb/pending, and release 2.2 is **not signed off**.
 
 Release 2.1 (configuration `sqs`) stays signed off as released: its release
 run, release-2.1, gave SIGNOFF PASS, and its RTL is frozen at commit 60be1df.
@@ -113,7 +113,7 @@ Closed in release 2.2 (runs/release-2.2.rst):
   of `make eco-bench-lap`. The twelve bench runs took 36.6 s in run
   release-2.2.
 
-Open, and listed in signoff/pending or runs/release-2.2.rst:
+Open, and listed in tb/pending or runs/release-2.2.rst:
 
 - The mutant figure of `sqs_eco`, 25 of 30 against 26: mutants 5, 12, 19, 25
   and 26 survive, so release 2.2 is not signed off, and its release bars
