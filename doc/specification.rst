@@ -584,8 +584,8 @@ one grant a cycle (run bench-rate-3). Release 2.1's slot time never waited,
 and its figure is in run bench-rate-4. Release 2.2 skips advances only while
 a park can't be admitted (see Timing wheel, Slot time hold). The locked
 workload (slots of 4 cycles, intervals of 50 slots) does not reach a hold:
-runs of the wheel alone at that workload released the same queues with and
-without it.
+the review's runs of the wheel alone at that workload released the same
+queues with and without it.
 
 Timing wheel
 ------------
@@ -766,10 +766,11 @@ cycles (296 us). The count covers the cursors that the wheel's output
 register serves in a fixed order and the unparks that wait for links of
 their bank, because both only move the order in which the operations take
 their bank cycles. The waits that runs show are far shorter: 28 cycles in
-the directed case ``long_park_hold`` and up to 784 cycles in runs of the
-wheel alone with three classes parking at ``RATE_SLOT`` 1. A park that
-arrives while the lag is large waits about two cycles for each of the D due
-slots, for example 546 to 561 cycles at a lag of 460.
+the directed case ``long_park_hold`` and up to 784 cycles in the review's
+runs of the wheel alone with three classes parking at ``RATE_SLOT`` 1 (design
+review, Slot time hold review). A park that arrives while the lag is large
+waits about two cycles for each of the D due slots, for example 546 to 561
+cycles at a lag of 460 in those runs.
 
 A class's engine stops visiting while its eight park credits are held by
 such parks, so a backlogged queue of that class without a rate limit waits
