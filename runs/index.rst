@@ -289,7 +289,7 @@ failing test.
      - 14,300.5 without macros, 768 spare cells among them
    * - release-2.2
      - 004755a
-     - release 2.1's layout rebuilt byte for byte, the metal-only ECO of the slot time hold from 19 spare cells, whole sign-off of ``sqs_eco`` recorded, SIGNOFF FAIL on the mutant figure (25 of 30), hand-off views and read-back
+     - release 2.1's layout rebuilt byte for byte, the metal-only ECO of the slot time hold from 19 spare cells, two whole sign-off runs of ``sqs_eco`` recorded (at 004755a and c6e142e): SIGNOFF FAIL on the mutant figure (25 of 30), then on a stale pending row with every bar met (26 of 30); hand-off views and read-back
      - +19.7 between registers, +25.3 (``rst_n`` to ``cpl_ready``)
      - 0
      - +12.0
@@ -418,8 +418,10 @@ Records
 - release-2.2: the slot time hold as a metal-only ECO on release 2.1's
   final database, 19 spare cells connected and no cell added, moved or
   resized; the frozen check, equivalence with the patched RTL, scan shift
-  and read-back pass, and the sign-off of ``sqs_eco`` fails only the mutant
-  figure (25 of 30), which is listed.
+  and read-back pass; the first sign-off of ``sqs_eco`` fails only the
+  mutant figure (25 of 30), and the second, with a check that catches
+  mutant 5, meets every bar but fails on the pending row left from the
+  first.
 - bench-rate-4: a wheel whose slot time never waits (862 per mille), then
   release-queue takes in every cycle, pairs within a class and eight grant
   credits with a crowding rule fill the grant link at 1,000 per mille.

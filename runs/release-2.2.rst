@@ -27,6 +27,8 @@ are patches in eco/, applied to a copy under build/eco_src:
        failing seeds derive them
    * - bench-mutants.patch
      - rate traffic that pairs classes 0 and 2 beside class 7 (mutant 3)
+   * - bench-mutants-2.patch
+     - the lone-queue cadence check at leaf word 63 (mutant 5)
    * - bench-wheel-lap.patch
      - a wheel lap behind ``+wheel_lap`` (mutant 104)
 
@@ -203,7 +205,7 @@ The run
 (equal to the clean-clone DEF of run release-2.1) from this session's
 checkout, in 18 minutes on eight threads. ``make build/signoff/eco.done
 SIGNOFF_FLAGS=--record`` then built the ECO layout on that database and ran
-the sign-off of ``sqs_eco`` (sign-off 1.6d, eight jobs, 70 minutes) with
+the first sign-off of ``sqs_eco`` (sign-off 1.6d, eight jobs, 70 minutes) with
 ``--record``, which wrote the figures of ``sqs_eco`` in runs/signoff.csv, and
 the project's layout checks on the ECO layout. The ECO's own checks ran on
 the same build: ``make eco-equivalence``, ``eco-frozen-differs`` and
@@ -216,35 +218,54 @@ DEF this build reproduced byte for byte, and its verdict stands.
 Verdict
 -------
 
-``sqs_eco``: SIGNOFF FAIL. 28 checks passed and one failed: the mutant
-check caught 25 of the 30 mutants of its draw over all modules, one short
-of 26, and 18 of 20 in control logic (its bar passed). Antenna, rebuilt,
-levels, faults and record were not applicable. The mutant item is listed in
-tb/pending, under which the same results give SIGNOFF OPEN; the
-release bars (``signoff run --release``) were not run, since they allow
-nothing open. The survivors are 5, 12, 19, 25 and 26:
+The first sign-off run of ``sqs_eco`` (at commit 004755a, with ``--record``)
+gave SIGNOFF FAIL on one check: its mutant check caught 25 of the 30
+mutants of its draw over all modules, one short of 26, and 18 of 20 in
+control logic. The item was listed in tb/pending. The survivors were 5, 12,
+19, 25 and 26. Mutants 5 (class 1's leaf word index) and 26 (a bit of a
+release queue's round-robin pointer in leaf memory 1) delay some grants,
+and release 2.1's bench caught them only through its 64-cycle flag
+windows, which seeds 2 and 5 of ``test=mixed`` overran with them on. The
+patched bench takes the specification's 207 cycles there: 40 seeds of
+``test=mixed`` were run with each on the mutated bench of that run, and all
+passed.
 
-- Mutants 5 (class 1's leaf word index) and 26 (a bit of a release queue's
-  round-robin pointer in leaf memory 1) delay some grants. Release 2.1's
-  bench caught them only through its 64-cycle flag windows, which seeds
-  2 and 5 of ``test=mixed`` overran with them on. The patched bench takes
-  the specification's 207 cycles there, and neither overruns it: 40 seeds
-  of ``test=mixed`` were run with each on the mutated bench of this run, and
-  all passed.
-- Mutant 19 closes the wheel's clock gate while only parks wait. Reading the
-  RTL, the park that arrived last then waits for the next event that opens
-  the gate, at most the end of the slot period, and is appended with the
-  same slot time, so only its park credit is held longer. 40 seeds of
-  ``test=mixed`` passed with it.
+eco/bench-mutants-2.patch then extended the bench's lone-queue cadence
+check of ``+test=class`` to leaf word 63, where mutant 5 makes class 1's
+wrapped search read word 62 first, so that a lone queue there gets a grant
+every four cycles instead of every two. The second run (at commit c6e142e,
+with ``--record``, the same layout rebuilt by ``make``) caught 26 of 30 and
+18 of 20, both bars passed, and every other check passed as in the first.
+Its verdict is still SIGNOFF FAIL, because the mutant item of tb/pending,
+under which nothing failed any more, had not been removed before the run
+(the sign-off fails a row that nothing fails under). The row was removed
+after it, so tb/pending is empty, and no run has been made since. Release
+2.2 is therefore not signed off by a single run, and its release bars
+(``signoff run --release``) were not run.
+
+The survivors of the second run are 12, 19, 25 and 26, and 92 and 104 in
+control logic:
+
+- Mutant 26 delays releases from one bank in one leaf memory. The
+  specification bounds no wait of a release at the ready map and leaves the
+  release order free, so no derived bound was found to test it.
+- Mutant 19 closes the wheel's clock gate while only parks wait. The park
+  that arrived last then waits for the next event that opens the gate, at
+  most the end of the slot period, and is appended with the same slot time,
+  so only its park credit is held longer. A ``RATE_INTERVAL`` write in that
+  gap would move its slot, which a test in a scratch copy of the bench
+  showed failing, but that test is not in the patches.
 - Mutant 25 (bit 0 of the wheel's partner register on the drain-start
   branch) is overwritten before use, and the equivalence checker gave no
   answer on it (tools/README.rst). The clock gate mutant 12 is caught only by
-  the scan shift check, as in release 2.1.
-- Mutant 3 of release 2.1's draw, now drawn again, is caught by the patched
-  rate traffic, and mutant 104 (control) survives in the sign-off's runs but
-  fails the wheel lap of ``make eco-bench-lap`` (see Tests).
+  the scan shift check, as in release 2.1. Mutant 92 changes only the
+  register file's write address and mask while nothing is written, by a
+  reading of the RTL, and was not proved.
+- Mutant 104 survives the sign-off's runs and fails the wheel lap of
+  ``make eco-bench-lap`` (see Tests). Mutant 3 of release 2.1's draw is
+  caught by the patched rate traffic.
 
-The twelve bench runs took 36.6 s together in this run (40.6 s in run
+The twelve bench runs took 36.6 s together in the first run (40.6 s in run
 release-2.1), under the 40 s that the sign-off asks for. The longest part of
 their time is the workload run's 16 idle-latency trials, each of which waits
 the 8,300 quiet cycles of the interface's idle definition.
@@ -337,7 +358,7 @@ Figures beside release 2.1
      - 99.36% lines, 98.24% branches
    * - mutants, all and control logic
      - 27 of 30, 18 of 20
-     - 25 of 30, 18 of 20
+     - 25 of 30, 18 of 20 (first run); 26 of 30, 18 of 20 (second run)
    * - bench runs on RTL and netlists
      - 12 of 12
      - 12 of 12, on the patched bench
@@ -362,7 +383,11 @@ Tests
 - The bench copy's derived bounds and corrected expectations
   (bench-bounds.patch) were each seen failing on a bad input, and with them
   all 140 sweep runs pass on release 2.1's RTL and on the patched RTL.
-- Mutant 3 is caught by the patched rate traffic in the sign-off's draw.
+- Mutant 3 is caught by the patched rate traffic in the sign-off's draw,
+  and mutant 5 by the lone-queue cadence at leaf word 63
+  (bench-mutants-2.patch): with it applied by hand to a copy of the patched
+  RTL, ``+test=fence,class`` fails with ``lone queue 4049 in word 63 of class
+  1: 10 grants in 40 cycles``, and the second sign-off run counts it caught.
 - Mutant 104 is caught by ``+wheel_lap``: with ``wheel_empty`` tied to 0 the
   lap's queues are not granted again within 8,290 cycles
   (``make eco-bench-lap``). The lap adds about 24 s to ``test=rate``, which
@@ -383,8 +408,9 @@ Weaknesses and what was not done
   much looser than every wait seen.
 - The grant rate of two rate codes at ``RATE_SLOT`` 1 fell from 528 to 518
   per mille with the hold (review row H4).
-- ``sqs_eco`` is not signed off: its mutant figure is one short (see
-  Verdict), and the release bars were not run.
+- ``sqs_eco`` is not signed off by a single run: the second run met every
+  bar but failed on the stale pending row (see Verdict), and the release
+  bars were not run.
 - The equivalence checker did not prove the ECO netlist different from
   release 2.1's RTL; the difference rests on simulation.
 - The sign-off of ``sqs`` was not run again in this session, and no clean

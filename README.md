@@ -22,12 +22,14 @@ removed, resized or moved, fill included. Release 2.1's RTL, bench and
 scripts stay as they were, so that `make` rebuilds its database byte for
 byte, and the RTL and test changes are patches in eco/ that `make` applies to
 a copy. The ECO's configuration `sqs_eco` holds the layout to release 2.1's
-final database. Its sign-off run, release-2.2, gives **SIGNOFF FAIL on one
-check**: the mutant check caught 25 of its 30 mutants, one short of the 26
-it needs, because the bench copy now judges flag windows by the bound that
-the specification derives, which two mutants that the 64-cycle windows of
-release 2.1 caught no longer overrun. Every other check passed, the item is
-listed in tb/pending, and release 2.2 is **not signed off**.
+final database. Its first sign-off run failed only the mutant figure (25 of
+30 against 26), because the bench copy now judges flag windows by the bound
+that the specification derives, which two mutants that release 2.1's
+64-cycle windows caught no longer overrun. A new lone-queue check then
+caught one of them, and the second run met every bar, with 26 of 30, but
+gave SIGNOFF FAIL on the pending row of that item, which had not been
+removed before it. The row is removed, no run has been made since, and
+release 2.2 is **not signed off**.
 
 Release 2.1 (configuration `sqs`) stays signed off as released: its release
 run, release-2.1, gave SIGNOFF PASS, and its RTL is frozen at commit 60be1df.
@@ -44,7 +46,7 @@ commit.
 | 1.2 | 3885cba, layout and sign-off from 8d0a299 to 58d4051 | release-1.2 | release 1.1 with the charge wait ECO | SIGNOFF OPEN for `sqs` and `sqs_eco`, rate-limited goal open |
 | 2.0 | e2c3b4b, layout and sign-off from 693dc98 | release-2.0 | new wheel and engines on release 1.2's outline, spare cells | SIGNOFF FAIL: reset path slack, mutants and record |
 | 2.1 | 93706f0 (a5bfaf3 with the figures that its run recorded), layout from a clean clone of 0f6103f, sign-off with `--record` at a5bfaf3, release bars on 93706f0's sources and figures | release-2.1 | release 2.0 with the new reset bypass | SIGNOFF PASS |
-| 2.2 | 9eeb474 (the records of the run), ECO layout and sign-off of `sqs_eco` from 004755a | release-2.2 | release 2.1's layout with the slot time hold as a metal-only ECO from 19 spare cells | `sqs_eco` SIGNOFF FAIL on the mutant figure (25 of 30), listed; `sqs` as released in 2.1 |
+| 2.2 | 9eeb474 (the records of the run), ECO layout and sign-off of `sqs_eco` from 004755a | release-2.2 | release 2.1's layout with the slot time hold as a metal-only ECO from 19 spare cells | `sqs_eco` SIGNOFF FAIL: first run on the mutant figure (25 of 30), second run on its stale pending row with every bar met; `sqs` as released in 2.1 |
 
 To rebuild a release, check out its commit and run `make signoff` there. From
 release 2.2 on, and at release 1.2 (3885cba), that builds the frozen
@@ -79,7 +81,7 @@ are in runs/.
 | router markers, DRC, LVS | none | none, clean, clean | none, clean, clean |
 | cells | about 50,000, at most 100,000 | 82,566 synthesized | the same netlist, 19 spares connected |
 | bench coverage | at least 90% | 99.36% of lines, 98.23% of branches | 99.36%, 98.24% |
-| mutants caught | at least 85%, control logic 70% | 27 of 30 (90%), control 18 of 20 (90%) | **25 of 30 (83.3%)**, control 18 of 20 (90%) |
+| mutants caught | at least 85%, control logic 70% | 27 of 30 (90%), control 18 of 20 (90%) | 26 of 30 (86.7%), control 18 of 20 (90%), in the second run (25 of 30 in the first) |
 | bench runs on RTL and netlists | all pass | 12 of 12 | 12 of 12, on the patched bench |
 | hand-off views read back | within 2 ps | 24 of 24 port comparisons, at most 1.48 ps | 24 of 24, at most 1.48 ps |
 | ECO cells added, removed, resized, moved | none (metal only) | | 0, 0, 0, 0; 969 nets rerouted |
@@ -109,15 +111,16 @@ Closed in release 2.2 (runs/release-2.2.rst):
   resized or moved, the frozen check passed, the ECO netlist proved equal to
   the patched RTL, the scan shift and four-state runs passed, and the
   hand-off views read back within 2 ps.
-- Mutant 3 is caught in the sign-off's runs, and mutant 104 by the wheel lap
-  of `make eco-bench-lap`. The twelve bench runs took 36.6 s in run
-  release-2.2.
+- Mutants 3 and 5 are caught in the sign-off's runs, and mutant 104 by the
+  wheel lap of `make eco-bench-lap`. The twelve bench runs took 36.6 s in
+  run release-2.2.
 
-Open, and listed in tb/pending or runs/release-2.2.rst:
+Open, and listed in runs/release-2.2.rst (tb/pending is empty):
 
-- The mutant figure of `sqs_eco`, 25 of 30 against 26: mutants 5, 12, 19, 25
-  and 26 survive, so release 2.2 is not signed off, and its release bars
-  were not run.
+- No single run of `sqs_eco` has given SIGNOFF PASS: the second run met every
+  bar (mutants 26 of 30) but failed on a pending row left from the first,
+  which is now removed. The next run, and the release bars, are still to be
+  made. Mutants 12, 19, 25 and 26 survive.
 - The equivalence checker gave no answer on the ECO netlist against release
   2.1's RTL; the difference is shown by simulation.
 - A queue without a rate limit in a class whose park credits blocked parks
