@@ -213,7 +213,11 @@ the same build: ``make eco-equivalence``, ``eco-frozen-differs`` and
 ``eco-bench-cases-four-state``, ``eco-test``, ``eco-bench-lap``,
 ``eco-bench-sweep`` and ``eco-handoff-readback``. The sign-off of ``sqs`` was
 not run again: its inputs are those of run release-2.1, whose netlist and
-DEF this build reproduced byte for byte, and its verdict stands.
+DEF this build reproduced byte for byte, and its verdict stands. CI
+(``.ci/run``) passed on clean clones with an empty HOME: of e3a2cfa in 34
+minutes on nine of the machine's cores beside the second sign-off run's
+layout, and of 2d1e7a0, with the second run's records, in 22 minutes on
+twelve.
 
 Verdict
 -------
