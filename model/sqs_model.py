@@ -635,6 +635,7 @@ class TimingWheel:
         self.max_busy = 0
         self.laps = 0
         self.passed_over = 0
+        self.holds = 0
 
     # placement
 
@@ -657,7 +658,7 @@ class TimingWheel:
 
     def tick(self, rate_slot_cycles, interval_of=effective_interval):
         """Advance one cycle, returning the released (queue, slot) pairs and the appends."""
-        self.advance_slot_time(rate_slot_cycles)
+        self.advance_slot_time(rate_slot_cycles, interval_of)
         released = self.step_walkers()
 
         # drain pointer and sequencer
@@ -680,12 +681,17 @@ class TimingWheel:
         self.cycle += 1
         return released, appended
 
-    def advance_slot_time(self, rate_slot_cycles):
+    def advance_slot_time(self, rate_slot_cycles, interval_of=effective_interval):
         # a shorter RATE_SLOT written mid-period ends the period at once
         self.slot_cycles += 1
         if self.slot_cycles < max(rate_slot_cycles, 1):
             return
         self.slot_cycles = 0
+
+        # a period that ends while a class's oldest park is not admitted passes without an advance
+        if self.park_blocked(interval_of):
+            self.holds += 1
+            return
         self.slot_time = (self.slot_time + 1) % WHEEL_SLOTS
         self.slot_count += 1
         self.advances.append(self.cycle)
@@ -755,6 +761,12 @@ class TimingWheel:
 
     def admitted(self, interval):
         return not self.lapped and interval + self.lag <= WHEEL_SLOTS
+
+    def park_blocked(self, interval_of=effective_interval):
+        for parks in self.park_queues:
+            if parks and parks[0].ready_cycle <= self.cycle and not self.admitted(interval_of(parks[0].rate)):
+                return True
+        return False
 
     def choose_append(self, interval_of):
         """Pick the next class in turn whose oldest park is admitted, and a partner."""

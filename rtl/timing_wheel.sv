@@ -146,20 +146,32 @@ module timing_wheel
   logic        slot_due;
   logic        advance;
 
-  // The slot time never waits for the drains.
+  // The slot periods never wait for the drains, but a period that ends
+  // while the oldest park of a class is not admitted passes without an
+  // advance, so that the lag can only fall until the park is admitted.
+  logic period_end;
+  logic slot_hold;
+
   assign slot_last_count = (cfg_rate_slot == 16'd0) ? 16'd0 : cfg_rate_slot - 16'd1;
   assign slot_due = slot_count >= slot_last_count;
-  assign advance = ~init_busy & slot_due;
+  assign period_end = ~init_busy & slot_due;
+  assign advance = period_end & ~slot_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+    end else if (period_end) begin
+      slot_count <= '0;
+    end else if (!init_busy & !slot_due) begin
+      slot_count <= slot_count + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_time <= '0;
-      slot_count <= '0;
     end else if (advance) begin
       slot_time <= slot_time + 9'd1;
-      slot_count <= '0;
-    end else if (!init_busy & !slot_due) begin
-      slot_count <= slot_count + 16'd1;
     end
   end
 
@@ -343,6 +355,7 @@ module timing_wheel
 
   // pick the next park by round robin
   logic [NUM_CLASSES-1:0] park_waiting;
+  logic [NUM_CLASSES-1:0] park_blocked;
   logic [NUM_CLASSES-1:0] park_pick;
   logic                   park_found;
   logic [CLASS_BITS-1:0]  park_class;
@@ -353,7 +366,9 @@ module timing_wheel
   always_comb begin
     for (int e = 0; e < NUM_CLASSES; e++) begin
       park_waiting[e] = (park_count[e] != '0) & reach_admitted[park_rate[e]];
+      park_blocked[e] = (park_count[e] != '0) & ~reach_admitted[park_rate[e]];
     end
+    slot_hold = |park_blocked;
     park_pick = NUM_CLASSES'(round_robin(8'(park_waiting), 3'(park_last)));
     park_found = |park_waiting;
     park_class = '0;

@@ -48,12 +48,17 @@ def slot_time_waits_for_drains(monkeypatch):
     # the rule of release 1.1: no advance while the drains lag by more than three
     original = sqs.TimingWheel.advance_slot_time
 
-    def advance_slot_time(self, rate_slot_cycles):
+    def advance_slot_time(self, rate_slot_cycles, *args):
         if self.lag > 3:
             return
-        original(self, rate_slot_cycles)
+        original(self, rate_slot_cycles, *args)
 
     monkeypatch.setattr(sqs.TimingWheel, "advance_slot_time", advance_slot_time)
+
+
+def no_slot_time_hold(monkeypatch):
+    # the rule of release 2.1: the slot time runs on while a park is not admitted
+    monkeypatch.setattr(sqs.TimingWheel, "park_blocked", lambda self, *args: False)
 
 
 def admission_without_lag(monkeypatch):
@@ -64,8 +69,8 @@ def no_lapped_mode(monkeypatch):
     # the lag stops counting at a full lap
     original = sqs.TimingWheel.advance_slot_time
 
-    def advance_slot_time(self, rate_slot_cycles):
-        original(self, rate_slot_cycles)
+    def advance_slot_time(self, rate_slot_cycles, *args):
+        original(self, rate_slot_cycles, *args)
         if self.lapped:
             self.lapped = False
             self.laps -= 1
@@ -153,10 +158,10 @@ def walker_drops_second_list(monkeypatch):
 def rate_slot_latched_per_period(monkeypatch):
     original = sqs.TimingWheel.advance_slot_time
 
-    def advance_slot_time(self, rate_slot_cycles):
+    def advance_slot_time(self, rate_slot_cycles, *args):
         if self.slot_cycles == 0 or not hasattr(self, "period"):
             self.period = rate_slot_cycles
-        original(self, self.period)
+        original(self, self.period, *args)
 
     monkeypatch.setattr(sqs.TimingWheel, "advance_slot_time", advance_slot_time)
 
@@ -433,6 +438,7 @@ def random_traffic_fails():
     (ignore_fence_block, test_scheduler.test_second_fence_while_blocked),
     (uncapped_interval, lambda: test_wheel.test_release_slot_rule(0, 511, 508)),
     (slot_time_waits_for_drains, test_wheel.test_slot_time_never_waits_for_drains),
+    (no_slot_time_hold, test_wheel.test_blocked_park_holds_the_slot_time),
     (highest_free_walker, test_wheel.test_each_walker_releases_one_queue_a_list_every_step),
     (empty_slots_take_a_walker, test_wheel.test_empty_slots_are_skipped_without_a_walker),
     (skip_past_word_end, test_wheel.test_drain_pointer_skips_to_the_end_of_a_memory_word),

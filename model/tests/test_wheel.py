@@ -216,6 +216,40 @@ def test_admission_waits_while_interval_and_lag_exceed_a_lap():
     ledger.check_drain_order()
 
 
+def test_blocked_park_holds_the_slot_time():
+    # slots of one cycle, one park of class 1 a cycle at interval 50, so the walkers fall behind
+    wheel = TimingWheel(release_cycles=4, start_cycles=3)
+    ledger = Ledger(wheel)
+    queue = 0
+    long_park = None
+    for cycle in range(3000):
+        if cycle < 2000:
+            wheel.park(queue, 1, 50, cycle + 1)
+            queue += 1
+        if cycle == 600:
+            long_park = queue
+            wheel.park(long_park, 0, 508, cycle + 1)
+            queue += 1
+            lag_at_park = wheel.lag
+        ledger.tick(1)
+    appended = {park: (cycle, lag) for cycle, park, _, lag in ledger.appends}
+    cycle, lag = appended[long_park]
+    print(f"lag {lag_at_park} when the 508 park came, appended at cycle {cycle} with lag {lag},"
+          f" {wheel.holds} cycles held, largest lag {wheel.max_lag}")
+
+    # the lag was far above 511 - 508, and the hold let the drains catch up within the bound
+    assert lag_at_park > 20
+    assert wheel.holds > 0
+    assert cycle - 600 <= 2 * lag_at_park + 3 * (lag_at_park + 4) + 16 * len(wheel.members | set(ledger.targets))
+    assert cycle - 600 < 400
+    assert lag <= 4
+    for _ in range(6000):
+        ledger.tick(1)
+    assert set(ledger.released) == set(ledger.targets)
+    ledger.check_not_early()
+    ledger.check_drain_order()
+
+
 def test_lapped_wheel_drains_every_slot_then_recovers():
     wheel = TimingWheel()
     ledger = Ledger(wheel)
@@ -289,7 +323,7 @@ def test_random_parks_are_released_once_in_slot_order_never_early(seed):
     for _, _, interval, lag in ledger.appends:
         assert interval + lag <= sqs.WHEEL_SLOTS
     if rate_slot == 1:
-        assert wheel.max_lag > 8 and wheel.passed_over > 0
+        assert wheel.holds > 0 and wheel.passed_over > 0
 
 
 # scheduler with the wheel
