@@ -155,8 +155,8 @@ Completion (``cpl_data``)
 A completion is malformed, and is dropped and counted in ``CPL_DROPPED``, when
 ``empty`` is set with either unreached bit. A well-formed completion with more
 than 8,128 bytes (63 units of 64 bytes plus one 4 KB message) breaks the
-transmit contract below. It increments ``CPL_OVERRUN`` and is still charged,
-with the deficit saturating, unless it is stale.
+transmit contract below. It increments ``CPL_OVERRUN``, stale or not, and
+unless it is stale it is charged, with the deficit saturating.
 
 Grant (``gnt_data``)
 ~~~~~~~~~~~~~~~~~~~~
