@@ -153,10 +153,12 @@ Completion (``cpl_data``)
        not send
 
 A completion is malformed, and is dropped and counted in ``CPL_DROPPED``, when
-``empty`` is set with either unreached bit. A well-formed completion with more
-than 8,128 bytes (63 units of 64 bytes plus one 4 KB message) breaks the
-transmit contract below. It increments ``CPL_OVERRUN``, stale or not, and
-unless it is stale it is charged, with the deficit saturating.
+``empty`` is set with either unreached bit. A malformed completion counts in
+``CPL_DROPPED`` alone, whatever the state of its queue. A well-formed
+completion with more than 8,128 bytes (63 units of 64 bytes plus one 4 KB
+message) breaks the transmit contract below. It increments ``CPL_OVERRUN``,
+stale or not, and unless it is stale it is charged, with the deficit
+saturating.
 
 Grant (``gnt_data``)
 ~~~~~~~~~~~~~~~~~~~~
