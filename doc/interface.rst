@@ -618,10 +618,11 @@ access still waiting for the core with ``apb_pslverr``. An access that the
 core answered before its reset ends normally, with the answer from before the
 reset. After ``rst_n`` is released, the
 block clears all 128 words of every memory in parallel. ``db_ready`` and
-``cpl_ready`` stay low, ``gnt_valid`` stays low, ``STATUS[0]`` reads 0 and
-register accesses end with ``apb_pslverr`` until that ends, no later than 140
-``clk`` cycles after the release. ``rst_n`` must stay low for at least 32
-``clk`` cycles and at least four ``pclk`` cycles, so that the APB side sees it.
+``cpl_ready`` stay low, ``gnt_valid`` stays low, and every register access,
+``STATUS`` included, ends with ``apb_pslverr`` and read data 0 until that
+ends, no later than 140 ``clk`` cycles after the release. ``rst_n`` must
+stay low for at least 32 ``clk`` cycles and at least four ``pclk`` cycles, so
+that the APB side sees it.
 
 ``presetn`` resets the APB side only. An access in progress is abandoned; if
 it had already reached the core, a write may still take effect there, and a
