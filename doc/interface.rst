@@ -598,7 +598,8 @@ Counters are 32 bits and wrap. Writing any value to a counter clears it.
 Writing a read-only register has no effect and no error. Bits outside the
 fields read as zero. The configuration
 registers take effect for every later visit or park, and ``QUEUE_CFG`` writes
-W and T of one queue as one event on that queue.
+W and T of one queue as one event on that queue. A write has taken effect in
+the core when its access ends.
 
 Resets and initialization
 -------------------------
