@@ -633,6 +633,8 @@ running, so that the core side sees the abandoned request end. The first
 access after its release may start in the next ``pclk`` cycle.
 
 Both resets together reset everything, with the same minimum lengths.
+``pclk`` may stop between accesses, but must run while ``rst_n`` or
+``presetn`` is low.
 
 Where requests meet
 -------------------
