@@ -480,13 +480,14 @@ fences are only correct when it does.
   completion that carries fence_clear. A completion may therefore carry both
   fence_clear, for the WQE the grant released, and fence_unreached, for the
   next one.
-- A fence or order flag reaches the grant link no later than 143 + 8n
-  cycles after its doorbell moved, and 143 + 4n while more than two classes
-  have grants waiting, where n is the number of classes with grants waiting
-  (207 and 175 cycles with eight classes; design specification, Rules that
-  keep wakeups and queues from being lost). The doorbell can wait at a busy
-  bank behind six others, and its grant then waits in its class's grant
-  FIFO. Grants issued before the flag reached the scheduler carry no flag,
+- A grant presented more than 143 + 8n cycles after a doorbell moved
+  (143 + 4n while more than two classes have grants waiting) carries that
+  doorbell's fence or order flag, unless an earlier grant carried it. Here n
+  is the number of classes with grants waiting (207 and 175 cycles with
+  eight classes; design specification, Rules that keep wakeups and queues
+  from being lost). The doorbell can wait at a busy bank behind six
+  others, and its grant then waits in its class's grant FIFO. Grants
+  issued before the flag reached the scheduler carry no flag,
   and the transmit engine stops them at the fenced or ordered WQE and
   reports fence_unreached or order_unreached, so the wait delays that WQE
   but never lets it pass a fence or an order.
