@@ -357,7 +357,9 @@ whose queues are not rate limited gives at most one grant every two cycles,
 and two or more active classes fill the grant link, one grant per cycle.
 Queues released by the timing wheel can be visited in every cycle. These rates hold for any number of backlogged queues,
 including one queue in a class, while the transmit engine answers every grant
-within 128 cycles of the cycle in which the grant moved. A queue can then
+within 128 cycles of the cycle in which the grant moved and each completion
+charges no more than its grant's budget (64-byte messages, for example). A
+queue can then
 hold up to 97 grants (one every two cycles over the 128 cycles, the block's
 own 2 cycles from bank to grant link and 12 from completion link to bank, and
 up to 52 cycles that a completion can wait for its bank behind the other

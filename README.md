@@ -62,11 +62,11 @@ are in runs/.
 
 | target | limit | release 2.1 | release 2.2 |
 |---|---|---|---|
-| grant rate, two classes | at least 1,000 per mille | 1,000 | 1,000 |
-| grant rate, one class | at least 500 per mille | 500 | 500 |
-| grant rate, one queue in each of two classes | at least 1,000 per mille | 1,000 | 1,000 |
-| grant rate, one queue alone | at least 500 per mille | 500 | 500 |
-| grant rate, all queues rate limited | at least 1,000 per mille | 1,000 | 1,000 |
+| grant rate, two classes | at least 1,000 per mille while each completion charges no more than its grant's budget | 1,000 | 1,000 |
+| grant rate, one class | at least 500 per mille, on the same condition | 500 | 500 |
+| grant rate, one queue in each of two classes | at least 1,000 per mille, on the same condition | 1,000 | 1,000 |
+| grant rate, one queue alone | at least 500 per mille, on the same condition | 500 | 500 |
+| grant rate, all queues rate limited | at least 1,000 per mille, on the same condition | 1,000 | 1,000 |
 | idle doorbell to grant | at most 12 cycles | 10 | 10 |
 | setup at SS, hold at FF | not negative | +27.7 ps (reset path to `cpl_ready`; +59.7 ps between registers), +12.0 ps | +19.7 ps (between registers, through the held advance; +25.3 ps on the reset path), +12.0 ps |
 | clock insertion at every sink, SS | at most 350 ps | 334.6 ps | 334.5 ps |
