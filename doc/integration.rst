@@ -250,10 +250,11 @@ there you read the arrival of each reset at the block's pin with
 ``report_arrival`` and hold it to the budget, as the read-back does. On run
 release-2.1 the budgets are 1,012.22 ps for ``rst_n`` and 1,113.33 ps for
 ``presetn`` at SS, and 1,049.62 ps and 1,111.58 ps at FF (430.41 ps and
-867.45 ps at SS in release 1.2). They grew because in functional mode the
-resets now reach only their synchronizers' clear pins: the synchronizers'
-test bypass no longer leaves a path from the reset input into the reset
-trees (specification, Resets). The paths from the
+867.45 ps at SS in release 1.2). In functional mode the budgets cover the
+paths to the synchronizers' clear pins. The assertion reaches the registers
+through the synchronizer's clear, which the static timer does not time and
+which the minimum reset lengths under Resets above make safe (specification,
+Resets). The paths from the
 resets to ``db_ready``, ``cpl_ready``, ``gnt_valid`` and ``apb_pready``,
 which the reset inputs cut directly, are ordinary arcs of the models.
 

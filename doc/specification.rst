@@ -850,8 +850,14 @@ synchronizer flops clear asynchronously, and ``test_mode`` bypasses them:
 each synchronizer's output is its second flop ORed with ``test_mode`` AND
 the reset input. In test mode a low reset input has already cleared the
 second flop, so this equals a multiplexer; unlike the multiplexer that
-synthesis mapped with a consensus term, it leaves no path from the reset
-input through the synchronizer's output while ``test_mode`` is held low.
+synthesis mapped with a consensus term, it leaves no combinational path from
+the reset input to the synchronizer's output while ``test_mode`` is held low.
+The assertion still reaches that output through the second flop's
+asynchronous clear, and from there the synchronous resets of the domain's
+registers and the enables of the clock gates that open in reset, without a
+clock. This crossing is safe because every register it reaches is entering
+reset and each reset stays low for its minimum length (interface
+specification, Resets and initialization).
 The handshake outputs ``db_ready``, ``cpl_ready`` and ``gnt_valid`` are
 gated by the core synchronizer's output and by ``rst_n`` itself, and
 ``apb_pready`` by the APB synchronizer's output and ``presetn``, so each
