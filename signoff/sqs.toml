@@ -83,9 +83,18 @@ to = ["u_apb_reset_sync.first", "u_apb_reset_sync.second"]
 modes = ["func"]
 reason = "the APB reset is released through its two-flop synchronizer"
 
-# The assertion of either reset reaches no register but its synchronizer's flops in functional mode: the
-# synchronizer's output is its second flop ORed with test_mode AND the reset input, which test_mode held low
-# cuts, and the handshake outputs that the reset inputs cut directly are outputs, not registers.
+# reset assertions, which reach the registers through the second synchronizer flop's asynchronous clear
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset assertion: it clears the second flop of the core synchronizer, which drives the synchronous resets of the core registers and the enables of the clock gates that open in reset, without a clock. Every register reached is entering reset, and this holds only while rst_n stays low for at least 32 clk cycles and four pclk cycles, so that a register that samples the edge late is reset at a later edge. The release is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset assertion: it clears the second flop of the APB synchronizer, which drives the synchronous resets of the APB-side registers, without a clock. Every register reached is entering reset, and this holds only while presetn stays low for at least four pclk cycles, so that a register that samples the edge late is reset at a later edge. The release is synchronized"
 
 [[crossing]]
 scheme = "synchroniser"
