@@ -16,9 +16,15 @@ module sqs_cases_tb;
   localparam logic [11:0] REG_RATE_INTERVAL = 12'h018;
   localparam logic [11:0] REG_QUEUE_SEL = 12'h020;
   localparam logic [11:0] REG_QUEUE_CFG = 12'h024;
+  localparam logic [11:0] REG_DB_DROPPED = 12'h040;
+  localparam logic [11:0] REG_CPL_DROPPED = 12'h044;
+  localparam logic [11:0] REG_CPL_STALE = 12'h048;
+  localparam logic [11:0] REG_CPL_OVERRUN = 12'h04C;
+  localparam logic [11:0] REG_GRANTS = 12'h050;
 
   localparam logic [31:0] RATE_SLOT_RESET = 32'h0000_0040;
   localparam logic [31:0] RATE_INTERVAL_RESET = 32'h0100_2001;
+  localparam logic [31:0] QUANTUM_RESET = 32'h2010_0804;
 
   // ports
   logic        clk = 1'b0;
@@ -165,6 +171,8 @@ module sqs_cases_tb;
   longint      last_grant_cycle;
   longint      cpl_total;
   longint      db_total;
+  longint      cpl_late_worst;
+  longint      cpl_zero_bytes;
   int          touched [$];
 
   logic [31:0] db_fifo [$];
@@ -292,6 +300,7 @@ module sqs_cases_tb;
     int q;
     q = int'(word[11:0]);
     cpl_total++;
+    if (word[27:12] == '0) cpl_zero_bytes++;
     outstanding[q]--;
     if (word[29] || word[30]) blocked[q] = 1'b0;
     if (word[30]) fence_events[q]++;
@@ -339,6 +348,14 @@ module sqs_cases_tb;
   longint flag_unflagged_last;
   int     flag_window;
 
+  // grants of one queue set, and the longest stretch of the link without a grant
+  bit     set_watch;
+  bit     set_member [QUEUES];
+  int     set_budget;
+  bit     gap_watch;
+  longint gap_last;
+  longint gap_longest;
+
   function automatic void on_grant_present(logic [31:0] grant);
     int q;
     q = int'(grant[11:0]);
@@ -376,6 +393,16 @@ module sqs_cases_tb;
                        cycle - last_grant[q], floor_limit));
     end
     last_grant[q] = cycle;
+
+    if (set_watch) begin
+      if (!set_member[q]) fail($sformatf("grant %08h for a queue outside the set", grant));
+      if (int'(grant[20:15]) != set_budget)
+        fail($sformatf("grant %08h with a budget of %0d units, %0d expected", grant, grant[20:15], set_budget));
+    end
+    if (gap_watch) begin
+      if (cycle - gap_last - 1 > gap_longest) gap_longest = cycle - gap_last - 1;
+      gap_last = cycle;
+    end
 
     if (flag_armed && q == flag_queue) begin
       if (grant[flag_is_fence ? 21 : 22]) begin
@@ -451,7 +478,10 @@ module sqs_cases_tb;
     end
 
     if (db_valid && db_ready === 1'b1) on_doorbell_move(db_current);
-    if (cpl_valid && cpl_ready === 1'b1) on_completion_move(cpl_current.data);
+    if (cpl_valid && cpl_ready === 1'b1) begin
+      if (cycle - cpl_current.due > cpl_late_worst) cpl_late_worst = cycle - cpl_current.due;
+      on_completion_move(cpl_current.data);
+    end
 
     drive_doorbell();
     drive_completion();
@@ -1010,6 +1040,242 @@ module sqs_cases_tb;
     end_case("long_park_hold");
   endtask
 
+  // Every queue of classes 0 and 1 rate limited. The two classes share leaf memory 0. RATE_SLOT 4 and rate code 1
+  // at 50 slots give each queue one top-up in 200 cycles, so 240 queues offer 1.2 top-ups a cycle. Each queue holds
+  // 240 WQEs of 64 bytes, and each of its grants sends four of them, 256 bytes, exactly the quantum of weight code
+  // 0 at the reset QUANTUM. Eulytite-SQS interface, Latency and throughput, gives two classes loaded this way one
+  // grant a cycle while completions come within 128 cycles, so each window of 5,000 cycles must hold 5,000 grants.
+  // Each set of queues is drawn from its own seed after a core reset.
+  //
+  // Every grant must carry a budget of 4 units: each visit adds 4 and each completion takes 4 back, so D is 4 for
+  // every grant outstanding after a visit, and the first grant after G returned to 0 gets D, which is 4.
+  //
+  // A queue appended at slot time s comes back at s + 50, at least 49 slots of 4 cycles plus one cycle after the
+  // visit that parked it, so it is visited at most 4999 / 197 + 1 times in the window. One grant more can reach
+  // the link from a visit before the window.
+  //
+  // A completion is offered 99 cycles after its grant moved, so it moves after 100 while cpl_ready is high. One
+  // held back by cpl_ready delays every later one for as long as the link carries a grant each cycle, so the
+  // latest completion up to the window's end must still be within the 128 cycles.
+  localparam int PAIR_PER_BANK = 30;
+  localparam int PAIR_QUEUES = 8 * PAIR_PER_BANK;
+  localparam int PAIR_WQES = 240;
+  localparam int PAIR_SLOT = 4;
+  localparam int PAIR_INTERVAL = 50;
+  localparam logic [31:0] PAIR_INTERVALS = (RATE_INTERVAL_RESET & 32'hFFFF_FE00) | 32'(PAIR_INTERVAL);
+  localparam int PAIR_BUDGET = 4;
+  localparam int PAIR_LATENCY = 100;
+  localparam int PAIR_SETTLE = 3000;
+  localparam int PAIR_WINDOW = 5000;
+  localparam int PAIR_CEILING = (PAIR_WINDOW - 1) / ((PAIR_INTERVAL - 1) * PAIR_SLOT + 1) + 2;
+  localparam int PAIR_SET_CYCLES = 80000;
+  localparam int PAIR_SEEDS [6] = '{1, 2, 3, 4, 5, 6};
+
+  longint unsigned random_state;
+
+  function automatic void random_seed(int seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    if (random_state == 0) random_state = 64'h1;
+  endfunction
+
+  function automatic int random_below(int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'(random_state % 64'(limit));
+  endfunction
+
+  // Assert rst_n alone for 48 cycles, more than its 32 clk cycles and four pclk cycles, a quarter period after an
+  // edge so that it races no clock edge.
+  task automatic restart_core(input string where);
+    logic [31:0] status;
+    bit          slverr;
+    @(posedge clk);
+    #(clk_period * 0.25);
+    core_up = 1'b0;
+    rst_n = 1'b0;
+    repeat (48) @(posedge clk);
+    #(clk_period * 0.25);
+    rst_n = 1'b1;
+    for (int waited = 0; !core_up && waited < INIT_LIMIT + 20; waited++) @(posedge clk);
+    if (!core_up) fail({where, ": db_ready and cpl_ready not high after the core reset"});
+    for (int tries = 0; tries < 20; tries++) begin
+      apb_access(1'b0, REG_STATUS, '0, status, slverr);
+      if (!slverr && status[0]) return;
+    end
+    fail({where, ": STATUS never reported initialization done after the core reset"});
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string where);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register %03h reads %08h, %08h expected", where, address, value, expected));
+  endtask
+
+  // One queue set: reset, configuration, doorbells, window, drain and the block's own counts.
+  task automatic rate_limited_set(input int seed, output int count);
+    string       where;
+    int          queues [$];
+    int          sample [8];
+    int          granted_before [QUEUES];
+    int          q;
+    int          other;
+    int          swap;
+    int          waited;
+    int          fewest;
+    int          most;
+    longint      grants_reset;
+    longint      grants_start;
+    longint      cpl_reset;
+    longint      zero_reset;
+    longint      doorbells;
+    longint      late_window;
+    logic [31:0] value;
+
+    where = $sformatf("rate limited pair, seed %0d", seed);
+    restart_core(where);
+    max_cycles = cycle + PAIR_SET_CYCLES;
+    grants_reset = grants_total;
+    cpl_reset = cpl_total;
+    zero_reset = cpl_zero_bytes;
+    cpl_late_worst = 0;
+
+    // draw 30 queues in each bank, then shuffle the doorbell order
+    random_seed(seed);
+    for (int b = 0; b < 8; b++) begin
+      while (queues.size() < (b + 1) * PAIR_PER_BANK) begin
+        q = random_below(QUEUES);
+        q = q ^ (bank_of(q) ^ b);
+        if (set_member[q]) continue;
+        set_member[q] = 1'b1;
+        queues.push_back(q);
+      end
+      sample[b] = queues[b * PAIR_PER_BANK];
+    end
+    for (int i = PAIR_QUEUES - 1; i > 0; i--) begin
+      other = random_below(i + 1);
+      swap = queues[i];
+      queues[i] = queues[other];
+      queues[other] = swap;
+    end
+
+    // configure and read back
+    reg_write(REG_RATE_SLOT, PAIR_SLOT);
+    reg_write(REG_RATE_INTERVAL, PAIR_INTERVALS);
+    foreach (queues[i]) set_queue_cfg(queues[i], 0, 1);
+    expect_register(REG_RATE_SLOT, PAIR_SLOT, where);
+    expect_register(REG_RATE_INTERVAL, PAIR_INTERVALS, where);
+    expect_register(REG_QUANTUM, QUANTUM_RESET, where);
+    foreach (sample[b]) begin
+      reg_write(REG_QUEUE_SEL, sample[b]);
+      expect_register(REG_QUEUE_CFG, 32'h10, $sformatf("%s, queue %0d", where, sample[b]));
+    end
+
+    // ring every queue once, classes 0 and 1 in turn
+    set_budget = PAIR_BUDGET;
+    set_watch = 1'b1;
+    foreach (queues[i]) begin
+      backlog_size[queues[i]] = 0;
+      tx_latency[queues[i]] = PAIR_LATENCY - 1;
+    end
+    doorbells = db_total;
+    foreach (queues[i]) ring(queues[i], i % 2, PAIR_WQES, 64);
+    waited = 0;
+    while (db_total - doorbells < PAIR_QUEUES && waited < 4 * PAIR_QUEUES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (db_total - doorbells != PAIR_QUEUES)
+      fail($sformatf("%s: %0d of %0d doorbells moved in %0d cycles", where, db_total - doorbells, PAIR_QUEUES, waited));
+    wait_cycles(PAIR_SETTLE);
+
+    // count grants over the window
+    foreach (queues[i]) granted_before[queues[i]] = grant_count[queues[i]];
+    grants_start = grants_total;
+    gap_last = cycle;
+    gap_longest = 0;
+    gap_watch = 1'b1;
+    wait_cycles(PAIR_WINDOW);
+    gap_watch = 1'b0;
+    late_window = cpl_late_worst;
+    count = int'(grants_total - grants_start);
+    if (cycle - gap_last > gap_longest) gap_longest = cycle - gap_last;
+
+    fewest = PAIR_WINDOW;
+    most = 0;
+    foreach (queues[i]) begin
+      q = queues[i];
+      if (grant_count[q] - granted_before[q] < fewest) fewest = grant_count[q] - granted_before[q];
+      if (grant_count[q] - granted_before[q] > most) most = grant_count[q] - granted_before[q];
+      if (grant_count[q] == granted_before[q])
+        fail($sformatf("%s: queue %0d not granted in the window", where, q));
+      if (grant_count[q] - granted_before[q] > PAIR_CEILING)
+        fail($sformatf("%s: queue %0d granted %0d times in the window, at most %0d at its rate", where, q,
+                       grant_count[q] - granted_before[q], PAIR_CEILING));
+    end
+    note($sformatf("rate limited pair: seed %0d, %0d grants in %0d cycles, %0d.%0d per mille, longest idle run %0d cycles, %0d to %0d grants a queue",
+                   seed, count, PAIR_WINDOW, count * 1000 / PAIR_WINDOW, (count * 10000 / PAIR_WINDOW) % 10,
+                   gap_longest, fewest, most));
+    if (count < PAIR_WINDOW)
+      fail($sformatf("%s: %0d grants in %0d cycles, one a cycle needed", where, count, PAIR_WINDOW));
+
+    // drain every queue to its last WQE
+    drain(where);
+    foreach (queues[i]) begin
+      q = queues[i];
+      if (wqes[q].size() != 0) fail($sformatf("%s: queue %0d kept %0d of its %0d WQEs", where, q, wqes[q].size(), PAIR_WQES));
+      if (outstanding[q] != 0) fail($sformatf("%s: queue %0d still holds %0d grants", where, q, outstanding[q]));
+    end
+    if (cpl_total - cpl_reset != grants_total - grants_reset)
+      fail($sformatf("%s: %0d completions moved for %0d grants", where, cpl_total - cpl_reset, grants_total - grants_reset));
+    if (PAIR_LATENCY - 1 + late_window > 128)
+      fail($sformatf("%s: a completion held back by cpl_ready moved %0d cycles after its grant, the rate is specified for 128",
+                     where, PAIR_LATENCY - 1 + late_window));
+    note($sformatf("rate limited pair: seed %0d, %0d grants, %0d answered with no bytes, completions at most %0d cycles after the grant to the window's end and %0d in the drain",
+                   seed, grants_total - grants_reset, cpl_zero_bytes - zero_reset, PAIR_LATENCY - 1 + late_window,
+                   PAIR_LATENCY - 1 + cpl_late_worst));
+
+    // read the block's counts
+    expect_register(REG_DB_DROPPED, 0, where);
+    expect_register(REG_CPL_DROPPED, 0, where);
+    expect_register(REG_CPL_STALE, 0, where);
+    expect_register(REG_CPL_OVERRUN, 0, where);
+    reg_read(REG_GRANTS, value);
+    if (longint'(value) != grants_total - grants_reset)
+      fail($sformatf("%s: GRANTS reads %0d, %0d grants moved", where, value, grants_total - grants_reset));
+
+    set_watch = 1'b0;
+    foreach (queues[i]) set_member[queues[i]] = 1'b0;
+  endtask
+
+  task automatic case_rate_limited_pair();
+    int     seeds [$];
+    int     seed;
+    int     count;
+    int     lowest;
+    int     below;
+    longint watchdog_left;
+    begin_case("rate_limited_pair");
+    watchdog_left = max_cycles - cycle;
+    if ($value$plusargs("seed=%d", seed)) seeds.push_back(seed);
+    else foreach (PAIR_SEEDS[i]) seeds.push_back(PAIR_SEEDS[i]);
+    lowest = PAIR_WINDOW;
+    below = 0;
+    foreach (seeds[i]) begin
+      rate_limited_set(seeds[i], count);
+      if (count < lowest) lowest = count;
+      if (count < PAIR_WINDOW) below++;
+    end
+    note($sformatf("rate limited pair: %0d of %0d sets below 1000 per mille, lowest %0d.%0d", below, seeds.size(),
+                   lowest * 1000 / PAIR_WINDOW, (lowest * 10000 / PAIR_WINDOW) % 10));
+
+    // Leave the block at its reset configuration, and give the cases after this one the watchdog they had before,
+    // since each set sets its own.
+    restart_core("rate limited pair");
+    max_cycles = cycle + watchdog_left;
+    end_case("rate_limited_pair");
+  endtask
+
   // ------------------------------------------------------------------
   // run control
 
@@ -1070,6 +1336,7 @@ module sqs_cases_tb;
         "charge_order": case_charge_order();
         "doorbell_wait": case_doorbell_wait();
         "long_park_hold": case_long_park_hold();
+        "rate_limited_pair": case_rate_limited_pair();
         default: fail({"unknown case ", names[i]});
       endcase
     end
