@@ -391,10 +391,13 @@ blocked from that grant until its completion. A fenced WQE posted behind a
 backlog therefore takes one completion time for each grant needed to reach
 it, with the budget of one quantum each.
 
-With every queue of two active classes rate limited at one rate code, rates
-that add up to at least one top-up a cycle, and completions that charge no
-more than the quantum, the grant link carries one grant a cycle (1,000 per
-mille in run bench-rate-4, with slots of 4 cycles and intervals of 50 slots).
+With every queue of two active classes rate limited at one rate code, as
+many queues in each bank, rates that add up to at least one top-up a cycle,
+and completions that charge no more than the quantum, the grant link carries
+one grant a cycle, also when the two classes share a leaf memory (1,000 per
+mille in run release-2.3 with slots of 4 cycles and intervals of 50 slots,
+in the testbench's workload and in each of 30 random sets of 240 queues of
+classes 0 and 1).
 Parks of classes with different intervals can't share an append, so each
 append then serves one park, or two of one class. The wheel's sequencer
 takes a drain start for each slot that holds queues, at most one in two

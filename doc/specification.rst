@@ -367,19 +367,24 @@ queue's count, without the entry that the engine may take in that cycle. A
 visit taken from the release queue follows one cycle later, as a leaf
 search's would.
 
-Found queues wait in a visit queue of three entries in the engine, whose
-oldest entry is offered to the crossbar, so only one visit of an engine waits
-at the crossbar at a time. An engine issues a leaf read or a release-queue
+Found queues wait in a visit queue of three entries in the engine, each
+with its bank. The crossbar tells the engines in every cycle which banks are
+open to visits: a bank is open when it can accept an operation and no aged
+source, wheel operation or ring wants it. The engine offers the oldest
+entry whose bank is open, or its oldest entry when none is, so only one
+visit of an engine waits at the crossbar at a time, visits to one bank keep
+their order, and a bank that its update queue or the wheel keeps busy holds
+up only the visits to it. An engine with other work leaves a bank to its
+waiting ring, which shortens the time from a doorbell to its ring, while
+the visits of a lone queue still go ahead of rings. An engine issues a leaf read or a release-queue
 take only while the visit queue has room for it and for a queue found in the
 same cycle, and only while it holds a grant credit and a park credit beyond
 the ones such a find takes. A visit that waits one or two cycles at its bank
 then costs no leaf read slot, although while takes come every cycle one
-cycle of bank wait already costs a take. In the rate-limited workload of run bench-rate-4,
-with one visit slot and a spare, the engines lost about 7% of their read slots to visits waiting
-at their banks, and the alternation between leaf search and release queue
-lost about 6% more to leaf words read as zero, because every release that
-found its release queue full set a leaf bit, whose summary bit stayed set
-after the visit cleared the leaf bit until a read found the word empty. The
+cycle of bank wait already costs a take. A release that finds its release
+queue full sets a leaf bit, whose summary bit stays set after the visit
+cleared the leaf bit until a read finds the word empty, so such releases
+also cost leaf reads of empty words. The
 early write of a doorbell is dropped while any bank update for its leaf
 waits, a release included.
 
@@ -405,7 +410,9 @@ Rules that keep wakeups and queues from being lost
   is cleared only when an engine read the leaf word as all zero and no set
   to that word was written at or after the edge of that read.
 - At each bank, an operation that has waited 16 cycles goes first, then a
-  wheel operation, then engine visits, then the other operations. The wheel
+  wheel operation, then engine visits, then the other operations. Engines
+  offer visits to banks with a ring waiting only when they have no other
+  (see Release queues). The wheel
   goes ahead of visits because each release in a walk waits for the one
   before it. The engine's park credits cover the cycles that a visit waits
   (see Timing wheel). Visits ahead of the wheel, with a wheel operation
@@ -578,14 +585,14 @@ need a grant-table entry (see Grant table). Two backlogged queues in one
 bank fill its pipeline with their visits, so each doorbell for that bank
 costs one grant. With every queue of two classes rate limited, each grant
 also costs a park, a release and a link, all of them bank operations and
-none of them leaf writes. Release 1.1's wheel held its slot time for about
-one cycle in seven, which stretched every interval and set that rate below
-one grant a cycle (run bench-rate-3). Release 2.1's slot time never waited,
-and its figure is in run bench-rate-4. Release 2.2 skips advances only while
-a park can't be admitted (see Timing wheel, Slot time hold). The locked
-workload (slots of 4 cycles, intervals of 50 slots) does not reach a hold:
-the review's runs of the wheel alone at that workload released the same
-queues with and without it.
+none of them leaf writes. The slot time holds only while a park can't be
+admitted (see Timing wheel, Slot time hold), and the workload of slots of 4
+cycles and intervals of 50 slots does not reach a hold: the review's runs of
+the wheel alone at that workload released the same queues with and without
+it. A bank that the wheel or its update queue keeps busy holds up only the
+visits to it (see Release queues), so with the queues spread evenly over the
+banks two such classes fill the grant link, also when they share a leaf
+memory (run release-2.3).
 
 Timing wheel
 ------------

@@ -12,7 +12,9 @@ module bank_xbar
   input  logic [NUM_CLASSES-1:0][11:0]    visit_queue,
   input  logic [NUM_CLASSES-1:0]          visit_lone,
   input  logic [NUM_CLASSES-1:0]          visit_release,
+  input  logic [NUM_CLASSES-1:0][2:0]     visit_bank,
   output logic [NUM_CLASSES-1:0]          visit_accept,
+  output logic [NUM_BANKS-1:0]            visit_open,
 
   input  logic [NUM_BANKS-1:0]            ring_valid,
   input  bank_op_t [NUM_BANKS-1:0]        ring_op,
@@ -93,13 +95,11 @@ module bank_xbar
     return index;
   endfunction
 
-  // engine visits as bank operations
+  // engine visits as bank operations, with the bank that the engine found
   bank_op_t [NUM_CLASSES-1:0] visit_op;
-  logic [NUM_CLASSES-1:0][2:0] visit_bank;
 
   always_comb begin
     for (int e = 0; e < NUM_CLASSES; e++) begin
-      visit_bank[e] = bank_of(visit_queue[e]);
       visit_op[e].kind = OP_VISIT;
       visit_op[e].queue = visit_queue[e];
       visit_op[e].arg = {9'd0, visit_release[e], visit_lone[e], 2'd0, 3'(e)};
@@ -124,10 +124,10 @@ module bank_xbar
   logic [NUM_BANKS-1:0][NUM_CLASSES-1:0] visit_pick;
   logic [NUM_BANKS-1:0]                  visit_wins;
 
+  // Gather the other sources' requests. The engines offer only visits to
+  // banks open to them, so the opening depends on these alone.
   always_comb begin
     for (int k = 0; k < NUM_BANKS; k++) begin
-
-      // gather requests
       source_request[k][SOURCE_RING] = ring_valid[k];
       source_request[k][SOURCE_CHARGE] = charge_valid[k];
       source_request[k][SOURCE_WHEEL] = wheel_valid[k];
@@ -135,6 +135,15 @@ module bank_xbar
       for (int s = 0; s < SOURCES; s++) begin
         source_aged[k][s] = source_request[k][s] & (source_age[k][s] == AGE_BITS'(AGE_LIMIT));
       end
+      visit_open[k] = bank_op_ready[k] & ~|source_aged[k] & ~source_request[k][SOURCE_WHEEL]
+                    & ~source_request[k][SOURCE_RING];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_BANKS; k++) begin
+
+      // gather visits
       for (int e = 0; e < NUM_CLASSES; e++) begin
         visit_request[k][e] = visit_valid[e] & (visit_bank[e] == 3'(k));
       end

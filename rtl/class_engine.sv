@@ -27,7 +27,9 @@ module class_engine
   output logic [11:0]   visit_queue,
   output logic          visit_lone,
   output logic          visit_release,
+  output logic [2:0]    visit_bank,
   input  logic          visit_accept,
+  input  logic [NUM_BANKS-1:0] visit_open,
 
   input  logic          release_push,
   input  logic [11:0]   release_queue,
@@ -99,13 +101,17 @@ module class_engine
 
   // read in flight
   logic [5:0]  fetch_word;
+  logic [2:0]  fetch_bank;
   logic [63:0] fetch_mask;
 
-  // Visits found and not yet taken by the crossbar. The oldest is offered.
+  // Visits found and not yet taken by the crossbar. The oldest whose bank
+  // takes visits in this cycle is offered, so one busy bank does not hold
+  // the others up. Visits to one bank keep their order.
   localparam int VISIT_DEPTH = 3;
 
   typedef struct packed {
     logic [11:0] queue;
+    logic [2:0]  bank;
     logic        lone;
     logic        from_release;
   } visit_t;
@@ -181,6 +187,7 @@ module class_engine
   always_ff @(posedge engine_clk) begin
     if (read_accept) begin
       fetch_word <= read_word;
+      fetch_bank <= read_word[5:3] ^ read_word[2:0];
       if (same_word) begin
         fetch_mask <= bit_above;
       end else begin
@@ -210,9 +217,11 @@ module class_engine
 
   // queue found by the leaf search or taken from the release queue
   logic [11:0] found_queue;
+  logic [2:0]  found_bank;
   logic        found_lone;
 
   assign found_queue = release_pending ? release_taken : {fetch_word, found_bit};
+  assign found_bank = release_pending ? bank_of(release_taken) : fetch_bank ^ found_bit[5:3] ^ found_bit[2:0];
   assign found_lone = ~release_pending & summary_lone & word_lone & (release_count == '0);
 
   // move the pointers
@@ -234,12 +243,30 @@ module class_engine
   logic   found_new;
 
   assign found_new = (data_valid & found) | release_pending;
-  assign found_visit = '{queue: found_queue, lone: found_lone, from_release: release_pending};
+  assign found_visit = '{queue: found_queue, bank: found_bank, lone: found_lone, from_release: release_pending};
   assign visit_valid = visit_count != '0;
   assign visit_pop = visit_valid & visit_accept;
-  assign visit_queue = visit_entry[0].queue;
-  assign visit_lone = visit_entry[0].lone;
-  assign visit_release = visit_entry[0].from_release;
+
+  // pick the oldest entry whose bank is open, else the oldest
+  logic [VISIT_DEPTH-1:0] entry_open;
+  logic [1:0]             offer;
+
+  always_comb begin
+    for (int i = 0; i < VISIT_DEPTH; i++) begin
+      entry_open[i] = (2'(i) < visit_count) & visit_open[visit_entry[i].bank];
+    end
+    offer = 2'd0;
+    for (int i = VISIT_DEPTH - 1; i > 0; i--) begin
+      if (entry_open[i] & ~|(entry_open & VISIT_DEPTH'((1 << i) - 1))) begin
+        offer = 2'(i);
+      end
+    end
+  end
+
+  assign visit_queue = visit_entry[offer].queue;
+  assign visit_bank = visit_entry[offer].bank;
+  assign visit_lone = visit_entry[offer].lone;
+  assign visit_release = visit_entry[offer].from_release;
 
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -249,9 +276,10 @@ module class_engine
     end
   end
 
+  // close the gap behind the entry taken, and append the find
   always_ff @(posedge engine_clk) begin
     for (int i = 0; i < VISIT_DEPTH; i++) begin
-      if (visit_pop & (i < VISIT_DEPTH - 1)) begin
+      if (visit_pop & (i < VISIT_DEPTH - 1) & (2'(i) >= offer)) begin
         visit_entry[i] <= visit_entry[(i + 1) % VISIT_DEPTH];
       end
       if (found_new & (2'(i) == visit_count - 2'(visit_pop))) begin

@@ -214,7 +214,9 @@ module sqs
   logic [NUM_CLASSES-1:0][11:0]    visit_queue;
   logic [NUM_CLASSES-1:0]          visit_lone;
   logic [NUM_CLASSES-1:0]          visit_release;
+  logic [NUM_CLASSES-1:0][2:0]     visit_bank;
   logic [NUM_CLASSES-1:0]          visit_accept;
+  logic [NUM_BANKS-1:0]            visit_open;
   logic [NUM_CLASSES-1:0]          result_valid;
   visit_result_t [NUM_CLASSES-1:0] result;
   logic [NUM_CLASSES-1:0]          grant_pop;
@@ -242,7 +244,9 @@ module sqs
       .visit_queue  (visit_queue[e]),
       .visit_lone   (visit_lone[e]),
       .visit_release (visit_release[e]),
+      .visit_bank   (visit_bank[e]),
       .visit_accept (visit_accept[e]),
+      .visit_open   (visit_open),
       .release_push (release_push[e]),
       .release_queue (release_queue[e / 2]),
       .release_room (release_room[e]),
@@ -298,7 +302,9 @@ module sqs
     .visit_queue        (visit_queue),
     .visit_lone         (visit_lone),
     .visit_release      (visit_release),
+    .visit_bank         (visit_bank),
     .visit_accept       (visit_accept),
+    .visit_open         (visit_open),
     .ring_valid         (ring_valid),
     .ring_op            (ring_op),
     .ring_accept        (ring_accept),
