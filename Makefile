@@ -10,9 +10,8 @@ SIGNOFF_CONFIG = signoff/sqs.toml
 
 all: place
 
-# Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks,
-# on the sources and on the ECO's patched copy.
-test: model-test bench bench-cases bench-directed checks-fail eco-test
+# Run every test that needs no layout: reference model, bench and the failing cases of the project's own checks.
+test: model-test bench bench-cases bench-directed checks-fail
 
 # Run the reference model's tests.
 model-test:

@@ -1,5 +1,7 @@
 # Functional ECO on the routed database
 
+# Release 2.2's ECO, outside the build since its change is in the RTL. It runs at commit 15c4874.
+
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SRC_DIR = build/eco_src
 ECO_DESIGN = $(ECO_SRC_DIR)/design.json

@@ -1,7 +1,9 @@
 # ECO layout: sign-off, layout checks and hand-off views
 
-# The configuration of the ECO holds its layout to the frozen design's final database ([frozen]). make signoff runs
-# the frozen design's configuration and this one.
+# Release 2.2's metal-only ECO on release 2.1's layout. The slot time hold that it added is now in the RTL, so
+# the Makefile no longer includes this file, flow/eco.mk or tools/eco.mk. They run at commit 15c4874.
+
+# The configuration of the ECO holds its layout to the frozen design's final database ([frozen]).
 ECO_SIGNOFF_CONFIG = signoff/sqs_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/eco
 ECO_LAYOUT_FIGURES = build/eco_final/figures
@@ -123,3 +125,15 @@ eco-handoff: $(ECO_FINAL_GDS)
 eco-handoff-readback: eco-handoff
 	$(MAKE) --no-print-directory handoff-readback $(ECO_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  HANDOFF_READBACK=$(ECO_HANDOFF_DIR)/readback
+
+# Shift through the chains of the functional ECO's netlist, which stitches each new register behind a neighbour.
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_FINAL_DB).odb
+	@$(MAKE) --no-print-directory -f $(DFT_MAKEFILE) scan-shift SCAN_NETLIST=$(ECO_FINAL_DB).v SCAN_DIR=$(DFT_DIR)/eco_scan
+
+# Run the ECO's patched RTL and its final netlist from unknown state.
+.PHONY: eco-xprop
+eco-xprop: $(ECO_FINAL_DB).odb $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory -f $(DFT_MAKEFILE) xprop XPROP_NETLIST=$(ECO_FINAL_DB).v XPROP_DIR=$(DFT_DIR)/eco_xprop \
+	  DFT_RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))') \
+	  $(wildcard models/*.sv)"

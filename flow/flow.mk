@@ -34,7 +34,6 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef \
     $(HANDOFF_DIR)/$(TOP)_$(corner)_resets.sdc)
 
-include flow/eco.mk
 include tools/tools.mk
 
 .PHONY: synth cells-by-unit floorplan place picture flow-check flow-check-fails equivalence cts route eco final gds \
@@ -195,7 +194,7 @@ checks-fail: layout-checks-fail
 # run make with -B.
 SIGNOFF_INPUTS = design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard models/*) $(CONSTRAINT_FILES) \
   signoff/sqs.limits.toml $(SIGNOFF_CONFIG) $(SYNTH_NETLIST) scripts/clock_figures.tcl scripts/layout_figures.py
-signoff: signoff-sqs signoff-eco
+signoff: signoff-sqs
 
 signoff-sqs: $(SIGNOFF_OUT).done
 
@@ -205,4 +204,3 @@ $(SIGNOFF_OUT).done: $(FINAL_GDS) $(ROUTED_PICTURE) $(SIGNOFF_INPUTS)
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT).log; $(MAKE) layout-checks CLOCK_PARASITICS=spef || status=1; \
 	  if [ $$status -eq 0 ]; then tail -1 $(SIGNOFF_OUT).log > $@; fi; exit $$status
-include flow/eco_signoff.mk

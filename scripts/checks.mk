@@ -39,18 +39,6 @@ scan-shift:
 	  echo "simulation took $$(( $$(date +%s) - start )) s, exit $$status, log in $(SCAN_DIR)/shift.log"; \
 	  test $$status -eq 0 && $(PASSED) $(SCAN_DIR)/shift.log
 
-# Shift through the chains of the functional ECO's netlist, which stitches each new register behind a neighbour.
-.PHONY: eco-scan-shift
-eco-scan-shift: $(ECO_FINAL_DB).odb
-	@$(MAKE) --no-print-directory -f $(DFT_MAKEFILE) scan-shift SCAN_NETLIST=$(ECO_FINAL_DB).v SCAN_DIR=$(DFT_DIR)/eco_scan
-
-# Run the ECO's patched RTL and its final netlist from unknown state.
-.PHONY: eco-xprop
-eco-xprop: $(ECO_FINAL_DB).odb $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory -f $(DFT_MAKEFILE) xprop XPROP_NETLIST=$(ECO_FINAL_DB).v XPROP_DIR=$(DFT_DIR)/eco_xprop \
-	  DFT_RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))') \
-	  $(wildcard models/*.sv)"
-
 # Run the RTL and the synthesized netlist from unknown state through both resets and some traffic.
 xprop:
 	@status=0; \
