@@ -1058,7 +1058,6 @@ module sqs_cases_tb;
   // held back by cpl_ready delays every later one for as long as the link carries a grant each cycle, so the
   // latest completion up to the window's end must still be within the 128 cycles.
   localparam int PAIR_PER_BANK = 30;
-  localparam int PAIR_QUEUES = 8 * PAIR_PER_BANK;
   localparam int PAIR_WQES = 240;
   localparam int PAIR_SLOT = 4;
   localparam int PAIR_INTERVAL = 50;
@@ -1070,6 +1069,11 @@ module sqs_cases_tb;
   localparam int PAIR_CEILING = (PAIR_WINDOW - 1) / ((PAIR_INTERVAL - 1) * PAIR_SLOT + 1) + 2;
   localparam int PAIR_SET_CYCLES = 80000;
   localparam int PAIR_SEEDS [6] = '{1, 2, 3, 4, 5, 6};
+
+  // another pair of classes and set size, for probes: +pair_classes=2,3 +pair_per_bank=50
+  int pair_first = 0;
+  int pair_second = 1;
+  int pair_per_bank = PAIR_PER_BANK;
 
   longint unsigned random_state;
 
@@ -1140,19 +1144,19 @@ module sqs_cases_tb;
     zero_reset = cpl_zero_bytes;
     cpl_late_worst = 0;
 
-    // draw 30 queues in each bank, then shuffle the doorbell order
+    // draw the queues of each bank, then shuffle the doorbell order
     random_seed(seed);
     for (int b = 0; b < 8; b++) begin
-      while (queues.size() < (b + 1) * PAIR_PER_BANK) begin
+      while (queues.size() < (b + 1) * pair_per_bank) begin
         q = random_below(QUEUES);
         q = q ^ (bank_of(q) ^ b);
         if (set_member[q]) continue;
         set_member[q] = 1'b1;
         queues.push_back(q);
       end
-      sample[b] = queues[b * PAIR_PER_BANK];
+      sample[b] = queues[b * pair_per_bank];
     end
-    for (int i = PAIR_QUEUES - 1; i > 0; i--) begin
+    for (int i = 8 * pair_per_bank - 1; i > 0; i--) begin
       other = random_below(i + 1);
       swap = queues[i];
       queues[i] = queues[other];
@@ -1171,7 +1175,7 @@ module sqs_cases_tb;
       expect_register(REG_QUEUE_CFG, 32'h10, $sformatf("%s, queue %0d", where, sample[b]));
     end
 
-    // ring every queue once, classes 0 and 1 in turn
+    // ring every queue once, the two classes in turn
     set_budget = PAIR_BUDGET;
     set_watch = 1'b1;
     foreach (queues[i]) begin
@@ -1179,14 +1183,14 @@ module sqs_cases_tb;
       tx_latency[queues[i]] = PAIR_LATENCY - 1;
     end
     doorbells = db_total;
-    foreach (queues[i]) ring(queues[i], i % 2, PAIR_WQES, 64);
+    foreach (queues[i]) ring(queues[i], (i % 2 != 0) ? pair_second : pair_first, PAIR_WQES, 64);
     waited = 0;
-    while (db_total - doorbells < PAIR_QUEUES && waited < 4 * PAIR_QUEUES) begin
+    while (db_total - doorbells < 8 * pair_per_bank && waited < 4 * 8 * pair_per_bank) begin
       @(posedge clk);
       waited++;
     end
-    if (db_total - doorbells != PAIR_QUEUES)
-      fail($sformatf("%s: %0d of %0d doorbells moved in %0d cycles", where, db_total - doorbells, PAIR_QUEUES, waited));
+    if (db_total - doorbells != 8 * pair_per_bank)
+      fail($sformatf("%s: %0d of %0d doorbells moved in %0d cycles", where, db_total - doorbells, 8 * pair_per_bank, waited));
     wait_cycles(PAIR_SETTLE);
 
     // count grants over the window
@@ -1251,6 +1255,7 @@ module sqs_cases_tb;
   task automatic case_rate_limited_pair();
     int     seeds [$];
     int     seed;
+    string  pair_text;
     int     count;
     int     lowest;
     int     below;
@@ -1259,6 +1264,10 @@ module sqs_cases_tb;
     watchdog_left = max_cycles - cycle;
     if ($value$plusargs("seed=%d", seed)) seeds.push_back(seed);
     else foreach (PAIR_SEEDS[i]) seeds.push_back(PAIR_SEEDS[i]);
+    if ($value$plusargs("pair_classes=%s", pair_text)) void'($sscanf(pair_text, "%d,%d", pair_first, pair_second));
+    void'($value$plusargs("pair_per_bank=%d", pair_per_bank));
+    note($sformatf("rate limited pair: classes %0d and %0d, %0d queues in each bank", pair_first, pair_second,
+                   pair_per_bank));
     lowest = PAIR_WINDOW;
     below = 0;
     foreach (seeds[i]) begin
