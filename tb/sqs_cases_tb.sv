@@ -877,7 +877,7 @@ module sqs_cases_tb;
     flag_window = DOORBELL_WINDOW;
     flag_waiting = 1'b1;
     ring(q, queue_class_rung, 1, 64, fence, !fence);
-    while (flag_waiting) @(posedge clk);
+    for (int waited = 0; flag_waiting && waited < 2 * DOORBELL_WINDOW + 600; waited++) @(posedge clk);
     wait_cycles(2 * DOORBELL_WINDOW + 600);
     if (!flag_carried)
       fail($sformatf("doorbell wait: queue %0d had no grant with %s in %0d cycles after its doorbell", q,
