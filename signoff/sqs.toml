@@ -69,32 +69,34 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
-modes = ["func"]
-reason = "the core reset is released through its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset_sync.first", "u_apb_reset_sync.second"]
-modes = ["func"]
-reason = "the APB reset is released through its two-flop synchronizer"
-
-# reset assertions, which reach the registers through the second synchronizer flop's asynchronous clear
+# reset assertions, which enter at the second synchronizer flop's asynchronous clear
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["u_core_reset_sync.second"]
 modes = ["func"]
-reason = "core reset assertion: it clears the second flop of the core synchronizer, which drives the synchronous resets of the core registers and the enables of the clock gates that open in reset, without a clock. Every register reached is entering reset, and this holds only while rst_n stays low for at least 32 clk cycles and four pclk cycles, so that a register that samples the edge late is reset at a later edge. The release is synchronized"
+reason = "assertion of rst_n at the second synchronizer flop's asynchronous clear: the flop's output falls at once and reaches the synchronous resets of the core registers and the enables of the clock gates that open in reset without a clock. Every register reached is entering reset, which is safe only while rst_n stays low for at least 32 clk cycles and four pclk cycles, so that a register that misses the first edge is reset at a later one. The release is the reset entry's below, since the flop takes its input from the first flop"
 
 [[crossing]]
 scheme = "other"
 from = ["presetn"]
+to = ["u_apb_reset_sync.second"]
 modes = ["func"]
-reason = "APB reset assertion: it clears the second flop of the APB synchronizer, which drives the synchronous resets of the APB-side registers, without a clock. Every register reached is entering reset, and this holds only while presetn stays low for at least four pclk cycles, so that a register that samples the edge late is reset at a later edge. The release is synchronized"
+reason = "assertion of presetn at the second synchronizer flop's asynchronous clear: the flop's output falls at once and reaches the synchronous resets of the APB-side registers without a clock. Every register reached is entering reset, which is safe only while presetn stays low for at least four pclk cycles, so that a register that misses the first edge is reset at a later one. The release is the reset entry's below, since the flop takes its input from the first flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+modes = ["func"]
+reason = "the core reset is released through its two-flop synchronizer, whose first flop takes it here and whose second flop the entry above names"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first"]
+modes = ["func"]
+reason = "the APB reset is released through its two-flop synchronizer, whose first flop takes it here and whose second flop the entry above names"
 
 [[crossing]]
 scheme = "synchroniser"
