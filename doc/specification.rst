@@ -351,7 +351,14 @@ The engine gives its read slot to the leaf search whenever the summary shows
 work, and takes release-queue entries in the other cycle of each pair, and
 in the read slot too while the summary is empty. Release-queue visits can
 therefore follow each other in every cycle, while the leaf search keeps one
-visit every two cycles. A visit taken from the
+visit every two cycles. When credits run short, takes would get every
+credit that returns outside the read slot, and queues whose release found
+the release queue full would wait in the leaf for as long as releases keep
+coming. After four read slots lost for want of credits, the engine therefore
+takes nothing from the release queue until the leaf search has read. After
+one lost slot, the leaf search took half of a class's visits at twice the
+rate that the link carries, and the set and clear that each of its visits
+costs at the leaf write port kept the update queues full (run release-2.3). A visit taken from the
 release queue carries the flag R, and changes the ready-bit updates of its
 result as given under Bank operations. A rate-limited queue that stays
 backlogged therefore costs no leaf write after its first park, and the leaf

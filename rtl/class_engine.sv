@@ -178,10 +178,31 @@ module class_engine
 
   // Give the read slot to the leaf search and every other cycle to the
   // release queue, which also takes the read slot when the summary is empty.
-  logic release_take;
+  // After four read slots lost for want of credits, no take goes until the
+  // leaf search has read, so that takes can't hold every credit while queues
+  // whose release found the release queue full wait in the leaf.
+  localparam int LEAF_PATIENCE = 4;
 
-  assign release_take = core_ready & (release_count != '0) & credits_ok & visit_room & ~(read_slot & summary_any);
+  logic                               release_take;
+  logic                               leaf_owed;
+  logic [$clog2(LEAF_PATIENCE+1)-1:0] leaf_denied;
+
+  assign release_take = core_ready & (release_count != '0) & credits_ok & visit_room & ~(read_slot & summary_any)
+                      & ~(leaf_owed & summary_any);
   assign read_valid = core_ready & summary_any & credits_ok & visit_room;
+
+  // count the read slots lost while the summary shows work
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      leaf_denied <= '0;
+    end else if (~summary_any | read_accept) begin
+      leaf_denied <= '0;
+    end else if (read_slot & core_ready & ~credits_ok & ~leaf_owed) begin
+      leaf_denied <= leaf_denied + 1'b1;
+    end
+  end
+
+  assign leaf_owed = leaf_denied == $bits(leaf_denied)'(LEAF_PATIENCE);
 
   // remember the word being read
   always_ff @(posedge engine_clk) begin
