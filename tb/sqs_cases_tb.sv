@@ -1138,7 +1138,7 @@ module sqs_cases_tb;
 
     where = $sformatf("rate limited pair, seed %0d", seed);
     restart_core(where);
-    max_cycles = cycle + PAIR_SET_CYCLES;
+    max_cycles = cycle + PAIR_SET_CYCLES * pair_per_bank / PAIR_PER_BANK;
     grants_reset = grants_total;
     cpl_reset = cpl_total;
     zero_reset = cpl_zero_bytes;
