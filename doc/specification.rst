@@ -910,17 +910,18 @@ The planned size is the netlist of the several-grants design at its RTL
 freeze: 75,226 cells after synthesis, the 22 register files among them
 (run release-1.1), against the estimate of about 50,000 cells. Cells were
 neither added nor cut to meet the estimate. The outline is derived from this
-netlist (see the floorplan document, section Core size). Release 2.1's RTL
-(freeze 60be1df) synthesizes to 82,566 cells, which fill the kept outline to
-a starting utilization of 56.3% instead of the 53% it was sized for.
+netlist (see the floorplan document, section Core size). Release 2.3's RTL
+synthesizes to 84,531 cells, which fill the kept outline to a starting
+utilization of 57.0% instead of the 53% it was sized for (56.3% at release
+2.1's 82,566 cells).
 
 ``make cells-by-unit`` counts the cells of each unit in a second synthesis
 that keeps the units apart, about 3% more than the flat netlist, because
 optimization then stops at the unit borders. The planned column holds the
 estimate for each unit before scan and repair, which added up to about
 40,000 cells. The next columns give the count at the several-grants freeze
-(release 1.1) and at release 2.1's freeze, from which the next outline is
-to be planned.
+(release 1.1), at release 2.1's freeze and at release 2.3, from which the
+next outline is to be planned.
 
 .. list-table::
    :header-rows: 1
@@ -930,77 +931,90 @@ to be planned.
      - planned
      - release 1.1
      - release 2.1
-     - area at release 2.1 (um2)
+     - release 2.3
+     - area at release 2.3 (um2)
    * - ``queue_bank``
      - 8
      - 6,000
      - 31,400
      - 32,096
-     - 4,447.8
+     - 32,768
+     - 4,528.1
    * - ``class_engine``
      - 8
      - 18,000
      - 15,038
      - 15,614
-     - 1,989.9
+     - 16,958
+     - 2,155.2
    * - ``timing_wheel``
      - 1
      - 2,500
      - 9,498
      - 13,274
-     - 1,794.9
+     - 13,605
+     - 1,811.2
    * - ``ready_map``
      - 4
      - 2,000
      - 5,644
      - 5,738
-     - 692.7
+     - 5,532
+     - 674.7
    * - ``grant_arb``
      - 1
      - 1,500
      - 2,952
      - 5,514
-     - 783.4
+     - 5,513
+     - 784.5
    * - ``bank_xbar``
      - 1
      - 4,000
      - 4,368
      - 4,410
-     - 524.1
+     - 4,552
+     - 534.0
    * - ``cpl_ingress``
      - 1
      - 900
      - 3,489
      - 4,158
-     - 571.3
+     - 4,256
+     - 587.4
    * - ``db_ingress``
      - 1
      - 900
      - 2,657
      - 2,681
-     - 361.5
+     - 2,703
+     - 365.2
    * - ``apb_regs`` and ``apb_bridge``
      - 1 each
      - 4,000
      - 1,840
      - 1,875
-     - 261.6
+     - 1,854
+     - 260.5
    * - ``init_seq`` and the top
      - 1
      - 300
      - 136
      - 85
-     - 10.6
+     - 165
+     - 16.5
    * - total
      -
      - 40,100
      - 77,022
      - 85,445
-     - 11,438.0
+     - 87,906
+     - 11,717.2
 
 From release 1.1 to 2.1 the timing wheel and the grant arbiter grew most, by
 about 3,800 and 2,600 cells, with the wheel and engine changes of release
-2.0. The paragraph below explains the growth over the plan at release 1.1.
+2.0. From release 2.1 to 2.3 the engines grew by about 1,300 cells with the
+offer by open bank, and the wheel by about 300 with the slot time hold. The paragraph below explains the growth over the plan at release 1.1.
 
 Most of the growth lies in the queue banks. The grant table of twelve
 entries a bank, each with G, S, A and a 15-bit deficit, is held in flops
