@@ -139,7 +139,7 @@ Scan shift runs at 100 MHz. Every flop but the reset synchronizers' is a
 scan flop (SDFH, whose output is inverted, so each chain inverts at every
 stage). Clock gates take ``scan_en`` as their test enable and
 ``test_mode`` bypasses the reset synchronizers. The chain lengths are those
-of run release-2.1; the spare cells' scan flops are in no chain.
+of run release-2.3; the spare cells' scan flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ of run release-2.1; the spare cells' scan flops are in no chain.
      - flops
    * - 0 to 7
      - ``clk``
-     - 1,941 to 1,942 each
+     - 1,956 to 1,957 each
    * - 8
      - ``pclk``
      - 84
@@ -214,9 +214,7 @@ each view follows whatever layout the flow last produced.
 ``make handoff-readback`` reads every view back and tables the port paths,
 and ``make handoff-readback-fails`` shows its comparison failing on bad
 inputs. The figures of the last read-back are in the run record
-release-2.1. An ECO layout's views are written by ``make eco-handoff`` into
-build/eco_handoff/ and read back by ``make eco-handoff-readback``; release
-1.2's views were of that kind.
+release-2.3.
 
 The abstract has its signal pins on M4 and M5 at the die edge and its
 supply pins VDD and VSS on the M8 and M9 straps. M1 to M7 are obstructed over
@@ -248,9 +246,8 @@ before you read the file of a corner. A timer that ends paths at such a pin
 applies it directly. OpenROAD ends no path at a pin without a check, so
 there you read the arrival of each reset at the block's pin with
 ``report_arrival`` and hold it to the budget, as the read-back does. On run
-release-2.1 the budgets are 1,012.22 ps for ``rst_n`` and 1,113.33 ps for
-``presetn`` at SS, and 1,049.62 ps and 1,111.58 ps at FF (430.41 ps and
-867.45 ps at SS in release 1.2). In functional mode the budgets cover the
+release-2.3 the budgets are 975.51 ps for ``rst_n`` and 1,115.67 ps for
+``presetn`` at SS, and 1,037.60 ps and 1,112.79 ps at FF. In functional mode the budgets cover the
 paths to the synchronizers' clear pins. The assertion reaches the registers
 through the synchronizer's clear, which the static timer does not time and
 which the minimum reset lengths under Resets above make safe (specification,
@@ -258,14 +255,12 @@ Resets). The paths from the
 resets to ``db_ready``, ``cpl_ready``, ``gnt_valid`` and ``apb_pready``,
 which the reset inputs cut directly, are ordinary arcs of the models.
 
-The models are written by the router's timer. In run release-2.1 they agree
-with the routed block within 1.48 ps at all 24 port comparisons, in the
-router's timer and in the open timer that the sign-off uses. Up to release
-2.0 the models were pessimistic in the open timer by up to 6.16 ps (grant
-setup at SS in run release-2.0) on 7 of 24 comparisons, all on paths from
-the reset synchronizers or the reset inputs; the synchronizers' new bypass
-removed those differences. Why the two timers parted on exactly those paths
-was not traced further.
+The models are written by the router's timer. In run release-2.3 they agree
+with the routed block within 0.33 ps at all 24 port comparisons in the
+router's timer, and within 0.83 ps in the open timer that the sign-off
+uses. On the layout built before the leaf search's patience (commit
+11d3807), the open timer read the completion hold at SS 2.63 ps away from
+the model, so the 2 ps agreement is not a property of every layout.
 
 The SDC files are the project's constraints with every value resolved, so
 they read without any file outside the repository. Their port delays refer
