@@ -18,6 +18,14 @@ sdc = ["constraints/sqs_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The directed cases as a second bench of the same block, for the mutant and coverage checks: they catch faults of
+# the charge ages, the park and release arbiters and the wheel that the main bench's traffic does not reach.
+[[extra_bench]]
+top = "sqs_cases_tb"
+files = ["tb/sqs_cases_tb.sv"]
+plusargs = ["+case=wrap_cadence,park_round_robin,link_before_drain,charge_order,charge_burst,doorbell_wait,long_park_hold,paired_appends",
+  "+case=rate_limited_pair +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -848,6 +848,67 @@ module sqs_cases_tb;
     end_case("charge_order");
   endtask
 
+  // Six fence_clear completions of one bank let go together, while two backlogged queues take every cycle of that
+  // bank with their visits. Each fenced queue was rung again behind its fence, so it is granted once its charge has
+  // cleared the block. The completions move one a cycle, 10 cycles after they are let go, reach their bank's queue
+  // 12 cycles later and wait there at most 52 cycles each (Eulytite-SQS design specification, Rules that keep
+  // wakeups and queues from being lost), the pipeline takes 3 and the ready-bit update, leaf search, visit and
+  // grant link about 20 more, so every second grant must come within 10 + 6 + 12 + 52 + 3 + 20 = 103 cycles.
+  localparam int BURST_BOUND = 103;
+
+  task automatic case_charge_burst();
+    int     used [$];
+    int     pair [$];
+    int     fenced [$];
+    longint let_go;
+    longint latest;
+    int     again;
+    begin_case("charge_burst");
+    pick_in_bank(CHARGE_BANK, 2, 4100, used, pair);
+    pick_in_bank(CHARGE_BANK, CHARGE_EVENTS, 2500, used, fenced);
+
+    // one fenced grant each, completions held, then one more WQE behind the fence
+    foreach (fenced[i]) begin
+      tx_latency[fenced[i]] = 10;
+      tx_hold[fenced[i]] = 1'b1;
+      ring(fenced[i], 4, 1, 64, 1'b1);
+    end
+    wait_cycles(200);
+    foreach (fenced[i]) if (grant_count[fenced[i]] != 1)
+      fail($sformatf("charge burst: fenced queue %0d granted %0d times, once expected", fenced[i], grant_count[fenced[i]]));
+    foreach (fenced[i]) ring(fenced[i], 4, 1, 64);
+    start_backlog(pair[0], 2, 64, 40);
+    start_backlog(pair[1], 3, 64, 40);
+    wait_cycles(CHARGE_SETTLE);
+    foreach (fenced[i]) if (grant_count[fenced[i]] != 1)
+      fail($sformatf("charge burst: fenced queue %0d granted again before its fence cleared", fenced[i]));
+
+    // let every completion go at once
+    let_go = cycle;
+    again = 0;
+    foreach (fenced[i]) tx_hold[fenced[i]] = 1'b0;
+    for (int waited = 0; waited < 4 * BURST_BOUND && again < CHARGE_EVENTS; waited++) begin
+      @(posedge clk);
+      again = 0;
+      foreach (fenced[i]) if (grant_count[fenced[i]] >= 2) again++;
+    end
+    latest = 0;
+    foreach (fenced[i]) begin
+      if (grant_count[fenced[i]] < 2)
+        fail($sformatf("charge burst: fenced queue %0d not granted again %0d cycles after its completion was let go",
+                       fenced[i], cycle - let_go));
+      else if (last_grant[fenced[i]] - let_go > latest) latest = last_grant[fenced[i]] - let_go;
+    end
+    if (latest > BURST_BOUND)
+      fail($sformatf("charge burst: a fenced queue granted again %0d cycles after its completion was let go, at most %0d allowed",
+                     latest, BURST_BOUND));
+    note($sformatf("charge burst: %0d fenced queues of bank %0d granted again at most %0d cycles after their completions were let go, bound %0d",
+                   CHARGE_EVENTS, CHARGE_BANK, latest, BURST_BOUND));
+
+    drain("charge burst");
+    end_case("charge_burst");
+  endtask
+
   // Window for the fence and order flags after a doorbell. A doorbell that moves in cycle 0 is in the ingress
   // register in cycle 1 and queued for its bank. Ahead of it there can be six doorbells of the same bank: four in
   // the bank's queue, one in the ingress register and one in the other skid entry. A doorbell at the head of its
@@ -1038,6 +1099,82 @@ module sqs_cases_tb;
     reg_write(REG_RATE_SLOT, RATE_SLOT_RESET);
     reg_write(REG_RATE_INTERVAL, RATE_INTERVAL_RESET);
     end_case("long_park_hold");
+  endtask
+
+  // Parks of classes 0 and 2 reach the wheel side by side while class 7 parks at another rate code. Classes 0 and
+  // 2 use different leaf memories, so their parks can meet in one append. An append takes along another class's
+  // park only when both reach the same slot (Eulytite-SQS design specification, Appends), so no queue at 40 slots
+  // may return at the interval of 3 slots. A queue at 40 slots of 4 cycles is appended at earliest in the slot of
+  // its grant and released at the start of the 40th slot after it, so its grants lie at least 39 x 4 = 156 cycles
+  // apart.
+  localparam int PAIRED_SLOT = 4;
+  localparam logic [31:0] PAIRED_INTERVALS = (32'd40 << 20) | (32'd3 << 10) | 32'd10;
+  localparam int PAIRED_FLOOR = 39 * PAIRED_SLOT;
+  localparam int PAIRED_WINDOW = 3000;
+  localparam int PAIRED_LATENCY = 40;
+
+  task automatic case_paired_appends();
+    int used [$];
+    int picked [$];
+    int short_queues [$];
+    int long_queues [$];
+    int other_queues [$];
+    int closest;
+    begin_case("paired_appends");
+    reg_write(REG_RATE_SLOT, PAIRED_SLOT);
+    reg_write(REG_RATE_INTERVAL, PAIRED_INTERVALS);
+
+    // one queue of each group in every bank
+    for (int b = 0; b < 8; b++) begin
+      pick_in_bank(b, 1, 1700 + 40 * b, used, picked);
+      short_queues.push_back(picked[0]);
+      pick_in_bank(b, 1, 2300 + 40 * b, used, picked);
+      long_queues.push_back(picked[0]);
+      pick_in_bank(b, 1, 2900 + 40 * b, used, picked);
+      other_queues.push_back(picked[0]);
+    end
+    foreach (short_queues[i]) set_queue_cfg(short_queues[i], 0, 2);
+    foreach (long_queues[i]) set_queue_cfg(long_queues[i], 0, 3);
+    foreach (other_queues[i]) set_queue_cfg(other_queues[i], 0, 1);
+
+    // watch the queues at 40 slots from their first grant
+    floor_limit = PAIRED_FLOOR;
+    foreach (long_queues[i]) begin
+      floor_watch[long_queues[i]] = 1'b1;
+      floor_closest[long_queues[i]] = 0;
+      last_grant[long_queues[i]] = 0;
+    end
+    foreach (other_queues[i]) start_backlog(other_queues[i], 7, 64, PAIRED_LATENCY);
+    foreach (short_queues[i]) start_backlog(short_queues[i], 0, 64, PAIRED_LATENCY);
+    foreach (long_queues[i]) start_backlog(long_queues[i], 2, 64, PAIRED_LATENCY);
+    wait_cycles(PAIRED_WINDOW);
+
+    // judge the spacing and that every group kept parking
+    closest = 0;
+    foreach (long_queues[i]) begin
+      if (grant_count[long_queues[i]] < 4)
+        fail($sformatf("paired appends: queue %0d at 40 slots granted %0d times in %0d cycles, at least 4 needed",
+                       long_queues[i], grant_count[long_queues[i]], PAIRED_WINDOW));
+      else if (closest == 0 || floor_closest[long_queues[i]] < closest) closest = int'(floor_closest[long_queues[i]]);
+    end
+    if (grants_of(short_queues) < 8 * 40)
+      fail($sformatf("paired appends: queues at 3 slots granted %0d times in %0d cycles, at least %0d needed",
+                     grants_of(short_queues), PAIRED_WINDOW, 8 * 40));
+    if (grants_of(other_queues) < 8 * 20)
+      fail($sformatf("paired appends: class 7 at 10 slots granted %0d times in %0d cycles, at least %0d needed",
+                     grants_of(other_queues), PAIRED_WINDOW, 8 * 20));
+    note($sformatf("paired appends: %0d, %0d and %0d grants at 3, 40 and 10 slots in %0d cycles, closest spacing at 40 slots %0d, floor %0d",
+                   grants_of(short_queues), grants_of(long_queues), grants_of(other_queues), PAIRED_WINDOW, closest,
+                   PAIRED_FLOOR));
+    foreach (long_queues[i]) floor_watch[long_queues[i]] = 1'b0;
+
+    drain("paired appends");
+    foreach (short_queues[i]) set_queue_cfg(short_queues[i], 0, 0);
+    foreach (long_queues[i]) set_queue_cfg(long_queues[i], 0, 0);
+    foreach (other_queues[i]) set_queue_cfg(other_queues[i], 0, 0);
+    reg_write(REG_RATE_SLOT, RATE_SLOT_RESET);
+    reg_write(REG_RATE_INTERVAL, RATE_INTERVAL_RESET);
+    end_case("paired_appends");
   endtask
 
   // Every queue of classes 0 and 1 rate limited. The two classes share leaf memory 0. RATE_SLOT 4 and rate code 1
@@ -1343,8 +1480,10 @@ module sqs_cases_tb;
         "park_round_robin": case_park_round_robin();
         "link_before_drain": case_link_before_drain();
         "charge_order": case_charge_order();
+        "charge_burst": case_charge_burst();
         "doorbell_wait": case_doorbell_wait();
         "long_park_hold": case_long_park_hold();
+        "paired_appends": case_paired_appends();
         "rate_limited_pair": case_rate_limited_pair();
         default: fail({"unknown case ", names[i]});
       endcase
