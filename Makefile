@@ -96,6 +96,7 @@ clean:
 include flow/flow.mk
 include scripts/checks.mk
 
-# The scan and unknown-value checks read the placed and synthesized netlists.
+# The scan and unknown-value checks read the placed and synthesized netlists. xprop runs its netlist half in a
+# second make, so the netlist is built first here, or both makes would synthesize into one folder at once.
 scan-shift checks-fail-dft: $(PLACED_DB).odb
-xprop-netlist: $(SYNTH_NETLIST)
+xprop xprop-netlist: $(SYNTH_NETLIST)
