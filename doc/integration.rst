@@ -19,17 +19,17 @@ pins (``rclk`` and ``wclk``).
 
 .. include:: insertion_table.rst
 
-The figures are from run release-2.2, the metal-only ECO on release 2.1's
-layout, and were read with the sign-off extraction of that run. The columns
-beside them and the last column give release 2.1's figures
-(doc/insertion_table_release_2_1.rst, which compares them with release 1.2's)
-and each group's change from them. The ECO kept every clock buffer and sink,
-so no group moved by more than 0.2 ps. At SS every ``clk`` sink arrives
-within 334.5 ps of the ``clk`` pin, and the skew of ``clk`` is 24.2 ps
-(22.5 ps at FF). The register file clock pins lead the flops that feed them
-by at most 7.3 ps at SS and 4.6 ps at FF. These figures rest on the register
-file's typical-only timing view and are estimates. Release 2.0's table,
-never signed off, stays in doc/insertion_table_release_2_0.rst.
+The figures are from run release-2.3 and were read with the sign-off
+extraction of that run. The columns beside them and the last column give
+release 2.1's figures (doc/insertion_table_release_2_1.rst, which compares
+them with release 1.2's) and each group's change from them. At SS every
+``clk`` sink arrives within 311.1 ps of the ``clk`` pin, and the skew of
+``clk`` is 28.0 ps (19.7 ps at FF). The register file clock pins lead the
+flops that feed them by at most 11.9 ps at SS and 7.4 ps at FF. These
+figures rest on the register file's typical-only timing view and are
+estimates. The tables of release 2.0, never signed off, and of release
+2.2's ECO layout stay in doc/insertion_table_release_2_0.rst and
+doc/insertion_table_release_2_2.rst.
 
 Ports
 -----
@@ -159,9 +159,9 @@ Power
 
 The block's supply pins are the VDD and VSS straps of the M8 and M9 mesh,
 1.6 um wide at a 10 um pitch, which your top lands its grid on. The
-sign-off's static drop inside the block, fed over those pins, is 1.17% on
-VDD and 1.32% on VSS with the workload's activity (174.2 mW for the block,
-run release-2.1). It counts each register file at its own Liberty power,
+sign-off's static drop inside the block, fed over those pins, is 1.19% on
+VDD and 1.30% on VSS with the workload's activity (174.3 mW for the block,
+run release-2.3). It counts each register file at its own Liberty power,
 about 5 mW at 900 MHz, plus 2.5 mW, which is an estimate from a
 typical-only view. The chip's 3% per rail is shared between levels, so the
 drop of your grid to these pins must stay within what is left, about 1.7%.

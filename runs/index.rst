@@ -296,6 +296,15 @@ failing test.
      - 
      - 0 router, 0 DRC, LVS clean
      - 14,300.5 without macros, 19 of 768 spare cells connected
+   * - release-2.3
+     - 385348d
+     - new layout with the slot time hold, the visit offer by open bank and the leaf search's patience in the RTL; whole sign-off with ``--record`` at e91b885, every check passed but mutants (25 of 30); hand-off views and read-back
+     - +38.4 (``rst_n`` to ``cpl_ready``)
+     - 0
+     - +11.5
+     - 227 over the adjusted capacity, no edge short
+     - 0 router, 0 DRC, LVS clean
+     - 14,558.2 without macros
    * - bench-rate-4
      - de55dda
      - bench only
@@ -439,6 +448,12 @@ Records
   into the routed release 1.1: new scan flops on existing clock leaves and
   chains, 32 changed registers, 736 cells added and 45 removed, no cell
   moved, the frozen check, both equivalence targets and the scan shift.
+- release-2.3: each class engine offers its oldest visit whose bank is
+  open, so that a bank kept busy by the wheel or its update queue no longer
+  stops a class, and the leaf search reads after four read slots lost for
+  credits; ``rate_limited_pair`` goes from four of six sets below 1,000 per
+  mille to none in 30 sets, on a new layout whose sign-off fails only the
+  mutant figure (25 of 30).
 - release-2.2-traces: release 2.1 swept over 140 random seeds, 18 of which
   fail, and each failing seed traced to a bench limit shorter than the
   specification's bound (14) or a bench expectation that the rules do not
