@@ -18,10 +18,12 @@ RTL. Each class engine offers the crossbar its oldest visit whose bank is
 open to visits, instead of always its oldest, so that one bank that the
 wheel or its update queue keeps busy no longer stops a whole class: with
 every queue of two classes of one leaf memory rate limited, the grant link
-had fallen to 936 to 999 per mille in a third of random queue sets. And the
+had fallen to 970 to 997 per mille in four of six random queue sets. And the
 leaf search of a class gets a read after four read slots lost for want of
 credits, so that queues whose release found the release queue full are
-still visited when releases come faster than the link carries. Release 2.3 is **not signed off**. Its whole sign-off run, release-2.3,
+still visited when releases come faster than the link carries.
+
+Release 2.3 is **not signed off**. Its whole sign-off run, release-2.3,
 passed every check but the mutant check, which caught 25 of 30 mutants
 against the 26 needed, and ended SIGNOFF FAIL. tb/pending now lists that
 figure; no whole run has been made with the row.
