@@ -405,7 +405,7 @@ cycles while parks wait, and an append in each other cycle, so parks that
 can't be paired are served at no less than half a park a cycle while the
 drains keep up with the slot time (see Rate limiting). With ``RATE_SLOT`` 1
 and two classes at intervals of 1 and 2 slots, every such park also costs a
-drain start, and the grant link carries about 0.52 grants a cycle (0.516
+drain start, and the grant link carries about 0.52 grants a cycle (0.524
 in bench run ``test=rate,rate_codes`` of run release-2.3).
 
 Rate limiting
