@@ -23,7 +23,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "sqs_cases_tb"
 files = ["tb/sqs_cases_tb.sv"]
-plusargs = ["+case=wrap_cadence,park_round_robin,link_before_drain,charge_order,charge_burst,doorbell_wait,long_park_hold,paired_appends",
+plusargs = ["+case=wrap_cadence,park_round_robin,link_before_drain,charge_order,charge_burst,charge_own_count,doorbell_wait,long_park_hold,paired_appends",
   "+case=rate_limited_pair +seed=1"]
 
 [[inserted]]

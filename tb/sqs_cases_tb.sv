@@ -909,6 +909,94 @@ module sqs_cases_tb;
     end_case("charge_burst");
   endtask
 
+  // Each queued charge keeps its own count from the cycle it enters its bank's queue, and a new head takes over
+  // its count held to 12 (Eulytite-SQS design specification, Rules that keep wakeups and queues from being lost).
+  // So a charge's wait from its entry does not depend on its place in the queue. In each bank in turn, two
+  // backlogged queues in classes 2 and 3 take every cycle of the bank with their visits, and their completions
+  // come one a cycle and go to the grant table. Two fenced queues of the bank, in classes 4 and 5, each hold one
+  // grant and are rung again behind the fence. The completion of the first is let go, then that of the second
+  // GAP cycles later, with 0 to 3 for GAP. Both carry fence_clear and so need the bank's pipeline. The first
+  // waits 16 cycles at the head of the bank's queue. The second enters the queue behind it and behind up to two
+  // of the backlogged queues' charges, which leave one a cycle once the first has gone, and so it sits in the
+  // second to the fourth place. It has waited more than 12 cycles by the time it reaches the head, so it is
+  // taken 4 cycles later, about 20 cycles after its entry whatever the GAP. Its second grant follows the same
+  // path from there, so the time from its completion's move to that grant may differ between the GAPs only by
+  // the cycle or two that the completion takes to enter the queue and by how the take falls on the engine's
+  // read slots and the grant link's round robin, for which the bench allows OWN_COUNT_SPREAD cycles. A charge
+  // that loses its count in one place of the queue reaches the head with a count below 12 and waits up to 12
+  // cycles more there.
+  localparam int OWN_COUNT_GAPS = 4;
+  localparam int OWN_COUNT_SPREAD = 3;
+  localparam int OWN_COUNT_LIMIT = 400;
+
+  longint completion_moved [QUEUES];
+
+  always @(posedge clk) if (cpl_valid && cpl_ready === 1'b1) completion_moved[int'(cpl_data[11:0])] = cycle;
+
+  task automatic own_count_run(input int bank, input int gap, output longint spent);
+    int     used [$];
+    int     pair [$];
+    int     fenced [$];
+    int     granted_first [2];
+    longint let_go;
+    pick_in_bank(bank, 2, 3900 + 40 * gap, used, pair);
+    pick_in_bank(bank, 2, 3700 + 40 * gap, used, fenced);
+
+    // one fenced grant each, completions held, then one more WQE behind the fence
+    foreach (fenced[i]) begin
+      granted_first[i] = grant_count[fenced[i]];
+      tx_latency[fenced[i]] = 10;
+      tx_hold[fenced[i]] = 1'b1;
+      ring(fenced[i], 4 + i, 1, 64, 1'b1);
+    end
+    wait_cycles(200);
+    foreach (fenced[i]) if (grant_count[fenced[i]] - granted_first[i] != 1)
+      fail($sformatf("own count: fenced queue %0d of bank %0d granted %0d times, once expected", fenced[i], bank,
+                     grant_count[fenced[i]] - granted_first[i]));
+    foreach (fenced[i]) ring(fenced[i], 4 + i, 1, 64);
+    start_backlog(pair[0], 2, 64, 40);
+    start_backlog(pair[1], 3, 64, 40);
+    wait_cycles(CHARGE_SETTLE);
+
+    // the first completion, then the second GAP cycles later
+    completion_moved[fenced[1]] = 0;
+    let_go = cycle;
+    tx_hold[fenced[0]] = 1'b0;
+    repeat (gap) @(posedge clk);
+    tx_hold[fenced[1]] = 1'b0;
+    for (int waited = 0; waited < OWN_COUNT_LIMIT && grant_count[fenced[1]] - granted_first[1] < 2; waited++) @(posedge clk);
+    if (grant_count[fenced[1]] - granted_first[1] < 2 || completion_moved[fenced[1]] == 0) begin
+      fail($sformatf("own count: fenced queue %0d of bank %0d not granted again %0d cycles after its completion was let go",
+                     fenced[1], bank, cycle - let_go));
+      spent = OWN_COUNT_LIMIT;
+    end else begin
+      spent = last_grant[fenced[1]] - completion_moved[fenced[1]];
+    end
+    drain($sformatf("own count, bank %0d", bank));
+  endtask
+
+  task automatic case_charge_own_count();
+    longint spent [OWN_COUNT_GAPS];
+    longint fastest;
+    longint slowest;
+    begin_case("charge_own_count");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int gap = 0; gap < OWN_COUNT_GAPS; gap++) own_count_run(bank, gap, spent[gap]);
+      fastest = spent[0];
+      slowest = spent[0];
+      foreach (spent[g]) begin
+        if (spent[g] < fastest) fastest = spent[g];
+        if (spent[g] > slowest) slowest = spent[g];
+      end
+      if (slowest - fastest > OWN_COUNT_SPREAD)
+        fail($sformatf("own count: in bank %0d the second fence_clear completion's queue was granted again %0d to %0d cycles after the completion moved, over gaps of 0 to %0d cycles, at most %0d apart allowed",
+                       bank, fastest, slowest, OWN_COUNT_GAPS - 1, OWN_COUNT_SPREAD));
+      note($sformatf("own count: bank %0d, second grant %0d, %0d, %0d and %0d cycles after the completion moved, at gaps of 0 to 3",
+                     bank, spent[0], spent[1], spent[2], spent[3]));
+    end
+    end_case("charge_own_count");
+  endtask
+
   // Window for the fence and order flags after a doorbell. A doorbell that moves in cycle 0 is in the ingress
   // register in cycle 1 and queued for its bank. Ahead of it there can be six doorbells of the same bank: four in
   // the bank's queue, one in the ingress register and one in the other skid entry. A doorbell at the head of its
@@ -1481,6 +1569,7 @@ module sqs_cases_tb;
         "link_before_drain": case_link_before_drain();
         "charge_order": case_charge_order();
         "charge_burst": case_charge_burst();
+        "charge_own_count": case_charge_own_count();
         "doorbell_wait": case_doorbell_wait();
         "long_park_hold": case_long_park_hold();
         "paired_appends": case_paired_appends();
