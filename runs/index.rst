@@ -305,6 +305,15 @@ failing test.
      - 227 over the adjusted capacity, no edge short
      - 0 router, 0 DRC, LVS clean
      - 14,558.2 without macros
+   * - release-2.4
+     - d6cabb3
+     - release 2.3's layout with the directed case ``charge_own_count`` in the second bench; whole sign-off with ``--record``, SIGNOFF PASS (mutants 26 of 30); release bars (run release-2.4-bars) fail on the mutant figure by the main bench alone (24 of 30)
+     - +38.4 (``rst_n`` to ``cpl_ready``)
+     - 0
+     - +11.5
+     - 
+     - 0 router, 0 DRC, LVS clean
+     - 14,558.2 without macros
    * - bench-rate-4
      - de55dda
      - bench only
@@ -454,6 +463,9 @@ Records
   credits; ``rate_limited_pair`` goes from four of six sets below 1,000 per
   mille to none in 30 sets, on a new layout whose sign-off fails only the
   mutant figure (25 of 30).
+- release-2.4: the directed case ``charge_own_count`` catches mutant 6,
+  a charge that stops counting in one place of its bank's queue, and the
+  whole sign-off of release 2.3's layout passes with 26 of 30 mutants.
 - release-2.2-traces: release 2.1 swept over 140 random seeds, 18 of which
   fail, and each failing seed traced to a bench limit shorter than the
   specification's bound (14) or a bench expectation that the rules do not

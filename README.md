@@ -11,22 +11,28 @@ queues wait in a 512-slot timing wheel. The block is one flat ASAP7 level,
 
 ![Routed layout](doc/images/routed.png)
 
-This is release 2.3, a new layout on release 2.1's outline, pins and flow.
-Its RTL adds three changes to release 2.1's. The slot time hold, which
-release 2.2 made as a metal-only ECO (design review, row W4), is now in the
-RTL. Each class engine offers the crossbar its oldest visit whose bank is
-open to visits, instead of always its oldest, so that one bank that the
-wheel or its update queue keeps busy no longer stops a whole class: with
-every queue of two classes of one leaf memory rate limited, the grant link
-had fallen to 970 to 997 per mille in four of six random queue sets. And the
-leaf search of a class gets a read after four read slots lost for want of
-credits, so that queues whose release found the release queue full are
-still visited when releases come faster than the link carries.
+This is release 2.4. Its RTL, constraints and layout are release 2.3's, a
+new layout on release 2.1's outline, pins and flow, and release 2.4 adds the
+directed case `charge_own_count` to the testbench of directed cases and to
+the sign-off's second bench. Release 2.3's RTL added three changes to
+release 2.1's. The slot time hold, which release 2.2 made as a metal-only
+ECO (design review, row W4), is in the RTL. Each class engine offers the
+crossbar its oldest visit whose bank is open to visits, instead of always
+its oldest, so that one bank that the wheel or its update queue keeps busy
+no longer stops a whole class: with every queue of two classes of one leaf
+memory rate limited, the grant link had fallen to 970 to 997 per mille in
+four of six random queue sets. And the leaf search of a class gets a read
+after four read slots lost for want of credits, so that queues whose
+release found the release queue full are still visited when releases come
+faster than the link carries.
 
-Release 2.3 is **not signed off**. Its whole sign-off run, release-2.3,
-passed every check but the mutant check, which caught 25 of 30 mutants
-against the 26 needed, and ended SIGNOFF FAIL. tb/pending now lists that
-figure; no whole run has been made with the row.
+Release 2.4 is **signed off**: its whole sign-off run, release-2.4, ended
+SIGNOFF PASS with 28 checks passed. The mutant check caught 26 of 30, where
+release 2.3's run had caught 25 and failed. tb/pending is empty.
+The release bars (`signoff run --release`, run release-2.4-bars) are not
+met: at a release the sign-off counts the main testbench alone, which is
+locked, and it catches 24 of 30 mutants against 26. Every other release bar
+passed, the record included.
 
 The scripts, patches and configuration of release 2.2's ECO (flow/eco.mk,
 flow/eco_signoff.mk, tools/eco.mk, eco/, signoff/sqs_eco.toml) are out of
@@ -48,6 +54,7 @@ commit.
 | 2.1 | 93706f0 (a5bfaf3 with the figures that its run recorded), layout from a clean clone of 0f6103f, sign-off with `--record` at a5bfaf3, release bars on 93706f0's sources and figures | release-2.1 | release 2.0 with the new reset bypass | SIGNOFF PASS |
 | 2.2 | 2d1e7a0 (the records of both runs), ECO layout and sign-off of `sqs_eco` from 004755a and again from c6e142e | release-2.2 | release 2.1's layout with the slot time hold as a metal-only ECO from 19 spare cells | `sqs_eco` SIGNOFF FAIL: first run on the mutant figure (25 of 30), second run on its stale pending row with every bar met; `sqs` as released in 2.1 |
 | 2.3 | 8b8693f (the record of run release-2.3), layout from 385348d, sign-off at e91b885 | release-2.3 | new layout with the slot time hold, the visit offer by open bank and the leaf search's patience in the RTL | SIGNOFF FAIL on the mutant figure alone (25 of 30), now listed |
+| 2.4 | RELEASE_COMMIT (the record of run release-2.4), layout from 385348d, sign-off at d6cabb3 | release-2.4 | release 2.3's layout, with the directed case `charge_own_count` in the second bench | SIGNOFF PASS |
 
 To rebuild a release, check out its commit and run `make signoff` there. At
 release 2.2 (15c4874) and at release 1.2 (3885cba) that builds the frozen
@@ -58,11 +65,12 @@ layout on the frozen final database and runs both sign-off configurations,
 
 ## Targets and measured results
 
-The release 2.3 column is from run release-2.3 (the sign-off of the layout
-built from 385348d) and the release 2.1 column from run release-2.1; both
-records are in runs/.
+The release 2.4 column is from run release-2.4 (the sign-off of the layout
+built from 385348d, which run release-2.3 signed off first with the same
+figures but the mutant check's) and the release 2.1 column from run
+release-2.1; the records are in runs/.
 
-| target | limit | release 2.3 | release 2.1 |
+| target | limit | release 2.4 | release 2.1 |
 |---|---|---|---|
 | grant rate, two classes | at least 1,000 per mille while each completion charges no more than its grant's budget | 1,000 | 1,000 |
 | grant rate, one class | at least 500 per mille, on the same condition | 500 | 500 |
@@ -83,7 +91,7 @@ records are in runs/.
 | router markers, DRC, LVS | none | none, clean, clean | none, clean, clean |
 | cells | about 50,000, at most 100,000 | 84,509 synthesized | 82,566 synthesized |
 | bench coverage | at least 90% | 99.37% of lines, 98.27% of branches | 99.36% of lines, 98.23% of branches |
-| mutants caught | at least 85%, control logic 70% | 25 of 30 (83.3%), listed as open; control 18 of 20 (90%) | 27 of 30 (90%), control 18 of 20 (90%) |
+| mutants caught | at least 85%, control logic 70% | 26 of 30 (86.7%), control 18 of 20 (90%), with the directed cases as a second bench; 24 of 30 (80%) by the main bench alone | 27 of 30 (90%), control 18 of 20 (90%) |
 | bench runs on RTL and netlists | all pass | 12 of 12, and the directed cases as a second bench in the mutant and coverage checks | 12 of 12 |
 | hand-off views read back | within 2 ps | 24 of 24 port comparisons, at most 0.83 ps | 24 of 24, at most 1.48 ps |
 
@@ -93,6 +101,14 @@ was kept with its pins (floorplan document, Core size; design
 specification, Planned size). The routed utilization is 63.2% and the highest region density 65.0% (62.4% and 60.3% in release 2.1).
 
 ## What is closed and what is open
+
+Closed in release 2.4 (runs/release-2.4.rst):
+
+- The mutant figure. The directed case `charge_own_count` checks that a
+  charge's wait from its entry into its bank's queue does not depend on its
+  place there, and catches mutant 6, whose charge in the last place of bank
+  6's queue stops counting. The mutant check caught 26 of 30, and the whole
+  sign-off ended SIGNOFF PASS.
 
 Closed in release 2.3 (runs/release-2.3.rst):
 
@@ -109,14 +125,19 @@ Closed in release 2.3 (runs/release-2.3.rst):
   stopping, the flag window and the conditions of the grant rates as the
   block behaves.
 
-Open, and listed in runs/release-2.3.rst (tb/pending is one row, the mutant figure):
+Open, and listed in runs/release-2.4.rst (tb/pending is empty, since no check of the sign-off fails):
 
-- The mutant figure: 25 of 30 caught against 26. Mutant 6 (the age of
-  one queued charge never grows, which adds at most 12 cycles inside every
-  checked bound), 12 (a clock gate's test enable), 19 and 25 (a term of the
-  wheel's busy signal and a bit of its partner lookup) and 26 (a bit of
-  the ready map's release pointer) survive and need better tests.
-- The release bars (`signoff run --release`) were not run.
+- The release bars: the mutant figure by the main testbench alone is 24 of
+  30 (80%) against 26. Mutants 3 and 6 are caught only by the directed
+  cases, which count in the sign-off but not at a release. The main
+  testbench is locked, and its twelve runs, the most that the locked limits
+  allow, were chosen among its tests and seeds for the mutants they catch.
+- Mutants 12, 19, 25 and 26 survive, above the bar. Mutant 12 (the test
+  enable of a counter's clock gate) is caught by the project's scan shift
+  check but by no bench, 25 is overwritten before any use, 19 left eight
+  rate probes unchanged, and 26 changes the order of released queues'
+  grants, which no stated bound covers.
+- `charge_own_count` allows 3 cycles where the sources spread by 2.
 - The testbench's 64-cycle flag and class windows are shorter than the
   bounds that the specification derives (143 + 8n). Its mixed runs pass on
   the kept sources, but two of three other patiences of the leaf search
@@ -128,7 +149,9 @@ Open, and listed in runs/release-2.3.rst (tb/pending is one row, the mutant figu
   rate holds at 1,000 per mille, but three of eight sets fail the case's
   drain allowance, and `cpl_ready` then holds completions back past the
   128-cycle answer that the rate is specified for.
-- `NUM_CLASSES` below 8 was not run with `rate_limited_pair`.
+- `NUM_CLASSES` below 8 was run with `rate_limited_pair` only as probes on
+  a scratch copy of the directed bench (1,000 per mille with 4 and with 2
+  classes), not in `make test`.
 - Review rows E5 and E6 have no bench case.
 
 ## Using the repository
