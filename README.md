@@ -54,7 +54,7 @@ commit.
 | 2.1 | 93706f0 (a5bfaf3 with the figures that its run recorded), layout from a clean clone of 0f6103f, sign-off with `--record` at a5bfaf3, release bars on 93706f0's sources and figures | release-2.1 | release 2.0 with the new reset bypass | SIGNOFF PASS |
 | 2.2 | 2d1e7a0 (the records of both runs), ECO layout and sign-off of `sqs_eco` from 004755a and again from c6e142e | release-2.2 | release 2.1's layout with the slot time hold as a metal-only ECO from 19 spare cells | `sqs_eco` SIGNOFF FAIL: first run on the mutant figure (25 of 30), second run on its stale pending row with every bar met; `sqs` as released in 2.1 |
 | 2.3 | 8b8693f (the record of run release-2.3), layout from 385348d, sign-off at e91b885 | release-2.3 | new layout with the slot time hold, the visit offer by open bank and the leaf search's patience in the RTL | SIGNOFF FAIL on the mutant figure alone (25 of 30), now listed |
-| 2.4 | RELEASE_COMMIT (the record of run release-2.4), layout from 385348d, sign-off at d6cabb3 | release-2.4 | release 2.3's layout, with the directed case `charge_own_count` in the second bench | SIGNOFF PASS |
+| 2.4 | fa51667 (the record of run release-2.4), layout from 385348d, sign-off at d6cabb3 | release-2.4 | release 2.3's layout, with the directed case `charge_own_count` in the second bench | SIGNOFF PASS |
 
 To rebuild a release, check out its commit and run `make signoff` there. At
 release 2.2 (15c4874) and at release 1.2 (3885cba) that builds the frozen
