@@ -530,7 +530,9 @@ earlier forms of the change, and the third found none in the RTL.
        behind a bank full of visits cost the two busy classes six grants,
        and a copy of the RTL with the first form lost 384. Bench test
        ``test=charge_wait`` and run ``test=class`` in both simulators pass
-       with the final form.
+       with the final form. Directed case ``charge_own_count``: a charge's
+       wait from its entry does not depend on its place in the queue, and a
+       copy of the RTL whose last place stops counting fails it.
    * - C2
      - First form: a charge that leaves before 16 cycles, by the fast path
        or in a cycle without visits, starts the count again for the one
