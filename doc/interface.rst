@@ -193,9 +193,10 @@ Scheduling
 
 Each queue belongs to one class, set by its latest doorbell. Each class has
 its own engine, which visits the queues marked ready in that class in
-increasing queue order, wrapping from 4095 to 0. Grants of the classes meet
-at the grant port, where a round-robin arbiter takes one class's oldest grant
-each cycle.
+increasing queue order, wrapping from 4095 to 0, except that a visit whose
+bank is busy can be passed by the class's later visits to other banks.
+Grants of the classes meet at the grant port, where a round-robin arbiter
+takes one class's oldest grant each cycle.
 
 Each queue carries a deficit in 64-byte units. A visit to an eligible queue
 adds the quantum of the queue's weight code to the deficit. If the deficit is
