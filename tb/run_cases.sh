@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build_dir=build/tb/cases
 top=sqs_cases_tb
-all_cases=(wrap_cadence park_round_robin link_before_drain charge_order charge_burst charge_own_count doorbell_wait long_park_hold paired_appends rate_limited_pair)
+all_cases=(wrap_cadence park_round_robin link_before_drain charge_order charge_burst charge_own_count doorbell_wait long_park_hold paired_appends rate_limited_pair class_order)
 mkdir -p "$build_dir"
 
 # design files and clock period from design.json

@@ -153,6 +153,7 @@ module sqs_cases_tb;
   completion_t pending [QUEUES][$];
   int          pending_queues [$];
   int          tx_latency [QUEUES];
+  int          tx_spread [QUEUES];
   bit          tx_hold [QUEUES];
 
   // what the bench saw on the links
@@ -290,6 +291,7 @@ module sqs_cases_tb;
     outstanding[q]++;
     if (fence) blocked[q] = 1'b1;
     entry.due = cycle + tx_latency[q];
+    if (tx_spread[q] > 0) entry.due += random_below(tx_spread[q] + 1);
     if (pending[q].size() > 0 && pending[q][$].due > entry.due) entry.due = pending[q][$].due;
     entry.data = {order_unreached, fence_unreached, fence_clear, empty, sent[15:0], q[11:0]};
     if (pending[q].size() == 0) pending_queues.push_back(q);
@@ -356,10 +358,16 @@ module sqs_cases_tb;
   longint gap_last;
   longint gap_longest;
 
+  // grants of one class in the order presented
+  bit     order_watch;
+  int     order_class;
+  int     order_list [$];
+
   function automatic void on_grant_present(logic [31:0] grant);
     int q;
     q = int'(grant[11:0]);
     grants_total++;
+    if (order_watch && int'(grant[14:12]) == order_class) order_list.push_back(q);
     grant_count[q]++;
     class_grants[grant[14:12]]++;
     if (trace) note($sformatf("grant %08h", grant));
@@ -1510,6 +1518,183 @@ module sqs_cases_tb;
     end_case("rate_limited_pair");
   endtask
 
+  // Order of one class's grants beside a rate-limited class. Sixteen backlogged queues of class 0, two in each
+  // bank, with random weight codes, and 160 rate-limited queues of class 1 whose parks and releases keep the banks
+  // busy with wheel operations. Eulytite-SQS design specification, Release queues: the engine offers the oldest
+  // found visit whose bank is open, so a visit to a busy bank can be passed by later visits to other banks, but
+  // visits to one bank keep their order. Every visit to a backlogged queue grants it, so in each bank the grants of
+  // class 0 must name the bank's two queues in turn. The grants that leave increasing queue order over the whole
+  // class, and the most grants by which one queue trails another, are reported and not bounded.
+  localparam int ORDER_PER_BANK = 2;
+  localparam int ORDER_RATED_PER_BANK = 20;
+  localparam int ORDER_RATED_WQES = 60;
+  localparam int ORDER_LATENCY = 10;
+  localparam int ORDER_LATENCY_SPREAD = 30;
+  localparam int ORDER_START_GRANTS = 3;
+  localparam int ORDER_START_LIMIT = 5000;
+  localparam int ORDER_GRANTS = 1000;
+  localparam int ORDER_CYCLES_PER_GRANT = 20;
+  localparam int ORDER_SET_CYCLES = 80000;
+  localparam int ORDER_SEEDS [4] = '{1, 2, 3, 4};
+
+  // a longer window, for probes: +window_grants=15000
+  int window_grants = ORDER_GRANTS;
+
+  task automatic class_order_set(input int seed);
+    string       where;
+    int          watched [$];
+    int          rated [$];
+    int          sorted [$];
+    int          index_of [QUEUES];
+    int          bank_queues [8][$];
+    int          bank_last [8];
+    int          granted_before [QUEUES];
+    int          q;
+    int          next;
+    int          previous;
+    int          waited;
+    int          passes;
+    int          lag;
+    int          lag_worst;
+    int          fewest;
+    int          most;
+    bit          started;
+    longint      grants_reset;
+    longint      cpl_reset;
+    longint      window_start;
+
+    where = $sformatf("class order, seed %0d", seed);
+    restart_core(where);
+    max_cycles = cycle + ORDER_SET_CYCLES + ORDER_CYCLES_PER_GRANT * window_grants;
+    grants_reset = grants_total;
+    cpl_reset = cpl_total;
+
+    // draw the queues of each bank
+    random_seed(seed);
+    for (int b = 0; b < 8; b++) begin
+      while (bank_queues[b].size() < ORDER_PER_BANK + ORDER_RATED_PER_BANK) begin
+        q = random_below(QUEUES);
+        q = q ^ (bank_of(q) ^ b);
+        if (set_member[q]) continue;
+        set_member[q] = 1'b1;
+        bank_queues[b].push_back(q);
+        if (bank_queues[b].size() <= ORDER_PER_BANK) watched.push_back(q);
+        else rated.push_back(q);
+      end
+      bank_queues[b] = bank_queues[b][0:ORDER_PER_BANK - 1];
+      bank_queues[b].sort();
+      bank_last[b] = -1;
+    end
+    sorted = watched;
+    sorted.sort();
+    foreach (sorted[i]) index_of[sorted[i]] = i;
+
+    // configure
+    reg_write(REG_RATE_SLOT, PAIR_SLOT);
+    reg_write(REG_RATE_INTERVAL, PAIR_INTERVALS);
+    foreach (watched[i]) set_queue_cfg(watched[i], random_below(4), 0);
+    foreach (rated[i]) set_queue_cfg(rated[i], 0, 1);
+
+    // park the rated class, then start the backlogs
+    foreach (rated[i]) begin
+      backlog_size[rated[i]] = 0;
+      tx_latency[rated[i]] = 2 * ORDER_LATENCY;
+      ring(rated[i], 1, ORDER_RATED_WQES, 64);
+    end
+    foreach (watched[i]) begin
+      tx_spread[watched[i]] = ORDER_LATENCY_SPREAD;
+      start_backlog(watched[i], 0, 64, ORDER_LATENCY);
+    end
+
+    // wait for three grants of every watched queue
+    started = 1'b0;
+    for (waited = 0; waited < ORDER_START_LIMIT && !started; waited++) begin
+      @(posedge clk);
+      started = 1'b1;
+      foreach (watched[i]) if (grant_count[watched[i]] < ORDER_START_GRANTS) started = 1'b0;
+    end
+    if (!started) fail($sformatf("%s: not every queue of class 0 had %0d grants after %0d cycles", where,
+                                 ORDER_START_GRANTS, ORDER_START_LIMIT));
+
+    // record the class's grants
+    foreach (watched[i]) granted_before[watched[i]] = grant_count[watched[i]];
+    order_class = 0;
+    order_list = {};
+    order_watch = 1'b1;
+    window_start = cycle;
+    lag_worst = 0;
+    while (order_list.size() < window_grants && cycle - window_start < ORDER_CYCLES_PER_GRANT * window_grants) begin
+      @(posedge clk);
+      fewest = window_grants;
+      most = 0;
+      foreach (watched[i]) begin
+        q = watched[i];
+        if (grant_count[q] - granted_before[q] < fewest) fewest = grant_count[q] - granted_before[q];
+        if (grant_count[q] - granted_before[q] > most) most = grant_count[q] - granted_before[q];
+      end
+      if (most - fewest > lag_worst) lag_worst = most - fewest;
+    end
+    order_watch = 1'b0;
+    if (order_list.size() < window_grants)
+      fail($sformatf("%s: %0d grants of class 0 in %0d cycles, %0d expected", where, order_list.size(),
+                     ORDER_CYCLES_PER_GRANT * window_grants, window_grants));
+
+    // judge the order within each bank, and count the passes
+    passes = 0;
+    previous = -1;
+    foreach (order_list[i]) begin
+      q = order_list[i];
+      if (!in_list(q, watched)) begin
+        fail($sformatf("%s: grant in class 0 for queue %0d, outside the class's queues", where, q));
+        continue;
+      end
+      if (previous >= 0 && q != sorted[(index_of[previous] + 1) % sorted.size()]) passes++;
+      if (bank_last[bank_of(q)] >= 0) begin
+        foreach (bank_queues[bank_of(q)][k]) if (bank_queues[bank_of(q)][k] == bank_last[bank_of(q)])
+          next = bank_queues[bank_of(q)][(k + 1) % ORDER_PER_BANK];
+        if (q != next)
+          fail($sformatf("%s: in bank %0d class 0 granted queue %0d after %0d, queue %0d expected", where,
+                         bank_of(q), q, bank_last[bank_of(q)], next));
+      end
+      bank_last[bank_of(q)] = q;
+      previous = q;
+    end
+    note($sformatf("class order: seed %0d, %0d grants of class 0 in %0d cycles, %0d out of increasing queue order, largest difference in grants between two queues %0d, %0d grants of class 1",
+                   seed, order_list.size(), cycle - window_start, passes, lag_worst, grants_of(rated)));
+
+    // drain every queue to its last WQE and read the block's counts
+    drain(where);
+    foreach (rated[i]) begin
+      q = rated[i];
+      if (wqes[q].size() != 0)
+        fail($sformatf("%s: queue %0d kept %0d of its %0d WQEs", where, q, wqes[q].size(), ORDER_RATED_WQES));
+    end
+    foreach (watched[i]) tx_spread[watched[i]] = 0;
+    if (cpl_total - cpl_reset != grants_total - grants_reset)
+      fail($sformatf("%s: %0d completions moved for %0d grants", where, cpl_total - cpl_reset, grants_total - grants_reset));
+    expect_register(REG_DB_DROPPED, 0, where);
+    expect_register(REG_CPL_DROPPED, 0, where);
+    expect_register(REG_CPL_STALE, 0, where);
+    expect_register(REG_CPL_OVERRUN, 0, where);
+    foreach (watched[i]) set_member[watched[i]] = 1'b0;
+    foreach (rated[i]) set_member[rated[i]] = 1'b0;
+  endtask
+
+  task automatic case_class_order();
+    longint watchdog_left;
+    int     seed;
+    begin_case("class_order");
+    watchdog_left = max_cycles - cycle;
+    void'($value$plusargs("window_grants=%d", window_grants));
+    if ($value$plusargs("seed=%d", seed)) class_order_set(seed);
+    else foreach (ORDER_SEEDS[i]) class_order_set(ORDER_SEEDS[i]);
+
+    // Leave the block at its reset configuration, with the watchdog that the cases after this one had before.
+    restart_core("class order");
+    max_cycles = cycle + watchdog_left;
+    end_case("class_order");
+  endtask
+
   // ------------------------------------------------------------------
   // run control
 
@@ -1574,6 +1759,7 @@ module sqs_cases_tb;
         "long_park_hold": case_long_park_hold();
         "paired_appends": case_paired_appends();
         "rate_limited_pair": case_rate_limited_pair();
+        "class_order": case_class_order();
         default: fail({"unknown case ", names[i]});
       endcase
     end
