@@ -1549,6 +1549,7 @@ module sqs_cases_tb;
     int          bank_queues [8][$];
     int          bank_last [8];
     int          granted_before [QUEUES];
+    int          granted_at_ring [QUEUES];
     int          q;
     int          next;
     int          previous;
@@ -1562,6 +1563,7 @@ module sqs_cases_tb;
     longint      grants_reset;
     longint      cpl_reset;
     longint      window_start;
+    int          rated_before;
 
     where = $sformatf("class order, seed %0d", seed);
     restart_core(where);
@@ -1602,6 +1604,7 @@ module sqs_cases_tb;
       ring(rated[i], 1, ORDER_RATED_WQES, 64);
     end
     foreach (watched[i]) begin
+      granted_at_ring[watched[i]] = grant_count[watched[i]];
       tx_spread[watched[i]] = ORDER_LATENCY_SPREAD;
       start_backlog(watched[i], 0, 64, ORDER_LATENCY);
     end
@@ -1611,7 +1614,7 @@ module sqs_cases_tb;
     for (waited = 0; waited < ORDER_START_LIMIT && !started; waited++) begin
       @(posedge clk);
       started = 1'b1;
-      foreach (watched[i]) if (grant_count[watched[i]] < ORDER_START_GRANTS) started = 1'b0;
+      foreach (watched[i]) if (grant_count[watched[i]] - granted_at_ring[watched[i]] < ORDER_START_GRANTS) started = 1'b0;
     end
     if (!started) fail($sformatf("%s: not every queue of class 0 had %0d grants after %0d cycles", where,
                                  ORDER_START_GRANTS, ORDER_START_LIMIT));
@@ -1622,6 +1625,7 @@ module sqs_cases_tb;
     order_list = {};
     order_watch = 1'b1;
     window_start = cycle;
+    rated_before = class_grants[1];
     lag_worst = 0;
     while (order_list.size() < window_grants && cycle - window_start < ORDER_CYCLES_PER_GRANT * window_grants) begin
       @(posedge clk);
@@ -1659,8 +1663,8 @@ module sqs_cases_tb;
       bank_last[bank_of(q)] = q;
       previous = q;
     end
-    note($sformatf("class order: seed %0d, %0d grants of class 0 in %0d cycles, %0d out of increasing queue order, largest difference in grants between two queues %0d, %0d grants of class 1",
-                   seed, order_list.size(), cycle - window_start, passes, lag_worst, grants_of(rated)));
+    note($sformatf("class order: seed %0d, %0d grants of class 0 in %0d cycles, %0d out of increasing queue order, largest difference in grants between two queues %0d, %0d grants of class 1 in the window",
+                   seed, order_list.size(), cycle - window_start, passes, lag_worst, class_grants[1] - rated_before));
 
     // drain every queue to its last WQE and read the block's counts
     drain(where);
