@@ -359,6 +359,15 @@ failing test.
      - not routed
      - not routed
      - 18,233 with macros
+   * - class-order
+     - 9e2ed9e
+     - bench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -473,6 +482,10 @@ Records
 - mutant-11-scan: the scan shift check fails on mutant 11, whose counter
   gate stops chains 0 and 1 in shift, against a pass on the unmutated
   placement. ``make scan-shift-mutant-11`` repeats it.
-
+- class-order: one class's grants beside a rate-limited class leave
+  increasing queue order 6 to 18 times in 1,000 in each of eight queue sets
+  on the RTL of releases 2.3 and 2.4, and never on release 2.2's, while the
+  grants within each bank keep their order. The interface now states the
+  exception.
 
 Short excerpts of the reports are in excerpts/.

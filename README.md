@@ -34,6 +34,12 @@ met: at a release the sign-off counts the main testbench alone, which is
 locked, and it catches 24 of 30 mutants against 26. Every other release bar
 passed, the record included.
 
+Since release 2.4 the interface states that a class's grants can leave
+increasing queue order where a visit's bank is busy, as they have since
+release 2.3 (run class-order), and the directed case `class_order` checks
+that the grants within each bank keep their order. Neither changes the RTL,
+the layout or the sign-off's configuration.
+
 The scripts, patches and configuration of release 2.2's ECO (flow/eco.mk,
 flow/eco_signoff.mk, tools/eco.mk, eco/, signoff/sqs_eco.toml) are out of
 the build, the tests and CI, since the new layout carries its change in the
@@ -101,6 +107,16 @@ was kept with its pins (floorplan document, Core size; design
 specification, Planned size). The routed utilization is 63.2% and the highest region density 65.0% (62.4% and 60.3% in release 2.1).
 
 ## What is closed and what is open
+
+Closed after release 2.4 (runs/class-order.rst):
+
+- The interface's Scheduling section said that each engine visits its
+  class's ready queues in increasing queue order. Beside a rate-limited
+  class, 6 to 18 of 1,000 grants of a class in each of eight queue sets
+  leave that order on the RTL of releases 2.3 and 2.4, and none on release
+  2.2's. The section now says that a visit whose bank is busy can be passed
+  by the class's later visits to other banks, and `class_order` in
+  `make test` requires the grants within each bank to keep their order.
 
 Closed in release 2.4 (runs/release-2.4.rst):
 
